@@ -1,0 +1,471 @@
+Moissanite-LLR interface
+========================
+
+Moissanite-LLR joins eight 200GbE member links into one 1.6 Tb/s port. This page
+gives what you can see at the ports and registers of the top level ``llr_port``
+and of the partition ``llr_member``, fully enough to build a testbench or a peer
+from it. The plan (``plan.rst``) gives the structure, sizes and timing budgets.
+
+Parameters
+----------
+
+===================  =====  ====================================================================================================
+name                 value  meaning
+===================  =====  ====================================================================================================
+``NUM_VC``           8      virtual channels tracked (the design accepts 4 to 8)
+``WINDOW``           8      frames of one VC that the release unit can start in one cycle, counted from the next expected number
+``MASK_W``           16     window bits that a bank reports per VC
+``RING_WORDS``       512    words in one retry buffer (256 rows of two words)
+``RING_FRAMES``      128    frames in one retry buffer
+``BANK_DESC``        64     descriptors in one resequence bank
+===================  =====  ====================================================================================================
+
+Every port width below that depends on ``NUM_VC`` is written with it. SYNC
+frames always carry eight VC slots, and slots at or above ``NUM_VC`` are zero.
+
+Lane words and frames
+---------------------
+
+Every lane (``mrx``, ``mtx``, ``swe``, ``swi`` and the partition's ``etx``,
+``rdat``, ``rpl``) moves one word a cycle with these fields.
+
+=========  ====  ================================================================================
+field      bits  meaning
+=========  ====  ================================================================================
+``valid``  1     a word is offered
+``ready``  1     the receiver takes it; a word moves when both are high
+``data``   192   24 bytes, byte 0 in bits 7:0
+``sop``    1     first word of a frame
+``eop``    1     last word of a frame
+``bytes``  5     valid bytes of the last word, 1 to 24, with 0 meaning 24; ignored unless ``eop``
+=========  ====  ================================================================================
+
+A sender never withdraws a word: once ``valid`` is high, ``data`` and the
+framing bits hold until the word moves. ``ready`` may fall in the middle of a
+frame, and ``valid`` may fall between words of a frame.
+
+A frame starts at a word boundary. The first 8 bytes of its first word are the
+preamble: bytes 0 to 6 hold the 56-bit tag and byte 7 is the SFD (0xD5). A data
+frame carries an Ethernet frame, from destination address to FCS, from byte 8
+on. Its length ``L`` (destination address to FCS) is 64 to 1522 bytes, so that
+it takes ``ceil((8 + L) / 24)`` words, 3 to 64. A control frame is exactly one
+word with ``bytes`` = 0, and carries 16 bytes of payload in bytes 8 to 23.
+
+Tag
+---
+
+The tag is bits 55:0 of the first word.
+
+============  =====  =======================================================================
+field         bits   meaning
+============  =====  =======================================================================
+``kind``      1:0    0 DATA, 1 CTRL (ACK or NAK only), 2 SYNC, 3 MARK (replay marker)
+``vc``        4:2    virtual channel
+``vseq``      18:5   per-VC sequence number across the port
+``mseq``      30:19  per-member send order (DATA and MARK only, else 0)
+``msg_type``  32:31  0 none, 1 ACK, 2 NAK of one VC, 3 NAK of all VCs
+``msg_mseq``  44:33  ACK: last ``mseq`` received in order; NAK: first ``mseq`` to send again
+``msg_vc``    47:45  the VC of a NAK of one VC, else 0
+``tag_crc``   55:48  CRC-8 over bits 47:0
+============  =====  =======================================================================
+
+The CRC-8 has polynomial 0x07 and starts at 0. Bits are taken from bit 0 up:
+for each bit ``b``, ``f = c[7] ^ b`` and ``c = (c << 1) ^ (f ? 0x07 : 0)``,
+keeping 8 bits. The same CRC protects the payload of SYNC and MARK frames
+(bits 183:64, result in bits 191:184).
+
+On the switch lanes (``swe``, ``swi``) a frame carries only ``vc`` and
+``vseq`` in its tag, and every other tag field is 0. On ``swe`` the switch core
+writes ``vc`` and leaves ``vseq`` at 0. This block writes ``vseq``.
+
+The FCS is the Ethernet CRC-32 (reflected polynomial 0xEDB88320, initial value
+0xFFFFFFFF, final inversion) over the frame from byte 8 up to the FCS, sent
+least significant byte first in the last four bytes of the frame. This block
+never changes a data frame's bytes after byte 7, so the FCS that the switch
+core writes on ``swe`` is the one checked by the far end.
+
+Sequence numbers are compared in serial-number arithmetic: ``a`` is before
+``b`` when ``(b - a) mod 2^n`` lies in ``1 .. 2^(n-1) - 1``, with ``n`` = 14
+for ``vseq`` and 12 for ``mseq``.
+
+Control frame payloads
+----------------------
+
+====  ================  =============================================================================
+kind  bits              meaning
+====  ================  =============================================================================
+CTRL  191:64            0
+SYNC  64+14v+13:64+14v  for VC ``v`` (0 to 7), the sender's next ``vseq`` of that VC
+SYNC  176               R: the sender's core has been reset since its last SYNC exchange
+SYNC  177               SEEN: the sender has received a SYNC on this link since it entered SYNC state
+MARK  75:64             ``from``: the first ``mseq`` of the frames that are being sent again
+MARK  76                ALL: every VC is being sent again
+MARK  79:77             the VC being sent again, when ALL is 0
+====  ================  =============================================================================
+
+Bits 183 down to the first unused bit are 0, and bits 191:184 hold the payload
+CRC-8 for SYNC and MARK (0 for CTRL).
+
+Link protocol
+-------------
+
+Each member link runs the same protocol in each direction. A member is in one
+of three states.
+
+=====  ==============================================================================================
+state  behaviour
+=====  ==============================================================================================
+DOWN   sends nothing, takes and drops every received word
+SYNC   sends a SYNC frame every 16 cycles and nothing else; drops received DATA, CTRL and MARK frames
+UP     sends DATA, MARK and CTRL frames
+=====  ==============================================================================================
+
+A member leaves DOWN for SYNC when its ``link_up`` input is high, it is not
+retired, and its retry buffer holds no frame of its own (any failover has
+finished). It enters UP when it has received a SYNC with SEEN set, and it has
+then sent at least one SYNC with SEEN set. Its first DATA or MARK frame after
+that has ``mseq`` 0, and it expects ``mseq`` 0 from the far end. A member goes
+DOWN when ``link_up`` falls, when it is retired, or when its replay timer gives
+up. A SYNC received while UP sends the member back to SYNC state.
+
+Each DATA and MARK frame takes the next ``mseq``. Every DATA, MARK and CTRL
+frame carries one message in ``msg_type``: a NAK while the receiver has a loss
+to report and its repeat interval has come round, and otherwise an ACK of the
+last frame received in order. A CTRL frame is sent when there is nothing else to
+send and the ACK has moved since it was last sent, a NAK is due, or 64 cycles
+have passed since the last frame.
+
+Receiver
+~~~~~~~~
+
+The receiver keeps ``rx_next``, the ``mseq`` it expects, and at most one loss
+record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
+``mseq`` before the loss record's first ``mseq`` while a loss is recorded, and
+``rx_next - 1`` otherwise. Frames are handled in this order.
+
+1. A tag whose CRC fails records a loss of all VCs from ``rx_next``, and the
+   frame is dropped.
+2. A CTRL frame delivers its message and nothing else.
+3. A DATA or MARK frame whose ``mseq`` is not ``rx_next`` is dropped. If its
+   ``mseq`` is ahead of ``rx_next``, a loss of all VCs from ``rx_next`` is
+   recorded. Its message is still delivered.
+4. Otherwise ``rx_next`` advances and the message is delivered. A MARK whose
+   ``from`` is at or before the recorded loss, and whose VC (or ALL) covers it,
+   clears the loss record.
+5. A DATA frame of a VC covered by the loss record is dropped, since it will
+   be sent again.
+6. A DATA frame with a bad FCS or a length outside 3 to 64 words, or one that
+   finds no room in the bank, records a loss of its VC from its ``mseq``.
+7. A DATA frame whose ``vseq`` is before the VC's next expected number is a
+   duplicate: it is counted and discarded, and is not a loss.
+
+A second loss while one is recorded turns the record into a loss of all VCs
+from the earlier ``mseq``. A new loss record sends a NAK at once, and the NAK
+is sent again every 256 cycles while the loss stays recorded.
+
+Transmitter
+~~~~~~~~~~~
+
+Frames to send come from the retry buffer: new frames from ``etx`` in the order
+that they arrive, and frames named by a NAK or the replay timer. A new frame is
+written into the retry buffer and sent without waiting for the write.
+
+=====================  ==========================================================================================================================================================================================================================================
+event                  action
+=====================  ==========================================================================================================================================================================================================================================
+ACK of ``a``           every frame with ``mseq`` at or before ``a`` is freed; the replay timer restarts if ``a`` moved
+NAK from ``m``         frames at or before ``m - 1`` are freed; a MARK (``from`` = ``m``, the NAK's VC or ALL) is sent, then every frame in the buffer of that VC (or every frame) whose ``mseq`` is at or after ``m``, in buffer order, each with a new ``mseq``
+replay timer expires   the same as a NAK of all VCs from the oldest unacknowledged ``mseq``
+timer expires 4 times  the member gives up: it goes DOWN and its buffer fails over
+=====================  ==========================================================================================================================================================================================================================================
+
+The replay timer runs while the buffer holds an unacknowledged frame, and
+expires after ``TIMEOUT`` cycles (register ``CONFIG``, 1024 after reset)
+without the ACK moving. A NAK that arrives while a replay is being sent starts
+a new replay after the current frame. New frames wait while 1024 or more
+``mseq`` values are unacknowledged, so replays can always be numbered.
+
+After a SYNC exchange the member sends every frame still in its retry buffer
+again, in buffer order, with ``mseq`` from 0.
+
+Failover
+~~~~~~~~
+
+When a member goes DOWN, its ``swe`` lane stops taking new frames, frames
+already stamped are completed into its retry buffer, and the buffer sends every
+frame that it holds on the shared replay bus. The bus gives each frame to a
+surviving member (round-robin over members that are UP), which sends it as a
+new DATA frame with its own ``mseq`` but keeps ``vc`` and ``vseq``. The frame
+stays in the failed member's buffer until the surviving member's ACK covers it;
+a NAK that covers it returns it to the failed member, which sends it over the
+bus again. The bus passes whole frames, round-robin among all failed members.
+A member that goes DOWN while it holds bus frames of another member returns
+them the same way.
+
+Port resynchronization
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SYNC payload carries the sender's next ``vseq`` for each VC, and R. After a
+core reset the port is in a resync phase, every member sends SYNC with R set,
+the stamper's and the release unit's numbers are all 0, and no frame is
+stamped. When the port receives a SYNC with R set while it is not in a resync
+phase, it enters one: every resequence bank and retry buffer is emptied, every
+member that is UP goes to SYNC state, and no frame is stamped. In a resync phase
+the first SYNC received on any member sets the release unit's next expected
+number of every VC from its payload, and later SYNCs set nothing. The phase
+ends when every member whose ``link_up`` is high and that is not retired is UP.
+A member's SYNC during the phase carries the stamper's numbers, which do not
+move until the phase ends.
+
+Ingress ordering and throughput
+-------------------------------
+
+Frames of one VC start on the switch-ingress lanes in ``vseq`` order, and frames
+of one VC that start in the same cycle are in ``vseq`` order by lane number. A
+frame is released when every earlier ``vseq`` of its VC has been released, and
+takes any free lane. The first word of a frame with nothing missing ahead of it
+leaves ``swi`` at most 17 cycles after its last word was taken on ``mrx``.
+Throughput is 8 words a cycle in each direction with all members UP, and 7 with
+one member DOWN.
+
+The switch core must drive the eight ``swi<i>_ready`` inputs alike, changing
+them in the same cycle. The ingress lanes then stall together and keep the
+order above. If the inputs differ, frames of one VC on different lanes can start
+out of order.
+
+A bank drops a frame that finds no descriptor or no room. One descriptor per VC
+and room for one 64-word frame are held back for the frame whose ``vseq`` is
+its VC's next expected number.
+
+The stamper stops stamping VC ``v`` while any retry buffer holds an
+unacknowledged frame of that VC whose ``vseq`` lies two quarters of the 14-bit
+space behind the next number to stamp, so that the numbers in use never span
+half the space.
+
+Top-level ports (``llr_port``)
+------------------------------
+
+``<i>`` is the member or lane number, 0 to 7. Widths are bits.
+
+==================  ===  =====  ==========================================================
+port                dir  width  meaning
+==================  ===  =====  ==========================================================
+``clk``             in   1      core clock, 960 ps
+``rst_n``           in   1      core reset, active low, asynchronous assert
+``pclk``            in   1      APB clock, 10 ns, asynchronous to ``clk``
+``presetn``         in   1      APB reset, active low
+``mrx<i>_valid``    in   1      receive lane from member PCS ``i``
+``mrx<i>_ready``    out  1
+``mrx<i>_data``     in   192
+``mrx<i>_sop``      in   1
+``mrx<i>_eop``      in   1
+``mrx<i>_bytes``    in   5
+``mrx<i>_link_up``  in   1      member ``i``'s link is up
+``mtx<i>_valid``    out  1      transmit lane to member PCS ``i``
+``mtx<i>_ready``    in   1
+``mtx<i>_data``     out  192
+``mtx<i>_sop``      out  1
+``mtx<i>_eop``      out  1
+``mtx<i>_bytes``    out  5
+``swe<i>_valid``    in   1      switch-egress lane ``i`` (frames to send, to member ``i``)
+``swe<i>_ready``    out  1
+``swe<i>_data``     in   192
+``swe<i>_sop``      in   1
+``swe<i>_eop``      in   1
+``swe<i>_bytes``    in   5
+``swi<i>_valid``    out  1      switch-ingress lane ``i`` (released frames)
+``swi<i>_ready``    in   1
+``swi<i>_data``     out  192
+``swi<i>_sop``      out  1
+``swi<i>_eop``      out  1
+``swi<i>_bytes``    out  5
+``apb_psel``        in   1      APB3 slave, on ``pclk``
+``apb_penable``     in   1
+``apb_pwrite``      in   1
+``apb_paddr``       in   12     byte address; bits 1:0 are ignored
+``apb_pwdata``      in   32
+``apb_prdata``      out  32
+``apb_pready``      out  1
+``apb_pslverr``     out  1
+``scan_en``         in   1      scan shift enable
+``test_mode``       in   1      bypasses the reset synchronizers
+``scan_in``         in   37     see the chain table below
+``scan_out``        out  37
+==================  ===  =====  ==========================================================
+
+Scan chains at the top are numbered as follows. In the RTL ``scan_out`` is 0.
+The chains are stitched after synthesis.
+
+========  =====================================
+chains    contents
+========  =====================================
+4i..4i+3  partition ``u_member<i>``, on ``clk``
+32..35    the top's own registers on ``clk``
+36        the top's own registers on ``pclk``
+========  =====================================
+
+Partition ports (``llr_member``)
+--------------------------------
+
+Every partition port is registered inside the partition, with no combinational
+path from an input to an output. ``rst_n`` of the partition is a synchronous
+reset that the top's reset pipeline drives.
+
+====================  ===  =============  =========================================================================================================
+port                  dir  width          meaning
+====================  ===  =============  =========================================================================================================
+``clk``               in   1              core clock
+``rst_n``             in   1              synchronous reset, active low
+``scan_en``           in   1
+``test_mode``         in   1
+``scan_in``           in   4
+``scan_out``          out  4
+``mrx_*``             --   --             as ``mrx<i>_*`` at the top, with ``link_up``
+``mtx_*``             --   --             as ``mtx<i>_*`` at the top
+``etx_valid``         in   1              frames to send, from egress slice ``i``
+``etx_ready``         out  1
+``etx_data``          in   192            the tag carries ``vc`` and the stamped ``vseq``
+``etx_sop``           in   1
+``etx_eop``           in   1
+``etx_bytes``         in   5
+``etx_bus``           in   1              the frame comes from the replay bus (valid with ``sop``)
+``etx_origin``        in   3              its failed member (with ``etx_bus``)
+``etx_oslot``         in   7              its slot in that member's retry buffer
+``etx_room``          out  1              a new frame may start: member not DOWN and room for a 64-word frame
+``etx_busok``         out  1              a replay-bus frame may start: member UP and room in its bus-frame table
+``etx_snext``         in   112            the stamper's next ``vseq`` of each VC, for SYNC payloads
+``rls_next``          in   14*NUM_VC      the release unit's next expected ``vseq`` of each VC
+``rls_gnt_valid``     in   1              start the frame named by ``rls_gnt_vc`` and ``rls_gnt_vseq``
+``rls_gnt_vc``        in   3
+``rls_gnt_vseq``      in   14
+``rls_hold``          in   1              freeze the release stream for one cycle (see below)
+``rls_resync``        in   1              one-cycle pulse: enter a port resync phase
+``rls_mask``          out  MASK_W*NUM_VC  bit ``16v+k``: this bank holds VC ``v``'s frame ``next + k``
+``rls_len``           out  12*NUM_VC      bits ``12v+5:12v`` and ``12v+11:12v+6``: words minus 1 of the first and second present frames of VC ``v``
+``rls_sync_valid``    out  1              one-cycle pulse: a SYNC was received
+``rls_sync_r``        out  1              its R bit
+``rls_sync_next``     out  112            its payload numbers
+``rls_up``            out  1              the member is UP
+``rls_live``          out  1              ``link_up`` is high and the member is not retired
+``rdat_valid``        out  1              released frames, no ready
+``rdat_data``         out  192
+``rdat_sop``          out  1
+``rdat_eop``          out  1
+``rdat_bytes``        out  5
+``rpl_valid``         out  1              failover frames to the replay bus
+``rpl_ready``         in   1
+``rpl_data``          out  192
+``rpl_sop``           out  1
+``rpl_eop``           out  1
+``rpl_bytes``         out  5
+``rpl_oslot``         out  7              the frame's slot in this buffer (valid with ``sop``)
+``rpl_ret_valid``     out  1              outcome of a bus frame that this member sent
+``rpl_ret_ready``     in   1
+``rpl_ret_nak``       out  1              0: acknowledged, 1: to be sent again
+``rpl_ret_member``    out  3              the failed member it came from
+``rpl_ret_oslot``     out  7
+``rpl_done_valid``    in   1              outcome of one of this member's bus frames
+``rpl_done_nak``      in   1
+``rpl_done_oslot``    in   7
+``rpl_free_valid``    out  1              a frame left the retry buffer
+``rpl_free_vc``       out  3
+``rpl_free_quarter``  out  2              bits 13:12 of its ``vseq``
+``rpl_down``          out  1              the member is DOWN
+``reg_req``           in   1              one-cycle register request from ``port_regs``
+``reg_write``         in   1
+``reg_addr``          in   4              word address within the member's block
+``reg_wdata``         in   32
+``reg_ack``           out  1              one-cycle reply, a fixed number of cycles after ``reg_req``
+``reg_rdata``         out  32
+``reg_retire``        in   1              the member is retired (``RETIRE`` bit ``i``)
+``reg_bist_start``    in   1              one-cycle pulse: start memory BIST
+``reg_bist_done``     out  1              BIST has finished since the last start (level)
+``reg_bist_fail``     out  7              per macro: bits 0-2 retry buffer RAMs, 3-5 bank RAMs, 6 descriptor register file
+====================  ===  =============  =========================================================================================================
+
+Release stream timing. A grant for a bank appears on ``rls_gnt_*`` in one
+cycle. The bank sends the frame on ``rdat`` a fixed number of cycles later
+(``RDAT_LAT``, given in the plan), one word a cycle without gaps, so that the
+crossbar needs no handshake. ``rls_hold`` freezes the bank's release pipeline:
+in a cycle where it is high, no word leaves on ``rdat`` and every stage of the
+grant-to-``rdat`` pipeline holds, so that the stream resumes unchanged.
+``rdat_valid`` is low during the held cycle. A bank starts at most one frame a
+cycle and only after its previous frame's last word has been scheduled.
+
+A grant names a frame whose bit is set in a mask that the bank sent. The mask
+and lengths of a cycle are computed against the ``rls_next`` value that the
+bank took in a fixed number of cycles earlier (``MASK_LAT``, given in the
+plan), so the release unit knows their base from its own history.
+
+Registers
+---------
+
+The APB slave answers every access, with wait states while the request crosses
+to ``clk``. Every register lives on ``clk``. While the core is in reset an
+access completes with ``pslverr`` high and reads 0. An access to an address
+with no register completes with ``pslverr`` high and reads 0. Writes to
+read-only fields are ignored. Counters are 16 bits, wrap, and are cleared by
+a core reset.
+
+Port registers
+~~~~~~~~~~~~~~
+
+========  ==================  ==============================================================  ===================================================================================================
+address   name                access                                                          contents
+========  ==================  ==============================================================  ===================================================================================================
+0x000     ``ID``              RO                                                              0x4C4C5201
+0x004     ``PORT_STATUS`` RO  7:0 member UP; 15:8 member DOWN; 16 resync phase; 17 BIST busy
+0x008     ``RETIRE``          RW                                                              7:0 member ``i`` is retired (taken DOWN); 0 after reset
+0x00C     ``BIST_CTRL``       RW                                                              write 1 to bit 0: start BIST in every partition; read: 0 busy, 1 done, 2 pass (done and no failure)
+0x010     ``BIST_FAIL0``      RO                                                              bits 7i+6:7i: ``reg_bist_fail`` of member ``i``, for ``i`` = 0 to 3
+0x014     ``BIST_FAIL1``      RO                                                              the same for members 4 to 7
+0x018     ``STAMP_STOP``      RO                                                              bit ``v``: stamping of VC ``v`` is stopped by the window rule
+0x020+4v  ``TX_VSEQ<v>``      RO                                                              13:0 the stamper's next ``vseq`` of VC ``v``
+0x040+4v  ``RX_VSEQ<v>``      RO                                                              13:0 the release unit's next expected ``vseq`` of VC ``v``
+========  ==================  ==============================================================  ===================================================================================================
+
+A write of ``BIST_CTRL`` while BIST is busy is ignored. BIST takes every macro
+from its function for its duration, so start it only with traffic stopped and
+every member DOWN (or retired). While BIST runs, a received frame is dropped,
+and no frame is released or sent.
+
+Member registers
+~~~~~~~~~~~~~~~~
+
+Member ``i``'s block starts at 0x100 + 0x40 * i.
+
+======  ==============  ======  =====================================================================================================
+offset  name            access  contents
+======  ==============  ======  =====================================================================================================
+0x00    ``STATE``       RO      1:0 state (0 DOWN, 1 SYNC, 2 UP); 2 ``link_up``; 3 timer gave up; 4 failover running; 5 loss recorded
+0x04    ``CONFIG``      RW      15:0 ``TIMEOUT`` in cycles (0x0400 after reset); 19:16 expiries before giving up (4 after reset)
+0x08    ``RX_FRAMES``   RO      DATA frames stored in the bank
+0x0C    ``RX_FCS_ERR``  RO      DATA frames with a bad FCS
+0x10    ``RX_TAG_ERR``  RO      frames with a bad tag CRC
+0x14    ``RX_NO_ROOM``  RO      DATA frames dropped for lack of a descriptor or room
+0x18    ``RX_LEN_ERR``  RO      DATA frames shorter than 3 or longer than 64 words
+0x1C    ``RX_DUP``      RO      duplicate DATA frames discarded
+0x20    ``TX_FRAMES``   RO      DATA frames sent for the first time
+0x24    ``TX_REPLAYS``  RO      DATA frames sent again (NAK or timer), bus frames excluded
+0x28    ``NAK_SENT``    RO      NAKs sent (repeats included)
+0x2C    ``NAK_RCVD``    RO      NAKs received
+0x30    ``TIMEOUTS``    RO      replay timer expiries
+======  ==============  ======  =====================================================================================================
+
+A timer give-up clears when the member next enters SYNC.
+
+Resets
+------
+
+=================  ======================================================================================================================================================================
+event              behaviour
+=================  ======================================================================================================================================================================
+``rst_n`` low      every buffer, counter and state on ``clk`` is cleared; ``mrx``, ``swe`` ``ready`` and ``mtx``, ``swi`` ``valid`` are low; APB accesses end with ``pslverr`` and read 0
+``rst_n`` rises    after the synchronizer and reset pipeline (plan), the lanes come out of reset together; members with ``link_up`` start SYNC with R set
+``presetn`` low    the APB slave and the core half of its handshake are reset; ``apb_pready`` is high and traffic on the lanes continues
+``presetn`` rises  the next APB access is served normally
+=================  ======================================================================================================================================================================
+
+An APB access started in the first ``pclk`` cycle after ``presetn`` rises, or
+in the first cycle after the core comes out of reset, completes normally. A
+core register write that was crossing when ``rst_n`` fell is lost.
