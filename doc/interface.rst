@@ -4,7 +4,7 @@ Moissanite-LLR interface
 Moissanite-LLR joins eight 200GbE member links into one 1.6 Tb/s port. This page
 gives what you can see at the ports and registers of the top level ``llr_port``
 and of the partition ``llr_member``, fully enough to build a testbench or a peer
-from it. The plan (``plan.rst``) gives the structure, sizes and timing budgets.
+from it. The plan of the block gives the structure, sizes and timing budgets.
 
 Parameters
 ----------
@@ -121,12 +121,17 @@ UP     sends DATA, MARK and CTRL frames
 =====  ==============================================================================================
 
 A member leaves DOWN for SYNC when its ``link_up`` input is high, it is not
-retired, and its retry buffer holds no frame of its own (any failover has
-finished). It enters UP when it has received a SYNC with SEEN set, and it has
+retired, its timer has not given up, and either its retry buffer holds no frame
+of its own (any failover has finished) or no other member is UP (input
+``rpl_peers_up`` of the partition is low). A timer give-up clears when
+``link_up`` is low or when no other member is UP. It enters UP when it has received a SYNC with SEEN set, and it has
 then sent at least one SYNC with SEEN set. Its first DATA or MARK frame after
 that has ``mseq`` 0, and it expects ``mseq`` 0 from the far end. A member goes
 DOWN when ``link_up`` falls, when it is retired, or when its replay timer gives
-up. A SYNC received while UP sends the member back to SYNC state.
+up. A SYNC with SEEN clear received while UP sends the member back to SYNC
+state, since the far end has restarted its side of the link. A SYNC with SEEN
+set received while UP is the far end's last SYNC of the exchange and is
+ignored.
 
 Each DATA and MARK frame takes the next ``mseq``. Every DATA, MARK and CTRL
 frame carries one message in ``msg_type``: a NAK while the receiver has a loss
@@ -146,18 +151,25 @@ record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
 1. A tag whose CRC fails records a loss of all VCs from ``rx_next``, and the
    frame is dropped.
 2. A CTRL frame delivers its message and nothing else.
-3. A DATA or MARK frame whose ``mseq`` is not ``rx_next`` is dropped. If its
-   ``mseq`` is ahead of ``rx_next``, a loss of all VCs from ``rx_next`` is
-   recorded. Its message is still delivered.
-4. Otherwise ``rx_next`` advances and the message is delivered. A MARK whose
-   ``from`` is at or before the recorded loss, and whose VC (or ALL) covers it,
+3. A MARK with ALL set, whose ``from`` is at or before the recorded loss and
+   whose ``mseq`` is not before ``rx_next``, clears the loss record and sets
+   ``rx_next`` to its ``mseq + 1``. Its message is delivered. The values that
+   it skips were numbers of frames that are now being sent again.
+4. Any other DATA or MARK frame whose ``mseq`` is not ``rx_next`` is dropped.
+   If its ``mseq`` is ahead of ``rx_next``, a loss of all VCs from ``rx_next``
+   is recorded. Its message is still delivered.
+5. Otherwise ``rx_next`` advances and the message is delivered. A MARK of one
+   VC whose ``from`` is at or before the recorded loss, for a loss of that VC,
    clears the loss record.
-5. A DATA frame of a VC covered by the loss record is dropped, since it will
+6. A DATA frame of a VC covered by the loss record is dropped, since it will
    be sent again.
-6. A DATA frame with a bad FCS or a length outside 3 to 64 words, or one that
-   finds no room in the bank, records a loss of its VC from its ``mseq``.
-7. A DATA frame whose ``vseq`` is before the VC's next expected number is a
-   duplicate: it is counted and discarded, and is not a loss.
+7. A DATA frame with a bad FCS or a length outside 3 to 64 words records a
+   loss of its VC from its ``mseq``.
+8. A DATA frame whose ``vseq`` is not ahead of its VC's next expected number
+   ``n`` by less than half the space, that is ``(vseq - n) mod 2^14`` is 8192
+   or more, is a duplicate: it is counted and discarded, and is not a loss.
+9. A DATA frame that finds no descriptor or room in the bank records a loss of
+   its VC from its ``mseq``.
 
 A second loss while one is recorded turns the record into a loss of all VCs
 from the earlier ``mseq``. A new loss record sends a NAK at once, and the NAK
@@ -173,13 +185,17 @@ written into the retry buffer and sent without waiting for the write.
 =====================  ==========================================================================================================================================================================================================================================
 event                  action
 =====================  ==========================================================================================================================================================================================================================================
-ACK of ``a``           every frame with ``mseq`` at or before ``a`` is freed; the replay timer restarts if ``a`` moved
+ACK of ``a``           every frame with ``mseq`` at or before ``a`` is freed, except frames waiting to be sent again; the replay timer restarts if ``a`` moved
 NAK from ``m``         frames at or before ``m - 1`` are freed; a MARK (``from`` = ``m``, the NAK's VC or ALL) is sent, then every frame in the buffer of that VC (or every frame) whose ``mseq`` is at or after ``m``, in buffer order, each with a new ``mseq``
 replay timer expires   the same as a NAK of all VCs from the oldest unacknowledged ``mseq``
 timer expires 4 times  the member gives up: it goes DOWN and its buffer fails over
 =====================  ==========================================================================================================================================================================================================================================
 
-The replay timer runs while the buffer holds an unacknowledged frame, and
+A frame chosen for a replay keeps its place in the buffer and is not freed
+until it has been sent again. An ACK then frees it by its new ``mseq``.
+
+The replay timer runs while the buffer holds an unacknowledged frame, or the
+member has bus frames waiting for their outcome, and
 expires after ``TIMEOUT`` cycles (register ``CONFIG``, 1024 after reset)
 without the ACK moving. A NAK that arrives while a replay is being sent starts
 a new replay after the current frame. New frames wait while 1024 or more
@@ -199,8 +215,8 @@ new DATA frame with its own ``mseq`` but keeps ``vc`` and ``vseq``. The frame
 stays in the failed member's buffer until the surviving member's ACK covers it;
 a NAK that covers it returns it to the failed member, which sends it over the
 bus again. The bus passes whole frames, round-robin among all failed members.
-A member that goes DOWN while it holds bus frames of another member returns
-them the same way.
+A member that goes DOWN or back to SYNC while it holds bus frames of another
+member returns them the same way.
 
 Port resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +225,8 @@ The SYNC payload carries the sender's next ``vseq`` for each VC, and R. After a
 core reset the port is in a resync phase, every member sends SYNC with R set,
 the stamper's and the release unit's numbers are all 0, and no frame is
 stamped. When the port receives a SYNC with R set while it is not in a resync
-phase, it enters one: every resequence bank and retry buffer is emptied, every
+phase, and with SEEN clear, it enters one: every resequence bank and retry
+buffer is emptied, every
 member that is UP goes to SYNC state, and no frame is stamped. In a resync phase
 the first SYNC received on any member sets the release unit's next expected
 number of every VC from its payload, and later SYNCs set nothing. The phase
@@ -343,7 +360,7 @@ port                  dir  width          meaning
 ``rls_mask``          out  MASK_W*NUM_VC  bit ``16v+k``: this bank holds VC ``v``'s frame ``next + k``
 ``rls_len``           out  12*NUM_VC      bits ``12v+5:12v`` and ``12v+11:12v+6``: words minus 1 of the first and second present frames of VC ``v``
 ``rls_sync_valid``    out  1              one-cycle pulse: a SYNC was received
-``rls_sync_r``        out  1              its R bit
+``rls_sync_r``        out  1              its R bit and not its SEEN bit
 ``rls_sync_next``     out  112            its payload numbers
 ``rls_up``            out  1              the member is UP
 ``rls_live``          out  1              ``link_up`` is high and the member is not retired
@@ -371,6 +388,7 @@ port                  dir  width          meaning
 ``rpl_free_vc``       out  3
 ``rpl_free_quarter``  out  2              bits 13:12 of its ``vseq``
 ``rpl_down``          out  1              the member is DOWN
+``rpl_peers_up``      in   1              another member is UP
 ``reg_req``           in   1              one-cycle register request from ``port_regs``
 ``reg_write``         in   1
 ``reg_addr``          in   4              word address within the member's block
@@ -410,19 +428,19 @@ a core reset.
 Port registers
 ~~~~~~~~~~~~~~
 
-========  ==================  ==============================================================  ===================================================================================================
-address   name                access                                                          contents
-========  ==================  ==============================================================  ===================================================================================================
-0x000     ``ID``              RO                                                              0x4C4C5201
-0x004     ``PORT_STATUS`` RO  7:0 member UP; 15:8 member DOWN; 16 resync phase; 17 BIST busy
-0x008     ``RETIRE``          RW                                                              7:0 member ``i`` is retired (taken DOWN); 0 after reset
-0x00C     ``BIST_CTRL``       RW                                                              write 1 to bit 0: start BIST in every partition; read: 0 busy, 1 done, 2 pass (done and no failure)
-0x010     ``BIST_FAIL0``      RO                                                              bits 7i+6:7i: ``reg_bist_fail`` of member ``i``, for ``i`` = 0 to 3
-0x014     ``BIST_FAIL1``      RO                                                              the same for members 4 to 7
-0x018     ``STAMP_STOP``      RO                                                              bit ``v``: stamping of VC ``v`` is stopped by the window rule
-0x020+4v  ``TX_VSEQ<v>``      RO                                                              13:0 the stamper's next ``vseq`` of VC ``v``
-0x040+4v  ``RX_VSEQ<v>``      RO                                                              13:0 the release unit's next expected ``vseq`` of VC ``v``
-========  ==================  ==============================================================  ===================================================================================================
+========  ===============  ======  ===================================================================================================
+address   name             access  contents
+========  ===============  ======  ===================================================================================================
+0x000     ``ID``           RO      0x4C4C5201
+0x004     ``PORT_STATUS``  RO      7:0 member UP; 15:8 member DOWN; 16 resync phase; 17 BIST busy
+0x008     ``RETIRE``       RW      7:0 member ``i`` is retired (taken DOWN); 0 after reset
+0x00C     ``BIST_CTRL``    RW      write 1 to bit 0: start BIST in every partition; read: 0 busy, 1 done, 2 pass (done and no failure)
+0x010     ``BIST_FAIL0``   RO      bits 7i+6:7i: ``reg_bist_fail`` of member ``i``, for ``i`` = 0 to 3
+0x014     ``BIST_FAIL1``   RO      the same for members 4 to 7
+0x018     ``STAMP_STOP``   RO      bit ``v``: stamping of VC ``v`` is stopped by the window rule
+0x020+4v  ``TX_VSEQ<v>``   RO      13:0 the stamper's next ``vseq`` of VC ``v``
+0x040+4v  ``RX_VSEQ<v>``   RO      13:0 the release unit's next expected ``vseq`` of VC ``v``
+========  ===============  ======  ===================================================================================================
 
 A write of ``BIST_CTRL`` while BIST is busy is ignored. BIST takes every macro
 from its function for its duration, so start it only with traffic stopped and

@@ -1,0 +1,174 @@
+Moissanite-LLR design review
+============================
+
+The plan was reviewed against the requirements before any design work by
+reviewers who had no part in it, who worked concrete cases through it step by
+step and reported only faults that they could show with a failing case. A
+second review of the corrected plan worked six more cases (S1 to S6), and
+each finding below was fixed in the plan or in "Moissanite-LLR interface", or
+is listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The far end sends VC ``v`` only on member ``v`` with minimum frames at
+       line rate. A bank that reports only its queue heads sees its next frame
+       at least 4 cycles after a release, so it delivers 3 words in 4 cycles
+       and ingress falls to 6 words a cycle.
+     - high
+     - Banks report a window mask per VC, and the release loop advances a VC
+       over several present frames in one cycle.
+     - ``release_pipe``, ``+test=vc_per_member``
+   * - R2
+     - With lanes bound to VCs, all traffic on VC 0 gives 1 word a cycle, and
+       three VC 0 frames that end in the same cycle leave at cycles 14, 17 and
+       20, past the 17-cycle limit.
+     - high
+     - A released frame takes any free lane. Frames of one VC start in
+       ``vseq`` order, and same-cycle starts are ordered by lane number.
+     - ``+test=one_vc``, ``+test=workload`` (latency figure)
+   * - R3
+     - Member 5's path is 5 cycles longer, so bank 2 releases a VC 1 frame
+       ahead of an older VC 0 frame, which costs 4 reads and 3 writes in 6
+       cycles. At line rate the bank never recovers and its queues overflow
+       with nothing lost. Mixed lengths do the same without skew.
+     - high
+     - A write-behind cache of the newest rows serves frames released soon
+       after arrival. The plan states the skew it covers (8 cycles) and that
+       a backlog drains only below line rate.
+     - ``+test=skew_mixed``
+   * - R4
+     - A member sends minimum frames on 8 VCs and receives 64-word frames.
+       With one per-VC ACK per received frame each VC is acknowledged once
+       every 512 cycles, and the 512-word retry buffer fills for any round
+       trip.
+     - high
+     - ACK is cumulative per member in ``mseq`` order, and NAK stays per VC.
+     - ``+test=asym_ack``
+   * - R5
+     - Frame ``vseq`` 100 is lost with member 0 and its replay lands in bank 1
+       behind ``vseq`` 101. A release unit that sees only queue heads never
+       finds it, and the VC stops for good.
+     - high
+     - The window compare of R1 finds a descriptor wherever it lies in a bank.
+     - ``llr_msgs``, ``+test=degraded``
+   * - R6
+     - Member 0 fails, then member 1 fails during its replay. The survivors'
+       buffers fill with frames the far end cannot take until a frame that sits
+       in buffer 1, and buffer 1 waits for the bus.
+     - high
+     - A bus frame stays in the failed member's buffer until the new member's
+       ACK is returned, so a failover needs no room elsewhere.
+     - ``llr_msgs``, ``+test=failover2``
+   * - R7
+     - A tag fails its CRC and no later frame of that VC follows, so nothing
+       NAKs it. A lost ACK keeps the oldest frame until the buffer fills. A
+       one-way link failure is never detected.
+     - high
+     - A replay timer per member, a cumulative ACK repeated while idle, and a
+       member declared DOWN when its replays make no progress.
+     - ``llr_msgs``, ``+test=errors``
+   * - R8
+     - After a core reset of the near end it restarts ``vseq`` at 0 while the
+       far end expects 5,000, so frames are dropped as duplicates or a VC
+       hangs.
+     - high
+     - SYNC frames after a core reset carry each VC's next ``vseq`` and the R
+       bit, and the far end enters a port resync phase.
+     - ``llr_msgs``, ``+test=resets``
+   * - R9
+     - Two banks each hold an oldest frame that waits on a frame needing the
+       other bank's held-back space, which a ring does not free while its
+       oldest frame stays, so both VCs are NAKed for ever.
+     - high
+     - Banks store frames in pages from a free list, and a frame in the
+       held-back space takes a page of its own.
+     - ``llr_msgs`` (deadlock with full banks), ``+test=failover2``
+   * - R10
+     - A 64-word VC 0 frame on lane 0 holds back 3-word VC 0 frames on lane 1.
+       Bank 1 receives 22 of them before the long frame ends, and with eight
+       descriptors per VC the ninth is dropped with nothing lost.
+     - high
+     - One pool of 64 descriptors shared by all VCs, with one held back per VC.
+     - ``+test=long_short``
+   * - R11
+     - A lone 3-word frame on an idle link leaves its third word in the write
+       assembly register, since the macro has no write mask, and the release
+       reads a stale row.
+     - medium
+     - The write-behind cache includes the partly filled row.
+     - ``+test=long_short`` (lone frames on an idle link)
+   * - M7
+     - An M7 power strap between two reserved tracks can be at most one track
+       (0.032 um) wide, so M7 cannot spread current as a normal grid layer.
+     - note
+     - The grid spreads current on a dense M8 and uses M7 only for vias
+       between M6 and M8.
+     - IR-drop sign-off at both levels with bumps as the only sources, and the
+       reserved-track check on the final GDS
+   * - S1
+     - Member 0's ACKs are all corrupted while its link stays up, and the
+       other seven members keep sending minimum frames of VC 0. After about
+       3,500 cycles an unacknowledged frame of VC 0 is more than half the
+       number space old, and its replay is taken as a new frame.
+     - high
+     - The stamper stops stamping a VC while a retry buffer holds a frame of it
+       two quarters behind the next number (the window rule). The reference
+       model shows that the rule still lets a frame sit exactly half the space
+       behind, and a change to the duplicate test is proposed in
+       "Moissanite-LLR plan" (Reference model).
+     - ``llr_msgs``, ``+test=errors`` (ACKs withheld, ``STAMP_STOP``)
+   * - S2
+     - A NAK is lost. A later cumulative ACK either frees the lost frame or
+       never advances past it.
+     - high
+     - Each replay starts with a MARK frame naming the first ``mseq`` and the
+       VCs it covers, and the receiver holds its ACK below a lost frame until
+       a MARK covers it. The reference model shows that a MARK after a loss
+       of all VCs is dropped for its ``mseq``, and a change is proposed in
+       "Moissanite-LLR plan" (Reference model).
+     - ``llr_msgs``, ``+test=errors`` (lost NAK and MARK)
+   * - S3
+     - After a core reset, SYNC frames reach the eight members of the far end
+       at different times, so the far end discards new frames or admits old
+       ones.
+     - high
+     - The first SYNC with R set starts one port resync phase, every UP member
+       goes back to SYNC and drops data until its own exchange is done, and
+       only the first SYNC of the phase sets the release numbers. The
+       reference model shows two faults left in this rule, listed in
+       "Moissanite-LLR plan" (Reference model).
+     - ``llr_msgs``, ``+test=resets`` (SYNCs skewed across members)
+   * - S4
+     - A failover deadlocks when the missing frame queues behind frames that
+       wait for it: new frames wait on ``etx`` for retry room and block the
+       bus replay, or two members have failed and one holds the bus.
+     - high
+     - A new frame starts on ``etx`` only when the retry buffer has room for a
+       64-word frame (``etx_room``), bus frames need no room (``etx_busok``),
+       and the bus passes whole frames round-robin among all failed members.
+     - ``llr_msgs``, ``+test=failover2``
+   * - S5
+     - With no skew and no error, lane 0 alternates 64-word frames of VCs A
+       and B and lanes 1 to 7 alternate 3-word frames of A and B. The bank
+       needs 3.5 row accesses in 3 cycles and falls behind.
+     - high
+     - Not built in this version, and listed as open. The proposed fix rebuilds
+       the preamble from the descriptor and stores the rest in 128-bit units
+       across three separately addressed macros.
+     - ``+test=skew_mixed`` runs the pattern and prints what it measures,
+       with no limit
+   * - S6
+     - The switch core stalls one switch-ingress lane, and a later frame of a
+       VC starts on another lane before an earlier one.
+     - medium
+     - The switch core must drive the eight ``swi`` ready inputs alike, and
+       the ingress slices advance in step.
+     - ``release_pipe`` (hold), ``+test=backpressure``
