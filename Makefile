@@ -1,0 +1,104 @@
+# Moissanite-LLR implementation
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/platform.mk
+
+LEVEL ?= llr_member
+BUILD ?= build
+include flow/$(LEVEL).mk
+
+# Run settings
+export THREADS ?= 4
+export DESIGN := $(LEVEL)
+export OUT_DIR := $(BUILD)/$(LEVEL)
+export CLOCK_PS := 960
+OUT := $(OUT_DIR)
+LOGS := $(OUT)/logs
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
+
+# Design sources and constraints
+DESIGN_JSON := $(if $(filter llr_port,$(LEVEL)),design.json,designs/$(LEVEL).json)
+export RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export BLACK_BOXES
+export FUNC_SDC := constraints/$(LEVEL).func.sdc
+
+# Views of the hardened partition, for the top
+MEMBER_OUT := $(BUILD)/llr_member
+export BLOCK_LEFS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/llr_member.lef)
+export BLOCK_SLOW_LIBS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/llr_member_slow.lib)
+export BLOCK_FAST_LIBS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/llr_member_fast.lib)
+export BLOCK_TYPICAL_LIBS :=
+
+.PHONY: all synth scan floorplan pdn global place abstract member port clean-level ci
+all: place
+
+synth: $(OUT)/1_synth.v
+scan: $(OUT)/2_scan.odb
+floorplan: $(OUT)/3_floorplan.odb
+pdn: $(OUT)/4_pdn.odb
+global: $(OUT)/6_global.odb
+place: $(OUT)/7_place.odb
+abstract: $(OUT)/$(LEVEL).lef
+
+# Synthesis
+$(OUT)/1_synth.v: flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON) flow/platform.mk
+	@mkdir -p $(LOGS)
+	yosys -c flow/synth.tcl -l $(LOGS)/1_synth.log >/dev/null
+	@tail -n 40 $(OUT)/synth_stat.txt
+
+# Scan flip-flops
+$(OUT)/2_scan.odb: $(OUT)/1_synth.v flow/scan_replace.py flow/design_db.py $(BLOCK_LEFS)
+	INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/scan_replace.py 2>&1 | tee $(LOGS)/2_scan.log
+
+# Floorplan, pins, tracks and taps
+$(OUT)/3_floorplan.odb: $(OUT)/2_scan.odb $(FLOORPLAN_SCRIPT) flow/pins.py flow/design_db.py flow/$(LEVEL).mk
+	INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(LOGS)/3_floorplan.log
+
+# Bump map and sign-off feed points
+$(OUT)/bumps.csv: $(OUT)/3_floorplan.odb flow/bump_map.py
+	INPUT=$< BUMP_MAP=$@ BUMP_SOURCES=$(OUT)/$(LEVEL).bumps.toml $(OPENROAD_PYTHON) flow/bump_map.py 2>&1 | tee $(LOGS)/3_bumps.log
+
+# Power grid
+$(OUT)/4_pdn.odb: $(OUT)/3_floorplan.odb $(GRID_SCRIPT) flow/load.tcl $(GRID_INPUTS)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) $(GRID_SCRIPT) 2>&1 | tee $(LOGS)/4_pdn.log
+
+# Global placement
+$(OUT)/5_global.odb: $(OUT)/4_pdn.odb flow/global_place.tcl flow/load.tcl $(FUNC_SDC)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global.log
+
+# Scan chains by location, then the stage checks
+$(OUT)/6_global.odb: $(OUT)/5_global.odb flow/scan_stitch.py flow/check_global.tcl flow/design_db.py
+	INPUT=$< OUTPUT=$@.tmp $(OPENROAD_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/6_stitch.log
+	INPUT=$@.tmp $(OPENROAD) flow/check_global.tcl 2>&1 | tee $(LOGS)/6_check.log
+	mv $@.tmp $@
+
+# Repair and detailed placement
+$(OUT)/7_place.odb: $(OUT)/6_global.odb flow/detail_place.tcl flow/load.tcl $(FUNC_SDC)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/7_place.log
+
+# Abstract and timing models of the placed partition
+$(OUT)/$(LEVEL).lef: $(OUT)/7_place.odb flow/abstract.tcl flow/load.tcl $(FUNC_SDC)
+	INPUT=$< CORNER=slow $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_slow.log
+	INPUT=$< CORNER=fast $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_fast.log
+
+ifneq ($(LEVEL),llr_member)
+$(MEMBER_OUT)/llr_member.lef:
+	$(MAKE) LEVEL=llr_member abstract
+endif
+
+# Both levels
+member:
+	$(MAKE) LEVEL=llr_member place abstract
+port: member
+	$(MAKE) LEVEL=llr_port place
+
+clean-level:
+	rm -rf $(OUT)
+
+# Continuous integration
+ci:
+	flow/ci.sh

@@ -1,0 +1,79 @@
+{
+  "top": "llr_member",
+  "files": [
+    "rtl/llr_pkg.sv",
+    "rtl/ack_nak.sv",
+    "rtl/bus_table.sv",
+    "rtl/clock_gate.sv",
+    "rtl/mem_bist.sv",
+    "rtl/member_regs.sv",
+    "rtl/regfile_64x64.sv",
+    "rtl/reseq_bank.sv",
+    "rtl/reseq_window.sv",
+    "rtl/retry_buffer.sv",
+    "rtl/rx_lane.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/tx_lane.sv",
+    "rtl/llr_member.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "llr_tb",
+    "files": [
+      "rtl/apb_slave.sv",
+      "rtl/crossbar.sv",
+      "rtl/egress_slice.sv",
+      "rtl/ingress_slice.sv",
+      "rtl/port_regs.sv",
+      "rtl/release_unit.sv",
+      "rtl/replay_bus.sv",
+      "rtl/reset_ctrl.sv",
+      "rtl/reset_sync.sv",
+      "rtl/spine_fifo.sv",
+      "rtl/spine_queue.sv",
+      "rtl/stamper.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/llr_port.sv",
+      "tb/llr_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_member0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/llr_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/llr_member.mk",
+    "sdc": [
+      "constraints/llr_member.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 0.96
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,100 @@
+# Partition floorplan
+
+import math
+import os
+
+import odb
+
+from design_db import open_design, save, um
+from pins import place_pins
+
+tech, design = open_design()
+block = design.getBlock()
+margin = float(os.environ["CORE_MARGIN"])
+channel = float(os.environ["MACRO_CHANNEL"])
+
+
+def snap(value, grid):
+    return math.ceil(round(value / grid, 6)) * grid
+
+
+def size(inst):
+    box = inst.getMaster()
+    return box.getWidth() / 1000, box.getHeight() / 1000
+
+
+# Find the memories by master
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+rams = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x128"]
+regfiles = [inst for inst in macros if inst.getMaster().getName() == "fakeregfile_64x64"]
+assert len(rams) == 6 and len(regfiles) == 1, f"expected 6 RAMs and 1 register file, found {len(rams)} and {len(regfiles)}"
+
+# Order the retry buffer west of the resequence bank, under their spine pins
+rams.sort(key=lambda inst: (0 if "u_retry" in inst.getName() else 1, inst.getName()))
+ram_width, ram_height = size(rams[0])
+regfile_width, regfile_height = size(regfiles[0])
+
+# Lay out the RAM row in pairs with their pins facing, west to east
+offsets, x = [], 0.0
+for pair in range(3):
+    offsets.append((x, "MY"))
+    x = snap(x + ram_width + channel, 0.054)
+    offsets.append((x, "R0"))
+    x = snap(x + ram_width + 0.216, 0.054)
+
+# Size the core from the cell area at the target utilization
+cell_area = sum(w * h for w, h in (size(inst) for inst in block.getInsts() if not inst.getMaster().isBlock()))
+macro_area = sum(w * h for w, h in map(size, macros))
+core_width = snap(x, 0.432)
+core_height = snap((cell_area + macro_area) / (float(os.environ["UTILIZATION"]) * core_width), 2.16)
+die_width, die_height = core_width + 2 * margin, core_height + 2 * margin
+print(f"Cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
+print(f"Die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
+
+# Make the die, rows and tracks
+design.evalTclString(
+    f"initialize_floorplan -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"
+    f" -core_area {{{margin} {margin} {margin + core_width:.3f} {margin + core_height:.3f}}}"
+    f" -site {os.environ['SITE']}")
+design.evalTclString(f"source {os.environ['TRACKS_TCL']}")
+
+
+def place(inst, x, y, orient):
+    inst.setOrient(orient)
+    inst.setLocation(um(block, x), um(block, y))
+    inst.setPlacementStatus("FIRM")
+    print(f"Placed {inst.getName()} at {x:.3f} {y:.3f} {orient}")
+
+
+# Place the RAM row across the middle
+# A macro's y stays on a multiple of 2.16 um, so that its M4 pins lie on tracks and its edges on rows.
+south_band = (core_height - ram_height - regfile_height) * float(os.environ["SOUTH_BAND_SHARE"])
+ram_y = margin + snap(south_band, 2.16)
+for inst, (offset, orient) in zip(rams, offsets):
+    place(inst, margin + offset, ram_y, orient)
+
+# Keep logic out of the pin channels in global placement
+# The blockage is soft, so that legalization can still put the memories' hold buffers there.
+for pair in range(3):
+    west = margin + offsets[2 * pair][0] + ram_width
+    east = margin + offsets[2 * pair + 1][0]
+    blockage = odb.dbBlockage_create(block, um(block, west), um(block, ram_y), um(block, east), um(block, ram_y + ram_height))
+    blockage.setSoft()
+
+# Place the register file in the north band, flush with the core's top edge, under the release pins
+regfile_x = snap(margin + 0.6 * core_width, 0.054)
+regfile_y = margin + math.floor((core_height - regfile_height) / 2.16) * 2.16
+place(regfiles[0], regfile_x, regfile_y, "R0")
+
+# Place pins: member lanes south, spine and controls north
+pin_layers = os.environ["PIN_LAYERS"].split()
+place_pins(block, "BOTTOM", ["mrx_*", "mtx_*"], pin_layers)
+place_pins(block, "TOP", ["etx_*", "rpl_*", "clk", "rst_n", "scan_*", "test_mode", "rls_*", "rdat_*", "reg_*"], pin_layers)
+unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins() and bterm.getSigType() == "SIGNAL"]
+assert not unplaced, f"ports left without a pin: {unplaced[:5]}"
+
+# Insert tap and end cells
+design.evalTclString(
+    f"tapcell -distance 25 -tapcell_master {os.environ['TAP_CELL']} -endcap_master {os.environ['TAP_CELL']}"
+    " -halo_width_x 2 -halo_width_y 2")
+save(design)

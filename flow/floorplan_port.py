@@ -1,0 +1,98 @@
+# Top-level floorplan
+
+import math
+import os
+import re
+
+import odb
+
+from design_db import open_design, save, um
+from pins import draw_pin, place_pins
+
+tech, design = open_design()
+block = design.getBlock()
+margin = float(os.environ["CORE_MARGIN"])
+
+
+def snap(value, grid):
+    return math.floor(round(value / grid, 6)) * grid
+
+
+# Find the partitions in member order
+members = [inst for inst in block.getInsts() if inst.getMaster().getName() == "llr_member"]
+members.sort(key=lambda inst: int(re.search(r"(\d+)$", inst.getName()).group(1)))
+assert [inst.getName() for inst in members] == [f"u_member{i}" for i in range(8)], "expected u_member0 to u_member7"
+width = members[0].getMaster().getWidth() / 1000
+height = members[0].getMaster().getHeight() / 1000
+
+# Size the die: one row of partitions under the spine
+# A partition's origin stays on a multiple of 0.432 um, so that its pins and rows line up with the top's tracks and sites.
+pitch = snap(width + float(os.environ["PARTITION_CHANNEL"]), 0.432)
+row_width = 7 * pitch + width
+die_width = snap(row_width + 2 * float(os.environ["SIDE_MARGIN"]), 0.432)
+die_height = snap(margin + height + float(os.environ["SPINE_HEIGHT"]) + margin, 2.16)
+print(f"Partitions {width:.3f} x {height:.3f} um, channels {pitch - width:.3f} um")
+print(f"Die {die_width:.3f} x {die_height:.3f} um")
+
+# Make the die, rows and tracks
+design.evalTclString(
+    f"initialize_floorplan -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"
+    f" -core_area {{{margin} {margin} {die_width - margin:.3f} {die_height - margin:.3f}}}"
+    f" -site {os.environ['SITE']}")
+design.evalTclString(f"source {os.environ['TRACKS_TCL']}")
+
+# Remove the reserved M7 tracks, every third one counted from the die's west edge
+# The chip's buses use tracks k with k mod 3 = 0, so the router is given only tracks 1 and 2 of each three.
+m7 = tech.getDB().getTech().findLayer("M7")
+grid = block.findTrackGrid(m7)
+origin, count, step = grid.getGridPatternX(0)
+y_patterns = [grid.getGridPatternY(index) for index in range(grid.getNumGridPatternsY())]
+odb.dbTrackGrid_destroy(grid)
+grid = odb.dbTrackGrid_create(block, m7)
+for first in (1, 2):
+    grid.addGridPatternX(origin + first * step, (count - first + 2) // 3, 3 * step)
+for pattern in y_patterns:
+    grid.addGridPatternY(*pattern)
+print(f"Kept {len(grid.getGridX())} of {count} M7 tracks")
+
+# Place the partitions along the south edge of the core
+x0 = snap((die_width - row_width) / 2, 0.432)
+for index, inst in enumerate(members):
+    inst.setOrient("R0")
+    inst.setLocation(um(block, x0 + index * pitch), um(block, margin))
+    inst.setPlacementStatus("FIRM")
+    print(f"Placed {inst.getName()} at {x0 + index * pitch:.3f} {margin:.3f}")
+
+# Place member pins straight below the partition's own, in member order
+for index, inst in enumerate(members):
+    for iterm in inst.getITerms():
+        name = iterm.getMTerm().getName()
+        if not re.match(r"(mrx|mtx)_", name):
+            continue
+        port = re.sub(r"^(mrx|mtx)_", lambda found: f"{found.group(1)}{index}_", name)
+        shape = iterm.getMTerm().getMPins()[0].getGeometry()[0]
+        x = inst.getLocation()[0] + (shape.xMin() + shape.xMax()) // 2
+        draw_pin(block, port, "BOTTOM", shape.getTechLayer(), x)
+print("Placed member pins under their partitions")
+
+# Place switch lanes above their partition, in lane order, and the core clock at the north centre
+pin_layers = os.environ["PIN_LAYERS"].split()
+for index, inst in enumerate(members):
+    x = inst.getLocation()[0] / 1000
+    place_pins(block, "TOP", [f"swe{index}_*", f"swi{index}_*"], pin_layers, start=x + 1, end=x + width - 1)
+centre = die_width / 2
+place_pins(block, "TOP", ["clk"], pin_layers, start=centre - 1, end=centre + 1)
+
+# Place APB, scan, resets and pclk on the west edge of the spine
+spine_bottom = margin + height + 2
+place_pins(block, "LEFT", ["pclk", "presetn", "apb_*", "rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"],
+           ["M4", "M6"], start=spine_bottom, end=die_height - 2)
+
+unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins() and bterm.getSigType() == "SIGNAL"]
+assert not unplaced, f"ports left without a pin: {unplaced[:5]}"
+
+# Insert tap and end cells
+design.evalTclString(
+    f"tapcell -distance 25 -tapcell_master {os.environ['TAP_CELL']} -endcap_master {os.environ['TAP_CELL']}"
+    " -halo_width_x 2 -halo_width_y 2")
+save(design)

@@ -1,0 +1,60 @@
+# Synthesis of one level
+
+yosys -import
+set top $::env(DESIGN)
+set out $::env(OUT_DIR)
+
+# Read cells and memories as black boxes
+foreach lib [concat $::env(SLOW_LIBS) $::env(MEMORY_LIBS)] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# Read the RTL
+set slang_args [list --top $top -D SYNTHESIS --ignore-assertions]
+foreach module $::env(BLACK_BOXES) {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+
+# Elaborate and optimize, with parallel-prefix carries in place of the kit's adder cells
+hierarchy -check -top $top
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# Keep register names for equivalence
+splitnets
+yosys rename -wire t:\$_*DFF*
+opt_clean -purge
+
+# Map flip-flops
+set dont_use {}
+foreach pattern $::env(SYNTH_DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
+opt
+
+# Map logic for delay
+setundef -zero
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx4_ASAP7_75t_L"
+puts $file "set_load 3.9"
+close $file
+set libs {}
+foreach lib $::env(SLOW_LIBS) {
+  lappend libs -liberty $lib
+}
+abc -D $::env(CLOCK_PS) -constr $constraints {*}$libs {*}$dont_use
+splitnets
+opt_clean -purge
+
+# Tie constants
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+opt_clean -purge
+
+# Report and write
+tee -o $out/synth_check.txt check -assert -mapped
+tee -o $out/synth_stat.txt stat {*}$libs
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
