@@ -13,10 +13,10 @@ Parameters
 name                 value  meaning
 ===================  =====  ====================================================================================================
 ``NUM_VC``           8      virtual channels tracked (the design accepts 4 to 8)
-``WINDOW``           8      frames of one VC that the release unit can start in one cycle, counted from the next expected number
+``WINDOW``           8      the most that one VC's next expected number moves in ``MASK_LAT`` cycles (the release unit starts at most 4 frames a cycle)
 ``MASK_W``           16     window bits that a bank reports per VC
 ``RING_WORDS``       512    words in one retry buffer (256 rows of two words)
-``RING_FRAMES``      128    frames in one retry buffer
+``RING_FRAMES``      64     frames in one retry buffer
 ``BANK_DESC``        64     descriptors in one resequence bank
 ===================  =====  ====================================================================================================
 
@@ -130,8 +130,10 @@ that has ``mseq`` 0, and it expects ``mseq`` 0 from the far end. A member goes
 DOWN when ``link_up`` falls, when it is retired, or when its replay timer gives
 up. A SYNC with SEEN clear received while UP sends the member back to SYNC
 state, since the far end has restarted its side of the link. A SYNC with SEEN
-set received while UP is the far end's last SYNC of the exchange and is
-ignored.
+set received while UP is answered with one SYNC with SEEN set, because the far
+end may have lost every SYNC that would take it UP. Once a DATA, MARK or CTRL
+frame has been received since the member entered UP, the far end is known to be
+UP and such a SYNC is ignored.
 
 Each DATA and MARK frame takes the next ``mseq``. Every DATA, MARK and CTRL
 frame carries one message in ``msg_type``: a NAK while the receiver has a loss
@@ -171,8 +173,12 @@ record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
 9. A DATA frame that finds no descriptor or room in the bank records a loss of
    its VC from its ``mseq``.
 
+A message is delivered as soon as the first word of its frame has been checked,
+without waiting for the end of the frame, so that an ACK behind a long frame
+is not delayed by it.
+
 A second loss while one is recorded turns the record into a loss of all VCs
-from the earlier ``mseq``. A new loss record sends a NAK at once, and the NAK
+from the earlier ``mseq``. A loss record that is created or widened sends a NAK at once, and the NAK
 is sent again every 256 cycles while the loss stays recorded.
 
 Transmitter
@@ -334,7 +340,6 @@ port                  dir  width          meaning
 ``clk``               in   1              core clock
 ``rst_n``             in   1              synchronous reset, active low
 ``scan_en``           in   1
-``test_mode``         in   1
 ``scan_in``           in   4
 ``scan_out``          out  4
 ``mrx_*``             --   --             as ``mrx<i>_*`` at the top, with ``link_up``
@@ -480,7 +485,7 @@ event              behaviour
 =================  ======================================================================================================================================================================
 ``rst_n`` low      every buffer, counter and state on ``clk`` is cleared; ``mrx``, ``swe`` ``ready`` and ``mtx``, ``swi`` ``valid`` are low; APB accesses end with ``pslverr`` and read 0
 ``rst_n`` rises    after the synchronizer and reset pipeline (plan), the lanes come out of reset together; members with ``link_up`` start SYNC with R set
-``presetn`` low    the APB slave and the core half of its handshake are reset; ``apb_pready`` is high and traffic on the lanes continues
+``presetn`` low    the APB slave and the core half of its handshake are reset; an access completes with ``pslverr`` after one wait state, and traffic on the lanes continues
 ``presetn`` rises  the next APB access is served normally
 =================  ======================================================================================================================================================================
 

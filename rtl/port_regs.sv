@@ -1,0 +1,208 @@
+// Port register block
+
+module port_regs
+  import llr_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     creq_valid,
+  input  logic                     creq_write,
+  input  logic [11:0]              creq_addr,
+  input  logic [31:0]              creq_wdata,
+  output logic                     cresp_valid,
+  output logic [31:0]              cresp_rdata,
+  output logic                     cresp_err,
+  output logic [NUM_MEMBERS-1:0]   reg_req,
+  output logic                     reg_write,
+  output logic [3:0]               reg_addr,
+  output logic [31:0]              reg_wdata,
+  input  logic [NUM_MEMBERS-1:0]   reg_ack,
+  input  logic [32*NUM_MEMBERS-1:0] reg_rdata,
+  output logic [NUM_MEMBERS-1:0]   retire,
+  output logic                     bist_start,
+  input  logic [NUM_MEMBERS-1:0]   bist_done,
+  input  logic [7*NUM_MEMBERS-1:0] bist_fail,
+  input  logic [NUM_MEMBERS-1:0]   member_up,
+  input  logic [NUM_MEMBERS-1:0]   member_down,
+  input  logic                     resync_phase,
+  input  logic [NUM_VC-1:0]        stamp_stop,
+  input  logic [VSEQ_W*NUM_VC-1:0] tx_vseq,
+  input  logic [VSEQ_W*NUM_VC-1:0] rx_vseq
+);
+
+  localparam logic [31:0] PORT_ID = 32'h4C4C_5201;
+  localparam logic [5:0] WORD_ID = 6'h00;
+  localparam logic [5:0] WORD_PORT_STATUS = 6'h01;
+  localparam logic [5:0] WORD_RETIRE = 6'h02;
+  localparam logic [5:0] WORD_BIST_CTRL = 6'h03;
+  localparam logic [5:0] WORD_BIST_FAIL0 = 6'h04;
+  localparam logic [5:0] WORD_BIST_FAIL1 = 6'h05;
+  localparam logic [5:0] WORD_STAMP_STOP = 6'h06;
+  localparam logic [2:0] GROUP_TX_VSEQ = 3'd1;
+  localparam logic [2:0] GROUP_RX_VSEQ = 3'd2;
+  localparam logic [3:0] MEMBER_LAST_WORD = 4'd12;
+
+  logic                   local_hit;
+  logic                   member_hit;
+  logic [5:0]             word;
+  logic                   word_ok;
+  logic [2:0]             member_index;
+  logic                   member_word_ok;
+  logic                   bist_request;
+
+  logic                   local_pending;
+  logic                   local_err;
+  logic [5:0]             local_word;
+
+  logic                   bist_busy;
+  logic                   bist_armed;
+  logic                   bist_finished;
+  logic                   bist_pass;
+
+  logic [VSEQ_W-1:0]      tx_vseq_word [8];
+  logic [VSEQ_W-1:0]      rx_vseq_word [8];
+  logic [31:0]            read_value;
+  logic [31:0]            member_rdata;
+
+  // decode the address
+  assign local_hit = creq_addr[11:8] == 4'h0;
+  assign member_hit = (creq_addr[11:8] == 4'h1) || (creq_addr[11:8] == 4'h2);
+  assign word = creq_addr[7:2];
+  assign member_index = {creq_addr[9], creq_addr[7:6]};
+  assign member_word_ok = creq_addr[5:2] <= MEMBER_LAST_WORD;
+
+  always_comb begin
+    word_ok = word <= WORD_STAMP_STOP;
+    if ((word[5:3] == GROUP_TX_VSEQ) || (word[5:3] == GROUP_RX_VSEQ)) begin
+      word_ok = 4'(word[2:0]) < 4'(NUM_VC);
+    end
+  end
+
+  // forward member accesses
+  assign reg_write = creq_write;
+  assign reg_addr = creq_addr[5:2];
+  assign reg_wdata = creq_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_req <= '0;
+    end else begin
+      reg_req <= '0;
+      if (creq_valid && member_hit && member_word_ok) begin
+        reg_req[member_index] <= 1'b1;
+      end
+    end
+  end
+
+  // accept local accesses and errors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_pending <= 1'b0;
+      local_err <= 1'b0;
+    end else begin
+      local_pending <= creq_valid && !(member_hit && member_word_ok);
+      local_err <= !(local_hit && word_ok);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    local_word <= word;
+  end
+
+  // write the retire mask
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire <= '0;
+    end else if (creq_valid && creq_write && local_hit && (word == WORD_RETIRE)) begin
+      retire <= creq_wdata[NUM_MEMBERS-1:0];
+    end
+  end
+
+  // run BIST in every partition
+  assign bist_request = creq_valid && creq_write && local_hit && (word == WORD_BIST_CTRL) && creq_wdata[0] && !bist_busy;
+
+  // The done levels of the partitions still show the previous run for a few
+  // cycles after the start, so wait for all of them to fall before waiting
+  // for all of them to rise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_start <= 1'b0;
+      bist_busy <= 1'b0;
+      bist_armed <= 1'b0;
+      bist_finished <= 1'b0;
+    end else begin
+      bist_start <= bist_request;
+      if (bist_request) begin
+        bist_busy <= 1'b1;
+        bist_armed <= 1'b0;
+        bist_finished <= 1'b0;
+      end else if (bist_busy && !bist_armed) begin
+        bist_armed <= bist_done == '0;
+      end else if (bist_busy && (bist_done == '1)) begin
+        bist_busy <= 1'b0;
+        bist_finished <= 1'b1;
+      end
+    end
+  end
+
+  assign bist_pass = bist_finished && (bist_fail == '0);
+
+  // read the local registers
+  for (genvar v = 0; v < 8; v++) begin : g_vseq
+    if (v < NUM_VC) begin : g_used
+      assign tx_vseq_word[v] = tx_vseq[VSEQ_W*v +: VSEQ_W];
+      assign rx_vseq_word[v] = rx_vseq[VSEQ_W*v +: VSEQ_W];
+    end else begin : g_unused
+      assign tx_vseq_word[v] = '0;
+      assign rx_vseq_word[v] = '0;
+    end
+  end
+
+  always_comb begin
+    read_value = 32'd0;
+    case (local_word)
+      WORD_ID: read_value = PORT_ID;
+      WORD_PORT_STATUS: read_value[17:0] = {bist_busy, resync_phase, member_down, member_up};
+      WORD_RETIRE: read_value[NUM_MEMBERS-1:0] = retire;
+      WORD_BIST_CTRL: read_value[2:0] = {bist_pass, bist_finished, bist_busy};
+      WORD_BIST_FAIL0: read_value[27:0] = bist_fail[27:0];
+      WORD_BIST_FAIL1: read_value[27:0] = bist_fail[55:28];
+      WORD_STAMP_STOP: read_value[NUM_VC-1:0] = stamp_stop;
+      default: begin
+        if (local_word[5:3] == GROUP_TX_VSEQ) begin
+          read_value[VSEQ_W-1:0] = tx_vseq_word[local_word[2:0]];
+        end else if (local_word[5:3] == GROUP_RX_VSEQ) begin
+          read_value[VSEQ_W-1:0] = rx_vseq_word[local_word[2:0]];
+        end
+      end
+    endcase
+  end
+
+  // merge the member replies
+  always_comb begin
+    member_rdata = 32'd0;
+    for (int i = 0; i < NUM_MEMBERS; i++) begin
+      member_rdata = member_rdata | reg_rdata[32*i +: 32];
+    end
+  end
+
+  // respond to the APB slave
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cresp_valid <= 1'b0;
+      cresp_err <= 1'b0;
+    end else begin
+      cresp_valid <= local_pending || (reg_ack != '0);
+      cresp_err <= local_pending && local_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_pending) begin
+      cresp_rdata <= local_err ? 32'd0 : read_value;
+    end else begin
+      cresp_rdata <= member_rdata;
+    end
+  end
+
+endmodule

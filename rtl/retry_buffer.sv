@@ -1,0 +1,903 @@
+// Member retry buffer
+
+module retry_buffer
+  import llr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 bist_active,
+
+  // link control
+  input  logic [1:0]           link_state,
+  input  logic                 resync,
+  input  logic [MSEQ_W-1:0]    ack_mseq,
+  input  logic                 mseq_room,
+  input  logic                 replay_valid,
+  input  logic                 replay_all,
+  input  logic [VC_W-1:0]      replay_vc,
+  input  logic [MSEQ_W-1:0]    replay_from,
+  output logic                 ring_empty,
+
+  // admission
+  output logic                 etx_room,
+  output logic                 etx_busok,
+  input  logic                 etx_new_taken,
+  input  logic                 etx_bus_taken,
+
+  // new frames from the transmit lane
+  input  logic                 wr_valid,
+  input  logic [WORD_W-1:0]    wr_data,
+  input  logic                 wr_sop,
+  input  logic                 wr_eop,
+  input  logic [BYTES_W-1:0]   wr_bytes,
+  input  logic                 wr_sent,
+  input  logic [MSEQ_W-1:0]    wr_mseq,
+
+  // replays to the transmit lane
+  output logic                 replay_busy,
+  output logic                 rd_valid,
+  input  logic                 rd_ready,
+  output logic [WORD_W-1:0]    rd_data,
+  output logic                 rd_eop,
+  output logic [BYTES_W-1:0]   rd_bytes,
+  output logic                 rd_mark,
+  output logic [SLOT_W-1:0]    rd_slot,
+  input  logic                 stamp_valid,
+  input  logic [SLOT_W-1:0]    stamp_slot,
+  input  logic [MSEQ_W-1:0]    stamp_mseq,
+
+  // bus frames sent by this member
+  input  logic                 bus_valid,
+  input  logic [2:0]           bus_origin,
+  input  logic [SLOT_W-1:0]    bus_oslot,
+  input  logic [VC_W-1:0]      bus_vc,
+  input  logic [MSEQ_W-1:0]    bus_mseq,
+
+  // replay bus
+  output logic                 rpl_valid,
+  input  logic                 rpl_ready,
+  output logic [WORD_W-1:0]    rpl_data,
+  output logic                 rpl_sop,
+  output logic                 rpl_eop,
+  output logic [BYTES_W-1:0]   rpl_bytes,
+  output logic [SLOT_W-1:0]    rpl_oslot,
+  output logic                 rpl_ret_valid,
+  input  logic                 rpl_ret_ready,
+  output logic                 rpl_ret_nak,
+  output logic [2:0]           rpl_ret_member,
+  output logic [SLOT_W-1:0]    rpl_ret_oslot,
+  input  logic                 rpl_done_valid,
+  input  logic                 rpl_done_nak,
+  input  logic [SLOT_W-1:0]    rpl_done_oslot,
+  output logic                 rpl_free_valid,
+  output logic [VC_W-1:0]      rpl_free_vc,
+  output logic [1:0]           rpl_free_quarter,
+
+  // memory BIST
+  input  logic                 bist_sel,
+  input  logic                 bist_ram_ce,
+  input  logic                 bist_ram_we,
+  input  logic [7:0]           bist_ram_addr,
+  input  logic [127:0]         bist_ram_wdata,
+  output logic [383:0]         bist_ram_rdata
+);
+
+  localparam int SLOTS = 64;
+  localparam int INDEX_W = 6;
+  localparam int PTR_W = 7;
+  localparam int ADDR_W = 9;
+  localparam int ROW_W = 8;
+  localparam int CLAIM_W = 11;
+  localparam int ROOM_LIMIT = 512 - MAX_WORDS;
+  localparam int INFO_W = VC_W + 2 + BYTES_W + LEN_W;
+  localparam int REC_W = MSEQ_W + INFO_W;
+
+  logic                 is_up;
+  logic                 is_down;
+  logic [1:0]           last_state;
+  logic                 flush;
+
+  // write side
+  logic [ADDR_W-1:0]    wr_addr;
+  logic [6:0]           frame_words;
+  logic [6:0]           word_count;
+  logic                 open;
+  logic [INDEX_W-1:0]   open_slot;
+  logic [VC_W-1:0]      open_vc;
+  logic [1:0]           open_quarter;
+  logic [MSEQ_W-1:0]    open_mseq;
+  logic [INDEX_W-1:0]   close_slot;
+  logic                 alloc;
+  logic                 close;
+  logic [WORD_W-1:0]    asm_data;
+  logic [ROW_W-1:0]     asm_row;
+  logic                 asm_valid;
+  logic                 asm_load;
+
+  // frame records: mseq, vc, quarter, bytes, len
+  logic [REC_W-1:0]     meta [SLOTS];
+  logic [REC_W-1:0]     close_rec;
+  logic [REC_W-1:0]     stamp_rec;
+  logic [REC_W-1:0]     rec_wdata;
+  logic [SLOTS-1:0]     meta_sent;
+  logic [SLOTS-1:0]     meta_fo_sent;
+  logic [SLOTS-1:0]     meta_done;
+
+  // record read port, head on phase 0 and walker on phase 1
+  logic                 phase;
+  logic [INDEX_W-1:0]   read_slot;
+  logic                 read_closed;
+  logic                 rq_valid;
+  logic                 rq_closed;
+  logic                 rq_stale;
+  logic [MSEQ_W-1:0]    rq_mseq;
+  logic [INFO_W-1:0]    rq_info;
+  logic [LEN_W-1:0]     rq_len;
+  logic [VC_W-1:0]      rq_vc;
+  logic [1:0]           rq_quarter;
+  logic                 rq_sent;
+  logic                 rq_fo_sent;
+  logic                 rq_done;
+  logic                 walk_merge;
+
+  // ring pointers and freeing
+  logic [PTR_W-1:0]     head_ptr;
+  logic [PTR_W-1:0]     alloc_ptr;
+  logic [ADDR_W-1:0]    head_addr;
+  logic [ADDR_W-1:0]    head_addr_next;
+  logic [PTR_W-1:0]     slot_count_next;
+  logic [PTR_W-1:0]     discard_left;
+  logic                 head_read;
+  logic                 head_sent;
+  logic                 head_queued;
+  logic                 free;
+  logic [6:0]           free_words;
+  logic [CLAIM_W-1:0]   claimed_words;
+  logic [CLAIM_W-1:0]   claimed_words_next;
+  logic [PTR_W-1:0]     claimed_slots;
+  logic [PTR_W-1:0]     claimed_slots_next;
+
+  // walker
+  logic                 walk_active;
+  logic [PTR_W-1:0]     walk_ptr;
+  logic [ADDR_W-1:0]    walk_addr;
+  logic                 walk_filter;
+  logic                 walk_all;
+  logic [VC_W-1:0]      walk_vc;
+  logic [MSEQ_W-1:0]    walk_from;
+  logic                 walk_read;
+  logic                 walk_hold;
+  logic                 walk_eval;
+  logic                 walk_wants;
+  logic                 walk_send;
+  logic                 walk_step;
+  logic                 walk_start;
+  logic                 walk_bumped;
+  logic                 request_pending;
+  logic                 request_all;
+  logic [VC_W-1:0]      request_vc;
+  logic [MSEQ_W-1:0]    request_from;
+
+  // frame queued for reading
+  logic                 desc_valid;
+  logic                 desc_mark;
+  logic [INDEX_W-1:0]   desc_slot;
+  logic [ADDR_W-1:0]    desc_addr;
+  logic [INFO_W-1:0]    desc_info;
+  logic [15:0]          desc_mark_fields;
+
+  // row reader
+  logic                 iss_active;
+  logic                 iss_mark;
+  logic [INDEX_W-1:0]   iss_slot;
+  logic [ADDR_W-1:0]    iss_word;
+  logic [6:0]           iss_left;
+  logic                 iss_first;
+  logic [INFO_W-1:0]    iss_info;
+  logic [15:0]          iss_mark_fields;
+  logic                 iss_take;
+  logic                 issue;
+  logic                 iss_two;
+  logic                 iss_last;
+  logic                 credit_ok;
+
+  logic                 pend_valid;
+  logic                 pend_mark;
+  logic                 pend_lo;
+  logic                 pend_hi;
+  logic                 pend_sop;
+  logic                 pend_eop;
+  logic                 pend_bypass;
+  logic [INDEX_W-1:0]   pend_slot;
+  logic [INFO_W-1:0]    pend_info;
+  logic [15:0]          pend_mark_fields;
+
+  // row queue
+  logic [2*WORD_W-1:0]  ram_rdata;
+  logic [2*WORD_W-1:0]  ram_wdata;
+  logic                 ram_ce;
+  logic                 ram_we;
+  logic [ROW_W-1:0]     ram_addr;
+  logic                 ram_write;
+  logic                 ram_read;
+  logic [WORD_W-1:0]    cap_lo;
+  logic [WORD_W-1:0]    cap_hi;
+  logic [1:0]           queue_count;
+  logic                 queue_wr;
+  logic                 queue_rd;
+  logic [WORD_W-1:0]    entry_lo [2];
+  logic [WORD_W-1:0]    entry_hi [2];
+  logic [1:0]           entry_lo_valid;
+  logic [1:0]           entry_hi_valid;
+  logic [1:0]           entry_sop;
+  logic [1:0]           entry_eop;
+  logic [1:0]           entry_mark;
+  logic [INDEX_W-1:0]   entry_slot [2];
+  logic [INFO_W-1:0]    entry_info [2];
+  logic                 lo_taken;
+  logic                 cur_lo;
+  logic                 cur_last;
+  logic [WORD_W-1:0]    cur_word;
+  logic                 cur_sop;
+  logic                 cur_eop;
+
+  // output word, shared by the local replay and the replay bus
+  logic                 out_valid;
+  logic                 out_rpl;
+  logic [WORD_W-1:0]    out_data;
+  logic                 out_sop;
+  logic                 out_eop;
+  logic                 out_mark;
+  logic [INDEX_W-1:0]   out_slot;
+  logic [INFO_W-1:0]    out_info;
+  logic                 out_free;
+  logic                 out_load;
+  logic                 pick_close;
+  logic                 pick_queue;
+  logic                 mark_taken;
+  logic                 rpl_open;
+  logic                 rpl_close_due;
+
+  // outcomes from the replay bus
+  logic                 done_valid;
+  logic                 done_nak;
+  logic [INDEX_W-1:0]   done_slot;
+
+  assign is_up = link_state == LINK_UP;
+  assign is_down = link_state == LINK_DOWN;
+
+  // Restart every read stream when the link state changes or the port resynchronizes.
+  assign flush = resync || link_state != last_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_state <= LINK_DOWN;
+      phase <= 1'b0;
+      done_valid <= 1'b0;
+      done_nak <= 1'b0;
+      done_slot <= '0;
+    end else begin
+      last_state <= link_state;
+      phase <= !phase;
+      done_valid <= rpl_done_valid;
+      done_nak <= rpl_done_nak;
+      done_slot <= rpl_done_oslot[INDEX_W-1:0];
+    end
+  end
+
+  // track the frame being written
+  assign alloc = wr_valid && wr_sop;
+  assign close = wr_valid && wr_eop;
+  assign word_count = wr_sop ? 7'd1 : frame_words + 1'b1;
+  assign close_slot = wr_sop ? alloc_ptr[INDEX_W-1:0] : open_slot;
+
+  // Write a row when its odd word arrives, and keep the even word until then.
+  assign ram_write = wr_valid && wr_addr[0];
+  assign asm_load = wr_valid && !wr_addr[0];
+  assign ram_wdata = {wr_data, asm_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+      frame_words <= '0;
+      open <= 1'b0;
+      open_slot <= '0;
+      asm_valid <= 1'b0;
+      asm_row <= '0;
+    end else if (wr_valid) begin
+      wr_addr <= wr_addr + 1'b1;
+      frame_words <= word_count;
+      if (alloc) begin
+        open_slot <= alloc_ptr[INDEX_W-1:0];
+      end
+      open <= !wr_eop;
+      asm_valid <= asm_load;
+      if (asm_load) begin
+        asm_row <= wr_addr[ADDR_W-1:1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      open_vc <= wr_data[TAG_VC_LO +: VC_W];
+      open_quarter <= wr_data[TAG_VSEQ_LO + VSEQ_W - 2 +: 2];
+      open_mseq <= wr_mseq;
+    end
+  end
+
+  logic asm_clk;
+
+  clock_gate u_asm_gate (
+    .clk     (clk),
+    .en      (asm_load),
+    .test_en (scan_en),
+    .gclk    (asm_clk)
+  );
+
+  always_ff @(posedge asm_clk) begin
+    asm_data <= wr_data;
+  end
+
+  // Write a whole record when a frame closes or is stamped again. The transmit lane never starts a
+  // replay in a cycle in which it writes the ring, so the two writes never meet.
+  always_comb begin
+    close_rec[REC_W-1 -: MSEQ_W] = wr_sop ? wr_mseq : open_mseq;
+    close_rec[INFO_W-1 -: VC_W] = wr_sop ? wr_data[TAG_VC_LO +: VC_W] : open_vc;
+    close_rec[LEN_W + BYTES_W +: 2] = wr_sop ? wr_data[TAG_VSEQ_LO + VSEQ_W - 2 +: 2] : open_quarter;
+    close_rec[LEN_W +: BYTES_W] = wr_bytes;
+    close_rec[LEN_W-1:0] = LEN_W'(word_count - 1'b1);
+  end
+
+  assign stamp_rec = {stamp_mseq, out_info};
+  assign rec_wdata = close ? close_rec : stamp_rec;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : record
+    logic rec_clk;
+
+    clock_gate u_rec_gate (
+      .clk     (clk),
+      .en      ((close && close_slot == s) || (stamp_valid && stamp_slot[INDEX_W-1:0] == s)),
+      .test_en (scan_en),
+      .gclk    (rec_clk)
+    );
+
+    always_ff @(posedge rec_clk) begin
+      meta[s] <= rec_wdata;
+    end
+  end
+
+  // update record flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_sent <= '0;
+      meta_fo_sent <= '0;
+      meta_done <= '0;
+    end else begin
+      if (!is_up) begin
+        meta_sent <= '0;
+      end else begin
+        if (alloc) begin
+          meta_sent[alloc_ptr[INDEX_W-1:0]] <= wr_sent;
+        end
+        if (walk_send) begin
+          meta_sent[walk_ptr[INDEX_W-1:0]] <= 1'b0;
+        end
+        if (stamp_valid) begin
+          meta_sent[stamp_slot[INDEX_W-1:0]] <= 1'b1;
+        end
+      end
+
+      if (!is_down) begin
+        meta_fo_sent <= '0;
+      end else begin
+        if (alloc) begin
+          meta_fo_sent[alloc_ptr[INDEX_W-1:0]] <= 1'b0;
+        end
+        if (walk_send) begin
+          meta_fo_sent[walk_ptr[INDEX_W-1:0]] <= 1'b1;
+        end
+        if (done_valid && done_nak) begin
+          meta_fo_sent[done_slot] <= 1'b0;
+        end
+      end
+
+      if (alloc) begin
+        meta_done[alloc_ptr[INDEX_W-1:0]] <= 1'b0;
+      end
+      if (done_valid && !done_nak && is_down) begin
+        meta_done[done_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // read records
+  assign head_read = !phase && head_ptr != alloc_ptr;
+  assign walk_read = phase && walk_active && !walk_hold && walk_ptr != alloc_ptr;
+  assign read_slot = phase ? walk_ptr[INDEX_W-1:0] : head_ptr[INDEX_W-1:0];
+  assign read_closed = !(open && read_slot == open_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 1'b0;
+    end else begin
+      rq_valid <= (head_read || walk_read) && !(walk_read && walk_bumped) && !flush;
+    end
+  end
+
+  // Mark a read that met a stamp of the same slot, since it returns the old number.
+  always_ff @(posedge clk) begin
+    rq_closed <= read_closed;
+    rq_stale <= stamp_valid && stamp_slot[INDEX_W-1:0] == read_slot;
+    {rq_mseq, rq_info} <= meta[read_slot];
+    rq_sent <= meta_sent[read_slot];
+    rq_fo_sent <= meta_fo_sent[read_slot];
+    rq_done <= meta_done[read_slot];
+  end
+
+  assign rq_vc = rq_info[INFO_W-1 -: VC_W];
+  assign rq_quarter = rq_info[LEN_W + BYTES_W +: 2];
+  assign rq_len = rq_info[LEN_W-1:0];
+
+  // Keep a frame that a replay still has to send, even when the ACK covers its old number, because the
+  // far end may have skipped that number when it took the MARK.
+  assign head_sent = meta_sent[head_ptr[INDEX_W-1:0]];
+  assign head_queued = walk_active && walk_filter && walk_ptr == head_ptr
+                       && (walk_all || rq_vc == walk_vc) && !mseq_before(rq_mseq, walk_from);
+
+  // Free the head frame: discarded, done over the bus, or covered by the cumulative ACK.
+  assign free = phase && rq_valid && rq_closed
+                && (discard_left != '0
+                    || (is_down && rq_done)
+                    || (is_up && head_sent && !rq_stale && !head_queued && !mseq_before(ack_mseq, rq_mseq)));
+  assign free_words = 7'(rq_len) + 1'b1;
+  assign head_addr_next = head_addr + ADDR_W'(free_words);
+  assign walk_bumped = free && walk_ptr == head_ptr;
+  assign slot_count_next = alloc_ptr + alloc - head_ptr - free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ptr <= '0;
+      alloc_ptr <= '0;
+      head_addr <= '0;
+      discard_left <= '0;
+      rpl_free_valid <= 1'b0;
+      rpl_free_vc <= '0;
+      rpl_free_quarter <= '0;
+    end else begin
+      if (alloc) begin
+        alloc_ptr <= alloc_ptr + 1'b1;
+      end
+      if (free) begin
+        head_ptr <= head_ptr + 1'b1;
+        head_addr <= head_addr_next;
+      end
+      if (resync) begin
+        discard_left <= slot_count_next;
+      end else if (free && discard_left != '0) begin
+        discard_left <= discard_left - 1'b1;
+      end
+      rpl_free_valid <= free;
+      if (free) begin
+        rpl_free_vc <= rq_vc;
+        rpl_free_quarter <= rq_quarter;
+      end
+    end
+  end
+
+  // Claim room for a 64-word frame when its first word is taken, and return the unused part at its end.
+  assign claimed_words_next = claimed_words
+                              + (etx_new_taken ? CLAIM_W'(MAX_WORDS) : '0)
+                              - (close ? CLAIM_W'(MAX_WORDS) - CLAIM_W'(word_count) : '0)
+                              - (free ? CLAIM_W'(free_words) : '0);
+  assign claimed_slots_next = claimed_slots + etx_new_taken - free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed_words <= '0;
+      claimed_slots <= '0;
+      etx_room <= 1'b0;
+      ring_empty <= 1'b1;
+    end else begin
+      claimed_words <= claimed_words_next;
+      claimed_slots <= claimed_slots_next;
+      etx_room <= !is_down && !bist_active && mseq_room
+                  && claimed_words_next <= CLAIM_W'(ROOM_LIMIT)
+                  && claimed_slots_next < PTR_W'(SLOTS);
+      ring_empty <= claimed_slots_next == '0;
+    end
+  end
+
+  // decide walker steps
+  assign walk_hold = discard_left != '0;
+  assign walk_start = !phase && is_up && request_pending && !desc_valid && !flush;
+  // Widen a restarted replay to cover what the interrupted one had still to send.
+  assign walk_merge = walk_active && walk_filter;
+
+  assign walk_eval = !phase && walk_active && !walk_start && !flush && rq_valid && rq_closed && !rq_stale;
+
+  // Send a frame not yet sent in this UP period, a frame named by the replay, or a failover frame.
+  always_comb begin
+    if (is_up) begin
+      walk_wants = !rq_sent || (walk_filter && (walk_all || rq_vc == walk_vc) && !mseq_before(rq_mseq, walk_from));
+    end else begin
+      walk_wants = !rq_fo_sent && !rq_done;
+    end
+  end
+
+  assign walk_send = walk_eval && walk_wants && !desc_valid;
+  assign walk_step = walk_eval && (!walk_wants || !desc_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b1;
+      walk_ptr <= '0;
+      walk_addr <= '0;
+      walk_filter <= 1'b0;
+      walk_all <= 1'b0;
+      walk_vc <= '0;
+      walk_from <= '0;
+      request_pending <= 1'b0;
+      request_all <= 1'b0;
+      request_vc <= '0;
+      request_from <= '0;
+    end else begin
+      if (flush) begin
+        request_pending <= 1'b0;
+      end else if (replay_valid && is_up) begin
+        request_pending <= 1'b1;
+        request_all <= replay_all;
+        request_vc <= replay_vc;
+        request_from <= replay_from;
+      end else if (walk_start) begin
+        request_pending <= 1'b0;
+      end
+
+      if (flush) begin
+        walk_active <= is_up || is_down;
+        walk_ptr <= head_ptr;
+        walk_addr <= head_addr;
+        walk_filter <= 1'b0;
+      end else if (walk_start) begin
+        walk_active <= 1'b1;
+        walk_ptr <= head_ptr;
+        walk_addr <= head_addr;
+        walk_filter <= 1'b1;
+        walk_all <= request_all || (walk_merge && (walk_all || walk_vc != request_vc));
+        walk_vc <= request_vc;
+        walk_from <= walk_merge && mseq_before(walk_from, request_from) ? walk_from : request_from;
+      end else if (walk_bumped) begin
+        walk_ptr <= walk_ptr + 1'b1;
+        walk_addr <= head_addr_next;
+      end else if (walk_step) begin
+        walk_ptr <= walk_ptr + 1'b1;
+        walk_addr <= walk_addr + ADDR_W'(rq_len) + 1'b1;
+      end else if (!phase && walk_active && !walk_hold && walk_ptr == alloc_ptr) begin
+        // Wrap around during failover until every frame is done, and stop a local replay at the end.
+        if (is_down) begin
+          walk_ptr <= head_ptr;
+          walk_addr <= head_addr;
+        end else begin
+          walk_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // queue one frame for reading
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+      desc_mark <= 1'b0;
+    end else if (flush) begin
+      desc_valid <= 1'b0;
+    end else if (walk_start) begin
+      desc_valid <= 1'b1;
+      desc_mark <= 1'b1;
+    end else if (walk_send) begin
+      desc_valid <= 1'b1;
+      desc_mark <= 1'b0;
+    end else if (iss_take) begin
+      desc_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      desc_mark_fields <= {request_vc, request_all, request_from};
+    end
+    if (walk_send) begin
+      desc_slot <= walk_ptr[INDEX_W-1:0];
+      desc_addr <= walk_addr;
+      desc_info <= rq_info;
+    end
+  end
+
+  // issue row reads
+  assign iss_take = desc_valid && !iss_active && !flush;
+  assign credit_ok = 2'(queue_count) + 2'(pend_valid) < 2'd2;
+  assign issue = iss_active && credit_ok && !flush && !bist_active && (iss_mark || !ram_write);
+  assign iss_two = !iss_word[0] && iss_left >= 7'd2;
+  assign iss_last = iss_left <= (iss_two ? 7'd2 : 7'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_active <= 1'b0;
+    end else if (flush) begin
+      iss_active <= 1'b0;
+    end else if (iss_take) begin
+      iss_active <= 1'b1;
+    end else if (issue && (iss_mark || iss_last)) begin
+      iss_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (iss_take) begin
+      iss_mark <= desc_mark;
+      iss_slot <= desc_slot;
+      iss_word <= desc_addr;
+      iss_left <= 7'(desc_info[LEN_W-1:0]) + 1'b1;
+      iss_first <= 1'b1;
+      iss_info <= desc_info;
+      iss_mark_fields <= desc_mark_fields;
+    end else if (issue) begin
+      iss_word <= iss_word + (iss_two ? ADDR_W'(2) : ADDR_W'(1));
+      iss_left <= iss_left - (iss_two ? 7'd2 : 7'd1);
+      iss_first <= 1'b0;
+    end
+  end
+
+  assign ram_read = issue && !iss_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+    end else begin
+      pend_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      pend_mark <= iss_mark;
+      pend_lo <= iss_mark || !iss_word[0];
+      pend_hi <= !iss_mark && (iss_word[0] || iss_two);
+      pend_sop <= iss_first || iss_mark;
+      pend_eop <= iss_last || iss_mark;
+      pend_bypass <= asm_valid && asm_row == iss_word[ADDR_W-1:1];
+      pend_slot <= iss_slot;
+      pend_info <= iss_info;
+      pend_mark_fields <= iss_mark_fields;
+    end
+  end
+
+  // drive ring macros
+  assign ram_ce = ram_write || ram_read;
+  assign ram_we = ram_write;
+  assign ram_addr = ram_write ? wr_addr[ADDR_W-1:1] : iss_word[ADDR_W-1:1];
+
+  for (genvar k = 0; k < 3; k++) begin : ram
+    sram_256x128 u_sram (
+      .clk        (clk),
+      .ce         (ram_ce),
+      .we         (ram_we),
+      .addr       (ram_addr),
+      .wdata      (ram_wdata[128*k +: 128]),
+      .rdata      (ram_rdata[128*k +: 128]),
+      .bist_sel   (bist_sel),
+      .bist_ce    (bist_ram_ce),
+      .bist_we    (bist_ram_we),
+      .bist_addr  (bist_ram_addr),
+      .bist_wdata (bist_ram_wdata)
+    );
+  end
+
+  assign bist_ram_rdata = ram_rdata;
+
+  // Take the even word from the assembly register when its row has not been written yet.
+  always_comb begin
+    cap_lo = pend_bypass ? asm_data : ram_rdata[WORD_W-1:0];
+    if (pend_mark) begin
+      cap_lo = '0;
+      cap_lo[MARK_FROM_LO +: 16] = pend_mark_fields;
+    end
+    cap_hi = ram_rdata[2*WORD_W-1:WORD_W];
+  end
+
+  // queue returned rows
+  logic queue_wr_ptr;
+  logic queue_rd_ptr;
+
+  assign queue_wr = pend_valid && !flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_wr_ptr <= 1'b0;
+      queue_rd_ptr <= 1'b0;
+      lo_taken <= 1'b0;
+    end else if (flush) begin
+      queue_count <= '0;
+      queue_wr_ptr <= 1'b0;
+      queue_rd_ptr <= 1'b0;
+      lo_taken <= 1'b0;
+    end else begin
+      queue_count <= queue_count + queue_wr - queue_rd;
+      if (queue_wr) begin
+        queue_wr_ptr <= !queue_wr_ptr;
+      end
+      if (queue_rd) begin
+        queue_rd_ptr <= !queue_rd_ptr;
+        lo_taken <= 1'b0;
+      end else if (pick_queue) begin
+        lo_taken <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (queue_wr && queue_wr_ptr == e),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [WORD_W-1:0]  lo;
+    logic [WORD_W-1:0]  hi;
+    logic               lo_valid;
+    logic               hi_valid;
+    logic               sop;
+    logic               eop;
+    logic               mark;
+    logic [INDEX_W-1:0] slot;
+    logic [INFO_W-1:0]  info;
+
+    always_ff @(posedge entry_clk) begin
+      lo <= cap_lo;
+      hi <= cap_hi;
+      lo_valid <= pend_lo;
+      hi_valid <= pend_hi;
+      sop <= pend_sop;
+      eop <= pend_eop;
+      mark <= pend_mark;
+      slot <= pend_slot;
+      info <= pend_info;
+    end
+
+    assign entry_lo[e] = lo;
+    assign entry_hi[e] = hi;
+    assign entry_lo_valid[e] = lo_valid;
+    assign entry_hi_valid[e] = hi_valid;
+    assign entry_sop[e] = sop;
+    assign entry_eop[e] = eop;
+    assign entry_mark[e] = mark;
+    assign entry_slot[e] = slot;
+    assign entry_info[e] = info;
+  end
+
+  // unpack words
+  assign cur_lo = entry_lo_valid[queue_rd_ptr] && !lo_taken;
+  assign cur_last = !cur_lo || !entry_hi_valid[queue_rd_ptr];
+  assign cur_word = cur_lo ? entry_lo[queue_rd_ptr] : entry_hi[queue_rd_ptr];
+  assign cur_sop = entry_sop[queue_rd_ptr] && (cur_lo || !entry_lo_valid[queue_rd_ptr]);
+  assign cur_eop = entry_eop[queue_rd_ptr] && cur_last;
+
+  // Close a failover frame cut short by a flush with one more word, since the bus carries whole frames.
+  assign out_free = !out_valid || (out_rpl ? rpl_ready : (rd_valid && rd_ready));
+  assign pick_close = out_free && rpl_close_due;
+  assign pick_queue = out_free && !rpl_close_due && queue_count != '0 && !flush && (is_up || is_down);
+  assign out_load = pick_close || pick_queue;
+  assign queue_rd = pick_queue && cur_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_rpl <= 1'b0;
+      rpl_open <= 1'b0;
+      rpl_close_due <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= 1'b1;
+        out_rpl <= pick_close || is_down;
+      end else if (out_free || (flush && !out_rpl)) begin
+        out_valid <= 1'b0;
+      end
+
+      if (pick_close) begin
+        rpl_open <= 1'b0;
+        rpl_close_due <= 1'b0;
+      end else begin
+        if (flush && rpl_open) begin
+          rpl_close_due <= 1'b1;
+        end
+        if (pick_queue && is_down) begin
+          rpl_open <= !cur_eop;
+        end
+      end
+    end
+  end
+
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (pick_close) begin
+      out_data <= '0;
+      out_sop <= 1'b0;
+      out_eop <= 1'b1;
+      out_mark <= 1'b0;
+      out_info <= '0;
+    end else begin
+      out_data <= cur_word;
+      out_sop <= cur_sop;
+      out_eop <= cur_eop;
+      out_mark <= entry_mark[queue_rd_ptr];
+      out_info <= entry_info[queue_rd_ptr];
+    end
+    out_slot <= entry_slot[queue_rd_ptr];
+  end
+
+  // drive the local replay
+  assign rd_valid = out_valid && !out_rpl && is_up && !flush;
+  assign rd_data = out_data;
+  assign rd_eop = out_eop;
+  assign rd_bytes = out_info[LEN_W +: BYTES_W];
+  assign rd_mark = out_mark;
+  assign rd_slot = SLOT_W'(out_slot);
+  assign mark_taken = rd_valid && rd_ready && out_mark;
+
+  // drive the replay bus
+  assign rpl_valid = out_valid && out_rpl;
+  assign rpl_data = out_data;
+  assign rpl_sop = out_sop;
+  assign rpl_eop = out_eop;
+  assign rpl_bytes = out_info[LEN_W +: BYTES_W];
+  assign rpl_oslot = SLOT_W'(out_slot);
+
+  // flag replay activity
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_busy <= 1'b0;
+    end else begin
+      replay_busy <= is_up && (walk_active || request_pending || replay_valid || desc_valid || iss_active
+                               || pend_valid || queue_count != '0 || (out_valid && !out_rpl));
+    end
+  end
+
+  // track bus frames
+  bus_table u_bus (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .link_state     (link_state),
+    .resync         (resync),
+    .ack_mseq       (ack_mseq),
+    .mark_valid     (mark_taken),
+    .mark_all       (out_data[MARK_ALL_BIT]),
+    .mark_vc        (out_data[MARK_VC_LO +: VC_W]),
+    .etx_bus_taken  (etx_bus_taken),
+    .record_valid   (bus_valid),
+    .record_origin  (bus_origin),
+    .record_oslot   (bus_oslot),
+    .record_vc      (bus_vc),
+    .record_mseq    (bus_mseq),
+    .etx_busok      (etx_busok),
+    .rpl_ret_valid  (rpl_ret_valid),
+    .rpl_ret_ready  (rpl_ret_ready),
+    .rpl_ret_nak    (rpl_ret_nak),
+    .rpl_ret_member (rpl_ret_member),
+    .rpl_ret_oslot  (rpl_ret_oslot)
+  );
+
+endmodule

@@ -1,0 +1,444 @@
+// Member transmit lane
+
+module tx_lane
+  import llr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 bist_active,
+
+  // frames to send
+  input  logic                 etx_valid,
+  output logic                 etx_ready,
+  input  logic [WORD_W-1:0]    etx_data,
+  input  logic                 etx_sop,
+  input  logic                 etx_eop,
+  input  logic [BYTES_W-1:0]   etx_bytes,
+  input  logic                 etx_bus,
+  input  logic [2:0]           etx_origin,
+  input  logic [SLOT_W-1:0]    etx_oslot,
+  input  logic [111:0]         etx_snext,
+
+  // member transmit lane
+  output logic                 mtx_valid,
+  input  logic                 mtx_ready,
+  output logic [WORD_W-1:0]    mtx_data,
+  output logic                 mtx_sop,
+  output logic                 mtx_eop,
+  output logic [BYTES_W-1:0]   mtx_bytes,
+
+  // link control
+  input  logic [1:0]           link_state,
+  input  logic [1:0]           msg_type,
+  input  logic [MSEQ_W-1:0]    msg_mseq,
+  input  logic [VC_W-1:0]      msg_vc,
+  input  logic                 ctrl_due,
+  input  logic                 sync_due,
+  input  logic                 sync_r,
+  input  logic                 sync_seen,
+  output logic                 msg_taken,
+  output logic                 sync_taken,
+  output logic [MSEQ_W-1:0]    tx_next_mseq,
+
+  // retry buffer
+  input  logic                 replay_busy,
+  input  logic                 rd_valid,
+  output logic                 rd_ready,
+  input  logic [WORD_W-1:0]    rd_data,
+  input  logic                 rd_eop,
+  input  logic [BYTES_W-1:0]   rd_bytes,
+  input  logic                 rd_mark,
+  input  logic [SLOT_W-1:0]    rd_slot,
+  output logic                 stamp_valid,
+  output logic [SLOT_W-1:0]    stamp_slot,
+  output logic [MSEQ_W-1:0]    stamp_mseq,
+  output logic                 wr_valid,
+  output logic [WORD_W-1:0]    wr_data,
+  output logic                 wr_sop,
+  output logic                 wr_eop,
+  output logic [BYTES_W-1:0]   wr_bytes,
+  output logic                 wr_sent,
+  output logic [MSEQ_W-1:0]    wr_mseq,
+  output logic                 etx_new_taken,
+  output logic                 etx_bus_taken,
+  output logic                 bus_valid,
+  output logic [2:0]           bus_origin,
+  output logic [SLOT_W-1:0]    bus_oslot,
+  output logic [VC_W-1:0]      bus_vc,
+  output logic [MSEQ_W-1:0]    bus_mseq,
+
+  // counters
+  output logic                 cnt_tx_frames,
+  output logic                 cnt_tx_replays
+);
+
+  localparam int IN_W = WORD_W + BYTES_W + 2 + 1 + 3 + SLOT_W;
+  localparam int OUT_W = WORD_W + BYTES_W + 2;
+
+  localparam logic [2:0] SRC_IDLE = 3'd0;
+  localparam logic [2:0] SRC_NEW = 3'd1;
+  localparam logic [2:0] SRC_RING = 3'd2;
+  localparam logic [2:0] SRC_BUS = 3'd3;
+  localparam logic [2:0] SRC_DROP = 3'd4;
+  localparam logic [2:0] SRC_REPLAY = 3'd5;
+
+  // Build the first word of a frame: tag, its CRC and the SFD.
+  function automatic logic [WORD_W-1:0] with_tag(
+    input logic [WORD_W-1:0] word,
+    input logic [1:0]        kind,
+    input logic [16:0]       vc_vseq,
+    input logic [MSEQ_W-1:0] mseq,
+    input logic [1:0]        mtype,
+    input logic [MSEQ_W-1:0] mmseq,
+    input logic [VC_W-1:0]   mvc
+  );
+    logic [47:0] tag;
+    logic [WORD_W-1:0] result;
+    tag = {mvc, mmseq, mtype, mseq, vc_vseq, kind};
+    result = word;
+    result[47:0] = tag;
+    result[55:48] = crc8_tag(tag);
+    result[63:56] = SFD;
+    return result;
+  endfunction
+
+  logic                 in_valid;
+  logic                 in_take;
+  logic [IN_W-1:0]      in_word;
+  logic [WORD_W-1:0]    e_data;
+  logic                 e_sop;
+  logic                 e_eop;
+  logic [BYTES_W-1:0]   e_bytes;
+  logic                 e_bus;
+  logic [2:0]           e_origin;
+  logic [SLOT_W-1:0]    e_oslot;
+
+  logic                 push;
+  logic                 push_ready;
+  logic [WORD_W-1:0]    push_data;
+  logic                 push_sop;
+  logic                 push_eop;
+  logic [BYTES_W-1:0]   push_bytes;
+
+  logic [2:0]           cur_source;
+  logic [2:0]           source;
+  logic [2:0]           source_next;
+  logic                 mtx_open;
+  logic                 close_due;
+  logic                 start_ok;
+  logic                 is_up;
+  logic                 is_sync;
+  logic [MSEQ_W-1:0]    next_mseq;
+  logic                 take_mseq;
+  logic                 first_new;
+  logic                 first_bus;
+  logic                 first_replay;
+  logic                 first_msg;
+  logic                 push_sync;
+  logic [111:0]         snext;
+
+  logic [WORD_W-1:0]    sync_payload;
+  logic [WORD_W-1:0]    mark_payload;
+  logic                 push_tag;
+  logic [1:0]           tag_kind;
+  logic [16:0]          tag_vc_vseq;
+  logic [MSEQ_W-1:0]    tag_mseq;
+  logic [1:0]           tag_msg_type;
+  logic [MSEQ_W-1:0]    tag_msg_mseq;
+  logic [VC_W-1:0]      tag_msg_vc;
+  logic [WORD_W-1:0]    push_word;
+
+  // register etx inputs
+  skid_buffer #(
+    .WIDTH (IN_W)
+  ) u_etx_in (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (etx_valid),
+    .in_ready  (etx_ready),
+    .in_data   ({etx_bus, etx_origin, etx_oslot, etx_sop, etx_eop, etx_bytes, etx_data}),
+    .out_valid (in_valid),
+    .out_ready (in_take),
+    .out_data  (in_word)
+  );
+
+  assign {e_bus, e_origin, e_oslot, e_sop, e_eop, e_bytes, e_data} = in_word;
+
+  always_ff @(posedge clk) begin
+    snext <= etx_snext;
+  end
+
+  // Count frame starts at the port for the admission checks.
+  assign etx_new_taken = etx_valid && etx_ready && etx_sop && !etx_bus;
+  assign etx_bus_taken = etx_valid && etx_ready && etx_sop && etx_bus;
+
+  assign is_up = link_state == LINK_UP;
+  assign is_sync = link_state == LINK_SYNC;
+
+  // Drop the lane part of a frame that was open when the member left UP.
+  always_comb begin
+    source = cur_source;
+    if (!is_up) begin
+      case (cur_source)
+        SRC_NEW: source = SRC_RING;
+        SRC_BUS: source = SRC_DROP;
+        SRC_REPLAY: source = SRC_IDLE;
+        default: source = cur_source;
+      endcase
+    end
+  end
+
+  // A frame cut short on the lane is closed with one more word so that the far end sees its end.
+  assign close_due = mtx_open && !(source == SRC_NEW || source == SRC_BUS || source == SRC_REPLAY);
+  assign start_ok = push_ready && !close_due && !bist_active;
+
+  // build generated words
+  always_comb begin
+    logic [WORD_W-1:0] payload;
+    payload = '0;
+    payload[64 +: 112] = snext;
+    payload[SYNC_R_BIT] = sync_r;
+    payload[SYNC_SEEN_BIT] = sync_seen;
+    payload[PAYLOAD_CRC_LO +: 8] = crc8_payload(payload[183:64]);
+    sync_payload = payload;
+  end
+
+  always_comb begin
+    logic [WORD_W-1:0] payload;
+    payload = '0;
+    payload[MARK_FROM_LO +: 16] = rd_data[MARK_FROM_LO +: 16];
+    payload[PAYLOAD_CRC_LO +: 8] = crc8_payload(payload[183:64]);
+    mark_payload = payload;
+  end
+
+  // merge frames
+  always_comb begin
+    push = 1'b0;
+    push_tag = 1'b0;
+    tag_kind = KIND_DATA;
+    push_data = e_data;
+    push_sop = 1'b0;
+    push_eop = 1'b0;
+    push_bytes = e_bytes;
+    in_take = 1'b0;
+    rd_ready = 1'b0;
+    source_next = source;
+    take_mseq = 1'b0;
+    first_new = 1'b0;
+    first_bus = 1'b0;
+    first_replay = 1'b0;
+    first_msg = 1'b0;
+    push_sync = 1'b0;
+    wr_valid = 1'b0;
+    bus_valid = 1'b0;
+
+    if (close_due && push_ready) begin
+      push = 1'b1;
+      push_data = '0;
+      push_eop = 1'b1;
+      push_bytes = '0;
+    end
+
+    case (source)
+      SRC_NEW: begin
+        if (in_valid && push_ready) begin
+          push = 1'b1;
+          push_eop = e_eop;
+          in_take = 1'b1;
+          wr_valid = 1'b1;
+          if (e_eop) source_next = SRC_IDLE;
+        end
+      end
+      SRC_RING: begin
+        if (in_valid) begin
+          in_take = 1'b1;
+          wr_valid = 1'b1;
+          if (e_eop) source_next = SRC_IDLE;
+        end
+      end
+      SRC_BUS: begin
+        if (in_valid && push_ready) begin
+          push = 1'b1;
+          push_eop = e_eop;
+          in_take = 1'b1;
+          if (e_eop) source_next = SRC_IDLE;
+        end
+      end
+      SRC_DROP: begin
+        if (in_valid) begin
+          in_take = 1'b1;
+          if (e_eop) source_next = SRC_IDLE;
+        end
+      end
+      SRC_REPLAY: begin
+        if (rd_valid && push_ready) begin
+          push = 1'b1;
+          push_data = rd_data;
+          push_eop = rd_eop;
+          push_bytes = rd_bytes;
+          rd_ready = 1'b1;
+          if (rd_eop) source_next = SRC_IDLE;
+        end
+      end
+      default: begin
+        // Discard a stray word that does not start a frame.
+        if (in_valid && !e_sop) begin
+          in_take = 1'b1;
+        end else if (!is_up) begin
+          // Complete new frames into the ring only, and hand bus frames back.
+          if (in_valid) begin
+            in_take = 1'b1;
+            if (e_bus) begin
+              bus_valid = 1'b1;
+              if (!e_eop) source_next = SRC_DROP;
+            end else begin
+              wr_valid = 1'b1;
+              if (!e_eop) source_next = SRC_RING;
+            end
+          end
+          if (is_sync && sync_due && start_ok) begin
+            push = 1'b1;
+            push_data = sync_payload;
+            push_tag = 1'b1;
+            tag_kind = KIND_SYNC;
+            push_sop = 1'b1;
+            push_eop = 1'b1;
+            push_bytes = '0;
+            push_sync = 1'b1;
+          end
+        end else if (start_ok) begin
+          if (sync_due) begin
+            push = 1'b1;
+            push_data = sync_payload;
+            push_tag = 1'b1;
+            tag_kind = KIND_SYNC;
+            push_sop = 1'b1;
+            push_eop = 1'b1;
+            push_bytes = '0;
+            push_sync = 1'b1;
+          end else if (rd_valid && rd_mark) begin
+            push = 1'b1;
+            push_data = mark_payload;
+            push_tag = 1'b1;
+            tag_kind = KIND_MARK;
+            push_sop = 1'b1;
+            push_eop = 1'b1;
+            push_bytes = '0;
+            rd_ready = 1'b1;
+            take_mseq = 1'b1;
+            first_msg = 1'b1;
+          end else if (rd_valid) begin
+            push = 1'b1;
+            push_data = rd_data;
+            push_tag = 1'b1;
+            push_sop = 1'b1;
+            push_eop = rd_eop;
+            push_bytes = rd_bytes;
+            rd_ready = 1'b1;
+            take_mseq = 1'b1;
+            first_msg = 1'b1;
+            first_replay = 1'b1;
+            if (!rd_eop) source_next = SRC_REPLAY;
+          end else if (in_valid && !replay_busy) begin
+            push = 1'b1;
+            push_tag = 1'b1;
+            push_sop = 1'b1;
+            push_eop = e_eop;
+            in_take = 1'b1;
+            take_mseq = 1'b1;
+            first_msg = 1'b1;
+            if (e_bus) begin
+              first_bus = 1'b1;
+              bus_valid = 1'b1;
+              if (!e_eop) source_next = SRC_BUS;
+            end else begin
+              first_new = 1'b1;
+              wr_valid = 1'b1;
+              if (!e_eop) source_next = SRC_NEW;
+            end
+          end else if (ctrl_due) begin
+            push = 1'b1;
+            push_data = '0;
+            push_tag = 1'b1;
+            tag_kind = KIND_CTRL;
+            push_sop = 1'b1;
+            push_eop = 1'b1;
+            push_bytes = '0;
+            first_msg = 1'b1;
+          end
+        end
+      end
+    endcase
+  end
+
+  // Build one tag for every first word, so that a single CRC serves all frame kinds.
+  assign tag_vc_vseq = tag_kind == KIND_DATA ? push_data[18:2] : '0;
+  assign tag_mseq = tag_kind == KIND_DATA || tag_kind == KIND_MARK ? next_mseq : '0;
+  assign tag_msg_type = tag_kind == KIND_SYNC ? MSG_NONE : msg_type;
+  assign tag_msg_mseq = tag_kind == KIND_SYNC ? '0 : msg_mseq;
+  assign tag_msg_vc = tag_kind == KIND_SYNC ? '0 : msg_vc;
+  assign push_word = push_tag ? with_tag(push_data, tag_kind, tag_vc_vseq, tag_mseq, tag_msg_type, tag_msg_mseq, tag_msg_vc)
+                              : push_data;
+
+  // drive ring and table writes
+  assign wr_data = e_data;
+  assign wr_sop = e_sop;
+  assign wr_eop = e_eop;
+  assign wr_bytes = e_bytes;
+  assign wr_sent = first_new;
+  assign wr_mseq = next_mseq;
+
+  assign stamp_valid = first_replay;
+  assign stamp_slot = rd_slot;
+  assign stamp_mseq = next_mseq;
+
+  assign bus_origin = e_origin;
+  assign bus_oslot = e_oslot;
+  assign bus_vc = e_data[TAG_VC_LO +: VC_W];
+  assign bus_mseq = next_mseq;
+
+  assign msg_taken = first_msg;
+  assign sync_taken = push_sync;
+  assign tx_next_mseq = next_mseq;
+  assign cnt_tx_frames = first_new || first_bus;
+  assign cnt_tx_replays = first_replay;
+
+  // update frame and sequence state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_source <= SRC_IDLE;
+      mtx_open <= 1'b0;
+      next_mseq <= '0;
+    end else begin
+      cur_source <= source_next;
+      if (push && push_eop) begin
+        mtx_open <= 1'b0;
+      end else if (push && push_sop) begin
+        mtx_open <= 1'b1;
+      end
+      if (!is_up) begin
+        next_mseq <= '0;
+      end else if (take_mseq) begin
+        next_mseq <= next_mseq + 1'b1;
+      end
+    end
+  end
+
+  // register mtx outputs
+  skid_buffer #(
+    .WIDTH (OUT_W)
+  ) u_mtx_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (push),
+    .in_ready  (push_ready),
+    .in_data   ({push_sop, push_eop, push_bytes, push_word}),
+    .out_valid (mtx_valid),
+    .out_ready (mtx_ready),
+    .out_data  ({mtx_sop, mtx_eop, mtx_bytes, mtx_data})
+  );
+
+endmodule

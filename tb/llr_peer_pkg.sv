@@ -1,0 +1,873 @@
+// Far-end LLR port model
+
+package llr_peer_pkg;
+
+  import llr_tb_pkg::*;
+
+  typedef class peer_core;
+  int sync_rule = 0;
+
+  class retry_entry;
+    tb_frame frame;
+    int mseq = 0;
+    int clean_sends = 0;
+    bit freed = 0;
+  endclass
+
+  // one member link of the far end
+  class peer_link;
+    int member = 0;
+    peer_core core;
+    link_state_t state;
+    bit link_up = 0;
+
+    // SYNC handshake
+    bit seen_sync = 0;
+    bit got_seen = 0;
+    bit sent_seen = 0;
+    int sync_timer = 0;
+
+    // transmit side
+    int tx_next = 0;
+    int last_ack = 0;
+    retry_entry store [$];
+    retry_entry replay [$];
+    bit mark_pending = 0;
+    int mark_from = 0;
+    bit mark_all = 0;
+    int mark_vc = 0;
+    tb_frame new_frames [$];
+    lane_word_t current [$];
+    lane_word_t outgoing [$];
+    longint last_frame_cycle = 0;
+    int ack_last_sent = 0;
+    bit answered_all = 0;
+    int answered_from = 0;
+    int timer = 0;
+    int expiries = 0;
+
+    // receive side
+    int rx_next = 0;
+    bit loss_valid = 0;
+    bit loss_all = 0;
+    int loss_vc = 0;
+    int loss_mseq = 0;
+    bit nak_due = 0;
+    int nak_timer = 0;
+    bit [191:0] rx_words [$];
+    bit rx_truncation_allowed = 0;
+    bit gap_allowed = 0;
+    bit ack_seen = 0;
+    int ack_seen_value = 0;
+
+    // fault injection, in frames per 1000
+    int tx_fcs_rate = 0;
+    int tx_tag_rate = 0;
+    int tx_drop_rate = 0;
+    int tx_length_rate = 0;
+    int tx_ctrl_drop_rate = 0;
+    int tx_nak_drops = 0;
+    bit tx_silent = 0;
+    int tx_quiet = 0;
+    int rx_fcs_rate = 0;
+    int rx_tag_rate = 0;
+    int rx_drop_rate = 0;
+    int rx_ctrl_drop_rate = 0;
+    int rx_nak_drops = 0;
+    bit rx_silent = 0;
+    int rx_quiet = 0;
+
+    // Space the faults on a link so that every recovery ends before the next fault. Two losses in one
+    // recovery widen the loss record to every VC from the earlier mseq, and no MARK numbered by the
+    // sender can then match the receiver's rx_next.
+    int fault_spacing = 0;
+
+    // lane behaviour
+    int skew = 0;
+    int gap_rate = 0;
+    int ready_low_rate = 0;
+
+    // resynchronization
+    bit reset_heard = 0;
+    bit reset_exchanged = 0;
+    bit reset_announced = 0;
+
+    // trace of one link for diagnosis
+    bit trace = 0;
+
+    // counts
+    int sent_new = 0;
+    int sent_again = 0;
+    int sent_ctrl = 0;
+    int sent_mark = 0;
+    int sent_sync = 0;
+    int tag_errors_sent = 0;
+    int fcs_errors_sent = 0;
+    int length_errors_sent = 0;
+    int frames_lost = 0;
+    int naks_sent = 0;
+    int naks_delivered = 0;
+    int received_new = 0;
+    int received_dup = 0;
+    int naks_received = 0;
+    int marks_received = 0;
+    int syncs_received = 0;
+    int timeouts = 0;
+    int give_ups = 0;
+    int ups = 0;
+
+    function new(int index, peer_core owner);
+      member = index;
+      core = owner;
+      state = LINK_DOWN;
+      link_up = 0;
+      last_ack = 12'hfff;
+      ack_last_sent = -1;
+      fault_spacing = 400;
+    endfunction
+
+    function void log(string text);
+      if (trace)
+        note($sformatf("far end member %0d %s", member, text));
+    endfunction
+
+    function void complain(string text);
+      if (core.checks)
+        fail(text);
+    endfunction
+
+    function void enter_sync();
+      log("enters SYNC");
+      state = LINK_SYNC;
+      reset_heard = 0;
+      seen_sync = 0;
+      got_seen = 0;
+      sent_seen = 0;
+      sync_timer = 0;
+      replay.delete();
+      mark_pending = 0;
+    endfunction
+
+    // enter UP and send the retry store again from mseq 0
+    function void enter_up();
+      log("enters UP");
+      state = LINK_UP;
+      ups++;
+      reset_announced = 0;
+      reset_exchanged = reset_heard;
+      tx_next = 0;
+      rx_next = 0;
+      last_ack = 12'hfff;
+      loss_valid = 0;
+      nak_due = 0;
+      nak_timer = 0;
+      timer = 0;
+      expiries = 0;
+      ack_last_sent = -1;
+      answered_all = 0;
+      ack_seen = 0;
+      gap_allowed = 0;
+      last_frame_cycle = cycle;
+      replay.delete();
+      foreach (store[i]) begin
+        store[i].mseq = -1;
+        replay.push_back(store[i]);
+      end
+      mark_pending = 0;
+    endfunction
+
+    function void check_up();
+      if (state == LINK_SYNC && got_seen && sent_seen)
+        enter_up();
+    endfunction
+
+    // go DOWN and hand every held frame to the survivors
+    function void go_down(bit link_lost);
+      log("goes DOWN");
+      state = LINK_DOWN;
+      foreach (store[i])
+        core.failover.push_back(store[i].frame);
+      foreach (new_frames[i])
+        core.failover.push_back(new_frames[i]);
+      store.delete();
+      new_frames.delete();
+      replay.delete();
+      mark_pending = 0;
+      loss_valid = 0;
+      if (link_lost) begin
+        current.delete();
+        while (outgoing.size() > 1)
+          void'(outgoing.pop_back());
+        rx_words.delete();
+        rx_truncation_allowed = 1;
+      end
+    endfunction
+
+    function int unacknowledged();
+      return mseq_add(tx_next, -mseq_add(last_ack, 1));
+    endfunction
+
+    // free every frame up to and including mseq
+    function void free_upto(int mseq);
+      retry_entry kept [$];
+      foreach (store[i]) begin
+        if (store[i].mseq >= 0 && seq_before_eq(store[i].mseq, mseq, 12)) begin
+          if (store[i].clean_sends == 0)
+            complain($sformatf("member %0d: ACK %0d frees frame %0d (mseq %0d) that never arrived intact", member, mseq, store[i].frame.id, store[i].mseq));
+          store[i].freed = 1;
+        end
+        else
+          kept.push_back(store[i]);
+      end
+      store = kept;
+    endfunction
+
+    // send a MARK and the named frames again
+    // Frames still waiting from an earlier replay stay in the new one, so that a second NAK never strands them.
+    function void start_replay(bit all, int vc, int from);
+      free_upto(mseq_add(from, -1));
+      if (all)
+        tx_next = from;
+      replay.delete();
+      foreach (store[i])
+        if (all || store[i].mseq < 0 || (store[i].frame.vc == vc && seq_before_eq(from, store[i].mseq, 12))) begin
+          store[i].mseq = -1;
+          replay.push_back(store[i]);
+        end
+      mark_pending = 1;
+      mark_from = from;
+      mark_all = all;
+      mark_vc = all ? 0 : vc;
+    endfunction
+
+    function void deliver_message(int msg_type, int msg_mseq, int msg_vc);
+      case (msg_type)
+        MSG_ACK: begin
+          if (ack_seen && seq_before(msg_mseq, ack_seen_value, 12))
+            complain($sformatf("member %0d: ACK went back from %0d to %0d", member, ack_seen_value, msg_mseq));
+          ack_seen = 1;
+          ack_seen_value = msg_mseq;
+          free_upto(msg_mseq);
+          if (msg_mseq != last_ack) begin
+            last_ack = msg_mseq;
+            timer = 0;
+            expiries = 0;
+          end
+        end
+        MSG_NAK_VC, MSG_NAK_ALL: begin
+          naks_received++;
+
+          // Ignore a repeated NAK of all VCs that a delivered MARK already answered, because a second
+          // replay numbered from the same mseq would reuse numbers that the port has since accepted.
+          if (msg_type == MSG_NAK_ALL && answered_all && answered_from == msg_mseq)
+            return;
+          start_replay(msg_type == MSG_NAK_ALL, msg_vc, msg_mseq);
+        end
+        default: complain($sformatf("member %0d: frame from the port carries no message", member));
+      endcase
+    endfunction
+
+    function void record_loss(bit all, int vc, int mseq);
+      bit changed = 0;
+      if (!loss_valid) begin
+        loss_valid = 1;
+        loss_all = all;
+        loss_vc = vc;
+        loss_mseq = mseq;
+        changed = 1;
+      end
+      else begin
+        changed = !loss_all || seq_before(mseq, loss_mseq, 12);
+        if (seq_before(mseq, loss_mseq, 12))
+          loss_mseq = mseq;
+        loss_all = 1;
+      end
+      if (changed) begin
+        nak_due = 1;
+        nak_timer = 0;
+      end
+    endfunction
+
+    // receive one word from the port's mtx lane
+    function void receive_word(bit [191:0] data, bit sop, bit eop, bit [4:0] bytes);
+      if (!link_up)
+        return;
+      if (sop) begin
+        if (rx_words.size() > 0 && !rx_truncation_allowed && tag_kind(data) != KIND_SYNC)
+          complain($sformatf("member %0d: mtx frame cut short by a new sop", member));
+        rx_words.delete();
+      end
+      else if (rx_words.size() == 0) begin
+        if (!rx_truncation_allowed)
+          complain($sformatf("member %0d: mtx word without sop", member));
+        return;
+      end
+      rx_words.push_back(data);
+      if (eop) begin
+        rx_truncation_allowed = 0;
+        receive_frame(bytes_value(bytes));
+        rx_words.delete();
+      end
+    endfunction
+
+    function void receive_frame(int last_bytes);
+      bit [191:0] first;
+      int kind = 0;
+      bit injected_tag = 0;
+      bit injected_fcs = 0;
+      bit good = 0;
+      first = rx_words[0];
+      kind = tag_kind(first);
+      log($sformatf("receives kind %0d mseq %0d message %0d/%0d, SYNC flags %0d%0d", kind, tag_mseq(first), tag_msg_type(first), tag_msg_mseq(first), first[176], first[177]));
+
+      // apply faults on the way in
+      if (rx_silent)
+        return;
+      if (kind == KIND_CTRL && chance(rx_ctrl_drop_rate))
+        return;
+      if (rx_nak_drops > 0 && kind != KIND_SYNC && tag_msg_type(first) >= MSG_NAK_VC) begin
+        rx_nak_drops--;
+        if (kind != KIND_CTRL)
+          gap_allowed = 1;
+        return;
+      end
+      injected_tag = 0;
+      injected_fcs = 0;
+      if (kind == KIND_DATA && state == LINK_UP && rx_quiet == 0) begin
+        if (chance(rx_drop_rate)) begin
+          rx_quiet = fault_spacing;
+          gap_allowed = 1;
+          return;
+        end
+        injected_tag = chance(rx_tag_rate);
+        injected_fcs = !injected_tag && chance(rx_fcs_rate);
+        if (injected_tag || injected_fcs)
+          rx_quiet = fault_spacing;
+      end
+
+      // a tag that fails its CRC says nothing about the frame
+      if (!tag_crc_ok(first) || injected_tag) begin
+        if (!injected_tag)
+          complain($sformatf("member %0d: mtx tag CRC wrong", member));
+        if (state == LINK_UP) begin
+          reset_exchanged = 0;
+          gap_allowed = 1;
+          record_loss(1, 0, rx_next);
+        end
+        return;
+      end
+
+      // check the framing that the port sent
+      if (first[63:56] != 8'hD5)
+        complain($sformatf("member %0d: mtx SFD is %02h", member, first[63:56]));
+      if (kind != KIND_DATA) begin
+        if (rx_words.size() != 1 || last_bytes != 24)
+          complain($sformatf("member %0d: control frame of kind %0d has %0d words and bytes %0d", member, kind, rx_words.size(), last_bytes));
+        if (kind != KIND_CTRL && !payload_crc_ok(first))
+          complain($sformatf("member %0d: payload CRC wrong in kind %0d", member, kind));
+        if (kind != KIND_MARK && tag_mseq(first) != 0)
+          complain($sformatf("member %0d: kind %0d carries mseq %0d", member, kind, tag_mseq(first)));
+      end
+
+      if (state == LINK_DOWN)
+        return;
+
+      // Count no SYNC that ends UP towards the new handshake, so that both ends do not keep
+      // knocking each other out of UP with the last SYNC of the previous handshake.
+      if (kind == KIND_SYNC) begin
+        if (state == LINK_UP) begin
+          enter_sync();
+          receive_sync(first, sync_rule[0]);
+        end
+        else
+          receive_sync(first, 1);
+        return;
+      end
+      if (state != LINK_UP)
+        return;
+      reset_exchanged = 0;
+      if (kind == KIND_CTRL) begin
+        if (first[191:64] != 0)
+          complain($sformatf("member %0d: CTRL payload not zero", member));
+        deliver_message(tag_msg_type(first), tag_msg_mseq(first), tag_msg_vc(first));
+        return;
+      end
+
+      // mseq order
+      if (tag_mseq(first) != rx_next) begin
+        if (seq_before(rx_next, tag_mseq(first), 12)) begin
+          if (!gap_allowed)
+            complain($sformatf("member %0d: mseq jumped from %0d to %0d", member, rx_next, tag_mseq(first)));
+          record_loss(1, 0, rx_next);
+        end
+        deliver_message(tag_msg_type(first), tag_msg_mseq(first), tag_msg_vc(first));
+        return;
+      end
+      rx_next = mseq_add(rx_next, 1);
+      gap_allowed = 0;
+      deliver_message(tag_msg_type(first), tag_msg_mseq(first), tag_msg_vc(first));
+
+      if (kind == KIND_MARK) begin
+        marks_received++;
+        if (first[183:80] != 0)
+          complain($sformatf("member %0d: MARK unused bits set", member));
+        if (loss_valid && seq_before_eq(int'(first[75:64]), loss_mseq, 12) && (first[76] || (!loss_all && int'(first[79:77]) == loss_vc)))
+          loss_valid = 0;
+        return;
+      end
+
+      // data frame
+      if (loss_valid && (loss_all || loss_vc == tag_vc(first)))
+        return;
+      good = data_frame_good(rx_words, last_bytes);
+      if (!good && !injected_fcs)
+        complain($sformatf("member %0d: mtx frame VC %0d vseq %0d has a bad FCS or length", member, tag_vc(first), tag_vseq(first)));
+      if (!good || injected_fcs) begin
+        record_loss(0, tag_vc(first), tag_mseq(first));
+        return;
+      end
+      core.receive_data(this, tag_vc(first), tag_vseq(first), rx_words, last_bytes);
+    endfunction
+
+    function void receive_sync(bit [191:0] word, bit counts);
+      int next [VCS] = '{default: 0};
+      syncs_received++;
+      if (word[183:178] != 0)
+        complain($sformatf("member %0d: SYNC unused bits set", member));
+      for (int v = 0; v < VCS; v++)
+        next[v] = int'(word[64 + 14 * v +: 14]);
+      if (counts) begin
+        seen_sync = 1;
+        if (!sync_rule[1] || sent_seen)
+          got_seen = got_seen || word[177];
+      end
+      if (!word[176])
+        reset_exchanged = 0;
+      if (word[176] && reset_exchanged)
+        note($sformatf("far end member %0d: SYNC with R set after its exchange, not taken as a new reset", member));
+      else
+        core.sync_received(member, word[176], next);
+      if (word[176])
+        reset_heard = 1;
+      check_up();
+    endfunction
+
+    // choose the message for the next frame
+    function void pick_message(output int msg_type, output int msg_mseq, output int msg_vc);
+      if (loss_valid && nak_due) begin
+        msg_type = loss_all ? MSG_NAK_ALL : MSG_NAK_VC;
+        msg_mseq = loss_mseq;
+        msg_vc = loss_all ? 0 : loss_vc;
+        nak_due = 0;
+        nak_timer = 256;
+        naks_sent++;
+      end
+      else begin
+        msg_type = MSG_ACK;
+        msg_mseq = loss_valid ? mseq_add(loss_mseq, -1) : mseq_add(rx_next, -1);
+        msg_vc = 0;
+        ack_last_sent = msg_mseq;
+      end
+    endfunction
+
+    function int ack_value();
+      return loss_valid ? mseq_add(loss_mseq, -1) : mseq_add(rx_next, -1);
+    endfunction
+
+    // put a data frame on the lane, with faults
+    function void send_data(retry_entry entry, bit again);
+      int msg_type = 0;
+      int msg_mseq = 0;
+      int msg_vc = 0;
+      lane_word_t word;
+      bit drop = 0;
+      bit bad_tag = 0;
+      bit bad_fcs = 0;
+      bit bad_length = 0;
+      int words = 0;
+      pick_message(msg_type, msg_mseq, msg_vc);
+      entry.mseq = tx_next;
+      tx_next = mseq_add(tx_next, 1);
+      last_frame_cycle = cycle;
+      if (again)
+        sent_again++;
+      else
+        sent_new++;
+      drop = tx_silent || (tx_quiet == 0 && chance(tx_drop_rate));
+      if (msg_type != MSG_ACK && tx_nak_drops > 0) begin
+        tx_nak_drops--;
+        drop = 1;
+      end
+      bad_tag = !drop && tx_quiet == 0 && chance(tx_tag_rate);
+      bad_fcs = !drop && !bad_tag && tx_quiet == 0 && chance(tx_fcs_rate);
+      bad_length = !drop && !bad_tag && !bad_fcs && tx_quiet == 0 && chance(tx_length_rate);
+      if (drop || bad_tag || bad_fcs || bad_length)
+        tx_quiet = fault_spacing;
+      if (!(drop || bad_tag || bad_fcs || bad_length))
+        entry.clean_sends++;
+      if (msg_type != MSG_ACK && !drop && !bad_tag)
+        naks_delivered++;
+      if (drop) begin
+        frames_lost++;
+        return;
+      end
+      if (bad_tag)
+        tag_errors_sent++;
+      if (bad_fcs)
+        fcs_errors_sent++;
+
+      // cut a frame to two words, or stretch a 64-word frame to 65
+      words = entry.frame.words;
+      if (bad_length) begin
+        length_errors_sent++;
+        words = words == 64 ? 65 : 2;
+      end
+      for (int w = 0; w < words; w++) begin
+        word.data = entry.frame.data[w < entry.frame.words ? w : entry.frame.words - 1];
+        word.sop = w == 0;
+        word.eop = w == words - 1;
+        word.bytes = word.eop ? bytes_field(bad_length ? 24 : entry.frame.last_bytes) : 5'd0;
+        word.kind = KIND_DATA;
+        word.id = entry.frame.id;
+        word.seen = 0;
+        if (w == 0)
+          word.data[55:0] = make_tag(KIND_DATA, entry.frame.vc, entry.frame.vseq, entry.mseq, msg_type, msg_mseq, msg_vc);
+        if (w == 0 && bad_tag)
+          word.data[10] = !word.data[10];
+        if (w == 1 && bad_fcs)
+          word.data[7:0] = word.data[7:0] ^ 8'h5A;
+        current.push_back(word);
+      end
+    endfunction
+
+    function void send_control(bit [191:0] data, int kind, bit lossy);
+      lane_word_t word;
+      last_frame_cycle = cycle;
+      if (tx_silent)
+        return;
+      if (lossy && kind == KIND_CTRL && chance(tx_ctrl_drop_rate))
+        return;
+      if (lossy && kind == KIND_MARK && tx_quiet == 0 && chance(tx_drop_rate)) begin
+        tx_quiet = fault_spacing;
+        frames_lost++;
+        return;
+      end
+      if (lossy && data[32:31] >= MSG_NAK_VC && tx_nak_drops > 0) begin
+        tx_nak_drops--;
+        frames_lost++;
+        return;
+      end
+      if (lossy && kind != KIND_SYNC && data[32:31] >= MSG_NAK_VC)
+        naks_delivered++;
+      word.data = data;
+      word.sop = 1;
+      word.eop = 1;
+      word.bytes = 5'd0;
+      word.kind = kind;
+      word.id = 0;
+      word.seen = kind == KIND_SYNC && data[177];
+      current.push_back(word);
+    endfunction
+
+    // start the next frame while UP
+    function void pick_frame();
+      int msg_type = 0;
+      int msg_mseq = 0;
+      int msg_vc = 0;
+      retry_entry entry;
+      tb_frame frame;
+      if (mark_pending) begin
+        pick_message(msg_type, msg_mseq, msg_vc);
+        answered_all = 0;
+        send_control(mark_word(tx_next, mark_from, mark_all, mark_vc, msg_type, msg_mseq, msg_vc), KIND_MARK, 1);
+        if (mark_all && current.size() > 0) begin
+          answered_all = 1;
+          answered_from = mark_from;
+        end
+        tx_next = mseq_add(tx_next, 1);
+        mark_pending = 0;
+        sent_mark++;
+        return;
+      end
+      while (replay.size() > 0) begin
+        entry = replay.pop_front();
+        if (!entry.freed) begin
+          send_data(entry, 1);
+          return;
+        end
+      end
+      if (unacknowledged() < 1024 && !core.resync) begin
+        frame = null;
+        if (core.failover.size() > 0)
+          frame = core.failover.pop_front();
+        else if (new_frames.size() > 0)
+          frame = new_frames.pop_front();
+        if (frame != null) begin
+          entry = new();
+          entry.frame = frame;
+          store.push_back(entry);
+          send_data(entry, 0);
+          return;
+        end
+      end
+      if (nak_due && loss_valid || ack_value() != ack_last_sent || cycle - last_frame_cycle >= 64) begin
+        pick_message(msg_type, msg_mseq, msg_vc);
+        send_control(ctrl_word(msg_type, msg_mseq, msg_vc), KIND_CTRL, 1);
+        sent_ctrl++;
+      end
+    endfunction
+
+    function void expire();
+      timer = 0;
+      timeouts++;
+      expiries++;
+      if (expiries >= core.give_up_after) begin
+        give_ups++;
+        note($sformatf("far end member %0d: replay timer gave up", member));
+        go_down(0);
+      end
+      else
+        start_replay(1, 0, mseq_add(last_ack, 1));
+    endfunction
+
+    // note the word that moved
+    function void word_taken();
+      lane_word_t word;
+      tb_frame frame;
+      word = outgoing.pop_front();
+      if (word.sop)
+        log($sformatf("sends kind %0d mseq %0d message %0d/%0d, SYNC flags %0d%0d", word.kind, tag_mseq(word.data), tag_msg_type(word.data), tag_msg_mseq(word.data), word.data[176], word.data[177]));
+      if (word.kind == KIND_SYNC && word.seen && state == LINK_SYNC) begin
+        sent_seen = 1;
+        check_up();
+      end
+      frame = null;
+      if (word.kind == KIND_DATA && word.eop)
+        frame = find_frame(word.id);
+      if (frame != null)
+        frame.eop_cycle = cycle;
+    endfunction
+
+    // one clock of the link
+    function void tick();
+      if (tx_quiet > 0)
+        tx_quiet--;
+      if (rx_quiet > 0)
+        rx_quiet--;
+      if (!link_up && state != LINK_DOWN)
+        go_down(1);
+      if (state == LINK_DOWN && link_up && store.size() == 0)
+        enter_sync();
+      if (state == LINK_UP) begin
+        if (loss_valid && nak_timer > 0) begin
+          nak_timer--;
+          if (nak_timer == 0)
+            nak_due = 1;
+        end
+        if (store.size() == 0)
+          timer = 0;
+        else begin
+          timer++;
+          if (timer >= core.timeout)
+            expire();
+        end
+      end
+
+      // produce one word
+      if (state == LINK_SYNC && current.size() == 0) begin
+        if (sync_timer == 0) begin
+          send_control(sync_word(core.stamp_next, reset_announced, seen_sync), KIND_SYNC, 0);
+          sent_sync++;
+          sync_timer = 16;
+        end
+        sync_timer--;
+      end
+      if (state == LINK_UP && current.size() == 0)
+        pick_frame();
+      if (current.size() > 0 && outgoing.size() <= skew && !chance(gap_rate)) begin
+        current[0].produced = cycle;
+        outgoing.push_back(current.pop_front());
+      end
+    endfunction
+
+    function bit presenting();
+      return outgoing.size() > 0 && outgoing[0].produced + skew <= cycle;
+    endfunction
+  endclass
+
+  // port level of the far end: stamper, resequencing and resynchronization
+  class peer_core;
+    int side = 0;
+    peer_link links [LANES];
+    tb_frame failover [$];
+    int stamp_next [VCS] = '{default: 0};
+    int release_next [VCS] = '{default: 0};
+    tb_frame held [int];
+    tb_frame released_frames [$];
+    bit resync = 0;
+    bit first_sync_taken = 0;
+    int timeout = 0;
+    int give_up_after = 0;
+    bit data_since_reset = 0;
+    int resyncs = 0;
+    bit checks = 0;
+
+    function new(int index);
+      side = index;
+      timeout = 1024;
+      give_up_after = 4;
+      checks = 1;
+      for (int m = 0; m < LANES; m++)
+        links[m] = new(m, this);
+      core_reset();
+    endfunction
+
+    // a reset of the far end's own core
+    function void core_reset();
+      failover.delete();
+      held.delete();
+      for (int v = 0; v < VCS; v++) begin
+        stamp_next[v] = 0;
+        release_next[v] = 0;
+      end
+      resync = 1;
+      first_sync_taken = 0;
+      data_since_reset = 0;
+      if (side == 0)
+        ingress_rebase(stamp_next);
+      foreach (links[m]) begin
+        links[m].reset_announced = 1;
+        links[m].store.delete();
+        links[m].new_frames.delete();
+        links[m].rx_words.delete();
+        links[m].rx_truncation_allowed = 1;
+        if (links[m].link_up)
+          links[m].enter_sync();
+        else
+          links[m].state = LINK_DOWN;
+      end
+    endfunction
+
+    function int stamp(int vc);
+      int value = 0;
+      value = stamp_next[vc];
+      stamp_next[vc] = vseq_add(stamp_next[vc], 1);
+      return value;
+    endfunction
+
+    function tb_frame stamp_frame(int vc, int length);
+      tb_frame frame;
+      frame = make_frame(vc, length);
+      frame.vseq = stamp(vc);
+      frame.lane = -1;
+      return frame;
+    endfunction
+
+    function void new_frame(int member, int vc, int length);
+      links[member].new_frames.push_back(stamp_frame(vc, length));
+    endfunction
+
+    function void enter_resync();
+      resync = 1;
+      resyncs++;
+      first_sync_taken = 0;
+      held.delete();
+      failover.delete();
+      foreach (links[m]) begin
+        links[m].store.delete();
+        links[m].replay.delete();
+        links[m].mark_pending = 0;
+        links[m].new_frames.delete();
+        if (links[m].state == LINK_UP)
+          links[m].enter_sync();
+      end
+      if (side == 0)
+        ingress_rebase(stamp_next);
+      note($sformatf("far end %0d enters a resync phase", side));
+    endfunction
+
+    function void sync_received(int member, bit reset_bit, int next [VCS]);
+      if (reset_bit && !data_since_reset && checks)
+        foreach (next[v])
+          if (next[v] != 0)
+            fail($sformatf("member %0d: SYNC with R set carries vseq %0d for VC %0d", member, next[v], v));
+      if (reset_bit && !resync)
+        enter_resync();
+      if (resync && !first_sync_taken) begin
+        first_sync_taken = 1;
+        for (int v = 0; v < VCS; v++)
+          release_next[v] = next[v];
+      end
+    endfunction
+
+    function void receive_data(peer_link link, int vc, int vseq, bit [191:0] words [$], int last_bytes);
+      int key = 0;
+      data_since_reset = 1;
+      key = vc * 65536 + vseq;
+      if (seq_before(vseq, release_next[vc], 14)) begin
+        link.received_dup++;
+        if (side == 0)
+          egress_duplicate(words, vc, vseq);
+        return;
+      end
+      if (held.exists(key)) begin
+        link.received_dup++;
+        if (frame_id(held[key].data[0]) != frame_id(words[0]) && checks)
+          fail($sformatf("member %0d: two frames carry VC %0d vseq %0d", link.member, vc, vseq));
+        return;
+      end
+      link.received_new++;
+      held[key] = new();
+      held[key].vc = vc;
+      held[key].vseq = vseq;
+      held[key].last_bytes = last_bytes;
+      held[key].data = new[words.size()];
+      foreach (words[i])
+        held[key].data[i] = words[i];
+      held[key].words = words.size();
+    endfunction
+
+    // release every VC in order
+    function void release_frames();
+      int key = 0;
+      for (int v = 0; v < VCS; v++) begin
+        key = v * 65536 + release_next[v];
+        while (held.exists(key)) begin
+          released_frames.push_back(held[key]);
+          held.delete(key);
+          release_next[v] = vseq_add(release_next[v], 1);
+          key = v * 65536 + release_next[v];
+        end
+      end
+    endfunction
+
+    function void end_of_phase();
+      bit all_up = 0;
+      all_up = 1;
+      foreach (links[m])
+        if (links[m].link_up && links[m].state != LINK_UP)
+          all_up = 0;
+      if (resync && all_up && first_sync_taken) begin
+        resync = 0;
+        note($sformatf("far end %0d resync phase over", side));
+      end
+    endfunction
+
+    function int held_frames();
+      int total = 0;
+      total = held.size() + failover.size();
+      foreach (links[m])
+        total += links[m].store.size() + links[m].new_frames.size();
+      return total;
+    endfunction
+  endclass
+
+  peer_core cores [2];
+
+  function automatic peer_core get_core(int side);
+    if (cores[side] == null)
+      cores[side] = new(side);
+    return cores[side];
+  endfunction
+
+endpackage

@@ -1,0 +1,1216 @@
+// LLR port testbench
+
+module llr_tb;
+
+  import llr_tb_pkg::*;
+  import llr_peer_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam bit [31:0] ID_VALUE = 32'h4C4C5201;
+  localparam int REG_ID = 'h000;
+  localparam int REG_PORT_STATUS = 'h004;
+  localparam int REG_RETIRE = 'h008;
+  localparam int REG_BIST_CTRL = 'h00C;
+  localparam int REG_BIST_FAIL0 = 'h010;
+  localparam int REG_BIST_FAIL1 = 'h014;
+  localparam int REG_STAMP_STOP = 'h018;
+  localparam int REG_TX_VSEQ = 'h020;
+  localparam int REG_RX_VSEQ = 'h040;
+  localparam int MEMBER_STATE = 'h00;
+  localparam int MEMBER_CONFIG = 'h04;
+  localparam int MEMBER_RX_FRAMES = 'h08;
+  localparam int MEMBER_RX_FCS_ERR = 'h0C;
+  localparam int MEMBER_RX_TAG_ERR = 'h10;
+  localparam int MEMBER_RX_NO_ROOM = 'h14;
+  localparam int MEMBER_RX_LEN_ERR = 'h18;
+  localparam int MEMBER_RX_DUP = 'h1C;
+  localparam int MEMBER_TX_FRAMES = 'h20;
+  localparam int MEMBER_TX_REPLAYS = 'h24;
+  localparam int MEMBER_NAK_SENT = 'h28;
+  localparam int MEMBER_NAK_RCVD = 'h2C;
+  localparam int MEMBER_TIMEOUTS = 'h30;
+
+  // clocks, resets and lanes
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic [7:0] link_up = '0;
+  logic [7:0] mrx_valid;
+  logic [7:0] mrx_ready;
+  logic [7:0][191:0] mrx_data;
+  logic [7:0] mrx_sop;
+  logic [7:0] mrx_eop;
+  logic [7:0][4:0] mrx_bytes;
+  logic [7:0] mtx_valid;
+  logic [7:0] mtx_ready;
+  logic [7:0][191:0] mtx_data;
+  logic [7:0] mtx_sop;
+  logic [7:0] mtx_eop;
+  logic [7:0][4:0] mtx_bytes;
+  logic [7:0] swe_valid;
+  logic [7:0] swe_ready;
+  logic [7:0][191:0] swe_data;
+  logic [7:0] swe_sop;
+  logic [7:0] swe_eop;
+  logic [7:0][4:0] swe_bytes;
+  logic [7:0] swi_valid;
+  logic [7:0] swi_ready;
+  logic [7:0][191:0] swi_data;
+  logic [7:0] swi_sop;
+  logic [7:0] swi_eop;
+  logic [7:0][4:0] swi_bytes;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [36:0] scan_in = '0;
+  logic [36:0] scan_out;
+
+  real period_ns = 0.96;
+  string test = "workload";
+  int seed = 1;
+  longint max_cycles = 16000;
+  int traced = 0;
+  peer_core far;
+  bit quiet_check = 0;
+  bit bist_running = 0;
+
+  llr_port dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .mrx0_valid(mrx_valid[0]),
+    .mrx0_ready(mrx_ready[0]),
+    .mrx0_data(mrx_data[0]),
+    .mrx0_sop(mrx_sop[0]),
+    .mrx0_eop(mrx_eop[0]),
+    .mrx0_bytes(mrx_bytes[0]),
+    .mrx0_link_up(link_up[0]),
+    .mrx1_valid(mrx_valid[1]),
+    .mrx1_ready(mrx_ready[1]),
+    .mrx1_data(mrx_data[1]),
+    .mrx1_sop(mrx_sop[1]),
+    .mrx1_eop(mrx_eop[1]),
+    .mrx1_bytes(mrx_bytes[1]),
+    .mrx1_link_up(link_up[1]),
+    .mrx2_valid(mrx_valid[2]),
+    .mrx2_ready(mrx_ready[2]),
+    .mrx2_data(mrx_data[2]),
+    .mrx2_sop(mrx_sop[2]),
+    .mrx2_eop(mrx_eop[2]),
+    .mrx2_bytes(mrx_bytes[2]),
+    .mrx2_link_up(link_up[2]),
+    .mrx3_valid(mrx_valid[3]),
+    .mrx3_ready(mrx_ready[3]),
+    .mrx3_data(mrx_data[3]),
+    .mrx3_sop(mrx_sop[3]),
+    .mrx3_eop(mrx_eop[3]),
+    .mrx3_bytes(mrx_bytes[3]),
+    .mrx3_link_up(link_up[3]),
+    .mrx4_valid(mrx_valid[4]),
+    .mrx4_ready(mrx_ready[4]),
+    .mrx4_data(mrx_data[4]),
+    .mrx4_sop(mrx_sop[4]),
+    .mrx4_eop(mrx_eop[4]),
+    .mrx4_bytes(mrx_bytes[4]),
+    .mrx4_link_up(link_up[4]),
+    .mrx5_valid(mrx_valid[5]),
+    .mrx5_ready(mrx_ready[5]),
+    .mrx5_data(mrx_data[5]),
+    .mrx5_sop(mrx_sop[5]),
+    .mrx5_eop(mrx_eop[5]),
+    .mrx5_bytes(mrx_bytes[5]),
+    .mrx5_link_up(link_up[5]),
+    .mrx6_valid(mrx_valid[6]),
+    .mrx6_ready(mrx_ready[6]),
+    .mrx6_data(mrx_data[6]),
+    .mrx6_sop(mrx_sop[6]),
+    .mrx6_eop(mrx_eop[6]),
+    .mrx6_bytes(mrx_bytes[6]),
+    .mrx6_link_up(link_up[6]),
+    .mrx7_valid(mrx_valid[7]),
+    .mrx7_ready(mrx_ready[7]),
+    .mrx7_data(mrx_data[7]),
+    .mrx7_sop(mrx_sop[7]),
+    .mrx7_eop(mrx_eop[7]),
+    .mrx7_bytes(mrx_bytes[7]),
+    .mrx7_link_up(link_up[7]),
+    .mtx0_valid(mtx_valid[0]),
+    .mtx0_ready(mtx_ready[0]),
+    .mtx0_data(mtx_data[0]),
+    .mtx0_sop(mtx_sop[0]),
+    .mtx0_eop(mtx_eop[0]),
+    .mtx0_bytes(mtx_bytes[0]),
+    .mtx1_valid(mtx_valid[1]),
+    .mtx1_ready(mtx_ready[1]),
+    .mtx1_data(mtx_data[1]),
+    .mtx1_sop(mtx_sop[1]),
+    .mtx1_eop(mtx_eop[1]),
+    .mtx1_bytes(mtx_bytes[1]),
+    .mtx2_valid(mtx_valid[2]),
+    .mtx2_ready(mtx_ready[2]),
+    .mtx2_data(mtx_data[2]),
+    .mtx2_sop(mtx_sop[2]),
+    .mtx2_eop(mtx_eop[2]),
+    .mtx2_bytes(mtx_bytes[2]),
+    .mtx3_valid(mtx_valid[3]),
+    .mtx3_ready(mtx_ready[3]),
+    .mtx3_data(mtx_data[3]),
+    .mtx3_sop(mtx_sop[3]),
+    .mtx3_eop(mtx_eop[3]),
+    .mtx3_bytes(mtx_bytes[3]),
+    .mtx4_valid(mtx_valid[4]),
+    .mtx4_ready(mtx_ready[4]),
+    .mtx4_data(mtx_data[4]),
+    .mtx4_sop(mtx_sop[4]),
+    .mtx4_eop(mtx_eop[4]),
+    .mtx4_bytes(mtx_bytes[4]),
+    .mtx5_valid(mtx_valid[5]),
+    .mtx5_ready(mtx_ready[5]),
+    .mtx5_data(mtx_data[5]),
+    .mtx5_sop(mtx_sop[5]),
+    .mtx5_eop(mtx_eop[5]),
+    .mtx5_bytes(mtx_bytes[5]),
+    .mtx6_valid(mtx_valid[6]),
+    .mtx6_ready(mtx_ready[6]),
+    .mtx6_data(mtx_data[6]),
+    .mtx6_sop(mtx_sop[6]),
+    .mtx6_eop(mtx_eop[6]),
+    .mtx6_bytes(mtx_bytes[6]),
+    .mtx7_valid(mtx_valid[7]),
+    .mtx7_ready(mtx_ready[7]),
+    .mtx7_data(mtx_data[7]),
+    .mtx7_sop(mtx_sop[7]),
+    .mtx7_eop(mtx_eop[7]),
+    .mtx7_bytes(mtx_bytes[7]),
+    .swe0_valid(swe_valid[0]),
+    .swe0_ready(swe_ready[0]),
+    .swe0_data(swe_data[0]),
+    .swe0_sop(swe_sop[0]),
+    .swe0_eop(swe_eop[0]),
+    .swe0_bytes(swe_bytes[0]),
+    .swe1_valid(swe_valid[1]),
+    .swe1_ready(swe_ready[1]),
+    .swe1_data(swe_data[1]),
+    .swe1_sop(swe_sop[1]),
+    .swe1_eop(swe_eop[1]),
+    .swe1_bytes(swe_bytes[1]),
+    .swe2_valid(swe_valid[2]),
+    .swe2_ready(swe_ready[2]),
+    .swe2_data(swe_data[2]),
+    .swe2_sop(swe_sop[2]),
+    .swe2_eop(swe_eop[2]),
+    .swe2_bytes(swe_bytes[2]),
+    .swe3_valid(swe_valid[3]),
+    .swe3_ready(swe_ready[3]),
+    .swe3_data(swe_data[3]),
+    .swe3_sop(swe_sop[3]),
+    .swe3_eop(swe_eop[3]),
+    .swe3_bytes(swe_bytes[3]),
+    .swe4_valid(swe_valid[4]),
+    .swe4_ready(swe_ready[4]),
+    .swe4_data(swe_data[4]),
+    .swe4_sop(swe_sop[4]),
+    .swe4_eop(swe_eop[4]),
+    .swe4_bytes(swe_bytes[4]),
+    .swe5_valid(swe_valid[5]),
+    .swe5_ready(swe_ready[5]),
+    .swe5_data(swe_data[5]),
+    .swe5_sop(swe_sop[5]),
+    .swe5_eop(swe_eop[5]),
+    .swe5_bytes(swe_bytes[5]),
+    .swe6_valid(swe_valid[6]),
+    .swe6_ready(swe_ready[6]),
+    .swe6_data(swe_data[6]),
+    .swe6_sop(swe_sop[6]),
+    .swe6_eop(swe_eop[6]),
+    .swe6_bytes(swe_bytes[6]),
+    .swe7_valid(swe_valid[7]),
+    .swe7_ready(swe_ready[7]),
+    .swe7_data(swe_data[7]),
+    .swe7_sop(swe_sop[7]),
+    .swe7_eop(swe_eop[7]),
+    .swe7_bytes(swe_bytes[7]),
+    .swi0_valid(swi_valid[0]),
+    .swi0_ready(swi_ready[0]),
+    .swi0_data(swi_data[0]),
+    .swi0_sop(swi_sop[0]),
+    .swi0_eop(swi_eop[0]),
+    .swi0_bytes(swi_bytes[0]),
+    .swi1_valid(swi_valid[1]),
+    .swi1_ready(swi_ready[1]),
+    .swi1_data(swi_data[1]),
+    .swi1_sop(swi_sop[1]),
+    .swi1_eop(swi_eop[1]),
+    .swi1_bytes(swi_bytes[1]),
+    .swi2_valid(swi_valid[2]),
+    .swi2_ready(swi_ready[2]),
+    .swi2_data(swi_data[2]),
+    .swi2_sop(swi_sop[2]),
+    .swi2_eop(swi_eop[2]),
+    .swi2_bytes(swi_bytes[2]),
+    .swi3_valid(swi_valid[3]),
+    .swi3_ready(swi_ready[3]),
+    .swi3_data(swi_data[3]),
+    .swi3_sop(swi_sop[3]),
+    .swi3_eop(swi_eop[3]),
+    .swi3_bytes(swi_bytes[3]),
+    .swi4_valid(swi_valid[4]),
+    .swi4_ready(swi_ready[4]),
+    .swi4_data(swi_data[4]),
+    .swi4_sop(swi_sop[4]),
+    .swi4_eop(swi_eop[4]),
+    .swi4_bytes(swi_bytes[4]),
+    .swi5_valid(swi_valid[5]),
+    .swi5_ready(swi_ready[5]),
+    .swi5_data(swi_data[5]),
+    .swi5_sop(swi_sop[5]),
+    .swi5_eop(swi_eop[5]),
+    .swi5_bytes(swi_bytes[5]),
+    .swi6_valid(swi_valid[6]),
+    .swi6_ready(swi_ready[6]),
+    .swi6_data(swi_data[6]),
+    .swi6_sop(swi_sop[6]),
+    .swi6_eop(swi_eop[6]),
+    .swi6_bytes(swi_bytes[6]),
+    .swi7_valid(swi_valid[7]),
+    .swi7_ready(swi_ready[7]),
+    .swi7_data(swi_data[7]),
+    .swi7_sop(swi_sop[7]),
+    .swi7_eop(swi_eop[7]),
+    .swi7_bytes(swi_bytes[7]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  peer_port #(.SIDE(0)) u_peer (
+    .clk(clk),
+    .link_up(link_up),
+    .tx_valid(mrx_valid),
+    .tx_ready(mrx_ready),
+    .tx_data(mrx_data),
+    .tx_sop(mrx_sop),
+    .tx_eop(mrx_eop),
+    .tx_bytes(mrx_bytes),
+    .rx_valid(mtx_valid),
+    .rx_ready(mtx_ready),
+    .rx_data(mtx_data),
+    .rx_sop(mtx_sop),
+    .rx_eop(mtx_eop),
+    .rx_bytes(mtx_bytes)
+  );
+
+  switch_source u_source (
+    .clk(clk),
+    .rst_n(rst_n),
+    .valid(swe_valid),
+    .ready(swe_ready),
+    .data(swe_data),
+    .sop(swe_sop),
+    .eop(swe_eop),
+    .bytes(swe_bytes)
+  );
+
+  switch_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .valid(swi_valid),
+    .ready(swi_ready),
+    .data(swi_data),
+    .sop(swi_sop),
+    .eop(swi_eop),
+    .bytes(swi_bytes)
+  );
+
+  apb_master u_apb (
+    .pclk(pclk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // core clock from the period plusarg
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB clock, unrelated in phase
+  initial begin
+    #1.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(negedge clk)
+    cycle = cycle + 1;
+
+  // watchdog
+  always @(posedge clk)
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      finish_run();
+    end
+
+  // lanes stay idle in a core reset and during BIST
+  always @(posedge clk) begin
+    if (quiet_check && (mrx_ready != 0 || swe_ready != 0 || mtx_valid != 0 || swi_valid != 0))
+      fail($sformatf("lanes active in core reset: mrx ready %02h swe ready %02h mtx valid %02h swi valid %02h", mrx_ready, swe_ready, mtx_valid, swi_valid));
+    if (bist_running && (mtx_valid != 0 || swi_valid != 0))
+      fail($sformatf("frames leave during BIST: mtx valid %02h swi valid %02h", mtx_valid, swi_valid));
+  end
+
+  // progress
+  always @(posedge clk)
+    if (cycle % 1000 == 0 && cycle > 0)
+      note($sformatf("progress: %0d egress frames delivered, %0d ingress frames released, %0d failed checks", egress_delivered, ingress_released, errors));
+
+  function automatic int member_address(int member, int offset);
+    return 'h100 + 'h40 * member + offset;
+  endfunction
+
+  task automatic phase(string name);
+    note($sformatf("phase: %s", name));
+  endtask
+
+  task automatic figure(string name, real value);
+    $display("FIGURE %s %0.1f", name, value);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic read_register(int address, output bit [31:0] value);
+    bit error;
+    u_apb.transfer(0, address, 32'd0, value, error);
+    if (error)
+      fail($sformatf("APB read of %03h ended with pslverr", address));
+  endtask
+
+  task automatic write_register(int address, bit [31:0] value);
+    bit [31:0] unused;
+    bit error;
+    u_apb.transfer(1, address, value, unused, error);
+    if (error)
+      fail($sformatf("APB write of %03h ended with pslverr", address));
+  endtask
+
+  task automatic expect_register(int address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    read_register(address, value);
+    if (value != expected)
+      fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+  endtask
+
+  task automatic expect_counter(int member, int offset, int expected, string name);
+    expect_register(member_address(member, offset), 32'(expected & 'hffff), $sformatf("member %0d %s", member, name));
+  endtask
+
+  task automatic read_counter(int member, int offset, output int value);
+    bit [31:0] word;
+    read_register(member_address(member, offset), word);
+    value = int'(word[15:0]);
+  endtask
+
+  // wait end_cycle the members in mask are UP at both ends and no resync phase runs
+  task automatic wait_links(bit [7:0] mask, int limit);
+    bit [31:0] status;
+    longint start;
+    bit far_ready;
+    start = cycle;
+    status = '0;
+    forever begin
+      far_ready = !far.resync;
+      for (int m = 0; m < LANES; m++)
+        if (mask[m] && far.links[m].state != LINK_UP)
+          far_ready = 0;
+      if (far_ready) begin
+        read_register(REG_PORT_STATUS, status);
+        if (status[7:0] == mask && !status[16])
+          break;
+      end
+      else
+        wait_cycles(16);
+      if (cycle - start > limit) begin
+        fail($sformatf("members %02h not UP after %0d cycles (port status %08h)", mask, limit, status));
+        break;
+      end
+    end
+    note($sformatf("members %02h UP after %0d cycles", mask, cycle - start));
+  endtask
+
+  task automatic bring_up(bit [7:0] mask);
+    link_up = mask;
+    wait_links(mask, 3000);
+  endtask
+
+  task automatic stop_traffic();
+    for (int lane = 0; lane < LANES; lane++) begin
+      egress_traffic.enable[lane] = 0;
+      ingress_traffic.enable[lane] = 0;
+    end
+  endtask
+
+  function automatic int ingress_outstanding();
+    int total;
+    total = 0;
+    for (int v = 0; v < VCS; v++)
+      total += vseq_add(far.stamp_next[v], -ingress_next(v));
+    return total;
+  endfunction
+
+  // stop the sources and wait end_cycle every frame has arrived and been acknowledged
+  task automatic drain(int limit);
+    longint start;
+    start = cycle;
+    stop_traffic();
+    forever begin
+      wait_cycles(16);
+      if (egress_outstanding() == 0 && ingress_outstanding() == 0 && far.held_frames() == 0)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("drain: after %0d cycles %0d egress frames and %0d ingress frames missing, far end holds %0d", limit, egress_outstanding(), ingress_outstanding(), far.held_frames()));
+        break;
+      end
+    end
+    note($sformatf("drained in %0d cycles: %0d egress frames delivered, %0d ingress frames released", cycle - start, egress_delivered, ingress_released));
+  endtask
+
+  // port status and sequence registers after a drain
+  task automatic check_port(bit [7:0] up_mask);
+    bit [31:0] value;
+    read_register(REG_PORT_STATUS, value);
+    if (value[7:0] != up_mask || value[15:8] != ~up_mask || value[17:16] != 0)
+      fail($sformatf("PORT_STATUS reads %08h with members %02h UP", value, up_mask));
+    expect_register(REG_STAMP_STOP, 32'd0, "STAMP_STOP");
+    for (int v = 0; v < VCS; v++) begin
+      expect_register(REG_TX_VSEQ + 4 * v, 32'(egress_stamped_since_reset[v] & 'h3fff), $sformatf("TX_VSEQ%0d", v));
+      expect_register(REG_RX_VSEQ + 4 * v, 32'(ingress_next(v)), $sformatf("RX_VSEQ%0d", v));
+    end
+  endtask
+
+  // counters of a run without faults, failover or reset
+  task automatic check_clean_counters(int member);
+    peer_link link;
+    link = far.links[member];
+    if (link.sent_again != 0 || link.received_dup != 0)
+      fail($sformatf("member %0d: far end sent %0d frames again and received %0d duplicates in a clean run", member, link.sent_again, link.received_dup));
+    expect_counter(member, MEMBER_RX_FRAMES, link.sent_new, "RX_FRAMES");
+    expect_counter(member, MEMBER_TX_FRAMES, link.received_new, "TX_FRAMES");
+    expect_counter(member, MEMBER_RX_NO_ROOM, 0, "RX_NO_ROOM");
+    expect_counter(member, MEMBER_NAK_SENT, 0, "NAK_SENT");
+    expect_counter(member, MEMBER_TX_REPLAYS, 0, "TX_REPLAYS");
+  endtask
+
+  task automatic measure(int length, output real ingress_rate, output real egress_rate);
+    ingress_meter.start();
+    egress_meter.start();
+    latency_clear();
+    latency_enable = 1;
+    wait_cycles(length);
+    ingress_meter.stop();
+    egress_meter.stop();
+    latency_enable = 0;
+    ingress_rate = ingress_meter.per_kcycle();
+    egress_rate = egress_meter.per_kcycle();
+    note($sformatf("measured over %0d cycles: ingress %0.1f, egress %0.1f words per 1000 cycles, latency max %0d over %0d frames", length, ingress_rate, egress_rate, latency_max, latency_count));
+  endtask
+
+  task automatic require_rate(string name, real rate, real goal);
+    if (rate < goal)
+      fail($sformatf("%s is %0.1f words per 1000 cycles, below %0.1f", name, rate, goal));
+  endtask
+
+  task automatic finish_run();
+    note($sformatf("summary: %0d egress frames delivered (%0d duplicates discarded), %0d ingress frames released, %0d APB accesses", egress_delivered, egress_duplicates, ingress_released, u_apb.accesses));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failed checks, first: %s", errors, first_error);
+    $finish(0);
+  endtask
+
+  // line rate in both directions, then a full retry buffer fails over
+  task automatic test_workload();
+    real ingress_rate;
+    real egress_rate;
+    phase("bring-up");
+    bring_up(8'hFF);
+    phase("minimum frames at line rate on every VC");
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    wait_cycles(400);
+    measure(2000, ingress_rate, egress_rate);
+    figure("ingress_words_per_kcycle", ingress_rate);
+    figure("egress_words_per_kcycle", egress_rate);
+    if (latency_count == 0)
+      fail("no frame gave a latency sample");
+    figure("release_latency_cycles", real'(latency_max));
+
+    phase("member 3 loses its ACKs and its retry buffer fills");
+    ingress_traffic.enable[3] = 0;
+    far.links[3].tx_ctrl_drop_rate = 1000;
+    wait_cycles(700);
+    phase("member 3 goes down and its window replays over the other seven");
+    figure("replay_window_start_ns", $realtime);
+    link_up[3] = 0;
+    wait_cycles(900);
+    figure("replay_window_end_ns", $realtime);
+    far.links[3].tx_ctrl_drop_rate = 0;
+    ingress_traffic.enable[3] = 1;
+    link_up[3] = 1;
+    wait_links(8'hFF, 2000);
+    wait_cycles(200);
+    drain(4000);
+    check_port(8'hFF);
+  endtask
+
+  // one member down at line rate
+  task automatic test_degraded();
+    real ingress_rate;
+    real egress_rate;
+    bit [31:0] state;
+    phase("bring-up");
+    bring_up(8'hFF);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    wait_cycles(400);
+    phase("member 6 link down with frames in flight");
+    link_up[6] = 0;
+    wait_cycles(300);
+    read_register(member_address(6, MEMBER_STATE), state);
+    if (state[1:0] != 0 || state[2])
+      fail($sformatf("member 6 STATE reads %08h with its link down", state));
+    wait_cycles(300);
+    read_register(member_address(6, MEMBER_STATE), state);
+    if (state[4])
+      fail("member 6 failover still running after 600 cycles");
+    phase("seven members at line rate");
+    measure(2000, ingress_rate, egress_rate);
+    figure("degraded_ingress_words_per_kcycle", ingress_rate);
+    figure("degraded_egress_words_per_kcycle", egress_rate);
+    phase("member 6 returns");
+    link_up[6] = 1;
+    wait_links(8'hFF, 2000);
+    wait_cycles(300);
+    drain(4000);
+    check_port(8'hFF);
+  endtask
+
+  // release unit: VC per member, one VC on all members, short out and long in
+  task automatic test_release();
+    real ingress_rate;
+    real egress_rate;
+    phase("bring-up");
+    bring_up(8'hFF);
+    phase("VC v only on member v, minimum frames");
+    ingress_traffic.set_all(1, VC_FIXED, LEN_MIN, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    wait_cycles(300);
+    measure(1200, ingress_rate, egress_rate);
+    figure("vc_per_member_ingress_words_per_kcycle", ingress_rate);
+    require_rate("ingress with a VC per member", ingress_rate, 8000.0);
+
+    phase("VC 0 on every member, last words in the same cycle");
+    for (int m = 0; m < LANES; m++)
+      ingress_traffic.vc_first[m] = 0;
+    wait_cycles(200);
+    latency_limit = 17;
+    measure(1200, ingress_rate, egress_rate);
+    latency_limit = 0;
+    figure("one_vc_ingress_words_per_kcycle", ingress_rate);
+    figure("one_vc_latency_cycles", real'(latency_max));
+    require_rate("ingress with one VC", ingress_rate, 8000.0);
+    if (latency_count == 0)
+      fail("no latency sample with one VC");
+
+    phase("minimum frames out while maximum frames come in");
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MAX, 0);
+    wait_cycles(300);
+    measure(1500, ingress_rate, egress_rate);
+    figure("short_out_long_in_egress_words_per_kcycle", egress_rate);
+    require_rate("egress against maximum frames", egress_rate, 8000.0);
+    drain(3000);
+    check_port(8'hFF);
+    for (int m = 0; m < LANES; m++)
+      check_clean_counters(m);
+  endtask
+
+  // member skew with mixed lengths, then the open mixed-length pattern
+  task automatic test_skew();
+    real ingress_rate;
+    real egress_rate;
+    int count;
+    int no_room;
+    int naks;
+    phase("bring-up");
+    bring_up(8'hFF);
+    phase("member 5 five cycles late, mixed frame lengths at line rate");
+    far.links[5].skew = 5;
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(300);
+    measure(2000, ingress_rate, egress_rate);
+    figure("skew_ingress_words_per_kcycle", ingress_rate);
+
+    // Allow 1.25 % below line rate here. With random lengths at full load even a release with
+    // unbounded buffers leaves a lane idle now and then, and such a model measures about 7970.
+    require_rate("ingress with skew and mixed lengths", ingress_rate, 7900.0);
+    drain(3000);
+    check_port(8'hFF);
+    for (int m = 0; m < LANES; m++)
+      check_clean_counters(m);
+
+    phase("lane 0 long frames of VC 1 and 2, lanes 1 to 7 short frames of VC 1 and 2");
+    far.links[5].skew = 0;
+    ingress_traffic.set_all(1, VC_ALTERNATE, LEN_MIN, 0);
+    for (int m = 0; m < LANES; m++) begin
+      ingress_traffic.vc_first[m] = 1;
+      ingress_traffic.vc_second[m] = 2;
+    end
+    ingress_traffic.length_mode[0] = LEN_MAX;
+    wait_cycles(300);
+    measure(2000, ingress_rate, egress_rate);
+    figure("mixed_pattern_ingress_words_per_kcycle", ingress_rate);
+    drain(4000);
+    no_room = 0;
+    naks = 0;
+    for (int m = 0; m < LANES; m++) begin
+      read_counter(m, MEMBER_RX_NO_ROOM, count);
+      no_room += count;
+      read_counter(m, MEMBER_NAK_SENT, count);
+      naks += count;
+    end
+    note($sformatf("mixed pattern: %0d frames dropped for room, %0d NAKs sent", no_room, naks));
+    figure("mixed_pattern_no_room_drops", real'(no_room));
+    check_port(8'hFF);
+  endtask
+
+  // two members fail in turn at line rate while the survivors run full
+  task automatic test_failover();
+    real ingress_rate;
+    real egress_rate;
+    phase("bring-up");
+    bring_up(8'hFF);
+    for (int m = 2; m < LANES; m++)
+      far.links[m].skew = 24;
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(500);
+    phase("member 0 fails");
+    link_up[0] = 0;
+    wait_cycles(120);
+    phase("member 1 fails during the replay of member 0");
+    link_up[1] = 0;
+    wait_cycles(600);
+    phase("six members keep running");
+    measure(800, ingress_rate, egress_rate);
+    if (ingress_rate < 1000.0 || egress_rate < 1000.0)
+      fail($sformatf("traffic stalled with two members down: ingress %0.1f egress %0.1f", ingress_rate, egress_rate));
+    phase("members 0 and 1 return");
+    link_up[1:0] = 2'b11;
+    wait_links(8'hFF, 2000);
+    wait_cycles(300);
+    for (int m = 2; m < LANES; m++)
+      far.links[m].skew = 0;
+    drain(5000);
+    check_port(8'hFF);
+  endtask
+
+  // frame faults in both directions, lost NAKs and lost ACKs
+  task automatic test_errors();
+    int count;
+    int naks_before;
+    bit [31:0] state;
+    phase("bring-up");
+    bring_up(8'hFF);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(200);
+
+    phase("bad FCS, bad tags, lost frames and lost CTRL frames both ways");
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].tx_fcs_rate = 15;
+      far.links[m].tx_tag_rate = 8;
+      far.links[m].tx_drop_rate = 8;
+      far.links[m].tx_length_rate = m >= 4 ? 8 : 0;
+      far.links[m].tx_ctrl_drop_rate = 100;
+      far.links[m].rx_fcs_rate = 15;
+      far.links[m].rx_tag_rate = 8;
+      far.links[m].rx_drop_rate = 8;
+      far.links[m].rx_ctrl_drop_rate = 100;
+    end
+    wait_cycles(1600);
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].tx_fcs_rate = 0;
+      far.links[m].tx_tag_rate = 0;
+      far.links[m].tx_drop_rate = 0;
+      far.links[m].tx_length_rate = 0;
+      far.links[m].tx_ctrl_drop_rate = 0;
+      far.links[m].rx_fcs_rate = 0;
+      far.links[m].rx_tag_rate = 0;
+      far.links[m].rx_drop_rate = 0;
+      far.links[m].rx_ctrl_drop_rate = 0;
+    end
+    wait_cycles(600);
+
+    phase("the NAK of a bad frame from the far end is lost");
+    read_counter(2, MEMBER_NAK_SENT, naks_before);
+    far.links[2].rx_nak_drops = 1;
+    far.links[2].tx_fcs_rate = 1000;
+    count = far.links[2].fcs_errors_sent;
+    while (far.links[2].fcs_errors_sent == count)
+      wait_cycles(1);
+    far.links[2].tx_fcs_rate = 0;
+    wait_cycles(700);
+    read_counter(2, MEMBER_NAK_SENT, count);
+    if (count - naks_before < 2)
+      fail($sformatf("member 2 sent %0d NAKs after its first was lost, expected a repeat", count - naks_before));
+
+    phase("the NAK of a lost frame from the port is lost");
+    far.links[4].tx_nak_drops = 1;
+    far.links[4].rx_drop_rate = 1000;
+    count = far.links[4].naks_sent;
+    while (far.links[4].naks_sent == count)
+      wait_cycles(1);
+    far.links[4].rx_drop_rate = 0;
+    wait_cycles(700);
+
+    phase("every ACK to member 5 is lost");
+    write_register(member_address(5, MEMBER_CONFIG), 32'h000F0180);
+    expect_register(member_address(5, MEMBER_CONFIG), 32'h000F0180, "member 5 CONFIG");
+    ingress_traffic.enable[5] = 0;
+    far.links[5].tx_ctrl_drop_rate = 1000;
+    wait_cycles(1000);
+    far.links[5].tx_ctrl_drop_rate = 0;
+    ingress_traffic.enable[5] = 1;
+    read_counter(5, MEMBER_TIMEOUTS, count);
+    if (count == 0)
+      fail("member 5 replay timer never expired without ACKs");
+    read_register(member_address(5, MEMBER_STATE), state);
+    if (state[1:0] != 2 || state[3])
+      fail($sformatf("member 5 STATE reads %08h after lost ACKs", state));
+    write_register(member_address(5, MEMBER_CONFIG), 32'h00040400);
+
+    drain(5000);
+    check_port(8'hFF);
+    for (int m = 0; m < LANES; m++)
+      expect_counter(m, MEMBER_RX_TAG_ERR, far.links[m].tag_errors_sent, "RX_TAG_ERR");
+    for (int m = 0; m < LANES; m++) begin
+      if (m < 4)
+        expect_counter(m, MEMBER_RX_FCS_ERR, far.links[m].fcs_errors_sent, "RX_FCS_ERR");
+      else
+        expect_counter(m, MEMBER_RX_LEN_ERR, far.links[m].length_errors_sent, "RX_LEN_ERR");
+      expect_counter(m, MEMBER_NAK_RCVD, far.links[m].naks_delivered, "NAK_RCVD");
+    end
+  endtask
+
+  // one-way failure: the stamper window and the timer give-up
+  task automatic test_oneway();
+    bit [31:0] value;
+    bit stopped;
+    int timeouts;
+    phase("bring-up");
+    bring_up(8'hFF);
+    phase("far end to member 0 goes silent while VC 0 runs on every lane");
+    far.links[0].tx_silent = 1;
+    egress_traffic.set_all(1, VC_FIXED, LEN_MIN, 0);
+    for (int lane = 0; lane < LANES; lane++)
+      egress_traffic.vc_first[lane] = 0;
+    stopped = 0;
+    value = '0;
+    while (!stopped && cycle < 7000) begin
+      wait_cycles(150);
+      read_register(REG_STAMP_STOP, value);
+      if (value[0]) begin
+        stopped = 1;
+        read_register(REG_TX_VSEQ, value);
+        note($sformatf("stamping of VC 0 stopped with TX_VSEQ0 at %0d", value));
+        if (value != 8192)
+          fail($sformatf("VC 0 stamping stopped at vseq %0d, expected 8192", value));
+      end
+      read_register(member_address(0, MEMBER_STATE), value);
+      if (value[3])
+        break;
+    end
+    if (!stopped)
+      fail("STAMP_STOP never showed VC 0 while member 0 held old frames");
+
+    phase("member 0 replay timer gives up");
+    value = '0;
+    while (!value[3] && cycle < 9000)
+      read_register(member_address(0, MEMBER_STATE), value);
+    if (!value[3])
+      fail("member 0 timer never gave up");
+    read_counter(0, MEMBER_TIMEOUTS, timeouts);
+    if (timeouts != 4)
+      fail($sformatf("member 0 gave up after %0d timer expiries, expected 4", timeouts));
+    wait_cycles(300);
+    expect_register(REG_STAMP_STOP, 32'd0, "STAMP_STOP after failover");
+
+    phase("far end to member 0 recovers");
+    far.links[0].tx_silent = 0;
+    wait_links(8'hFF, 2000);
+    read_register(member_address(0, MEMBER_STATE), value);
+    if (value[3])
+      fail("member 0 still shows the give-up after SYNC");
+    drain(4000);
+    check_port(8'hFF);
+  endtask
+
+  // APB reset, core reset and far-end reset in mid-traffic
+  task automatic test_resets();
+    bit [31:0] value;
+    bit error;
+    longint start;
+    int received_before [LANES];
+    phase("bring-up");
+    bring_up(8'hFF);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(400);
+
+    phase("APB reset during an access");
+    fork
+      u_apb.transfer(0, REG_ID, 32'd0, value, error);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        presetn = 0;
+      end
+    join
+    repeat (4) begin
+      @(posedge pclk);
+      if (!apb_pready)
+        fail("pready low during APB reset");
+    end
+    @(negedge pclk);
+    presetn = 1;
+    u_apb.transfer(0, REG_ID, 32'd0, value, error, 1);
+    if (error || value != ID_VALUE)
+      fail($sformatf("first access after APB reset read %08h with pslverr %0d", value, error));
+    wait_cycles(400);
+    drain(3000);
+    check_port(8'hFF);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(400);
+
+    phase("core reset in mid-traffic");
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    dut_in_reset = 1;
+    egress_forgive_all();
+    for (int v = 0; v < VCS; v++)
+      egress_stamped_since_reset[v] = 0;
+    far.data_since_reset = 0;
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].rx_truncation_allowed = 1;
+      received_before[m] = far.links[m].received_new + far.links[m].received_dup;
+    end
+    wait_cycles(16);
+    quiet_check = 1;
+    u_apb.transfer(0, REG_ID, 32'd0, value, error);
+    if (!error || value != 0)
+      fail($sformatf("access in core reset read %08h with pslverr %0d", value, error));
+    wait_cycles(30);
+    quiet_check = 0;
+    @(negedge pclk);
+    rst_n = 1;
+    u_apb.transfer(0, REG_ID, 32'd0, value, error, 1);
+    if (error ? value != 0 : value != ID_VALUE)
+      fail($sformatf("access as the core reset ends read %08h with pslverr %0d", value, error));
+    start = cycle;
+    while (mrx_ready == 0 && swe_ready == 0 && cycle - start < 400)
+      @(posedge clk);
+    if (mrx_ready == 0 && swe_ready == 0)
+      fail("lanes still in reset 400 cycles after rst_n rose");
+    note($sformatf("lanes out of reset %0d cycles after rst_n rose", cycle - start));
+    dut_in_reset = 0;
+    @(negedge pclk);
+    u_apb.transfer(0, REG_ID, 32'd0, value, error, 1);
+    if (error || value != ID_VALUE)
+      fail($sformatf("first access after the core left reset read %08h with pslverr %0d", value, error));
+    wait_links(8'hFF, 2000);
+    wait_cycles(400);
+    drain(4000);
+    check_port(8'hFF);
+    for (int m = 0; m < LANES; m++)
+      expect_counter(m, MEMBER_TX_FRAMES, far.links[m].received_new + far.links[m].received_dup - received_before[m], "TX_FRAMES since the core reset");
+
+    phase("far end core reset in mid-traffic");
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(400);
+    far.core_reset();
+    egress_forgive_all();
+    wait_cycles(100);
+    egress_forgive_all();
+    wait_links(8'hFF, 2000);
+    wait_cycles(400);
+    drain(4000);
+    check_port(8'hFF);
+  endtask
+
+  // bank admission: idle latency, long frame ahead of short ones, crossed held-back space
+  task automatic test_banks();
+    tb_frame first_a;
+    tb_frame first_b;
+    int vc_a;
+    int vc_b;
+    int count;
+    phase("bring-up");
+    bring_up(8'hFF);
+
+    phase("single frames on an idle link");
+    latency_clear();
+    latency_enable = 1;
+    latency_limit = 17;
+    for (int k = 0; k < 24; k++) begin
+      far.new_frame(k % LANES, (k * 3) % VCS, k < 16 ? MIN_LENGTH + 24 * (k % 3) : MIN_LENGTH + random_below(200));
+      wait_cycles(40);
+    end
+    latency_enable = 0;
+    latency_limit = 0;
+    figure("idle_latency_cycles", real'(latency_max));
+    if (latency_count < 24)
+      fail($sformatf("only %0d of 24 single frames gave a latency sample", latency_count));
+
+    phase("long frame ahead of short frames of its VC");
+    for (int round = 0; round < 3; round++) begin
+      far.new_frame(round, round, MAX_LENGTH);
+      for (int k = 0; k < 22; k++)
+        for (int m = 0; m < LANES; m++)
+          if (m != round)
+            far.new_frame(m, round, MIN_LENGTH);
+      wait_cycles(150);
+    end
+    drain(2000);
+    for (int m = 0; m < LANES; m++) begin
+      expect_counter(m, MEMBER_RX_NO_ROOM, 0, "RX_NO_ROOM");
+      if (far.links[m].naks_received != 0)
+        fail($sformatf("member %0d sent %0d NAKs while admitting short frames", m, far.links[m].naks_received));
+    end
+
+    // Send eight long frames to each bank, one more than fits beside the held-back room, so that
+    // both banks are full whatever their size when the crossed frames arrive.
+    phase("crossed frames that need the other bank's held-back space");
+    for (int round = 0; round < 3; round++) begin
+      vc_a = 2 * round + 1;
+      vc_b = 2 * round + 2;
+      first_a = far.stamp_frame(vc_a, MAX_LENGTH);
+      first_b = far.stamp_frame(vc_b, MAX_LENGTH);
+      for (int k = 0; k < 8; k++) begin
+        far.new_frame(0, vc_a, MAX_LENGTH);
+        far.new_frame(1, vc_b, MAX_LENGTH);
+      end
+      far.links[0].new_frames.push_back(first_b);
+      far.links[1].new_frames.push_back(first_a);
+      wait_cycles(600);
+    end
+    drain(4000);
+    for (int m = 0; m < 2; m++) begin
+      read_counter(m, MEMBER_RX_NO_ROOM, count);
+      note($sformatf("member %0d dropped %0d frames for room in the crossed rounds", m, count));
+    end
+    check_port(8'hFF);
+  endtask
+
+  // back-pressure on every lane, APB reads alongside
+  task automatic test_backpressure();
+    bit [31:0] value;
+    longint end_cycle;
+    phase("bring-up");
+    bring_up(8'hFF);
+    phase("gaps and stalls on mrx, mtx, swe and swi");
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 100);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 100);
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].gap_rate = 100;
+      far.links[m].ready_low_rate = 250 + 50 * m;
+    end
+    u_sink.ready_low_rate = 150;
+    u_sink.stall_length = 6;
+    end_cycle = cycle + 2400;
+    while (cycle < end_cycle) begin
+      expect_register(REG_ID, ID_VALUE, "ID");
+      read_register(REG_PORT_STATUS, value);
+      if (value[7:0] != 8'hFF)
+        fail($sformatf("PORT_STATUS reads %08h under back-pressure", value));
+    end
+
+    phase("VC 0 on every lane with common swi stalls");
+    ingress_traffic.set_all(1, VC_FIXED, LEN_MIN, 0);
+    for (int m = 0; m < LANES; m++) begin
+      ingress_traffic.vc_first[m] = 0;
+      far.links[m].gap_rate = 0;
+    end
+    u_sink.ready_low_rate = 300;
+    u_sink.stall_length = 3;
+    wait_cycles(1000);
+    u_sink.ready_low_rate = 0;
+    for (int m = 0; m < LANES; m++)
+      far.links[m].ready_low_rate = 0;
+    drain(4000);
+    check_port(8'hFF);
+  endtask
+
+  // registers, retire and memory BIST
+  task automatic test_registers();
+    bit [31:0] value;
+    bit error;
+    int unmapped [8] = '{'h01C, 'h0A0, 'h060, 'h0FC, 'h134, 'h2F4, 'h300, 'hFFC};
+    longint start;
+    phase("reset values and access rules");
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_RETIRE, 32'd0, "RETIRE");
+    expect_register(REG_BIST_CTRL, 32'd0, "BIST_CTRL");
+    expect_register(REG_STAMP_STOP, 32'd0, "STAMP_STOP");
+    for (int m = 0; m < LANES; m++)
+      expect_register(member_address(m, MEMBER_CONFIG), 32'h00040400, $sformatf("member %0d CONFIG", m));
+    foreach (unmapped[i]) begin
+      u_apb.transfer(0, unmapped[i], 32'd0, value, error);
+      if (!error || value != 0)
+        fail($sformatf("read of unmapped %03h gave %08h with pslverr %0d", unmapped[i], value, error));
+    end
+    u_apb.transfer(1, 'h070, 32'hFFFFFFFF, value, error);
+    if (!error)
+      fail("write of unmapped 070 ended without pslverr");
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    write_register(REG_TX_VSEQ + 8, 32'h1234);
+    expect_register(REG_TX_VSEQ + 8, 32'd0, "TX_VSEQ2 after a write");
+    write_register(member_address(3, MEMBER_CONFIG), 32'hFFFFFFFF);
+    expect_register(member_address(3, MEMBER_CONFIG), 32'h000FFFFF, "member 3 CONFIG");
+    write_register(member_address(3, MEMBER_CONFIG), 32'h00040400);
+    write_register(member_address(7, MEMBER_RX_FRAMES), 32'h55);
+    expect_register(member_address(7, MEMBER_RX_FRAMES), 32'd0, "member 7 RX_FRAMES after a write");
+
+    phase("clean traffic and counters");
+    bring_up(8'hFF);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(800);
+    drain(3000);
+    check_port(8'hFF);
+    for (int m = 0; m < LANES; m++)
+      check_clean_counters(m);
+
+    phase("member 2 retired in mid-traffic");
+    far.timeout = 300;
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    wait_cycles(300);
+    write_register(REG_RETIRE, 32'h04);
+    expect_register(REG_RETIRE, 32'h04, "RETIRE");
+    wait_cycles(200);
+    read_register(REG_PORT_STATUS, value);
+    if (value[2] || !value[10])
+      fail($sformatf("PORT_STATUS reads %08h with member 2 retired", value));
+    wait_cycles(1200);
+    write_register(REG_RETIRE, 32'h00);
+    wait_links(8'hFF, 3000);
+    far.timeout = 1024;
+    drain(4000);
+    check_port(8'hFF);
+
+    phase("memory BIST with every member retired");
+    write_register(REG_RETIRE, 32'hFF);
+    wait_cycles(100);
+    read_register(REG_PORT_STATUS, value);
+    if (value[15:8] != 8'hFF)
+      fail($sformatf("PORT_STATUS reads %08h with every member retired", value));
+    write_register(REG_BIST_CTRL, 32'h1);
+    bist_running = 1;
+    read_register(REG_PORT_STATUS, value);
+    if (!value[17])
+      fail($sformatf("PORT_STATUS reads %08h just after BIST start", value));
+    write_register(REG_BIST_CTRL, 32'h1);
+    start = cycle;
+    value = '0;
+    while (!value[1] && cycle - start < 12000) begin
+      wait_cycles(200);
+      read_register(REG_BIST_CTRL, value);
+    end
+    bist_running = 0;
+    note($sformatf("BIST finished after about %0d cycles, BIST_CTRL %08h", cycle - start, value));
+    if (value[2:0] != 3'b110)
+      fail($sformatf("BIST_CTRL reads %08h, expected done and pass", value));
+    expect_register(REG_BIST_FAIL0, 32'd0, "BIST_FAIL0");
+    expect_register(REG_BIST_FAIL1, 32'd0, "BIST_FAIL1");
+
+    phase("traffic after BIST");
+    write_register(REG_RETIRE, 32'h00);
+    wait_links(8'hFF, 3000);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    wait_cycles(600);
+    drain(3000);
+    check_port(8'hFF);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    seed_random(seed);
+    far = get_core(0);
+    void'($value$plusargs("sync_rule=%d", sync_rule));
+    if ($value$plusargs("trace=%d", traced))
+      far.links[traced].trace = 1;
+    dut_in_reset = 1;
+    note($sformatf("test %s, seed %0d, clock period %0.3f ns", test, seed, period_ns));
+
+    // reset both domains
+    wait_cycles(24);
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    dut_in_reset = 0;
+
+    case (test)
+      "workload": test_workload();
+      "degraded": test_degraded();
+      "release": test_release();
+      "skew": test_skew();
+      "failover": test_failover();
+      "errors": test_errors();
+      "oneway": test_oneway();
+      "resets": test_resets();
+      "banks": test_banks();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,557 @@
+// LLR testbench package
+
+package llr_tb_pkg;
+
+  localparam int LANES = 8;
+  localparam int VCS = 8;
+  localparam int MIN_LENGTH = 64;
+  localparam int MAX_LENGTH = 1522;
+
+  typedef enum int {KIND_DATA = 0, KIND_CTRL = 1, KIND_SYNC = 2, KIND_MARK = 3} kind_t;
+  typedef enum int {LINK_DOWN = 0, LINK_SYNC = 1, LINK_UP = 2} link_state_t;
+  typedef enum int {MSG_NONE = 0, MSG_ACK = 1, MSG_NAK_VC = 2, MSG_NAK_ALL = 3} msg_t;
+  typedef enum int {LEN_MIN, LEN_MAX, LEN_RANDOM, LEN_MIX, LEN_SHORT} length_mode_t;
+  typedef enum int {VC_RANDOM, VC_FIXED, VC_ALTERNATE} vc_mode_t;
+
+  // one word on a lane, with bookkeeping for the sender
+  typedef struct {
+    bit [191:0] data;
+    bit sop;
+    bit eop;
+    bit [4:0] bytes;
+    int kind;
+    int id;
+    bit seen;
+    longint produced;
+  } lane_word_t;
+
+  // run state
+  longint cycle = 0;
+  int errors = 0;
+  string first_error = "";
+  bit dut_in_reset = 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1)
+      first_error = text;
+    if (errors <= 25)
+      $display("[%0d] CHECK FAILED: %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // xorshift generator, so that a seed repeats a run on every simulator
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic void seed_random(int unsigned seed);
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    repeat (8)
+      void'(random32());
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int per_mille);
+    return random_below(1000) < per_mille;
+  endfunction
+
+  // serial-number arithmetic
+  function automatic bit seq_before(int a, int b, int bits);
+    int distance = 0;
+    distance = (b - a) & ((1 << bits) - 1);
+    return distance >= 1 && distance <= (1 << (bits - 1)) - 1;
+  endfunction
+
+  function automatic bit seq_before_eq(int a, int b, int bits);
+    return ((a ^ b) & ((1 << bits) - 1)) == 0 || seq_before(a, b, bits);
+  endfunction
+
+  function automatic int mseq_add(int a, int b);
+    return (a + b) & 12'hfff;
+  endfunction
+
+  function automatic int vseq_add(int a, int b);
+    return (a + b) & 14'h3fff;
+  endfunction
+
+  // CRC-8 from bit low upwards
+  function automatic bit [7:0] crc8_bits(bit [191:0] value, int low, int count);
+    bit [7:0] crc;
+    bit feedback = 0;
+    crc = 8'h00;
+    for (int i = 0; i < count; i++) begin
+      feedback = crc[7] ^ value[low + i];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+    end
+    return crc;
+  endfunction
+
+  // Ethernet CRC-32 by table
+  bit [31:0] crc32_table [256];
+  bit crc32_table_ready = 0;
+
+  function automatic void crc32_setup();
+    bit [31:0] c;
+    for (int i = 0; i < 256; i++) begin
+      c = 32'(i);
+      for (int k = 0; k < 8; k++)
+        c = c[0] ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
+      crc32_table[i] = c;
+    end
+    crc32_table_ready = 1;
+  endfunction
+
+  function automatic bit [31:0] crc32_bytes(byte unsigned bytes [], int first, int count);
+    bit [31:0] c;
+    if (!crc32_table_ready)
+      crc32_setup();
+    c = 32'hFFFFFFFF;
+    for (int i = first; i < first + count; i++)
+      c = crc32_table[(c[7:0] ^ bytes[i])] ^ (c >> 8);
+    return ~c;
+  endfunction
+
+  // tag fields
+  function automatic bit [55:0] make_tag(int kind, int vc, int vseq, int mseq, int msg_type, int msg_mseq, int msg_vc);
+    bit [191:0] fields;
+    fields = '0;
+    fields[1:0] = 2'(kind);
+    fields[4:2] = 3'(vc);
+    fields[18:5] = 14'(vseq);
+    fields[30:19] = 12'(mseq);
+    fields[32:31] = 2'(msg_type);
+    fields[44:33] = 12'(msg_mseq);
+    fields[47:45] = 3'(msg_vc);
+    fields[55:48] = crc8_bits(fields, 0, 48);
+    return fields[55:0];
+  endfunction
+
+  function automatic bit tag_crc_ok(bit [191:0] word);
+    return crc8_bits(word, 0, 48) == word[55:48];
+  endfunction
+
+  function automatic int tag_kind(bit [191:0] word);
+    return int'(word[1:0]);
+  endfunction
+
+  function automatic int tag_vc(bit [191:0] word);
+    return int'(word[4:2]);
+  endfunction
+
+  function automatic int tag_vseq(bit [191:0] word);
+    return int'(word[18:5]);
+  endfunction
+
+  function automatic int tag_mseq(bit [191:0] word);
+    return int'(word[30:19]);
+  endfunction
+
+  function automatic int tag_msg_type(bit [191:0] word);
+    return int'(word[32:31]);
+  endfunction
+
+  function automatic int tag_msg_mseq(bit [191:0] word);
+    return int'(word[44:33]);
+  endfunction
+
+  function automatic int tag_msg_vc(bit [191:0] word);
+    return int'(word[47:45]);
+  endfunction
+
+  // control frame words
+  function automatic bit [191:0] sync_word(int next_vseq [VCS], bit reset_flag, bit seen);
+    bit [191:0] word;
+    word = '0;
+    word[55:0] = make_tag(KIND_SYNC, 0, 0, 0, MSG_NONE, 0, 0);
+    word[63:56] = 8'hD5;
+    for (int v = 0; v < VCS; v++)
+      word[64 + 14 * v +: 14] = 14'(next_vseq[v]);
+    word[176] = reset_flag;
+    word[177] = seen;
+    word[191:184] = crc8_bits(word, 64, 120);
+    return word;
+  endfunction
+
+  function automatic bit [191:0] mark_word(int mseq, int from, bit all, int vc, int msg_type, int msg_mseq, int msg_vc);
+    bit [191:0] word;
+    word = '0;
+    word[55:0] = make_tag(KIND_MARK, 0, 0, mseq, msg_type, msg_mseq, msg_vc);
+    word[63:56] = 8'hD5;
+    word[75:64] = 12'(from);
+    word[76] = all;
+    word[79:77] = all ? 3'd0 : 3'(vc);
+    word[191:184] = crc8_bits(word, 64, 120);
+    return word;
+  endfunction
+
+  function automatic bit [191:0] ctrl_word(int msg_type, int msg_mseq, int msg_vc);
+    bit [191:0] word;
+    word = '0;
+    word[55:0] = make_tag(KIND_CTRL, 0, 0, 0, msg_type, msg_mseq, msg_vc);
+    word[63:56] = 8'hD5;
+    return word;
+  endfunction
+
+  function automatic bit payload_crc_ok(bit [191:0] word);
+    return crc8_bits(word, 64, 120) == word[191:184];
+  endfunction
+
+  // frames
+  class tb_frame;
+    int id = 0;
+    int vc = 0;
+    int vseq = 0;
+    int length = 0;
+    int words = 0;
+    int last_bytes = 0;
+    bit [191:0] data [];
+    int lane = 0;
+    int lane_seq = 0;
+    bit stamped = 0;
+    longint eop_cycle = 0;
+  endclass
+
+  tb_frame registry [int];
+  int next_id = 1;
+
+  function automatic tb_frame make_frame(int vc, int length);
+    tb_frame f;
+    byte unsigned bytes [];
+    bit [31:0] fcs;
+    bit [31:0] fill;
+    int total = 0;
+    f = new();
+    f.id = next_id;
+    next_id++;
+    f.vc = vc;
+    f.length = length;
+    f.lane = -1;
+    total = 8 + length;
+    bytes = new[total];
+    bytes[7] = 8'hD5;
+
+    // identify the frame in its first payload bytes
+    bytes[8] = f.id[7:0];
+    bytes[9] = f.id[15:8];
+    bytes[10] = f.id[23:16];
+    bytes[11] = f.id[31:24];
+    bytes[12] = 8'(vc);
+    for (int i = 13; i < total - 4; i++) begin
+      if ((i & 3) == 1)
+        fill = random32();
+      bytes[i] = fill[8 * (i & 3) +: 8];
+    end
+
+    // append the FCS, least significant byte first
+    fcs = crc32_bytes(bytes, 8, length - 4);
+    for (int k = 0; k < 4; k++)
+      bytes[total - 4 + k] = fcs[8 * k +: 8];
+
+    f.words = (total + 23) / 24;
+    f.last_bytes = total - 24 * (f.words - 1);
+    f.data = new[f.words];
+    for (int w = 0; w < f.words; w++) begin
+      f.data[w] = '0;
+      for (int j = 0; j < 24; j++)
+        if (24 * w + j < total)
+          f.data[w][8 * j +: 8] = bytes[24 * w + j];
+    end
+    registry[f.id] = f;
+    return f;
+  endfunction
+
+  // look a frame up without creating an entry
+  function automatic tb_frame find_frame(int id);
+    if (registry.exists(id))
+      return registry[id];
+    return null;
+  endfunction
+
+  function automatic int frame_id(bit [191:0] first_word);
+    return int'(first_word[95:64]);
+  endfunction
+
+  function automatic bit [4:0] bytes_field(int last_bytes);
+    if (last_bytes == 24 && chance(500))
+      return 5'd0;
+    return 5'(last_bytes);
+  endfunction
+
+  function automatic int bytes_value(bit [4:0] field);
+    return field == 0 ? 24 : int'(field);
+  endfunction
+
+  // check a received data frame: FCS and length, independent of the registry
+  function automatic bit data_frame_good(bit [191:0] words [$], int last_bytes);
+    byte unsigned bytes [];
+    int total = 0;
+    bit [31:0] fcs;
+    bit [31:0] carried;
+    if (words.size() < 3 || words.size() > 64 || last_bytes < 1 || last_bytes > 24)
+      return 0;
+    total = 24 * (words.size() - 1) + last_bytes;
+    if (total < 8 + 5)
+      return 0;
+    bytes = new[total];
+    for (int i = 0; i < total; i++)
+      bytes[i] = words[i / 24][8 * (i % 24) +: 8];
+    fcs = crc32_bytes(bytes, 8, total - 12);
+    for (int k = 0; k < 4; k++)
+      carried[8 * k +: 8] = bytes[total - 4 + k];
+    return fcs == carried;
+  endfunction
+
+  // compare a received frame with its registered copy from byte 7 on
+  function automatic string frame_mismatch(tb_frame expected, bit [191:0] words [$], int last_bytes);
+    bit [191:0] mask;
+    if (words.size() != expected.words)
+      return $sformatf("frame %0d has %0d words, sent %0d", expected.id, words.size(), expected.words);
+    if (last_bytes != expected.last_bytes)
+      return $sformatf("frame %0d ends with %0d bytes, sent %0d", expected.id, last_bytes, expected.last_bytes);
+    for (int w = 0; w < expected.words; w++) begin
+      mask = '1;
+      if (w == 0)
+        mask[55:0] = '0;
+      if (w == expected.words - 1 && last_bytes < 24)
+        mask = mask & ((192'd1 << (8 * last_bytes)) - 1);
+      if (((words[w] ^ expected.data[w]) & mask) != '0)
+        for (int j = 0; j < 24; j++)
+          if ((((words[w] ^ expected.data[w]) & mask) >> (8 * j)) & 192'hff)
+            return $sformatf("frame %0d differs in word %0d byte %0d: %02h, sent %02h", expected.id, w, j, words[w][8 * j +: 8], expected.data[w][8 * j +: 8]);
+    end
+    return "";
+  endfunction
+
+  // traffic settings for one direction
+  class traffic_config;
+    bit enable [LANES] = '{default: 0};
+    vc_mode_t vc_mode [LANES];
+    int vc_first [LANES] = '{default: 0};
+    int vc_second [LANES] = '{default: 0};
+    length_mode_t length_mode [LANES];
+    int gap_rate [LANES] = '{default: 0};
+    bit alternate [LANES] = '{default: 0};
+
+    function new();
+      for (int lane = 0; lane < LANES; lane++) begin
+        enable[lane] = 0;
+        vc_mode[lane] = VC_RANDOM;
+        vc_first[lane] = 0;
+        vc_second[lane] = 1;
+        length_mode[lane] = LEN_MIN;
+        gap_rate[lane] = 0;
+      end
+    endfunction
+
+    function void set_all(bit on, vc_mode_t vcs, length_mode_t lengths, int gaps);
+      for (int lane = 0; lane < LANES; lane++) begin
+        enable[lane] = on;
+        vc_mode[lane] = vcs;
+        vc_first[lane] = lane;
+        length_mode[lane] = lengths;
+        gap_rate[lane] = gaps;
+      end
+    endfunction
+
+    function int pick_vc(int lane);
+      case (vc_mode[lane])
+        VC_FIXED: return vc_first[lane];
+        VC_ALTERNATE: begin
+          alternate[lane] = !alternate[lane];
+          return alternate[lane] ? vc_first[lane] : vc_second[lane];
+        end
+        default: return random_below(VCS);
+      endcase
+    endfunction
+
+    function int pick_length(int lane);
+      case (length_mode[lane])
+        LEN_MIN: return MIN_LENGTH;
+        LEN_MAX: return MAX_LENGTH;
+        LEN_RANDOM: return MIN_LENGTH + random_below(MAX_LENGTH - MIN_LENGTH + 1);
+        LEN_MIX: return chance(700) ? MIN_LENGTH + random_below(9) : MIN_LENGTH + random_below(MAX_LENGTH - MIN_LENGTH + 1);
+        default: return MIN_LENGTH + random_below(137);
+      endcase
+    endfunction
+  endclass
+
+  traffic_config egress_traffic = new();
+  traffic_config ingress_traffic = new();
+
+  // words per 1000 cycles over whole frames, lane by lane
+  class rate_meter;
+    bit active = 0;
+    bit started [LANES] = '{default: 0};
+    longint first [LANES] = '{default: 0};
+    longint last_eop [LANES] = '{default: 0};
+    longint words [LANES] = '{default: 0};
+    longint words_at_eop [LANES] = '{default: 0};
+
+    function void start();
+      active = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        started[lane] = 0;
+        words[lane] = 0;
+        words_at_eop[lane] = 0;
+      end
+    endfunction
+
+    function void stop();
+      active = 0;
+    endfunction
+
+    function void word(int lane, bit sop, bit eop);
+      if (!active)
+        return;
+      if (!started[lane]) begin
+        if (!sop)
+          return;
+        started[lane] = 1;
+        first[lane] = cycle;
+      end
+      words[lane]++;
+      if (eop) begin
+        last_eop[lane] = cycle;
+        words_at_eop[lane] = words[lane];
+      end
+    endfunction
+
+    function real per_kcycle();
+      real total;
+      total = 0.0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (started[lane] && words_at_eop[lane] > 0)
+          total += 1000.0 * real'(words_at_eop[lane]) / real'(last_eop[lane] - first[lane] + 1);
+      return total;
+    endfunction
+  endclass
+
+  rate_meter egress_meter = new();
+  rate_meter ingress_meter = new();
+
+  // egress scoreboard: switch core frames on swe against the far end's release
+  int egress_sent [LANES][VCS] = '{default: '{default: 0}};
+  int egress_expect [LANES][VCS] = '{default: '{default: 0}};
+  int egress_forgive [LANES][VCS] = '{default: '{default: 0}};
+  int egress_delivered = 0;
+  int egress_duplicates = 0;
+  int egress_stamped_since_reset [VCS] = '{default: 0};
+
+  function automatic void egress_register(tb_frame f, int lane);
+    f.lane = lane;
+    f.lane_seq = egress_sent[lane][f.vc];
+    egress_sent[lane][f.vc]++;
+  endfunction
+
+  function automatic void egress_forgive_all();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int v = 0; v < VCS; v++)
+        egress_forgive[lane][v] = egress_sent[lane][v];
+  endfunction
+
+  function automatic int egress_outstanding();
+    int total = 0;
+    int base = 0;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int v = 0; v < VCS; v++) begin
+        base = egress_expect[lane][v] > egress_forgive[lane][v] ? egress_expect[lane][v] : egress_forgive[lane][v];
+        total += egress_sent[lane][v] - base;
+      end
+    return total;
+  endfunction
+
+  // check one frame released in order by the far end
+  function automatic void egress_release(bit [191:0] words [$], int last_bytes, int vc, int vseq);
+    tb_frame expected;
+    string problem;
+    int id = 0;
+    int lane = 0;
+    int seq = 0;
+    id = frame_id(words[0]);
+    expected = find_frame(id);
+    if (expected == null) begin
+      fail($sformatf("far end released VC %0d vseq %0d carrying no frame of the switch core (id %0d)", vc, vseq, id));
+      return;
+    end
+    if (expected.lane < 0) begin
+      fail($sformatf("far end released VC %0d vseq %0d carrying its own frame %0d", vc, vseq, id));
+      return;
+    end
+    problem = frame_mismatch(expected, words, last_bytes);
+    if (problem != "")
+      fail($sformatf("egress payload: %s", problem));
+    if (expected.vc != vc)
+      fail($sformatf("egress frame %0d sent on VC %0d arrived as VC %0d", id, expected.vc, vc));
+    if (expected.stamped) begin
+      fail($sformatf("egress frame %0d (lane %0d VC %0d) released twice, now as vseq %0d", id, expected.lane, vc, vseq));
+      return;
+    end
+    expected.stamped = 1;
+    expected.vseq = vseq;
+    lane = expected.lane;
+    seq = expected.lane_seq;
+    if (seq != egress_expect[lane][vc] && !(seq > egress_expect[lane][vc] && seq <= egress_forgive[lane][vc]))
+      fail($sformatf("egress order: lane %0d VC %0d released frame %0d of the lane, expected %0d (vseq %0d)", lane, vc, seq, egress_expect[lane][vc], vseq));
+    if (seq >= egress_expect[lane][vc])
+      egress_expect[lane][vc] = seq + 1;
+    egress_delivered++;
+  endfunction
+
+  // a duplicate at the far end must repeat the frame that holds its number
+  function automatic void egress_duplicate(bit [191:0] words [$], int vc, int vseq);
+    tb_frame expected;
+    expected = find_frame(frame_id(words[0]));
+    egress_duplicates++;
+    if (expected == null)
+      fail($sformatf("duplicate VC %0d vseq %0d carries unknown frame %0d", vc, vseq, frame_id(words[0])));
+    else if (expected.stamped && expected.vseq != vseq)
+      fail($sformatf("frame %0d released as vseq %0d came again as vseq %0d", expected.id, expected.vseq, vseq));
+  endfunction
+
+  // ingress scoreboard: far end stamps, swi checks
+  int ingress_expect [VCS] = '{default: 0};
+  bit ingress_rebase_armed [VCS] = '{default: 0};
+  int ingress_rebase_value [VCS] = '{default: 0};
+  int ingress_released = 0;
+
+  function automatic void ingress_rebase(int base [VCS]);
+    for (int v = 0; v < VCS; v++) begin
+      ingress_rebase_armed[v] = 1;
+      ingress_rebase_value[v] = base[v];
+    end
+  endfunction
+
+  function automatic int ingress_next(int v);
+    return ingress_rebase_armed[v] ? ingress_rebase_value[v] : ingress_expect[v];
+  endfunction
+
+  // latency from the last word on mrx to the first word on swi
+  bit latency_enable = 0;
+  int latency_limit = 0;
+  int latency_max = 0;
+  longint latency_sum = 0;
+  int latency_count = 0;
+  longint latency_prefix_eop [VCS] = '{default: 0};
+
+  function automatic void latency_clear();
+    latency_max = 0;
+    latency_sum = 0;
+    latency_count = 0;
+  endfunction
+
+endpackage

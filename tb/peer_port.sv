@@ -1,0 +1,110 @@
+// Far-end port on the member links
+
+module peer_port
+  import llr_tb_pkg::*;
+  import llr_peer_pkg::*;
+#(
+  parameter int SIDE = 0
+) (
+  input  logic                 clk,
+  input  logic [7:0]           link_up,
+  output logic [7:0]           tx_valid,
+  input  logic [7:0]           tx_ready,
+  output logic [7:0][191:0]    tx_data,
+  output logic [7:0]           tx_sop,
+  output logic [7:0]           tx_eop,
+  output logic [7:0][4:0]      tx_bytes,
+  input  logic [7:0]           rx_valid,
+  output logic [7:0]           rx_ready,
+  input  logic [7:0][191:0]    rx_data,
+  input  logic [7:0]           rx_sop,
+  input  logic [7:0]           rx_eop,
+  input  logic [7:0][4:0]      rx_bytes
+);
+
+  peer_core core;
+  logic [7:0] tx_valid_next;
+  logic [7:0][191:0] tx_data_next;
+  logic [7:0] tx_sop_next;
+  logic [7:0] tx_eop_next;
+  logic [7:0][4:0] tx_bytes_next;
+  logic [7:0] rx_ready_next;
+  logic [7:0] rx_stalled;
+  logic [7:0][198:0] rx_stalled_word;
+
+  initial begin
+    core = get_core(SIDE);
+    tx_valid = '0;
+    rx_ready = '0;
+    tx_valid_next = '0;
+    rx_ready_next = '0;
+    rx_stalled = '0;
+  end
+
+  always @(posedge clk) begin
+    bit [191:0] words [$];
+    peer_link link;
+
+    // take the words that moved
+    for (int m = 0; m < LANES; m++) begin
+      link = core.links[m];
+      link.link_up = link_up[m];
+      if (rx_stalled[m] && !dut_in_reset && link_up[m])
+        if (!rx_valid[m] || {rx_sop[m], rx_eop[m], rx_bytes[m], rx_data[m]} != rx_stalled_word[m])
+          fail($sformatf("member %0d: mtx word withdrawn or changed while stalled", m));
+      rx_stalled[m] = rx_valid[m] && !rx_ready[m];
+      rx_stalled_word[m] = {rx_sop[m], rx_eop[m], rx_bytes[m], rx_data[m]};
+      if (tx_valid[m] && tx_ready[m])
+        link.word_taken();
+      if (dut_in_reset)
+        link.rx_words.delete();
+      else if (rx_valid[m] && rx_ready[m])
+        link.receive_word(rx_data[m], rx_sop[m], rx_eop[m], rx_bytes[m]);
+    end
+
+    // release in order
+    core.end_of_phase();
+    core.release_frames();
+    if (SIDE == 0)
+      while (core.released_frames.size() > 0) begin
+        tb_frame frame;
+        frame = core.released_frames.pop_front();
+        words.delete();
+        foreach (frame.data[i])
+          words.push_back(frame.data[i]);
+        egress_release(words, frame.last_bytes, frame.vc, frame.vseq);
+      end
+
+    // keep one stamped frame ready on every sending member
+    if (SIDE == 0)
+      for (int m = 0; m < LANES; m++) begin
+        link = core.links[m];
+        if (ingress_traffic.enable[m] && link.state == LINK_UP && !core.resync && link.new_frames.size() == 0)
+          core.new_frame(m, ingress_traffic.pick_vc(m), ingress_traffic.pick_length(m));
+      end
+
+    // advance every link and present its next word
+    for (int m = 0; m < LANES; m++) begin
+      link = core.links[m];
+      link.tick();
+      tx_valid_next[m] = link.presenting();
+      if (link.outgoing.size() > 0) begin
+        tx_data_next[m] = link.outgoing[0].data;
+        tx_sop_next[m] = link.outgoing[0].sop;
+        tx_eop_next[m] = link.outgoing[0].eop;
+        tx_bytes_next[m] = link.outgoing[0].bytes;
+      end
+      rx_ready_next[m] = !chance(link.ready_low_rate);
+    end
+  end
+
+  always @(negedge clk) begin
+    tx_valid <= tx_valid_next;
+    tx_data <= tx_data_next;
+    tx_sop <= tx_sop_next;
+    tx_eop <= tx_eop_next;
+    tx_bytes <= tx_bytes_next;
+    rx_ready <= rx_ready_next;
+  end
+
+endmodule
