@@ -15,6 +15,7 @@ export THREADS ?= 4
 export DESIGN := $(LEVEL)
 export OUT_DIR := $(BUILD)/$(LEVEL)
 export CLOCK_PS := 960
+export GLOBAL_TIMING_DRIVEN ?= 1
 OUT := $(OUT_DIR)
 LOGS := $(OUT)/logs
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -44,46 +45,72 @@ global: $(OUT)/6_global.odb
 place: $(OUT)/7_place.odb
 abstract: $(OUT)/$(LEVEL).lef
 
+# Stamp each stage's inputs by content, so that a new file date alone redoes nothing
+.PHONY: FORCE
+FORCE:
+
+$(OUT)/inputs/%.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
-$(OUT)/1_synth.v: flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON) flow/platform.mk
+INPUTS_synth := flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON) flow/platform.mk flow/$(LEVEL).mk
+$(OUT)/1_synth.v: $(OUT)/inputs/synth.sha
 	@mkdir -p $(LOGS)
 	yosys -c flow/synth.tcl -l $(LOGS)/1_synth.log >/dev/null
 	@tail -n 40 $(OUT)/synth_stat.txt
 
 # Scan flip-flops
-$(OUT)/2_scan.odb: $(OUT)/1_synth.v flow/scan_replace.py flow/design_db.py $(BLOCK_LEFS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/scan_replace.py 2>&1 | tee $(LOGS)/2_scan.log
+INPUTS_scan := $(OUT)/1_synth.v flow/scan_replace.py flow/design_db.py $(BLOCK_LEFS)
+$(OUT)/inputs/scan.sha: $(OUT)/1_synth.v $(BLOCK_LEFS)
+$(OUT)/2_scan.odb: $(OUT)/inputs/scan.sha
+	INPUT=$(OUT)/1_synth.v OUTPUT=$@ $(OPENROAD_PYTHON) flow/scan_replace.py 2>&1 | tee $(LOGS)/2_scan.log
 
 # Floorplan, pins, tracks and taps
-$(OUT)/3_floorplan.odb: $(OUT)/2_scan.odb $(FLOORPLAN_SCRIPT) flow/pins.py flow/design_db.py flow/$(LEVEL).mk
-	INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(LOGS)/3_floorplan.log
+INPUTS_floorplan := $(OUT)/2_scan.odb $(FLOORPLAN_SCRIPT) flow/pins.py flow/design_db.py flow/$(LEVEL).mk
+$(OUT)/inputs/floorplan.sha: $(OUT)/2_scan.odb
+$(OUT)/3_floorplan.odb: $(OUT)/inputs/floorplan.sha
+	INPUT=$(OUT)/2_scan.odb OUTPUT=$@ $(OPENROAD_PYTHON) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(LOGS)/3_floorplan.log
 
 # Bump map and sign-off feed points
-$(OUT)/bumps.csv: $(OUT)/3_floorplan.odb flow/bump_map.py
-	INPUT=$< BUMP_MAP=$@ BUMP_SOURCES=$(OUT)/$(LEVEL).bumps.toml $(OPENROAD_PYTHON) flow/bump_map.py 2>&1 | tee $(LOGS)/3_bumps.log
+INPUTS_bumps := $(OUT)/3_floorplan.odb flow/bump_map.py
+$(OUT)/inputs/bumps.sha: $(OUT)/3_floorplan.odb
+$(OUT)/bumps.csv: $(OUT)/inputs/bumps.sha
+	INPUT=$(OUT)/3_floorplan.odb BUMP_MAP=$@ BUMP_SOURCES=$(OUT)/$(LEVEL).bumps.toml $(OPENROAD_PYTHON) flow/bump_map.py 2>&1 | tee $(LOGS)/3_bumps.log
 
 # Power grid
-$(OUT)/4_pdn.odb: $(OUT)/3_floorplan.odb $(GRID_SCRIPT) flow/load.tcl $(GRID_INPUTS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) $(GRID_SCRIPT) 2>&1 | tee $(LOGS)/4_pdn.log
+INPUTS_pdn := $(OUT)/3_floorplan.odb $(GRID_SCRIPT) flow/load.tcl $(GRID_INPUTS)
+$(OUT)/inputs/pdn.sha: $(OUT)/3_floorplan.odb $(GRID_INPUTS)
+$(OUT)/4_pdn.odb: $(OUT)/inputs/pdn.sha
+	INPUT=$(OUT)/3_floorplan.odb OUTPUT=$@ $(OPENROAD) $(GRID_SCRIPT) 2>&1 | tee $(LOGS)/4_pdn.log
 
 # Global placement
-$(OUT)/5_global.odb: $(OUT)/4_pdn.odb flow/global_place.tcl flow/load.tcl $(FUNC_SDC)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global.log
+INPUTS_global := $(OUT)/4_pdn.odb flow/global_place.tcl flow/load.tcl $(FUNC_SDC) flow/$(LEVEL).mk
+$(OUT)/inputs/global.sha: $(OUT)/4_pdn.odb
+$(OUT)/5_global.odb: $(OUT)/inputs/global.sha
+	INPUT=$(OUT)/4_pdn.odb OUTPUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global.log
 
 # Scan chains by location, then the stage checks
-$(OUT)/6_global.odb: $(OUT)/5_global.odb flow/scan_stitch.py flow/check_global.tcl flow/design_db.py
-	INPUT=$< OUTPUT=$@.tmp $(OPENROAD_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/6_stitch.log
+INPUTS_stitch := $(OUT)/5_global.odb flow/scan_stitch.py flow/check_global.tcl flow/design_db.py
+$(OUT)/inputs/stitch.sha: $(OUT)/5_global.odb
+$(OUT)/6_global.odb: $(OUT)/inputs/stitch.sha
+	INPUT=$(OUT)/5_global.odb OUTPUT=$@.tmp $(OPENROAD_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/6_stitch.log
 	INPUT=$@.tmp $(OPENROAD) flow/check_global.tcl 2>&1 | tee $(LOGS)/6_check.log
 	mv $@.tmp $@
 
 # Repair and detailed placement
-$(OUT)/7_place.odb: $(OUT)/6_global.odb flow/detail_place.tcl flow/load.tcl $(FUNC_SDC)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/7_place.log
+INPUTS_place := $(OUT)/6_global.odb flow/detail_place.tcl flow/load.tcl $(FUNC_SDC)
+$(OUT)/inputs/place.sha: $(OUT)/6_global.odb
+$(OUT)/7_place.odb: $(OUT)/inputs/place.sha
+	INPUT=$(OUT)/6_global.odb OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/7_place.log
 
 # Abstract and timing models of the placed partition
-$(OUT)/$(LEVEL).lef: $(OUT)/7_place.odb flow/abstract.tcl flow/load.tcl $(FUNC_SDC)
-	INPUT=$< CORNER=slow $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_slow.log
-	INPUT=$< CORNER=fast $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_fast.log
+INPUTS_abstract := $(OUT)/7_place.odb flow/abstract.tcl flow/load.tcl $(FUNC_SDC)
+$(OUT)/inputs/abstract.sha: $(OUT)/7_place.odb
+$(OUT)/$(LEVEL).lef: $(OUT)/inputs/abstract.sha
+	INPUT=$(OUT)/7_place.odb CORNER=slow $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_slow.log
+	INPUT=$(OUT)/7_place.odb CORNER=fast $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_fast.log
 
 ifneq ($(LEVEL),llr_member)
 $(MEMBER_OUT)/llr_member.lef:

@@ -39,7 +39,9 @@ run "llr_member sources and bench" signoff run signoff/llr_member.toml --only lo
 run "llr_port sources and bench" signoff run signoff/llr_port.toml --only lock,design,bench
 
 # Partition flow through global placement, with its own checks
-run "llr_member flow to global placement" make global LEVEL=llr_member
+# Timing-driven placement repairs the whole netlist on every pass and can take hours on the full
+# partition, so CI places for wire length only; the constraint checks after it are the same.
+run "llr_member flow to global placement" make global LEVEL=llr_member GLOBAL_TIMING_DRIVEN=0
 
 # Constraints and taps before routing
 run "llr_member early sign-off" signoff run signoff/llr_member.toml --early build/llr_member/6_global.odb
