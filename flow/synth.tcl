@@ -10,7 +10,8 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MEMORY_LIBS)] {
 }
 
 # Read the RTL
-set slang_args [list --top $top -D SYNTHESIS --ignore-assertions]
+# Keep every array in flip-flops, since the only memories are the kit macros
+set slang_args [list --top $top -D SYNTHESIS --ignore-assertions --no-implicit-memories]
 foreach module $::env(BLACK_BOXES) {
   lappend slang_args --blackboxed-module $module
 }
