@@ -263,7 +263,11 @@ its VC's next expected number.
 The stamper stops stamping VC ``v`` while any retry buffer holds an
 unacknowledged frame of that VC whose ``vseq`` lies two quarters of the 14-bit
 space behind the next number to stamp, so that the numbers in use never span
-half the space.
+half the space. Within the last 16 numbers of a quarter it also looks one
+quarter further, because up to eight frames a cycle are stamped on a stop
+decision one cycle old. With frames of a VC held in quarter ``q``, stamping of
+that VC therefore stops at a number from ``4096 (q + 2) - 16`` to
+``4096 (q + 2)``, taken modulo 16384.
 
 Top-level ports (``llr_port``)
 ------------------------------
