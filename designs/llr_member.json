@@ -47,13 +47,30 @@
       "rtl/stamper.sv",
       "rtl/sync_2ff.sv",
       "rtl/llr_port.sv",
+      "tb/llr_tb_pkg.sv",
+      "tb/llr_peer_pkg.sv",
+      "tb/peer_port.sv",
+      "tb/switch_source.sv",
+      "tb/switch_sink.sv",
+      "tb/apb_master.sv",
       "tb/llr_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_member0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=degraded",
+      "+test=release +seed=3",
+      "+test=skew +seed=4",
+      "+test=failover +seed=5",
+      "+test=errors +seed=6",
+      "+test=oneway +seed=7",
+      "+test=resets +seed=8",
+      "+test=banks +seed=9",
+      "+test=backpressure +seed=10",
+      "+test=registers +seed=11"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "model/llr_model.py",

@@ -5,7 +5,6 @@ package llr_peer_pkg;
   import llr_tb_pkg::*;
 
   typedef class peer_core;
-  int sync_rule = 0;
 
   class retry_entry;
     tb_frame frame;
@@ -166,7 +165,9 @@ package llr_peer_pkg;
       ack_last_sent = -1;
       answered_all = 0;
       ack_seen = 0;
-      gap_allowed = 0;
+
+      // The far end may enter UP first, and the frames it sends meanwhile are dropped here.
+      gap_allowed = 1;
       last_frame_cycle = cycle;
       replay.delete();
       foreach (store[i]) begin
@@ -318,7 +319,7 @@ package llr_peer_pkg;
       bit good = 0;
       first = rx_words[0];
       kind = tag_kind(first);
-      log($sformatf("receives kind %0d mseq %0d message %0d/%0d, SYNC flags %0d%0d", kind, tag_mseq(first), tag_msg_type(first), tag_msg_mseq(first), first[176], first[177]));
+      log($sformatf("receives kind %0d mseq %0d message %0d/%0d, R %0d SEEN %0d", kind, tag_mseq(first), tag_msg_type(first), tag_msg_mseq(first), kind == KIND_SYNC && first[176], kind == KIND_SYNC && first[177]));
 
       // apply faults on the way in
       if (rx_silent)
@@ -372,15 +373,11 @@ package llr_peer_pkg;
       if (state == LINK_DOWN)
         return;
 
-      // Count no SYNC that ends UP towards the new handshake, so that both ends do not keep
-      // knocking each other out of UP with the last SYNC of the previous handshake.
+      // A SYNC that ends UP also counts as the first SYNC of the new handshake.
       if (kind == KIND_SYNC) begin
-        if (state == LINK_UP) begin
+        if (state == LINK_UP)
           enter_sync();
-          receive_sync(first, sync_rule[0]);
-        end
-        else
-          receive_sync(first, 1);
+        receive_sync(first);
         return;
       end
       if (state != LINK_UP)
@@ -429,18 +426,15 @@ package llr_peer_pkg;
       core.receive_data(this, tag_vc(first), tag_vseq(first), rx_words, last_bytes);
     endfunction
 
-    function void receive_sync(bit [191:0] word, bit counts);
+    function void receive_sync(bit [191:0] word);
       int next [VCS] = '{default: 0};
       syncs_received++;
       if (word[183:178] != 0)
         complain($sformatf("member %0d: SYNC unused bits set", member));
       for (int v = 0; v < VCS; v++)
         next[v] = int'(word[64 + 14 * v +: 14]);
-      if (counts) begin
-        seen_sync = 1;
-        if (!sync_rule[1] || sent_seen)
-          got_seen = got_seen || word[177];
-      end
+      seen_sync = 1;
+      got_seen = got_seen || word[177];
       if (!word[176])
         reset_exchanged = 0;
       if (word[176] && reset_exchanged)
@@ -636,7 +630,7 @@ package llr_peer_pkg;
       tb_frame frame;
       word = outgoing.pop_front();
       if (word.sop)
-        log($sformatf("sends kind %0d mseq %0d message %0d/%0d, SYNC flags %0d%0d", word.kind, tag_mseq(word.data), tag_msg_type(word.data), tag_msg_mseq(word.data), word.data[176], word.data[177]));
+        log($sformatf("sends kind %0d mseq %0d message %0d/%0d, R %0d SEEN %0d", word.kind, tag_mseq(word.data), tag_msg_type(word.data), tag_msg_mseq(word.data), word.kind == KIND_SYNC && word.data[176], word.kind == KIND_SYNC && word.data[177]));
       if (word.kind == KIND_SYNC && word.seen && state == LINK_SYNC) begin
         sent_seen = 1;
         check_up();

@@ -28,6 +28,7 @@ package llr_tb_pkg;
   // run state
   longint cycle = 0;
   int errors = 0;
+  int shown_failures = 25;
   string first_error = "";
   bit dut_in_reset = 1;
 
@@ -35,7 +36,7 @@ package llr_tb_pkg;
     errors++;
     if (errors == 1)
       first_error = text;
-    if (errors <= 25)
+    if (errors <= shown_failures)
       $display("[%0d] CHECK FAILED: %s", cycle, text);
   endfunction
 
