@@ -34,7 +34,7 @@ export BLOCK_SLOW_LIBS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/llr_member_slow.lib)
 export BLOCK_FAST_LIBS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/llr_member_fast.lib)
 export BLOCK_TYPICAL_LIBS :=
 
-.PHONY: all synth scan floorplan pdn global place abstract member port clean-level ci
+.PHONY: all synth scan floorplan pdn global place abstract image member port clean-level ci model
 all: place
 
 synth: $(OUT)/1_synth.v
@@ -112,6 +112,11 @@ $(OUT)/$(LEVEL).lef: $(OUT)/inputs/abstract.sha
 	INPUT=$(OUT)/7_place.odb CORNER=slow $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_slow.log
 	INPUT=$(OUT)/7_place.odb CORNER=fast $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/8_abstract_fast.log
 
+# Layout picture of the placed level, committed under doc/images
+image: $(OUT)/6_global.odb flow/layout_boxes.py flow/layout_image.py
+	INPUT=$(OUT)/6_global.odb BOXES=$(OUT)/boxes.txt $(OPENROAD_PYTHON) flow/layout_boxes.py
+	$(PYTHON_EXE) flow/layout_image.py $(OUT)/boxes.txt doc/images/$(LEVEL)_global.png 300
+
 ifneq ($(LEVEL),llr_member)
 $(MEMBER_OUT)/llr_member.lef:
 	$(MAKE) LEVEL=llr_member abstract
@@ -125,6 +130,10 @@ port: member
 
 clean-level:
 	rm -rf $(OUT)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi model
 
 # Continuous integration
 ci:

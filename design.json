@@ -23,7 +23,6 @@
     "rtl/rx_lane.sv",
     "rtl/skid_buffer.sv",
     "rtl/spine_fifo.sv",
-    "rtl/spine_queue.sv",
     "rtl/sram_256x128.sv",
     "rtl/stamper.sv",
     "rtl/sync_2ff.sv",
@@ -69,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=degraded",

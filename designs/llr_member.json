@@ -43,7 +43,6 @@
       "rtl/reset_ctrl.sv",
       "rtl/reset_sync.sv",
       "rtl/spine_fifo.sv",
-      "rtl/spine_queue.sv",
       "rtl/stamper.sv",
       "rtl/sync_2ff.sv",
       "rtl/llr_port.sv",
@@ -70,7 +69,7 @@
       "+test=backpressure +seed=10",
       "+test=registers +seed=11"
     ],
-    "seconds": 40
+    "seconds": 30
   },
   "spec": "doc/interface.rst",
   "model": "model/llr_model.py",

@@ -25,7 +25,7 @@ is listed as open.
      - high
      - Banks report a window mask per VC, and the release loop advances a VC
        over several present frames in one cycle.
-     - ``release_pipe``, ``+test=vc_per_member``
+     - ``release_pipe``, ``+test=release``
    * - R2
      - With lanes bound to VCs, all traffic on VC 0 gives 1 word a cycle, and
        three VC 0 frames that end in the same cycle leave at cycles 14, 17 and
@@ -33,7 +33,7 @@ is listed as open.
      - high
      - A released frame takes any free lane. Frames of one VC start in
        ``vseq`` order, and same-cycle starts are ordered by lane number.
-     - ``+test=one_vc``, ``+test=workload`` (latency figure)
+     - ``+test=release``, ``+test=workload`` (latency figure)
    * - R3
      - Member 5's path is 5 cycles longer, so bank 2 releases a VC 1 frame
        ahead of an older VC 0 frame, which costs 4 reads and 3 writes in 6
@@ -43,7 +43,7 @@ is listed as open.
      - A write-behind cache of the newest rows serves frames released soon
        after arrival. The plan states the skew it covers (8 cycles) and that
        a backlog drains only below line rate.
-     - ``+test=skew_mixed``
+     - ``+test=skew``
    * - R4
      - A member sends minimum frames on 8 VCs and receives 64-word frames.
        With one per-VC ACK per received frame each VC is acknowledged once
@@ -51,7 +51,7 @@ is listed as open.
        trip.
      - high
      - ACK is cumulative per member in ``mseq`` order, and NAK stays per VC.
-     - ``+test=asym_ack``
+     - ``+test=release``
    * - R5
      - Frame ``vseq`` 100 is lost with member 0 and its replay lands in bank 1
        behind ``vseq`` 101. A release unit that sees only queue heads never
@@ -66,7 +66,7 @@ is listed as open.
      - high
      - A bus frame stays in the failed member's buffer until the new member's
        ACK is returned, so a failover needs no room elsewhere.
-     - ``llr_msgs``, ``+test=failover2``
+     - ``llr_msgs``, ``+test=failover``
    * - R7
      - A tag fails its CRC and no later frame of that VC follows, so nothing
        NAKs it. A lost ACK keeps the oldest frame until the buffer fills. A
@@ -90,21 +90,21 @@ is listed as open.
      - high
      - Banks store frames in pages from a free list, and a frame in the
        held-back space takes a page of its own.
-     - ``llr_msgs`` (deadlock with full banks), ``+test=failover2``
+     - ``llr_msgs`` (deadlock with full banks), ``+test=banks`` (crossed held-back space)
    * - R10
      - A 64-word VC 0 frame on lane 0 holds back 3-word VC 0 frames on lane 1.
        Bank 1 receives 22 of them before the long frame ends, and with eight
        descriptors per VC the ninth is dropped with nothing lost.
      - high
      - One pool of 64 descriptors shared by all VCs, with one held back per VC.
-     - ``+test=long_short``
+     - ``+test=banks``
    * - R11
      - A lone 3-word frame on an idle link leaves its third word in the write
        assembly register, since the macro has no write mask, and the release
        reads a stale row.
      - medium
      - The write-behind cache includes the partly filled row.
-     - ``+test=long_short`` (lone frames on an idle link)
+     - ``+test=banks`` (lone frames on an idle link)
    * - M7
      - An M7 power strap between two reserved tracks can be at most one track
        (0.032 um) wide, so M7 cannot spread current as a normal grid layer.
@@ -124,7 +124,7 @@ is listed as open.
        model shows that the rule still lets a frame sit exactly half the space
        behind, and a change to the duplicate test is proposed in
        "Moissanite-LLR plan" (Reference model).
-     - ``llr_msgs``, ``+test=errors`` (ACKs withheld, ``STAMP_STOP``)
+     - ``llr_msgs``, ``+test=oneway`` (ACKs withheld, ``STAMP_STOP``)
    * - S2
      - A NAK is lost. A later cumulative ACK either frees the lost frame or
        never advances past it.
@@ -154,7 +154,7 @@ is listed as open.
      - A new frame starts on ``etx`` only when the retry buffer has room for a
        64-word frame (``etx_room``), bus frames need no room (``etx_busok``),
        and the bus passes whole frames round-robin among all failed members.
-     - ``llr_msgs``, ``+test=failover2``
+     - ``llr_msgs``, ``+test=failover``
    * - S5
      - With no skew and no error, lane 0 alternates 64-word frames of VCs A
        and B and lanes 1 to 7 alternate 3-word frames of A and B. The bank
@@ -163,7 +163,7 @@ is listed as open.
      - Not built in this version, and listed as open. The proposed fix rebuilds
        the preamble from the descriptor and stores the rest in 128-bit units
        across three separately addressed macros.
-     - ``+test=skew_mixed`` runs the pattern and prints what it measures,
+     - ``+test=skew`` runs the pattern and prints what it measures,
        with no limit
    * - S6
      - The switch core stalls one switch-ingress lane, and a later frame of a

@@ -84,6 +84,8 @@ module ack_nak
   logic [1:0]           state_next;
   logic                 reset_phase;
   logic                 seen;
+  logic                 restart_q;
+  logic                 rx_settled;
   logic                 got_seen;
   logic                 sent_seen;
   logic                 answer_sync;
@@ -228,11 +230,13 @@ module ack_nak
       answer_sync <= 1'b0;
       sync_count <= '0;
       rx_restart <= 1'b0;
+      restart_q <= 1'b0;
       gave_up <= 1'b0;
       far_up <= 1'b0;
     end else begin
       state <= state_next;
       rx_restart <= state != LINK_UP && state_next == LINK_UP;
+      restart_q <= rx_restart;
 
       if (state_next == LINK_UP) begin
         reset_phase <= 1'b0;
@@ -286,6 +290,10 @@ module ack_nak
   assign sync_r = reset_phase;
   assign sync_seen = seen || state == LINK_UP;
 
+  // The receive lane clears its ACK and loss record on rx_restart, and its ACK register follows a cycle
+  // later. Send ACK 4095 until then, so that no value from the previous UP period goes out.
+  assign rx_settled = state == LINK_UP && !rx_restart && !restart_q;
+
   // time NAK repeats and idle frames
   assign nak_sent = msg_taken && (msg_type == MSG_NAK_VC || msg_type == MSG_NAK_ALL);
   assign idle_full = idle_count == 6'(IDLE_LIMIT - 1);
@@ -297,7 +305,7 @@ module ack_nak
       idle_count <= '0;
       last_sent_ack <= '1;
     end else begin
-      if (!rx_loss || state != LINK_UP) begin
+      if (!rx_loss || !rx_settled) begin
         nak_pending <= 1'b0;
       end else if (rx_loss_new) begin
         nak_pending <= 1'b1;
@@ -341,11 +349,11 @@ module ack_nak
         msg_vc <= rx_loss_all ? '0 : rx_loss_vc;
       end else begin
         msg_type <= MSG_ACK;
-        msg_mseq <= rx_ack_mseq;
+        msg_mseq <= rx_settled ? rx_ack_mseq : '1;
         msg_vc <= '0;
       end
       ctrl_due <= state == LINK_UP && !msg_taken
-                  && ((nak_pending && rx_loss) || rx_ack_mseq != last_sent_ack || idle_full);
+                  && ((nak_pending && rx_loss) || (rx_settled && rx_ack_mseq != last_sent_ack) || idle_full);
     end
   end
 

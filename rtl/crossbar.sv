@@ -85,21 +85,11 @@ module crossbar
       pick_valid = pick_valid & active[l];
     end
 
-    // register lane words
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        lane_valid[l] <= 1'b0;
-      end else begin
-        lane_valid[l] <= pick_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      lane_data[l] <= pick_data;
-      lane_sop[l] <= pick_sop;
-      lane_eop[l] <= pick_eop;
-      lane_bytes[l] <= pick_bytes;
-    end
+    assign lane_valid[l] = pick_valid;
+    assign lane_data[l] = pick_data;
+    assign lane_sop[l] = pick_sop;
+    assign lane_eop[l] = pick_eop;
+    assign lane_bytes[l] = pick_bytes;
   end
 
 endmodule

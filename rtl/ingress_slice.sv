@@ -20,8 +20,8 @@ module ingress_slice
   output logic               hold_request
 );
 
-  // A falling ready reaches the crossbar input as a one-cycle gap six cycles later, so six words can still arrive.
-  localparam int SKID_DEPTH = 6;
+  // A falling ready reaches the crossbar output as a one-cycle gap four cycles later, so four words can still arrive.
+  localparam int SKID_DEPTH = 4;
   localparam int ITEM_W = WORD_W + 2 + BYTES_W;
 
   logic              out_load;
@@ -81,13 +81,7 @@ module ingress_slice
     {swi_data, swi_sop, swi_eop, swi_bytes} <= next_item;
   end
 
-  // request a release hold
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_request <= 1'b1;
-    end else begin
-      hold_request <= !swi_ready;
-    end
-  end
+  // Request a release hold straight from the port, since the release unit registers it.
+  assign hold_request = !swi_ready;
 
 endmodule

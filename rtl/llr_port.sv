@@ -372,20 +372,24 @@ module llr_port
   logic [MEMBERS-1:0][2:0]              rpl_ret_member;
   logic [MEMBERS-1:0][SLOT_W-1:0]       rpl_ret_oslot;
   logic [MEMBERS-1:0]                   rpl_done_valid;
-  logic [MEMBERS-1:0]                   rpl_done_nak;
-  logic [MEMBERS-1:0][SLOT_W-1:0]       rpl_done_oslot;
-  logic [MEMBERS-1:0]                   bus_valid;
+  logic                                 rpl_done_nak;
+  logic [SLOT_W-1:0]                    rpl_done_oslot;
+  logic [MEMBERS-1:0]                   bus_busok;
+  logic [MEMBERS-1:0]                   bus_up;
+  logic [MEMBERS-1:0]                   bus_grant;
+  logic                                 bus_valid;
   logic [WORD_W-1:0]                    bus_data;
   logic                                 bus_sop;
   logic                                 bus_eop;
   logic [BYTES_W-1:0]                   bus_bytes;
   logic [2:0]                           bus_origin;
   logic [SLOT_W-1:0]                    bus_oslot;
-  logic [MEMBERS-1:0]                   bus_credit;
+  logic [MEMBERS-1:0]                   bus_take;
+  logic [MEMBERS-1:0]                   bus_boundary;
   logic [MEMBERS-1:0]                   bounce_valid;
   logic [MEMBERS-1:0][2:0]              bounce_origin;
   logic [MEMBERS-1:0][SLOT_W-1:0]       bounce_oslot;
-  logic [MEMBERS-1:0]                   bounce_credit;
+  logic [MEMBERS-1:0]                   bounce_taken;
 
   replay_bus u_replay (
     .clk(clk),
@@ -408,6 +412,9 @@ module llr_port
     .rpl_done_oslot(rpl_done_oslot),
     .member_busok(etx_busok),
     .member_up(rls_up),
+    .busok_q(bus_busok),
+    .up_q(bus_up),
+    .bus_grant(bus_grant),
     .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
@@ -415,11 +422,12 @@ module llr_port
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit),
+    .bus_take(bus_take),
+    .bus_boundary(bus_boundary),
     .bounce_valid(bounce_valid),
     .bounce_origin(bounce_origin),
     .bounce_oslot(bounce_oslot),
-    .bounce_credit(bounce_credit)
+    .bounce_taken(bounce_taken)
   );
 
   // connect egress slices
@@ -437,19 +445,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[0]),
     .stamp_ack(stamp_ack[0]),
     .stamp_vseq(stamp_vseq[0]),
-    .bus_valid(bus_valid[0]),
+    .bus_grant(bus_grant[0]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[0]),
+    .bus_take(bus_take[0]),
+    .bus_boundary(bus_boundary[0]),
     .bounce_valid(bounce_valid[0]),
     .bounce_origin(bounce_origin[0]),
     .bounce_oslot(bounce_oslot[0]),
-    .bounce_credit(bounce_credit[0]),
-    .member_up(rls_up[0]),
+    .bounce_taken(bounce_taken[0]),
+    .member_up(bus_up[0]),
+    .member_busok(bus_busok[0]),
     .etx_valid(etx_valid[0]),
     .etx_ready(etx_ready[0]),
     .etx_data(etx_data[0]),
@@ -459,8 +470,7 @@ module llr_port
     .etx_bus(etx_bus[0]),
     .etx_origin(etx_origin[0]),
     .etx_oslot(etx_oslot[0]),
-    .etx_room(etx_room[0]),
-    .etx_busok(etx_busok[0])
+    .etx_room(etx_room[0])
   );
 
   egress_slice u_egress1 (
@@ -477,19 +487,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[1]),
     .stamp_ack(stamp_ack[1]),
     .stamp_vseq(stamp_vseq[1]),
-    .bus_valid(bus_valid[1]),
+    .bus_grant(bus_grant[1]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[1]),
+    .bus_take(bus_take[1]),
+    .bus_boundary(bus_boundary[1]),
     .bounce_valid(bounce_valid[1]),
     .bounce_origin(bounce_origin[1]),
     .bounce_oslot(bounce_oslot[1]),
-    .bounce_credit(bounce_credit[1]),
-    .member_up(rls_up[1]),
+    .bounce_taken(bounce_taken[1]),
+    .member_up(bus_up[1]),
+    .member_busok(bus_busok[1]),
     .etx_valid(etx_valid[1]),
     .etx_ready(etx_ready[1]),
     .etx_data(etx_data[1]),
@@ -499,8 +512,7 @@ module llr_port
     .etx_bus(etx_bus[1]),
     .etx_origin(etx_origin[1]),
     .etx_oslot(etx_oslot[1]),
-    .etx_room(etx_room[1]),
-    .etx_busok(etx_busok[1])
+    .etx_room(etx_room[1])
   );
 
   egress_slice u_egress2 (
@@ -517,19 +529,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[2]),
     .stamp_ack(stamp_ack[2]),
     .stamp_vseq(stamp_vseq[2]),
-    .bus_valid(bus_valid[2]),
+    .bus_grant(bus_grant[2]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[2]),
+    .bus_take(bus_take[2]),
+    .bus_boundary(bus_boundary[2]),
     .bounce_valid(bounce_valid[2]),
     .bounce_origin(bounce_origin[2]),
     .bounce_oslot(bounce_oslot[2]),
-    .bounce_credit(bounce_credit[2]),
-    .member_up(rls_up[2]),
+    .bounce_taken(bounce_taken[2]),
+    .member_up(bus_up[2]),
+    .member_busok(bus_busok[2]),
     .etx_valid(etx_valid[2]),
     .etx_ready(etx_ready[2]),
     .etx_data(etx_data[2]),
@@ -539,8 +554,7 @@ module llr_port
     .etx_bus(etx_bus[2]),
     .etx_origin(etx_origin[2]),
     .etx_oslot(etx_oslot[2]),
-    .etx_room(etx_room[2]),
-    .etx_busok(etx_busok[2])
+    .etx_room(etx_room[2])
   );
 
   egress_slice u_egress3 (
@@ -557,19 +571,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[3]),
     .stamp_ack(stamp_ack[3]),
     .stamp_vseq(stamp_vseq[3]),
-    .bus_valid(bus_valid[3]),
+    .bus_grant(bus_grant[3]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[3]),
+    .bus_take(bus_take[3]),
+    .bus_boundary(bus_boundary[3]),
     .bounce_valid(bounce_valid[3]),
     .bounce_origin(bounce_origin[3]),
     .bounce_oslot(bounce_oslot[3]),
-    .bounce_credit(bounce_credit[3]),
-    .member_up(rls_up[3]),
+    .bounce_taken(bounce_taken[3]),
+    .member_up(bus_up[3]),
+    .member_busok(bus_busok[3]),
     .etx_valid(etx_valid[3]),
     .etx_ready(etx_ready[3]),
     .etx_data(etx_data[3]),
@@ -579,8 +596,7 @@ module llr_port
     .etx_bus(etx_bus[3]),
     .etx_origin(etx_origin[3]),
     .etx_oslot(etx_oslot[3]),
-    .etx_room(etx_room[3]),
-    .etx_busok(etx_busok[3])
+    .etx_room(etx_room[3])
   );
 
   egress_slice u_egress4 (
@@ -597,19 +613,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[4]),
     .stamp_ack(stamp_ack[4]),
     .stamp_vseq(stamp_vseq[4]),
-    .bus_valid(bus_valid[4]),
+    .bus_grant(bus_grant[4]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[4]),
+    .bus_take(bus_take[4]),
+    .bus_boundary(bus_boundary[4]),
     .bounce_valid(bounce_valid[4]),
     .bounce_origin(bounce_origin[4]),
     .bounce_oslot(bounce_oslot[4]),
-    .bounce_credit(bounce_credit[4]),
-    .member_up(rls_up[4]),
+    .bounce_taken(bounce_taken[4]),
+    .member_up(bus_up[4]),
+    .member_busok(bus_busok[4]),
     .etx_valid(etx_valid[4]),
     .etx_ready(etx_ready[4]),
     .etx_data(etx_data[4]),
@@ -619,8 +638,7 @@ module llr_port
     .etx_bus(etx_bus[4]),
     .etx_origin(etx_origin[4]),
     .etx_oslot(etx_oslot[4]),
-    .etx_room(etx_room[4]),
-    .etx_busok(etx_busok[4])
+    .etx_room(etx_room[4])
   );
 
   egress_slice u_egress5 (
@@ -637,19 +655,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[5]),
     .stamp_ack(stamp_ack[5]),
     .stamp_vseq(stamp_vseq[5]),
-    .bus_valid(bus_valid[5]),
+    .bus_grant(bus_grant[5]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[5]),
+    .bus_take(bus_take[5]),
+    .bus_boundary(bus_boundary[5]),
     .bounce_valid(bounce_valid[5]),
     .bounce_origin(bounce_origin[5]),
     .bounce_oslot(bounce_oslot[5]),
-    .bounce_credit(bounce_credit[5]),
-    .member_up(rls_up[5]),
+    .bounce_taken(bounce_taken[5]),
+    .member_up(bus_up[5]),
+    .member_busok(bus_busok[5]),
     .etx_valid(etx_valid[5]),
     .etx_ready(etx_ready[5]),
     .etx_data(etx_data[5]),
@@ -659,8 +680,7 @@ module llr_port
     .etx_bus(etx_bus[5]),
     .etx_origin(etx_origin[5]),
     .etx_oslot(etx_oslot[5]),
-    .etx_room(etx_room[5]),
-    .etx_busok(etx_busok[5])
+    .etx_room(etx_room[5])
   );
 
   egress_slice u_egress6 (
@@ -677,19 +697,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[6]),
     .stamp_ack(stamp_ack[6]),
     .stamp_vseq(stamp_vseq[6]),
-    .bus_valid(bus_valid[6]),
+    .bus_grant(bus_grant[6]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[6]),
+    .bus_take(bus_take[6]),
+    .bus_boundary(bus_boundary[6]),
     .bounce_valid(bounce_valid[6]),
     .bounce_origin(bounce_origin[6]),
     .bounce_oslot(bounce_oslot[6]),
-    .bounce_credit(bounce_credit[6]),
-    .member_up(rls_up[6]),
+    .bounce_taken(bounce_taken[6]),
+    .member_up(bus_up[6]),
+    .member_busok(bus_busok[6]),
     .etx_valid(etx_valid[6]),
     .etx_ready(etx_ready[6]),
     .etx_data(etx_data[6]),
@@ -699,8 +722,7 @@ module llr_port
     .etx_bus(etx_bus[6]),
     .etx_origin(etx_origin[6]),
     .etx_oslot(etx_oslot[6]),
-    .etx_room(etx_room[6]),
-    .etx_busok(etx_busok[6])
+    .etx_room(etx_room[6])
   );
 
   egress_slice u_egress7 (
@@ -717,19 +739,22 @@ module llr_port
     .stamp_request_vc(stamp_request_vc[7]),
     .stamp_ack(stamp_ack[7]),
     .stamp_vseq(stamp_vseq[7]),
-    .bus_valid(bus_valid[7]),
+    .bus_grant(bus_grant[7]),
+    .bus_valid(bus_valid),
     .bus_data(bus_data),
     .bus_sop(bus_sop),
     .bus_eop(bus_eop),
     .bus_bytes(bus_bytes),
     .bus_origin(bus_origin),
     .bus_oslot(bus_oslot),
-    .bus_credit(bus_credit[7]),
+    .bus_take(bus_take[7]),
+    .bus_boundary(bus_boundary[7]),
     .bounce_valid(bounce_valid[7]),
     .bounce_origin(bounce_origin[7]),
     .bounce_oslot(bounce_oslot[7]),
-    .bounce_credit(bounce_credit[7]),
-    .member_up(rls_up[7]),
+    .bounce_taken(bounce_taken[7]),
+    .member_up(bus_up[7]),
+    .member_busok(bus_busok[7]),
     .etx_valid(etx_valid[7]),
     .etx_ready(etx_ready[7]),
     .etx_data(etx_data[7]),
@@ -739,8 +764,7 @@ module llr_port
     .etx_bus(etx_bus[7]),
     .etx_origin(etx_origin[7]),
     .etx_oslot(etx_oslot[7]),
-    .etx_room(etx_room[7]),
-    .etx_busok(etx_busok[7])
+    .etx_room(etx_room[7])
   );
 
   // release frames
@@ -1024,8 +1048,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[0]),
     .rpl_ret_oslot(rpl_ret_oslot[0]),
     .rpl_done_valid(rpl_done_valid[0]),
-    .rpl_done_nak(rpl_done_nak[0]),
-    .rpl_done_oslot(rpl_done_oslot[0]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[0]),
     .rpl_free_vc(rpl_free_vc[0]),
     .rpl_free_quarter(rpl_free_quarter[0]),
@@ -1105,8 +1129,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[1]),
     .rpl_ret_oslot(rpl_ret_oslot[1]),
     .rpl_done_valid(rpl_done_valid[1]),
-    .rpl_done_nak(rpl_done_nak[1]),
-    .rpl_done_oslot(rpl_done_oslot[1]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[1]),
     .rpl_free_vc(rpl_free_vc[1]),
     .rpl_free_quarter(rpl_free_quarter[1]),
@@ -1186,8 +1210,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[2]),
     .rpl_ret_oslot(rpl_ret_oslot[2]),
     .rpl_done_valid(rpl_done_valid[2]),
-    .rpl_done_nak(rpl_done_nak[2]),
-    .rpl_done_oslot(rpl_done_oslot[2]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[2]),
     .rpl_free_vc(rpl_free_vc[2]),
     .rpl_free_quarter(rpl_free_quarter[2]),
@@ -1267,8 +1291,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[3]),
     .rpl_ret_oslot(rpl_ret_oslot[3]),
     .rpl_done_valid(rpl_done_valid[3]),
-    .rpl_done_nak(rpl_done_nak[3]),
-    .rpl_done_oslot(rpl_done_oslot[3]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[3]),
     .rpl_free_vc(rpl_free_vc[3]),
     .rpl_free_quarter(rpl_free_quarter[3]),
@@ -1348,8 +1372,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[4]),
     .rpl_ret_oslot(rpl_ret_oslot[4]),
     .rpl_done_valid(rpl_done_valid[4]),
-    .rpl_done_nak(rpl_done_nak[4]),
-    .rpl_done_oslot(rpl_done_oslot[4]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[4]),
     .rpl_free_vc(rpl_free_vc[4]),
     .rpl_free_quarter(rpl_free_quarter[4]),
@@ -1429,8 +1453,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[5]),
     .rpl_ret_oslot(rpl_ret_oslot[5]),
     .rpl_done_valid(rpl_done_valid[5]),
-    .rpl_done_nak(rpl_done_nak[5]),
-    .rpl_done_oslot(rpl_done_oslot[5]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[5]),
     .rpl_free_vc(rpl_free_vc[5]),
     .rpl_free_quarter(rpl_free_quarter[5]),
@@ -1510,8 +1534,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[6]),
     .rpl_ret_oslot(rpl_ret_oslot[6]),
     .rpl_done_valid(rpl_done_valid[6]),
-    .rpl_done_nak(rpl_done_nak[6]),
-    .rpl_done_oslot(rpl_done_oslot[6]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[6]),
     .rpl_free_vc(rpl_free_vc[6]),
     .rpl_free_quarter(rpl_free_quarter[6]),
@@ -1591,8 +1615,8 @@ module llr_port
     .rpl_ret_member(rpl_ret_member[7]),
     .rpl_ret_oslot(rpl_ret_oslot[7]),
     .rpl_done_valid(rpl_done_valid[7]),
-    .rpl_done_nak(rpl_done_nak[7]),
-    .rpl_done_oslot(rpl_done_oslot[7]),
+    .rpl_done_nak(rpl_done_nak),
+    .rpl_done_oslot(rpl_done_oslot),
     .rpl_free_valid(rpl_free_valid[7]),
     .rpl_free_vc(rpl_free_vc[7]),
     .rpl_free_quarter(rpl_free_quarter[7]),

@@ -69,7 +69,6 @@ module release_unit
   end
 
   // hold loop state
-  logic [VCS-1:0][VSEQ_W-1:0]      next_q;
   logic [VCS-1:0][MAX_SHIFT:0]     shift_q;
   logic [VCS-1:0][STARTS-1:0]      advance1_q;
   logic [VCS-1:0][STARTS-1:0]      advance2_q;
@@ -77,18 +76,20 @@ module release_unit
   logic [BANKS-1:0][LEN_W-1:0]     bank_count_q;
   logic [LANES-1:0]                lane_free_q;
   logic [LANES-1:0][LEN_W-1:0]     lane_count_q;
-  logic [VCS-1:0][VCS-1:0]         ahead_q;
+  logic [VCS-1:0][VCS-1:0]         ahead;
   logic [$clog2(VCS)-1:0]          pointer_q;
   logic                            enable_q;
   logic                            held_q;
 
   // hold lane assignment state
-  logic [VCS-1:0][STARTS-1:0]      granted_q;
-  logic [VCS-1:0][STARTS-1:0]      offset_q;
-  logic [VCS-1:0][STARTS-1:0][2:0] bank_of_q;
-  logic [BANKS-1:0]                bank_granted_q;
+  logic [BANKS-1:0][STARTS-1:0]    slot_q;
   logic [BANKS-1:0][LEN_W-1:0]     bank_len_q;
   logic [LANES-1:0]                avail_q;
+
+  // Drive the partitions from the loop register itself, so no copy of it is kept.
+  logic [VCS-1:0][VSEQ_W-1:0]      next_q;
+
+  assign rls_next = next_q;
 
   // hold resync state
   logic                            phase_q;
@@ -193,7 +194,7 @@ module release_unit
       for (int b = 0; b < BANKS; b++) begin
         lost[b] = 1'b0;
         for (int u = 0; u < VCS; u++) begin
-          lost[b] = lost[b] | (ahead_q[u][v] & claim[u][b]);
+          lost[b] = lost[b] | (ahead[u][v] & claim[u][b]);
         end
       end
 
@@ -213,9 +214,6 @@ module release_unit
 
   // assign lanes to last grants
   logic [STARTS-1:0][LANES-1:0]  free_lane;
-  logic [STARTS-1:0]             slot_valid;
-  logic [STARTS-1:0][2:0]        slot_bank;
-  logic [STARTS-1:0][LEN_W-1:0]  slot_len;
   logic [LANES-1:0]              taken;
   logic [LANES-1:0]              lane_start;
   logic [LANES-1:0][2:0]         lane_bank;
@@ -232,32 +230,21 @@ module release_unit
       seen = seen + (avail_q[l] ? 4'd1 : 4'd0);
     end
 
-    for (int s = 0; s < STARTS; s++) begin
-      slot_valid[s] = 1'b0;
-      slot_bank[s] = '0;
-      for (int v = 0; v < VCS; v++) begin
-        for (int k = 0; k <= s; k++) begin
-          logic hit;
-
-          hit = granted_q[v][k] & offset_q[v][s - k];
-          slot_valid[s] = slot_valid[s] | hit;
-          slot_bank[s] = slot_bank[s] | ({3{hit}} & bank_of_q[v][k]);
-        end
-      end
-      slot_len[s] = bank_len_q[slot_bank[s]];
-    end
-
     for (int l = 0; l < LANES; l++) begin
       lane_start[l] = 1'b0;
       lane_bank[l] = '0;
       lane_len[l] = '0;
-      for (int s = 0; s < STARTS; s++) begin
-        logic use_slot;
+      for (int b = 0; b < BANKS; b++) begin
+        logic match;
 
-        use_slot = slot_valid[s] & free_lane[s][l];
-        lane_start[l] = lane_start[l] | use_slot;
-        lane_bank[l] = lane_bank[l] | ({3{use_slot}} & slot_bank[s]);
-        lane_len[l] = lane_len[l] | ({LEN_W{use_slot}} & slot_len[s]);
+        match = 1'b0;
+        for (int s = 0; s < STARTS; s++) begin
+          match = match | (free_lane[s][l] & slot_q[b][s]);
+        end
+        match = match & rls_gnt_valid[b];
+        lane_start[l] = lane_start[l] | match;
+        lane_bank[l] = lane_bank[l] | ({3{match}} & 3'(b));
+        lane_len[l] = lane_len[l] | ({LEN_W{match}} & bank_len_q[b]);
       end
     end
     taken = lane_start;
@@ -312,7 +299,7 @@ module release_unit
 
       for (int u = 0; u < 8; u++) begin
         if (u < VCS) begin
-          level1[u] = run[u] & {STARTS{ahead_q[u][v]}};
+          level1[u] = run[u] & {STARTS{ahead[u][v]}};
         end else begin
           level1[u] = '0;
         end
@@ -347,7 +334,7 @@ module release_unit
   logic [BANKS-1:0][VC_W-1:0]   bank_vc;
   logic [BANKS-1:0][VSEQ_W-1:0] bank_vseq;
   logic [BANKS-1:0][LEN_W-1:0]  bank_len;
-  logic [VCS-1:0][STARTS-1:0][2:0] bank_of;
+  logic [BANKS-1:0][STARTS-1:0] bank_slot;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -355,6 +342,7 @@ module release_unit
       bank_vc[b] = '0;
       bank_vseq[b] = '0;
       bank_len[b] = '0;
+      bank_slot[b] = '0;
       for (int v = 0; v < VCS; v++) begin
         logic chosen;
         logic [VSEQ_W-1:0] number;
@@ -363,20 +351,12 @@ module release_unit
         number = '0;
         for (int k = 0; k < STARTS; k++) begin
           number = number | ({VSEQ_W{pick[b][v][k]}} & (next_q[v] + VSEQ_W'(k)));
+          bank_slot[b] = bank_slot[b] | ({STARTS{granted[v][k] & pick[b][v][k]}} & (offset_onehot[v] << k));
         end
         bank_granted[b] = bank_granted[b] | chosen;
         bank_vc[b] = bank_vc[b] | ({VC_W{chosen}} & VC_W'(v));
         bank_vseq[b] = bank_vseq[b] | ({VSEQ_W{chosen}} & number);
         bank_len[b] = bank_len[b] | ({LEN_W{chosen}} & frame_len[b][v]);
-      end
-    end
-
-    for (int v = 0; v < VCS; v++) begin
-      for (int k = 0; k < STARTS; k++) begin
-        bank_of[v][k] = '0;
-        for (int b = 0; b < BANKS; b++) begin
-          bank_of[v][k] = bank_of[v][k] | ({3{pick[b][v][k]}} & 3'(b));
-        end
       end
     end
   end
@@ -443,27 +423,21 @@ module release_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_q <= '0;
-      rls_next <= '0;
       for (int v = 0; v < VCS; v++) begin
         shift_q[v] <= (MAX_SHIFT + 1)'(1);
       end
       advance1_q <= '0;
       advance2_q <= '0;
-      granted_q <= '0;
       rls_gnt_valid <= '0;
-      bank_granted_q <= '0;
       avail_q <= '0;
       rls_hold <= 1'b1;
       held_q <= 1'b1;
     end else begin
       next_q <= next_d;
-      rls_next <= next_d;
       shift_q <= shift_d;
       advance1_q <= granted;
       advance2_q <= advance1_q;
-      granted_q <= granted;
       rls_gnt_valid <= bank_granted;
-      bank_granted_q <= bank_granted;
       avail_q <= avail;
       rls_hold <= hold_now;
       held_q <= rls_hold;
@@ -474,8 +448,7 @@ module release_unit
     rls_gnt_vc <= bank_vc;
     rls_gnt_vseq <= bank_vseq;
     bank_len_q <= bank_len;
-    bank_of_q <= bank_of;
-    offset_q <= offset_onehot;
+    slot_q <= bank_slot;
   end
 
   // count bank busy cycles
@@ -488,7 +461,7 @@ module release_unit
         logic [LEN_W-1:0] count_d;
 
         // Load the length one cycle late: a frame of three or more words keeps the bank busy through that cycle anyway.
-        if (bank_granted_q[b]) begin
+        if (rls_gnt_valid[b]) begin
           count_d = bank_len_q[b] - (hold_now ? LEN_W'(0) : LEN_W'(1));
         end else if (bank_count_q[b] != '0 && !hold_now) begin
           count_d = bank_count_q[b] - 1'b1;
@@ -527,30 +500,27 @@ module release_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_q <= '0;
-      for (int u = 0; u < VCS; u++) begin
-        for (int v = 0; v < VCS; v++) begin
-          ahead_q[u][v] <= (u < v);
-        end
-      end
     end else begin
-      logic [$clog2(VCS)-1:0] pointer_d;
-      logic [VCS-1:0][$clog2(VCS)-1:0] rank;
+      pointer_q <= (pointer_q == ($clog2(VCS))'(VCS - 1)) ? '0 : pointer_q + 1'b1;
+    end
+  end
 
-      pointer_d = (pointer_q == ($clog2(VCS))'(VCS - 1)) ? '0 : pointer_q + 1'b1;
-      pointer_q <= pointer_d;
-      for (int u = 0; u < VCS; u++) begin
-        int position;
+  // Decode the order from the pointer, which settles long before the runs that it masks.
+  always_comb begin
+    logic [VCS-1:0][$clog2(VCS)-1:0] rank;
 
-        position = u - int'(pointer_d);
-        if (position < 0) begin
-          position = position + VCS;
-        end
-        rank[u] = ($clog2(VCS))'(position);
+    for (int u = 0; u < VCS; u++) begin
+      int position;
+
+      position = u - int'(pointer_q);
+      if (position < 0) begin
+        position = position + VCS;
       end
-      for (int u = 0; u < VCS; u++) begin
-        for (int v = 0; v < VCS; v++) begin
-          ahead_q[u][v] <= rank[u] < rank[v];
-        end
+      rank[u] = ($clog2(VCS))'(position);
+    end
+    for (int u = 0; u < VCS; u++) begin
+      for (int v = 0; v < VCS; v++) begin
+        ahead[u][v] = rank[u] < rank[v];
       end
     end
   end

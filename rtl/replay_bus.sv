@@ -19,285 +19,243 @@ module replay_bus
   input  logic [NUM_MEMBERS-1:0][2:0]           rpl_ret_member,
   input  logic [NUM_MEMBERS-1:0][SLOT_W-1:0]    rpl_ret_oslot,
   output logic [NUM_MEMBERS-1:0]                rpl_done_valid,
-  output logic [NUM_MEMBERS-1:0]                rpl_done_nak,
-  output logic [NUM_MEMBERS-1:0][SLOT_W-1:0]    rpl_done_oslot,
+  output logic                                  rpl_done_nak,
+  output logic [SLOT_W-1:0]                     rpl_done_oslot,
   input  logic [NUM_MEMBERS-1:0]                member_busok,
   input  logic [NUM_MEMBERS-1:0]                member_up,
-  output logic [NUM_MEMBERS-1:0]                bus_valid,
+  output logic [NUM_MEMBERS-1:0]                busok_q,
+  output logic [NUM_MEMBERS-1:0]                up_q,
+  output logic [NUM_MEMBERS-1:0]                bus_grant,
+  output logic                                  bus_valid,
   output logic [WORD_W-1:0]                     bus_data,
   output logic                                  bus_sop,
   output logic                                  bus_eop,
   output logic [BYTES_W-1:0]                    bus_bytes,
   output logic [2:0]                            bus_origin,
   output logic [SLOT_W-1:0]                     bus_oslot,
-  input  logic [NUM_MEMBERS-1:0]                bus_credit,
+  input  logic [NUM_MEMBERS-1:0]                bus_take,
+  input  logic [NUM_MEMBERS-1:0]                bus_boundary,
   input  logic [NUM_MEMBERS-1:0]                bounce_valid,
   input  logic [NUM_MEMBERS-1:0][2:0]           bounce_origin,
   input  logic [NUM_MEMBERS-1:0][SLOT_W-1:0]    bounce_oslot,
-  output logic [NUM_MEMBERS-1:0]                bounce_credit
+  output logic [NUM_MEMBERS-1:0]                bounce_taken
 );
 
   localparam int MEMBERS = NUM_MEMBERS;
-  localparam int WORD_ITEM_W = WORD_W + 2 + BYTES_W + SLOT_W;
-  localparam int RET_ITEM_W = 1 + 3 + SLOT_W;
+  localparam int ITEM_W = WORD_W + 2 + BYTES_W + SLOT_W + 3;
+  localparam int DEPTH = 2;
 
-  // Match the entries of the bus queue in every egress slice.
-  localparam int CREDITS = 4;
-
-  // queue failover words
-  logic [MEMBERS-1:0]                  head_valid;
-  logic [MEMBERS-1:0][WORD_ITEM_W-1:0] head_item;
-  logic [MEMBERS-1:0]                  head_pop;
-
-  for (genvar m = 0; m < MEMBERS; m++) begin : g_source
-    spine_queue #(
-      .WIDTH(WORD_ITEM_W),
-      .DEPTH(2)
-    ) u_words (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .in_valid(rpl_valid[m]),
-      .in_data({rpl_data[m], rpl_sop[m], rpl_eop[m], rpl_bytes[m], rpl_oslot[m]}),
-      .in_ready(rpl_ready[m]),
-      .out_valid(head_valid[m]),
-      .out_data(head_item[m]),
-      .out_pop(head_pop[m])
-    );
-  end
-
-  // register status and credits
-  logic [MEMBERS-1:0]      busok_q;
-  logic [MEMBERS-1:0]      up_q;
-  logic [MEMBERS-1:0]      credit_back_q;
-  logic [MEMBERS-1:0][2:0] credit_q;
-
+  // register member status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busok_q <= '0;
       up_q <= '0;
-      credit_back_q <= '0;
     end else begin
       busok_q <= member_busok;
       up_q <= member_up;
-      credit_back_q <= bus_credit;
     end
   end
 
-  // arbitrate frame by frame
-  logic                     active_q;
-  logic [2:0]               source_q;
-  logic [2:0]               target_q;
-  logic [2:0]               source_turn_q;
-  logic [2:0]               target_turn_q;
-  logic [WORD_ITEM_W-1:0]   item;
-  logic [WORD_W-1:0]        item_data;
-  logic                     item_sop;
-  logic                     item_eop;
-  logic [BYTES_W-1:0]       item_bytes;
-  logic [SLOT_W-1:0]        item_oslot;
-  logic                     send;
-  logic                     choose;
-  logic                     source_found;
-  logic                     target_found;
-  logic [2:0]               source_pick;
-  logic [2:0]               target_pick;
+  // rotate a one-hot pick
+  function automatic logic [MEMBERS-1:0] rotate_pick(input logic [MEMBERS-1:0] request, input logic [2:0] turn);
+    logic [MEMBERS-1:0] pick;
+    logic found;
 
-  assign item = head_item[source_q];
-  assign {item_data, item_sop, item_eop, item_bytes, item_oslot} = item;
-  assign send = active_q && head_valid[source_q] && (credit_q[target_q] != '0);
-
-  always_comb begin
-    source_found = 1'b0;
-    source_pick = '0;
-    target_found = 1'b0;
-    target_pick = '0;
+    pick = '0;
+    found = 1'b0;
     for (int i = 0; i < MEMBERS; i++) begin
-      logic [2:0] source;
-      logic [2:0] target;
+      logic [2:0] m;
 
-      source = source_turn_q + 3'(i);
-      target = target_turn_q + 3'(i);
-      if (!source_found && head_valid[source]) begin
-        source_found = 1'b1;
-        source_pick = source;
-      end
-      if (!target_found && busok_q[target] && up_q[target]) begin
-        target_found = 1'b1;
-        target_pick = target;
+      m = turn + 3'(i);
+      if (!found && request[m]) begin
+        pick[m] = 1'b1;
+        found = 1'b1;
       end
     end
-  end
+    return pick;
+  endfunction
 
-  assign choose = !active_q && source_found && target_found;
+  function automatic logic [2:0] encode(input logic [MEMBERS-1:0] onehot);
+    logic [2:0] index;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active_q <= 1'b0;
-      source_q <= '0;
-      target_q <= '0;
-      source_turn_q <= '0;
-      target_turn_q <= '0;
-    end else begin
-      if (choose) begin
-        active_q <= 1'b1;
-        source_q <= source_pick;
-        target_q <= target_pick;
-        source_turn_q <= source_pick + 1'b1;
-        target_turn_q <= target_pick + 1'b1;
-      end else if (send && item_eop) begin
-        active_q <= 1'b0;
-      end
+    index = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      index = index | ({3{onehot[m]}} & 3'(m));
     end
-  end
+    return index;
+  endfunction
+
+  // select the source word
+  logic              push;
+  logic              push_sop;
+  logic              push_eop;
+  logic              pop;
+  logic [ITEM_W-1:0] push_item;
+  logic [2:0]        source_q;
 
   always_comb begin
+    push = 1'b0;
+    push_sop = 1'b0;
+    push_eop = 1'b0;
+    push_item = '0;
     for (int m = 0; m < MEMBERS; m++) begin
-      head_pop[m] = send && (source_q == 3'(m));
+      push = push | (rpl_valid[m] & rpl_ready[m]);
+      push_sop = push_sop | (rpl_ready[m] & rpl_sop[m]);
+      push_eop = push_eop | (rpl_ready[m] & rpl_eop[m]);
+      push_item = push_item | ({ITEM_W{rpl_ready[m]}} & {rpl_data[m], rpl_sop[m], rpl_eop[m], rpl_bytes[m], rpl_oslot[m], 3'b000});
     end
+    push_item[2:0] = source_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_q <= {MEMBERS{3'(CREDITS)}};
-    end else begin
-      for (int m = 0; m < MEMBERS; m++) begin
-        logic used;
+  // queue bus words
+  logic                     empty;
+  logic [ITEM_W-1:0]        head;
+  logic [$clog2(DEPTH+1)-1:0] count;
+  logic [$clog2(DEPTH+1):0] count_d;
 
-        used = send && (target_q == 3'(m));
-        credit_q[m] <= credit_q[m] - (used ? 3'd1 : 3'd0) + (credit_back_q[m] ? 3'd1 : 3'd0);
-      end
-    end
-  end
-
-  // drive the bus
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_valid <= '0;
-    end else begin
-      for (int m = 0; m < MEMBERS; m++) begin
-        bus_valid[m] <= send && (target_q == 3'(m));
-      end
-    end
-  end
-
-  logic bus_gclk;
-
-  clock_gate u_bus_cg (
+  spine_fifo #(
+    .WIDTH(ITEM_W),
+    .DEPTH(DEPTH)
+  ) u_words (
     .clk(clk),
-    .en(send),
-    .test_en(scan_en),
-    .gclk(bus_gclk)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(push),
+    .push_data(push_item),
+    .pop(pop),
+    .head_data(head),
+    .empty(empty),
+    .count(count)
   );
 
-  always_ff @(posedge bus_gclk) begin
-    bus_data <= item_data;
-    bus_sop <= item_sop;
-    bus_eop <= item_eop;
-    bus_bytes <= item_bytes;
-    bus_origin <= source_q;
-    bus_oslot <= item_oslot;
-  end
+  assign bus_valid = !empty;
+  assign {bus_data, bus_sop, bus_eop, bus_bytes, bus_oslot, bus_origin} = head;
+  assign pop = |bus_take;
+  assign count_d = {1'b0, count} + ($clog2(DEPTH+1)+1)'(push) - ($clog2(DEPTH+1)+1)'(pop);
 
-  // queue outcomes
-  logic [MEMBERS-1:0]                 ret_valid;
-  logic [MEMBERS-1:0][RET_ITEM_W-1:0] ret_item;
-  logic [MEMBERS-1:0]                 ret_pop;
+  // Serve one failed member for a whole frame, and pick the next one as its last word arrives.
+  logic               source_active_q;
+  logic               source_started_q;
+  logic [2:0]         source_turn_q;
+  logic               source_active_d;
+  logic               source_choose;
+  logic               source_idle;
+  logic [MEMBERS-1:0] source_pick;
 
-  for (genvar m = 0; m < MEMBERS; m++) begin : g_return
-    spine_queue #(
-      .WIDTH(RET_ITEM_W),
-      .DEPTH(2)
-    ) u_outcomes (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .in_valid(rpl_ret_valid[m]),
-      .in_data({rpl_ret_nak[m], rpl_ret_member[m], rpl_ret_oslot[m]}),
-      .in_ready(rpl_ret_ready[m]),
-      .out_valid(ret_valid[m]),
-      .out_data(ret_item[m]),
-      .out_pop(ret_pop[m])
-    );
-  end
-
-  // hold returned frames
-  logic [MEMBERS-1:0]              bounce_q;
-  logic [MEMBERS-1:0][2:0]         bounce_origin_q;
-  logic [MEMBERS-1:0][SLOT_W-1:0]  bounce_oslot_q;
-  logic [MEMBERS-1:0]              bounce_pop;
+  assign source_pick = rotate_pick(rpl_valid, source_turn_q);
+  assign source_idle = source_active_q && !source_started_q && !rpl_valid[source_q];
+  assign source_choose = (!source_active_q || (push && push_eop)) && |rpl_valid;
+  assign source_active_d = source_choose || (source_active_q && !(push && push_eop) && !source_idle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bounce_q <= '0;
-      bounce_credit <= '0;
+      source_active_q <= 1'b0;
+      source_started_q <= 1'b0;
+      source_q <= '0;
+      source_turn_q <= '0;
+      rpl_ready <= '0;
     end else begin
-      bounce_q <= (bounce_q & ~bounce_pop) | bounce_valid;
-      bounce_credit <= bounce_pop;
-    end
-  end
+      source_active_q <= source_active_d;
+      if (source_choose) begin
+        source_q <= encode(source_pick);
+        source_turn_q <= encode(source_pick) + 1'b1;
+        source_started_q <= 1'b0;
+      end else if (push) begin
+        source_started_q <= 1'b1;
+      end
+      for (int m = 0; m < MEMBERS; m++) begin
+        logic next_source;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MEMBERS; m++) begin
-      if (bounce_valid[m]) begin
-        bounce_origin_q[m] <= bounce_origin[m];
-        bounce_oslot_q[m] <= bounce_oslot[m];
+        next_source = source_choose ? source_pick[m] : (source_q == 3'(m));
+        rpl_ready[m] <= source_active_d && next_source && count_d < ($clog2(DEPTH+1)+1)'(DEPTH);
       end
     end
   end
 
-  // Pick one outcome per origin member in each cycle, in an order that rotates every cycle.
-  localparam int REQUESTERS = 2 * MEMBERS;
+  // Grant each frame to a member that is up and reaches a frame boundary, in the cycle that the previous frame leaves if possible.
+  logic               target_active_q;
+  logic [2:0]         target_turn_q;
+  logic [MEMBERS-1:0] target_pick;
+  logic               next_head_sop;
 
-  logic [3:0] outcome_turn_q;
-  logic [MEMBERS-1:0]             done_valid;
-  logic [MEMBERS-1:0]             done_nak;
-  logic [MEMBERS-1:0][SLOT_W-1:0] done_oslot;
+  assign target_pick = rotate_pick(busok_q & up_q & bus_boundary, target_turn_q);
+  assign next_head_sop = target_active_q ? (pop && bus_eop && count == 1 && push && push_sop) : (!empty && bus_sop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_active_q <= 1'b0;
+      target_turn_q <= '0;
+      bus_grant <= '0;
+    end else begin
+      if (next_head_sop && |target_pick) begin
+        target_active_q <= 1'b1;
+        target_turn_q <= encode(target_pick) + 1'b1;
+        bus_grant <= target_pick;
+      end else if (pop && bus_eop) begin
+        target_active_q <= 1'b0;
+        bus_grant <= '0;
+      end
+    end
+  end
+
+  // Give an outcome register turn to a waiting bounce after every member outcome, so neither side starves.
+  logic               ret_take;
+  logic [MEMBERS-1:0] bounce_pick;
+  logic [2:0]         ret_turn_q;
+  logic [2:0]         bounce_turn_q;
+  logic [MEMBERS-1:0] ret_pick;
+
+  assign ret_take = |(rpl_ret_valid & rpl_ret_ready);
+  assign bounce_pick = rotate_pick(bounce_valid, bounce_turn_q);
+  assign bounce_taken = ret_take ? '0 : bounce_pick;
+  assign ret_pick = rotate_pick(rpl_ret_valid, ret_turn_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_turn_q <= '0;
+      bounce_turn_q <= '0;
+      rpl_ret_ready <= '0;
+    end else begin
+      if (|bounce_taken) begin
+        bounce_turn_q <= encode(bounce_pick) + 1'b1;
+      end
+      if (|bounce_valid && |rpl_ret_ready) begin
+        rpl_ret_ready <= '0;
+      end else begin
+        rpl_ret_ready <= ret_pick;
+        if (|rpl_ret_valid) begin
+          ret_turn_q <= encode(ret_pick) + 1'b1;
+        end
+      end
+    end
+  end
+
+  // route outcomes to the failed member
+  logic [2:0]        done_member;
+  logic              done_nak;
+  logic [SLOT_W-1:0] done_oslot;
 
   always_comb begin
-    ret_pop = '0;
-    bounce_pop = '0;
-    for (int o = 0; o < MEMBERS; o++) begin
-      done_valid[o] = 1'b0;
-      done_nak[o] = 1'b0;
-      done_oslot[o] = '0;
-      for (int i = 0; i < REQUESTERS; i++) begin
-        logic [3:0] r;
-        logic [2:0] m;
-        logic is_bounce;
-        logic request;
+    done_member = '0;
+    done_nak = 1'b0;
+    done_oslot = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      logic use_ret;
 
-        r = outcome_turn_q + 4'(i);
-        m = r[2:0];
-        is_bounce = r[3];
-        if (is_bounce) begin
-          request = bounce_q[m] && bounce_origin_q[m] == 3'(o);
-        end else begin
-          request = ret_valid[m] && ret_item[m][SLOT_W +: 3] == 3'(o);
-        end
-        if (request && !done_valid[o]) begin
-          done_valid[o] = 1'b1;
-          if (is_bounce) begin
-            done_nak[o] = 1'b1;
-            done_oslot[o] = bounce_oslot_q[m];
-            bounce_pop[m] = 1'b1;
-          end else begin
-            done_nak[o] = ret_item[m][RET_ITEM_W-1];
-            done_oslot[o] = ret_item[m][SLOT_W-1:0];
-            ret_pop[m] = 1'b1;
-          end
-        end
-      end
+      use_ret = rpl_ret_ready[m] & rpl_ret_valid[m];
+      done_member = done_member | ({3{use_ret}} & rpl_ret_member[m]) | ({3{bounce_taken[m]}} & bounce_origin[m]);
+      done_nak = done_nak | (use_ret & rpl_ret_nak[m]) | bounce_taken[m];
+      done_oslot = done_oslot | ({SLOT_W{use_ret}} & rpl_ret_oslot[m]) | ({SLOT_W{bounce_taken[m]}} & bounce_oslot[m]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outcome_turn_q <= '0;
       rpl_done_valid <= '0;
     end else begin
-      outcome_turn_q <= outcome_turn_q + 1'b1;
-      rpl_done_valid <= done_valid;
+      for (int o = 0; o < MEMBERS; o++) begin
+        rpl_done_valid[o] <= (ret_take || |bounce_taken) && done_member == 3'(o);
+      end
     end
   end
 

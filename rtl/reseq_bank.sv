@@ -233,6 +233,7 @@ module reseq_bank
   logic [VC_W-1:0]            in_vc;
   logic [VSEQ_W-1:0]          in_vseq;
   logic [VSEQ_W-1:0]          in_next;
+  logic [VSEQ_W-1:0]          in_gap;
   logic                       in_dup;
   logic                       in_is_next;
   logic [COUNT_W-1:0]         avail_desc;
@@ -249,7 +250,9 @@ module reseq_bank
     in_next = '0;
     for (int v = 0; v < NUM_VC; v++)
       in_next = in_next | (in_vc == VC_W'(v) ? next_q[VSEQ_W*v +: VSEQ_W] : '0);
-    in_dup = vseq_before(in_vseq, in_next);
+    // Take the upper half of the number space behind next as duplicates
+    in_gap = in_vseq - in_next;
+    in_dup = in_gap[VSEQ_W-1];
     in_is_next = in_vseq == in_next;
 
     avail_desc = desc_free_q - COUNT_W'(desc_alloc_q);

@@ -399,7 +399,7 @@ module rx_lane
   logic [VC_W-1:0]      loss_vc;
   logic [MSEQ_W-1:0]    loss_from;
 
-  // Classify the frame that ends
+  // Classify the frame
   logic                 state_up;
   logic                 state_live;
   logic                 is_data;
@@ -411,6 +411,7 @@ module rx_lane
   logic                 in_order;
   logic                 ahead;
   logic                 covered;
+  logic                 mark_covers;
   logic                 mark_clears;
   logic [MSEQ_W-1:0]    mark_from;
   logic                 mark_all;
@@ -430,13 +431,14 @@ module rx_lane
   assign mark_from = s1_payload[MARK_FROM_LO +: MSEQ_W];
   assign mark_all = s1_payload[MARK_ALL_BIT];
   assign mark_vc = s1_payload[MARK_VC_LO +: VC_W];
-  assign mark_clears = loss && (mark_from == loss_from || mseq_before(mark_from, loss_from))
-                       && (mark_all || (!loss_all && mark_vc == loss_vc));
+  assign mark_covers = loss && (mark_from == loss_from || mseq_before(mark_from, loss_from));
+  assign mark_clears = mark_covers && !mark_all && !loss_all && mark_vc == loss_vc;
 
   // Apply the receiver rules in frame order
   logic                 end_up;
   logic                 tag_bad;
   logic                 sequenced;
+  logic                 realign;
   logic                 advance;
   logic                 deliver;
   logic                 data_checked;
@@ -458,16 +460,23 @@ module rx_lane
     // Ignore a DATA frame that started before the member was UP. A one-word
     // DATA frame never reaches the bank but still fails the length check.
     sequenced = end_up && !tag_bad && (is_mark || (is_data && (s1_bank || s1_count == 7'd1)));
-    advance = sequenced && in_order;
-    deliver = end_up && !tag_bad && (is_ctrl || sequenced) && s1_msg_type != MSG_NONE;
+    // Let a MARK of all VCs that covers the loss move rx_next past the
+    // numbers that the far end gave up, since it sends those frames again.
+    realign = sequenced && is_mark && mark_all && mark_covers && !mseq_before(s1_mseq, rx_next);
+    advance = sequenced && in_order && !realign;
+
+    // Deliver the message once the first word is checked
+    deliver = s1_word && s1_first && state_up && s1_tag_ok && s1_msg_type != MSG_NONE
+              && (is_data || ((is_ctrl || is_mark) && s1_end && control_ok));
+
     data_checked = advance && is_data && !covered;
     bad_length = data_checked && !length_ok;
     bad_fcs = data_checked && length_ok && !fcs_ok;
     duplicate = data_checked && length_ok && fcs_ok && wr_duplicate;
     no_room = data_checked && length_ok && fcs_ok && !wr_duplicate && wr_no_room;
     commit = data_checked && length_ok && fcs_ok && !wr_duplicate && !wr_no_room;
-    loss_event = tag_bad || (sequenced && ahead) || bad_length || bad_fcs || no_room;
-    loss_event_all = tag_bad || (sequenced && ahead);
+    loss_event = tag_bad || (sequenced && ahead && !realign) || bad_length || bad_fcs || no_room;
+    loss_event_all = tag_bad || (sequenced && ahead && !realign);
     loss_event_from = loss_event_all ? rx_next : s1_mseq;
     sync_good = s1_end && state_live && is_sync && s1_tag_ok && control_ok;
   end
@@ -484,9 +493,12 @@ module rx_lane
       rx_loss_new <= 1'b0;
     end else begin
       rx_loss_new <= 1'b0;
-      if (advance)
+      if (realign)
+        rx_next <= s1_mseq + 1'b1;
+      else if (advance)
         rx_next <= rx_next + 1'b1;
-      if (advance && is_mark && mark_clears) begin
+
+      if (realign || (advance && is_mark && mark_clears)) begin
         loss <= 1'b0;
         loss_all <= 1'b0;
       end else if (loss_event && !loss) begin
@@ -544,14 +556,15 @@ module rx_lane
     .gclk    (sync_clk)
   );
 
+  // Open a port resync only for a SYNC with R set and SEEN clear
   always_ff @(posedge sync_clk) begin
     rx_sync_r <= s1_payload[SYNC_R_BIT];
     rx_sync_seen <= s1_payload[SYNC_SEEN_BIT];
     rx_sync_next <= s1_payload[64 +: VSEQ_W*SYNC_SLOTS];
+    rls_sync_r <= s1_payload[SYNC_R_BIT] && !s1_payload[SYNC_SEEN_BIT];
   end
 
   assign rls_sync_valid = rx_sync_valid;
-  assign rls_sync_r = rx_sync_r;
   assign rls_sync_next = rx_sync_next;
 
   // Count events

@@ -20,8 +20,11 @@ module stamper
 
   localparam int LANES = NUM_MEMBERS;
   localparam int VCS = NUM_VC;
-  localparam int QUEUE_DEPTH = 4;
-  localparam int COUNT_W = 12;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUARTER_W = VSEQ_W - 2;
+
+  // Count up to 1023 frames per quarter, well above the 512 that the retry buffers and the egress path can hold.
+  localparam int COUNT_W = 10;
 
   // Look one quarter ahead near a quarter's end, because up to eight frames a cycle are stamped on a stop bit one cycle old.
   localparam int MARGIN = 16;
@@ -47,13 +50,14 @@ module stamper
     free_quarter_q <= rpl_free_quarter;
   end
 
-  // queue requests per lane
+  // Queue a request only when it cannot be stamped at once, so that an idle lane gets its number in the next cycle.
   logic [LANES-1:0]           pending;
   logic [LANES-1:0][VC_W-1:0] pending_vc;
   logic [LANES-1:0]           stamp;
 
   for (genvar i = 0; i < LANES; i++) begin : g_queue
-    logic empty;
+    logic           empty;
+    logic [VC_W-1:0] head_vc;
 
     spine_fifo #(
       .WIDTH(VC_W),
@@ -62,15 +66,16 @@ module stamper
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .push(stamp_request[i]),
+      .push(stamp_request[i] && !(empty && stamp[i])),
       .push_data(stamp_request_vc[i]),
-      .pop(stamp[i]),
-      .head_data(pending_vc[i]),
+      .pop(stamp[i] && !empty),
+      .head_data(head_vc),
       .empty(empty),
       .count()
     );
 
-    assign pending[i] = !empty;
+    assign pending[i] = !empty || stamp_request[i];
+    assign pending_vc[i] = empty ? stamp_request_vc[i] : head_vc;
   end
 
   // stamp in lane order
@@ -114,14 +119,11 @@ module stamper
     end
   end
 
-  logic [LANES-1:0][VC_W-1:0] ack_vc_q;
-
   always_ff @(posedge clk) begin
     stamp_vseq <= vseq;
-    ack_vc_q <= pending_vc;
   end
 
-  // count frames per quarter
+  // Count the frames of a cycle into their quarters as they are stamped, since they run on from next_q and cross at most one boundary.
   logic [VCS-1:0][3:0][COUNT_W-1:0] outstanding_q;
 
   always_ff @(posedge clk) begin
@@ -129,14 +131,26 @@ module stamper
       outstanding_q <= '0;
     end else begin
       for (int v = 0; v < VCS; v++) begin
+        logic [1:0] quarter;
+        logic [QUARTER_W:0] room;
+        logic [3:0] first;
+
+        quarter = next_q[v][VSEQ_W-1 -: 2];
+        room = (QUARTER_W + 1)'(1 << QUARTER_W) - (QUARTER_W + 1)'(next_q[v][QUARTER_W-1:0]);
+        first = (room < (QUARTER_W + 1)'(stamped_count[v])) ? 4'(room) : stamped_count[v];
         for (int q = 0; q < 4; q++) begin
           logic [3:0] added;
           logic [3:0] freed;
 
-          added = '0;
+          if (2'(q) == quarter) begin
+            added = first;
+          end else if (2'(q) == quarter + 2'd1) begin
+            added = stamped_count[v] - first;
+          end else begin
+            added = '0;
+          end
           freed = '0;
           for (int i = 0; i < LANES; i++) begin
-            added = added + ((stamp_ack[i] && ack_vc_q[i] == VC_W'(v) && stamp_vseq[i][VSEQ_W-1 -: 2] == 2'(q)) ? 4'd1 : 4'd0);
             freed = freed + ((free_q[i] && free_vc_q[i] == VC_W'(v) && free_quarter_q[i] == 2'(q)) ? 4'd1 : 4'd0);
           end
           outstanding_q[v][q] <= outstanding_q[v][q] + COUNT_W'(added) - COUNT_W'(freed);
@@ -155,25 +169,20 @@ module stamper
         logic near_end;
 
         quarter = next_q[v][VSEQ_W-1 -: 2];
-        near_end = next_q[v][VSEQ_W-3:0] >= (VSEQ_W-2)'((1 << (VSEQ_W - 2)) - MARGIN);
+        near_end = next_q[v][QUARTER_W-1:0] >= QUARTER_W'((1 << QUARTER_W) - MARGIN);
         blocked_q[v] <= (outstanding_q[v][quarter + 2'd2] != '0) || (near_end && outstanding_q[v][quarter + 2'd3] != '0);
       end
     end
   end
 
   // publish next numbers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stamp_next <= '0;
-      stamp_stop <= '0;
-    end else begin
-      for (int v = 0; v < SYNC_SLOTS; v++) begin
-        if (v < VCS) begin
-          stamp_next[VSEQ_W*v +: VSEQ_W] <= next_q[v];
-        end
-      end
-      stamp_stop <= blocked_q;
+  always_comb begin
+    stamp_next = '0;
+    for (int v = 0; v < VCS; v++) begin
+      stamp_next[VSEQ_W*v +: VSEQ_W] = next_q[v];
     end
   end
+
+  assign stamp_stop = blocked_q;
 
 endmodule

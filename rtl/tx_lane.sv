@@ -177,16 +177,13 @@ module tx_lane
   assign is_up = link_state == LINK_UP;
   assign is_sync = link_state == LINK_SYNC;
 
-  // Drop the lane part of a frame that was open when the member left UP.
+  // Finish a frame from etx that is open on the lane when the member leaves UP, so that a far end whose
+  // link stays up gets a whole frame. A replay is closed early instead, because the retry buffer drops
+  // its read stream on the state change.
   always_comb begin
     source = cur_source;
-    if (!is_up) begin
-      case (cur_source)
-        SRC_NEW: source = SRC_RING;
-        SRC_BUS: source = SRC_DROP;
-        SRC_REPLAY: source = SRC_IDLE;
-        default: source = cur_source;
-      endcase
+    if (!is_up && cur_source == SRC_REPLAY) begin
+      source = SRC_IDLE;
     end
   end
 

@@ -15,6 +15,7 @@ module apb_master
 );
 
   int accesses = 0;
+  int last_waits = 0;
 
   initial begin
     psel = 0;
@@ -49,6 +50,7 @@ module apb_master
     end
     rdata = prdata;
     error = pslverr;
+    last_waits = waits;
     accesses++;
     @(negedge pclk);
     psel = 0;

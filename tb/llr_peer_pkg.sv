@@ -40,10 +40,11 @@ package llr_peer_pkg;
     lane_word_t outgoing [$];
     longint last_frame_cycle = 0;
     int ack_last_sent = 0;
-    bit answered_all = 0;
-    int answered_from = 0;
     int timer = 0;
     int expiries = 0;
+    bit gave_up = 0;
+    bit sync_answer = 0;
+    bit answer_last = 0;
 
     // receive side
     int rx_next = 0;
@@ -54,10 +55,28 @@ package llr_peer_pkg;
     bit nak_due = 0;
     int nak_timer = 0;
     bit [191:0] rx_words [$];
+    lane_word_t rx_pipe [$];
+    int rx_delay = 0;
     bit rx_truncation_allowed = 0;
+    bit rx_data_kept = 0;
+    bit rx_injected_fcs = 0;
     bit gap_allowed = 0;
     bit ack_seen = 0;
     int ack_seen_value = 0;
+
+    // port side of the link as seen from here
+    bit port_frame_seen = 0;
+    longint port_frame_cycle = 0;
+    bit restart_allowed = 0;
+
+    // the port's receiver, replayed from what this end put on the lane
+    int shadow_next = 0;
+    bit shadow_loss_valid = 0;
+    bit shadow_loss_all = 0;
+    int shadow_loss_vc = 0;
+    int shadow_loss_mseq = 0;
+    int fcs_errors_checked = 0;
+    int length_errors_checked = 0;
 
     // fault injection, in frames per 1000
     int tx_fcs_rate = 0;
@@ -67,19 +86,12 @@ package llr_peer_pkg;
     int tx_ctrl_drop_rate = 0;
     int tx_nak_drops = 0;
     bit tx_silent = 0;
-    int tx_quiet = 0;
     int rx_fcs_rate = 0;
     int rx_tag_rate = 0;
     int rx_drop_rate = 0;
     int rx_ctrl_drop_rate = 0;
     int rx_nak_drops = 0;
     bit rx_silent = 0;
-    int rx_quiet = 0;
-
-    // Space the faults on a link so that every recovery ends before the next fault. Two losses in one
-    // recovery widen the loss record to every VC from the earlier mseq, and no MARK numbered by the
-    // sender can then match the receiver's rx_next.
-    int fault_spacing = 0;
 
     // lane behaviour
     int skew = 0;
@@ -87,8 +99,6 @@ package llr_peer_pkg;
     int ready_low_rate = 0;
 
     // resynchronization
-    bit reset_heard = 0;
-    bit reset_exchanged = 0;
     bit reset_announced = 0;
 
     // trace of one link for diagnosis
@@ -108,9 +118,13 @@ package llr_peer_pkg;
     int naks_delivered = 0;
     int received_new = 0;
     int received_dup = 0;
+    int received_tag_errors = 0;
+    int received_fcs_errors = 0;
+    int received_length_errors = 0;
     int naks_received = 0;
     int marks_received = 0;
     int syncs_received = 0;
+    int sync_answers = 0;
     int timeouts = 0;
     int give_ups = 0;
     int ups = 0;
@@ -122,7 +136,6 @@ package llr_peer_pkg;
       link_up = 0;
       last_ack = 12'hfff;
       ack_last_sent = -1;
-      fault_spacing = 400;
     endfunction
 
     function void log(string text);
@@ -138,11 +151,11 @@ package llr_peer_pkg;
     function void enter_sync();
       log("enters SYNC");
       state = LINK_SYNC;
-      reset_heard = 0;
       seen_sync = 0;
       got_seen = 0;
       sent_seen = 0;
       sync_timer = 0;
+      sync_answer = 0;
       replay.delete();
       mark_pending = 0;
     endfunction
@@ -153,7 +166,9 @@ package llr_peer_pkg;
       state = LINK_UP;
       ups++;
       reset_announced = 0;
-      reset_exchanged = reset_heard;
+      restart_allowed = 0;
+      port_frame_seen = 0;
+      sync_answer = 0;
       tx_next = 0;
       rx_next = 0;
       last_ack = 12'hfff;
@@ -163,8 +178,9 @@ package llr_peer_pkg;
       timer = 0;
       expiries = 0;
       ack_last_sent = -1;
-      answered_all = 0;
       ack_seen = 0;
+      shadow_next = 0;
+      shadow_loss_valid = 0;
 
       // The far end may enter UP first, and the frames it sends meanwhile are dropped here.
       gap_allowed = 1;
@@ -182,6 +198,13 @@ package llr_peer_pkg;
         enter_up();
     endfunction
 
+    function bit other_link_up();
+      foreach (core.links[m])
+        if (m != member && core.links[m].state == LINK_UP)
+          return 1;
+      return 0;
+    endfunction
+
     // go DOWN and hand every held frame to the survivors
     function void go_down(bit link_lost);
       log("goes DOWN");
@@ -194,8 +217,10 @@ package llr_peer_pkg;
       new_frames.delete();
       replay.delete();
       mark_pending = 0;
+      sync_answer = 0;
       loss_valid = 0;
       if (link_lost) begin
+        rx_pipe.delete();
         current.delete();
         while (outgoing.size() > 1)
           void'(outgoing.pop_back());
@@ -224,11 +249,9 @@ package llr_peer_pkg;
     endfunction
 
     // send a MARK and the named frames again
-    // Frames still waiting from an earlier replay stay in the new one, so that a second NAK never strands them.
+    // Keep frames still waiting from an earlier replay in the new one, so that a second NAK never strands them.
     function void start_replay(bit all, int vc, int from);
       free_upto(mseq_add(from, -1));
-      if (all)
-        tx_next = from;
       replay.delete();
       foreach (store[i])
         if (all || store[i].mseq < 0 || (store[i].frame.vc == vc && seq_before_eq(from, store[i].mseq, 12))) begin
@@ -257,11 +280,6 @@ package llr_peer_pkg;
         end
         MSG_NAK_VC, MSG_NAK_ALL: begin
           naks_received++;
-
-          // Ignore a repeated NAK of all VCs that a delivered MARK already answered, because a second
-          // replay numbered from the same mseq would reuse numbers that the port has since accepted.
-          if (msg_type == MSG_NAK_ALL && answered_all && answered_from == msg_mseq)
-            return;
           start_replay(msg_type == MSG_NAK_ALL, msg_vc, msg_mseq);
         end
         default: complain($sformatf("member %0d: frame from the port carries no message", member));
@@ -289,7 +307,28 @@ package llr_peer_pkg;
       end
     endfunction
 
-    // receive one word from the port's mtx lane
+    // take one word from the port's mtx lane, to be handled after the link delay
+    function void take_word(bit [191:0] data, bit sop, bit eop, bit [4:0] bytes);
+      lane_word_t word;
+      if (!link_up)
+        return;
+      word.data = data;
+      word.sop = sop;
+      word.eop = eop;
+      word.bytes = bytes;
+      word.produced = cycle;
+      rx_pipe.push_back(word);
+    endfunction
+
+    function void receive_delayed();
+      lane_word_t word;
+      while (rx_pipe.size() > 0 && rx_pipe[0].produced + rx_delay <= cycle) begin
+        word = rx_pipe.pop_front();
+        receive_word(word.data, word.sop, word.eop, word.bytes);
+      end
+    endfunction
+
+    // handle the head of a frame at its first word and the rest at its last
     function void receive_word(bit [191:0] data, bit sop, bit eop, bit [4:0] bytes);
       if (!link_up)
         return;
@@ -297,29 +336,35 @@ package llr_peer_pkg;
         if (rx_words.size() > 0 && !rx_truncation_allowed && tag_kind(data) != KIND_SYNC)
           complain($sformatf("member %0d: mtx frame cut short by a new sop", member));
         rx_words.delete();
+        rx_words.push_back(data);
+        rx_data_kept = 0;
+        receive_head(data);
       end
       else if (rx_words.size() == 0) begin
         if (!rx_truncation_allowed)
           complain($sformatf("member %0d: mtx word without sop", member));
         return;
       end
-      rx_words.push_back(data);
+      else
+        rx_words.push_back(data);
       if (eop) begin
         rx_truncation_allowed = 0;
-        receive_frame(bytes_value(bytes));
+        receive_tail(bytes_value(bytes));
         rx_words.delete();
       end
     endfunction
 
-    function void receive_frame(int last_bytes);
-      bit [191:0] first;
+    // faults, tag, link protocol, mseq order and the message
+    function void receive_head(bit [191:0] first);
       int kind = 0;
+      int mseq = 0;
+      int from = 0;
       bit injected_tag = 0;
-      bit injected_fcs = 0;
-      bit good = 0;
-      first = rx_words[0];
       kind = tag_kind(first);
-      log($sformatf("receives kind %0d mseq %0d message %0d/%0d, R %0d SEEN %0d", kind, tag_mseq(first), tag_msg_type(first), tag_msg_mseq(first), kind == KIND_SYNC && first[176], kind == KIND_SYNC && first[177]));
+      mseq = tag_mseq(first);
+      from = int'(first[75:64]);
+      rx_injected_fcs = 0;
+      log($sformatf("receives kind %0d mseq %0d message %0d/%0d, R %0d SEEN %0d", kind, mseq, tag_msg_type(first), tag_msg_mseq(first), kind == KIND_SYNC && first[176], kind == KIND_SYNC && first[177]));
 
       // apply faults on the way in
       if (rx_silent)
@@ -332,26 +377,21 @@ package llr_peer_pkg;
           gap_allowed = 1;
         return;
       end
-      injected_tag = 0;
-      injected_fcs = 0;
-      if (kind == KIND_DATA && state == LINK_UP && rx_quiet == 0) begin
+      if (kind == KIND_DATA && state == LINK_UP) begin
         if (chance(rx_drop_rate)) begin
-          rx_quiet = fault_spacing;
           gap_allowed = 1;
           return;
         end
         injected_tag = chance(rx_tag_rate);
-        injected_fcs = !injected_tag && chance(rx_fcs_rate);
-        if (injected_tag || injected_fcs)
-          rx_quiet = fault_spacing;
+        rx_injected_fcs = !injected_tag && chance(rx_fcs_rate);
       end
 
       // a tag that fails its CRC says nothing about the frame
       if (!tag_crc_ok(first) || injected_tag) begin
+        received_tag_errors++;
         if (!injected_tag)
           complain($sformatf("member %0d: mtx tag CRC wrong", member));
         if (state == LINK_UP) begin
-          reset_exchanged = 0;
           gap_allowed = 1;
           record_loss(1, 0, rx_next);
         end
@@ -362,70 +402,100 @@ package llr_peer_pkg;
       if (first[63:56] != 8'hD5)
         complain($sformatf("member %0d: mtx SFD is %02h", member, first[63:56]));
       if (kind != KIND_DATA) begin
-        if (rx_words.size() != 1 || last_bytes != 24)
-          complain($sformatf("member %0d: control frame of kind %0d has %0d words and bytes %0d", member, kind, rx_words.size(), last_bytes));
         if (kind != KIND_CTRL && !payload_crc_ok(first))
           complain($sformatf("member %0d: payload CRC wrong in kind %0d", member, kind));
-        if (kind != KIND_MARK && tag_mseq(first) != 0)
-          complain($sformatf("member %0d: kind %0d carries mseq %0d", member, kind, tag_mseq(first)));
+        if (kind != KIND_MARK && mseq != 0)
+          complain($sformatf("member %0d: kind %0d carries mseq %0d", member, kind, mseq));
       end
 
       if (state == LINK_DOWN)
         return;
-
-      // A SYNC that ends UP also counts as the first SYNC of the new handshake.
       if (kind == KIND_SYNC) begin
-        if (state == LINK_UP)
-          enter_sync();
         receive_sync(first);
         return;
       end
       if (state != LINK_UP)
         return;
-      reset_exchanged = 0;
+      if (!port_frame_seen) begin
+        port_frame_seen = 1;
+        port_frame_cycle = cycle;
+      end
       if (kind == KIND_CTRL) begin
         if (first[191:64] != 0)
           complain($sformatf("member %0d: CTRL payload not zero", member));
         deliver_message(tag_msg_type(first), tag_msg_mseq(first), tag_msg_vc(first));
         return;
       end
+      if (kind == KIND_MARK) begin
+        marks_received++;
+        if (first[183:80] != 0)
+          complain($sformatf("member %0d: MARK unused bits set", member));
+      end
+
+      // a MARK of all VCs from at or before the loss takes rx_next to its own number
+      if (kind == KIND_MARK && first[76] && loss_valid && seq_before_eq(from, loss_mseq, 12) && !seq_before(mseq, rx_next, 12)) begin
+        loss_valid = 0;
+        rx_next = mseq_add(mseq, 1);
+        gap_allowed = 0;
+        deliver_message(tag_msg_type(first), tag_msg_mseq(first), tag_msg_vc(first));
+        return;
+      end
 
       // mseq order
-      if (tag_mseq(first) != rx_next) begin
-        if (seq_before(rx_next, tag_mseq(first), 12)) begin
+      if (mseq != rx_next) begin
+        if (seq_before(rx_next, mseq, 12)) begin
           if (!gap_allowed)
-            complain($sformatf("member %0d: mseq jumped from %0d to %0d", member, rx_next, tag_mseq(first)));
+            complain($sformatf("member %0d: mseq jumped from %0d to %0d", member, rx_next, mseq));
           record_loss(1, 0, rx_next);
         end
         deliver_message(tag_msg_type(first), tag_msg_mseq(first), tag_msg_vc(first));
         return;
       end
-      rx_next = mseq_add(rx_next, 1);
       gap_allowed = 0;
       deliver_message(tag_msg_type(first), tag_msg_mseq(first), tag_msg_vc(first));
-
       if (kind == KIND_MARK) begin
-        marks_received++;
-        if (first[183:80] != 0)
-          complain($sformatf("member %0d: MARK unused bits set", member));
-        if (loss_valid && seq_before_eq(int'(first[75:64]), loss_mseq, 12) && (first[76] || (!loss_all && int'(first[79:77]) == loss_vc)))
+        rx_next = mseq_add(rx_next, 1);
+        if (loss_valid && !first[76] && !loss_all && int'(first[79:77]) == loss_vc && seq_before_eq(from, loss_mseq, 12))
           loss_valid = 0;
         return;
       end
+      rx_data_kept = 1;
+    endfunction
 
-      // data frame
+    // length of control frames, then loss, FCS, length and duplicates of data frames
+    function void receive_tail(int last_bytes);
+      bit [191:0] first;
+      bit good = 0;
+      first = rx_words[0];
+      if (tag_kind(first) != KIND_DATA && tag_crc_ok(first) && (rx_words.size() != 1 || last_bytes != 24))
+        complain($sformatf("member %0d: control frame of kind %0d has %0d words and bytes %0d", member, tag_kind(first), rx_words.size(), last_bytes));
+      if (!rx_data_kept)
+        return;
+
+      // Advance rx_next only once the frame has been checked, so that no ACK covers a frame whose
+      // FCS is still unknown.
+      rx_data_kept = 0;
+      rx_next = mseq_add(rx_next, 1);
       if (loss_valid && (loss_all || loss_vc == tag_vc(first)))
         return;
       good = data_frame_good(rx_words, last_bytes);
-      if (!good && !injected_fcs)
+      if (!good && !rx_injected_fcs)
         complain($sformatf("member %0d: mtx frame VC %0d vseq %0d has a bad FCS or length", member, tag_vc(first), tag_vseq(first)));
-      if (!good || injected_fcs) begin
+      if (!good || rx_injected_fcs) begin
+        if (rx_words.size() < 3 || rx_words.size() > 64)
+          received_length_errors++;
+        else
+          received_fcs_errors++;
         record_loss(0, tag_vc(first), tag_mseq(first));
         return;
       end
       core.receive_data(this, tag_vc(first), tag_vseq(first), rx_words, last_bytes);
     endfunction
 
+    // A SYNC with SEEN clear while UP, or after one with SEEN set, means that the port restarted the
+    // link, which only a core reset, a retire or a link that went down may cause. A SYNC with SEEN
+    // set while UP is the port's answer before it has heard from this end, so allow it for a round
+    // trip after the port's first frame.
     function void receive_sync(bit [191:0] word);
       int next [VCS] = '{default: 0};
       syncs_received++;
@@ -433,17 +503,71 @@ package llr_peer_pkg;
         complain($sformatf("member %0d: SYNC unused bits set", member));
       for (int v = 0; v < VCS; v++)
         next[v] = int'(word[64 + 14 * v +: 14]);
+      if (state == LINK_UP && word[177]) begin
+        if (port_frame_seen && cycle - port_frame_cycle > 300)
+          complain($sformatf("member %0d: SYNC with SEEN set from the port %0d cycles after its first frame in UP", member, cycle - port_frame_cycle));
+        if (!port_frame_seen)
+          sync_answer = 1;
+        return;
+      end
+      if (state == LINK_UP) begin
+        if (!restart_allowed)
+          complain($sformatf("member %0d: the port restarted the link with a SYNC (R %0d) while UP, with no reset, retire or link loss", member, word[176]));
+        enter_sync();
+      end
+      else if (got_seen && !word[177] && !restart_allowed)
+        complain($sformatf("member %0d: the port sent a SYNC with SEEN clear after one with SEEN set, so it restarted the link", member));
       seen_sync = 1;
       got_seen = got_seen || word[177];
-      if (!word[176])
-        reset_exchanged = 0;
-      if (word[176] && reset_exchanged)
-        note($sformatf("far end member %0d: SYNC with R set after its exchange, not taken as a new reset", member));
-      else
-        core.sync_received(member, word[176], next);
-      if (word[176])
-        reset_heard = 1;
+      core.sync_received(member, word[176], word[177], next);
       check_up();
+    endfunction
+
+    function void shadow_loss(bit all, int vc, int mseq);
+      if (!shadow_loss_valid) begin
+        shadow_loss_valid = 1;
+        shadow_loss_all = all;
+        shadow_loss_vc = vc;
+        shadow_loss_mseq = mseq;
+      end
+      else begin
+        if (seq_before(mseq, shadow_loss_mseq, 12))
+          shadow_loss_mseq = mseq;
+        shadow_loss_all = 1;
+      end
+    endfunction
+
+    // Follow the port's receiver through the frames put on the lane, so that the FCS and length
+    // errors it must count are known. A fault is 1 for a bad tag, 2 for a bad FCS, 3 for a bad length.
+    function void shadow_frame(int kind, int mseq, int vc, bit all, int from, int fault);
+      if (fault == 1) begin
+        shadow_loss(1, 0, shadow_next);
+        return;
+      end
+      if (kind == KIND_MARK && all && shadow_loss_valid && seq_before_eq(from, shadow_loss_mseq, 12) && !seq_before(mseq, shadow_next, 12)) begin
+        shadow_loss_valid = 0;
+        shadow_next = mseq_add(mseq, 1);
+        return;
+      end
+      if (mseq != shadow_next) begin
+        if (seq_before(shadow_next, mseq, 12))
+          shadow_loss(1, 0, shadow_next);
+        return;
+      end
+      shadow_next = mseq_add(shadow_next, 1);
+      if (kind == KIND_MARK) begin
+        if (shadow_loss_valid && !all && !shadow_loss_all && shadow_loss_vc == vc && seq_before_eq(from, shadow_loss_mseq, 12))
+          shadow_loss_valid = 0;
+        return;
+      end
+      if (shadow_loss_valid && (shadow_loss_all || shadow_loss_vc == vc))
+        return;
+      if (fault == 2)
+        fcs_errors_checked++;
+      if (fault == 3)
+        length_errors_checked++;
+      if (fault >= 2)
+        shadow_loss(0, vc, mseq);
     endfunction
 
     // choose the message for the next frame
@@ -487,16 +611,14 @@ package llr_peer_pkg;
         sent_again++;
       else
         sent_new++;
-      drop = tx_silent || (tx_quiet == 0 && chance(tx_drop_rate));
+      drop = tx_silent || chance(tx_drop_rate);
       if (msg_type != MSG_ACK && tx_nak_drops > 0) begin
         tx_nak_drops--;
         drop = 1;
       end
-      bad_tag = !drop && tx_quiet == 0 && chance(tx_tag_rate);
-      bad_fcs = !drop && !bad_tag && tx_quiet == 0 && chance(tx_fcs_rate);
-      bad_length = !drop && !bad_tag && !bad_fcs && tx_quiet == 0 && chance(tx_length_rate);
-      if (drop || bad_tag || bad_fcs || bad_length)
-        tx_quiet = fault_spacing;
+      bad_tag = !drop && chance(tx_tag_rate);
+      bad_fcs = !drop && !bad_tag && chance(tx_fcs_rate);
+      bad_length = !drop && !bad_tag && !bad_fcs && chance(tx_length_rate);
       if (!(drop || bad_tag || bad_fcs || bad_length))
         entry.clean_sends++;
       if (msg_type != MSG_ACK && !drop && !bad_tag)
@@ -509,6 +631,7 @@ package llr_peer_pkg;
         tag_errors_sent++;
       if (bad_fcs)
         fcs_errors_sent++;
+      shadow_frame(KIND_DATA, entry.mseq, entry.frame.vc, 0, 0, bad_tag ? 1 : bad_fcs ? 2 : bad_length ? 3 : 0);
 
       // cut a frame to two words, or stretch a 64-word frame to 65
       words = entry.frame.words;
@@ -541,8 +664,7 @@ package llr_peer_pkg;
         return;
       if (lossy && kind == KIND_CTRL && chance(tx_ctrl_drop_rate))
         return;
-      if (lossy && kind == KIND_MARK && tx_quiet == 0 && chance(tx_drop_rate)) begin
-        tx_quiet = fault_spacing;
+      if (lossy && kind == KIND_MARK && chance(tx_drop_rate)) begin
         frames_lost++;
         return;
       end
@@ -553,6 +675,8 @@ package llr_peer_pkg;
       end
       if (lossy && kind != KIND_SYNC && data[32:31] >= MSG_NAK_VC)
         naks_delivered++;
+      if (kind == KIND_MARK)
+        shadow_frame(KIND_MARK, tag_mseq(data), int'(data[79:77]), data[76], int'(data[75:64]), 0);
       word.data = data;
       word.sop = 1;
       word.eop = 1;
@@ -570,14 +694,20 @@ package llr_peer_pkg;
       int msg_vc = 0;
       retry_entry entry;
       tb_frame frame;
+      // Send a frame between two answers, so that two ends that answer each other still
+      // hear a frame that ends the answers.
+      if (sync_answer && !answer_last) begin
+        send_control(sync_word(core.stamp_next, reset_announced, 1), KIND_SYNC, 0);
+        sync_answer = 0;
+        answer_last = 1;
+        sync_answers++;
+        sent_sync++;
+        return;
+      end
+      answer_last = 0;
       if (mark_pending) begin
         pick_message(msg_type, msg_mseq, msg_vc);
-        answered_all = 0;
         send_control(mark_word(tx_next, mark_from, mark_all, mark_vc, msg_type, msg_mseq, msg_vc), KIND_MARK, 1);
-        if (mark_all && current.size() > 0) begin
-          answered_all = 1;
-          answered_from = mark_from;
-        end
         tx_next = mseq_add(tx_next, 1);
         mark_pending = 0;
         sent_mark++;
@@ -617,6 +747,7 @@ package llr_peer_pkg;
       expiries++;
       if (expiries >= core.give_up_after) begin
         give_ups++;
+        gave_up = 1;
         note($sformatf("far end member %0d: replay timer gave up", member));
         go_down(0);
       end
@@ -631,7 +762,7 @@ package llr_peer_pkg;
       word = outgoing.pop_front();
       if (word.sop)
         log($sformatf("sends kind %0d mseq %0d message %0d/%0d, R %0d SEEN %0d", word.kind, tag_mseq(word.data), tag_msg_type(word.data), tag_msg_mseq(word.data), word.kind == KIND_SYNC && word.data[176], word.kind == KIND_SYNC && word.data[177]));
-      if (word.kind == KIND_SYNC && word.seen && state == LINK_SYNC) begin
+      if (word.kind == KIND_SYNC && word.seen && state == LINK_SYNC && got_seen) begin
         sent_seen = 1;
         check_up();
       end
@@ -644,13 +775,11 @@ package llr_peer_pkg;
 
     // one clock of the link
     function void tick();
-      if (tx_quiet > 0)
-        tx_quiet--;
-      if (rx_quiet > 0)
-        rx_quiet--;
       if (!link_up && state != LINK_DOWN)
         go_down(1);
-      if (state == LINK_DOWN && link_up && store.size() == 0)
+      if (!link_up || !other_link_up())
+        gave_up = 0;
+      if (state == LINK_DOWN && link_up && !gave_up && (store.size() == 0 || !other_link_up()))
         enter_sync();
       if (state == LINK_UP) begin
         if (loss_valid && nak_timer > 0) begin
@@ -734,6 +863,7 @@ package llr_peer_pkg;
         links[m].store.delete();
         links[m].new_frames.delete();
         links[m].rx_words.delete();
+        links[m].rx_pipe.delete();
         links[m].rx_truncation_allowed = 1;
         if (links[m].link_up)
           links[m].enter_sync();
@@ -780,12 +910,12 @@ package llr_peer_pkg;
       note($sformatf("far end %0d enters a resync phase", side));
     endfunction
 
-    function void sync_received(int member, bit reset_bit, int next [VCS]);
+    function void sync_received(int member, bit reset_bit, bit seen, int next [VCS]);
       if (reset_bit && !data_since_reset && checks)
         foreach (next[v])
           if (next[v] != 0)
             fail($sformatf("member %0d: SYNC with R set carries vseq %0d for VC %0d", member, next[v], v));
-      if (reset_bit && !resync)
+      if (reset_bit && !seen && !resync)
         enter_resync();
       if (resync && !first_sync_taken) begin
         first_sync_taken = 1;
@@ -798,7 +928,7 @@ package llr_peer_pkg;
       int key = 0;
       data_since_reset = 1;
       key = vc * 65536 + vseq;
-      if (seq_before(vseq, release_next[vc], 14)) begin
+      if (vseq_add(vseq, -release_next[vc]) >= 8192) begin
         link.received_dup++;
         if (side == 0)
           egress_duplicate(words, vc, vseq);

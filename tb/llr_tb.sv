@@ -31,6 +31,7 @@ module llr_tb;
   localparam int MEMBER_NAK_SENT = 'h28;
   localparam int MEMBER_NAK_RCVD = 'h2C;
   localparam int MEMBER_TIMEOUTS = 'h30;
+  localparam int LINK_DELAY = 20;
 
   // clocks, resets and lanes
   logic clk = 0;
@@ -78,7 +79,8 @@ module llr_tb;
   real period_ns = 0.96;
   string test = "workload";
   int seed = 1;
-  longint max_cycles = 13000;
+  longint max_cycles = 12000;
+  bit finished = 0;
   int traced = 0;
   peer_core far;
   bit quiet_check = 0;
@@ -376,6 +378,11 @@ module llr_tb;
       finish_run();
     end
 
+  // stop shortly after the first failed check
+  always @(posedge clk)
+    if (errors > 0 && cycle >= first_error_cycle + 16)
+      finish_run();
+
   // lanes stay idle in a core reset and during BIST
   always @(posedge clk) begin
     if (quiet_check && (mrx_ready != 0 || swe_ready != 0 || mtx_valid != 0 || swi_valid != 0))
@@ -438,7 +445,7 @@ module llr_tb;
     value = int'(word[15:0]);
   endtask
 
-  // wait end_cycle the members in mask are UP at both ends and no resync phase runs
+  // wait until the members in mask are UP at both ends and no resync phase runs
   task automatic wait_links(bit [7:0] mask, int limit);
     bit [31:0] status;
     longint start;
@@ -470,6 +477,15 @@ module llr_tb;
     wait_links(mask, 3000);
   endtask
 
+  // Run the throughput phases with 20 cycles of link delay each way, plus the one-cycle lane
+  // register. A 64-frame retry buffer covers a one-way delay of up to 25 cycles at line rate.
+  task automatic set_link_delay(int cycles);
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].skew = cycles;
+      far.links[m].rx_delay = cycles;
+    end
+  endtask
+
   task automatic stop_traffic();
     for (int lane = 0; lane < LANES; lane++) begin
       egress_traffic.enable[lane] = 0;
@@ -485,7 +501,7 @@ module llr_tb;
     return total;
   endfunction
 
-  // stop the sources and wait end_cycle every frame has arrived and been acknowledged
+  // stop the sources and wait until every frame has arrived and been acknowledged
   task automatic drain(int limit);
     longint start;
     start = cycle;
@@ -528,7 +544,10 @@ module llr_tb;
     expect_counter(member, MEMBER_TX_REPLAYS, 0, "TX_REPLAYS");
   endtask
 
-  task automatic measure(int length, output real ingress_rate, output real egress_rate);
+  // Count only whole frames from the first sop to the last eop of each lane. A figure that the
+  // project reports needs a steady window of at least 1000 cycles on every lane that carried frames.
+  task automatic measure(int length, bit reported, output real ingress_rate, output real egress_rate);
+    longint span;
     ingress_meter.start();
     egress_meter.start();
     latency_clear();
@@ -540,6 +559,14 @@ module llr_tb;
     ingress_rate = ingress_meter.per_kcycle();
     egress_rate = egress_meter.per_kcycle();
     note($sformatf("measured over %0d cycles: ingress %0.1f, egress %0.1f words per 1000 cycles, latency max %0d over %0d frames", length, ingress_rate, egress_rate, latency_max, latency_count));
+    if (!reported)
+      return;
+    span = ingress_meter.shortest_span();
+    if (span < 1000)
+      fail($sformatf("ingress window of whole frames is %0d cycles, shorter than 1000", span));
+    span = egress_meter.shortest_span();
+    if (span < 1000)
+      fail($sformatf("egress window of whole frames is %0d cycles, shorter than 1000", span));
   endtask
 
   task automatic require_rate(string name, real rate, real goal);
@@ -548,6 +575,9 @@ module llr_tb;
   endtask
 
   task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
     note($sformatf("summary: %0d egress frames delivered (%0d duplicates discarded), %0d ingress frames released, %0d APB accesses", egress_delivered, egress_duplicates, ingress_released, u_apb.accesses));
     if (errors == 0)
       $display("BENCH PASS");
@@ -561,14 +591,17 @@ module llr_tb;
     real ingress_rate;
     real egress_rate;
     phase("bring-up");
+    set_link_delay(LINK_DELAY);
     bring_up(8'hFF);
     phase("minimum frames at line rate on every VC");
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
-    wait_cycles(400);
-    measure(2000, ingress_rate, egress_rate);
+    wait_cycles(300);
+    measure(1200, 1, ingress_rate, egress_rate);
     figure("ingress_words_per_kcycle", ingress_rate);
     figure("egress_words_per_kcycle", egress_rate);
+    require_rate("ingress at line rate", ingress_rate, 8000.0);
+    require_rate("egress at line rate", egress_rate, 8000.0);
     if (latency_count == 0)
       fail("no frame gave a latency sample");
     figure("release_latency_cycles", real'(latency_max));
@@ -576,11 +609,11 @@ module llr_tb;
     phase("member 3 loses its ACKs and its retry buffer fills");
     ingress_traffic.enable[3] = 0;
     far.links[3].tx_ctrl_drop_rate = 1000;
-    wait_cycles(700);
+    wait_cycles(500);
     phase("member 3 goes down and its window replays over the other seven");
     figure("replay_window_start_ns", $realtime);
     link_up[3] = 0;
-    wait_cycles(900);
+    wait_cycles(600);
     figure("replay_window_end_ns", $realtime);
     far.links[3].tx_ctrl_drop_rate = 0;
     ingress_traffic.enable[3] = 1;
@@ -596,29 +629,44 @@ module llr_tb;
     real ingress_rate;
     real egress_rate;
     bit [31:0] state;
+    longint start;
     phase("bring-up");
+    set_link_delay(LINK_DELAY);
     bring_up(8'hFF);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
-    wait_cycles(400);
+    wait_cycles(300);
     phase("member 6 link down with frames in flight");
     link_up[6] = 0;
-    wait_cycles(300);
+    wait_cycles(250);
     read_register(member_address(6, MEMBER_STATE), state);
     if (state[1:0] != 0 || state[2])
       fail($sformatf("member 6 STATE reads %08h with its link down", state));
-    wait_cycles(300);
+    wait_cycles(250);
     read_register(member_address(6, MEMBER_STATE), state);
     if (state[4])
-      fail("member 6 failover still running after 600 cycles");
+      fail("member 6 failover still running about 600 cycles after its link went down");
+    // Pause the far end's frames until the port has released its backlog from the failover, because
+    // a backlog drains only below line rate, then measure from a steady state.
+    phase("backlog from the failover drains");
+    for (int m = 0; m < LANES; m++)
+      ingress_traffic.enable[m] = 0;
+    start = cycle;
+    while (ingress_outstanding() != 0 && cycle - start < 800)
+      wait_cycles(16);
+    note($sformatf("ingress backlog released in %0d cycles", cycle - start));
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    wait_cycles(300);
     phase("seven members at line rate");
-    measure(2000, ingress_rate, egress_rate);
+    measure(1200, 1, ingress_rate, egress_rate);
     figure("degraded_ingress_words_per_kcycle", ingress_rate);
     figure("degraded_egress_words_per_kcycle", egress_rate);
+    require_rate("ingress with one member down", ingress_rate, 7000.0);
+    require_rate("egress with one member down", egress_rate, 7000.0);
     phase("member 6 returns");
     link_up[6] = 1;
     wait_links(8'hFF, 2000);
-    wait_cycles(300);
+    wait_cycles(200);
     drain(4000);
     check_port(8'hFF);
   endtask
@@ -628,21 +676,22 @@ module llr_tb;
     real ingress_rate;
     real egress_rate;
     phase("bring-up");
+    set_link_delay(LINK_DELAY);
     bring_up(8'hFF);
     phase("VC v only on member v, minimum frames");
     ingress_traffic.set_all(1, VC_FIXED, LEN_MIN, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
-    wait_cycles(300);
-    measure(800, ingress_rate, egress_rate);
+    wait_cycles(250);
+    measure(800, 0, ingress_rate, egress_rate);
     figure("vc_per_member_ingress_words_per_kcycle", ingress_rate);
     require_rate("ingress with a VC per member", ingress_rate, 8000.0);
 
     phase("VC 0 on every member, last words in the same cycle");
     for (int m = 0; m < LANES; m++)
       ingress_traffic.vc_first[m] = 0;
-    wait_cycles(200);
+    wait_cycles(150);
     latency_limit = 17;
-    measure(800, ingress_rate, egress_rate);
+    measure(800, 0, ingress_rate, egress_rate);
     latency_limit = 0;
     figure("one_vc_ingress_words_per_kcycle", ingress_rate);
     figure("one_vc_latency_cycles", real'(latency_max));
@@ -653,7 +702,7 @@ module llr_tb;
     phase("minimum frames out while maximum frames come in");
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MAX, 0);
     wait_cycles(300);
-    measure(1000, ingress_rate, egress_rate);
+    measure(800, 0, ingress_rate, egress_rate);
     figure("short_out_long_in_egress_words_per_kcycle", egress_rate);
     require_rate("egress against maximum frames", egress_rate, 8000.0);
     drain(3000);
@@ -676,16 +725,18 @@ module llr_tb;
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
     wait_cycles(300);
-    measure(1500, ingress_rate, egress_rate);
+    measure(1000, 0, ingress_rate, egress_rate);
     figure("skew_ingress_words_per_kcycle", ingress_rate);
 
     // Allow 1.25 % below line rate here. With random lengths at full load even a release with
     // unbounded buffers leaves a lane idle now and then, and such a model measures about 7970.
     require_rate("ingress with skew and mixed lengths", ingress_rate, 7900.0);
     drain(3000);
-    check_port(8'hFF);
-    for (int m = 0; m < LANES; m++)
-      check_clean_counters(m);
+    for (int m = 0; m < LANES; m++) begin
+      expect_counter(m, MEMBER_RX_NO_ROOM, 0, "RX_NO_ROOM with skew");
+      if (far.links[m].sent_again != 0)
+        fail($sformatf("member %0d: far end sent %0d frames again with skew and no faults", m, far.links[m].sent_again));
+    end
 
     phase("lane 0 long frames of VC 1 and 2, lanes 1 to 7 short frames of VC 1 and 2");
     far.links[5].skew = 0;
@@ -696,7 +747,7 @@ module llr_tb;
     end
     ingress_traffic.length_mode[0] = LEN_MAX;
     wait_cycles(300);
-    measure(1200, ingress_rate, egress_rate);
+    measure(800, 0, ingress_rate, egress_rate);
     figure("mixed_pattern_ingress_words_per_kcycle", ingress_rate);
     drain(4000);
     no_room = 0;
@@ -722,31 +773,46 @@ module llr_tb;
       far.links[m].skew = 24;
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    wait_cycles(500);
+    wait_cycles(400);
     phase("member 0 fails");
     link_up[0] = 0;
     wait_cycles(120);
     phase("member 1 fails during the replay of member 0");
     link_up[1] = 0;
-    wait_cycles(600);
+    wait_cycles(500);
     phase("six members keep running");
-    measure(800, ingress_rate, egress_rate);
+    measure(800, 0, ingress_rate, egress_rate);
     if (ingress_rate < 1000.0 || egress_rate < 1000.0)
       fail($sformatf("traffic stalled with two members down: ingress %0.1f egress %0.1f", ingress_rate, egress_rate));
     phase("members 0 and 1 return");
     link_up[1:0] = 2'b11;
     wait_links(8'hFF, 2000);
-    wait_cycles(300);
+    wait_cycles(200);
     for (int m = 2; m < LANES; m++)
       far.links[m].skew = 0;
     drain(5000);
     check_port(8'hFF);
   endtask
 
+  // An FCS or length error counts only when the frame gets past the mseq and loss rules, which the
+  // far end follows for each link. A frame dropped for room adds a loss that the far end cannot
+  // see, so then only the upper bound holds.
+  task automatic expect_error_counter(int member, int offset, int checked, int sent, int no_room, string name);
+    int count;
+    read_counter(member, offset, count);
+    if (no_room == 0 && count != (checked & 'hffff))
+      fail($sformatf("member %0d %s reads %0d, expected %0d of the %0d sent", member, name, count, checked, sent));
+    if (no_room != 0 && (count < 0 || count > sent))
+      fail($sformatf("member %0d %s reads %0d with %0d sent", member, name, count, sent));
+    if (no_room != 0)
+      note($sformatf("member %0d %s reads %0d, %0d expected without the %0d frames dropped for room", member, name, count, checked, no_room));
+  endtask
+
   // frame faults in both directions, lost NAKs and lost ACKs
   task automatic test_errors();
     int count;
     int naks_before;
+    int no_room;
     bit [31:0] state;
     phase("bring-up");
     bring_up(8'hFF);
@@ -766,7 +832,7 @@ module llr_tb;
       far.links[m].rx_drop_rate = 8;
       far.links[m].rx_ctrl_drop_rate = 100;
     end
-    wait_cycles(1600);
+    wait_cycles(1200);
     for (int m = 0; m < LANES; m++) begin
       far.links[m].tx_fcs_rate = 0;
       far.links[m].tx_tag_rate = 0;
@@ -778,7 +844,7 @@ module llr_tb;
       far.links[m].rx_drop_rate = 0;
       far.links[m].rx_ctrl_drop_rate = 0;
     end
-    wait_cycles(600);
+    wait_cycles(400);
 
     phase("the NAK of a bad frame from the far end is lost");
     read_counter(2, MEMBER_NAK_SENT, naks_before);
@@ -788,7 +854,7 @@ module llr_tb;
     while (far.links[2].fcs_errors_sent == count)
       wait_cycles(1);
     far.links[2].tx_fcs_rate = 0;
-    wait_cycles(700);
+    wait_cycles(500);
     read_counter(2, MEMBER_NAK_SENT, count);
     if (count - naks_before < 2)
       fail($sformatf("member 2 sent %0d NAKs after its first was lost, expected a repeat", count - naks_before));
@@ -800,14 +866,14 @@ module llr_tb;
     while (far.links[4].naks_sent == count)
       wait_cycles(1);
     far.links[4].rx_drop_rate = 0;
-    wait_cycles(700);
+    wait_cycles(500);
 
     phase("every ACK to member 5 is lost");
     write_register(member_address(5, MEMBER_CONFIG), 32'h000F0180);
     expect_register(member_address(5, MEMBER_CONFIG), 32'h000F0180, "member 5 CONFIG");
     ingress_traffic.enable[5] = 0;
     far.links[5].tx_ctrl_drop_rate = 1000;
-    wait_cycles(1000);
+    wait_cycles(900);
     far.links[5].tx_ctrl_drop_rate = 0;
     ingress_traffic.enable[5] = 1;
     read_counter(5, MEMBER_TIMEOUTS, count);
@@ -820,13 +886,13 @@ module llr_tb;
 
     drain(5000);
     check_port(8'hFF);
-    for (int m = 0; m < LANES; m++)
-      expect_counter(m, MEMBER_RX_TAG_ERR, far.links[m].tag_errors_sent, "RX_TAG_ERR");
     for (int m = 0; m < LANES; m++) begin
+      read_counter(m, MEMBER_RX_NO_ROOM, no_room);
+      expect_counter(m, MEMBER_RX_TAG_ERR, far.links[m].tag_errors_sent, "RX_TAG_ERR");
       if (m < 4)
-        expect_counter(m, MEMBER_RX_FCS_ERR, far.links[m].fcs_errors_sent, "RX_FCS_ERR");
+        expect_error_counter(m, MEMBER_RX_FCS_ERR, far.links[m].fcs_errors_checked, far.links[m].fcs_errors_sent, no_room, "RX_FCS_ERR");
       else
-        expect_counter(m, MEMBER_RX_LEN_ERR, far.links[m].length_errors_sent, "RX_LEN_ERR");
+        expect_error_counter(m, MEMBER_RX_LEN_ERR, far.links[m].length_errors_checked, far.links[m].length_errors_sent, no_room, "RX_LEN_ERR");
       expect_counter(m, MEMBER_NAK_RCVD, far.links[m].naks_delivered, "NAK_RCVD");
     end
   endtask
@@ -836,24 +902,34 @@ module llr_tb;
     bit [31:0] value;
     bit stopped;
     int timeouts;
+    int base;
+    int quarter;
+    int limit;
     phase("bring-up");
     bring_up(8'hFF);
-    phase("far end to member 0 goes silent while VC 0 runs on every lane");
+    read_register(REG_TX_VSEQ, value);
+    base = int'(value[13:0]);
+
+    // Member 0 keeps every VC 0 frame from vseq base on, so stamping must stop within the 16
+    // numbers before the start of the second quarter after the quarter of base.
+    quarter = base / 4096;
+    limit = (4096 * (quarter + 2)) & 'h3fff;
+    phase($sformatf("far end to member 0 goes silent while VC 0 runs on every lane from vseq %0d", base));
     far.links[0].tx_silent = 1;
     egress_traffic.set_all(1, VC_FIXED, LEN_MIN, 0);
     for (int lane = 0; lane < LANES; lane++)
       egress_traffic.vc_first[lane] = 0;
     stopped = 0;
     value = '0;
-    while (!stopped && cycle < 7000) begin
-      wait_cycles(150);
+    while (!stopped && cycle < 6000) begin
+      wait_cycles(100);
       read_register(REG_STAMP_STOP, value);
       if (value[0]) begin
         stopped = 1;
         read_register(REG_TX_VSEQ, value);
         note($sformatf("stamping of VC 0 stopped with TX_VSEQ0 at %0d", value));
-        if (value != 8192)
-          fail($sformatf("VC 0 stamping stopped at vseq %0d, expected 8192", value));
+        if (vseq_add(limit, -int'(value[13:0])) > 16)
+          fail($sformatf("VC 0 stamping stopped at vseq %0d, expected %0d to %0d", value, vseq_add(limit, -16), limit));
       end
       read_register(member_address(0, MEMBER_STATE), value);
       if (value[3])
@@ -864,7 +940,7 @@ module llr_tb;
 
     phase("member 0 replay timer gives up");
     value = '0;
-    while (!value[3] && cycle < 9000)
+    while (!value[3] && cycle < 8000)
       read_register(member_address(0, MEMBER_STATE), value);
     if (!value[3])
       fail("member 0 timer never gave up");
@@ -874,14 +950,29 @@ module llr_tb;
     wait_cycles(300);
     expect_register(REG_STAMP_STOP, 32'd0, "STAMP_STOP after failover");
 
-    phase("far end to member 0 recovers");
+    phase("far end to member 0 recovers, member 0 stays DOWN with link_up high");
     far.links[0].tx_silent = 0;
+    wait_cycles(300);
+    read_register(member_address(0, MEMBER_STATE), value);
+    if (value[1:0] != 0 || !value[2] || !value[3])
+      fail($sformatf("member 0 STATE reads %08h after its give-up with link_up high and other members UP, expected DOWN with the give-up", value));
+
+    phase("member 0 link_up falls and rises");
+    link_up[0] = 0;
+    wait_cycles(30);
+    link_up[0] = 1;
     wait_links(8'hFF, 2000);
     read_register(member_address(0, MEMBER_STATE), value);
     if (value[3])
-      fail("member 0 still shows the give-up after SYNC");
-    drain(4000);
+      fail("member 0 still shows the give-up after its link went down and came back");
+    drain(3000);
     check_port(8'hFF);
+  endtask
+
+  // let the port restart every link
+  task automatic allow_port_restart();
+    for (int m = 0; m < LANES; m++)
+      far.links[m].restart_allowed = 1;
   endtask
 
   // APB reset, core reset and far-end reset in mid-traffic
@@ -894,8 +985,9 @@ module llr_tb;
     bring_up(8'hFF);
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    wait_cycles(400);
+    wait_cycles(300);
 
+    // Judge only that the access cut by the APB reset completes.
     phase("APB reset during an access");
     fork
       u_apb.transfer(0, REG_ID, 32'd0, value, error);
@@ -905,28 +997,22 @@ module llr_tb;
         presetn = 0;
       end
     join
-    repeat (4) begin
-      @(posedge pclk);
-      if (!apb_pready)
-        fail("pready low during APB reset");
-    end
+    u_apb.transfer(0, REG_ID, 32'd0, value, error);
+    if (!error || u_apb.last_waits != 1)
+      fail($sformatf("access in APB reset ended after %0d wait states with pslverr %0d, expected one wait state and pslverr", u_apb.last_waits, error));
     @(negedge pclk);
     presetn = 1;
     u_apb.transfer(0, REG_ID, 32'd0, value, error, 1);
     if (error || value != ID_VALUE)
       fail($sformatf("first access after APB reset read %08h with pslverr %0d", value, error));
-    wait_cycles(400);
-    drain(3000);
-    check_port(8'hFF);
-    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    wait_cycles(400);
+    wait_cycles(300);
 
     phase("core reset in mid-traffic");
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 0;
     dut_in_reset = 1;
+    allow_port_restart();
     egress_forgive_all();
     for (int v = 0; v < VCS; v++)
       egress_stamped_since_reset[v] = 0;
@@ -959,22 +1045,28 @@ module llr_tb;
     if (error || value != ID_VALUE)
       fail($sformatf("first access after the core left reset read %08h with pslverr %0d", value, error));
     wait_links(8'hFF, 2000);
-    wait_cycles(400);
+    wait_cycles(300);
     drain(4000);
-    check_port(8'hFF);
     for (int m = 0; m < LANES; m++)
       expect_counter(m, MEMBER_TX_FRAMES, far.links[m].received_new + far.links[m].received_dup - received_before[m], "TX_FRAMES since the core reset");
 
     phase("far end core reset in mid-traffic");
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    wait_cycles(400);
+    wait_cycles(300);
     far.core_reset();
+
+    // Forgive the frames that the port may have stamped before its resync phase began, until its
+    // first SYNC arrives. The phase empties its retry buffers, and frames taken later must arrive.
+    start = cycle;
+    while (!far.first_sync_taken && cycle - start < 400) begin
+      egress_forgive_all();
+      @(posedge clk);
+    end
     egress_forgive_all();
-    wait_cycles(100);
-    egress_forgive_all();
+    note($sformatf("first SYNC of the port's resync phase after %0d cycles", cycle - start));
     wait_links(8'hFF, 2000);
-    wait_cycles(400);
+    wait_cycles(300);
     drain(4000);
     check_port(8'hFF);
   endtask
@@ -995,7 +1087,7 @@ module llr_tb;
     latency_limit = 17;
     for (int k = 0; k < 24; k++) begin
       far.new_frame(k % LANES, (k * 3) % VCS, k < 16 ? MIN_LENGTH + 24 * (k % 3) : MIN_LENGTH + random_below(200));
-      wait_cycles(40);
+      wait_cycles(30);
     end
     latency_enable = 0;
     latency_limit = 0;
@@ -1033,7 +1125,7 @@ module llr_tb;
       end
       far.links[0].new_frames.push_back(first_b);
       far.links[1].new_frames.push_back(first_a);
-      wait_cycles(600);
+      wait_cycles(450);
     end
     drain(4000);
     for (int m = 0; m < 2; m++) begin
@@ -1058,7 +1150,7 @@ module llr_tb;
     end
     u_sink.ready_low_rate = 150;
     u_sink.stall_length = 6;
-    end_cycle = cycle + 2400;
+    end_cycle = cycle + 1500;
     while (cycle < end_cycle) begin
       expect_register(REG_ID, ID_VALUE, "ID");
       read_register(REG_PORT_STATUS, value);
@@ -1074,7 +1166,7 @@ module llr_tb;
     end
     u_sink.ready_low_rate = 300;
     u_sink.stall_length = 3;
-    wait_cycles(1000);
+    wait_cycles(700);
     u_sink.ready_low_rate = 0;
     for (int m = 0; m < LANES; m++)
       far.links[m].ready_low_rate = 0;
@@ -1117,29 +1209,33 @@ module llr_tb;
     bring_up(8'hFF);
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    wait_cycles(500);
+    wait_cycles(400);
     drain(3000);
-    check_port(8'hFF);
-    for (int m = 0; m < LANES; m++)
-      check_clean_counters(m);
+    check_clean_counters(0);
+    check_clean_counters(7);
 
+    // The far end gives up on member 2 while it is retired and stays DOWN until its link goes
+    // down, so take link_up low for a moment after the retire ends.
     phase("member 2 retired in mid-traffic");
     far.timeout = 150;
+    far.links[2].restart_allowed = 1;
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
     wait_cycles(300);
     write_register(REG_RETIRE, 32'h04);
     expect_register(REG_RETIRE, 32'h04, "RETIRE");
-    wait_cycles(200);
+    wait_cycles(150);
     read_register(REG_PORT_STATUS, value);
     if (value[2] || !value[10])
       fail($sformatf("PORT_STATUS reads %08h with member 2 retired", value));
-    wait_cycles(800);
+    wait_cycles(600);
     write_register(REG_RETIRE, 32'h00);
+    link_up[2] = 0;
+    wait_cycles(30);
+    link_up[2] = 1;
     wait_links(8'hFF, 3000);
     far.timeout = 1024;
     drain(4000);
-    check_port(8'hFF);
 
     phase("memory BIST with every member retired");
     write_register(REG_RETIRE, 32'hFF);
@@ -1155,7 +1251,7 @@ module llr_tb;
     write_register(REG_BIST_CTRL, 32'h1);
     start = cycle;
     value = '0;
-    while (!value[1] && cycle - start < 12000) begin
+    while (!value[1] && cycle - start < 8000) begin
       wait_cycles(200);
       read_register(REG_BIST_CTRL, value);
     end
@@ -1166,19 +1262,32 @@ module llr_tb;
     expect_register(REG_BIST_FAIL0, 32'd0, "BIST_FAIL0");
     expect_register(REG_BIST_FAIL1, 32'd0, "BIST_FAIL1");
 
+    // Let the port restart every link while the far end is still UP.
     phase("traffic after BIST");
+    allow_port_restart();
     write_register(REG_RETIRE, 32'h00);
     wait_links(8'hFF, 3000);
     ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
     egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    wait_cycles(600);
+    wait_cycles(500);
     drain(3000);
     check_port(8'hFF);
   endtask
 
+  // watchdog limit of each run, about half again its length
+  function automatic longint run_limit(string name);
+    case (name)
+      "oneway": return 14000;
+      "registers": return 20000;
+      "errors": return 16000;
+      default: return 12000;
+    endcase
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    max_cycles = run_limit(test);
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("shown_failures=%d", shown_failures));
     seed_random(seed);

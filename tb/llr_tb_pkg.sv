@@ -30,14 +30,20 @@ package llr_tb_pkg;
   int errors = 0;
   int shown_failures = 25;
   string first_error = "";
+  longint first_error_cycle = 0;
   bit dut_in_reset = 1;
 
+  // Announce the failure at the first failed check, and let the run go on for a few cycles
+  // only to show the failures that follow from it.
   function automatic void fail(string text);
     errors++;
-    if (errors == 1)
-      first_error = text;
     if (errors <= shown_failures)
       $display("[%0d] CHECK FAILED: %s", cycle, text);
+    if (errors == 1) begin
+      first_error = text;
+      first_error_cycle = cycle;
+      $display("[%0d] BENCH FAIL at the first failed check, stopping the run", cycle);
+    end
   endfunction
 
   function automatic void note(string text);
@@ -429,6 +435,17 @@ package llr_tb_pkg;
         last_eop[lane] = cycle;
         words_at_eop[lane] = words[lane];
       end
+    endfunction
+
+    // shortest span of whole frames over the lanes that carried any
+    function longint shortest_span();
+      longint span = 0;
+      span = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (started[lane] && words_at_eop[lane] > 0)
+          if (span < 0 || last_eop[lane] - first[lane] + 1 < span)
+            span = last_eop[lane] - first[lane] + 1;
+      return span;
     endfunction
 
     function real per_kcycle();

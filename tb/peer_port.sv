@@ -56,10 +56,13 @@ module peer_port
       rx_stalled_word[m] = {rx_sop[m], rx_eop[m], rx_bytes[m], rx_data[m]};
       if (tx_valid[m] && tx_ready[m])
         link.word_taken();
-      if (dut_in_reset)
+      if (dut_in_reset) begin
         link.rx_words.delete();
+        link.rx_pipe.delete();
+      end
       else if (rx_valid[m] && rx_ready[m])
-        link.receive_word(rx_data[m], rx_sop[m], rx_eop[m], rx_bytes[m]);
+        link.take_word(rx_data[m], rx_sop[m], rx_eop[m], rx_bytes[m]);
+      link.receive_delayed();
     end
 
     // release in order

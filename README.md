@@ -1,0 +1,63 @@
+# Moissanite-LLR
+
+Moissanite-LLR is the link-level retry and resequencing block of one 1.6 Tb/s
+bonded port: eight 200GbE member links, each with its own retry buffer and
+resequence bank in a hardened partition `llr_member`, under a top level
+`llr_port` that stamps per-VC sequence numbers on egress and releases frames in
+order through an 8 x 8 crossbar on ingress. It is built in ASAP7 for a 960 ps
+clock (1.042 GHz), with 56 SRAM macros.
+
+![Partition llr_member after global placement](doc/images/llr_member_global.png)
+
+The picture is partition `llr_member` after global placement (run R04 below).
+
+## Status
+
+The design is **not signed off**. The RTL of both levels, the testbench, the
+reference model, the protocol models and the flow through placement exist. The
+trial netlist is about four times the planned size, and the integrated
+testbench does not pass yet. Every open item is listed in `signoff/pending`.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock | 960 ps at SS, 0.63 V, 100 C | not yet timed after repair | |
+| partition size | about 24,000 instances | FIGURE_MEMBER_CELLS | R03 |
+| partition utilization | 53%, macros included | FIGURE_MEMBER_UTIL | R04 |
+| ingress throughput | 8,000 words per 1,000 cycles | FIGURE_INGRESS | FIGURE_BENCH_RUN |
+| egress throughput | 8,000 words per 1,000 cycles | FIGURE_EGRESS | FIGURE_BENCH_RUN |
+| degraded throughput | 7,000 each way | FIGURE_DEGRADED | FIGURE_BENCH_RUN |
+| release latency | at most 17 cycles | FIGURE_LATENCY | FIGURE_BENCH_RUN |
+| SLVT share | at most 25% of instances | FIGURE_SLVT | R03 |
+| static IR drop | 3% of 0.70 V at 1.25 x peak | not yet run | |
+
+## Using the repository
+
+Tools that the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA,
+Verilator, Icarus Verilog, Python 3 with pytest, KLayout, rumur (for
+`make model`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
+the sign-off command `signoff`, which judges every level.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sources and bench of both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan targets, and the reference model's tests |
+| `make synth LEVEL=llr_member` | synthesis of one level (`llr_member` or `llr_port`); `scan`, `floorplan`, `pdn`, `global`, `place` and `abstract` follow |
+| `make port` | both levels through placement, the partition's views first |
+| `make model` | the two Murphi models of the protocol and the release pipeline |
+| `signoff run signoff/llr_member.toml` | sign-off of one level |
+
+Every stage writes its database under `build/LEVEL/` and is redone only when
+the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the top-level testbench and the macro models |
+| `model/` | the Python reference model and the Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis, scan, floorplan, power grid and placement scripts |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | plan, interface, design review and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/` | the project's own checks, with their inputs in `tests/cases/` |
