@@ -172,3 +172,62 @@ is listed as open.
      - The switch core must drive the eight ``swi`` ready inputs alike, and
        the ingress slices advance in step.
      - ``release_pipe`` (hold), ``+test=backpressure``
+   * - F1
+     - Found by the reference model: five rules of the first interface lose or
+       hold frames. A SYNC with SEEN set that arrives while UP restarts the
+       link for ever, a MARK after an ``mseq`` gap is dropped so only a timer
+       give-up recovers, the last SYNC with R set starts a second resync
+       phase, a port whose members all go down at once never comes back, and
+       a replay exactly half the ``vseq`` space old is stored as new.
+     - high
+     - Each rule was corrected in "Moissanite-LLR interface". The earlier
+       rules stay in the model's tests as strict expected failures.
+     - ``tests/test_model.py``, ``llr_msgs``, ``+test=errors``,
+       ``+test=resets``, ``+test=oneway``
+   * - F2
+     - Found by ``llr_msgs``: after a NAK of all VCs the MARK's ACK frees a
+       frame that has not been sent again yet.
+     - high
+     - A frame chosen for a replay is not freed until it has been sent again.
+     - ``llr_msgs``, ``+test=errors``
+   * - F3
+     - Found by ``llr_msgs``: a port takes a core reset while one member of
+       the far port still holds a SEEN from the earlier session. The far port
+       ends its resync phase, then a late SYNC with R set and SEEN clear
+       starts a second phase and empties retry buffers of newer frames.
+     - medium
+     - Open. No local rule yet tells a repeated R from a second reset; a
+       session number in the SYNC payload is the proposed fix.
+     - ``llr_msgs`` (configuration ``msgs_resync`` ends in this
+       counterexample)
+   * - F4
+     - Found by the reference model: a SYNC still in flight from the exchange
+       that brought a slow member up reaches the reset end after its reset
+       and sets release numbers from before the far end's phase.
+     - medium
+     - Open, with F3, since the same session number would reject it.
+     - ``tests/test_model.py`` (strict expected failure)
+   * - F5
+     - Found by arithmetic on ``llr_msgs``: new frames wait at 1024
+       unacknowledged ``mseq`` values but replays do not, so four timer
+       periods of NAK repeats can push the span past half the space.
+     - medium
+     - Open, not built. Replays should also wait within half the space, and
+       the member then gives up on its timer.
+     - none yet
+   * - F6
+     - Found by the bench: with member 5 five cycles late and mixed frame
+       lengths at line rate, frames released late miss the 16-row cache and
+       the bank's single-port macro cannot serve full-rate writes and reads,
+       so ingress falls to 5,625 words per 1,000 cycles.
+     - high
+     - Open, with S5. The fix needs more macro bandwidth per bank.
+     - ``+test=skew``
+   * - F7
+     - Found at trial synthesis: 128 retry-buffer frames in flip-flops cost
+       about 22,000 cells per partition.
+     - medium
+     - The retry buffer holds 64 frames, so line rate with 3-word frames
+       needs a link delay of at most 25 cycles each way.
+     - ``+test=release`` (minimum frames out, maximum frames in, 20-cycle
+       link delay)

@@ -175,7 +175,12 @@ record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
 
 A message is delivered as soon as the first word of its frame has been checked,
 without waiting for the end of the frame, so that an ACK behind a long frame
-is not delayed by it.
+is not delayed by it. For a DATA frame, ``rx_next`` advances, and the ACK
+covers the frame, only once its last word has been checked, so that a frame
+that fails rule 7 is never acknowledged. Rule 7 checks the length first: a
+frame of a bad length counts in ``RX_LEN_ERR`` only, and one of a good length
+and a bad FCS in ``RX_FCS_ERR``. Frames dropped by rules 1 to 6 count in
+neither.
 
 A second loss while one is recorded turns the record into a loss of all VCs
 from the earlier ``mseq``. A loss record that is created or widened sends a NAK at once, and the NAK
@@ -255,6 +260,10 @@ The switch core must drive the eight ``swi<i>_ready`` inputs alike, changing
 them in the same cycle. The ingress lanes then stall together and keep the
 order above. If the inputs differ, frames of one VC on different lanes can start
 out of order.
+
+A frame that is present in two banks (a copy sent again after a failover) is
+granted from the lower-numbered bank, and the other copy falls behind the next
+expected number and is discarded.
 
 A bank drops a frame that finds no descriptor or no room. One descriptor per VC
 and room for one 64-word frame are held back for the frame whose ``vseq`` is
@@ -419,7 +428,9 @@ grant-to-``rdat`` pipeline holds, so that the stream resumes unchanged.
 ``rdat_valid`` is low during the held cycle. A bank starts at most one frame a
 cycle and only after its previous frame's last word has been scheduled.
 
-A grant names a frame whose bit is set in a mask that the bank sent. The mask
+The release unit presents no grant in a cycle in which it presents
+``rls_hold``, and its bank and lane busy counts keep their values in that
+cycle. A grant names a frame whose bit is set in a mask that the bank sent. The mask
 and lengths of a cycle are computed against the ``rls_next`` value that the
 bank took in a fixed number of cycles earlier (``MASK_LAT``, given in the
 plan), so the release unit knows their base from its own history.
@@ -479,7 +490,7 @@ offset  name            access  contents
 0x30    ``TIMEOUTS``    RO      replay timer expiries
 ======  ==============  ======  =====================================================================================================
 
-A timer give-up clears when the member next enters SYNC.
+A timer give-up clears when ``link_up`` is low or when no other member is UP.
 
 Resets
 ------

@@ -1,0 +1,64 @@
+Moissanite-LLR runs
+===================
+
+Each run that decided something has a record beside this table. A dash means
+that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - R01
+     - working tree before ``795a0a9``
+     - ``llr_member``
+     - global placement, timing repair stopped
+     - -4,347 (before repair)
+     - -11,800
+     - --
+     - --
+     - --
+     - 125,077
+     - 17,880 cells, 8,661 macros
+   * - R02
+     - working tree before ``795a0a9``
+     - ``llr_port``
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 138,245
+     - --
+   * - R03
+     - ``9996953``
+     - ``llr_member``
+     - global placement for wire length, stage checks passed
+     - not timed
+     - --
+     - --
+     - 0.099 (placement density)
+     - --
+     - 103,743
+     - 24,195 at 53%
+   * - R04
+     - ``e734a36``
+     - ``llr_port``
+     - bench on RTL, 11 runs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
