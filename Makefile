@@ -133,6 +133,7 @@ clean-level:
 
 # Protocol models, outside CI
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi model
 
 # Continuous integration

@@ -54,7 +54,7 @@ that the run did not reach the stage that gives the figure.
    * - R04
      - ``e734a36``
      - ``llr_port``
-     - bench on RTL, 11 runs
+     - bench on RTL, 9 of 11 runs pass
      - --
      - --
      - --

@@ -9,26 +9,32 @@ clock (1.042 GHz), with 56 SRAM macros.
 
 ![Partition llr_member after global placement](doc/images/llr_member_global.png)
 
-The picture is partition `llr_member` after global placement (run R04 below).
+The picture is partition `llr_member` after global placement (run R03, commit `9996953`): the six
+`fakeram_256x128` in three facing pairs across the middle, the register file in the north band,
+member pins on the south edge and spine pins on the north edge. Colours mark the registers of each
+unit (red the resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey.
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the testbench, the
-reference model, the protocol models and the flow through placement exist. The
-trial netlist is about four times the planned size, and the integrated
-testbench does not pass yet. Every open item is listed in `signoff/pending`.
+reference model, the protocol models and the flow through global placement
+exist. The trial netlist of the partition is about four times its planned size,
+no level has been timed after repair, and two of the eleven bench runs fail
+(member skew with mixed frame lengths, and back-pressure on the switch-ingress
+lanes). Every open item is listed in `signoff/pending`, and the runs are in
+`runs/table.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 960 ps at SS, 0.63 V, 100 C | not yet timed after repair | |
-| partition size | about 24,000 instances | FIGURE_MEMBER_CELLS | R03 |
-| partition utilization | 53%, macros included | FIGURE_MEMBER_UTIL | R04 |
-| ingress throughput | 8,000 words per 1,000 cycles | FIGURE_INGRESS | FIGURE_BENCH_RUN |
-| egress throughput | 8,000 words per 1,000 cycles | FIGURE_EGRESS | FIGURE_BENCH_RUN |
-| degraded throughput | 7,000 each way | FIGURE_DEGRADED | FIGURE_BENCH_RUN |
-| release latency | at most 17 cycles | FIGURE_LATENCY | FIGURE_BENCH_RUN |
-| SLVT share | at most 25% of instances | FIGURE_SLVT | R03 |
-| static IR drop | 3% of 0.70 V at 1.25 x peak | not yet run | |
+| core clock | 960 ps at SS, 0.63 V, 100 C | not timed after repair | R01 |
+| partition size | about 24,000 instances | 103,743 cells | R03, `9996953` |
+| partition utilization | 53%, macros included | 52.8% in 129.6 x 367.2 um | R03, `9996953` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | R04, `e734a36` |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | R04, `e734a36` |
+| degraded throughput | 7,000 each way | 7,000 each way | R04, `e734a36` |
+| release latency | at most 17 cycles | 17 (15 on an idle link) | R04, `e734a36` |
+| SLVT share | at most 25% of instances | 11.3% after synthesis | R03, `9996953` |
+| static IR drop | 3% of 0.70 V at 1.25 x peak | not run | |
 
 ## Using the repository
 
