@@ -17,7 +17,7 @@ The Makefile builds every view from the signed-off routed database.
 view                                   contents
 =====================================  ==============================================================
 GDS                                    the full layout, partitions and SRAM macros included
-LEF abstract                           outline (about 1,140 x 335 um), pins, obstructions on M1 to M7
+LEF abstract                           outline (planned at about 1,136 x 339 um), pins, obstructions on M1 to M7
 Liberty timing model                   one per corner: SS 0.63 V 100 C, TT, and FF for hold
 netlist                                the flat Verilog netlist of the routed design
 SPEF                                   one per extraction corner
@@ -28,6 +28,10 @@ bump map with IR results               VDD and VSS bump positions and the static
 
 The SRAM models have a typical view only, so the timing of paths through the
 macros is an estimate with a 10% derate.
+
+The outline is the planned one. Trial synthesis gives partitions about four
+times their planned size, which would make the block about 521 um tall, so
+the outline can still grow ("Moissanite-LLR plan", Synthesized size).
 
 Pins
 ----

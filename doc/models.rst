@@ -1,5 +1,5 @@
-Protocol models
-===============
+Moissanite-LLR protocol models
+==============================
 
 Two Murphi models check the link protocol and the release pipeline of
 Moissanite-LLR before and beside the RTL. ``llr_msgs.m`` models the messages

@@ -7,7 +7,9 @@ links form the port. Each member moves three 64-bit PCS blocks (one 192-bit
 word) per cycle, so the block carries eight words a cycle in each direction.
 The block is built as eight hardened partitions ``llr_member`` (``u_member0``
 to ``u_member7``, one per member) under the top level ``llr_port``, which holds
-the spine. It has about 211,000 instances and 56 SRAM macros.
+the spine. It was planned at about 211,000 instances and has 56 SRAM macros.
+Trial synthesis gives about four times the planned logic, as described under
+Sizing.
 
 What you see at the ports and registers, and the link protocol, are given in
 "Moissanite-LLR interface". This plan gives the structure, the sizes and the
@@ -54,11 +56,12 @@ Failover
 
 When a member goes DOWN its egress lane stops taking frames, and its retry
 buffer sends every frame it holds over the shared replay bus to the surviving
-members, one frame at a time in round-robin order. A frame on the bus keeps its
-``vc`` and ``vseq``, takes a new ``mseq`` on its new member, and stays in the
-failed member's buffer until the new member's ACK for it is returned. A
-failover therefore never needs room in another retry buffer. The failed
-member's bank keeps serving releases.
+members. The bus passes whole frames, taking the failed members in round-robin
+order, and gives each frame to the next UP member in round-robin order. A
+frame on the bus keeps its ``vc`` and ``vseq``, takes a new ``mseq`` on its new
+member, and stays in the failed member's buffer until the new member's ACK for
+it is returned. A failover therefore never needs room in another retry buffer.
+The failed member's bank keeps serving releases.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
@@ -79,19 +82,23 @@ unit               level      function
 ``reseq_bank``     partition  paged frame store, descriptor pool, write-behind cache, window compare, release reads
 ``ack_nak``        partition  link state, ACK and NAK state, replay timer, SYNC, message and control frame choice
 ``tx_lane``        partition  tag insertion, MARK and control frames, ``mtx`` output
-``retry_buffer``   partition  retry ring, free by ACK, replay reader for local replays and the replay bus
+``retry_buffer``   partition  retry ring, frame records, free by ACK, replay reader, bus-frame table
 ``mem_bist``       partition  march test of the seven macros of the partition
 ``member_regs``    partition  configuration, status and counters on the register bus
 ``apb_slave``      top        APB3 on ``pclk`` and the request and acknowledge crossing to ``clk``
 ``port_regs``      top        register decode, member retire, BIST start and status
 ``stamper``        top        per-VC ``vseq`` counters across the eight egress lanes, window rule
 ``egress_slice``   top        egress input registers, stamp merge, replay bus merge into ``etx`` (one per lane)
-``release``        top        release loop, grants, next expected numbers, resync phase, hold
+``release_unit``   top        release loop, grants, lane assignment, next expected numbers, resync phase, hold
 ``crossbar``       top        8 x 8 routing of 200-bit lanes with equal latency on every path
 ``ingress_slice``  top        switch-ingress output registers and skid buffer (one per lane)
 ``replay_bus``     top        bus arbiter, bus frame routing, return of ACK and NAK outcomes
 ``reset_ctrl``     top        reset synchronizers and an equal-depth reset pipeline
 =================  =========  ==========================================================================================
+
+The release unit is the module ``release_unit``, because ``release`` is a
+reserved word in Verilog. The window compare of a bank is the submodule
+``reseq_window``, and the bus-frame table of a retry buffer is ``bus_table``.
 
 Memories
 --------
@@ -106,12 +113,16 @@ Retry buffer
 ~~~~~~~~~~~~
 
 Three 256x128 macros side by side form a ring of 256 rows of 384 bits, two
-words a row (``RING_WORDS`` = 512). A frame table of ``RING_FRAMES`` = 128
-slots records the start row, length, VC, ``vseq`` and current ``mseq`` of each
-frame, and the slot number is the ``oslot`` of the replay bus. The ring frees
-rows from its tail as the oldest frames are acknowledged. Writes of new frames
-use half of the one row operation a cycle that the macros allow, and the
-replay reader uses the rest, because new frames wait while a replay is read.
+words a row (``RING_WORDS`` = 512). A table of ``RING_FRAMES`` = 64 frame
+records holds the current ``mseq``, VC, ``vseq`` quarter, byte count and
+length of each frame (28 bits), and the slot number is the ``oslot`` of the
+replay bus. Each record is written only when its frame closes or takes a new
+``mseq``, so every record sits behind its own clock gate. A frame's start in
+the ring follows from the lengths of the frames before it, and its ``vseq`` is
+read from its tag in the ring. The ring frees rows from its tail as the oldest
+frames are acknowledged. Writes of new frames use half of the one row
+operation a cycle that the macros allow, and the replay reader uses the rest,
+because new frames wait while a replay is read.
 
 Resequence bank
 ~~~~~~~~~~~~~~~
@@ -122,33 +133,49 @@ returns to the free list when every frame in it has left. A frame admitted
 into the held-back space (room for one 64-word frame, four pages) starts a page
 of its own, so the held-back space returns as soon as that frame leaves. The
 two-port register file holds the descriptor pool of ``BANK_DESC`` = 64 entries
-(start page and offset, length and byte count), shared by all VCs with one
-held back per VC. The VC, ``vseq`` and length of every descriptor are also
-kept in flip-flops for the window compare and the ``rls_len`` outputs.
+(page list, start, length and byte count), shared by all VCs with one held
+back per VC. The VC, ``vseq`` and length of every descriptor are also kept in
+flip-flops for the window compare and the ``rls_len`` outputs.
 
 Write-behind cache
 ~~~~~~~~~~~~~~~~~~
 
 Frames leave a bank in release order, which is not always arrival order, and
-each read out of arrival order costs an extra row access that the bank has no
-slack for. The bank therefore keeps its newest rows in a cache of flip-flops
-and writes a row to the macro only when it leaves the cache, and not at all if
-every frame in it has been released by then. A frame released while its rows
-are cached is read without a macro access. The cache also holds the partly
-filled row, because the macro has no write mask.
+each read out of arrival order costs an extra row access. The bank therefore
+writes every completed row into a cache of ``ROWS`` = 16 rows of flip-flops
+(6,144 flip-flops) and copies it to the macro later. Reads take the macro
+first, and a cached row waits for a cycle in which no read needs the macro. A
+frame released while its rows are still cached is read from the cache without
+a macro access. The cache also holds the partly filled row, because the macro
+has no write mask. A new row that finds its cache slot still waiting for the
+macro cannot be stored, and its frame is dropped for lack of room.
 
-The cache covers a member skew of 8 cycles at line rate. The first row of a
-minimum frame can be complete 2 cycles before the frame's last word is taken
-on ``mrx`` (when the frame starts in the second half of a row). With no skew
-that row is read in cycle 9 after the last word (grant sampled in cycle 6, row
-read in the third cycle after it, see the latency table). A frame that waits
-for a predecessor on a member 8 cycles behind is read in cycle 17, 19 cycles
-after its first row was completed, and by then 9 newer rows have been
-completed at one row every 2 cycles. The cache therefore holds 10 complete
-rows and the partly filled row (4,032 flip-flops). At full line rate a bank's
-backlog behind a missing frame does not shrink, and it drains once the input
-falls below line rate. The descriptor pool and the page store bound it, and
-frames beyond that are NAKed.
+The cache size follows from the age of a row when it is read. Take the last
+word on ``mrx`` as cycle 0. Word ``j`` of an ``n``-word frame enters the cache
+in cycle ``j - n + 3`` and is read in cycle ``11 + j + s``, where ``s`` is the
+number of cycles that the frame waits for a predecessor on a later member
+(member skew). A row is therefore ``7 + n + s`` cycles old when it is read,
+counted from the cycle in which it was completed. For a minimum frame
+(``n`` = 3) and a skew of 8 cycles that is 18 cycles, in which 9 newer rows are
+completed at one row every 2 cycles. With the row itself, the partly filled
+row and the next slot to fill the cache needs 12 slots. The 16 slots leave
+4 rows, about 8 cycles, of margin. A 64-word frame is always older than the
+cache and is read from the macro.
+
+At full line rate a bank's backlog behind a missing frame does not shrink, and
+it drains once the input falls below line rate. The descriptor pool and the
+page store bound it, and frames beyond that are NAKed.
+
+Bank bandwidth limit
+~~~~~~~~~~~~~~~~~~~~
+
+With member skew and mixed frame lengths at line rate the bank falls behind.
+Frames released late are no longer in the cache, and the single-port macro
+cannot serve full-rate writes and reads together. The ``skew`` run requires
+7,900 ingress words per 1,000 cycles with member 5 five cycles late and
+measures 5,625. The mixed-length pattern without skew falls behind for the
+same reason. Both cases are open in this version (rows F6 and S5 of "Moissanite-LLR design
+review"), and their fix needs more macro bandwidth per bank.
 
 Release loop and latency
 ------------------------
@@ -158,18 +185,31 @@ Each bank compares every descriptor it holds with the window of the next
 ``MASK_W`` numbers of each VC and returns the masks on ``rls_mask``, with the
 lengths of the first two present frames per VC on ``rls_len``. The masks of a
 cycle are computed against the ``rls_next`` value that the bank sampled
-``MASK_LAT`` cycles earlier, and the release unit shifts each mask by the
-advance it has made since.
+``MASK_LAT`` cycles earlier.
 
-Each cycle, for each VC, the release unit ORs the masks of the eight banks and
-advances the next expected number over the run of present frames that can
-start now, up to ``WINDOW`` frames. A frame can start when its bank has no
-frame still being scheduled and a lane is free, tracked by busy-until counters
-loaded from the lengths. This is the one-cycle loop, and everything around it
-is pipelined. The grants go to the banks on ``rls_gnt`` and to the crossbar's
-route pipeline. A replayed frame that arrived late is found wherever it lies in
-a bank, and a bank discards a descriptor that falls behind the broadcast number
-without a grant (a duplicate).
+The release unit registers the masks at its input, so a mask that it uses is
+``MASK_LAT + 1`` = 3 cycles old. It aligns each VC's masks by a registered
+shift equal to the sum of its last three advances. A lane takes at most one
+frame in three cycles, so the shift is at most 8. Each cycle, for each VC and
+bank, the head is the first set bit in aligned positions 0 to 3, and the VC
+advances over the run of present frames that can start now. At most 4 frames
+start a cycle, which is more than the 8/3 minimum frames a cycle that the
+lanes can take. A frame can start when its bank has no frame still being
+scheduled and a lane is free, tracked by busy counters loaded from the
+lengths. When two VCs want the same bank, each VC's claim is checked against
+the claims of higher-priority VCs in one parallel step, and the priority
+rotates every cycle. This is the one-cycle loop, and everything around it is
+pipelined.
+
+The grants go to the banks on ``rls_gnt``. Lanes are assigned one cycle after
+the grant, the ``s``-th start of a cycle taking the ``s``-th free lane, so
+that same-cycle starts of a VC follow lane order. The routes go to the
+crossbar, which loads each route in the cycle before the frame's first word
+reaches the hub. In a cycle in which the release unit presents ``rls_hold`` it
+makes no grant, and its bank and lane busy counts keep their values. A
+replayed frame that arrived late is found wherever it lies in a bank, and a
+bank discards a descriptor that falls behind the broadcast number without a
+grant (a duplicate).
 
 The latencies at the partition ports are fixed.
 
@@ -188,50 +228,91 @@ which the result is first visible after that stage's register.
 stage                                                                         cycle
 ============================================================================  =====
 ``mrx`` input register                                                        1
-FCS first stage                                                               2
-FCS second stage, descriptor written                                          3
-window compare into the ``rls_mask`` register (``MASK_LAT`` less the input)   4
-mask across the spine into the release unit's input register                  5
-release decision into the ``rls_gnt`` register                                6
-grant sampled by the bank at the end of cycle 6 (``g`` = 6)                   7
-descriptor look-up, read slot, macro or cache read, read register, alignment  8 to 11
-first word on ``rdat`` (``g + RDAT_LAT``)                                     12
-hub input register, after up to 560 um                                        13
-hub register                                                                  14
+FCS first stage, then the FCS compare and the frame verdict                   2
+descriptor valid in the bank                                                  3
+window compare, first stage                                                   4
+``rls_mask`` register                                                         5
+release unit input register                                                   6
+release decision into the ``rls_gnt`` register (``g`` = 7)                    7
+grant input register, descriptor match and register file read                 8 to 10
+macro or cache read of the first row                                          11
+read register                                                                 12
+first word on ``rdat`` (``g + RDAT_LAT``)                                     13
+hub input register in the crossbar, after up to 560 um                        14
 ``swi`` output register in the ingress slice                                  15
 ============================================================================  =====
 
 A frame with nothing missing ahead of it therefore leaves ``swi`` 15 cycles
 after its last word is taken on ``mrx``, 2 cycles inside the 17 allowed. The
-figure holds while ``swi`` ready is high and the frame's bank and a lane are
-free. Every cycle of ``rls_hold`` adds one cycle.
+``banks`` run measures 15 cycles for lone frames on an idle link. Under load
+only the grant stretches. A frame waits there while its bank still schedules an
+earlier frame, while no lane is free, while a higher-priority VC holds its
+bank, or when 4 frames already start in that cycle. Every cycle of
+``rls_hold`` adds one cycle after the grant. The ``workload`` run measures
+17 cycles at most, so at full load the 2 cycles of margin are used up.
 
-Each ingress slice holds a skid buffer for the words in flight when the switch
-core lowers ``swi`` ready: the slice's ready input register (1 cycle), the
-path to the release unit (1), the ``rls_hold`` register (1), the partition's
-hold register (1) and the two hub stages (2), so 6 words per lane.
+Each ingress slice holds a skid buffer of 4 words for the words in flight when
+the switch core lowers ``swi`` ready. The depth is the hold round trip: the
+slice raises its hold request (1 cycle), the release unit registers it (1),
+drives the ``rls_hold`` register (1), and the partition's hold register
+stops ``rdat`` (1).
 
 Sizing
 ------
 
-``NUM_VC`` is 8 in the plan. It sets the width of the masks, lengths and next
-numbers at every partition port, and the width of the release loop, so it
-moves both the partition and the top most. Trial synthesis decides it, and any
-value from 4 to 8 is accepted, with throughput unchanged, because one VC alone
-can fill all eight lanes (``WINDOW`` = 8). The outcome is recorded in runs/.
+``NUM_VC`` is 8. It sets the width of the masks, lengths and next numbers at
+every partition port, and the width of the release loop, so it moves both the
+partition and the top most. Any value from 4 to 8 is accepted with throughput
+unchanged, because one VC alone can fill all eight lanes (4 starts a cycle).
+Trial synthesis has not varied it yet.
 
-``vseq`` has 14 bits because at most 8 retry buffers of 128 frames plus 8 banks
-of 64 descriptors (1,536 frames) can be outstanding in one VC, well below half
+``vseq`` has 14 bits because at most 8 retry buffers of 64 frames plus 8 banks
+of 64 descriptors (1,024 frames) can be outstanding in one VC, well below half
 the space. The stamper's window rule in "Moissanite-LLR interface" (Ingress
 ordering and throughput) keeps the numbers in use below half the space when a
 frame stays in a retry buffer for a long time.
 
-A retry buffer sustains line rate while the round trip is short enough for its
-128 frames. Minimum frames take 3 cycles each, so 128 frames cover 384 cycles.
-Take off the block's own latency from ``mtx`` back through ``mrx`` to the free
-(about 20 cycles) and one maximum reverse frame (64 cycles) that the ACK may
-wait behind, and line rate holds in both directions for a round trip of up to
-300 cycles from a frame's last word on ``mtx`` to the ACK for it on ``mrx``.
+A retry buffer sustains line rate while its 64 frames cover the round trip.
+Minimum frames take 3 cycles each, so 64 frames cover 192 cycles. An ACK is
+delivered at the first word of its frame, so the round trip is twice the link
+delay, one 64-word frame in the reverse direction that the ACK may wait for,
+and about 15 cycles of pipeline at the two ends. A link delay of 25 cycles each
+way gives 2 x 25 + 64 + 15 = 129 cycles, which leaves about 60 cycles of
+margin. The plan supports a link delay of at most 25 cycles each way, and the
+testbench runs 20 cycles each way.
+
+Buffers in the spine are sized by the round trips that they cover.
+
+========================  ==========  ==================================================================
+buffer                    depth       reason
+========================  ==========  ==================================================================
+ingress slice skid        4 words     the ``swi`` ready hold round trip (see above)
+egress slice words        3 entries   a word waits two cycles for its frame's number from the stamper
+egress slice numbers      2, bypass   an idle lane's number passes straight through
+stamper requests          2 per lane  a request queues only when it cannot be stamped at once
+replay bus words          2, shared   one queue for the bus, served frame by frame among failed members
+========================  ==========  ==================================================================
+
+Synthesized size
+~~~~~~~~~~~~~~~~
+
+The estimate is 24,000 instances per partition and 19,000 for the top's own
+logic. Trial synthesis gives about four times that.
+
+==========================================  ===========  ==========  ===================
+netlist                                     cells        flip-flops  outline at 53% (um)
+==========================================  ===========  ==========  ===================
+``llr_member``, first synthesis             125,077      18,943      129.6 x 406.1
+``llr_member``, after the retry rework      103,743      16,680      129.6 x 367.2
+``llr_port``, the top's own logic           76,845       21,355
+==========================================  ===========  ==========  ===================
+
+The rework cut the retry buffer from 128 to 64 frame records. The bank's
+cache alone has 6,144 flip-flops, a quarter of the planned instance count. The
+runs are recorded in runs/ as runs R01 to R03. Because the partition is about
+four times its planned size, the floorplan derived below does not hold yet. It
+stays the target, and the partition outline of 129.6 x 367.2 um would need a
+die about 521 um tall instead of 339 um.
 
 Floorplan
 ---------
@@ -240,7 +321,7 @@ Partition size
 ~~~~~~~~~~~~~~
 
 The partition's area follows from its estimate of 24,000 instances, its
-macros and 53% utilization (macros included).
+macros and 53% utilization of the core area (macros included).
 
 ================================================  ===========
 item                                              area (um²)
@@ -249,42 +330,48 @@ item                                              area (um²)
 1 x ``fakeregfile_64x64`` (8.36 x 28 um)          234.1
 24,000 cells at 0.14 um² on average               3,360.0
 total                                             12,021.0
-area at 53% utilization                           22,681
+core area at 53% utilization                      22,681
 ================================================  ===========
 
 The average cell area assumes about one third flip-flops (0.29 um² each) in
 the ASAP7 7.5-track library. The width is set by the macro row: three facing
-pairs of 16.72 um macros with an 8 um pin channel in each pair take
-3 x (2 x 16.72 + 8) = 124.3 um, so the partition is 130 um wide with 2.8 um on
-either side, and 22,681 / 130 = 174.5 um sets the height to 175 um. The
-partition is 130 x 175 um at 52.8% utilization. The synthesized instance count
-and the placed utilization are recorded in runs/.
+pairs of 16.72 um macros with an 8 um pin channel in each pair, on the
+placement grid, take 125.1 um, so the core is 125.28 um wide. The height is
+22,681 / 125.28 = 181.0 um, rounded up to 181.44 um (84 rows of 2.16 um). With
+a core margin of 2.16 um on every side, the partition is 129.6 x 185.76 um.
+The placed utilization is recorded in runs/.
 
 Partition layout
 ~~~~~~~~~~~~~~~~
 
-The six large macros form one row across the middle of the partition, in
-three pairs that face each other (an MY macro and an R0 macro, with the pins on
-M4 facing into the 8 um channel between them). The retry buffer takes the
-three western macros and the bank the three eastern ones. The receive and
-transmit lanes sit in the south band (about 45 um) next to the member pins,
-and the spine interface registers and the descriptor register file sit in the
-north band (about 46 um). Buses between the bands cross the macro row on M5
-and M6, above the macros' obstruction on M1 to M4. Partitions route on M1 to
-M6, with their supply pins on M6.
+The six large macros form one row across the partition, in three pairs that
+face each other (an MY macro and an R0 macro, with the pins on M4 facing into
+the 8 um channel between them). The retry buffer takes the three western
+macros and the bank the three eastern ones. The height outside the RAM row and
+the register file is split 42% to the south band and 58% to the north band,
+so the RAM row starts 30.24 um above the core's south edge. The receive and
+transmit lanes sit in the south band next to the member pins. The spine
+interface registers and the descriptor register file sit in the north band
+(67.2 um), with the register file against the north edge at 60% of the width,
+under the release pins. A soft blockage keeps logic out of each pin channel in
+global placement. Buses between the bands cross the macro row on M5 and M6,
+above the macros' obstruction on M1 to M4. Partitions route on M1 to M6, with
+their supply pins on M6.
 
 Die and spine
 ~~~~~~~~~~~~~
 
-The die is about 1,140 x 335 um. The eight partitions sit in one row along the
-south edge in member order, 8 x 130 + 7 x 12 = 1,124 um wide, which leaves
-8 um at each end. The spine, about 150 um tall, lies above the row. Above
-partition ``i`` it holds egress slice ``i``, ingress slice ``i`` and the
-replay-bus tap for member ``i``, with ``swe<i>`` and ``swi<i>`` on the north
-edge directly above. The release unit, stamper, crossbar hub and replay bus
-arbiter sit at the centre of the spine, so that no bank or lane is more than
-about 560 um from them. The APB slave and ``port_regs`` sit at the west end
-next to the APB pins.
+The eight partitions sit in one row along the south edge in member order. The
+partition pitch is 141.264 um (the 12 um channel rounded down to the 0.432 um
+grid, so 11.664 um), and the row is 7 x 141.264 + 129.6 = 1,118.4 um wide. With
+8.64 um at each end the die is 1,135.7 um wide. The spine, about 150 um
+tall, lies above the row, so the die is about 1,136 x 339 um. Above partition ``i`` the
+spine holds egress slice ``i``, ingress slice ``i`` and the replay-bus tap for
+member ``i``, with ``swe<i>`` and ``swi<i>`` on the north edge directly above.
+The release unit, stamper, crossbar hub and replay bus arbiter sit at the
+centre of the spine, so that no bank or lane is more than about 560 um from
+them. The APB slave and ``port_regs`` sit at the west end next to the APB
+pins.
 
 The worst cut across the spine is at the hub, with four partitions on one side.
 
@@ -307,8 +394,8 @@ total                                                 4,668
 The spine's 150 um height gives 3,125 M4 tracks (0.048 um pitch) and 2,344 M6
 tracks (0.064 um pitch), 5,469 in all. The 2,682 signals that must cross in
 one cycle take 49% of them. The other 1,986 carry a register in every slice
-(hops of about 140 um) and can use the remaining M4 and M6 tracks or M2. One
-cycle reaches 640 um at the slow corner, so 560 um closes.
+(hops of about 140 um) and can use the remaining M4 and M6 tracks or M2. The
+560 um reach is what sets the spine port budget below.
 
 Pins
 ~~~~
@@ -329,9 +416,11 @@ pins              side          order and layer
 ``test_mode``     west
 ================  ============  ===============================================================
 
-A partition has its member lanes (403 pins) on its south edge and every spine
-port (about 1,330 pins, ``clk`` at the centre) on its north edge, on M3 and M5
-at every other track, which uses 42% of the slots of the 130 um edge.
+The member pins of the die lie straight below the partition's own. A partition
+has its member lanes (403 pins) on its south edge and every spine port (about
+1,330 pins) on its north edge, alternating between M5 and M3 and kept 2 um
+from each corner. On the north edge they use about 44% of every other track of
+the two layers.
 
 Reserved M7 tracks and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,21 +441,19 @@ Partition port budgets
 Every partition port is registered inside the partition next to its pin. The
 eight copies share one budget, so it is set by the farthest copy.
 
-The member lanes run from the die's south pins through a port buffer and a few
-micrometres of wire to the partition. The top's share is about 50 ps (buffer,
-wire and clock skew between the top and the partition) on top of the 430 ps
-outside the die, so the partition sees 480 ps outside and keeps 450 ps after
+The member lanes pass the top by wire alone, from the die's south pins to the
+partition's pins straight above them. The partition gets the top's 430 ps and
+20 ps for that wire, 450 ps outside, and keeps 960 - 30 - 450 = 480 ps after
 the 30 ps setup uncertainty.
 
-The spine ports run register to register across up to 560 um. One cycle
-reaches 640 um at the slow corner with a flip-flop at each end (about 100 ps
-clock to output and 30 ps setup), so buffered wire costs about
-(960 - 30 - 100 - 30) / 640 = 1.25 ps/um and 560 um takes 700 ps. For a
-partition output the outside is that wire and the top register's setup,
-730 ps. For a partition input the outside is the top register's clock to
-output and the wire, 800 ps. The partition keeps 200 ps and 130 ps, which
-covers its own register and pin buffer (about 140 ps and 70 ps) with about
-60 ps to spare.
+The spine ports run register to register across up to 560 um of the top. For
+a partition input the top's part is its register's clock to output (about
+100 ps) and the wire, and for a partition output it is the wire and the top
+register's setup (about 30 ps). The top gets 600 ps, which covers 560 um while
+buffered wire on M4 and M6 costs at most (600 - 100) / 560 = 0.89 ps/um at the
+slow corner. The placed top must confirm that figure. The partition keeps
+960 - 30 - 600 = 330 ps, which covers its own register and pin buffer (about
+140 ps and 70 ps) with about 120 ps to spare.
 
 .. list-table::
    :header-rows: 1
@@ -379,47 +466,40 @@ covers its own register and pin buffer (about 140 ps and 70 ps) with about
    * - ``mrx_*`` data, framing and ``link_up``, ``mtx_ready``
      - in
      - ``func``
-     - 480 (50%)
+     - 450 (47%)
    * - ``mrx_ready``, ``mtx_*`` data and framing
      - out
      - ``func``
-     - 480 (50%)
-   * - ``etx_*`` inputs, ``rls_next``, ``rls_gnt_*``, ``rls_hold``,
-       ``rls_resync``, ``rpl_ready``, ``rpl_ret_ready``, ``rpl_done_*``,
-       ``reg_*`` inputs, ``rst_n``
-     - in
+     - 450 (47%)
+   * - ``etx_*``, ``rls_*``, ``rdat_*``, ``rpl_*`` and ``reg_*``
+     - in and out
      - ``func``
-     - 800 (83%)
-   * - ``etx_ready``, ``etx_room``, ``etx_busok``, ``rls_*`` outputs,
-       ``rdat_*``, ``rpl_*`` outputs, ``reg_*`` outputs
-     - out
+     - 600 (63%)
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in and out
      - ``func``
-     - 730 (76%)
-   * - ``scan_in``
-     - in
+     - 400 (42%)
+   * - every port
+     - in and out
      - ``shift``
-     - 5,000 (50%)
-   * - ``scan_out``
-     - out
-     - ``shift``
-     - 5,000 (50%)
+     - 400 (4%)
 
-``scan_en`` and ``test_mode`` are constant in each mode. The last stage of the
-reset pipeline and a register of the register bus are placed in the spine
-above each partition, so ``rst_n`` and ``reg_*`` meet the spine budget.
+The last stage of the reset pipeline is placed in the spine above each
+partition, so ``rst_n`` meets its 400 ps.
 
 Clocks
 ------
 
 ``clk`` enters at the centre of the north edge. A top-level trunk, balanced
 along the spine, feeds the spine's own tree and the clock pin of each
-partition at the centre of its north edge. Each partition builds its own tree,
-and the top's tree is balanced against the partitions' insertion delay taken
-from their timing models. ``pclk`` enters on the west edge and clocks only the
-APB slave's half of the crossing. In ``shift`` mode the tester drives ``clk``
-and ``pclk`` at 10 ns. Clock gates are ASAP7 ICG cells behind the
-``clock_gate`` wrapper, with the test enable on ``scan_en``, and they gate
-register groups of 32 bits or more that share one load enable.
+partition on its north edge. Each partition builds its own tree, and the top's
+tree is balanced against the partitions' insertion delay taken from their
+timing models. ``pclk`` enters on the west edge and clocks only the APB
+slave's half of the crossing. In ``shift`` mode the tester drives ``clk`` and
+``pclk`` at 10 ns. Clock gates are ASAP7 ICG cells behind the ``clock_gate``
+wrapper, with the test enable on ``scan_en``. They gate register groups that
+share one load enable, down to the 28-bit frame records of the retry buffer
+and the half rows of the bank's cache.
 
 Resets
 ------
@@ -493,13 +573,13 @@ total at peak power                        2.4%         16.8
 
 Each ``fakeram_256x128`` counts at 2.6 mW and each ``fakeregfile_64x64`` at
 0.9 mW, 16.5 mW per partition and 132 mW for the block. Peak power is drawn
-while every member receives and sends minimum frames at line rate and one
-retry buffer replays its full window onto the other seven members. The
-activity for power comes from that phase of the ``workload`` run on the
-routed netlist, not from default toggle rates, which were found about 30% off
+while the members receive and send minimum frames at line rate and one retry
+buffer replays its full window onto the other seven members. The activity for
+power comes from that phase of the ``workload`` run on the routed netlist, not from default toggle rates, which were found about 30% off
 for dynamic power in "Power Estimation Techniques: what to expect, what not to
 expect" (Conclusions). The power per instance and the drop at each level are
 recorded in runs/.
+
 
 Verification
 ------------
@@ -509,33 +589,35 @@ Testbench runs
 
 The self-checking testbench drives ``llr_port`` against a model of the peer
 block written from "Moissanite-LLR interface". Its runs are selected with
-``+test=NAME``.
+``+test=NAME``. Throughput runs use a link delay of 20 cycles each way.
 
-=================  ===========================================================================================================
-run                traffic and checks
-=================  ===========================================================================================================
-``workload``       all members at line rate with minimum frames both ways, throughput, latency, and the peak-power phase
-``degraded``       one member DOWN and its failover replay, throughput with seven members
-``one_vc``         every frame on one VC over all members, ingress throughput
-``vc_per_member``  VC ``v`` only on member ``v`` at line rate, ingress throughput
-``skew_mixed``     member skew up to 8 cycles with mixed frame lengths at line rate, throughput and no drops
-``errors``         bad FCS, bad tag, lost frames, lost ACK, NAK and MARK frames, one-way failure, ACKs withheld
-``resets``         each reset alone in mid-traffic, an access in the first cycle after each, SYNCs skewed across members
-``backpressure``   ``mtx`` ready, ``swi`` ready (all eight together) and APB wait states
-``failover2``      a second member failing while the first one's window is on the replay bus
-``asym_ack``       minimum frames sent while maximum frames are received, at the 300-cycle round trip
-``long_short``     a 64-word frame ahead of short frames of its VC, and lone minimum frames on an idle link
-``apb_bist``       every register, memory BIST on all 56 macros on the final netlist
-=================  ===========================================================================================================
+================  ==============================================================================================================
+run               traffic and checks
+================  ==============================================================================================================
+``workload``      all members at line rate with minimum frames both ways, throughput, latency, and the peak-power phase
+``degraded``      member 6 goes DOWN at line rate, its failover and the backlog drain, throughput with seven members
+``release``       VC ``v`` only on member ``v``, then VC 0 on every member (latency at most 17), then minimum frames sent
+                  while maximum frames are received
+``skew``          member 5 five cycles late with mixed lengths at line rate (at least 7,900 words per 1,000 cycles, no drops
+                  and no replays), then the open mixed-length pattern without skew
+``failover``      member 0 fails and member 1 fails during its replay, with members 2 to 7 skewed by 24 cycles
+``errors``        bad FCS, bad tag, bad length and lost frames in both directions, lost ACKs and NAKs
+``oneway``        ACKs withheld on one member, the stamper's window rule (``STAMP_STOP``) and the timer give-up
+``resets``        APB reset, core reset and far-end core reset in mid-traffic, an access in the first cycle after each
+``banks``         lone frames on an idle link (latency), a 64-word frame ahead of short frames, crossed held-back space
+``backpressure``  gaps and stalls on ``mrx``, ``mtx``, ``swe`` and ``swi`` (``swi`` ready common to all eight), APB reads alongside
+``registers``     every register, retire, and memory BIST on all 56 macros (on the final netlist at sign-off)
+================  ==============================================================================================================
 
 The ``workload`` run measures throughput and latency on steady traffic. The
-far end sends minimum frames on all eight ``mrx`` lanes at line rate over all
-VCs, the switch core offers minimum frames on all eight ``swe`` lanes, and
-``swi`` and ``mtx`` ready stay high, with a round trip of 256 cycles. After
-every member is UP and 2,000 cycles more, the bench counts the words accepted
-on the ``swi`` lanes (ingress) and the ``swe`` lanes (egress) over a window of
-about 10,000 cycles that starts at a first word and ends at a last word, and
-prints each as words per 1,000 cycles.
+far end sends minimum frames on all eight ``mrx`` lanes at line rate over
+random VCs, the switch core offers minimum frames on all eight ``swe`` lanes,
+and ``swi`` and ``mtx`` ready stay high. After every member is UP and
+300 cycles of traffic, the bench counts the words accepted on the ``swi``
+lanes (ingress) and the ``swe`` lanes (egress) over 1,200 cycles, in whole
+frames from the first start to the last end of each lane, and prints each as
+words per 1,000 cycles. A figure counts only if every lane that carried frames
+gives a window of at least 1,000 cycles.
 
 =====================================  =======  ===============================================================
 figure                                 limit    measured as
@@ -550,26 +632,25 @@ figure                                 limit    measured as
 
 A frame has nothing missing ahead when every earlier ``vseq`` of its VC has
 been taken on ``mrx`` by the cycle of its own last word. After the
-measurement, the far end withholds member 0's ACKs until its retry buffer
-holds its full window, member 0 is retired, and its window replays over the bus
-onto the other seven while all eight lanes keep receiving and the seven keep
-sending. The activity for power is written over that phase only.
+measurement, the far end drops member 3's ACKs and stops sending on it until
+its retry buffer holds its full window (500 cycles). Member 3's link then goes
+down, and its window replays over the bus onto the other seven, which keep
+receiving and sending at line rate. The activity for power is written over the
+600 cycles of that phase only.
 
-The ``skew_mixed`` run also runs the pattern of mixed lengths that exceeds the
-bank's access budget without skew (lane 0 alternating 64-word frames of VCs A
-and B, lanes 1 to 7 alternating 3-word frames of the same VCs) and prints what
-it measures, with no limit, because that case is open in this version.
+The second part of the ``skew`` run sends the pattern of mixed lengths that
+exceeds the bank's access budget without skew (lane 0 alternating 64-word
+frames of VCs 1 and 2, lanes 1 to 7 alternating 3-word frames of the same
+VCs) and prints what it measures, with no limit, because that case is open in
+this version.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models are checked by ``make model``, outside CI. ``llr_msgs``
-covers the link and resequencing messages with two members, two VCs and small
-windows, including loss, NAK, MARK, link down, failover, duplicates and a core
-reset. ``release_pipe`` covers the release pipeline cycle by cycle with its
-masks, next expected numbers, busy counters, grants, hold and drops. Each
-checks ownership, data, order and deadlock, and each counterexample becomes a
-testbench case.
+Two Murphi models, of the link messages and of the release pipeline, are
+checked by ``make model`` outside CI. What they cover, what they found and
+what they leave out are given in "Moissanite-LLR protocol models". Each
+counterexample is a testbench case.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -577,16 +658,18 @@ Reference model
 A Python reference model of the block's function at frame level (no cycle
 timing) joins two ports over eight member links and checks delivery exactly
 once and in order per VC. Its tests run under pytest in a few seconds. The
-model found six rules of "Moissanite-LLR interface" that fail a scenario. Each
-failing scenario is kept as an expected failure with the rule as written, and
-the other scenarios run with the first five changes below, which are proposed
-for that specification.
+model found six rules of the first "Moissanite-LLR interface" that fail a
+scenario. Each failing scenario is kept as a strict expected failure with the
+earlier rule, and the other scenarios run with the first five changes below.
+The specification now has a rule for each of those five, in the form given
+there, and the sixth is open (rows F1 and F4 of "Moissanite-LLR design
+review").
 
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
-   * - proposed change
+   * - change
      - scenario that fails without it
    * - An UP member ignores a SYNC with SEEN set. A SYNC with SEEN clear still
        sends it back to SYNC.
@@ -621,4 +704,5 @@ Figures from runs
 -----------------
 
 Cell counts, utilization, slack, power, IR drop and the test results come from
-runs that are recorded in runs/, and are not repeated here.
+runs that are recorded in runs/. Only the figures that decide the plan's
+sizes and margins are repeated here.
