@@ -206,7 +206,7 @@ module reseq_bank
   logic [CACHE_SLOT_W-1:0]      wb_ptr;
   logic [CACHE_SLOT_W-1:0]      victim;
 
-  assign victim = head + 1'b1;
+  assign victim = head == CACHE_SLOT_W'(ROWS - 1) ? '0 : head + 1'b1;
 
   // Pick free resources
   logic [DESCS-1:0]           free_one;
@@ -708,12 +708,12 @@ module reseq_bank
       cache_hit_ok <= '0;
       cache_pend <= '0;
       cache_done <= '0;
-      head <= '1;
+      head <= CACHE_SLOT_W'(ROWS - 1);
       wb_ptr <= '0;
     end else begin
       if (ram_write) begin
         cache_pend[wb_ptr] <= 1'b0;
-        wb_ptr <= wb_ptr + 1'b1;
+        wb_ptr <= wb_ptr == CACHE_SLOT_W'(ROWS - 1) ? '0 : wb_ptr + 1'b1;
       end
 
       // Close a half-filled row when the writer leaves its page
@@ -923,18 +923,18 @@ module reseq_bank
   logic [VSEQ_W-1:0]          o_vseq;
   logic                       o_rsv;
   page_list_t                 o_pages;
-  logic [ROW_W-1:0]           row_q;
+  logic [WORD_W-1:0]          high_q;
   logic [ROW_W-1:0]           row_src;
   logic [WORD_W-1:0]          out_word;
 
+  // Keep only the upper word of a fetched row, because a word that needs no
+  // fetch is always the upper half of the row fetched before it.
   always_comb begin
+    row_src = o_hit ? {cache_hi[o_slot], cache_lo[o_slot]} : ram_rdata;
     if (!o_need)
-      row_src = row_q;
-    else if (o_hit)
-      row_src = {cache_hi[o_slot], cache_lo[o_slot]};
+      out_word = high_q;
     else
-      row_src = ram_rdata;
-    out_word = o_half ? row_src[ROW_W-1:WORD_W] : row_src[WORD_W-1:0];
+      out_word = o_half ? row_src[ROW_W-1:WORD_W] : row_src[WORD_W-1:0];
     // Rewrite the tag to carry only vc and vseq
     if (o_first)
       out_word[TAG_CRC_LO+7:0] = {37'd0, o_vseq, o_vc, KIND_DATA};
@@ -985,7 +985,7 @@ module reseq_bank
   );
 
   always_ff @(posedge row_clk)
-    row_q <= row_src;
+    high_q <= row_src[ROW_W-1:WORD_W];
 
   always_ff @(posedge out_clk) begin
     rdat_data <= out_word;
