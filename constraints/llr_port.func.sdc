@@ -58,10 +58,13 @@ set_output_delay {*}$apb -min 0 $apb_out
 set_max_delay 960 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# Scan ports
-# scan_en is held low in this mode, so the scan inputs are never captured and the scan outputs carry only shift data.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan ports, at the switch lanes' budget; with scan_en held low no functional path uses them
+set scan_core_in [get_ports {scan_in[*]}]
+set scan_core_out [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 480 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 480 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
 
 # Crossings between the core and APB clocks
 # The APB handshake crosses through two-flop synchronizers, and its address and data are held while the request crosses,
