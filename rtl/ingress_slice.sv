@@ -20,28 +20,40 @@ module ingress_slice
   output logic               hold_request
 );
 
-  // A falling ready reaches the crossbar output as a one-cycle gap four cycles later, so four words can still arrive.
-  localparam int SKID_DEPTH = 4;
-  localparam int ITEM_W = WORD_W + 2 + BYTES_W;
+  // Size the queue for the hold round trip. A low ready passes five registers (release input, rls_hold,
+  // bank hold, rdat and crossbar hub) before the banks leave a gap on in_valid.
+  localparam int HOLD_DELAY = 5;
+  localparam int SKID_DEPTH = HOLD_DELAY;
+  localparam int ITEM_W = 1 + WORD_W + 2 + BYTES_W;
 
-  logic              out_load;
-  logic              skid_empty;
-  logic              skid_push;
-  logic              skid_pop;
-  logic [ITEM_W-1:0] skid_head;
-  logic [ITEM_W-1:0] in_item;
-  logic [ITEM_W-1:0] next_item;
-  logic              next_valid;
-  logic              gclk;
+  logic                  slot_in;
+  logic [HOLD_DELAY-1:0] stall_history;
+  logic                  skid_empty;
+  logic                  skid_push;
+  logic                  skid_pop;
+  logic [ITEM_W-1:0]     skid_head;
+  logic [ITEM_W-1:0]     in_item;
+  logic [ITEM_W-1:0]     next_item;
+  logic                  next_valid;
+  logic                  gclk;
 
-  assign in_item = {in_data, in_sop, in_eop, in_bytes};
+  // track stalled cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_history <= '0;
+    end else begin
+      stall_history <= {stall_history[HOLD_DELAY-2:0], !swi_ready};
+    end
+  end
 
-  // The output register takes a word when it is empty or its word leaves in this cycle.
-  assign out_load = !swi_valid || swi_ready;
+  // Queue idle cycles as empty slots, so that every lane has the same delay and frames of one VC
+  // leave in grant order. Only the hold gap of a stalled cycle carries no slot.
+  assign slot_in = !stall_history[HOLD_DELAY-1];
+  assign in_item = {in_valid, in_data, in_sop, in_eop, in_bytes};
 
-  // hold words in flight
-  assign skid_push = in_valid && (!out_load || !skid_empty);
-  assign skid_pop = out_load && !skid_empty;
+  // hold slots in flight
+  assign skid_push = slot_in && (!swi_ready || !skid_empty);
+  assign skid_pop = swi_ready && !skid_empty;
 
   spine_fifo #(
     .WIDTH(ITEM_W),
@@ -59,26 +71,26 @@ module ingress_slice
   );
 
   // load the output register
-  assign next_valid = !skid_empty || in_valid;
   assign next_item = skid_empty ? in_item : skid_head;
+  assign next_valid = skid_empty ? slot_in && in_valid : skid_head[ITEM_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       swi_valid <= 1'b0;
-    end else if (out_load) begin
+    end else if (swi_ready) begin
       swi_valid <= next_valid;
     end
   end
 
   clock_gate u_cg (
     .clk(clk),
-    .en(out_load && next_valid),
+    .en(swi_ready && next_valid),
     .test_en(scan_en),
     .gclk(gclk)
   );
 
   always_ff @(posedge gclk) begin
-    {swi_data, swi_sop, swi_eop, swi_bytes} <= next_item;
+    {swi_data, swi_sop, swi_eop, swi_bytes} <= next_item[ITEM_W-2:0];
   end
 
   // Request a release hold straight from the port, since the release unit registers it.

@@ -525,16 +525,21 @@ module release_unit
     end
   end
 
-  // Route each lane's frame to the crossbar when its first word leaves the bank, skipping held cycles as the banks do.
+  // Route each lane's frame to the crossbar in the cycle its first word is on rdat.
   logic [RDAT_LAT-1:0][LANES-1:0]      route_stage_valid;
   logic [RDAT_LAT-1:0][LANES-1:0][2:0] route_stage_bank;
 
+  // Step the stages only where the banks step, as held_q and the bank hold register load at the same edge.
+  // Present the last stage in a held cycle too and then clear it, because the bank loaded that cycle's
+  // rdat word before the hold arrived (rls_hold in cycle h drops rdat_valid in cycle h+2).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       route_stage_valid <= '0;
     end else begin
       route_stage_valid[0] <= lane_start;
-      if (!held_q) begin
+      if (held_q) begin
+        route_stage_valid[RDAT_LAT - 1] <= '0;
+      end else begin
         for (int i = 1; i < RDAT_LAT; i++) begin
           route_stage_valid[i] <= route_stage_valid[i - 1];
         end
@@ -551,7 +556,7 @@ module release_unit
     end
   end
 
-  assign route_valid = route_stage_valid[RDAT_LAT - 1] & {LANES{!held_q}};
+  assign route_valid = route_stage_valid[RDAT_LAT - 1];
   assign route_bank = route_stage_bank[RDAT_LAT - 1];
 
   // track the resync phase
