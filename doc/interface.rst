@@ -422,15 +422,18 @@ port                  dir  width          meaning
 Release stream timing. A grant for a bank appears on ``rls_gnt_*`` in one
 cycle. The bank sends the frame on ``rdat`` a fixed number of cycles later
 (``RDAT_LAT``, given in the plan), one word a cycle without gaps, so that the
-crossbar needs no handshake. ``rls_hold`` freezes the bank's release pipeline:
-in a cycle where it is high, no word leaves on ``rdat`` and every stage of the
-grant-to-``rdat`` pipeline holds, so that the stream resumes unchanged.
-``rdat_valid`` is low during the held cycle. A bank starts at most one frame a
-cycle and only after its previous frame's last word has been scheduled.
+crossbar needs no handshake. The bank registers ``rls_hold``. A hold presented
+in cycle ``h`` stops the grant-to-``rdat`` pipeline at the edge that ends cycle
+``h + 1``, so ``rdat_valid`` is low in cycle ``h + 2``, and the word on
+``rdat`` in cycle ``h + 1`` is sent normally. A grant presented in cycle ``g``
+gives its first word in cycle ``g + RDAT_LAT + n``, where ``n`` is the number
+of cycles from ``g + 1`` to ``g + RDAT_LAT - 2 + n`` in which ``rls_hold`` is
+high. A bank starts at most one frame a cycle and only after its previous
+frame's last word has been scheduled.
 
-The release unit presents no grant in a cycle in which it presents
-``rls_hold``, and its bank and lane busy counts keep their values in that
-cycle. A grant names a frame whose bit is set in a mask that the bank sent. The mask
+The release unit decides a hold one cycle before it presents ``rls_hold``. In
+that cycle it makes no grant, and its bank and lane busy counts keep their
+values, so it presents no grant in a cycle in which it presents ``rls_hold``. A grant names a frame whose bit is set in a mask that the bank sent. The mask
 and lengths of a cycle are computed against the ``rls_next`` value that the
 bank took in a fixed number of cycles earlier (``MASK_LAT``, given in the
 plan), so the release unit knows their base from its own history.

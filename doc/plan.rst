@@ -251,11 +251,15 @@ bank, or when 4 frames already start in that cycle. Every cycle of
 ``rls_hold`` adds one cycle after the grant. The ``workload`` run measures
 17 cycles at most, so at full load the 2 cycles of margin are used up.
 
-Each ingress slice holds a skid buffer of 4 words for the words in flight when
-the switch core lowers ``swi`` ready. The depth is the hold round trip: the
-slice raises its hold request (1 cycle), the release unit registers it (1),
-drives the ``rls_hold`` register (1), and the partition's hold register
-stops ``rdat`` (1).
+Each ingress slice holds a skid buffer of 5 words for the words in flight when
+the switch core lowers ``swi`` ready. The depth is the hold round trip of five
+registers: the release unit's input register, the ``rls_hold`` register, the
+partition's hold register, the ``rdat`` register and the crossbar hub. Ready
+low in cycle ``r`` gives the first gap at the slice in cycle ``r + 5``. Each
+slice also queues the idle cycles of a stall as empty entries, so every lane
+keeps the same delay through a stall as long as the eight ready inputs are
+alike, and frames of one VC keep their start order across lanes. Any register
+added to or removed from that loop changes the depth.
 
 Sizing
 ------
@@ -286,7 +290,7 @@ Buffers in the spine are sized by the round trips that they cover.
 ========================  ==========  ==================================================================
 buffer                    depth       reason
 ========================  ==========  ==================================================================
-ingress slice skid        4 words     the ``swi`` ready hold round trip (see above)
+ingress slice skid        5 words     the ``swi`` ready hold round trip (see above)
 egress slice words        3 entries   a word waits two cycles for its frame's number from the stamper
 egress slice numbers      2, bypass   an idle lane's number passes straight through
 stamper requests          2 per lane  a request queues only when it cannot be stamped at once
