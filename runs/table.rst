@@ -62,3 +62,14 @@ that the run did not reach the stage that gives the figure.
      - --
      - --
      - --
+   * - R05
+     - ``bd0d5ac``
+     - ``llr_port``
+     - bench on RTL, 10 of 11 runs pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

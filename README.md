@@ -19,9 +19,8 @@ unit (red the resequence bank, olive the retry buffer, cyan the receive lane); o
 The design is **not signed off**. The RTL of both levels, the testbench, the
 reference model, the protocol models and the flow through global placement
 exist. The trial netlist of the partition is about four times its planned size,
-no level has been timed after repair, and two of the eleven bench runs fail
-(member skew with mixed frame lengths, and back-pressure on the switch-ingress
-lanes). Every open item is listed in `signoff/pending`, and the runs are in
+no level has been timed after repair, and one of the eleven bench runs fails
+(member skew with mixed frame lengths at line rate). Every open item is listed in `signoff/pending`, and the runs are in
 `runs/table.rst`.
 
 | target | specification | measured | run, commit |
@@ -29,10 +28,10 @@ lanes). Every open item is listed in `signoff/pending`, and the runs are in
 | core clock | 960 ps at SS, 0.63 V, 100 C | not timed after repair | R01 |
 | partition size | about 24,000 instances | 103,743 cells | R03, `9996953` |
 | partition utilization | 53%, macros included | 52.8% in 129.6 x 367.2 um | R03, `9996953` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | R04, `e734a36` |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | R04, `e734a36` |
-| degraded throughput | 7,000 each way | 7,000 each way | R04, `e734a36` |
-| release latency | at most 17 cycles | 17 (15 on an idle link) | R04, `e734a36` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | R05, `bd0d5ac` |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | R05, `bd0d5ac` |
+| degraded throughput | 7,000 each way | 7,000 each way | R05, `bd0d5ac` |
+| release latency | at most 17 cycles | 17 (15 on an idle link) | R05, `bd0d5ac` |
 | SLVT share | at most 25% of instances | 11.3% after synthesis | R03, `9996953` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak | not run | |
 
