@@ -34,3 +34,9 @@ The picture in the README is this run. The bank's registers (red) fill most
 of both bands. The placement was not timed: without buffering, slack at this
 stage shows only the fanout of unbuffered nets. Timing-driven placement and
 repair are the next runs, once the bank is smaller.
+
+The same path ran again in CI on a clean clone at commit ``96e2b86`` (run
+R06), after the bank's read-path change and the top's hold fix: 104,234
+cells, 16,489 flip-flops, 11,903 SLVT cells (11.4%), the same outline and
+52.8% utilization. CI took 26 minutes 36 seconds in all and passed its nine
+checks.

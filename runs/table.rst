@@ -73,3 +73,14 @@ that the run did not reach the stage that gives the figure.
      - --
      - --
      - --
+   * - R06
+     - ``96e2b86``
+     - ``llr_member``
+     - global placement for wire length in CI, stage checks passed
+     - not timed
+     - --
+     - --
+     - --
+     - --
+     - 104,234
+     - 52.8% of 129.6 x 367.2 um

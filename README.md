@@ -26,13 +26,13 @@ no level has been timed after repair, and one of the eleven bench runs fails
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock | 960 ps at SS, 0.63 V, 100 C | not timed after repair | R01 |
-| partition size | about 24,000 instances | 103,743 cells | R03, `9996953` |
-| partition utilization | 53%, macros included | 52.8% in 129.6 x 367.2 um | R03, `9996953` |
+| partition size | about 24,000 instances | 104,234 cells | R06, `96e2b86` |
+| partition utilization | 53%, macros included | 52.8% in 129.6 x 367.2 um | R06, `96e2b86` |
 | ingress throughput | 8,000 words per 1,000 cycles | 8,000 | R05, `bd0d5ac` |
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | R05, `bd0d5ac` |
 | degraded throughput | 7,000 each way | 7,000 each way | R05, `bd0d5ac` |
 | release latency | at most 17 cycles | 17 (15 on an idle link) | R05, `bd0d5ac` |
-| SLVT share | at most 25% of instances | 11.3% after synthesis | R03, `9996953` |
+| SLVT share | at most 25% of instances | 11.4% after synthesis | R06, `96e2b86` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak | not run | |
 
 ## Using the repository
