@@ -16,6 +16,9 @@ export DESIGN := $(LEVEL)
 export OUT_DIR := $(BUILD)/$(LEVEL)
 export CLOCK_PS := 960
 export GLOBAL_TIMING_DRIVEN ?= 0
+# Clock gates: most registers under one gate, and the cell of each gate and its copies (flow/clone_gates.tcl)
+export GATE_FANOUT := 16
+export GATE_CELL := ICGx3_ASAP7_75t_L
 OUT := $(OUT_DIR)
 LOGS := $(OUT)/logs
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -114,7 +117,7 @@ $(OUT)/7_place.odb: $(OUT)/inputs/place.sha
 	INPUT=$(OUT)/6_global.odb OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/7_place.log
 
 # Abstract and timing models of the placed partition, for an early start of the top
-INPUTS_abstract := $(OUT)/7_place.odb flow/abstract.tcl flow/load.tcl $(FUNC_SDC)
+INPUTS_abstract := $(OUT)/7_place.odb flow/abstract.tcl flow/clock_tree.tcl flow/clone_gates.tcl flow/load.tcl $(FUNC_SDC)
 $(OUT)/inputs/abstract.sha: $(OUT)/7_place.odb
 $(OUT)/abstract/$(LEVEL).lef: $(OUT)/inputs/abstract.sha
 	@mkdir -p $(@D)
@@ -122,7 +125,7 @@ $(OUT)/abstract/$(LEVEL).lef: $(OUT)/inputs/abstract.sha
 	INPUT=$(OUT)/7_place.odb CORNER=fast VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/7_abstract_fast.log
 
 # Clock tree, and repair at both corners
-INPUTS_cts := $(OUT)/7_place.odb flow/cts.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC) flow/$(LEVEL).mk
+INPUTS_cts := $(OUT)/7_place.odb flow/cts.tcl flow/clock_tree.tcl flow/clone_gates.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC) flow/$(LEVEL).mk
 $(OUT)/inputs/cts.sha: $(OUT)/7_place.odb
 $(OUT)/8_cts.odb: $(OUT)/inputs/cts.sha
 	INPUT=$(OUT)/7_place.odb OUTPUT=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log

@@ -410,21 +410,24 @@ one cycle take 49% of them. The other 1,986 carry a register in every slice
 Pins
 ~~~~
 
-================  ============  ===============================================================
-pins              side          order and layer
-================  ============  ===============================================================
-``mrx<i>_*``      south         member order, under partition ``i``
-``mtx<i>_*``      south         member order, under partition ``i``
-``swe<i>_*``      north         lane order, above partition ``i``
-``swi<i>_*``      north         lane order, above partition ``i``
-``clk``           north         centre of the edge
-``apb_*``         west          together, next to the APB slave
-``pclk``          west          next to the APB pins
-``rst_n``         west          next to the reset controller
-``presetn``       west          next to the APB pins
-``scan_*``        west          chain order
-``test_mode``     west
-================  ============  ===============================================================
+==================  ============  ===============================================================
+pins                side          order and layer
+==================  ============  ===============================================================
+``mrx<i>_*``        south         member order, under partition ``i``
+``mtx<i>_*``        south         member order, under partition ``i``
+``swe<i>_*``        north         lane order, above partition ``i``
+``swi<i>_*``        north         lane order, above partition ``i``
+``clk``             north         centre of the edge
+``apb_*``           west          together, next to the APB slave
+``pclk``            west          next to the APB pins
+``rst_n``           west          next to the reset controller
+``presetn``         west          next to the APB pins
+``scan_*[0:31]``    north         the four chains of partition ``i`` above it
+``scan_*[32:35]``   north         the ``clk`` chains, each over the north end of its stripe
+``scan_*[36]``      west          the ``pclk`` chain, next to the APB pins
+``scan_en``         west          next to the APB pins
+``test_mode``       west
+==================  ============  ===============================================================
 
 The member pins of the die lie straight below the partition's own. A partition
 has its member lanes (403 pins) on its south edge and every spine port (about
@@ -517,7 +520,18 @@ before the tree is built and then hung on the nearest leaf of the register
 tree, so that they are clocked with the registers that they talk to rather
 than on a macro tree of their own. In run R08 the tree showed 276 to 327 ps of
 skew at the slow corner before repair, because the tree builder balances the
-gated branches of the bank's cache against the free ones only coarsely.
+gated branches of the bank's cache against the free ones only coarsely: a
+gate over 192 to 411 registers got a subtree of three or four levels, and the
+free branches were delayed to match by 76 delay buffers, 550 to 660 ps of
+insertion in all.
+
+The tree stage therefore first copies each clock gate until no gate drives
+more than 16 registers (``flow/clone_gates.tcl``): the registers are split by
+location, and each copy, on the same clock, enable and test enable, sits at
+the centre of its group. Every copy computes the same gated clock, so the
+logic does not change. On the placed database of run R08 this left 72
+delay buffers and put 14,000 of the 16,516 registers within 440 to 500 ps of
+insertion (before it: 459 to 662 ps), with 786 gate copies added.
 
 Resets
 ------

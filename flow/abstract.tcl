@@ -3,6 +3,16 @@
 source flow/load.tcl
 read_sdc $::env(FUNC_SDC)
 
+# Build the clock tree in this session only, so that the model's clock pin carries the tree's insertion delay and not
+# the unbuffered clock net's (3.4 to 6.6 ns at SS in run R08). The tree's buffers are then legalized, or the abstract's
+# obstructions would reach past the outline.
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+source flow/clock_tree.tcl
+detailed_placement
+set_propagated_clock [all_clocks]
+
 # Drop the port drivers
 # write_timing_model counts an input's driving cell into every arc, which would hide hold at the top.
 set_drive 0 [all_inputs]

@@ -7,7 +7,7 @@ import re
 import odb
 
 from design_db import open_design, save, um
-from pins import draw_pin, place_pins
+from pins import draw_pin, matching, place_pins
 
 tech, design = open_design()
 block = design.getBlock()
@@ -75,18 +75,29 @@ for index, inst in enumerate(members):
         draw_pin(block, port, "BOTTOM", shape.getTechLayer(), x)
 print("Placed member pins under their partitions")
 
-# Place switch lanes above their partition, in lane order, and the core clock at the north centre
+# Place switch lanes above their partition, in lane order, and the core clock at the north centre.
+# Each partition's four scan chains come in and out above it too: from the west edge they would cross up to 1 mm of
+# the spine. The top's own chains on clk (ports 32 to 35) cut the spine into four stripes west to east, and each
+# starts and ends at the stripe's north end, which lies over the west edge of partitions 1, 3, 5 and 7.
 pin_layers = os.environ["PIN_LAYERS"].split()
+chain_settings = {setting.split(":")[0]: setting.split(":")[1:] for setting in os.environ["SCAN_CHAINS"].split()}
+first_chain, top_chains = map(int, chain_settings["clk"])
+pclk_chain = int(chain_settings["pclk"][0])
 for index, inst in enumerate(members):
     x = inst.getLocation()[0] / 1000
-    place_pins(block, "TOP", [f"swe{index}_*", f"swi{index}_*"], pin_layers, start=x + 1, end=x + width - 1)
+    names = []
+    if index % 2 == 1 and index // 2 < top_chains:
+        names += [f"scan_in[{first_chain + index // 2}]", f"scan_out[{first_chain + index // 2}]"]
+    names += [f"scan_in[{4 * index + chain}]" for chain in range(4)] + [f"scan_out[{4 * index + chain}]" for chain in range(4)]
+    names += matching(block, [f"swe{index}_*", f"swi{index}_*"])
+    place_pins(block, "TOP", [], pin_layers, start=x + 1, end=x + width - 1, names=names)
 centre = die_width / 2
 place_pins(block, "TOP", ["clk"], pin_layers, start=centre - 1, end=centre + 1)
 
-# Place APB, scan, resets and pclk on the west edge of the spine
+# Place APB, the pclk scan chain, the scan enable, resets and pclk on the west edge of the spine
 spine_bottom = margin + height + 2
-place_pins(block, "LEFT", ["pclk", "presetn", "apb_*", "rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"],
-           ["M4", "M6"], start=spine_bottom, end=die_height - 2)
+west = matching(block, ["pclk", "presetn", "apb_*", "rst_n", "test_mode", "scan_en"]) + [f"scan_in[{pclk_chain}]", f"scan_out[{pclk_chain}]"]
+place_pins(block, "LEFT", [], ["M4", "M6"], start=spine_bottom, end=die_height - 2, names=west)
 
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins() and bterm.getSigType() == "SIGNAL"]
 assert not unplaced, f"ports left without a pin: {unplaced[:5]}"

@@ -135,7 +135,13 @@ else:
         switch = pins_of(f"swe{index}_*") + pins_of(f"swi{index}_*")
         above = [bterm for bterm in switch if on_side(bterm, "north") and box.xMin() <= pin_box(bterm).xMin() <= box.xMax()]
         check(switch and len(above) == len(switch), f"lane {index} ports on the north edge above u_member{index}")
-    all_on_side(["apb_*", "scan_*", "test_mode", "rst_n", "presetn", "pclk"], "west")
+        scan = [block.findBTerm(f"scan_{way}[{4 * index + chain}]") for way in ("in", "out") for chain in range(4)]
+        above = [bterm for bterm in scan if bterm and on_side(bterm, "north") and box.xMin() <= pin_box(bterm).xMin() <= box.xMax()]
+        check(len(above) == 8, f"scan ports {4 * index} to {4 * index + 3} of u_member{index} on the north edge above it")
+    for chain in range(32, 36):
+        ports = [block.findBTerm(f"scan_{way}[{chain}]") for way in ("in", "out")]
+        check(all(bterm and on_side(bterm, "north") for bterm in ports), f"scan ports {chain} of the clk chains on the north edge")
+    all_on_side(["apb_*", "scan_en", "scan_in[[]36]", "scan_out[[]36]", "test_mode", "rst_n", "presetn", "pclk"], "west")
     clock = block.findBTerm("clk")
     check(on_side(clock, "north") and abs(pin_box(clock).xMin() - die.dx() / 2) < 10 * unit, "clk at the north centre")
 
