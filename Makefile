@@ -97,7 +97,7 @@ $(OUT)/4_pdn.odb: $(OUT)/inputs/pdn.sha
 	INPUT=$(OUT)/3_floorplan.odb OUTPUT=$@ $(OPENROAD) $(GRID_SCRIPT) 2>&1 | tee $(LOGS)/4_pdn.log
 
 # Global placement
-INPUTS_global := $(OUT)/4_pdn.odb flow/global_place.tcl flow/load.tcl $(FUNC_SDC) flow/$(LEVEL).mk
+INPUTS_global := $(OUT)/4_pdn.odb flow/global_place.tcl flow/anchor_units.tcl flow/load.tcl $(FUNC_SDC) flow/$(LEVEL).mk
 $(OUT)/inputs/global.sha: $(OUT)/4_pdn.odb
 $(OUT)/5_global.odb: $(OUT)/inputs/global.sha
 	INPUT=$(OUT)/4_pdn.odb OUTPUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global.log

@@ -383,6 +383,15 @@ centre of the spine, so that no bank or lane is more than about 560 um from
 them. The APB slave and ``port_regs`` sit at the west end next to the APB
 pins.
 
+Placed for wire length alone, the slices gathered around the hub (run R08),
+up to 500 um from their partition and their lane pins. Global placement of
+the top therefore first spreads each slice's registers over its half of the
+column above its partition, ingress slice in the west half and egress slice
+in the east half, and holds them there while it places the rest
+(``flow/anchor_units.tcl``). Only registers keep their unit's name in flat
+synthesis, so the slice's other logic follows its registers. They are
+released before legalization and repair.
+
 The worst cut across the spine is at the hub, with four partitions on one side.
 
 ====================================================  =======  ============

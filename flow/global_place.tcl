@@ -17,7 +17,16 @@ set placement_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 if {$::env(GLOBAL_TIMING_DRIVEN)} {
   lappend placement_args -timing_driven -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0
 }
+# Hold the lane slices' registers over their partitions while the rest is placed, where the level names units
+set anchored {}
+if {[info exists ::env(ANCHOR_UNITS)]} {
+  source flow/anchor_units.tcl
+  set anchored [anchor_units $::env(ANCHOR_UNITS)]
+}
 global_placement {*}$placement_args
+if {[llength $anchored]} {
+  release_units $anchored
+}
 global_connect
 report_design_area
 write_db $::env(OUTPUT)

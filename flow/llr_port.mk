@@ -19,5 +19,6 @@ export BUMP_ORIGIN := 20.0
 
 # Placement
 export PLACE_DENSITY := 0.55
+export ANCHOR_UNITS := u_ingress u_egress
 export TOP_ROUTING_LAYER := M7
 export SCAN_CHAINS := clk:32:4 pclk:36:1

@@ -1,0 +1,68 @@
+# Anchor each lane slice's registers above its partition for global placement
+#
+# Placed for wire length alone, the top's lane slices gather around the crossbar hub at the spine's centre (run R08),
+# up to 500 um from their partition and their switch-lane pins. The plan puts slice i in the spine straight above
+# partition i, with only the hub's own buses crossing the spine. Only registers keep their unit's name in flat
+# synthesis, so each slice's registers are spread over its half of the column above its partition (the first unit
+# named in ANCHOR_UNITS in the west half, the second in the east half) and held FIRM while the placer pulls the rest
+# of the logic to them. They are released afterwards, so that legalization and repair can move them.
+
+proc ::anchor_units {units} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set anchored {}
+  set found {}
+  set pattern "^([join $units |])(\\d+)\\."
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp $pattern [$inst getName] -> unit index] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      dict lappend found $unit$index $inst
+    }
+  }
+  foreach member [$block getInsts] {
+    if {![regexp {^u_member(\d+)$} [$member getName] -> index]} continue
+    set box [$member getBBox]
+    set top [expr {[$box yMax] + 2 * $row_height}]
+    set half [expr {([$box xMax] - [$box xMin]) / [llength $units]}]
+    set part 0
+    foreach unit $units {
+      if {![dict exists $found $unit$index]} {
+        error "anchor_units: no register of $unit$index"
+      }
+      set registers [dict get $found $unit$index]
+      set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
+      set x0 [expr {[$box xMin] + $part * $half}]
+      set width $half
+      set height [expr {[$core yMax] - 2 * $row_height - $top}]
+      set count [llength $registers]
+      set columns [expr {max(1, int(ceil(sqrt($count * double($width) / $height))))}]
+      set rows [expr {int(ceil($count / double($columns)))}]
+      set step_x [expr {$width / double($columns)}]
+      set step_y [expr {$height / double($rows)}]
+      set number 0
+      foreach inst $registers {
+        set column [expr {$number % $columns}]
+        set row [expr {$number / $columns}]
+        set x [expr {int(($x0 + ($column + 0.25) * $step_x) / $site_width) * $site_width}]
+        set y [expr {int(($top + $row * $step_y) / $row_height) * $row_height}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        incr number
+      }
+      puts [format "Anchored %d registers of %s%d in %d x %d over %.1f x %.1f um" $count $unit $index $columns $rows \
+        [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
+      incr part
+    }
+  }
+  return $anchored
+}
+
+proc ::release_units {anchored} {
+  foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Released [llength $anchored] anchored registers"
+}
