@@ -19,6 +19,13 @@ export GLOBAL_TIMING_DRIVEN ?= 0
 # Clock gates: most registers under one gate, and the cell of each gate and its copies (flow/clone_gates.tcl)
 export GATE_FANOUT := 16
 export GATE_CELL := ICGx3_ASAP7_75t_L
+# Setup repair after the clock tree: passes on the worst endpoint, then the share (%) of the other failing endpoints
+# that get one each. At the top, where the worst misses are the register bus's 1 mm (review F10), 1,000 passes ran
+# for over 35 minutes without a line of progress (run R09), so it makes 100 on the worst endpoint alone.
+export SETUP_PASSES := $(if $(filter llr_port,$(LEVEL)),100,1000)
+export SETUP_TNS_PCT := $(if $(filter llr_port,$(LEVEL)),0,5)
+# Detailed routing passes at most
+export ROUTE_PASSES ?= 24
 OUT := $(OUT_DIR)
 LOGS := $(OUT)/logs
 OPENROAD := openroad -no_init -exit -threads $(THREADS)

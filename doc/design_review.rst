@@ -249,3 +249,37 @@ is listed as open.
      - Open. Those registers need placing next to the north edge, or the
        budget moving toward the partition.
      - run R08 (placed timing)
+   * - F10
+     - Found at the top's placement (run R09): ``port_regs`` at the west end
+       drives the register bus (``reg_addr``, ``reg_wdata``, ``reg_req``) to
+       all eight partitions in one cycle, about 1 mm to ``u_member7``, and
+       misses by 1,435 ps at SS.
+     - high
+     - Open. The bus needs a register stage in each lane slice on its way
+       east, and the acknowledge and read data the same on their way back;
+       the request and acknowledge handshake absorbs the added cycles.
+     - run R09 (placed timing of the top)
+   * - F11
+     - Found at the partition's global route (runs R08 and R09): after the
+       clock tree and hold repair the partition holds 61% of its core, and
+       global routing on M2 to M6 left 18,044 overflows, 13,602 of them on
+       M5 and 4,421 on M3, the vertical layers, while the horizontal ones
+       were 26 to 46% used. The partition's traffic runs north and south
+       between its member pins and its spine pins, and the macro row across
+       its middle leaves only M5 and M6 over the macros and M3 in the
+       channels between them.
+     - high
+     - Open. The macros need to stand in columns along the east and west
+       edges, or the row needs wide vertical channels; fewer cells (82,116
+       against 72,000 allowed) and fewer hold buffers (F12) help too.
+     - run R09 (global route)
+   * - F12
+     - Found at the partition's clock tree (run R09): hold repair added
+       13,157 buffers, and the worst hold misses that it left were on scan
+       inputs of the member-lane input registers, whose clock comes about
+       130 ps after the mean. Chains stitched by location before the tree
+       join registers on different branches.
+     - medium
+     - Open. Reorder the chains by clock branch after the tree, and bring
+       the lane input registers' leaf nearer the mean.
+     - run R09 (clock tree stage)

@@ -27,7 +27,7 @@ source flow/report.tcl
 repair_design
 
 # Repair setup, then hold at both corners with a margin for flat timing at the top
-repair_timing -setup -setup_margin 0 -skip_pin_swap -max_iterations 1000 -repair_tns 5
+repair_timing -setup -setup_margin 0 -skip_pin_swap -max_iterations $::env(SETUP_PASSES) -repair_tns $::env(SETUP_TNS_PCT)
 repair_timing -hold -hold_margin 10
 
 # Legalize

@@ -1,5 +1,7 @@
 include = "signoff/llr_member.limits.toml"
 design = "designs/llr_member.json"
+# About 100,000 cells a partition and 900,000 flat: every tool gets 3 times its usual time
+patience = 3
 
 [files]
 synth = "build/llr_member/1_synth.v"

@@ -1,5 +1,7 @@
 include = "signoff/llr_port.limits.toml"
 design = "design.json"
+# About 100,000 cells a partition and 900,000 flat: every tool gets 4 times its usual time
+patience = 4
 
 [files]
 synth = "build/llr_port/1_synth.v"
