@@ -171,7 +171,7 @@ $(OUT)/$(LEVEL).lef: $(OUT)/inputs/views.sha
 # Layout picture of the placed level, committed under doc/images
 image: $(OUT)/6_global.odb flow/layout_boxes.py flow/layout_image.py
 	INPUT=$(OUT)/6_global.odb BOXES=$(OUT)/boxes.txt $(OPENROAD_PYTHON) flow/layout_boxes.py
-	$(PYTHON_EXE) flow/layout_image.py $(OUT)/boxes.txt doc/images/$(LEVEL)_global.png 300
+	$(PYTHON_EXE) flow/layout_image.py $(OUT)/boxes.txt doc/images/$(LEVEL)_global.png $(if $(filter llr_port,$(LEVEL)),1200,300)
 
 ifneq ($(LEVEL),llr_member)
 $(MEMBER_OUT)/llr_member.lef:
