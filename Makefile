@@ -25,7 +25,7 @@ export GATE_CELL := ICGx3_ASAP7_75t_L
 export SETUP_PASSES := $(if $(filter llr_port,$(LEVEL)),100,1000)
 export SETUP_TNS_PCT := $(if $(filter llr_port,$(LEVEL)),0,5)
 # Detailed routing passes at most
-export ROUTE_PASSES ?= 24
+export ROUTE_PASSES ?= 12
 OUT := $(OUT_DIR)
 LOGS := $(OUT)/logs
 OPENROAD := openroad -no_init -exit -threads $(THREADS)

@@ -117,3 +117,25 @@ that the run did not reach the stage that gives the figure.
      - --
      - 67,556
      - die 1135.7 x 499.0 um
+   * - R09
+     - RTL ``f9ca1fc``, flow ``78f1186``
+     - ``llr_member``
+     - global route with 18,044 overflows (-249.5 ps after placement, -219.1 ps after the clock tree)
+     - -514.7 (global route, before repair)
+     - -955.4
+     - -98.1 (fast, before repair)
+     - 18,044
+     - --
+     - 82,116
+     - 25,043 at 61%
+   * - R09
+     - RTL ``f9ca1fc``, flow ``215ed40``
+     - ``llr_port``
+     - placement on the partition's early views, then the clock tree
+     - -1,435.4 (placement)
+     - -959.0
+     - -243.0 (slow, before hold repair)
+     - --
+     - --
+     - 67,556
+     - die 1135.7 x 486.0 um, 67%

@@ -9,30 +9,36 @@ clock (1.042 GHz), with 56 SRAM macros.
 
 ![Partition llr_member after global placement](doc/images/llr_member_global.png)
 
-The picture is partition `llr_member` after global placement (run R08, commit `91bb102`): the six
-`fakeram_256x128` in three facing pairs across the lower middle, the register file in the north band,
+The picture is partition `llr_member` after global placement (run R09, RTL commit `f9ca1fc`): the six
+`fakeram_256x128` in three facing pairs across the middle, the register file in the north band,
 member pins on the south edge and spine pins on the north edge. Colours mark the registers of each
 unit (red the resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey.
-The top after global placement is in `doc/images/llr_port_global.png`.
+The top after global placement is in `doc/images/llr_port_global.png` (run R09): the lane slices'
+registers held over their partitions, and the crossbar hub at the spine's centre.
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the testbench, the
 reference model, the protocol models, the flow from synthesis to GDS and the
 project's own checks exist. `NUM_VC` is 4. Both levels are still well above
-their planned size, neither meets 960 ps after placement, the partition has
-not been routed yet, and one of the eleven bench runs fails (member skew with
-mixed frame lengths at line rate), which also keeps coverage and mutants from
-running. Every open item is listed in `signoff/pending`, and the runs are in
+their planned size, and neither meets 960 ps. In run R09 the partition went
+through its clock tree (clock gates copied to 16 registers each, skew down
+from 276-327 ps to 217-243 ps) and global routing, which left 18,044
+overflows on the vertical layers across its macro row (review F11); the top
+went through placement and its clock tree on the partition's early views,
+and misses by 1.4 ns on the register bus, which crosses the die in one cycle
+(review F10). One of the eleven bench runs fails (member skew with mixed frame
+lengths at line rate), which also keeps coverage and mutants from running.
+Every open item is listed in `signoff/pending`, and the runs are in
 `runs/table.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 960 ps at SS, 0.63 V, 100 C | worst slack -230 ps after placement, -197 ps after the clock tree and setup repair; hold not repaired yet | R08, `91bb102` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | not measured: repair after placement did not finish | R08, `91bb102` |
+| core clock, partition | 960 ps at SS, 0.63 V, 100 C | worst slack -249.5 ps after placement, -219.1 ps after the clock tree and repair, -514.7 ps at global route before repair | R09, RTL `f9ca1fc`, flow `78f1186` |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | worst slack -1,435 ps after placement (register bus to `u_member7`) | R09, flow `215ed40` |
 | partition size | about 24,000 instances (72,000 allowed) | 82,116 cells (93,077 in R08) | synthesis at `f9ca1fc` |
 | top's own size | about 19,000 instances (57,000 allowed) | 67,556 cells | `11db18c` |
-| partition utilization | 53%, macros included | 52.8% in 129.6 x 345.6 um | R08, `91bb102` |
+| partition utilization | 53%, macros included | 53% in 129.6 x 332.6 um at placement, 61% after the clock tree and hold repair | R09, `f9ca1fc` |
 | ingress throughput | 8,000 words per 1,000 cycles | 8,000 | R07, `6c495f9`; same at `f9ca1fc` |
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | R07, `6c495f9`; same at `f9ca1fc` |
 | degraded throughput | 7,000 each way | 7,000 each way | R07, `6c495f9`; same at `f9ca1fc` |
