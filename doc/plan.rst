@@ -782,3 +782,20 @@ Figures from runs
 Cell counts, utilization, slack, power, IR drop and the test results come from
 runs that are recorded in runs/. Only the figures that decide the plan's
 sizes and margins are repeated here.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f9ca1fc``: the RTL of both levels that runs R09
+took through placement, the clock tree and routing. A later change to a file
+under ``rtl/`` needs a reason from a report, a review finding or a failing
+test, named in its commit. The runs so far call for these, all still open:
+
+- review F8: the window compare's front lengths from registers, without adding
+  a cycle to the release loop (the partition's worst path, -219 ps after the
+  clock tree in run R09);
+- review F9: the spine-port registers of the register bus and the replay
+  outputs next to the partition's north edge;
+- review F10: a register stage of the register bus in each lane slice, and the
+  acknowledge and read data the same way back (-1,435 ps at the top in R09);
+- review F6: more macro bandwidth per bank, for the failing skew run.

@@ -32,6 +32,9 @@ lengths at line rate), which also keeps coverage and mutants from running.
 Every open item is listed in `signoff/pending`, and the runs are in
 `runs/table.rst`.
 
+The RTL is frozen at commit `f9ca1fc`; a later RTL change needs a reason from a
+report, a review finding or a failing test (see "RTL freeze" in `doc/plan.rst`).
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | worst slack -249.5 ps after placement, -219.1 ps after the clock tree and repair, -514.7 ps at global route before repair | R09, RTL `f9ca1fc`, flow `78f1186` |
