@@ -375,7 +375,9 @@ The eight partitions sit in one row along the south edge in member order. The
 partition pitch is 141.264 um (the 12 um channel rounded down to the 0.432 um
 grid, so 11.664 um), and the row is 7 x 141.264 + 129.6 = 1,118.4 um wide. With
 8.64 um at each end the die is 1,135.7 um wide. The spine, about 150 um
-tall, lies above the row, so the die is about 1,136 x 339 um. Above partition ``i`` the
+tall, lies above the row, so the die would be about 1,136 x 339 um with the
+planned partitions; with the partitions of run R09 (129.6 x 332.64 um) it is
+1,135.7 x 486.0 um. Above partition ``i`` the
 spine holds egress slice ``i``, ingress slice ``i`` and the replay-bus tap for
 member ``i``, with ``swe<i>`` and ``swi<i>`` on the north edge directly above.
 The release unit, stamper, crossbar hub and replay bus arbiter sit at the
