@@ -66,20 +66,32 @@ def place(inst, x, y, orient):
     print(f"Placed {inst.getName()} at {x:.3f} {y:.3f} {orient}")
 
 
-# Place the RAM row across the middle
-# A macro's y stays on a multiple of 2.16 um, so that its M4 pins lie on tracks and its edges on rows.
-south_band = (core_height - ram_height - regfile_height) * float(os.environ["SOUTH_BAND_SHARE"])
-ram_y = margin + snap(south_band, 2.16)
-for inst, (offset, orient) in zip(rams, offsets):
-    place(inst, margin + offset, ram_y, orient)
+# MACRO_LAYOUT = row (the default) puts the RAMs in one row across the middle; columns stacks them along the east
+# and west edges, which run R10 found to cut global-routing overflow from 13,430 to 3,210 (review F11).
+if os.environ.get("MACRO_LAYOUT", "row") == "columns":
+    # Stack the retry buffer's RAMs along the west edge and the bank's along the east, pins facing in
+    gap = 4.32
+    column_height = 3 * ram_height + 2 * gap
+    y0 = margin + snap((core_height - column_height) / 2, 2.16)
+    for index in range(3):
+        y = y0 + index * snap(ram_height + gap, 2.16)
+        place(rams[index], margin, y, "MY")
+        place(rams[3 + index], math.floor(round((margin + core_width - ram_width) / 0.054, 6)) * 0.054, y, "R0")
+else:
+    # Place the RAM row across the middle
+    # A macro's y stays on a multiple of 2.16 um, so that its M4 pins lie on tracks and its edges on rows.
+    south_band = (core_height - ram_height - regfile_height) * float(os.environ["SOUTH_BAND_SHARE"])
+    ram_y = margin + snap(south_band, 2.16)
+    for inst, (offset, orient) in zip(rams, offsets):
+        place(inst, margin + offset, ram_y, orient)
 
-# Keep logic out of the pin channels in global placement
-# The blockage is soft, so that legalization can still put the memories' hold buffers there.
-for pair in range(3):
-    west = margin + offsets[2 * pair][0] + ram_width
-    east = margin + offsets[2 * pair + 1][0]
-    blockage = odb.dbBlockage_create(block, um(block, west), um(block, ram_y), um(block, east), um(block, ram_y + ram_height))
-    blockage.setSoft()
+    # Keep logic out of the pin channels in global placement
+    # The blockage is soft, so that legalization can still put the memories' hold buffers there.
+    for pair in range(3):
+        west = margin + offsets[2 * pair][0] + ram_width
+        east = margin + offsets[2 * pair + 1][0]
+        blockage = odb.dbBlockage_create(block, um(block, west), um(block, ram_y), um(block, east), um(block, ram_y + ram_height))
+        blockage.setSoft()
 
 # Place the register file in the north band, flush with the core's top edge, under the release pins
 regfile_x = snap(margin + 0.6 * core_width, 0.054)
