@@ -269,10 +269,11 @@ is listed as open.
        its middle leaves only M5 and M6 over the macros and M3 in the
        channels between them.
      - high
-     - Open. The macros need to stand in columns along the east and west
-       edges, or the row needs wide vertical channels; fewer cells (82,116
-       against 72,000 allowed) and fewer hold buffers (F12) help too.
-     - run R09 (global route)
+     - Open. With the RAMs in columns on the east and west edges the
+       overflow at global placement fell from 13,430 to 3,210 (run R10); the
+       rest needs fewer cells (82,116 against 72,000 allowed) and fewer hold
+       buffers (F12).
+     - runs R09 (global route) and R10 (row against columns)
    * - F12
      - Found at the partition's clock tree (run R09): hold repair added
        13,157 buffers, and the worst hold misses that it left were on scan

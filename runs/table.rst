@@ -139,3 +139,14 @@ that the run did not reach the stage that gives the figure.
      - --
      - 67,556
      - die 1135.7 x 486.0 um, 67%
+   * - R10
+     - RTL ``f9ca1fc``, flow ``b6bb585``
+     - ``llr_member``
+     - global placement, RAMs in a row or in two columns, then global route without the clock tree
+     - not timed
+     - --
+     - --
+     - 13,430 (row), 3,210 (columns)
+     - --
+     - 82,116
+     - 53% at placement

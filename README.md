@@ -24,7 +24,9 @@ project's own checks exist. `NUM_VC` is 4. Both levels are still well above
 their planned size, and neither meets 960 ps. In run R09 the partition went
 through its clock tree (clock gates copied to 16 registers each, skew down
 from 276-327 ps to 217-243 ps) and global routing, which left 18,044
-overflows on the vertical layers across its macro row (review F11); the top
+overflows on the vertical layers across its macro row (review F11; with the
+RAMs in columns on the east and west edges, run R10 cut the overflow at global
+placement from 13,430 to 3,210); the top
 went through placement and its clock tree on the partition's early views,
 and misses by 1.4 ns on the register bus, which crosses the die in one cycle
 (review F10). One of the eleven bench runs fails (member skew with mixed frame
