@@ -37,13 +37,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/9_congestion_repaired.rpt
 
-# Repair antennas
-repair_antennas -iterations 5 -ratio_margin 30
-check_antennas
+# Report, then check antennas
+# ASAP7's technology LEF has no antenna rules and the kit no diode cell. In run R09 the routes were gone after
+# repair_antennas and check_antennas (EST-0005 at the report that followed), so the stage reports first, only checks
+# antennas, and saves last.
 global_connect
 check_placement -verbose
-
-# Report
 estimate_parasitics -global_routing
 source flow/report.tcl
+check_antennas
 write_db $::env(OUTPUT)
