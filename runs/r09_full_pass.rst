@@ -77,6 +77,25 @@ it after six; R08 had run 41 without clearing it. It was stopped, and the
 stage now holds back 0.15, stops the extra iterations at 5 and leaves what
 overflow remains to the detailed router (review F11).
 
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2      975511     443676    45.48%      1 / 0 / 2
+   M3      1298892    911463    70.17%      0 / 4 / 4421
+   M4      1015052    471716    46.47%      1 / 1 / 5
+   M5      1100461    707255    64.27%      0 / 4 / 13602
+   M6      798586     209729    26.26%      1 / 1 / 14
+   Total   5188502    2743839   52.88%      3 / 10 / 18044
+   Corner slow: setup -514.7 ps, total -955429.6 ps; hold -69.5 ps, total -7829.9 ps
+   Corner fast: setup -66.0 ps, total -1463.5 ps; hold -98.1 ps, total -43294.2 ps
+
+Repair on the routed wires then took 95 minutes, 80 of them in hold repair
+(from -76.8 ps and -16.1 ns), and the stage stopped at its last report: after
+``repair_antennas`` and ``check_antennas`` the global routes were gone
+(EST-0005), and no database was written. ASAP7 has no antenna rules, so the
+stage now only checks antennas, after its report, and saves last. The stage
+was started again from the clock tree's database.
+
 Top
 ---
 
