@@ -120,7 +120,7 @@ that the run did not reach the stage that gives the figure.
    * - R09
      - RTL ``f9ca1fc``, flow ``78f1186``
      - ``llr_member``
-     - global route with 18,044 overflows (-249.5 ps after placement, -219.1 ps after the clock tree)
+     - global route with 18,044 overflows (-249.5 ps after placement, -219.1 ps after the clock tree); the stage stopped at its last report and wrote no database
      - -514.7 (global route, before repair)
      - -955.4
      - -98.1 (fast, before repair)
@@ -131,7 +131,7 @@ that the run did not reach the stage that gives the figure.
    * - R09
      - RTL ``f9ca1fc``, flow ``215ed40``
      - ``llr_port``
-     - placement on the partition's early views, then the clock tree
+     - placement on the partition's early views; the clock tree stage was still in hold repair when the session ended
      - -1,435.4 (placement)
      - -959.0
      - -243.0 (slow, before hold repair)

@@ -42,14 +42,15 @@ report, a review finding or a failing test (see "RTL freeze" in `doc/plan.rst`).
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | worst slack -249.5 ps after placement, -219.1 ps after the clock tree and repair, -514.7 ps at global route before repair | R09, RTL `f9ca1fc`, flow `78f1186` |
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | worst slack -1,435 ps after placement (register bus to `u_member7`) | R09, flow `215ed40` |
 | partition size | about 24,000 instances (72,000 allowed) | 82,116 cells (93,077 in R08) | synthesis at `f9ca1fc` |
-| top's own size | about 19,000 instances (57,000 allowed) | 67,556 cells | `11db18c` |
+| top's own size | about 19,000 instances (57,000 allowed) | 67,556 cells | `11db18c`; same in R09 at `f9ca1fc` |
 | partition utilization | 53%, macros included | 53% in 129.6 x 332.6 um at placement, 61% after the clock tree and hold repair | R09, `f9ca1fc` |
 | ingress throughput | 8,000 words per 1,000 cycles | 8,000 | R07, `6c495f9`; same at `f9ca1fc` |
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | R07, `6c495f9`; same at `f9ca1fc` |
 | degraded throughput | 7,000 each way | 7,000 each way | R07, `6c495f9`; same at `f9ca1fc` |
 | release latency | at most 17 cycles | 17 (15 on an idle link) | R07, `6c495f9`; same at `f9ca1fc` |
 | SLVT share | at most 25% of instances | 10.8% of the partition and 7.2% of the top after synthesis | `f9ca1fc` |
-| static IR drop | 3% of 0.70 V at 1.25 x peak | not run | |
+| static IR drop | 3% of 0.70 V at 1.25 x peak | not run: no level is routed yet | |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | not reached: the partition stopped at global route, the top in its clock tree stage | R09 |
 
 ## Using the repository
 
