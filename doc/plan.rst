@@ -756,9 +756,9 @@ fail on a bad input.
 ==================  =======================================================================  ==============================================
 check               what it holds                                                            bad input
 ==================  =======================================================================  ==============================================
-``check-scan``      a random pattern shifts through every chain of the netlist in ``shift``    two scan inputs swapped in a copy of the
-                    mode and comes out after exactly the chain's length, with the chain's    netlist
-                    inversion (Verilator, cells from Liberty)
+``check-scan``      a random pattern shifts through every chain of the netlist in            two scan inputs swapped in a copy of the
+                    ``shift`` mode and comes out after exactly the chain's length, with      netlist
+                    the chain's inversion (Verilator, cells from Liberty)
 ``check-reset``     after reset from unknown flip-flops, every ``valid``, ``ready``,         one reset connection cut in a copy
                     link-state and APB response output is known (Icarus, four-state)
 ``check-slvt``      SLVT cells are at most 25% of the level's cells                           ``tests/cases/slvt_heavy.v``

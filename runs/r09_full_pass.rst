@@ -1,5 +1,5 @@
 R09: the partition at commit f9ca1fc through the clock tree and routing, and the top on its early views
-======================================================================================================
+=======================================================================================================
 
 The partition was built with ``make place cts LEVEL=llr_member THREADS=8``
 from RTL commit ``f9ca1fc`` and flow commit ``6d4813f``; the top with
