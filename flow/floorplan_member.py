@@ -66,9 +66,9 @@ def place(inst, x, y, orient):
     print(f"Placed {inst.getName()} at {x:.3f} {y:.3f} {orient}")
 
 
-# MACRO_LAYOUT = row (the default) puts the RAMs in one row across the middle; columns stacks them along the east
-# and west edges, which run R10 found to cut global-routing overflow from 13,430 to 3,210 (review F11).
-if os.environ.get("MACRO_LAYOUT", "row") == "columns":
+# MACRO_LAYOUT = columns stacks the RAMs along the east and west edges, which run R10 found to cut global-routing
+# overflow from 13,430 to 3,210 against the row across the middle (review F11).
+if os.environ["MACRO_LAYOUT"] == "columns":
     # Stack the retry buffer's RAMs along the west edge and the bank's along the east, pins facing in
     gap = 4.32
     column_height = 3 * ram_height + 2 * gap

@@ -6,6 +6,7 @@ BLACK_BOXES :=
 # Floorplan
 FLOORPLAN_SCRIPT := flow/floorplan_member.py
 export UTILIZATION := 0.53
+export MACRO_LAYOUT := columns
 export MACRO_CHANNEL := 8.0
 export SOUTH_BAND_SHARE := 0.42
 export CORE_MARGIN := 2.16

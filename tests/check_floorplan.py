@@ -91,26 +91,44 @@ if level == "llr_member":
     placed = utilization()
     check(0.50 <= placed <= 0.60, f"placed utilization {100 * placed:.1f}%, cells, taps and macros over the core")
 
-    # Memories: six RAMs in one row as facing pairs, the register file in the north band
+    # Memories: the retry buffer's RAMs on the west edge and the bank's on the east, or one row of facing pairs
     rams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"), key=lambda inst: inst.getBBox().xMin())
     regfiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_64x64"]
     check(len(rams) == 6 and len(regfiles) == 1, f"{len(rams)} RAMs and {len(regfiles)} register file")
-    check(len({inst.getLocation()[1] for inst in rams}) == 1, "the RAMs share one row")
-    check([inst.getOrient() for inst in rams] == ["MY", "R0"] * 3, f"RAM orientations west to east {[inst.getOrient() for inst in rams]}")
-    channels = [um(rams[2 * pair + 1].getBBox().xMin() - rams[2 * pair].getBBox().xMax()) for pair in range(3)]
-    check(all(7.0 <= width <= 9.0 for width in channels), f"pin channels of {', '.join(f'{width:.2f}' for width in channels)} um")
-    middle = (rams[0].getBBox().yMin() + rams[0].getBBox().yMax()) / 2
-    check(abs(middle - (core.yMin() + core.yMax()) / 2) < 0.2 * core.dy(), f"RAM row across the middle, at {um(middle):.1f} of {um(core.yMax()):.1f} um")
+    layout = settings.get("MACRO_LAYOUT")
+    check(layout in ("row", "columns"), f"macro layout row or columns (set {layout})")
+    if layout == "columns":
+        west, east = rams[:3], rams[3:]
+        check(all("u_retry" in inst.getName() for inst in west), "the retry buffer's RAMs on the west edge")
+        check(all(inst.getBBox().xMin() == core.xMin() for inst in west), "west column flush with the core's west edge")
+        check(all(inst.getBBox().xMax() <= core.xMax() and core.xMax() - inst.getBBox().xMax() < 0.1 * unit for inst in east), "east column flush with the core's east edge")
+        check(all(inst.getOrient() == "MY" for inst in west) and all(inst.getOrient() == "R0" for inst in east),
+              f"RAM pins facing the core, west to east {[inst.getOrient() for inst in rams]}")
+        for column in (west, east):
+            column = sorted(column, key=lambda inst: inst.getBBox().yMin())
+            gaps = [um(upper.getBBox().yMin() - lower.getBBox().yMax()) for lower, upper in zip(column, column[1:])]
+            check(all(4.0 <= gap <= 5.0 for gap in gaps), f"RAMs stacked {', '.join(f'{gap:.2f}' for gap in gaps)} um apart")
+            middle = (column[0].getBBox().yMin() + column[-1].getBBox().yMax()) / 2
+            check(abs(middle - (core.yMin() + core.yMax()) / 2) < 0.05 * core.dy(), f"column centred, at {um(middle):.1f} of {um(core.yMax()):.1f} um")
+    else:
+        check(len({inst.getLocation()[1] for inst in rams}) == 1, "the RAMs share one row")
+        check([inst.getOrient() for inst in rams] == ["MY", "R0"] * 3, f"RAM orientations west to east {[inst.getOrient() for inst in rams]}")
+        channels = [um(rams[2 * pair + 1].getBBox().xMin() - rams[2 * pair].getBBox().xMax()) for pair in range(3)]
+        check(all(7.0 <= width <= 9.0 for width in channels), f"pin channels of {', '.join(f'{width:.2f}' for width in channels)} um")
+        middle = (rams[0].getBBox().yMin() + rams[0].getBBox().yMax()) / 2
+        check(abs(middle - (core.yMin() + core.yMax()) / 2) < 0.2 * core.dy(), f"RAM row across the middle, at {um(middle):.1f} of {um(core.yMax()):.1f} um")
     if regfiles:
-        check(regfiles[0].getBBox().yMin() >= rams[0].getBBox().yMax(), "register file in the north band")
+        north = max(inst.getBBox().yMax() for inst in rams) if layout != "columns" else (core.yMin() + core.yMax()) / 2
+        check(regfiles[0].getBBox().yMin() >= north, "register file in the north band")
 
     # Keep-outs: no row within 2 um of a memory, and blocked pin channels
     near = [row.getName() for row in block.getRows() for inst in rams + regfiles
             if row.getBBox().xMin() < inst.getBBox().xMax() + 2 * unit - 1 and inst.getBBox().xMin() - 2 * unit + 1 < row.getBBox().xMax()
             and row.getBBox().yMin() < inst.getBBox().yMax() + 2 * unit - 1 and inst.getBBox().yMin() - 2 * unit + 1 < row.getBBox().yMax()]
     check(not near, "no row within 2 um of a memory" + (f", not {near[:3]}" if near else ""))
-    blocked = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
-    check(len(blocked) >= 3, f"{len(blocked)} soft blockages over the pin channels")
+    if layout != "columns":
+        blocked = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+        check(len(blocked) >= 3, f"{len(blocked)} soft blockages over the pin channels")
 
     # Pin sides
     all_on_side(["mrx_*", "mtx_*"], "south")
