@@ -24,6 +24,8 @@ export GATE_CELL := ICGx3_ASAP7_75t_L
 # for over 35 minutes without a line of progress (run R09), so it makes 100 on the worst endpoint alone.
 export SETUP_PASSES := $(if $(filter llr_port,$(LEVEL)),100,1000)
 export SETUP_TNS_PCT := $(if $(filter llr_port,$(LEVEL)),0,5)
+# Timing repair on the global routes, left out at the top (flow/global_route.tcl)
+export GROUTE_REPAIR := $(if $(filter llr_port,$(LEVEL)),0,1)
 # Detailed routing passes at most
 export ROUTE_PASSES ?= 12
 OUT := $(OUT_DIR)
@@ -132,7 +134,7 @@ $(OUT)/abstract/$(LEVEL).lef: $(OUT)/inputs/abstract.sha
 	INPUT=$(OUT)/7_place.odb CORNER=fast VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/7_abstract_fast.log
 
 # Clock tree, and repair at both corners
-INPUTS_cts := $(OUT)/7_place.odb flow/cts.tcl flow/clock_tree.tcl flow/clone_gates.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC) flow/$(LEVEL).mk
+INPUTS_cts := $(OUT)/7_place.odb flow/cts.tcl flow/clock_tree.tcl flow/clone_gates.tcl flow/scan_reorder.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC) flow/$(LEVEL).mk
 $(OUT)/inputs/cts.sha: $(OUT)/7_place.odb
 $(OUT)/8_cts.odb: $(OUT)/inputs/cts.sha
 	INPUT=$(OUT)/7_place.odb OUTPUT=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log

@@ -14,6 +14,9 @@ set_wire_rc -clock -layer M5
 # Build the tree
 source flow/clock_tree.tcl
 
+# Restitch the chains by clock branch
+source flow/scan_reorder.tcl
+
 # Time the built tree
 # The SDC counts port budgets from the registers' mean clock arrival once clock_tree_built is set.
 set ::clock_tree_built 1
