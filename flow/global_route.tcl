@@ -31,11 +31,15 @@ estimate_parasitics -global_routing
 
 # Repair setup, then hold, on the routed wires
 # Setup repair took 40 minutes at the clock tree stage, so here it works on the worst endpoint only, for 300 passes.
-repair_timing -setup -setup_margin 0 -skip_pin_swap -max_iterations 300 -repair_tns 0
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/9_congestion_repaired.rpt
+# The top skips this repair: its misses are the register bus and the tree's balance against the partitions, which
+# repair cannot close, and its hold repair at the clock tree stage ran for hours (run R09).
+if {$::env(GROUTE_REPAIR)} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -max_iterations 300 -repair_tns 0
+  repair_timing -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/9_congestion_repaired.rpt
+}
 
 # Report, then check antennas
 # ASAP7's technology LEF has no antenna rules and the kit no diode cell. In run R09 the routes were gone after
