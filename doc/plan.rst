@@ -344,9 +344,10 @@ core area at 53% utilization                      22,681
 ================================================  ===========
 
 The average cell area assumes about one third flip-flops (0.29 um² each) in
-the ASAP7 7.5-track library. The width is set by the macro row: three facing
+the ASAP7 7.5-track library. The width was set by a row of the macros: three facing
 pairs of 16.72 um macros with an 8 um pin channel in each pair, on the
-placement grid, take 125.1 um, so the core is 125.28 um wide. The height is
+placement grid, take 125.1 um, so the core is 125.28 um wide. The columns that
+replaced the row keep that width. The height is
 22,681 / 125.28 = 181.0 um, rounded up to 181.44 um (84 rows of 2.16 um). With
 a core margin of 2.16 um on every side, the partition is 129.6 x 185.76 um.
 The placed utilization is recorded in runs/.
@@ -354,19 +355,18 @@ The placed utilization is recorded in runs/.
 Partition layout
 ~~~~~~~~~~~~~~~~
 
-The six large macros form one row across the partition, in three pairs that
-face each other (an MY macro and an R0 macro, with the pins on M4 facing into
-the 8 um channel between them). The retry buffer takes the three western
-macros and the bank the three eastern ones. The height outside the RAM row and
-the register file is split 42% to the south band and 58% to the north band,
-so the RAM row starts 30.24 um above the core's south edge. The receive and
-transmit lanes sit in the south band next to the member pins. The spine
-interface registers and the descriptor register file sit in the north band
-(67.2 um), with the register file against the north edge at 60% of the width,
-under the release pins. A soft blockage keeps logic out of each pin channel in
-global placement. Buses between the bands cross the macro row on M5 and M6,
-above the macros' obstruction on M1 to M4. Partitions route on M1 to M6, with
-their supply pins on M6.
+The six large macros stand in two columns against the partition's west and
+east edges, three in each, stacked 4.32 um apart and centred in height. The
+retry buffer takes the western column, in MY so that the pins on M4 face east
+into the core, and the bank the eastern one, in R0 with its pins facing west.
+The receive and transmit lanes sit in the south band next to the member pins.
+The spine interface registers and the descriptor register file sit in the
+north band, with the register file against the north edge at 60% of the
+width, under the release pins. North-south buses run through the core between
+the columns on M2 to M6. An earlier row of three facing pairs across the
+middle left them only M5 and M6 over the macros, whose obstruction covers M1 to
+M4, and global routing overflowed four times as much (review F11, run R10).
+Partitions route on M1 to M6, with their supply pins on M6.
 
 Die and spine
 ~~~~~~~~~~~~~
