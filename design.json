@@ -12,6 +12,7 @@
     "rtl/mem_bist.sv",
     "rtl/member_regs.sv",
     "rtl/port_regs.sv",
+    "rtl/reg_stage.sv",
     "rtl/regfile_64x64.sv",
     "rtl/release_unit.sv",
     "rtl/replay_bus.sv",

@@ -38,6 +38,7 @@
       "rtl/egress_slice.sv",
       "rtl/ingress_slice.sv",
       "rtl/port_regs.sv",
+      "rtl/reg_stage.sv",
       "rtl/release_unit.sv",
       "rtl/replay_bus.sv",
       "rtl/reset_ctrl.sv",

@@ -251,16 +251,6 @@ module llr_port
   logic                                 cresp_valid;
   logic [31:0]                          cresp_rdata;
   logic                                 cresp_err;
-  logic [MEMBERS-1:0]                   reg_req;
-  logic                                 reg_write;
-  logic [3:0]                           reg_addr;
-  logic [31:0]                          reg_wdata;
-  logic [MEMBERS-1:0]                   reg_ack;
-  logic [MEMBERS-1:0][31:0]             reg_rdata;
-  logic [MEMBERS-1:0]                   retire;
-  logic                                 bist_start;
-  logic [MEMBERS-1:0]                   bist_done;
-  logic [MEMBERS-1:0][6:0]              bist_fail;
 
   apb_slave u_apb (
     .pclk(pclk),
@@ -285,6 +275,42 @@ module llr_port
     .cresp_err(cresp_err)
   );
 
+  // carry the register bus along the spine
+  logic [MEMBERS:0][MEMBERS-1:0]        hop_req;
+  logic [MEMBERS:0]                     hop_write;
+  logic [MEMBERS:0][3:0]                hop_addr;
+  logic [MEMBERS:0][31:0]               hop_wdata;
+  logic [MEMBERS:0][MEMBERS-1:0]        hop_retire;
+  logic [MEMBERS:0]                     hop_bist_start;
+  logic [MEMBERS:0]                     hop_ack;
+  logic [MEMBERS:0][31:0]               hop_rdata;
+  logic [MEMBERS:0][8*MEMBERS-1:0]      hop_bist_status;
+  logic [MEMBERS-1:0]                   port_bist_done;
+  logic [MEMBERS-1:0][6:0]              port_bist_fail;
+  logic [MEMBERS-1:0]                   reg_req;
+  logic [MEMBERS-1:0]                   reg_write;
+  logic [MEMBERS-1:0][3:0]              reg_addr;
+  logic [MEMBERS-1:0][31:0]             reg_wdata;
+  logic [MEMBERS-1:0]                   reg_ack;
+  logic [MEMBERS-1:0][31:0]             reg_rdata;
+  logic [MEMBERS-1:0]                   retire;
+  logic [MEMBERS-1:0]                   bist_start;
+  logic [MEMBERS-1:0]                   bist_done;
+  logic [MEMBERS-1:0][6:0]              bist_fail;
+
+  // close the return chain at the east end
+  assign hop_ack[MEMBERS] = 1'b0;
+  assign hop_rdata[MEMBERS] = '0;
+  assign hop_bist_status[MEMBERS] = '0;
+
+  // unpack the BIST status at the west end
+  always_comb begin
+    for (int i = 0; i < MEMBERS; i++) begin
+      port_bist_done[i] = hop_bist_status[0][8*i+7];
+      port_bist_fail[i] = hop_bist_status[0][8*i +: 7];
+    end
+  end
+
   // collect member status
   logic [MEMBERS-1:0]                   rls_up;
   logic [MEMBERS-1:0]                   rls_live;
@@ -304,22 +330,287 @@ module llr_port
     .cresp_valid(cresp_valid),
     .cresp_rdata(cresp_rdata),
     .cresp_err(cresp_err),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .retire(retire),
-    .bist_start(bist_start),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail),
+    .reg_req(hop_req[0]),
+    .reg_write(hop_write[0]),
+    .reg_addr(hop_addr[0]),
+    .reg_wdata(hop_wdata[0]),
+    .reg_ack(hop_ack[0]),
+    .reg_rdata(hop_rdata[0]),
+    .retire(hop_retire[0]),
+    .bist_start(hop_bist_start[0]),
+    .bist_done(port_bist_done),
+    .bist_fail(port_bist_fail),
     .member_up(rls_up),
     .member_down(rpl_down),
     .resync_phase(resync_phase),
     .stamp_stop(stamp_stop),
     .tx_vseq(stamp_next[VSEQ_W*NUM_VC-1:0]),
     .rx_vseq(rls_next)
+  );
+
+  // register the bus once above each partition
+  reg_stage u_reg_stage0 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[0]),
+    .west_write(hop_write[0]),
+    .west_addr(hop_addr[0]),
+    .west_wdata(hop_wdata[0]),
+    .west_retire(hop_retire[0]),
+    .west_bist_start(hop_bist_start[0]),
+    .west_ack(hop_ack[0]),
+    .west_rdata(hop_rdata[0]),
+    .west_bist_status(hop_bist_status[0]),
+    .east_req(hop_req[1]),
+    .east_write(hop_write[1]),
+    .east_addr(hop_addr[1]),
+    .east_wdata(hop_wdata[1]),
+    .east_retire(hop_retire[1]),
+    .east_bist_start(hop_bist_start[1]),
+    .east_ack(hop_ack[1]),
+    .east_rdata(hop_rdata[1]),
+    .east_bist_status(hop_bist_status[1]),
+    .reg_req(reg_req[0]),
+    .reg_write(reg_write[0]),
+    .reg_addr(reg_addr[0]),
+    .reg_wdata(reg_wdata[0]),
+    .reg_ack(reg_ack[0]),
+    .reg_rdata(reg_rdata[0]),
+    .reg_retire(retire[0]),
+    .reg_bist_start(bist_start[0]),
+    .reg_bist_done(bist_done[0]),
+    .reg_bist_fail(bist_fail[0])
+  );
+
+  reg_stage u_reg_stage1 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[1]),
+    .west_write(hop_write[1]),
+    .west_addr(hop_addr[1]),
+    .west_wdata(hop_wdata[1]),
+    .west_retire(hop_retire[1]),
+    .west_bist_start(hop_bist_start[1]),
+    .west_ack(hop_ack[1]),
+    .west_rdata(hop_rdata[1]),
+    .west_bist_status(hop_bist_status[1]),
+    .east_req(hop_req[2]),
+    .east_write(hop_write[2]),
+    .east_addr(hop_addr[2]),
+    .east_wdata(hop_wdata[2]),
+    .east_retire(hop_retire[2]),
+    .east_bist_start(hop_bist_start[2]),
+    .east_ack(hop_ack[2]),
+    .east_rdata(hop_rdata[2]),
+    .east_bist_status(hop_bist_status[2]),
+    .reg_req(reg_req[1]),
+    .reg_write(reg_write[1]),
+    .reg_addr(reg_addr[1]),
+    .reg_wdata(reg_wdata[1]),
+    .reg_ack(reg_ack[1]),
+    .reg_rdata(reg_rdata[1]),
+    .reg_retire(retire[1]),
+    .reg_bist_start(bist_start[1]),
+    .reg_bist_done(bist_done[1]),
+    .reg_bist_fail(bist_fail[1])
+  );
+
+  reg_stage u_reg_stage2 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[2]),
+    .west_write(hop_write[2]),
+    .west_addr(hop_addr[2]),
+    .west_wdata(hop_wdata[2]),
+    .west_retire(hop_retire[2]),
+    .west_bist_start(hop_bist_start[2]),
+    .west_ack(hop_ack[2]),
+    .west_rdata(hop_rdata[2]),
+    .west_bist_status(hop_bist_status[2]),
+    .east_req(hop_req[3]),
+    .east_write(hop_write[3]),
+    .east_addr(hop_addr[3]),
+    .east_wdata(hop_wdata[3]),
+    .east_retire(hop_retire[3]),
+    .east_bist_start(hop_bist_start[3]),
+    .east_ack(hop_ack[3]),
+    .east_rdata(hop_rdata[3]),
+    .east_bist_status(hop_bist_status[3]),
+    .reg_req(reg_req[2]),
+    .reg_write(reg_write[2]),
+    .reg_addr(reg_addr[2]),
+    .reg_wdata(reg_wdata[2]),
+    .reg_ack(reg_ack[2]),
+    .reg_rdata(reg_rdata[2]),
+    .reg_retire(retire[2]),
+    .reg_bist_start(bist_start[2]),
+    .reg_bist_done(bist_done[2]),
+    .reg_bist_fail(bist_fail[2])
+  );
+
+  reg_stage u_reg_stage3 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[3]),
+    .west_write(hop_write[3]),
+    .west_addr(hop_addr[3]),
+    .west_wdata(hop_wdata[3]),
+    .west_retire(hop_retire[3]),
+    .west_bist_start(hop_bist_start[3]),
+    .west_ack(hop_ack[3]),
+    .west_rdata(hop_rdata[3]),
+    .west_bist_status(hop_bist_status[3]),
+    .east_req(hop_req[4]),
+    .east_write(hop_write[4]),
+    .east_addr(hop_addr[4]),
+    .east_wdata(hop_wdata[4]),
+    .east_retire(hop_retire[4]),
+    .east_bist_start(hop_bist_start[4]),
+    .east_ack(hop_ack[4]),
+    .east_rdata(hop_rdata[4]),
+    .east_bist_status(hop_bist_status[4]),
+    .reg_req(reg_req[3]),
+    .reg_write(reg_write[3]),
+    .reg_addr(reg_addr[3]),
+    .reg_wdata(reg_wdata[3]),
+    .reg_ack(reg_ack[3]),
+    .reg_rdata(reg_rdata[3]),
+    .reg_retire(retire[3]),
+    .reg_bist_start(bist_start[3]),
+    .reg_bist_done(bist_done[3]),
+    .reg_bist_fail(bist_fail[3])
+  );
+
+  reg_stage u_reg_stage4 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[4]),
+    .west_write(hop_write[4]),
+    .west_addr(hop_addr[4]),
+    .west_wdata(hop_wdata[4]),
+    .west_retire(hop_retire[4]),
+    .west_bist_start(hop_bist_start[4]),
+    .west_ack(hop_ack[4]),
+    .west_rdata(hop_rdata[4]),
+    .west_bist_status(hop_bist_status[4]),
+    .east_req(hop_req[5]),
+    .east_write(hop_write[5]),
+    .east_addr(hop_addr[5]),
+    .east_wdata(hop_wdata[5]),
+    .east_retire(hop_retire[5]),
+    .east_bist_start(hop_bist_start[5]),
+    .east_ack(hop_ack[5]),
+    .east_rdata(hop_rdata[5]),
+    .east_bist_status(hop_bist_status[5]),
+    .reg_req(reg_req[4]),
+    .reg_write(reg_write[4]),
+    .reg_addr(reg_addr[4]),
+    .reg_wdata(reg_wdata[4]),
+    .reg_ack(reg_ack[4]),
+    .reg_rdata(reg_rdata[4]),
+    .reg_retire(retire[4]),
+    .reg_bist_start(bist_start[4]),
+    .reg_bist_done(bist_done[4]),
+    .reg_bist_fail(bist_fail[4])
+  );
+
+  reg_stage u_reg_stage5 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[5]),
+    .west_write(hop_write[5]),
+    .west_addr(hop_addr[5]),
+    .west_wdata(hop_wdata[5]),
+    .west_retire(hop_retire[5]),
+    .west_bist_start(hop_bist_start[5]),
+    .west_ack(hop_ack[5]),
+    .west_rdata(hop_rdata[5]),
+    .west_bist_status(hop_bist_status[5]),
+    .east_req(hop_req[6]),
+    .east_write(hop_write[6]),
+    .east_addr(hop_addr[6]),
+    .east_wdata(hop_wdata[6]),
+    .east_retire(hop_retire[6]),
+    .east_bist_start(hop_bist_start[6]),
+    .east_ack(hop_ack[6]),
+    .east_rdata(hop_rdata[6]),
+    .east_bist_status(hop_bist_status[6]),
+    .reg_req(reg_req[5]),
+    .reg_write(reg_write[5]),
+    .reg_addr(reg_addr[5]),
+    .reg_wdata(reg_wdata[5]),
+    .reg_ack(reg_ack[5]),
+    .reg_rdata(reg_rdata[5]),
+    .reg_retire(retire[5]),
+    .reg_bist_start(bist_start[5]),
+    .reg_bist_done(bist_done[5]),
+    .reg_bist_fail(bist_fail[5])
+  );
+
+  reg_stage u_reg_stage6 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[6]),
+    .west_write(hop_write[6]),
+    .west_addr(hop_addr[6]),
+    .west_wdata(hop_wdata[6]),
+    .west_retire(hop_retire[6]),
+    .west_bist_start(hop_bist_start[6]),
+    .west_ack(hop_ack[6]),
+    .west_rdata(hop_rdata[6]),
+    .west_bist_status(hop_bist_status[6]),
+    .east_req(hop_req[7]),
+    .east_write(hop_write[7]),
+    .east_addr(hop_addr[7]),
+    .east_wdata(hop_wdata[7]),
+    .east_retire(hop_retire[7]),
+    .east_bist_start(hop_bist_start[7]),
+    .east_ack(hop_ack[7]),
+    .east_rdata(hop_rdata[7]),
+    .east_bist_status(hop_bist_status[7]),
+    .reg_req(reg_req[6]),
+    .reg_write(reg_write[6]),
+    .reg_addr(reg_addr[6]),
+    .reg_wdata(reg_wdata[6]),
+    .reg_ack(reg_ack[6]),
+    .reg_rdata(reg_rdata[6]),
+    .reg_retire(retire[6]),
+    .reg_bist_start(bist_start[6]),
+    .reg_bist_done(bist_done[6]),
+    .reg_bist_fail(bist_fail[6])
+  );
+
+  reg_stage u_reg_stage7 (
+    .clk(clk),
+    .rst_n(rst_top_n),
+    .west_req(hop_req[7]),
+    .west_write(hop_write[7]),
+    .west_addr(hop_addr[7]),
+    .west_wdata(hop_wdata[7]),
+    .west_retire(hop_retire[7]),
+    .west_bist_start(hop_bist_start[7]),
+    .west_ack(hop_ack[7]),
+    .west_rdata(hop_rdata[7]),
+    .west_bist_status(hop_bist_status[7]),
+    .east_req(hop_req[8]),
+    .east_write(hop_write[8]),
+    .east_addr(hop_addr[8]),
+    .east_wdata(hop_wdata[8]),
+    .east_retire(hop_retire[8]),
+    .east_bist_start(hop_bist_start[8]),
+    .east_ack(hop_ack[8]),
+    .east_rdata(hop_rdata[8]),
+    .east_bist_status(hop_bist_status[8]),
+    .reg_req(reg_req[7]),
+    .reg_write(reg_write[7]),
+    .reg_addr(reg_addr[7]),
+    .reg_wdata(reg_wdata[7]),
+    .reg_ack(reg_ack[7]),
+    .reg_rdata(reg_rdata[7]),
+    .reg_retire(retire[7]),
+    .reg_bist_start(bist_start[7]),
+    .reg_bist_done(bist_done[7]),
+    .reg_bist_fail(bist_fail[7])
   );
 
   // stamp egress frames
@@ -1056,13 +1347,13 @@ module llr_port
     .rpl_down(rpl_down[0]),
     .rpl_peers_up(peers_up[0]),
     .reg_req(reg_req[0]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[0]),
+    .reg_addr(reg_addr[0]),
+    .reg_wdata(reg_wdata[0]),
     .reg_ack(reg_ack[0]),
     .reg_rdata(reg_rdata[0]),
     .reg_retire(retire[0]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[0]),
     .reg_bist_done(bist_done[0]),
     .reg_bist_fail(bist_fail[0])
   );
@@ -1137,13 +1428,13 @@ module llr_port
     .rpl_down(rpl_down[1]),
     .rpl_peers_up(peers_up[1]),
     .reg_req(reg_req[1]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[1]),
+    .reg_addr(reg_addr[1]),
+    .reg_wdata(reg_wdata[1]),
     .reg_ack(reg_ack[1]),
     .reg_rdata(reg_rdata[1]),
     .reg_retire(retire[1]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[1]),
     .reg_bist_done(bist_done[1]),
     .reg_bist_fail(bist_fail[1])
   );
@@ -1218,13 +1509,13 @@ module llr_port
     .rpl_down(rpl_down[2]),
     .rpl_peers_up(peers_up[2]),
     .reg_req(reg_req[2]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[2]),
+    .reg_addr(reg_addr[2]),
+    .reg_wdata(reg_wdata[2]),
     .reg_ack(reg_ack[2]),
     .reg_rdata(reg_rdata[2]),
     .reg_retire(retire[2]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[2]),
     .reg_bist_done(bist_done[2]),
     .reg_bist_fail(bist_fail[2])
   );
@@ -1299,13 +1590,13 @@ module llr_port
     .rpl_down(rpl_down[3]),
     .rpl_peers_up(peers_up[3]),
     .reg_req(reg_req[3]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[3]),
+    .reg_addr(reg_addr[3]),
+    .reg_wdata(reg_wdata[3]),
     .reg_ack(reg_ack[3]),
     .reg_rdata(reg_rdata[3]),
     .reg_retire(retire[3]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[3]),
     .reg_bist_done(bist_done[3]),
     .reg_bist_fail(bist_fail[3])
   );
@@ -1380,13 +1671,13 @@ module llr_port
     .rpl_down(rpl_down[4]),
     .rpl_peers_up(peers_up[4]),
     .reg_req(reg_req[4]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[4]),
+    .reg_addr(reg_addr[4]),
+    .reg_wdata(reg_wdata[4]),
     .reg_ack(reg_ack[4]),
     .reg_rdata(reg_rdata[4]),
     .reg_retire(retire[4]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[4]),
     .reg_bist_done(bist_done[4]),
     .reg_bist_fail(bist_fail[4])
   );
@@ -1461,13 +1752,13 @@ module llr_port
     .rpl_down(rpl_down[5]),
     .rpl_peers_up(peers_up[5]),
     .reg_req(reg_req[5]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[5]),
+    .reg_addr(reg_addr[5]),
+    .reg_wdata(reg_wdata[5]),
     .reg_ack(reg_ack[5]),
     .reg_rdata(reg_rdata[5]),
     .reg_retire(retire[5]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[5]),
     .reg_bist_done(bist_done[5]),
     .reg_bist_fail(bist_fail[5])
   );
@@ -1542,13 +1833,13 @@ module llr_port
     .rpl_down(rpl_down[6]),
     .rpl_peers_up(peers_up[6]),
     .reg_req(reg_req[6]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[6]),
+    .reg_addr(reg_addr[6]),
+    .reg_wdata(reg_wdata[6]),
     .reg_ack(reg_ack[6]),
     .reg_rdata(reg_rdata[6]),
     .reg_retire(retire[6]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[6]),
     .reg_bist_done(bist_done[6]),
     .reg_bist_fail(bist_fail[6])
   );
@@ -1623,13 +1914,13 @@ module llr_port
     .rpl_down(rpl_down[7]),
     .rpl_peers_up(peers_up[7]),
     .reg_req(reg_req[7]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[7]),
+    .reg_addr(reg_addr[7]),
+    .reg_wdata(reg_wdata[7]),
     .reg_ack(reg_ack[7]),
     .reg_rdata(reg_rdata[7]),
     .reg_retire(retire[7]),
-    .reg_bist_start(bist_start),
+    .reg_bist_start(bist_start[7]),
     .reg_bist_done(bist_done[7]),
     .reg_bist_fail(bist_fail[7])
   );

@@ -16,8 +16,8 @@ module port_regs
   output logic                     reg_write,
   output logic [3:0]               reg_addr,
   output logic [31:0]              reg_wdata,
-  input  logic [NUM_MEMBERS-1:0]   reg_ack,
-  input  logic [32*NUM_MEMBERS-1:0] reg_rdata,
+  input  logic                     reg_ack,
+  input  logic [31:0]              reg_rdata,
   output logic [NUM_MEMBERS-1:0]   retire,
   output logic                     bist_start,
   input  logic [NUM_MEMBERS-1:0]   bist_done,
@@ -62,7 +62,6 @@ module port_regs
   logic [VSEQ_W-1:0]      tx_vseq_word [8];
   logic [VSEQ_W-1:0]      rx_vseq_word [8];
   logic [31:0]            read_value;
-  logic [31:0]            member_rdata;
 
   // decode the address
   assign local_hit = creq_addr[11:8] == 4'h0;
@@ -178,21 +177,13 @@ module port_regs
     endcase
   end
 
-  // merge the member replies
-  always_comb begin
-    member_rdata = 32'd0;
-    for (int i = 0; i < NUM_MEMBERS; i++) begin
-      member_rdata = member_rdata | reg_rdata[32*i +: 32];
-    end
-  end
-
   // respond to the APB slave
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cresp_valid <= 1'b0;
       cresp_err <= 1'b0;
     end else begin
-      cresp_valid <= local_pending || (reg_ack != '0);
+      cresp_valid <= local_pending || reg_ack;
       cresp_err <= local_pending && local_err;
     end
   end
@@ -201,7 +192,7 @@ module port_regs
     if (local_pending) begin
       cresp_rdata <= local_err ? 32'd0 : read_value;
     end else begin
-      cresp_rdata <= member_rdata;
+      cresp_rdata <= reg_rdata;
     end
   end
 
