@@ -411,7 +411,7 @@ port                  dir  width          meaning
 ``rpl_free_quarter``  out  2              bits 13:12 of its ``vseq``
 ``rpl_down``          out  1              the member is DOWN
 ``rpl_peers_up``      in   1              another member is UP
-``reg_req``           in   1              one-cycle register request from ``port_regs``
+``reg_req``           in   1              one-cycle register request from the register stage above the partition
 ``reg_write``         in   1
 ``reg_addr``          in   4              word address within the member's block
 ``reg_wdata``         in   32
@@ -451,6 +451,23 @@ access completes with ``pslverr`` high and reads 0. An access to an address
 with no register completes with ``pslverr`` high and reads 0. Writes to
 read-only fields are ignored. Counters are 16 bits, wrap, and are cleared by
 a core reset.
+
+``port_regs`` answers the port registers and unmapped addresses itself. An
+access to a member's block travels on the register bus, which passes one
+register stage above each partition on its way east and one on its way back,
+so that a member farther east answers later. The table counts ``clk`` edges
+from the request that the APB slave's core half issues to the reply that it
+takes, and gives the wait states that follow at 960 ps and 10 ns. Reads and
+writes take the same time.
+
+================  =============  ===========
+registers         ``clk`` edges  wait states
+================  =============  ===========
+port, unmapped    3              3
+member 0          7              3
+members 1 to 5    9 to 17        4
+members 6 and 7   19 and 21      5
+================  =============  ===========
 
 Port registers
 ~~~~~~~~~~~~~~

@@ -87,6 +87,7 @@ unit               level      function
 ``member_regs``    partition  configuration, status and counters on the register bus
 ``apb_slave``      top        APB3 on ``pclk`` and the request and acknowledge crossing to ``clk``
 ``port_regs``      top        register decode, member retire, BIST start and status
+``reg_stage``      top        register bus stage above a partition, request east and reply west (one per lane)
 ``stamper``        top        per-VC ``vseq`` counters across the eight egress lanes, window rule
 ``egress_slice``   top        egress input registers, stamp merge, replay bus merge into ``etx`` (one per lane)
 ``release_unit``   top        release loop, grants, lane assignment, next expected numbers, resync phase, hold
@@ -378,8 +379,9 @@ grid, so 11.664 um), and the row is 7 x 141.264 + 129.6 = 1,118.4 um wide. With
 tall, lies above the row, so the die would be about 1,136 x 339 um with the
 planned partitions; with the partitions of run R09 (129.6 x 332.64 um) it is
 1,135.7 x 486.0 um. Above partition ``i`` the
-spine holds egress slice ``i``, ingress slice ``i`` and the replay-bus tap for
-member ``i``, with ``swe<i>`` and ``swi<i>`` on the north edge directly above.
+spine holds egress slice ``i``, ingress slice ``i``, the replay-bus tap for
+member ``i`` and register stage ``i``, with ``swe<i>`` and ``swi<i>`` on the
+north edge directly above.
 The release unit, stamper, crossbar hub and replay bus arbiter sit at the
 centre of the spine, so that no bank or lane is more than about 560 um from
 them. The APB slave and ``port_regs`` sit at the west end next to the APB
@@ -408,13 +410,13 @@ hub to the four ingress slices (4 x 200)              800      one cycle
 replay streams, outcomes, frees, down (4 x 235)       940      registered
 replay bus to the hosts (broadcast)                   210      registered
 stamps and ``etx_snext``                              192      registered
-register bus, retire and BIST                         180      registered
-total                                                 4,668
+register bus, retire and BIST                         111      registered
+total                                                 4,599
 ====================================================  =======  ============
 
 The spine's 150 um height gives 3,125 M4 tracks (0.048 um pitch) and 2,344 M6
 tracks (0.064 um pitch), 5,469 in all. The 2,682 signals that must cross in
-one cycle take 49% of them. The other 1,986 carry a register in every slice
+one cycle take 49% of them. The other 1,917 carry a register in every slice
 (hops of about 140 um) and can use the remaining M4 and M6 tracks or M2. The
 560 um reach is what sets the spine port budget below.
 
@@ -791,7 +793,8 @@ RTL freeze
 The RTL is frozen at commit ``f9ca1fc``: the RTL of both levels that runs R09
 took through placement, the clock tree and routing. A later change to a file
 under ``rtl/`` needs a reason from a report, a review finding or a failing
-test, named in its commit. The runs so far call for these, all still open:
+test, named in its commit. The runs so far call for these, all still open
+but review F10:
 
 - review F8: the window compare's front lengths from registers, without adding
   a cycle to the release loop (the partition's worst path, -219 ps after the
@@ -799,5 +802,6 @@ test, named in its commit. The runs so far call for these, all still open:
 - review F9: the spine-port registers of the register bus and the replay
   outputs next to the partition's north edge;
 - review F10: a register stage of the register bus in each lane slice, and the
-  acknowledge and read data the same way back (-1,435 ps at the top in R09);
+  acknowledge and read data the same way back (-1,435 ps at the top in R09),
+  now in place as ``reg_stage``;
 - review F6: more macro bandwidth per bank, for the failing skew run.
