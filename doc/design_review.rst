@@ -255,10 +255,17 @@ is listed as open.
        all eight partitions in one cycle, about 1 mm to ``u_member7``, and
        misses by 1,435 ps at SS.
      - high
-     - Open. The bus needs a register stage in each lane slice on its way
-       east, and the acknowledge and read data the same on their way back;
-       the request and acknowledge handshake absorbs the added cycles.
-     - run R09 (placed timing of the top)
+     - Fixed in the RTL, not yet placed. A ``reg_stage`` above each
+       partition (``u_reg_stage0`` to ``u_reg_stage7``) takes the request,
+       write data, retire and BIST start one partition east a cycle, and the
+       acknowledge, read data and BIST status one partition west, with the
+       replies merged by OR. An access to member ``i`` takes 2i + 2 more
+       cycles, and 3 to 5 APB wait states instead of 3. The partition is
+       unchanged.
+     - ``+test=registers`` (reads and writes of members 0, 3 and 7, retire
+       of member 2, BIST in all eight), ``+test=release``, ``+test=errors``
+       and ``+test=resets`` (counters of every member); placed timing of the
+       top still to be run
    * - F11
      - Found at the partition's global route (runs R08 and R09): after the
        clock tree and hold repair the partition holds 61% of its core, and
