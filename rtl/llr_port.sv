@@ -222,6 +222,7 @@ module llr_port
 );
 
   localparam int MEMBERS = NUM_MEMBERS;
+  localparam int MEMBER_RDATA_W = 20;
 
   // generate resets
   logic [MEMBERS-1:0]                   rst_member_n;
@@ -283,7 +284,7 @@ module llr_port
   logic [MEMBERS:0][MEMBERS-1:0]        hop_retire;
   logic [MEMBERS:0]                     hop_bist_start;
   logic [MEMBERS:0]                     hop_ack;
-  logic [MEMBERS:0][31:0]               hop_rdata;
+  logic [MEMBERS:0][MEMBER_RDATA_W-1:0] hop_rdata;
   logic [MEMBERS:0][8*MEMBERS-1:0]      hop_bist_status;
   logic [MEMBERS-1:0]                   port_bist_done;
   logic [MEMBERS-1:0][6:0]              port_bist_fail;
@@ -335,7 +336,7 @@ module llr_port
     .reg_addr(hop_addr[0]),
     .reg_wdata(hop_wdata[0]),
     .reg_ack(hop_ack[0]),
-    .reg_rdata(hop_rdata[0]),
+    .reg_rdata(32'(hop_rdata[0])),
     .retire(hop_retire[0]),
     .bist_start(hop_bist_start[0]),
     .bist_done(port_bist_done),
@@ -349,7 +350,7 @@ module llr_port
   );
 
   // register the bus once above each partition
-  reg_stage u_reg_stage0 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage0 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[0]),
@@ -382,7 +383,7 @@ module llr_port
     .reg_bist_fail(bist_fail[0])
   );
 
-  reg_stage u_reg_stage1 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage1 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[1]),
@@ -415,7 +416,7 @@ module llr_port
     .reg_bist_fail(bist_fail[1])
   );
 
-  reg_stage u_reg_stage2 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage2 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[2]),
@@ -448,7 +449,7 @@ module llr_port
     .reg_bist_fail(bist_fail[2])
   );
 
-  reg_stage u_reg_stage3 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage3 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[3]),
@@ -481,7 +482,7 @@ module llr_port
     .reg_bist_fail(bist_fail[3])
   );
 
-  reg_stage u_reg_stage4 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage4 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[4]),
@@ -514,7 +515,7 @@ module llr_port
     .reg_bist_fail(bist_fail[4])
   );
 
-  reg_stage u_reg_stage5 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage5 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[5]),
@@ -547,7 +548,7 @@ module llr_port
     .reg_bist_fail(bist_fail[5])
   );
 
-  reg_stage u_reg_stage6 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage6 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[6]),
@@ -580,7 +581,7 @@ module llr_port
     .reg_bist_fail(bist_fail[6])
   );
 
-  reg_stage u_reg_stage7 (
+  reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage7 (
     .clk(clk),
     .rst_n(rst_top_n),
     .west_req(hop_req[7]),

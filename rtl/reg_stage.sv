@@ -2,6 +2,9 @@
 
 module reg_stage
   import llr_pkg::*;
+#(
+  parameter int RDATA_W = 20
+)
 (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -12,7 +15,7 @@ module reg_stage
   input  logic [NUM_MEMBERS-1:0]   west_retire,
   input  logic                     west_bist_start,
   output logic                     west_ack,
-  output logic [31:0]              west_rdata,
+  output logic [RDATA_W-1:0] west_rdata,
   output logic [8*NUM_MEMBERS-1:0] west_bist_status,
   output logic [NUM_MEMBERS-1:0]   east_req,
   output logic                     east_write,
@@ -21,7 +24,7 @@ module reg_stage
   output logic [NUM_MEMBERS-1:0]   east_retire,
   output logic                     east_bist_start,
   input  logic                     east_ack,
-  input  logic [31:0]              east_rdata,
+  input  logic [RDATA_W-1:0] east_rdata,
   input  logic [8*NUM_MEMBERS-1:0] east_bist_status,
   output logic                     reg_req,
   output logic                     reg_write,
@@ -87,8 +90,10 @@ module reg_stage
     end
   end
 
+  // Carry only the bits that a member's registers drive. The partition ties the rest low, and a stage register
+  // fed by them alone would have no timed path.
   always_ff @(posedge clk) begin
-    west_rdata <= reg_rdata | east_rdata;
+    west_rdata <= reg_rdata[RDATA_W-1:0] | east_rdata;
   end
 
   // return the BIST status with this member lowest
