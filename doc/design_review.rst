@@ -291,3 +291,19 @@ is listed as open.
      - Open. Reorder the chains by clock branch after the tree, and bring
        the lane input registers' leaf nearer the mean.
      - run R09 (clock tree stage)
+   * - F13
+     - Found at the top's global route (run R11, on the clock tree of run
+       R09): 861,048 overflows, most on M2 to M4 (296,843, 241,288 and
+       183,403), with 35% of the routing resources used over the whole die,
+       and setup at -4,901 ps. The partitions' abstracts block M1 to M6 over
+       their whole area, so above the partition row only M7 is free, and it
+       runs north-south. Every east-west bus then stays in the 150 um spine,
+       and the congestion report puts most of the overflow at the hub between
+       x = 400 and 800 um, where all eight lanes meet. The rest lies in the
+       gcells of the partitions' pins along their edges.
+     - high
+     - Open. The hub needs room or a share of its logic in the lane slices,
+       and the spine more height at its centre. Signal routing on M8 over
+       the partitions, clear of the grid's straps, would give the top an
+       east-west layer there.
+     - run R11 (global route of the top)

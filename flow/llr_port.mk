@@ -7,7 +7,7 @@ BLACK_BOXES := llr_member
 FLOORPLAN_SCRIPT := flow/floorplan_port.py
 export PARTITION_CHANNEL := 12.0
 export SIDE_MARGIN := 8.64
-export SPINE_HEIGHT := 150.0
+export SPINE_HEIGHT := 250.0
 export CORE_MARGIN := 2.16
 export PIN_LAYERS := M5 M3
 
