@@ -217,13 +217,25 @@ is listed as open.
      - none yet
    * - F6
      - Found by the bench: with member 5 five cycles late and mixed frame
-       lengths at line rate, frames released late miss the 16-row cache and
-       the bank's single-port macro cannot serve full-rate writes and reads,
-       so ingress falls to 5,625 words per 1,000 cycles (4,487 with four VCs,
-       run R07). A bank reads out no faster than it fills, so cycles lost
-       waiting for a late member are never made up.
+       lengths at line rate, ingress falls to 5,625 words per 1,000 cycles
+       (4,487 with four VCs, run R07). A bank fills at one word a cycle and
+       streams at most one word a cycle on ``rdat``, one frame at a time, so
+       a cycle in which it waits for an earlier frame of a VC is never made
+       up. Its backlog grows until the page store refuses frames, which are
+       then NAKed.
      - high
-     - Open, with S5. The fix needs more macro bandwidth per bank.
+     - Open, with S5. The macros are not the limit. A read always takes
+       the macro before a cached row, so the bank never delays a granted
+       word. Counted over the run, a bank's macros are busy in 68% of cycles
+       and no word is refused for a cache slot, while the bank streams in
+       55%. Frames read late miss the cache, but that costs only macro
+       cycles, which are spare. With the skew set to 0 the run measures
+       4,741, and with the skew and minimum frames 5,390, so any uneven wait
+       at full line rate does the same. Line rate then needs a bank to
+       stream faster than it fills after a wait, through a wider ``rdat`` or
+       a second stream per partition. That changes the partition's ports and
+       the release unit's rule of one frame per bank, so no change inside
+       the bank can close this row.
      - ``+test=skew``
    * - F7
      - Found at trial synthesis: 128 retry-buffer frames in flip-flops cost

@@ -169,13 +169,28 @@ page store bound it, and frames beyond that are NAKed.
 Bank bandwidth limit
 ~~~~~~~~~~~~~~~~~~~~
 
-With member skew and mixed frame lengths at line rate the bank falls behind.
-Frames released late are no longer in the cache, and the single-port macro
-cannot serve full-rate writes and reads together. The ``skew`` run requires
-7,900 ingress words per 1,000 cycles with member 5 five cycles late and
-measures 5,625. The mixed-length pattern without skew falls behind for the
-same reason. Both cases are open in this version (rows F6 and S5 of "Moissanite-LLR design
-review"), and their fix needs more macro bandwidth per bank.
+A bank fills at one word a cycle at line rate and streams at most one word a
+cycle on ``rdat``, one frame at a time. Frames of a VC start in ``vseq``
+order, so a frame waits while an earlier frame of its VC is still arriving on
+another member or while its own bank streams another frame. A cycle in which
+a bank waits is never made up while its input stays at line rate, so its
+backlog grows until the page store refuses frames, which are then NAKed.
+
+The macros do not set this limit. A read always takes the macro before a
+cached row, so a granted word is never late, and a frame that misses the
+cache costs only macro cycles. Counted over the ``skew`` run, a bank's macros
+are busy in 68% of cycles while the bank streams in 55%, and no word is
+refused for a cache slot.
+
+The ``skew`` run requires 7,900 ingress words per 1,000 cycles with member 5
+five cycles late and mixed lengths, and measures 4,487. The same lengths
+without the skew give 4,741, and minimum frames with the skew give 5,390.
+The ``workload`` run reaches line rate because its minimum frames complete
+in ``vseq`` order and never wait. Line rate with uneven waits needs a bank
+to stream faster than it fills after a wait, through a wider ``rdat`` or a
+second stream per partition. That changes the partition's ports and the
+release unit's rule of one frame per bank, and is open in this version (rows
+F6 and S5 of "Moissanite-LLR design review").
 
 Release loop and latency
 ------------------------
