@@ -819,4 +819,6 @@ but review F10:
 - review F10: a register stage of the register bus in each lane slice, and the
   acknowledge and read data the same way back (-1,435 ps at the top in R09),
   now in place as ``reg_stage``;
-- review F6: more macro bandwidth per bank, for the failing skew run.
+- review F6: a bank that streams faster than it fills after a wait, through a
+  wider ``rdat`` or a second stream per partition, for the failing skew run.
+  This changes the partition's ports and the release unit.
