@@ -45,7 +45,8 @@ export SYNTH_CLOCK_PS := 800
 export CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 
 # Filler and decap cells
-export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_R)
+# The filler placer matches each gap's threshold implant, so every flavour in use needs its own fillers
+export FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 # Extraction rules and layout
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
