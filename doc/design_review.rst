@@ -288,11 +288,11 @@ is listed as open.
        its middle leaves only M5 and M6 over the macros and M3 in the
        channels between them.
      - high
-     - Open. With the RAMs in columns on the east and west edges the
-       overflow at global placement fell from 13,430 to 3,210 (run R10); the
-       rest needs fewer cells (82,116 against 72,000 allowed) and fewer hold
-       buffers (F12).
-     - runs R09 (global route) and R10 (row against columns)
+     - The RAMs stand in columns on the east and west edges. The overflow
+       at global placement fell from 13,430 to 3,210 (run R10), and after
+       the tree and repair from 18,044 to 5,342 (run R11), still on M3 and
+       M5. The rest needs fewer cells (82,116 against 72,000 allowed).
+     - runs R09 (global route), R10 (row against columns) and R11
    * - F12
      - Found at the partition's clock tree (run R09): hold repair added
        13,157 buffers, and the worst hold misses that it left were on scan
@@ -300,9 +300,12 @@ is listed as open.
        130 ps after the mean. Chains stitched by location before the tree
        join registers on different branches.
      - medium
-     - Open. Reorder the chains by clock branch after the tree, and bring
-       the lane input registers' leaf nearer the mean.
-     - run R09 (clock tree stage)
+     - The chains are cut again after the tree with each leaf's registers
+       together (``flow/scan_reorder.tcl``). Hold repair at the tree stage
+       then added 295 buffers, and hold was met at global route (run R11).
+       The lane input registers' late leaf was not moved.
+     - runs R09 and R11 (clock tree stage), ``make check-scan`` on the
+       routed partition
    * - F13
      - Found at the top's global route (run R11, on the clock tree of run
        R09): 861,048 overflows, most on M2 to M4 (296,843, 241,288 and

@@ -30,8 +30,8 @@ The SRAM models have a typical view only, so the timing of paths through the
 macros is an estimate with a 10% derate.
 
 The outline is the planned one. With ``NUM_VC`` = 4 the partitions are about
-four times their planned size, and run R09 places the block in 1,135.7 x 486.0
-um, with partitions of 129.6 x 332.64 um, so the outline can still grow ("Moissanite-LLR plan", Synthesized size).
+four times their planned size, and run R11 places the block in 1,135.7 x 585.4
+um, with partitions of 129.6 x 332.64 um and a 250 um spine, so the outline can still grow ("Moissanite-LLR plan", Synthesized size).
 
 Each level's Liberty model is written in a session with only its corner
 loaded, and from constraints without a driving cell on the inputs, so that the

@@ -390,10 +390,11 @@ Die and spine
 The eight partitions sit in one row along the south edge in member order. The
 partition pitch is 141.264 um (the 12 um channel rounded down to the 0.432 um
 grid, so 11.664 um), and the row is 7 x 141.264 + 129.6 = 1,118.4 um wide. With
-8.64 um at each end the die is 1,135.7 um wide. The spine, about 150 um
-tall, lies above the row, so the die would be about 1,136 x 339 um with the
-planned partitions; with the partitions of run R09 (129.6 x 332.64 um) it is
-1,135.7 x 486.0 um. Above partition ``i`` the
+8.64 um at each end the die is 1,135.7 um wide. The spine, 250 um tall, lies
+above the row, so the die would be about 1,136 x 439 um with the planned
+partitions; with the partitions of run R09 (129.6 x 332.64 um) it is
+1,135.7 x 585.4 um. The spine was 150 um tall until run R11, whose global
+route overflowed at the hub (review F13). Above partition ``i`` the
 spine holds egress slice ``i``, ingress slice ``i``, the replay-bus tap for
 member ``i`` and register stage ``i``, with ``swe<i>`` and ``swi<i>`` on the
 north edge directly above.
@@ -406,7 +407,8 @@ Placed for wire length alone, the slices gathered around the hub (run R08),
 up to 500 um from their partition and their lane pins. Global placement of
 the top therefore first spreads each slice's registers over its half of the
 column above its partition, ingress slice in the west half and egress slice
-in the east half, and holds them there while it places the rest
+in the east half, in the northern half of the spine next to the lane pins,
+and holds them there while it places the rest
 (``flow/anchor_units.tcl``). Only registers keep their unit's name in flat
 synthesis, so the slice's other logic follows its registers. They are
 released before legalization and repair.
@@ -429,9 +431,10 @@ register bus, retire and BIST                         111      registered
 total                                                 4,599
 ====================================================  =======  ============
 
-The spine's 150 um height gives 3,125 M4 tracks (0.048 um pitch) and 2,344 M6
-tracks (0.064 um pitch), 5,469 in all. The 2,682 signals that must cross in
-one cycle take 49% of them. The other 1,917 carry a register in every slice
+The spine's 250 um height gives 5,208 M4 tracks (0.048 um pitch) and 3,906 M6
+tracks (0.064 um pitch), 9,114 in all. The 2,682 signals that must cross in
+one cycle take 29% of them. The partitions' abstracts block M1 to M6, and M7
+runs north and south, so no east-west net can leave the spine. The other 1,917 carry a register in every slice
 (hops of about 140 um) and can use the remaining M4 and M6 tracks or M2. The
 560 um reach is what sets the spine port budget below.
 

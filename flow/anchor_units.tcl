@@ -6,8 +6,11 @@
 # synthesis, so each slice's registers are spread over its half of the column above its partition (the first unit
 # named in ANCHOR_UNITS in the west half, the second in the east half) and held FIRM while the placer pulls the rest
 # of the logic to them. They are released afterwards, so that legalization and repair can move them.
+#
+# Spread over the whole spine, the slices left the hub only a thin band along the partitions' north edge, where global
+# routing overflowed (review F13, run R11). They take the northern share of the spine given to anchor_units, next to their lane pins.
 
-proc ::anchor_units {units} {
+proc ::anchor_units {units share} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -24,7 +27,8 @@ proc ::anchor_units {units} {
   foreach member [$block getInsts] {
     if {![regexp {^u_member(\d+)$} [$member getName] -> index]} continue
     set box [$member getBBox]
-    set top [expr {[$box yMax] + 2 * $row_height}]
+    set spine [expr {[$core yMax] - [$box yMax]}]
+    set top [expr {[$core yMax] - int($share * $spine)}]
     set half [expr {([$box xMax] - [$box xMin]) / [llength $units]}]
     set part 0
     foreach unit $units {

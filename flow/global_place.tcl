@@ -18,10 +18,11 @@ if {$::env(GLOBAL_TIMING_DRIVEN)} {
   lappend placement_args -timing_driven -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0
 }
 # Hold the lane slices' registers over their partitions while the rest is placed, where the level names units
+# The slices take the northern half of the spine, and the hub the rest.
 set anchored {}
 if {[info exists ::env(ANCHOR_UNITS)]} {
   source flow/anchor_units.tcl
-  set anchored [anchor_units $::env(ANCHOR_UNITS)]
+  set anchored [anchor_units $::env(ANCHOR_UNITS) 0.5]
 }
 global_placement {*}$placement_args
 if {[llength $anchored]} {
