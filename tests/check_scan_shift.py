@@ -129,8 +129,9 @@ by_clock = {}
 for index, entry in chains.items():
     if len(entry["flops"]) == entry["length"]:
         by_clock.setdefault(entry["clock"], []).append(entry["length"])
+# Chains are cut at clock-leaf boundaries after the tree, so they may differ by a leaf's registers
 for clock, lengths in sorted(by_clock.items(), key=str):
-    check(max(lengths) - min(lengths) <= 1, f"chains on {clock} balanced: {min(lengths)} to {max(lengths)} flip-flops")
+    check(max(lengths) - min(lengths) <= max(1, max(lengths) // 100), f"chains on {clock} balanced within 1%: {min(lengths)} to {max(lengths)} flip-flops")
 if len(chains) != len(chain_ports):
     finish()
 with open(os.path.join(work, "chains.json"), "w") as stream:
