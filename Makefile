@@ -16,7 +16,6 @@ export DESIGN := $(LEVEL)
 export OUT_DIR := $(BUILD)/$(LEVEL)
 export CLOCK_PS := 960
 export GLOBAL_TIMING_DRIVEN ?= 0
-export GLOBAL_ROUTABILITY_DRIVEN ?= 0
 # Clock gates: most registers under one gate, and the cell of each gate and its copies (flow/clone_gates.tcl)
 export GATE_FANOUT := 16
 export GATE_CELL := ICGx3_ASAP7_75t_L

@@ -17,11 +17,6 @@ set placement_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 if {$::env(GLOBAL_TIMING_DRIVEN)} {
   lappend placement_args -timing_driven -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0
 }
-# Spread cells where the routing estimate is crowded, where the level asks for it
-if {$::env(GLOBAL_ROUTABILITY_DRIVEN)} {
-  lappend placement_args -routability_driven
-}
-
 # Hold the lane slices' registers over their partitions while the rest is placed, where the level names units
 # The slices take the northern half of the spine, and the hub the rest.
 set anchored {}

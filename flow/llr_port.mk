@@ -18,9 +18,7 @@ export BUMP_PITCH := 50.0
 export BUMP_ORIGIN := 20.0
 
 # Placement
-# The hub packed into a band along the partitions' edge at 0.55 and overflowed there (review F13)
-export PLACE_DENSITY := 0.40
-export GLOBAL_ROUTABILITY_DRIVEN := 1
+export PLACE_DENSITY := 0.55
 export ANCHOR_UNITS := u_ingress u_egress
 export TOP_ROUTING_LAYER := M7
 export SCAN_CHAINS := clk:32:4 pclk:36:1
