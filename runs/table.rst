@@ -131,7 +131,7 @@ that the run did not reach the stage that gives the figure.
    * - R09
      - RTL ``f9ca1fc``, flow ``215ed40``
      - ``llr_port``
-     - placement on the partition's early views; the clock tree stage was still in hold repair when the session ended
+     - placement on the partition's early views, then the clock tree (-1,700.5 ps setup, -214.4 ps hold at SS after 5,871 hold buffers), which ended after this row was first written
      - -1,435.4 (placement)
      - -959.0
      - -243.0 (slow, before hold repair)
@@ -150,3 +150,36 @@ that the run did not reach the stage that gives the figure.
      - --
      - 82,116
      - 53% at placement
+   * - R11
+     - RTL ``f9ca1fc``, flow ``183ff21``
+     - ``llr_member``
+     - global route with repair (-223.6 ps after placement, -174.1 ps after the clock tree), then detailed route
+     - -239.2 (global route, after repair)
+     - -455.3
+     - 4.1 (fast)
+     - 5,342
+     - 110,180 after two passes
+     - 82,116
+     - 24,579 at 60%
+   * - R11
+     - RTL ``f9ca1fc``, flow ``70744a1``
+     - ``llr_port``
+     - global route of R09's clock tree, without repair
+     - -4,901.2 (global route)
+     - -8,602.4
+     - -550.1 (slow)
+     - 861,048
+     - --
+     - 67,556
+     - die 1135.7 x 486.0 um, 68%
+   * - R11
+     - RTL ``80539d6``, flow ``88bfe0a``
+     - ``llr_port``
+     - placement with the register stages of review F10 and a 250 um spine
+     - -1,911.8 (placement)
+     - -1,935.8
+     - -102.4 (fast)
+     - 179,960 (global route of the global placement alone)
+     - --
+     - 69,074
+     - die 1135.7 x 585.4 um, 56%

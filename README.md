@@ -9,48 +9,63 @@ clock (1.042 GHz), with 56 SRAM macros.
 
 ![Partition llr_member after global placement](doc/images/llr_member_global.png)
 
-The picture is partition `llr_member` after global placement (run R09, RTL commit `f9ca1fc`): the six
-`fakeram_256x128` in three facing pairs across the middle, the register file in the north band,
-member pins on the south edge and spine pins on the north edge. Colours mark the registers of each
-unit (red the resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey.
-The top after global placement is in `doc/images/llr_port_global.png` (run R09): the lane slices'
-registers held over their partitions, and the crossbar hub at the spine's centre.
+The picture is partition `llr_member` after global placement (run R11, RTL commit `f9ca1fc`): the six
+`fakeram_256x128` in two columns against the west and east edges (the retry buffer's on the west, the
+bank's on the east, pins facing in), the register file against the north edge, member pins on the
+south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
+resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey. The top after
+global placement is in `doc/images/llr_port_global.png` (run R11, RTL `80539d6`, flow `353d937`):
+the lane slices' registers held in the northern half of the spine over their partitions, and the hub
+pressed into a band along the partitions' north edge, which is where its global route overflows
+(review F13).
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the testbench, the
 reference model, the protocol models, the flow from synthesis to GDS and the
 project's own checks exist. `NUM_VC` is 4. Both levels are still well above
-their planned size, and neither meets 960 ps. In run R09 the partition went
-through its clock tree (clock gates copied to 16 registers each, skew down
-from 276-327 ps to 217-243 ps) and global routing, which left 18,044
-overflows on the vertical layers across its macro row (review F11; with the
-RAMs in columns on the east and west edges, run R10 cut the overflow at global
-placement from 13,430 to 3,210); the top
-went through placement and its clock tree on the partition's early views,
-and misses by 1.4 ns on the register bus, which crosses the die in one cycle
-(review F10). One of the eleven bench runs fails (member skew with mixed frame
-lengths at line rate), which also keeps coverage and mutants from running.
-Every open item is listed in `signoff/pending`, and the runs are in
-`runs/table.rst`.
+their planned size, and neither meets 960 ps.
 
-The RTL is frozen at commit `f9ca1fc`; a later RTL change needs a reason from a
-report, a review finding or a failing test (see "RTL freeze" in `doc/plan.rst`).
+In run R11 the partition was rebuilt with its RAMs in two columns and its
+scan chains cut again by clock leaf after the tree (reviews F11 and F12).
+Hold repair then needed 295 buffers instead of 13,157, global routing left
+5,342 overflows instead of 18,044, and hold was met at global route.
+Detailed routing was cut to two passes so that the later stages could run
+in the session, and left 110,180 violations, most of them end-of-line
+keep-outs, shorts and spacing on M2 to M5, where the global route had
+overflowed. The partition's final stages and sign-off run on that database
+are listed in run R11.
+
+The top has not been routed. Its global route overflowed 861,048 times,
+because the partitions' abstracts leave the spine as the only east-west
+path and the hub sits in a thin band along the partitions' edge (review
+F13). The register bus now has a stage above each partition (review F10),
+and the top's worst placed path is inside the release unit (-1,911.8 ps).
+One of the eleven bench runs fails (member skew with mixed frame lengths at
+line rate, review F6), whose fix needs a second read stream per partition;
+it also keeps coverage and mutants from running. Every open item is listed
+in `signoff/pending`, and the runs are in `runs/table.rst`.
+
+The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason from
+a report, a review finding or a failing test (see "RTL freeze" in
+`doc/plan.rst`). The partition's RTL is unchanged since then. The top's
+register stages (review F10) and their read width came after it, from run
+R09's placed timing and from a check at the top's global placement.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 960 ps at SS, 0.63 V, 100 C | worst slack -249.5 ps after placement, -219.1 ps after the clock tree and repair, -514.7 ps at global route before repair | R09, RTL `f9ca1fc`, flow `78f1186` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | worst slack -1,435 ps after placement (register bus to `u_member7`) | R09, flow `215ed40` |
-| partition size | about 24,000 instances (72,000 allowed) | 82,116 cells (93,077 in R08) | synthesis at `f9ca1fc` |
-| top's own size | about 19,000 instances (57,000 allowed) | 67,556 cells | `11db18c`; same in R09 at `f9ca1fc` |
-| partition utilization | 53%, macros included | 53% in 129.6 x 332.6 um at placement, 61% after the clock tree and hold repair | R09, `f9ca1fc` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | R07, `6c495f9`; same at `f9ca1fc` |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | R07, `6c495f9`; same at `f9ca1fc` |
-| degraded throughput | 7,000 each way | 7,000 each way | R07, `6c495f9`; same at `f9ca1fc` |
-| release latency | at most 17 cycles | 17 (15 on an idle link) | R07, `6c495f9`; same at `f9ca1fc` |
-| SLVT share | at most 25% of instances | 10.8% of the partition and 7.2% of the top after synthesis | `f9ca1fc` |
-| static IR drop | 3% of 0.70 V at 1.25 x peak | not run: no level is routed yet | |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | not reached: the partition stopped at global route, the top in its clock tree stage | R09 |
+| core clock, partition | 960 ps at SS, 0.63 V, 100 C | worst slack -223.6 ps after placement, -174.1 ps after the clock tree and repair, -239.2 ps at global route after repair; hold met at global route | R11, RTL `f9ca1fc`, flow `183ff21` |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | worst slack -1,911.8 ps after placement (release unit to `rls_gnt_vseq`) | R11, RTL `80539d6`, flow `88bfe0a` |
+| partition size | about 24,000 instances (72,000 allowed) | 82,116 cells | synthesis at `f9ca1fc` |
+| top's own size | about 19,000 instances (57,000 allowed) | 69,074 cells | synthesis at `80539d6` |
+| partition utilization | 53%, macros included | 55% after placement, 60% after the clock tree and routing repair | R11, `f9ca1fc` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `80539d6` |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `80539d6` |
+| degraded throughput | 7,000 each way | 7,000 each way | bench at `80539d6` |
+| release latency | at most 17 cycles | 17 (15 on an idle link) | bench at `80539d6` |
+| SLVT share | at most 25% of instances | 10.8% of the partition (`f9ca1fc`) and 6.6% of the top (`80539d6`) after synthesis | |
+| static IR drop | 3% of 0.70 V at 1.25 x peak | not run: the top is not routed | |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed in two passes with 110,180 violations; the top not routed (global route overflow, review F13); no `signoff run` has passed | R11 |
 
 ## Using the repository
 
