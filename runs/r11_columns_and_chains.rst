@@ -129,3 +129,27 @@ density of 0.40, global placement swung between 0.30 and 0.69 overflow for
 3,000 iterations and was stopped, and the setting was taken back. The hub
 needs a region of its own in the middle of the spine, or its logic shared
 out to the slices (review F13).
+
+Sign-off of the routed partition
+--------------------------------
+
+``signoff run signoff/llr_member.toml`` was started on the routed partition
+in three groups of checks, each with its own ``--out``, while its GDS and
+views were still being written. The whole run, and the checks that need the
+GDS or the workload's simulation (drc, lvs, power, ir, gatesim, rtl), did not
+fit in the session.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  crossings    2 of 2 items passed, 134 s
+   OPEN  size         74850 cells (at most 72000), buffers and ties aside
+   FAIL  structure    13 constant outputs: reg_rdata[20], reg_rdata[21], ... and 8 more
+                      13 unread inputs: reg_wdata[20], reg_wdata[21], ... and 8 more
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  macros       11 of 11 items passed, 178 s
+   N/A   antenna      the kit has no antenna rules
+
+The SLVT share of the routed partition is 18.7% (``make check-slvt``), under
+the 25% limit.
