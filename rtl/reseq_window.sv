@@ -271,79 +271,77 @@ module reseq_window
   // of the difference are formed and the upper bits are checked against the
   // base and the base plus one. Leave out the frames above the second for
   // this cycle when the lowest has fallen behind, since only the second
-  // length is known.
-  // Form the lane flags twice as well, the second time from the inverted
-  // copy of next, each serving half of the descriptors
-  logic [NUM_VC-1:0]    first_to_low [COPIES];
-  logic [NUM_VC-1:0]    second_to_low [COPIES];
-  logic [NUM_VC-1:0]    second_to_high [COPIES];
+  // length is known. The frames and the marks above the second are shifted
+  // while the lowest is compared with the shift, and only then combined.
+  logic [NUM_VC-1:0]    first_to_low;
+  logic [NUM_VC-1:0]    second_to_low;
+  logic [NUM_VC-1:0]    second_to_high;
 
   always_comb begin
-    for (int c = 0; c < COPIES; c++) begin
-      for (int v = 0; v < NUM_VC; v++) begin
-        logic [VSEQ_W-1:0]  latest;
-        logic               borrow;
-        logic               upper_ok;
-        logic               reach;
-        logic [POS_W-1:0]   shift;
-        logic               has_first;
-        logic               has_second;
-        logic               first_gone;
-        logic [MASK_W-1:0]  keep;
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic [VSEQ_W-1:0]  latest;
+      logic               borrow;
+      logic               upper_ok;
+      logic               reach;
+      logic [POS_W-1:0]   shift;
+      logic               has_first;
+      logic               has_second;
+      logic               first_gone;
+      logic [MASK_W-1:0]  frames;
+      logic [MASK_W-1:0]  beyond;
 
-        latest = c == 0 ? now[VSEQ_W*v +: VSEQ_W] : ~next_n[VSEQ_W*v +: VSEQ_W];
-        shift = latest[POS_W-1:0] - base_q[v][POS_W-1:0];
-        borrow = latest[POS_W-1:0] < base_q[v][POS_W-1:0];
-        upper_ok = borrow ? latest[VSEQ_W-1:POS_W] == base_up_q[v] : latest[VSEQ_W-1:POS_W] == base_q[v][VSEQ_W-1:POS_W];
-        reach = upper_ok && shift <= POS_W'(WINDOW);
-        has_first = fronts[c][v].has_first;
-        has_second = fronts[c][v].has_second;
-        first_gone = has_first && fronts[c][v].first < shift;
+      latest = now[VSEQ_W*v +: VSEQ_W];
+      shift = latest[POS_W-1:0] - base_q[v][POS_W-1:0];
+      borrow = latest[POS_W-1:0] < base_q[v][POS_W-1:0];
+      upper_ok = borrow ? latest[VSEQ_W-1:POS_W] == base_up_q[v] : latest[VSEQ_W-1:POS_W] == base_q[v][VSEQ_W-1:POS_W];
+      reach = upper_ok && shift <= POS_W'(WINDOW);
+      has_first = fronts[0][v].has_first;
+      has_second = fronts[0][v].has_second;
+      first_gone = has_first && fronts[0][v].first < shift;
 
-        if (c == 0) begin
-          keep = first_gone ? ~past_second[v] : '1;
-          mask_next[MASK_W*v +: MASK_W] = reach ? (wide_q[v] & keep) >> shift : '0;
-        end
+      frames = wide_q[v] >> shift;
+      beyond = past_second[v] >> shift;
+      mask_next[MASK_W*v +: MASK_W] = reach ? frames & ~(first_gone ? beyond : '0) : '0;
 
-        first_to_low[c][v] = reach && !first_gone && has_first;
-        second_to_low[c][v] = reach && first_gone && has_second && fronts[c][v].second >= shift;
-        second_to_high[c][v] = reach && !first_gone && has_second;
-      end
+      first_to_low[v] = reach && !first_gone && has_first;
+      second_to_low[v] = reach && first_gone && has_second && fronts[0][v].second >= shift;
+      second_to_high[v] = reach && !first_gone && has_second;
     end
   end
 
-  // Match each descriptor with the positions of its VC and steer it to its
-  // lane, so that the gathered lengths need no select
-  logic [DESCS-1:0]     to_low;
-  logic [DESCS-1:0]     to_high;
+  // Match each descriptor with the two lowest positions of its VC
+  logic [DESCS-1:0]     at_first;
+  logic [DESCS-1:0]     at_second;
 
   always_comb begin
     for (int d = 0; d < DESCS; d++) begin
       logic [POS_W-1:0] own_first;
       logic [POS_W-1:0] own_second;
-      logic             at_first;
-      logic             at_second;
       own_first = '0;
       own_second = '0;
       for (int v = 0; v < NUM_VC; v++) begin
         own_first = own_first | (of_vc[v][d] ? fronts[d*COPIES/DESCS][v].first : '0);
         own_second = own_second | (of_vc[v][d] ? fronts[d*COPIES/DESCS][v].second : '0);
       end
-      at_first = near_q[d] && offset_q[d] == own_first;
-      at_second = near_q[d] && offset_q[d] == own_second;
-      to_low[d] = (at_first && |(first_to_low[d*COPIES/DESCS] & desc_hot[NUM_VC*d +: NUM_VC]))
-                  || (at_second && |(second_to_low[d*COPIES/DESCS] & desc_hot[NUM_VC*d +: NUM_VC]));
-      to_high[d] = at_second && |(second_to_high[d*COPIES/DESCS] & desc_hot[NUM_VC*d +: NUM_VC]);
+      at_first[d] = near_q[d] && offset_q[d] == own_first;
+      at_second[d] = near_q[d] && offset_q[d] == own_second;
     end
   end
 
-  // Gather the lengths
+  // Gather the lengths at both positions, then steer them to the lanes.
+  // The lane flags act after the gather, so they drive four selects
+  // instead of every descriptor.
+  logic [LEN_W-1:0]     first_len [NUM_VC];
+  logic [LEN_W-1:0]     second_len [NUM_VC];
+
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       for (int b = 0; b < LEN_W; b++) begin
-        len_next[2*LEN_W*v + b] = |(to_low & of_vc[v] & len_bit[b]);
-        len_next[2*LEN_W*v + LEN_W + b] = |(to_high & of_vc[v] & len_bit[b]);
+        first_len[v][b] = |(at_first & of_vc[v] & len_bit[b]);
+        second_len[v][b] = |(at_second & of_vc[v] & len_bit[b]);
       end
+      len_next[2*LEN_W*v +: LEN_W] = ({LEN_W{first_to_low[v]}} & first_len[v]) | ({LEN_W{second_to_low[v]}} & second_len[v]);
+      len_next[2*LEN_W*v + LEN_W +: LEN_W] = {LEN_W{second_to_high[v]}} & second_len[v];
     end
   end
 
