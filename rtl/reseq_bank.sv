@@ -215,6 +215,7 @@ module reseq_bank
   logic [VSEQ_W*NUM_VC-1:0]   next_n_q;
   logic [VSEQ_W*NUM_VC-1:0]   next_in;
   logic [VSEQ_W*NUM_VC-1:0]   now_q;
+  logic [VSEQ_W*NUM_VC-1:0]   now_n_q;
   logic                       gnt_valid_q;
   logic [VC_W-1:0]            gnt_vc_q;
   logic [NUM_VC-1:0]          gnt_hot_q;
@@ -245,13 +246,16 @@ module reseq_bank
 
   assign next_in = ~next_n_q;
 
-  // Keep a third copy for the window's second stage, kept apart by a reset.
-  // Its value just after a reset is never used, since the window is empty then.
+  // Keep a third and a fourth copy for the window, kept apart by a reset.
+  // Their values just after a reset are never used, since the window is empty then.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       now_q <= '0;
-    else
+      now_n_q <= '1;
+    end else begin
       now_q <= rls_next;
+      now_n_q <= ~rls_next;
+    end
   end
 
   logic clear;
@@ -289,6 +293,7 @@ module reseq_bank
     .next       (next_q),
     .next_n     (next_n_q),
     .now        (now_q),
+    .now_n      (now_n_q),
     .desc_valid (desc_valid),
     .desc_hot   (desc_hot_flat),
     .desc_vseq  (desc_vseq_flat),

@@ -11,6 +11,7 @@ module reseq_window
   input  logic [VSEQ_W*NUM_VC-1:0]    next,
   input  logic [VSEQ_W*NUM_VC-1:0]    next_n,
   input  logic [VSEQ_W*NUM_VC-1:0]    now,
+  input  logic [VSEQ_W*NUM_VC-1:0]    now_n,
   input  logic [DESCS-1:0]            desc_valid,
   input  logic [DESCS*NUM_VC-1:0]     desc_hot,
   input  logic [DESCS*VSEQ_W-1:0]     desc_vseq,
@@ -122,14 +123,17 @@ module reseq_window
     end
   end
 
-  // Take next from two registers, the second held inverted so that it is
-  // kept apart, each serving half of the descriptors to split the load
-  localparam int COPIES = 2;
+  // Take next from four registers, each serving a quarter of the
+  // descriptors to split the load. The copies differ in polarity and reset
+  // only so that synthesis keeps them apart.
+  localparam int COPIES = 4;
 
   logic [VSEQ_W*NUM_VC-1:0] next_q [COPIES];
 
   assign next_q[0] = next;
   assign next_q[1] = ~next_n;
+  assign next_q[2] = now;
+  assign next_q[3] = ~now_n;
 
   // Offset each descriptor from the base. A descriptor is near when its
   // upper bits equal those of the base, or of the base plus one when the
@@ -255,8 +259,10 @@ module reseq_window
 
   // Find the two lowest frames of each VC twice, from the two copies of the
   // frames, each copy serving half of the descriptors to split the load
+  localparam int FRONTS = 2;
+
   logic [MASK_W-1:0]    past_second [NUM_VC];
-  front_t               fronts [COPIES][NUM_VC];
+  front_t               fronts [FRONTS][NUM_VC];
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
@@ -320,8 +326,8 @@ module reseq_window
       own_first = '0;
       own_second = '0;
       for (int v = 0; v < NUM_VC; v++) begin
-        own_first = own_first | (of_vc[v][d] ? fronts[d*COPIES/DESCS][v].first : '0);
-        own_second = own_second | (of_vc[v][d] ? fronts[d*COPIES/DESCS][v].second : '0);
+        own_first = own_first | (of_vc[v][d] ? fronts[d*FRONTS/DESCS][v].first : '0);
+        own_second = own_second | (of_vc[v][d] ? fronts[d*FRONTS/DESCS][v].second : '0);
       end
       at_first[d] = near_q[d] && offset_q[d] == own_first;
       at_second[d] = near_q[d] && offset_q[d] == own_second;
