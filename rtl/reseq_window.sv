@@ -315,22 +315,20 @@ module reseq_window
     end
   end
 
-  // Match each descriptor with the two lowest positions of its VC
-  logic [DESCS-1:0]     at_first;
-  logic [DESCS-1:0]     at_second;
+  // Match each descriptor with the two lowest positions of its VC. Every
+  // VC's positions are compared and the descriptor's own VC masks the
+  // result, so that no position passes through a select first.
+  logic [DESCS-1:0]     at_first [NUM_VC];
+  logic [DESCS-1:0]     at_second [NUM_VC];
 
   always_comb begin
-    for (int d = 0; d < DESCS; d++) begin
-      logic [POS_W-1:0] own_first;
-      logic [POS_W-1:0] own_second;
-      own_first = '0;
-      own_second = '0;
-      for (int v = 0; v < NUM_VC; v++) begin
-        own_first = own_first | (of_vc[v][d] ? fronts[d*FRONTS/DESCS][v].first : '0);
-        own_second = own_second | (of_vc[v][d] ? fronts[d*FRONTS/DESCS][v].second : '0);
+    for (int v = 0; v < NUM_VC; v++) begin
+      for (int d = 0; d < DESCS; d++) begin
+        logic own;
+        own = near_q[d] && of_vc[v][d];
+        at_first[v][d] = own && offset_q[d] == fronts[d*FRONTS/DESCS][v].first;
+        at_second[v][d] = own && offset_q[d] == fronts[d*FRONTS/DESCS][v].second;
       end
-      at_first[d] = near_q[d] && offset_q[d] == own_first;
-      at_second[d] = near_q[d] && offset_q[d] == own_second;
     end
   end
 
@@ -343,8 +341,8 @@ module reseq_window
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       for (int b = 0; b < LEN_W; b++) begin
-        first_len[v][b] = |(at_first & of_vc[v] & len_bit[b]);
-        second_len[v][b] = |(at_second & of_vc[v] & len_bit[b]);
+        first_len[v][b] = |(at_first[v] & len_bit[b]);
+        second_len[v][b] = |(at_second[v] & len_bit[b]);
       end
       len_next[2*LEN_W*v +: LEN_W] = ({LEN_W{first_to_low[v]}} & first_len[v]) | ({LEN_W{second_to_low[v]}} & second_len[v]);
       len_next[2*LEN_W*v + LEN_W +: LEN_W] = {LEN_W{second_to_high[v]}} & second_len[v];
