@@ -209,8 +209,8 @@ module reseq_bank
   endfunction
 
   // Register the release inputs
-  // Keep a second copy of next, inverted so that it is kept apart, for half
-  // of the window and for the admission compare
+  // Keep a second copy of next, inverted so that it is kept apart, for a
+  // quarter of the window and for the admission compare
   logic [VSEQ_W*NUM_VC-1:0]   next_q;
   logic [VSEQ_W*NUM_VC-1:0]   next_n_q;
   logic [VSEQ_W*NUM_VC-1:0]   next_in;
