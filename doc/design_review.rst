@@ -250,9 +250,20 @@ is listed as open.
        lengths take 20 cells after the held masks, and with placement the
        path is 230 ps longer than the cycle that the latency table gives it.
      - high
-     - Open. The compare must be split so that the front lengths come from
-       registers, without adding a cycle to the release loop's 17.
-     - run R08 (placed timing)
+     - Open, in part fixed. The second stage now compares each offset with
+       the two lowest positions of every VC and masks the match by the
+       descriptor's own VC, gathers the lengths at both positions per VC,
+       and applies the lane flags after the gather, so no flag reaches every
+       descriptor. It shifts the masks while the lowest frame is compared
+       with the shift. The first stage takes ``rls_next`` from four
+       registers of 16 descriptors each. No cycle is added. At synthesis the
+       window's worst slack rises from +87 to +101 ps and the partition has
+       266 cells fewer. The front positions still come from the held masks
+       in the same cycle, so the front lengths do not yet come from
+       registers, and the path from the held masks to the lengths is still
+       19 cells deep. Placed timing is not measured yet.
+     - run R08 (placed timing), ``+test=release`` (one-VC latency 17),
+       ``+test=banks`` (idle latency 15), ``+test=workload``
    * - F9
      - Found at placement (run R08): the spine ports leave 330 ps inside the
        partition, and the register bus counters and replay outputs that

@@ -203,6 +203,18 @@ lengths of the first two present frames per VC on ``rls_len``. The masks of a
 cycle are computed against the ``rls_next`` value that the bank sampled
 ``MASK_LAT`` cycles earlier.
 
+The window compare has two register stages. The first places each valid
+descriptor at its offset from the sampled ``rls_next`` of its VC and holds
+the masks. Four copies of the sampled value each serve 16 descriptors. The
+second stage finds the two lowest frames of each VC in the held masks,
+shifts each mask to the ``rls_next`` sampled one cycle later, and gathers the
+lengths at both positions. Each descriptor's offset is compared with the
+positions of every VC and masked by its own VC, so no position waits for a
+select. The lane flags of a VC pick among the two gathered lengths, so they
+drive four selects instead of every descriptor.
+The search for the two lowest frames still reads the held masks in the same
+cycle, and it starts the deepest path of the window (review F8).
+
 The release unit registers the masks at its input, so a mask that it uses is
 ``MASK_LAT + 1`` = 3 cycles old. It aligns each VC's masks by a registered
 shift equal to the sum of its last three advances. A lane takes at most one
@@ -813,7 +825,10 @@ but review F10:
 
 - review F8: the window compare's front lengths from registers, without adding
   a cycle to the release loop (the partition's worst path, -219 ps after the
-  clock tree in run R09);
+  clock tree in run R09). The positions are now compared without a select,
+  the lane flags act after the length gather, and the first stage takes four
+  copies of ``rls_next``. None of this has been placed yet, and the front
+  positions still come from the held masks;
 - review F9: the spine-port registers of the register bus and the replay
   outputs next to the partition's north edge;
 - review F10: a register stage of the register bus in each lane slice, and the
