@@ -151,5 +151,10 @@ fit in the session.
    PASS  macros       11 of 11 items passed, 178 s
    N/A   antenna      the kit has no antenna rules
 
+The timing group (corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions) and the routing check had not ended when the session
+closed, and the scan shift check on the final database was still compiling,
+so none of them has a result here. The GDS (final.gds), the LEF and both
+corners' Liberty views were written, each corner in a session of its own.
 The SLVT share of the routed partition is 18.7% (``make check-slvt``), under
 the 25% limit.

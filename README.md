@@ -48,9 +48,12 @@ in `signoff/pending`, and the runs are in `runs/table.rst`.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason from
 a report, a review finding or a failing test (see "RTL freeze" in
-`doc/plan.rst`). The partition's RTL is unchanged since then. The top's
+`doc/plan.rst`). The top's
 register stages (review F10) and their read width came after it, from run
-R09's placed timing and from a check at the top's global placement.
+R09's placed timing and from a check at the top's global placement. After
+run R11 the partition's window compare was split further (review F8, still
+open): the bench gives the same figures, and it has been synthesized but not
+placed, so every partition figure above is from `f9ca1fc`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
