@@ -151,10 +151,23 @@ fit in the session.
    PASS  macros       11 of 11 items passed, 178 s
    N/A   antenna      the kit has no antenna rules
 
-The timing group (corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions) and the routing check had not ended when the session
-closed, and the scan shift check on the final database was still compiling,
-so none of them has a result here. The GDS (final.gds), the LEF and both
+In the timing group, corners, parasitics, electrical and slack had ended
+when the session closed. Setup at SS misses by 422.6 ps, where placement's
+estimate was 239.2, and hold by 3.8 ps on nine scan inputs.
+
+.. code-block:: text
+
+   PASS  corners      11 of 11 items passed, 1123 s
+   PASS  parasitics   3 of 3 items passed, 1118 s
+   FAIL  electrical   0 of 13 items passed (slew/shift/FF: 243 pins over, worst 0.545 ns of 0.32)
+   FAIL  slack        28 of 36 items passed, 1123 s
+     setup/func/SS: -0.42256 ns, u_bank.o_hot[8] to rdat_data[5]; 5716 of 35020 endpoints miss
+     output_setup/func/SS: -0.22786 ns, rls_sync_next[14]; 237 of 890 endpoints miss
+     hold/func/FF: -0.003835 ns, rdat_data[126] to u_bank.desc_hot[147]/SI; 9 endpoints miss
+
+Clocks, sdc, constrained, exceptions and the routing check had not ended, and
+the scan shift check on the final database was still compiling, so they have
+no result here. The GDS (final.gds), the LEF and both
 corners' Liberty views were written, each corner in a session of its own.
 The SLVT share of the routed partition is 18.7% (``make check-slvt``), under
 the 25% limit.
