@@ -26,7 +26,7 @@ export SETUP_PASSES := $(if $(filter llr_port,$(LEVEL)),100,1000)
 export SETUP_TNS_PCT := $(if $(filter llr_port,$(LEVEL)),0,5)
 # Timing repair on the global routes, left out at the top (flow/global_route.tcl)
 export GROUTE_REPAIR := $(if $(filter llr_port,$(LEVEL)),0,1)
-# Detailed routing passes at most
+# Detailed routing's last pass number (passes 0 to N), so that a level with overflow ends with its violations
 export ROUTE_PASSES ?= 12
 OUT := $(OUT_DIR)
 LOGS := $(OUT)/logs

@@ -328,8 +328,10 @@ is listed as open.
        x = 400 and 800 um, where all eight lanes meet. The rest lies in the
        gcells of the partitions' pins along their edges.
      - high
-     - Open. The hub needs room or a share of its logic in the lane slices,
-       and the spine more height at its centre. Signal routing on M8 over
-       the partitions, clear of the grid's straps, would give the top an
-       east-west layer there.
-     - run R11 (global route of the top)
+     - Open. The spine is now 250 um tall and the slices take its northern
+       half, which brought the overflow of the global placement alone to
+       179,960. The hub still packs against the partitions' edge, and with
+       3% of the core movable a lower density target does not move it, so
+       it needs a region of its own in the middle of the spine, or a share
+       of its logic in the lane slices. The top's signal layers end at M7.
+     - run R11 (global route of the top, before and after)

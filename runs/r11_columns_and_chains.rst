@@ -159,7 +159,7 @@ estimate was 239.2, and hold by 3.8 ps on nine scan inputs.
 
    PASS  corners      11 of 11 items passed, 1123 s
    PASS  parasitics   3 of 3 items passed, 1118 s
-   FAIL  electrical   0 of 13 items passed (slew/shift/FF: 243 pins over, worst 0.545 ns of 0.32)
+   FAIL  electrical   0 of 13 items passed (slew/func/SS: 3490 pins over, worst 0.5885 ns of 0.32)
    FAIL  slack        28 of 36 items passed, 1123 s
      setup/func/SS: -0.42256 ns, u_bank.o_hot[8] to rdat_data[5]; 5716 of 35020 endpoints miss
      output_setup/func/SS: -0.22786 ns, rls_sync_next[14]; 237 of 890 endpoints miss
