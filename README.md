@@ -62,10 +62,10 @@ placed, so every partition figure above is from `f9ca1fc`.
 | partition size | about 24,000 instances (72,000 allowed) | 82,116 cells | synthesis at `f9ca1fc` |
 | top's own size | about 19,000 instances (57,000 allowed) | 69,074 cells | synthesis at `80539d6` |
 | partition utilization | 53%, macros included | 55% after placement, 60% after the clock tree and routing repair | R11, `f9ca1fc` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `80539d6` |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `80539d6` |
-| degraded throughput | 7,000 each way | 7,000 each way | bench at `80539d6` |
-| release latency | at most 17 cycles | 17 (15 on an idle link) | bench at `80539d6` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `80539d6` and `83aa27f` |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `80539d6` and `83aa27f` |
+| degraded throughput | 7,000 each way | 7,000 each way | bench at `80539d6` and `83aa27f` |
+| release latency | at most 17 cycles | 17 (15 on an idle link) | bench at `80539d6` and `83aa27f` |
 | SLVT share | at most 25% of instances | 10.8% of the partition and 6.6% of the top after synthesis; 18.7% of the routed partition | synthesis at `f9ca1fc` and `80539d6`; R11 |
 | static IR drop | 3% of 0.70 V at 1.25 x peak | not run: the top is not routed | |
 | routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed in two passes with 110,180 violations, -422.6 ps setup at SS and -3.8 ps hold at FF with extracted parasitics; the top not routed (global route overflow, review F13); no `signoff run` has passed | R11 |
