@@ -59,7 +59,7 @@ placed, so every partition figure above is from `f9ca1fc`.
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | worst slack -223.6 ps after placement, -174.1 ps after the clock tree and repair, -239.2 ps at global route after repair; hold met at global route | R11, RTL `f9ca1fc`, flow `183ff21` |
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | worst slack -1,911.8 ps after placement (release unit to `rls_gnt_vseq`) | R11, RTL `80539d6`, flow `88bfe0a` |
-| partition size | about 24,000 instances (72,000 allowed) | 82,116 cells | synthesis at `f9ca1fc` |
+| partition size | about 24,000 instances (72,000 allowed) | 82,116 cells; 81,850 after the window-compare change | synthesis at `f9ca1fc` and `83aa27f` |
 | top's own size | about 19,000 instances (57,000 allowed) | 69,074 cells | synthesis at `80539d6` |
 | partition utilization | 53%, macros included | 55% after placement, 60% after the clock tree and routing repair | R11, `f9ca1fc` |
 | ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `80539d6` and `83aa27f` |
