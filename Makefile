@@ -16,6 +16,10 @@ export DESIGN := $(LEVEL)
 export OUT_DIR := $(BUILD)/$(LEVEL)
 export CLOCK_PS := 960
 export GLOBAL_TIMING_DRIVEN ?= 0
+# Share of each routing layer's tracks that global routing withholds from its capacity. At 0.15 the partition's
+# global route (run R11) promised tracks that detailed routing could not use: 5,342 overflows became 157,296
+# violations after the first pass. 0.25 is the platform's own figure.
+export GR_ADJUST ?= 0.25
 # Clock gates: most registers under one gate, and the cell of each gate and its copies (flow/clone_gates.tcl)
 export GATE_FANOUT := 16
 export GATE_CELL := ICGx3_ASAP7_75t_L

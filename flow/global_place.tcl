@@ -13,7 +13,14 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 # Place for timing at the slow corner, when asked
 # Each timing-driven pass repairs and rebuffers the whole netlist, about 25 minutes on the partition while 7,600
 # endpoints fail, so the placer makes one pass late, and throws its repairs away after weighting the nets.
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(GR_ADJUST)
+
 set placement_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+# Routability-driven placement inflates cells where its trial global route overflows. The partition's wide read
+# multiplexers packed into one band, where run R11's detailed routing left most of its violations.
+if {$::env(GPL_ROUTABILITY)} {
+  lappend placement_args -routability_driven
+}
 if {$::env(GLOBAL_TIMING_DRIVEN)} {
   lappend placement_args -timing_driven -timing_driven_net_reweight_overflow {30} -keep_resize_below_overflow 0
 }

@@ -14,7 +14,7 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 # Runs R08 and R09 did not clear the partition's overflow in 6 to 41 extra iterations, at 3 to 4 minutes each, with
 # 0.25 or 0.15 of each layer held back. So 0.15 is held back, the extra iterations stop at 5, and what overflow
 # remains is reported and left to the detailed router.
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(GR_ADJUST)
 
 # Route
 pin_access

@@ -16,6 +16,7 @@ export PIN_LAYERS := M5 M3
 GRID_SCRIPT := flow/pdn_member.tcl
 
 # Placement
-export PLACE_DENSITY := 0.62
+export PLACE_DENSITY := 0.60
+export GPL_ROUTABILITY := 1
 export TOP_ROUTING_LAYER := M6
 export SCAN_CHAINS := clk:0:4
