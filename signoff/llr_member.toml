@@ -16,6 +16,27 @@ name = "fakeram_256x128"
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# Ports that the partition's logic leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "the register bus is 32 bits wide at every partition, and a member's registers are 20 bits wide; the upper read bits are tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["rpl_oslot[6]"]
+reason = "a replay names one of the retry buffer's 64 frames, a 6-bit index, on the port's 7-bit slot field; the top bit is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus is 32 bits wide at every partition, and a member's registers are 20 bits wide; the upper write bits are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["rpl_done_oslot[6]"]
+reason = "a finished replay names one of the retry buffer's 64 frames, a 6-bit index, on the port's 7-bit slot field; the top bit is not needed"
+
 # Modes
 [[mode]]
 name = "func"
