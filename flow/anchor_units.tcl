@@ -70,3 +70,60 @@ proc ::release_units {anchored} {
   }
   puts "Released [llength $anchored] anchored registers"
 }
+
+# Anchor the hub's registers at the spine's centre, in the share of the spine's height below the slices
+#
+# With only the slices anchored, the placer pulled the crossbar, release unit, stamper and replay bus into a band a
+# few rows high along the partitions' north edge, next to the partition pins that they drive, and global routing
+# overflowed there (review F13). The plan puts the hub at the spine's centre. Its registers are spread evenly over a
+# box of HUB_WIDTH um centred on the die, from the partitions' north edge up to the slices' anchors, and held FIRM
+# while the placer pulls the hub's logic to them; they are released afterwards like the slices'.
+
+proc ::anchor_hub {units width share} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pattern "^([join $units |])\\."
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp $pattern [$inst getName]] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $inst
+    }
+  }
+  if {![llength $registers]} {
+    error "anchor_hub: no register of $units"
+  }
+  set bottom [$core yMin]
+  foreach member [$block getInsts] {
+    if {[regexp {^u_member\d+$} [$member getName]]} {
+      set bottom [expr {max($bottom, [[$member getBBox] yMax])}]
+    }
+  }
+  set spine [expr {[$core yMax] - $bottom}]
+  set y0 [expr {$bottom + 2 * $row_height}]
+  set height [expr {int((1.0 - $share) * $spine) - 4 * $row_height}]
+  set box_width [expr {int($width * $dbu)}]
+  set x0 [expr {([$core xMin] + [$core xMax] - $box_width) / 2}]
+  set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
+  set count [llength $registers]
+  set columns [expr {max(1, int(ceil(sqrt($count * double($box_width) / $height))))}]
+  set rows [expr {int(ceil($count / double($columns)))}]
+  set step_x [expr {$box_width / double($columns)}]
+  set step_y [expr {$height / double($rows)}]
+  set anchored {}
+  set number 0
+  foreach inst $registers {
+    set x [expr {int(($x0 + ($number % $columns + 0.25) * $step_x) / $site_width) * $site_width}]
+    set y [expr {int(($y0 + ($number / $columns) * $step_y) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+    incr number
+  }
+  puts [format "Anchored %d hub registers of %s in %d x %d over %.1f x %.1f um" $count [join $units ,] $columns $rows \
+    [expr {$box_width / double($dbu)}] [expr {$height / double($dbu)}]]
+  return $anchored
+}

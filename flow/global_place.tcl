@@ -31,6 +31,9 @@ if {[info exists ::env(ANCHOR_UNITS)]} {
   source flow/anchor_units.tcl
   set anchored [anchor_units $::env(ANCHOR_UNITS) 0.5]
 }
+if {[info exists ::env(HUB_UNITS)]} {
+  lappend anchored {*}[anchor_hub $::env(HUB_UNITS) $::env(HUB_WIDTH) 0.5]
+}
 global_placement {*}$placement_args
 if {[llength $anchored]} {
   release_units $anchored

@@ -22,5 +22,7 @@ export PLACE_DENSITY := 0.55
 # The top's movable cells fill about 3% of its core; routability-driven placement oscillated there (run R11)
 export GPL_ROUTABILITY := 0
 export ANCHOR_UNITS := u_ingress u_egress
+export HUB_UNITS := u_xbar u_release u_stamper u_replay
+export HUB_WIDTH := 400.0
 export TOP_ROUTING_LAYER := M7
 export SCAN_CHAINS := clk:32:4 pclk:36:1
