@@ -24,6 +24,17 @@ refuse() {
   ! "$@"
 }
 
+# Expect a check to fail on a bad input, with the named miss among its failures
+refuse_for() {
+  local pattern=$1
+  shift
+  local out status
+  out=$("$@" 2>&1)
+  status=$?
+  grep -E "^(FAIL|OPEN|pass):" <<<"$out"
+  [ "$status" -ne 0 ] && grep -q -- "FAIL: $pattern" <<<"$out"
+}
+
 # Treat an empty test collection as a failure, since nothing was tested
 run_pytest() {
   python3 -m pytest -q tests/
@@ -53,6 +64,8 @@ run "llr_member floorplan targets" env LEVEL=llr_member DB=build/llr_member/6_gl
   openroad -python -exit tests/check_floorplan.py
 run "floorplan check refuses bad settings" refuse env LEVEL=llr_member DB=build/llr_member/6_global.odb \
   SETTINGS=tests/cases/llr_member_wrong_layers.mk openroad -python -exit tests/check_floorplan.py
+run "floorplan check refuses an unlisted utilization miss" refuse_for "floorplan sized for 53% utilization" env LEVEL=llr_member DB=build/llr_member/6_global.odb \
+  SETTINGS=tests/cases/llr_member_low_utilization.mk PENDING=tests/cases/pending_none openroad -python -exit tests/check_floorplan.py
 
 # Reference model
 run "reference model tests" run_pytest

@@ -45,7 +45,10 @@ for pair in range(3):
 # Size the core from the cell area at the target utilization
 cell_area = sum(w * h for w, h in (size(inst) for inst in block.getInsts() if not inst.getMaster().isBlock()))
 macro_area = sum(w * h for w, h in map(size, macros))
-core_width = snap(x, 0.432)
+# The RAM row sets the width unless CORE_WIDTH is given. Run R11's partition, 129.6 um wide for that row, used 71% of
+# M3 and 60% of M5 after global routing against 46% of M2 and 45% of M4: its member pins to the south and spine pins to
+# the north make most wires vertical, so the partition is made wider and shorter to give them tracks.
+core_width = snap(float(os.environ.get("CORE_WIDTH") or x), 0.432)
 core_height = snap((cell_area + macro_area) / (float(os.environ["UTILIZATION"]) * core_width), 2.16)
 die_width, die_height = core_width + 2 * margin, core_height + 2 * margin
 print(f"Cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
@@ -72,6 +75,7 @@ if os.environ["MACRO_LAYOUT"] == "columns":
     # Stack the retry buffer's RAMs along the west edge and the bank's along the east, pins facing in
     gap = 4.32
     column_height = 3 * ram_height + 2 * gap
+    assert column_height <= core_height, f"RAM columns of {column_height:.1f} um exceed the core's {core_height:.1f} um"
     y0 = margin + snap((core_height - column_height) / 2, 2.16)
     for index in range(3):
         y = y0 + index * snap(ram_height + gap, 2.16)

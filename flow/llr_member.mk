@@ -5,7 +5,13 @@ BLACK_BOXES :=
 
 # Floorplan
 FLOORPLAN_SCRIPT := flow/floorplan_member.py
-export UTILIZATION := 0.53
+# 34% on a core 233.28 um wide, against the plan's 53% on the RAM row's width. At 53% the routed partition (run R11)
+# overflowed on its vertical layers, and routability-driven placement used 85% of the free area. At 43% on 181.44 um,
+# the global route after placement still overflowed 7,446 times on M3 and M5 (75% and 58% used, M4 and M6 38% and 11%),
+# all in the band across the middle that every wire between the member pins in the south and the spine pins in the
+# north crosses. A wider core gives that band more vertical tracks; the RAM columns need 270 um of height.
+export UTILIZATION := 0.34
+export CORE_WIDTH := 233.28
 export MACRO_LAYOUT := columns
 export MACRO_CHANNEL := 8.0
 export SOUTH_BAND_SHARE := 0.42
@@ -16,7 +22,7 @@ export PIN_LAYERS := M5 M3
 GRID_SCRIPT := flow/pdn_member.tcl
 
 # Placement
-export PLACE_DENSITY := 0.60
+export PLACE_DENSITY := 0.55
 export GPL_ROUTABILITY := 1
 export TOP_ROUTING_LAYER := M6
 export SCAN_CHAINS := clk:0:4

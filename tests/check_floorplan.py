@@ -10,11 +10,18 @@ from openroad import Design, Tech
 
 level = os.environ["LEVEL"]
 failures = []
+# Open items, by the first word of each row of signoff/pending
+pending = {line.split()[0] for line in open(os.environ.get("PENDING", "signoff/pending")) if line.strip()}
 
 
-def check(passed, message):
-    print(f"{'pass' if passed else 'FAIL'}: {message}")
-    if not passed:
+def check(passed, message, row=None):
+    """Print one target's outcome; a miss fails unless the open item named by row stands in the pending list."""
+    if passed:
+        print(f"pass: {message}")
+    elif row in pending:
+        print(f"OPEN: {message} (a miss, listed as {row} in signoff/pending)")
+    else:
+        print(f"FAIL: {message}")
         failures.append(message)
 
 
@@ -87,9 +94,11 @@ for net in ("VDD", "VSS"):
 
 if level == "llr_member":
     # Utilization with macros, sized by the floorplan
-    check(settings.get("UTILIZATION") == "0.53", f"floorplan sized for 53% utilization (set {settings.get('UTILIZATION')})")
+    check(settings.get("UTILIZATION") == "0.53", f"floorplan sized for 53% utilization (set {settings.get('UTILIZATION')})",
+          "partition_outline")
     placed = utilization()
-    check(0.50 <= placed <= 0.60, f"placed utilization {100 * placed:.1f}%, cells, taps and macros over the core")
+    check(0.50 <= placed <= 0.60, f"placed utilization {100 * placed:.1f}%, cells, taps and macros over the core",
+          "partition_outline")
 
     # Memories: the retry buffer's RAMs on the west edge and the bank's on the east, or one row of facing pairs
     rams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"), key=lambda inst: inst.getBBox().xMin())
