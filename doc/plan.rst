@@ -380,6 +380,20 @@ replaced the row keep that width. The height is
 a core margin of 2.16 um on every side, the partition is 129.6 x 185.76 um.
 The placed utilization is recorded in runs/.
 
+The synthesized partition is 3.4 times the estimate (see "Synthesized size"),
+and at 53% on the RAM row's width it did not route: run R11's partition,
+129.6 x 332.64 um, used 71% of M3 and 60% of M5 after global routing against
+46% of M2 and 45% of M4, and detailed routing left 157,296 violations after
+its first pass. Most of its wires run between the member pins on the south
+edge and the spine pins on the north edge, so the vertical layers carry
+them, and every one crosses the band across the middle. At 43% on a core
+181.44 um wide the global route after placement still overflowed 7,446 times,
+all on M3 and M5 in that band. From run R12 the core is 233.28 um wide and
+sized for 34% (``CORE_WIDTH`` and ``UTILIZATION`` in ``flow/llr_member.mk``),
+which gives the partition 237.6 x 278.64 um; the RAM columns, 260.6 um tall,
+set the least height. This misses the planned outline and utilization, and
+stands in ``signoff/pending`` as ``partition_outline``.
+
 Partition layout
 ~~~~~~~~~~~~~~~~
 
@@ -405,14 +419,15 @@ grid, so 11.664 um), and the row is 7 x 141.264 + 129.6 = 1,118.4 um wide. With
 8.64 um at each end the die is 1,135.7 um wide. The spine, 250 um tall, lies
 above the row, so the die would be about 1,136 x 439 um with the planned
 partitions; with the partitions of run R09 (129.6 x 332.64 um) it is
-1,135.7 x 585.4 um. The spine was 150 um tall until run R11, whose global
-route overflowed at the hub (review F13). Above partition ``i`` the
+1,135.7 x 585.4 um, and with the partitions of run R12 (237.6 x 278.64 um,
+pitch 249.264 um) 1,999.7 x 531.4 um. The spine was 150 um tall until run
+R11, whose global route overflowed at the hub (review F13). Above partition ``i`` the
 spine holds egress slice ``i``, ingress slice ``i``, the replay-bus tap for
 member ``i`` and register stage ``i``, with ``swe<i>`` and ``swi<i>`` on the
 north edge directly above.
 The release unit, stamper, crossbar hub and replay bus arbiter sit at the
 centre of the spine, so that no bank or lane is more than about 560 um from
-them. The APB slave and ``port_regs`` sit at the west end next to the APB
+them (about 1,000 um with the partitions of run R12). The APB slave and ``port_regs`` sit at the west end next to the APB
 pins.
 
 Placed for wire length alone, the slices gathered around the hub (run R08),
@@ -424,6 +439,16 @@ and holds them there while it places the rest
 (``flow/anchor_units.tcl``). Only registers keep their unit's name in flat
 synthesis, so the slice's other logic follows its registers. They are
 released before legalization and repair.
+
+With only the slices held, the placer pressed the hub into a band a few rows
+high along the partitions' north edge, next to the partition pins that it
+drives, and the top's global route after placement overflowed 179,960 times
+there (review F13). The hub's registers (crossbar, release unit, stamper and
+replay bus) are therefore held too, spread over a box 400 um wide
+(``HUB_WIDTH``) at the die's centre, from the partitions' north edge up to
+the slices, and released with them. On the same netlist and abstract the
+overflow fell to 23,098, most of it along the box's north edge and over the
+two middle partitions' north edge (run R12).
 
 The worst cut across the spine is at the hub, with four partitions on one side.
 
