@@ -20,6 +20,8 @@ export GLOBAL_TIMING_DRIVEN ?= 0
 # global route (run R11) promised tracks that detailed routing could not use: 5,342 overflows became 157,296
 # violations after the first pass. 0.25 is the platform's own figure.
 export GR_ADJUST ?= 0.25
+# M2's share at global route alone; a level's settings may withhold more (flow/global_route.tcl)
+export GR_ADJUST_M2 ?= $(GR_ADJUST)
 # Clock gates: most registers under one gate, and the cell of each gate and its copies (flow/clone_gates.tcl)
 export GATE_FANOUT := 16
 export GATE_CELL := ICGx3_ASAP7_75t_L

@@ -15,6 +15,10 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 # 0.25 or 0.15 of each layer held back. So 0.15 is held back, the extra iterations stop at 5, and what overflow
 # remains is reported and left to the detailed router.
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(GR_ADJUST)
+# M2 also carries the cells' pin access, which the global router does not count. Run R12's first detailed-routing
+# pass left 52,269 violations, most of them on M2 (17,346 end-of-line keep-outs and 5,354 shorts), while the global
+# route used 40% of M2 against 29% of M4 and 12% of M6. GR_ADJUST_M2 withholds more of M2, to move horizontal wires up.
+set_global_routing_layer_adjustment M2 $::env(GR_ADJUST_M2)
 
 # Route
 pin_access

@@ -25,4 +25,7 @@ GRID_SCRIPT := flow/pdn_member.tcl
 export PLACE_DENSITY := 0.55
 export GPL_ROUTABILITY := 1
 export TOP_ROUTING_LAYER := M6
+# Half of M2 withheld at global route: run R12's first routing pass left most of its violations on M2, the layer of
+# the cells' pin access, while M4 and M6 were 29% and 12% used.
+export GR_ADJUST_M2 := 0.5
 export SCAN_CHAINS := clk:0:4
