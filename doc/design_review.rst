@@ -261,7 +261,9 @@ is listed as open.
        266 cells fewer. The front positions still come from the held masks
        in the same cycle, so the front lengths do not yet come from
        registers, and the path from the held masks to the lengths is still
-       19 cells deep. Placed timing is not measured yet.
+       19 cells deep. The bank's read selects ``o_hot``, ``o_hit`` and
+       ``o_half`` now have eight register copies, one for each 48 row bits.
+       Placed timing is not measured yet.
      - run R08 (placed timing), ``+test=release`` (one-VC latency 17),
        ``+test=banks`` (idle latency 15), ``+test=workload``
    * - F9

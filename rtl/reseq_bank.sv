@@ -64,6 +64,9 @@ module reseq_bank
   localparam int ROWS = 16;
   localparam int CACHE_SLOT_W = 4;
   localparam int COUNT_W = 7;
+  // Copy the read selects once for each 48 row bits
+  localparam int READ_COPIES = 8;
+  localparam int COPY_W = WORD_W / READ_COPIES;
 
   // Lay out the descriptor register file word
   localparam int RF_START_LO = LIST * PAGE_W;
@@ -883,9 +886,9 @@ module reseq_bank
 
   logic                       o_valid;
   logic                       o_need;
-  logic                       o_hit;
-  logic [ROWS-1:0]            o_hot;
-  logic                       o_half;
+  logic [READ_COPIES-1:0]     o_hit;
+  logic [ROWS-1:0]            o_hot [READ_COPIES];
+  logic [READ_COPIES-1:0]     o_half;
   logic                       o_first;
   logic                       o_last;
   logic [ROW_ADDR_W-1:0]      o_row;
@@ -929,6 +932,7 @@ module reseq_bank
   end
 
   for (genvar b = 0; b < ROW_W; b++) begin : g_column
+    localparam int COPY = (b % WORD_W) / COPY_W;
     logic [ROWS-1:0] column;
 
     for (genvar s = 0; s < ROWS; s++) begin : g_cell
@@ -940,7 +944,7 @@ module reseq_bank
     end
 
     assign wb_row[b] = |(wb_hot & column);
-    assign hit_row[b] = |(o_hot & column);
+    assign hit_row[b] = |(o_hot[COPY] & column);
   end
 
   // Compare the cache tags with both rows that a word can open
@@ -1201,11 +1205,14 @@ module reseq_bank
   // Keep only the upper word of a fetched row, because a word that needs no
   // fetch is always the upper half of the row fetched before it.
   always_comb begin
-    row_src = o_hit ? hit_row : ram_rdata;
-    if (!o_need)
-      out_word = high_q;
-    else
-      out_word = o_half ? row_src[ROW_W-1:WORD_W] : row_src[WORD_W-1:0];
+    for (int b = 0; b < ROW_W; b++)
+      row_src[b] = o_hit[(b % WORD_W) / COPY_W] ? hit_row[b] : ram_rdata[b];
+    for (int b = 0; b < WORD_W; b++) begin
+      if (!o_need)
+        out_word[b] = high_q[b];
+      else
+        out_word[b] = o_half[b / COPY_W] ? row_src[WORD_W + b] : row_src[b];
+    end
     // Rewrite the tag to carry only vc and vseq
     if (o_first)
       out_word[TAG_CRC_LO+7:0] = {37'd0, o_vseq, o_vc, KIND_DATA};
@@ -1214,15 +1221,9 @@ module reseq_bank
   always_ff @(posedge clk) begin
     if (clear) begin
       o_valid <= 1'b0;
-    end else if (hold_q) begin
-      o_hit <= look_hit;
-      o_hot <= look_one;
-    end else begin
+    end else if (!hold_q) begin
       o_valid <= f_active;
       o_need <= f_need;
-      o_hit <= look_hit;
-      o_hot <= look_one;
-      o_half <= f_word[0];
       o_first <= f_first;
       o_last <= f_left == COUNT_W'(1);
       o_row <= f_row;
@@ -1231,6 +1232,21 @@ module reseq_bank
       o_vseq <= f_vseq;
       o_rsv <= f_rsv;
       o_pages <= f_pages;
+    end
+  end
+
+  // Give each slice of the read word its own copy of the selects, so that a
+  // select drives 48 row bits instead of 384. Synthesis merges equal
+  // registers, and only the keep on each block holds the copies apart.
+  for (genvar k = 0; k < READ_COPIES; k++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!clear) begin
+        o_hit[k] <= look_hit;
+        o_hot[k] <= look_one;
+        if (!hold_q)
+          o_half[k] <= f_word[0];
+      end
     end
   end
 
