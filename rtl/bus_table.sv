@@ -51,10 +51,12 @@ module bus_table
 
   logic [1:0]           entry_state [ENTRIES];
   logic [1:0]           entry_next [ENTRIES];
-  logic [2:0]           entry_origin [ENTRIES];
-  logic [SLOT_W-1:0]    entry_oslot [ENTRIES];
-  logic [VC_W-1:0]      entry_vc [ENTRIES];
-  logic [MSEQ_W-1:0]    entry_mseq [ENTRIES];
+  // Entry fields are packed, because each entry loads on its own gated clock and a tool that infers
+  // memories from unpacked arrays cannot map one with 64 write clocks.
+  logic [ENTRIES-1:0][2:0]        entry_origin;
+  logic [ENTRIES-1:0][SLOT_W-1:0] entry_oslot;
+  logic [ENTRIES-1:0][VC_W-1:0]   entry_vc;
+  logic [ENTRIES-1:0][MSEQ_W-1:0] entry_mseq;
 
   logic                 is_up;
   logic                 free_found;

@@ -126,7 +126,8 @@ module retry_buffer
   logic                 asm_load;
 
   // frame records: mseq, vc, quarter, bytes, len
-  logic [REC_W-1:0]     meta [SLOTS];
+  // Packed, since each record loads on its own gated clock.
+  logic [SLOTS-1:0][REC_W-1:0] meta;
   logic [REC_W-1:0]     close_rec;
   logic [REC_W-1:0]     stamp_rec;
   logic [REC_W-1:0]     rec_wdata;
