@@ -43,7 +43,7 @@ for path in [source] + partition:
         check(False, f"source {path} exists")
         finish()
 text = open(source).read()
-found = re.search(rf"^module {level}\(.*?^endmodule", text, re.M | re.S)
+found = re.search(rf"^module {level}\s*\(.*?^endmodule", text, re.M | re.S)
 if not found:
     check(False, f"module {level} in {source}")
     finish()
@@ -141,8 +141,18 @@ def cut_gate_reset(body):
     return body[:span[0]] + piece + body[span[1]:], f"{name}.{pin} in the fan-in of {port}"
 
 
-# Cut one reset connection, for the bad case
+# Drop fill and decap cells, which have no pins and no model
+physical = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\s*\);\n", re.M)
 netlist = source
+if physical.search(text):
+    text, dropped = physical.subn("", text)
+    module = re.search(rf"^module {level}\s*\(.*?^endmodule", text, re.M | re.S).group(0)
+    netlist = os.path.join(work, f"{level}_logic.v")
+    with open(netlist, "w") as stream:
+        stream.write(text)
+    print(f"Dropped {dropped} fill and decap cells, wrote {netlist}")
+
+# Cut one reset connection, for the bad case
 if broken:
     if "llr_member u_member" in module:
         changed, where = cut_partition_reset(module)
