@@ -304,8 +304,13 @@ is listed as open.
      - The RAMs stand in columns on the east and west edges. The overflow
        at global placement fell from 13,430 to 3,210 (run R10), and after
        the tree and repair from 18,044 to 5,342 (run R11), still on M3 and
-       M5. The rest needs fewer cells (82,116 against 72,000 allowed).
-     - runs R09 (global route), R10 (row against columns) and R11
+       M5. The core was then widened to 233.28 um at 34% (run R12), and
+       global routing left no overflow. With half of M2 held back at
+       global route (run R13), detailed routing's first pass left 41,962
+       violations, where R12's left 52,269 and R11's 157,296. The outline
+       misses the plan until the partition has fewer cells (81,850 against
+       72,000 allowed).
+     - runs R09 (global route), R10 (row against columns), R11, R12 and R13
    * - F12
      - Found at the partition's clock tree (run R09): hold repair added
        13,157 buffers, and the worst hold misses that it left were on scan
@@ -336,4 +341,11 @@ is listed as open.
        3% of the core movable a lower density target does not move it, so
        it needs a region of its own in the middle of the spine, or a share
        of its logic in the lane slices. The top's signal layers end at M7.
-     - run R11 (global route of the top, before and after)
+       The hub's registers are now held in a box 400 um wide at the spine's
+       centre during global placement, and the global route of the placed
+       top fell from 179,960 to 23,098 overflows (run R12, on R11's
+       netlist). With the wider partitions of run R12 the far partitions
+       stand about 1,000 um from the hub, and the placed top misses setup
+       by 2,298.7 ps (run R13).
+     - run R11 (global route of the top, before and after), runs R12 and
+       R13
