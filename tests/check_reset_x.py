@@ -67,7 +67,7 @@ for name, body in re.findall(r"^module (\w+)\s*\(.*?\);(.*?)^endmodule", open(mo
 
 def instances(body):
     """Cell, name, pin connections and the span of each instance."""
-    for found in re.finditer(r"^  (\w+) (\\\S+ |\w+) \((.*?)\);", body, re.M | re.S):
+    for found in re.finditer(r"^ +(\w+) (\\\S+ |\w+) \((.*?)\);", body, re.M | re.S):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*?)\s*\)", found.group(3)))
         yield found.group(1), found.group(2).strip(), pins, found.span()
 
