@@ -338,6 +338,7 @@ netlist                                     cells        flip-flops  outline at 
 ``llr_member``, after the retry rework      103,743      16,680      129.6 x 367.2
 ``llr_member``, ``NUM_VC`` = 4              89,321       16,152      --
 ``llr_member``, after the timing rework     82,116       16,598      --
+``llr_member``, window compare split        81,850       16,654      --
 ``llr_port``, the top's own logic           83,909       23,037
 ``llr_port``, ``NUM_VC`` = 4                70,202       21,444
 ``llr_port``, after the timing rework       67,556       21,356
@@ -351,6 +352,39 @@ word queues and the registers at both ends of each lane) hold about 16,000 of
 its flip-flops. The runs are recorded in runs/ as runs R01 to R03 and R07.
 Because the partition is about four times its planned size, the floorplan
 derived below does not hold yet. It stays the target.
+
+A synthesis that keeps the hierarchy (83,848 cells, 2.4% more than flat)
+splits the partition as follows.
+
+==========================================  ===========  ==========
+unit                                        cells        flip-flops
+==========================================  ===========  ==========
+``reseq_bank`` without its window           34,260       9,452
+``reseq_window``                            23,092       785
+``retry_buffer`` with its bus table         11,926       4,086
+``rx_lane``                                 5,640        946
+``tx_lane`` with its skid buffers           3,522        957
+wrappers, BIST, registers, ACK/NAK, gates  5,408        430
+==========================================  ===========  ==========
+
+The write-behind cache (its rows, the write-back and read selects and their
+tags) takes about 18,300 cells. Trial syntheses of changed RTL gave these
+counts for the whole partition. The first two also ran on the bench, with the
+same figures and the same ``skew`` miss. None of them was placed, and none is
+in the RTL.
+
+=====================================================================  ===========
+change                                                                  cells
+=====================================================================  ===========
+12 cache rows, and one clock gate for each descriptor's fields          73,367
+the same, with each descriptor holding its distance from its VC's
+next ``vseq`` in place of the 14-bit compares                          68,429
+the same, with 48 descriptors (bench not run)                           63,341
+=====================================================================  ===========
+
+Twelve rows leave 4 of the 16 rows' margin above the 8 cycles of member
+skew, and the distance form depends on ``rls_next`` advancing by at most 15
+in a cycle outside a resync, which no assertion checks yet.
 
 Floorplan
 ---------
@@ -865,3 +899,11 @@ but review F10:
 - review F6: a bank that streams faster than it fills after a wait, through a
   wider ``rdat`` or a second stream per partition, for the failing skew run.
   This changes the partition's ports and the release unit.
+- the bank's read selects ``o_hot``, ``o_hit`` and ``o_half`` in eight
+  copies, one for each 24 bits of the read word (commit ``b01b749``), from
+  the worst path of run R13's global route: ``o_hot`` to ``rdat_data``
+  through about 650 ps of buffers;
+- the bus table's entry fields and the retry buffer's frame records as
+  packed arrays (commit ``f1d92a8``), since sign-off's RTL reader took the
+  unpacked ones, which load on per-entry gated clocks, for memories that it
+  could not map (run R13).

@@ -2,7 +2,9 @@ Moissanite-LLR runs
 ===================
 
 Each run that decided something has a record beside this table. A dash means
-that the run did not reach the stage that gives the figure.
+that the run did not reach the stage that gives the figure. ``runs/signoff.csv``
+holds the figures of the last complete sign-off run, as ``signoff run
+--record`` writes them (run R13's partition).
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,47 @@ that the run did not reach the stage that gives the figure.
      - --
      - 69,074
      - die 1135.7 x 585.4 um, 56%
+   * - R12
+     - RTL ``83aa27f``, flow ``2e83e14``
+     - ``llr_member``
+     - global route with repair, then detailed route stopped in its second pass when the machine was lost
+     - -242.6 (global route, after repair)
+     - --
+     - -1.3 (fast)
+     - 0
+     - 52,269 after the first pass
+     - 81,850
+     - 25,021 at 39%
+   * - R12
+     - RTL ``83aa27f``, flow ``fa92464``
+     - ``llr_port``
+     - placement with the hub anchored at the spine's centre
+     - -2,263.2 (placement)
+     - --
+     - --
+     - 23,098 (global route of the global placement alone, on R11's netlist)
+     - --
+     - 69,074
+     - die 1999.7 x 531.4 um
+   * - R13
+     - RTL ``83aa27f``, flow ``0a2bab7``
+     - ``llr_member``
+     - GDS, views and ``signoff run`` (FAIL: slack, electrical, clocks, ir, gatesim, rtl)
+     - -339.4 (routed, SS)
+     - -404.4
+     - -7.4 (SS), -4.9 (fast)
+     - 0
+     - 0 after eight passes
+     - 75,066 (81,850 synthesized)
+     - 24,977 at 39%
+   * - R13
+     - RTL ``83aa27f``, flow ``0a2bab7``
+     - ``llr_port``
+     - clock tree on the abstract of R13's placed partition; global route killed for lack of memory before its first report
+     - -2,078.5 (clock tree)
+     - -7,625.5
+     - -251.1 (slow), -174.3 (fast)
+     - --
+     - --
+     - 69,074
+     - die 1999.7 x 531.4 um
