@@ -174,8 +174,8 @@ with the wires of the 8,172 changed nets taken off, the first pass of
 detailed routing had grown to 2,240,595 violations at 30% and was stopped.
 The cause was not found; the router may have had no guides for the nets
 that were not rerouted, since the routed database was read afresh. Routed
-again from new guides, the first pass left 42,404 violations, as R13's had,
-and the trial was then stopped to free memory for run R14.
+again from new guides, the trial was stopped during its first pass to free
+memory for run R14, so its figures after routing are not known.
 
 Grid density. The IR analysis of OpenROAD, on R14's placed partition with
 its default activity at SS, gave a worst drop of 3.86% on VDD and 3.90% on
