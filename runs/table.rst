@@ -229,3 +229,14 @@ holds the figures of the last complete sign-off run, as ``signoff run
      - --
      - 69,074
      - die 1999.7 x 531.4 um
+   * - R14
+     - RTL and flow ``f1d92a8``
+     - ``llr_member``
+     - GDS, views and ``signoff run`` (its rtl check unfinished)
+     - -285.4 (routed, SS)
+     - -420.7
+     - -4.7 (fast)
+     - 0
+     - 0 after six passes
+     - 75,808 (82,424 synthesized)
+     - 24,633 at 38%
