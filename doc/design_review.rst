@@ -349,3 +349,35 @@ is listed as open.
        by 2,298.7 ps (run R13).
      - run R11 (global route of the top, before and after), runs R12 and
        R13
+   * - F14
+     - Found at sign-off of the routed partition (runs R13 and R14): the
+       ``degraded`` run on the routed netlist, inside the top's RTL, gives
+       5,012.6 ingress words per 1,000 cycles with one member down against
+       7,000, and latency up to 376 cycles, from every start. The
+       synthesized netlist passes, and equiv proves the two netlists equal
+       with ``scan_en`` at 0.
+     - high
+     - Open. The cause is not found. The netlists also differ from the RTL
+       in the ``release`` and ``degraded`` runs by a few cycles, so the
+       comparison of the routed netlist with the RTL comes next.
+     - gatesim in ``signoff run`` (runs R13 and R14)
+   * - F15
+     - Found at sign-off of the routed partition (runs R13 and R14): the
+       static drop is 1.10% to 1.36% against the partition's 0.4%, worst
+       beside the east RAM column, with M5 and M6 straps 5.4 um apart.
+     - high
+     - Open. At placement, straps 2.7 um apart on both layers cut the worst
+       drop of OpenROAD's analysis by 59%, which scales to about 0.45%; the
+       grid needs more than that, and none of it is in the flow yet.
+     - ir in ``signoff run`` (runs R13 and R14); the grid trials in run R13
+   * - F16
+     - Found at sign-off of the routed partition (run R13): the rtl check's
+       reader took five arrays that load on per-entry gated clocks (the bus
+       table's entry fields, the retry buffer's frame records) for memories
+       and could not map them, so the routed netlist was never compared
+       with the RTL.
+     - medium
+     - Fixed in commit ``f1d92a8``: the arrays are packed. Synthesis and the
+       bench give the same results, and run R14's rtl check read the RTL.
+     - rtl in ``signoff run`` (run R14, whose proof had not ended when its
+       results were taken)
