@@ -78,8 +78,14 @@ proc ::release_units {anchored} {
 # overflowed there (review F13). The plan puts the hub at the spine's centre. Its registers are spread evenly over a
 # box of HUB_WIDTH um centred on the die, from the partitions' north edge up to the slices' anchors, and held FIRM
 # while the placer pulls the hub's logic to them; they are released afterwards like the slices'.
+#
+# With the box starting at the partitions' edge, the wires from the outer partitions' spine pins to the hub ran along
+# the spine's lowest 40 um, where the two middle partitions' own spine pins also rise, and a trial global route
+# overflowed in that band and, pushed out of it, in the partitions' blocked area beneath (run R15, review F13). The
+# box starts the share lift of the spine's height above the partitions' edge, so that the hub's wires rise from the
+# pins over the full width of the row and turn towards the centre at many heights.
 
-proc ::anchor_hub {units width share} {
+proc ::anchor_hub {units width share {lift 0.0}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -103,8 +109,8 @@ proc ::anchor_hub {units width share} {
     }
   }
   set spine [expr {[$core yMax] - $bottom}]
-  set y0 [expr {$bottom + 2 * $row_height}]
-  set height [expr {int((1.0 - $share) * $spine) - 4 * $row_height}]
+  set y0 [expr {$bottom + int($lift * $spine) + 2 * $row_height}]
+  set height [expr {int((1.0 - $share - $lift) * $spine) - 4 * $row_height}]
   set box_width [expr {int($width * $dbu)}]
   set x0 [expr {([$core xMin] + [$core xMax] - $box_width) / 2}]
   set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]

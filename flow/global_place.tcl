@@ -32,7 +32,7 @@ if {[info exists ::env(ANCHOR_UNITS)]} {
   set anchored [anchor_units $::env(ANCHOR_UNITS) 0.5]
 }
 if {[info exists ::env(HUB_UNITS)]} {
-  lappend anchored {*}[anchor_hub $::env(HUB_UNITS) $::env(HUB_WIDTH) 0.5]
+  lappend anchored {*}[anchor_hub $::env(HUB_UNITS) $::env(HUB_WIDTH) 0.5 $::env(HUB_LIFT)]
 }
 global_placement {*}$placement_args
 if {[llength $anchored]} {

@@ -7,7 +7,9 @@ BLACK_BOXES := llr_member
 FLOORPLAN_SCRIPT := flow/floorplan_port.py
 export PARTITION_CHANNEL := 12.0
 export SIDE_MARGIN := 8.64
-export SPINE_HEIGHT := 250.0
+# A trial global route of the global placement overflowed 124,477 times with the spine 250 um tall and 60,586 with
+# it 400 um tall (run R15, review F13)
+export SPINE_HEIGHT := 400.0
 export CORE_MARGIN := 2.16
 export PIN_LAYERS := M5 M3
 
@@ -24,5 +26,7 @@ export GPL_ROUTABILITY := 0
 export ANCHOR_UNITS := u_ingress u_egress
 export HUB_UNITS := u_xbar u_release u_stamper u_replay
 export HUB_WIDTH := 400.0
+# The hub's box starts this share of the spine's height above the partitions' north edge (flow/anchor_units.tcl)
+export HUB_LIFT := 0.2
 export TOP_ROUTING_LAYER := M7
 export SCAN_CHAINS := clk:32:4 pclk:36:1
