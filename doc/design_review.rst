@@ -414,13 +414,26 @@ is listed as open.
        members 0 and 1 enter a repeating cycle of NAK and replay from about
        cycle 2,362, the case of review R9.
      - high
-     - Open. The cause has not been traced. The outcome depends only on
-       the eight random frame lengths of the run's idle phase: with those of
-       a passing seed the run passes, and with one member's length varied
-       alone it passes about one time in four. Since each bench process
-       draws from a generator of its own (review F18), the run fails at its
-       own seed (9) and at seeds 1 to 6, and stands in ``signoff/pending``.
-     - ``banks`` in the bench at seeds 1 to 6 and 9
+     - Fixed in the bank. After the idle phase the writers of banks 0 and
+       1 stood 4 and 1 words into pages whose frames had all left. Each
+       bank kept that page, so each 64-word frame took four new pages
+       and only six of the eight fitted beside the held-back space, where
+       the test expects seven. The seventh and eighth were both refused:
+       the NAK of the seventh reached the far end while it sent the eighth,
+       the replay of both went ahead of the crossed frame, and each replayed
+       seventh was refused again and NAKed while the eighth was being sent
+       again, so the crossed frame was never sent on either member. The idle
+       phase's lengths set the writer's offset, hence the seeds. A frame that
+       finds no frame left in the writer's page now starts a page of its
+       own, so seven frames fit, only the eighth is refused, and its NAK
+       comes after the crossed frame has started. The run passes at seeds
+       1 to 12, and every other run but ``skew`` at seeds 1 to 12 with the
+       same figures. The protocol limit behind it stays open: with nine
+       frames a bank in a trial copy of the test, two are refused and the
+       run fails in the same way, since a replay goes before new frames and
+       the NAK of a replayed frame arrives while the next one is sent.
+       Closing it needs a change to the link protocol, which is not built.
+     - ``banks`` in the bench at seeds 1 to 12 (before and after)
    * - F18
      - Found while tracing F14: the testbench's random numbers come from one
        xorshift state that every clocked process of the bench draws from.

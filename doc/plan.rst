@@ -130,7 +130,10 @@ Resequence bank
 
 Three 256x128 macros form 256 rows of two words, managed as 32 pages of 16
 words from a free list. Frames are packed within and across pages, and a page
-returns to the free list when every frame in it has left. A frame admitted
+returns to the free list when every frame in it has left. A frame that finds
+no frame left in the page being written starts a page of its own, so that this
+page returns too; kept, its words behind the writer would cost a 64-word frame
+beside the held-back space. A frame admitted
 into the held-back space (room for one 64-word frame, four pages) starts a page
 of its own, so the held-back space returns as soon as that frame leaves. The
 two-port register file holds the descriptor pool of ``BANK_DESC`` = 64 entries

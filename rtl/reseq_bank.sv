@@ -326,6 +326,7 @@ module reseq_bank
   // Track the write position and the frame being written
   logic [PAGE_W-1:0]          cur_page;
   logic [WORD_POS_W-1:0]      cur_word;
+  logic                       cur_vacant;
   logic                       w_open;
   logic                       w_admit;
   logic                       w_dup;
@@ -445,7 +446,10 @@ module reseq_bank
 
   always_comb begin
     victim_pend = |(cache_pend & victim_hot);
-    fresh_start = take_rsv || cur_word == '0;
+    // Start on a fresh page when the writer's page holds no frame, so that the
+    // page returns whole. The words left behind the writer would otherwise
+    // keep a 64-word frame out beside the reserve.
+    fresh_start = take_rsv || cur_word == '0 || cur_vacant;
     start_room = (!(fresh_start || !cur_word[0]) || !victim_pend) && (!fresh_start || alloc_any);
     frame_room = (cur_word[0] || !victim_pend) && (cur_word != '0 || alloc_any);
 
@@ -752,6 +756,23 @@ module reseq_bank
     ref_abort = abort_q ? list_pages(abort_pages) : '0;
     ref_read = read_done ? list_pages(read_done_pages) : '0;
     ref_disc = disc_data ? list_pages(rf_pages) : '0;
+  end
+
+  // Note whether the writer's page holds a frame, one cycle late to keep the
+  // admission short. A stale flag is harmless: a fresh start is safe from any
+  // page, as for a reserve frame, and a missed one keeps the old position.
+  logic [PAGES-1:0]           page_used;
+
+  always_comb begin
+    for (int p = 0; p < PAGES; p++)
+      page_used[p] = page_refs[p] != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      cur_vacant <= 1'b1;
+    else
+      cur_vacant <= !(|(page_used & cur_page_hot));
   end
 
   always_ff @(posedge clk) begin

@@ -59,10 +59,12 @@ the `degraded` and `workload` runs failed at other seeds, and the routed
 netlist failed `degraded` at the usual seed (review F14). Commit `43bfc33`
 ranks those starts by bank, and both runs pass at twelve seeds. Each bench
 process now draws from a random generator of its own, so that a seed repeats
-a run on any build (review F18); with that, the `banks` run fails at its
-own seed (review F17), as it did before at three other seeds. Two of the
-fifteen bench items fail (`skew`, review F6, and `banks`), which also keeps
-coverage and mutants from running. Every open item is listed in
+a run on any build (review F18); with that, the `banks` run failed at its
+own seed (review F17). A bank kept the page being written after its frames
+had left, which cost a long frame of room; a frame now starts a page of its
+own there, and `banks` passes at twelve seeds. One of the fifteen bench items
+fails (`skew`, review F6), which also keeps coverage and mutants from
+running. Every open item is listed in
 `signoff/pending`, and the runs are in `runs/table.rst`. CI passed at commit
 `786cd61` in 19 minutes.
 
