@@ -133,3 +133,26 @@ proc ::anchor_hub {units width share {lift 0.0}} {
     [expr {$box_width / double($dbu)}] [expr {$height / double($dbu)}]]
   return $anchored
 }
+
+# Keep cells out of a band above the middle partitions, under the hub's box
+#
+# The crossbar's input multiplexers follow the partitions' rdat pins down to the partitions' edge, and the trial route
+# with the hub lifted still overflowed in the 40 um above the two middle partitions (run R16). A hard placement
+# blockage of HUB_KEEPOUT um under the hub's box leaves that band to the wires that rise from the spine pins.
+
+proc ::keep_hub_band {width height} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set bottom [$core yMin]
+  foreach member [$block getInsts] {
+    if {[regexp {^u_member\d+$} [$member getName]]} {
+      set bottom [expr {max($bottom, [[$member getBBox] yMax])}]
+    }
+  }
+  set box_width [expr {int($width * $dbu)}]
+  set x0 [expr {([$core xMin] + [$core xMax] - $box_width) / 2}]
+  set y1 [expr {$bottom + int($height * $dbu)}]
+  odb::dbBlockage_create $block $x0 $bottom [expr {$x0 + $box_width}] $y1
+  puts [format "Kept cells out of %.1f x %.1f um above the partitions" [expr {$box_width / double($dbu)}] $height]
+}

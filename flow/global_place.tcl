@@ -34,6 +34,9 @@ if {[info exists ::env(ANCHOR_UNITS)]} {
 if {[info exists ::env(HUB_UNITS)]} {
   lappend anchored {*}[anchor_hub $::env(HUB_UNITS) $::env(HUB_WIDTH) 0.5 $::env(HUB_LIFT)]
 }
+if {[info exists ::env(HUB_KEEPOUT)]} {
+  keep_hub_band $::env(HUB_WIDTH) $::env(HUB_KEEPOUT)
+}
 global_placement {*}$placement_args
 if {[llength $anchored]} {
   release_units $anchored

@@ -28,5 +28,7 @@ export HUB_UNITS := u_xbar u_release u_stamper u_replay
 export HUB_WIDTH := 400.0
 # The hub's box starts this share of the spine's height above the partitions' north edge (flow/anchor_units.tcl)
 export HUB_LIFT := 0.2
+# Height in um of the band under the hub's box that is kept free of cells
+export HUB_KEEPOUT := 30.0
 export TOP_ROUTING_LAYER := M7
 export SCAN_CHAINS := clk:32:4 pclk:36:1
