@@ -465,7 +465,9 @@ above the row, so the die would be about 1,136 x 439 um with the planned
 partitions; with the partitions of run R09 (129.6 x 332.64 um) it is
 1,135.7 x 585.4 um, and with the partitions of run R12 (237.6 x 278.64 um,
 pitch 249.264 um) 1,999.7 x 531.4 um. The spine was 150 um tall until run
-R11, whose global route overflowed at the hub (review F13). Above partition ``i`` the
+R11, whose global route overflowed at the hub (review F13), and 250 um until
+run R16, whose trial routes halved the overflow at 400 um; the die is now
+1,999.7 x 684.7 um. Above partition ``i`` the
 spine holds egress slice ``i``, ingress slice ``i``, the replay-bus tap for
 member ``i`` and register stage ``i``, with ``swe<i>`` and ``swi<i>`` on the
 north edge directly above.
@@ -494,6 +496,15 @@ the slices, and released with them. On the same netlist and abstract the
 overflow fell to 23,098, most of it along the box's north edge and over the
 two middle partitions' north edge (run R12).
 
+The box's lower edge then met the partitions' edge, and the wires from the
+six outer partitions to the hub ran along the spine's lowest rows, where the
+two middle partitions' spine pins also rise. The box now starts a fifth of
+the spine's height above the partitions (``HUB_LIFT``), and a hard placement
+blockage keeps the 30 um under it free of cells (``HUB_KEEPOUT``), since the
+crossbar's input multiplexers otherwise follow the ``rdat`` pins down to the
+edge. In trial routes of the global placement the overflow fell from 60,586
+to 8,521, nearly all of it at the middle partitions' spine pins (run R16).
+
 The worst cut across the spine is at the hub, with four partitions on one side.
 
 ====================================================  =======  ============
@@ -512,9 +523,9 @@ register bus, retire and BIST                         111      registered
 total                                                 4,599
 ====================================================  =======  ============
 
-The spine's 250 um height gives 5,208 M4 tracks (0.048 um pitch) and 3,906 M6
-tracks (0.064 um pitch), 9,114 in all. The 2,682 signals that must cross in
-one cycle take 29% of them. The partitions' abstracts block M1 to M6, and M7
+The spine's 400 um height gives 8,333 M4 tracks (0.048 um pitch) and 6,250 M6
+tracks (0.064 um pitch), 14,583 in all. The 2,682 signals that must cross in
+one cycle take 18% of them (29% of the 9,114 that a spine 250 um tall gives). The partitions' abstracts block M1 to M6, and M7
 runs north and south, so no east-west net can leave the spine. The other 1,917 carry a register in every slice
 (hops of about 140 um) and can use the remaining M4 and M6 tracks or M2. The
 560 um reach is what sets the spine port budget below.

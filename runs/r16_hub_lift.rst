@@ -1,0 +1,56 @@
+R16: the hub lifted off the partitions' edge
+============================================
+
+Run R16 rebuilt the top from synthesis at the RTL of commit ``43bfc33``
+(70,127 cells) on run R15's routed partition views, and judged four
+floorplans by trial global routes of their global placements before the
+placed top went on.
+
+Trial routes
+------------
+
+In run R15's trial with the spine 400 um tall, the overflow lay in the 40 um
+above the two middle partitions' north edge, between x = 900 and 1,100 um,
+and in the partitions' blocked area under it. A map of cell area over the
+global placement put the hub's densest logic (27% of a 50 x 25 um bin) in
+that band: the hub's box began at the partitions' edge, so the wires from
+the six outer partitions' spine pins to the hub ran along the spine's lowest
+rows, where the middle partitions' own spine pins also rise. Two changes
+aim at that band:
+
+- ``HUB_LIFT`` starts the hub's anchor box a share of the spine's height
+  above the partitions' edge, so that the hub's wires can rise from the
+  pins before they turn towards the centre.
+- ``HUB_KEEPOUT`` puts a hard placement blockage under the hub's box, 30 um
+  tall, since the crossbar's input multiplexers (``AO222x2``, 852 of the
+  4,103 cells in the band after the lift alone) still followed the
+  partitions' ``rdat`` pins down to the edge.
+
+Each trial routed the global placement without repair, with 25% of each
+layer withheld, as ``make trial-route`` does:
+
+.. code-block:: text
+
+   trial  spine    lift   keep-out   die height   overflow   M2      M3      M4      M5     M6      M7
+   R15    250 um   0      --         533.5 um     124,477    53,228  18,010  38,258  4,416  9,920   645
+   R15    400 um   0      --         684.7 um      60,586    23,880  13,655  14,758  4,085  3,627   581
+   A      400 um   0.20   --         684.7 um      12,249     5,177   2,504   2,843    372  1,138   215
+   B      500 um   0.25   --         784.1 um      14,501     5,888   3,071   3,504    636  1,172   230
+   C      500 um   0.25   30 um      784.1 um       8,535     2,432   5,004     131    743     24   201
+   D      400 um   0.20   30 um      684.7 um       8,521     2,328   5,482     134    498     11    68
+
+The lift cut the overflow by a factor of five, and the keep-out by another
+third. A spine 500 um tall gained nothing over 400 um. With the keep-out,
+8,035 of D's 8,521 overflows lie in gcells of zero capacity in the top 30 um
+of partitions 3 and 4 (x = 900 to 1,100 um), most of them vertical on M3:
+the spine pins there are reached through the partitions' blocked area when
+the gcells above them are full. The flow takes D: the spine 400 um tall, the
+hub lifted a fifth of it, and 30 um kept free under the hub's box. Each
+trial took 23 to 24 minutes of global routing.
+
+Not checked
+-----------
+
+The trials changed two settings at a time in B and C, so the lift and the
+spine's height are not separated in B. No trial varied the hub's width, the
+keep-out's height or the layers' adjustment.
