@@ -11,6 +11,17 @@ set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# Take the hub's keep-out off
+# It holds the hub's logic out of the band under the hub for global placement only. Repair then buffers the wires
+# that cross the band, and legalization failed on 2,735 of those buffers with the blockage still there (run R16).
+if {[info exists ::env(HUB_KEEPOUT)]} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
 source flow/partition_feeds.tcl
