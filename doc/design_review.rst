@@ -352,9 +352,15 @@ is listed as open.
        between the partitions. Without them (``flow/partition_feeds.tcl``)
        it overflowed 201,871 times, in the middle partitions' top 60 um,
        where the router pushes wires into their blocked area beside the
-       spine pins, and in the spine's lowest 50 um around the hub.
-     - run R11 (global route of the top, before and after), runs R12, R13
-       and R15
+       spine pins, and in the spine's lowest 50 um around the hub. Run R16
+       made the spine 400 um tall, started the hub's box a fifth of it above
+       the partitions and kept the 30 um under the box free of cells during
+       global placement, so that the outer partitions' wires rise before
+       they turn to the hub. The trial route of the global placement fell
+       from 60,586 to 8,521 overflows and the global route of the clock
+       tree to 1,571.
+     - run R11 (global route of the top, before and after), runs R12, R13,
+       R15 and R16
    * - F14
      - Found at sign-off of the routed partition (runs R13 and R14): the
        ``degraded`` run on the routed netlist, inside the top's RTL, gives

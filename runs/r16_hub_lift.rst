@@ -54,3 +54,27 @@ Not checked
 The trials changed two settings at a time in B and C, so the lift and the
 spine's height are not separated in B. No trial varied the hub's width, the
 keep-out's height or the layers' adjustment.
+
+Top
+---
+
+The top of floorplan D was placed and its clock tree built with the flow of
+commit ``ada594d``. Legalization after repair first failed on 2,735 of the
+71,188 repair buffers, which repair had put on the wires crossing the band
+kept free under the hub. The blockage serves global placement alone, so
+``flow/detail_place.tcl`` now takes it off before repair.
+
+.. code-block:: text
+
+   stage                          setup (SS)   TNS (SS, ns)   hold (SS)   hold (FF)   overflow
+   placement, after repair        -3,132.4     -4,922.2       28.8        -51.3       --
+   clock tree, after repair       -2,964.4     -8,478.2       -253.8      -228.5      --
+   global route, before repair    --           --             --          --          1,571
+
+The worst setup paths are as in run R15, single-cycle paths of about 1 mm
+between the egress slices and the replay bus (``u_replay.u_words`` to
+``u_egress7.bus_grant``), and inputs from the switch lanes to the release
+unit (``swi7_ready`` to ``u_release.hold_request_q``, -778.8 ps after
+placement). Hold repair at the clock tree stopped at -253.9 ps after 1,484
+buffers (``RSZ-0064``). The global route overflowed 1,571 times, against
+201,871 in run R15.
