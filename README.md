@@ -14,9 +14,10 @@ The picture is partition `llr_member` after global placement (run R15, flow `dff
 the bank's on the east, pins facing in), the register file against the north edge, member pins on
 the south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
 resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey. The top after
-global placement is in `doc/images/llr_port_global.png` (run R13, RTL `83aa27f`, flow `0a2bab7`):
-the partitions in one row along the south edge, the lane slices' registers in the northern half of
-the spine over their partitions, and the hub's registers in a box 400 um wide at the spine's centre.
+global placement is in `doc/images/llr_port_global.png` (run R16, flow `20f26ad`): the
+partitions in one row along the south edge, the lane slices' registers in the northern half of the
+400 um spine over their partitions, and the hub's registers in a box 400 um wide at the spine's
+centre, lifted 80 um off the partitions with the 30 um under it kept free of cells.
 
 ## Status
 
