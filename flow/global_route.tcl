@@ -33,6 +33,9 @@ source flow/report.tcl
 # Repair slew and capacitance on the routed wires, then legalize and reroute what moved
 # Slews grow from global routes to extracted wires: run R14's sign-off found 1,837 pins over the 0.32 ns limit at SS
 # after this repair, most of them by up to 15%, so the repair aims 20% below the limit.
+# On global-routing parasitics each new repeater reroutes its net and scans every gcell for overflow, which on the
+# top's 3.5 million gcells ran for an hour without an end (run R16). The top repairs on placement parasitics instead.
+estimate_parasitics -$::env(GROUTE_REPAIR_PARASITICS)
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
