@@ -41,18 +41,26 @@ buffer) and size (75,808 cells against 72,000). Its rtl check proved the
 routed netlist equal to the RTL with `scan_en` at 0. The project's own
 checks on R15's routed partition passed: the scan shift through all four
 chains, the four-state reset check (15 of 15 control outputs known) and the
-SLVT share (17.3%).
+SLVT share (17.3%). Since then the bank fix of review F17 changed the
+partition's RTL, so R15's netlist no longer matches it. Run R16 rebuilt the
+partition on the fixed RTL, with a buffer on each scan output, through
+global route (setup -226.7 ps at SS, no overflow); its detailed route was
+stopped to leave the machine's memory to the top.
 
-The top has not been routed. Its partitions are 237.6 um wide against 130
-um planned, so the die is 1,999.7 um wide and the far partitions stand about
-1,000 um from the hub, which single-cycle paths must cross: placed on R14's
-routed views, the top misses setup by 2,832.0 ps (run R15). Its global route
-overflowed 798,473 times, since a buffer on every member-lane port had found
-room only between the partitions; with those buffers taken off it still
-overflowed 201,871 times, around the hub and the middle partitions' spine
-pins (review F13). In trial global routes of the global placement, a spine
-400 um tall instead of 250 um halved the overflow, to 60,586, which then
-lies where the hub's box meets the two middle partitions.
+The top has not been routed in detail. Its partitions are 237.6 um wide
+against 130 um planned, so the die is 1,999.7 um wide and the far partitions
+stand about 1,000 um from the hub, which single-cycle paths must cross:
+placed on R15's routed views, the top misses setup by 3,132.4 ps, and by
+2,964.4 ps after its clock tree (run R16). Run R15's global route had
+overflowed 201,871 times around the hub and the middle partitions' spine
+pins (review F13). Run R16 made the spine 400 um tall, lifted the hub's
+anchor box 80 um off the partitions and kept the 30 um under it free of
+cells during global placement, so that the outer partitions' wires rise
+before they turn to the hub; the global route of the clock tree then
+overflowed 1,571 times. Its slew repair on those routes ran for an hour
+without an end, since each repeater rescanned every gcell of the die, so
+the stage now repairs on placement parasitics and was being rerun when
+these figures were written.
 
 The bench found that the release unit deferred the starts beyond its four
 slots by VC priority, which let a bank fall behind for good at line rate:
@@ -76,7 +84,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | routed: setup -234.3 ps at SS (3,725 of 35,384 endpoints), hold -1.3 ps at SS and -5.8 ps at FF on three endpoints; -281.1 ps after placement, -199.2 ps after the clock tree, -178.2 ps at global route | R15, `dffff5a` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | -2,832.0 ps after placement (replay bus to the egress slices' `bus_grant`), -2,049.8 ps after the clock tree | R15, `6f6e371` |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | -3,132.4 ps after placement (replay bus to the egress slices' `bus_grant`, switch lanes to the release unit), -2,964.4 ps after the clock tree, hold -253.8 ps | R16, `ada594d` |
 | partition size | about 24,000 instances (72,000 allowed) | 75,808 cells in the routed partition, buffers and ties aside; 82,424 synthesized | R15, `dffff5a` |
 | top's own size | about 19,000 instances (57,000 allowed) | 70,127 cells (69,074 before the release unit's fix) | synthesis at `786cd61` (CI) |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 280.8 um, 36% after placement, 39% routed | R15, `dffff5a` |
