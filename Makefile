@@ -32,8 +32,8 @@ export SETUP_PASSES := $(if $(filter llr_port,$(LEVEL)),100,1000)
 export SETUP_TNS_PCT := $(if $(filter llr_port,$(LEVEL)),0,5)
 # Timing repair on the global routes, left out at the top (flow/global_route.tcl)
 export GROUTE_REPAIR := $(if $(filter llr_port,$(LEVEL)),0,1)
-# Parasitics for slew repair at global route, placement ones at the top (flow/global_route.tcl)
-export GROUTE_REPAIR_PARASITICS := $(if $(filter llr_port,$(LEVEL)),placement,global_routing)
+# Slew repair at global route ahead of the route on placement parasitics, at the top (flow/global_route.tcl)
+export GROUTE_REPAIR_AHEAD := $(if $(filter llr_port,$(LEVEL)),1,0)
 # Detailed routing's last pass number (passes 0 to N), so that a level with overflow ends with its violations
 export ROUTE_PASSES ?= 12
 OUT := $(OUT_DIR)

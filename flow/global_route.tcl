@@ -24,6 +24,17 @@ set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(GR_ADJUS
 # route used 40% of M2 against 29% of M4 and 12% of M6. GR_ADJUST_M2 withholds more of M2, to move horizontal wires up.
 set_global_routing_layer_adjustment M2 $::env(GR_ADJUST_M2)
 
+# Repair slew and capacitance ahead of the route, where asked
+# On global-routing parasitics each new repeater reroutes its net and scans every gcell for overflow, which on the
+# top's 3.5 million gcells ran for an hour without an end. Repaired on placement parasitics between the route and an
+# incremental one, the top crashed in legalization (GRT's callback on a repeater's new net, run R16). So the top
+# repairs on placement parasitics before it is routed.
+if {$::env(GROUTE_REPAIR_AHEAD)} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 10
+  detailed_placement
+}
+
 # Route
 pin_access
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $::env(OUT_DIR)/9_congestion.rpt -verbose
@@ -33,14 +44,13 @@ source flow/report.tcl
 # Repair slew and capacitance on the routed wires, then legalize and reroute what moved
 # Slews grow from global routes to extracted wires: run R14's sign-off found 1,837 pins over the 0.32 ns limit at SS
 # after this repair, most of them by up to 15%, so the repair aims 20% below the limit.
-# On global-routing parasitics each new repeater reroutes its net and scans every gcell for overflow, which on the
-# top's 3.5 million gcells ran for an hour without an end (run R16). The top repairs on placement parasitics instead.
-estimate_parasitics -$::env(GROUTE_REPAIR_PARASITICS)
-repair_design -slew_margin 20 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+if {!$::env(GROUTE_REPAIR_AHEAD)} {
+  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # Repair setup, then hold, on the routed wires
 # Setup repair took 40 minutes at the clock tree stage, so here it works on the worst endpoint only, for 300 passes.
