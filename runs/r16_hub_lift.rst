@@ -78,3 +78,21 @@ unit (``swi7_ready`` to ``u_release.hold_request_q``, -778.8 ps after
 placement). Hold repair at the clock tree stopped at -253.9 ps after 1,484
 buffers (``RSZ-0064``). The global route overflowed 1,571 times, against
 201,871 in run R15.
+
+The global-route stage then failed twice after its route, which takes 21
+minutes and 21 GB:
+
+- Slew repair on the global-routing parasitics, as the partition does it,
+  ran for 55 minutes without an end. A stack sample showed each new repeater
+  rerouting its net incrementally, and each reroute scanning every gcell of
+  the die for overflow (``FastRouteCore::getOverflow2Dmaze`` under
+  ``EstimateParasitics::ensureWireParasitic``), about 3.5 million at the
+  top against 0.2 million in the partition. It was stopped.
+- Repaired on placement parasitics between the route and an incremental one
+  (3,584 buffers on 1,784 nets), the stage crashed in legalization with
+  signal 11 in ``GlobalRouter::addDirtyNet``, called from the router's
+  callback on an instance that legalization mirrored.
+
+The top now repairs slew and capacitance on placement parasitics before its
+global route, aiming 20% below the limits as the partition does, and skips
+the repair on the routes (``GROUTE_REPAIR_AHEAD``).
