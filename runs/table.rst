@@ -274,3 +274,36 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 69,074
      - die 1999.7 x 533.5 um
+   * - R16
+     - trials A to D of the global placement, at ``039ce59`` and ``20f26ad``
+     - ``llr_port``
+     - trial global route of the global placement
+     - --
+     - --
+     - --
+     - 12,249 (A), 14,501 (B), 8,535 (C), 8,521 (D)
+     - --
+     - 70,127
+     - die 1999.7 x 684.7 um (A, D), 1999.7 x 784.1 um (B, C)
+   * - R16
+     - RTL ``039ce59``, flow ``ada594d``
+     - ``llr_port``
+     - global route of the clock tree; its repair stopped, then crashed
+     - -2,964.4 (clock tree)
+     - -8,478.2
+     - -253.8 (slow), -228.5 (fast)
+     - 1,571
+     - --
+     - 70,127
+     - die 1999.7 x 684.7 um
+   * - R16
+     - RTL ``55aa3c1`` (bank fix), flow ``de03167``
+     - ``llr_member``
+     - global route; detailed route stopped for memory
+     - -226.7 (global route, SS)
+     - -362.1
+     - 18.5 (slow), 8.4 (fast)
+     - 0
+     - --
+     - 81,689 synthesized
+     - 24,833 at 39%
