@@ -358,7 +358,8 @@ is listed as open.
        global placement, so that the outer partitions' wires rise before
        they turn to the hub. The trial route of the global placement fell
        from 60,586 to 8,521 overflows and the global route of the clock
-       tree to 1,571.
+       tree to 1,571 (1,893 with slew repaired ahead of it). The top's
+       detailed route has not yet finished.
      - run R11 (global route of the top, before and after), runs R12, R13,
        R15 and R16
    * - F14

@@ -96,3 +96,16 @@ minutes and 21 GB:
 The top now repairs slew and capacitance on placement parasitics before its
 global route, aiming 20% below the limits as the partition does, and skips
 the repair on the routes (``GROUTE_REPAIR_AHEAD``).
+
+With the repair ahead of it (3,584 buffers on 1,784 nets, 2,665 slew
+misses found), the stage completed in 31 minutes: 1,893 overflows, most of
+them on M3 (877) and M5 (510), with no antenna violation reported.
+
+.. code-block:: text
+
+   stage                                   setup (SS)   TNS (SS, ns)   hold (SS)   hold (FF)   overflow
+   global route, repair ahead of it        -3,494.6     -10,656.2      -328.3      -284.7      1,893
+
+Detailed routing of ``9_groute.odb`` was started with 12 threads and had
+not finished when these figures were written, so the top still has no
+routed database, GDS or sign-off run.
