@@ -78,7 +78,8 @@ own there, and `banks` passes at twelve seeds. One of the fifteen bench items
 fails (`skew`, review F6), which also keeps coverage and mutants from
 running. Every open item is listed in
 `signoff/pending`, and the runs are in `runs/table.rst`. CI passed at commit
-`786cd61` in 19 minutes.
+`786cd61` in 19 minutes, and `.ci/run` passed on a clean clone of commit
+`aac807b` in 24 minutes.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
@@ -99,7 +100,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | SLVT share | at most 25% of instances | 17.3% of the routed partition | R15, `dffff5a` |
 | partition power | | 82.8 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R15, `dffff5a` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.30% on VDD and 0.31% on VSS in the partition; the top is not routed | R15, `dffff5a` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R15: fails slack, electrical, size); the top not routed | R15 |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R15: fails slack, electrical, size); the top through global route (1,893 overflows), not routed in detail | R15, R16 |
 
 ## Using the repository
 
