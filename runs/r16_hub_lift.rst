@@ -106,6 +106,8 @@ them on M3 (877) and M5 (510), with no antenna violation reported.
    stage                                   setup (SS)   TNS (SS, ns)   hold (SS)   hold (FF)   overflow
    global route, repair ahead of it        -3,494.6     -10,656.2      -328.3      -284.7      1,893
 
-Detailed routing of ``9_groute.odb`` was started with 12 threads and had
-not finished when these figures were written, so the top still has no
-routed database, GDS or sign-off run.
+Detailed routing of ``9_groute.odb`` was started with 12 threads. Its
+first pass reached half of the die in 19 minutes with 42,162 violations and
+30.3 GB of memory (2,630 at 10%, 39,027 at 40%), and was stopped there for
+the end of the working session, so the top still has no routed database,
+GDS or sign-off run. At that rate the first pass takes about 40 minutes.

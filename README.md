@@ -61,9 +61,9 @@ overflowed 1,571 times. Its slew repair on those routes ran for an hour
 without an end, since each repeater rescanned every gcell of the die, so
 the top now repairs slew on placement parasitics ahead of its global route,
 which then overflowed 1,893 times (setup -3,494.6 ps and hold -328.3 ps at
-SS on the routes' parasitics). Detailed routing of that database had not
-finished when these figures were written, so the top has no routed
-database, GDS or `signoff run` yet.
+SS on the routes' parasitics). Detailed routing of that database was
+stopped halfway through its first pass (42,162 violations at 50% of the
+die, 30.3 GB), so the top has no routed database, GDS or `signoff run` yet.
 
 The bench found that the release unit deferred the starts beyond its four
 slots by VC priority, which let a bank fall behind for good at line rate:
