@@ -297,6 +297,17 @@ and hold slack, wire length, release latency) recorded from R15.
      - 70,127
      - die 1999.7 x 684.7 um
    * - R16
+     - RTL ``039ce59``, flow ``f1a92e6``
+     - ``llr_port``
+     - global route with slew repaired ahead of it; detailed route stopped halfway through its first pass (42,162 violations)
+     - -3,494.6 (global route, SS)
+     - -10,656.2
+     - -328.3 (slow), -284.7 (fast)
+     - 1,893
+     - --
+     - 70,127
+     - die 1999.7 x 684.7 um
+   * - R16
      - RTL ``55aa3c1`` (bank fix), flow ``de03167``
      - ``llr_member``
      - global route; detailed route stopped for memory

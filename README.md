@@ -93,10 +93,10 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | top's own size | about 19,000 instances (57,000 allowed) | 70,127 cells (69,074 before the release unit's fix) | synthesis at `786cd61` (CI) |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 280.8 um, 36% after placement, 39% routed | R15, `dffff5a` |
 | partition routing | no violation | none after six passes; drc, lvs and routing checks pass | R15, `dffff5a` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `786cd61` (CI) |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `786cd61` (CI) |
-| degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R15's routed partition | bench at `786cd61` (CI), R15 |
-| release latency | at most 17 cycles | 16 (15 on an idle link) | bench at `786cd61` (CI) |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
+| degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R15's routed partition | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`), R15 |
+| release latency | at most 17 cycles | 16 (15 on an idle link) | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
 | SLVT share | at most 25% of instances | 17.3% of the routed partition | R15, `dffff5a` |
 | partition power | | 82.8 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R15, `dffff5a` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.30% on VDD and 0.31% on VSS in the partition; the top is not routed | R15, `dffff5a` |
