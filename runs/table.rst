@@ -318,3 +318,25 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 81,689 synthesized
      - 24,833 at 39%
+   * - R17
+     - ``4617343`` (RTL ``55aa3c1``, flow ``f1a92e6``)
+     - ``llr_member``
+     - routed, no violation after five passes; views and GDS
+     - -289.9 (routed, SS)
+     - -411.9
+     - -6.5 (slow), -12.2 (fast)
+     - 0
+     - 0
+     - 81,689 synthesized
+     - 24,833 at 39%
+   * - R17
+     - ``4617343`` (RTL ``039ce59``, flow ``f1a92e6``)
+     - ``llr_port``
+     - clock tree, on the placed partition's abstract
+     - -2,969.8 (clock tree, SS)
+     - -8,432.5
+     - -288.2 (slow), -225.9 (fast)
+     - --
+     - --
+     - 70,127
+     - die 1999.7 x 684.7 um
