@@ -49,3 +49,28 @@ than the routed one.
 
 Hold repair at the clock tree inserted 5,976 buffers and stopped
 (``RSZ-0064``) at -288.2 ps.
+
+Its global route was stopped by the kernel's out-of-memory killer at 22 GB,
+while the partition's sign-off ran beside it at about 26 GB, so the top has
+still no routed database.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/llr_member.toml -j 6 --record`` on the routed
+partition took 2 hours 19 minutes (the rtl group alone 8,310 s). Passed:
+lock, structure, placement, design, grid, crossings, lvs, equiv,
+parasitics, corners, macros, power, exceptions, clocks, constrained, sdc,
+routing and drc. Open under pending rows: size (74,943 cells against
+72,000), bench, coverage and mutants (the ``skew`` run, review F6),
+electrical (112 slew misses at SS, worst 0.386 ns) and slack (setup
+-289.9 ps at SS in the window compare, outputs -138.5 ps, hold -10.8 ps at
+SS on 12 inputs). Failed:
+
+- ir: 0.40014% on VDD against 0.4%, at a clock buffer; now a pending row.
+- gatesim and rtl: each failed only because a pending row had gone stale.
+  The routed netlist now passes the ``banks`` run in gate-level simulation
+  and matches the RTL, so both rows are removed. gatesim's ``skew`` run
+  fails on both netlists, as on the RTL.
+
+The figures went to ``runs/signoff.csv``.
