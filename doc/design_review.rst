@@ -400,8 +400,11 @@ is listed as open.
        6.7 mW where two M5 straps crossed the macro. Rows within half a gap
        of a RAM are now cut, and the register file has a grid of its own
        with M5 straps 0.54 um apart. R15's sign-off read 0.30% on VDD and
-       0.31% on VSS.
-     - ir in ``signoff run`` (runs R13, R14 and R15)
+       0.31% on VSS. Reopened by run R17: the partition rebuilt on the
+       fixed RTL with the same grid read 0.40014% on VDD, at the clock
+       buffer clkload483 near the north edge (135.7, 270.8 um); the cause
+       has not been examined, and the miss stands in the pending list.
+     - ir in ``signoff run`` (runs R13, R14, R15 and R17)
    * - F16
      - Found at sign-off of the routed partition (run R13): the rtl check's
        reader took five arrays that load on per-entry gated clocks (the bus

@@ -28,7 +28,7 @@ with no violation after five passes in 73 minutes, at 25.7 GB:
 The worst setup endpoints of the routed partition are the window compare
 (``u_bank.u_window.near_q`` and ``behind_q``, review F8), and its outputs
 to the top miss their budget by up to 135.4 ps (``rpl_data[77]``). The
-hold misses at FF lie on scan inputs of the lane skids. Views were written
+hold misses at FF (-12.2 ps in the flow, -13.1 ps in sign-off) lie on the member inputs (``mrx_data`` to ``u_rx.in_data``). Views were written
 one corner a session, and GDS streamed.
 
 Top
