@@ -26,6 +26,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/report.tcl
 
+# Keep the member lanes as wires, with no buffer of placement or of the repairs below (flow/feed_nets.tcl)
+source flow/partition_feeds.tcl
+source flow/feed_nets.tcl
+remove_feed_buffers $::env(BLACK_BOXES)
+hold_feed_nets $::env(BLACK_BOXES)
+
 # Repair slew and capacitance, since the tree builder clones clock gates onto their enable nets
 repair_design
 
