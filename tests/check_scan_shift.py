@@ -149,6 +149,15 @@ if broken:
     right.connect(left_net)
     print(f"Swapped the scan inputs of {left.getInst().getName()} and {right.getInst().getName()}")
 
+# Verilator refuses an instance that has a net's name, as the repairs name some buffers (scan_en_0_12 in run R18)
+net_names = {net.getName() for net in block.getNets()}
+renamed = 0
+for inst in block.getInsts():
+    if inst.getName() in net_names:
+        inst.rename(f"{inst.getName()}_cell")
+        renamed += 1
+print(f"Renamed {renamed} instances that had a net's name", flush=True)
+
 # Write the netlist without physical cells
 netlist = os.path.join(work, f"{level}.v")
 physical = sorted({inst.getMaster().getName() for inst in block.getInsts()
