@@ -57,6 +57,7 @@ export BLOCK_FAST_LIBS := $(if $(BLACK_BOXES),$(MEMBER_VIEWS)/llr_member_fast.li
 export BLOCK_TYPICAL_LIBS :=
 export BLOCK_GDS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/final.gds)
 
+.PHONY: slack-groups clock-arrivals
 .PHONY: all synth scan floorplan pdn global trial-route place abstract cts groute route final views image member port signoff clean-level ci model
 all: place
 
@@ -136,6 +137,15 @@ INPUTS_place := $(OUT)/6_global.odb flow/detail_place.tcl flow/partition_feeds.t
 $(OUT)/inputs/place.sha: $(OUT)/6_global.odb
 $(OUT)/7_place.odb: $(OUT)/inputs/place.sha
 	INPUT=$(OUT)/6_global.odb OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/7_place.log
+
+# Failing setup endpoints of a stage grouped by start and end unit, at SS: make slack-groups STAGE_DB=7_place.odb
+STAGE_DB ?= 7_place.odb
+slack-groups:
+	INPUT=$(OUT)/$(STAGE_DB) CORNER=slow $(OPENROAD) flow/slack_groups.tcl 2>&1 | tee $(LOGS)/slack_groups.log
+
+# Clock arrivals of the level's registers and blocks at SS: make clock-arrivals STAGE_DB=8_cts.odb
+clock-arrivals:
+	INPUT=$(OUT)/$(STAGE_DB) CORNER=slow $(OPENROAD) flow/clock_arrivals.tcl 2>&1 | tee $(LOGS)/clock_arrivals.log
 
 # Abstract and timing models of the placed partition, for an early start of the top
 INPUTS_abstract := $(OUT)/7_place.odb flow/abstract.tcl flow/clock_tree.tcl flow/clone_gates.tcl flow/load.tcl $(FUNC_SDC)

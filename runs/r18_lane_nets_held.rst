@@ -1,0 +1,134 @@
+R18: both levels rebuilt, the member lanes held as wires at the top
+=====================================================================
+
+Run R18 rebuilt both levels from committed files on an empty build folder,
+on a new machine of the same kind, at commit ``140fc3d`` (RTL as at
+``55aa3c1``, flow as at ``f1a92e6``). The top's clock tree and later stages
+ran at commit ``a9c3ad0``, which holds the member-lane port nets as wires.
+The partition ran with 8 threads; the top with 6 up to its clock tree, 8 at
+global route and 12 in detailed routing.
+
+Partition
+---------
+
+The whole partition, synthesis to views, took 1 hour 54 minutes on this
+machine, against about 4 hours for run R17. Synthesis gave the same 81,689
+cells, and placement the same area (22,953 um2). From the clock tree on, the
+figures differ slightly from run R17's, on the same inputs and thread count:
+
+.. code-block:: text
+
+   stage                          setup (SS)   TNS (SS, ns)   hold (SS)   hold (FF)   area
+   placement, after repair        -274.3       -382.2         10.9        0.0         22,953 um2, 36%
+   clock tree, after repair       -307.0       -485.8         16.5        4.3         24,454 um2, 38%
+   global route, after repair     -237.8       -363.8         13.0        -1.8        24,831 um2, 39%
+   routed, extracted              -301.7       -383.5         -24.1       -15.0       --
+
+Detailed routing ended with no violation after eight passes in 32 minutes,
+at a peak of 25.4 GB:
+
+.. code-block:: text
+
+   pass        0        1       2       3     4   5   6   7
+   violations  40,359   7,571   5,752   157   7   3   3   0
+
+The project's own checks on the routed partition:
+
+- SLVT share (``make check-slvt``): 17,313 of 99,352 logic cells, 17.4%.
+- Scan shift (``make check-scan LEVEL=llr_member``): all four chains, 4,195
+  to 4,196 flip-flops each and 16,781 in all, shift a pattern through. The
+  check first failed to build: Verilator refuses an instance with a net's
+  name, and the repairs had given 1,092 buffers such names
+  (``scan_en_0_12``). The check now renames those instances in its own copy;
+  ``make check-scan-refuse`` still fails the swapped-chain netlist.
+
+Top
+---
+
+Placement and the clock tree repeated run R17's figures (setup -3,139.2 ps
+after placement and -2,969.9 ps after the tree, hold -288.0 ps at SS).
+
+Global route, first try
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On run R17's clock tree the top's global route overflowed 126,555 times,
+against 1,893 in run R16. The congestion report put the overflow in the
+50 um above the die's south edge, on gcells of zero capacity inside the
+partitions' outline: of its first 20,000 entries, 49,556 overflows were on
+the member-lane nets (``mrxN_data``) and 44,604 on unnamed buffer nets. The
+lane ``mrx3_data[176]`` ran from its port at x = 863.6 um to a hold buffer
+at x = 753.2 um, in the channel between partitions 2 and 3, and back to the
+partition's pin; hold repair at the clock tree had put 5,976 buffers in
+all, in chains on 1,000 and more lanes. Run R16 had 1,484 hold buffers on
+run R15's routed views; run R17's partition views ask more hold at the
+member inputs. ``remove_feed_buffers`` takes off only a lone buffer between
+a port and a partition, not a chain.
+
+A member lane passes the top by wire alone, into the partition just above
+its port, which registers it at its pins. ``flow/feed_nets.tcl`` now marks
+every port net that leads only to partition pins as dont_touch at the clock
+tree stage, before its repairs (3,288 nets). Hold repair then inserted 3,647
+buffers and stopped as before (``RSZ-0064``, hold -288.3 ps at SS), and the
+global route overflowed 1,472 times:
+
+.. code-block:: text
+
+   layer   M2   M3    M4   M5    M6   M7    total
+   R18     53   771   31   423   9    185   1,472
+
+.. code-block:: text
+
+   stage                            setup (SS)   TNS (SS, ns)   hold (SS)   hold (FF)   overflow
+   clock tree, after repair         -2,969.6     -8,333.2       -288.3      -226.0      --
+   global route, repair ahead       -3,566.5     -10,627.8      -324.2      -283.0      1,472
+
+The hold misses at the member lanes' partition pins that the held nets
+leave stand in the top's sign-off; they are met where the plan puts them,
+inside the partition at its own budget.
+
+Where the top's slack goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placed top (``7_place.odb``) was timed at SS on placement parasitics by
+``make slack-groups LEVEL=llr_port``, which groups the failing endpoints by
+start and end unit: 11,810 endpoints in 180 groups. 117 groups, 10,496
+endpoints, miss by more than 500 ps, and 34 groups, 1,299 endpoints, by more
+than 1 ns. The worst:
+
+.. code-block:: text
+
+   endpoints   worst (ps)   from -> to
+   8           -3,139.2     u_replay -> u_egressN.bus_grant
+   8           -2,583.7     u_replay -> u_replay.target_turn_q
+   431         -2,456.5     stamp_next -> u_memberN/etx_snext
+   8           -2,445.8     u_replay -> rpl_ready
+   7           -1,671.0     rpl_done_nak -> u_memberN/rpl_done_nak
+   42          -1,585.4     rpl_done_oslot -> u_memberN/rpl_done_oslot
+   394         -1,566.4     rls_next -> u_memberN/rls_next
+   64          -1,387.0     rst_top_n (register) -> u_ingressN.u_skid
+   1,680       -997.8       u_replay -> u_egressN.etx_word_n
+   4,734       -656.4       u_xbar -> u_ingressN.u_skid
+
+Every one of them is a single-cycle path across the die: the replay bus's
+grant loop to eight egress slices 2 mm apart, the stamper's and release
+unit's broadcasts to the eight partitions, the top's synchronous reset from
+one flip-flop, and the crossbar's 192-bit hub to the ingress slices. No
+repair of the placed netlist closes paths that long at 960 ps; each needs a
+register stage or a change of protocol in the RTL (review F10 did so for the
+register bus).
+
+The clock tree adds to it. ``make clock-arrivals LEVEL=llr_port
+STAGE_DB=8_cts.odb`` reads, at SS, the top's 22,094 registers on ``clk``
+clocked 1,996 to 2,378 ps after the clock port (median 2,108 ps). The path
+to one of them passes 33 buffers (800 ps) that the tree builder strung at
+the root of its register tree, to match its macro tree, where the clock
+gates and the partitions' clock pins sit. The partitions' registers,
+counted with their timing model's clock-tree path, come at 1,579 to
+1,734 ps, 370 to 530 ps ahead of the top's.
+
+A chain of clock buffers ahead of each partition's clock pin, to bring it
+to that median, was tried by a script on the clock-tree database (without
+repair; the script was not kept). Hold at SS, with ``scan_en`` left free
+as the flow has it, fell from -389.3 to -660.0 ps, on the member-lane
+inputs of the partitions, and setup TNS at SS from -9,302 to -10,586 ns,
+with the worst setup slack unchanged. It is not in the flow.
