@@ -340,3 +340,25 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 70,127
      - die 1999.7 x 684.7 um
+   * - R18
+     - ``140fc3d`` (RTL ``55aa3c1``, flow ``f1a92e6``)
+     - ``llr_member``
+     - routed, no violation after eight passes; views and GDS
+     - -301.7 (routed, SS)
+     - -383.5
+     - -24.1 (slow), -15.0 (fast)
+     - 0
+     - 0
+     - 81,689 synthesized
+     - 24,831 at 39%
+   * - R18
+     - ``a9c3ad0`` (RTL ``55aa3c1``)
+     - ``llr_port``
+     - detailed routing, second pass; member lanes held as wires
+     - -3,566.5 (global route, SS)
+     - -10,627.8
+     - -324.2 (slow), -283.0 (fast)
+     - 1,472 (126,555 before the lanes were held)
+     - 31,755 after the second pass
+     - 70,127
+     - die 1999.7 x 684.7 um

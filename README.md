@@ -26,6 +26,21 @@ reference model, the protocol models, the flow from synthesis to GDS and the
 project's own checks exist. `NUM_VC` is 4. Both levels are well above their
 planned size, and neither meets 960 ps.
 
+Run R18 (commit `140fc3d` for the partition, `a9c3ad0` for the top's clock
+tree and later stages) rebuilt both levels on an empty build folder. The
+partition routed clean after eight passes (setup -301.7 ps and hold -24.1 ps
+at SS in the flow's own report); its scan chains shift through and 17.4% of
+its cells are SLVT; it has not been through `signoff run` again, so the
+partition's sign-off figures below are run R17's. The top's hold repair had
+chained buffers on the member lanes in the channels between partitions, and
+its global route overflowed 126,555 times; with the lane nets held as wires
+it overflowed 1,472 times. Its detailed route left 80,852 violations after
+the first pass and 31,755 after the second, most of them on M2, which
+carries 42% of the wire while M5 to M7 stay nearly empty. The top's setup
+misses are 117 groups of single-cycle paths across the die that miss by
+more than 500 ps, and its registers are clocked 370 to 530 ps after the
+partitions' (see `runs/r18_lane_nets_held.rst`).
+
 The partition routes clean and has been through sign-off. Run R17 (commit `4617343`, RTL as at `55aa3c1`, flow `f1a92e6`) rebuilt it from an empty build folder on the fixed RTL: it routed with no violation after five passes, and its `signoff run` passed lock, structure, placement, design, grid, crossings, lvs, equiv, parasitics, corners, macros, power, exceptions, clocks, constrained, sdc, routing and drc, and its rtl and gatesim checks found the routed netlist equal to the RTL and passing the `banks` run; it misses slack (setup -289.9 ps at SS in the window compare, hold -10.8 ps at SS on 12 inputs), electrical (112 slew misses), size (74,943 cells), the static drop (0.40014% on VDD against 0.4%) and the `skew` run (see `runs/r17_full_rebuild.rst`). The top of run R17 reached its clock tree on the placed partition's abstract (setup -2,969.8 ps, hold -288.2 ps at SS); its global route was stopped by the out-of-memory killer beside the partition's sign-off. The older runs follow. Run R15 (flow
 `dffff5a`, partition RTL as at `f1d92a8`) cut the rows in the gaps between
 stacked RAMs, gave the register file a denser grid of its own and aimed
