@@ -103,7 +103,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | routed: setup -289.9 ps at SS (4,034 of 35,386 endpoints, window compare), -104.6 ps at TT and -42.7 ps at FF; hold -10.8 ps at SS (12 endpoints) and -13.1 ps at FF (34); -268.2 ps after placement, -226.7 ps at global route | R17, `4617343` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | -3,139.2 ps after placement (replay bus to the egress slices' `bus_grant`, switch lanes to the release unit), -2,969.8 ps after the clock tree, hold -288.2 ps at SS, on the placed partition's abstract | R17, `4617343` |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | -3,139.2 ps after placement (replay bus to the egress slices' `bus_grant`; 117 groups of paths across the die beyond -500 ps), -2,969.6 ps after the clock tree, hold -288.3 ps at SS, -3,566.5 ps at global route, on the placed partition's abstract | R18, `a9c3ad0` |
 | partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,682 synthesized | R17, `4617343` |
 | top's own size | about 19,000 instances (57,000 allowed) | 70,127 cells (69,074 before the release unit's fix) | synthesis at `786cd61` (CI) |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 280.8 um, 36% after placement, 39% routed | R17, `4617343` |
@@ -112,10 +112,10 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
 | degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R17's routed partition (gate-level simulation in its sign-off) | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`), R17 |
 | release latency | at most 17 cycles | 16 (15 on an idle link) | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
-| SLVT share | at most 25% of instances | 17.3% of the routed partition | R15, `dffff5a` |
+| SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
 | partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R17, `4617343` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.40014% on VDD in the partition (fails; 0.30% in run R15); the top is not routed | R17, `4617343` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top reached its clock tree (R17) and global route in R16 (1,893 overflows), not routed in detail | R16, R17 |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top (R18) routed globally with 1,472 overflows and in detail to 31,755 violations after the second pass, with no GDS or `signoff run` yet | R17, R18 |
 
 ## Using the repository
 
