@@ -132,3 +132,33 @@ repair; the script was not kept). Hold at SS, with ``scan_en`` left free
 as the flow has it, fell from -389.3 to -660.0 ps, on the member-lane
 inputs of the partitions, and setup TNS at SS from -9,302 to -10,586 ns,
 with the worst setup slack unchanged. It is not in the flow.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+Detailed routing of the top (12 threads) ran its thirteen passes in 2 hours
+26 minutes, at a peak of 34.1 GB, and ended with 378 violations:
+
+.. code-block:: text
+
+   pass        0        1        2        3       4       5       6
+   violations  80,852   31,755   28,621   8,157   4,204   2,827   2,281
+   pass        7        8        9        10      11      12
+   violations  1,705    1,191    845      636     448     378
+
+.. code-block:: text
+
+   last pass      M1   M2    V2   M3   V3   M4   V4   M5   M6   V6
+   CutSpcTbl      0    0     0    0    13   0    7    0    0    1
+   EOL            0    13    0    7    0    12   0    1    0    0
+   Metal Spacing  3    8     0    23   0    8    0    2    2    0
+   Short          0    38    4    35   0    12   1    5    17   0
+   eolKeepOut     0    69    0    21   0    55   0    21   0    0
+
+M2 carries 4,378 mm of the 10,376 mm of signal wire (42%), M3 30%, M4 17%,
+and M5 to M7 11%, though global routing had found M5 to M7 under 8% used.
+The first pass's violations were most of them on M2 (26,064 end-of-line
+keep-outs and 10,296 shorts of 80,852), as in the partition before it held
+half of M2 back at global route (run R13). The top still withholds only a
+quarter of M2; withholding half, as the partition does, is the next change
+to judge at the top's global route. It was not tried in this run.

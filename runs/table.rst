@@ -354,11 +354,11 @@ and hold slack, wire length, release latency) recorded from R15.
    * - R18
      - ``a9c3ad0`` (RTL ``55aa3c1``)
      - ``llr_port``
-     - detailed routing, second pass; member lanes held as wires
+     - routed, 378 violations after thirteen passes; member lanes held as wires
      - -3,566.5 (global route, SS)
      - -10,627.8
      - -324.2 (slow), -283.0 (fast)
      - 1,472 (126,555 before the lanes were held)
-     - 31,755 after the second pass
+     - 378
      - 70,127
      - die 1999.7 x 684.7 um

@@ -34,9 +34,9 @@ its cells are SLVT; it has not been through `signoff run` again, so the
 partition's sign-off figures below are run R17's. The top's hold repair had
 chained buffers on the member lanes in the channels between partitions, and
 its global route overflowed 126,555 times; with the lane nets held as wires
-it overflowed 1,472 times. Its detailed route left 80,852 violations after
-the first pass and 31,755 after the second, most of them on M2, which
-carries 42% of the wire while M5 to M7 stay nearly empty. The top's setup
+it overflowed 1,472 times. Its detailed route ended with 378 violations after
+thirteen passes (80,852 after the first), most of them on M2, which carries
+42% of the wire while M5 to M7 carry 11%. The top's setup
 misses are 117 groups of single-cycle paths across the die that miss by
 more than 500 ps, and its registers are clocked 370 to 530 ps after the
 partitions' (see `runs/r18_lane_nets_held.rst`).
@@ -115,7 +115,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
 | partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R17, `4617343` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.40014% on VDD in the partition (fails; 0.30% in run R15); the top is not routed | R17, `4617343` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top (R18) routed globally with 1,472 overflows and in detail to 31,755 violations after the second pass, with no GDS or `signoff run` yet | R17, R18 |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top (R18) routed globally with 1,472 overflows and in detail to 378 violations after thirteen passes, with no `signoff run` yet | R17, R18 |
 
 ## Using the repository
 
