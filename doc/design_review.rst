@@ -358,10 +358,16 @@ is listed as open.
        global placement, so that the outer partitions' wires rise before
        they turn to the hub. The trial route of the global placement fell
        from 60,586 to 8,521 overflows and the global route of the clock
-       tree to 1,571 (1,893 with slew repaired ahead of it). The top's
-       detailed route has not yet finished.
+       tree to 1,571 (1,893 with slew repaired ahead of it). In run R18,
+       on views that ask more hold at the member inputs, hold repair chained
+       buffers on the member lanes in the channels between partitions, and
+       the global route overflowed 126,555 times; with the lane nets held
+       as wires (``flow/feed_nets.tcl``) it overflowed 1,472 times. The
+       top's detailed route then ended with 378 violations after thirteen
+       passes, most on M2, which carries 42% of the wire; the top holds back
+       a quarter of M2 at global route, against half in the partition.
      - run R11 (global route of the top, before and after), runs R12, R13,
-       R15 and R16
+       R15, R16 and R18
    * - F14
      - Found at sign-off of the routed partition (runs R13 and R14): the
        ``degraded`` run on the routed netlist, inside the top's RTL, gives
