@@ -191,6 +191,9 @@ $(OUT)/inputs/views.sha: $(OUT)/final.odb
 $(OUT)/$(LEVEL).lef: $(OUT)/inputs/views.sha
 	INPUT=$(OUT)/final.odb CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_slow.log
 	INPUT=$(OUT)/final.odb CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_fast.log
+	# The typical view, which sign-off's power and structure checks of the top read, from the same extraction
+	cp $(OUT)/final_slow.spef $(OUT)/final_typical.spef
+	INPUT=$(OUT)/final.odb CORNER=typical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_typical.log
 
 # Layout picture of the placed level, committed under doc/images
 image: $(OUT)/6_global.odb flow/layout_boxes.py flow/layout_image.py

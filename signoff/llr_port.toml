@@ -21,7 +21,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "llr_member"
 lef = "build/llr_member/llr_member.lef"
 gds = "build/llr_member/final.gds"
-lib = { slow = "build/llr_member/llr_member_slow.lib", fast = "build/llr_member/llr_member_fast.lib" }
+lib = { slow = "build/llr_member/llr_member_slow.lib", fast = "build/llr_member/llr_member_fast.lib", typical = "build/llr_member/llr_member_typical.lib" }
 
 # Modes
 [[mode]]
