@@ -23,6 +23,17 @@ lef = "build/llr_member/llr_member.lef"
 gds = "build/llr_member/final.gds"
 lib = { slow = "build/llr_member/llr_member_slow.lib", fast = "build/llr_member/llr_member_fast.lib", typical = "build/llr_member/llr_member_typical.lib" }
 
+# Ports that the top's logic leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register is wider than 28 bits but the port identifier 0x4C4C5201, whose bits 31, 29 and 28 are clear, and the members' registers are 20 bits wide, so those read bits are always low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words and APB addresses them by byte, so bits 1:0 of the address are ignored, as the interface states"
+
 # Modes
 [[mode]]
 name = "func"
