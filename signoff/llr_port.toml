@@ -75,9 +75,17 @@ from = ["u_apb.hold_write", "u_apb.hold_word", "u_apb.hold_wdata", "u_apb.resp_e
 reason = "the request's address and data, and the reply, are held while the toggle that announces them crosses"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_reset.top_pipe"]
-reason = "the core reset state crosses into pclk through sync_2ff for the error response"
+scheme = "static"
+from = ["u_member*.rpl_oslot"]
+to = ["u_replay.u_words.entry"]
+reason = "only bit 6 of rpl_oslot meets no clock: each partition ties it low, since a replay names one of the retry buffer's 64 frames on the 7-bit slot field"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_prdata[14]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the pclk scan chain ends at apb_prdata[14] and leaves by scan_out[36], whose output budget the SDC states against clk; in func mode scan_en is low and the tester reads no scan output, so nothing samples it"
 
 # Every port that the specification's budgets leave out, and every port in shift mode
 [[timing.port]]
