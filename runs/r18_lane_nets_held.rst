@@ -162,3 +162,37 @@ keep-outs and 10,296 shorts of 80,852), as in the partition before it held
 half of M2 back at global route (run R13). The top still withholds only a
 quarter of M2; withholding half, as the partition does, is the next change
 to judge at the top's global route. It was not tried in this run.
+
+Final database and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage (extraction, GDS with the partition's merged in) gave setup
+-3,276.0 ps and hold -262.1 ps at SS, and hold -255.7 ps at FF, in the
+flow's own report.
+
+The top's first ``signoff run`` was partial (``--only`` lock, timing,
+logic, placement, macros, grid, routing, antenna, levels; 4 cores). Its
+structure, size, crossings and timing checks first stopped on a partition
+with no typical view; the partition's views now include one, written in a
+session of its own from the same extraction (``make views``). Run again:
+
+- Passed: lock, equiv and rtl (the routed top equals its synthesized
+  netlist and its RTL, with ``scan_en`` low), placement; the grid check's
+  VDD net is in one piece.
+- Open: size, 63,430 cells of the top's own logic against 57,000.
+- Failed, then listed: structure (``apb_prdata[28]``, ``[29]`` and
+  ``[31]`` are constant, ``apb_paddr[1:0]`` unread, each by design) and
+  crossings (each partition's constant ``rpl_oslot[6]``, the pclk chain's
+  scan output timed against clk in func mode, and a stale entry for the
+  core-reset synchronizer, which the APB slave leaves unused so that
+  synthesis removes it). The new ``[[allow]]`` and ``[[crossing]]``
+  entries have not yet been through a run that passes them.
+- The run ended without a verdict while the grid check of VSS ran: its
+  VDD check had taken 24 GB, beside 15 GB in the sign-off process, and the
+  process was gone with no message in its log. Memory exhaustion is the
+  likely cause; it was not confirmed.
+
+The partition's ``signoff run`` on this rebuild was started twice and
+stopped both times to free memory for the top (global route at 24 GB, and
+the top's sign-off), so run R18's partition has no sign-off of its own, and
+the top's ``levels`` check cannot pass on it yet.
