@@ -185,8 +185,9 @@ session of its own from the same extraction (``make views``). Run again:
   crossings (each partition's constant ``rpl_oslot[6]``, the pclk chain's
   scan output timed against clk in func mode, and a stale entry for the
   core-reset synchronizer, which the APB slave leaves unused so that
-  synthesis removes it). The new ``[[allow]]`` and ``[[crossing]]``
-  entries have not yet been through a run that passes them.
+  synthesis removes it). With the new ``[[allow]]`` and ``[[crossing]]``
+  entries, a second partial run (lock, structure, crossings, timing; one
+  core) passed structure and crossings.
 - The run ended without a verdict while the grid check of VSS ran: its
   VDD check had taken 24 GB, beside 15 GB in the sign-off process, and the
   process was gone with no message in its log. Memory exhaustion is the
