@@ -197,3 +197,23 @@ The partition's ``signoff run`` on this rebuild was started twice and
 stopped both times to free memory for the top (global route at 24 GB, and
 the top's sign-off), so run R18's partition has no sign-off of its own, and
 the top's ``levels`` check cannot pass on it yet.
+
+In the second partial run, corners and parasitics passed, and slack and
+electrical failed (its clocks, sdc, constrained and exceptions checks had
+not reported when this record was written):
+
+.. code-block:: text
+
+   check                 worst        where                                                  endpoints missing
+   setup, func, SS       -3,276 ps    u_replay.u_words.entry[225] -> u_egress6.bus_grant     19,434 of 50,355
+   setup, func, TT       -2,587 ps    stamp_next[27] -> u_member0/etx_snext[27]              12,472
+   setup, func, FF       -2,470 ps    stamp_next[27] -> u_member0/etx_snext[27]              9,002
+   output setup, SS      -402 ps      u_member4/scan_out[0] -> scan_out[16]                  481 of 3,284
+   hold, func, SS        -258.6 ps    swe2_data[186] -> u_egress2.u_words.entry[591]         5,253 of 50,351
+   hold, func, FF        -255.7 ps    u_reg_stage2.east_ack -> hop_wdata[143] (scan input)   7,264
+   output hold, SS       -22.3 ps     u_member0/mtx_bytes[4] -> mtx0_bytes[4]                12
+   pulse width, SS       -52.5 ps     hop_wdata[155] clock pin                               7
+   setup, shift, SS      -3,156 ps    scan_in[36] -> apb_prdata[3] (scan input)              8
+
+Electrical: 3,155 pins over the 0.32 ns slew limit at SS (worst 5.408 ns at
+``u_release.free_lane_q[26]``), and 2 over their capacitance limit.

@@ -36,7 +36,13 @@ chained buffers on the member lanes in the channels between partitions, and
 its global route overflowed 126,555 times; with the lane nets held as wires
 it overflowed 1,472 times. Its detailed route ended with 378 violations after
 thirteen passes (80,852 after the first), most of them on M2, which carries
-42% of the wire while M5 to M7 carry 11%. The top's setup
+42% of the wire while M5 to M7 carry 11%. A partial `signoff run`
+of the routed top passed lock, structure, crossings, equiv, rtl,
+placement, corners and parasitics, and failed slack (setup -3,276 ps at SS
+on 19,434 of 50,355 endpoints, hold -258.6 ps on 5,253) and electrical
+(3,155 slew misses at SS); its size is open (63,430 cells), and its grid,
+routing, drc, lvs, power, drop and function checks have not run to a
+verdict. The top's setup
 misses are 117 groups of single-cycle paths across the die that miss by
 more than 500 ps, and its registers are clocked 370 to 530 ps after the
 partitions' (see `runs/r18_lane_nets_held.rst`).
@@ -115,7 +121,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
 | partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R17, `4617343` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.40014% on VDD in the partition (fails; 0.30% in run R15); the top is not routed | R17, `4617343` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top (R18) routed globally with 1,472 overflows and in detail to 378 violations after thirteen passes, with no `signoff run` yet | R17, R18 |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top (R18) routed globally with 1,472 overflows and in detail to 378 violations after thirteen passes, with GDS and a partial `signoff run` (slack and electrical fail) | R17, R18 |
 
 ## Using the repository
 
