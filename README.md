@@ -40,9 +40,9 @@ thirteen passes (80,852 after the first), most of them on M2, which carries
 of the routed top passed lock, structure, crossings, equiv, rtl,
 placement, corners and parasitics, and failed slack (setup -3,276 ps at SS
 on 19,434 of 50,355 endpoints, hold -258.6 ps on 5,253) and electrical
-(3,155 slew misses at SS); its size is open (63,430 cells), and its grid,
-routing, drc, lvs, power, drop and function checks have not run to a
-verdict. The top's setup
+(3,155 slew misses at SS); its size is open (63,430 cells), and its clocks,
+sdc, constrained, exceptions, grid, routing, drc, lvs, power, drop and
+function checks have not run to a verdict. The top's setup
 misses are 117 groups of single-cycle paths across the die that miss by
 more than 500 ps, and its registers are clocked 370 to 530 ps after the
 partitions' (see `runs/r18_lane_nets_held.rst`).
