@@ -120,7 +120,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | release latency | at most 17 cycles | 16 (15 on an idle link) | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
 | SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
 | partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R17, `4617343` |
-| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.40014% on VDD in the partition (fails; 0.30% in run R15); the top is not routed | R17, `4617343` |
+| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.40014% on VDD in the partition (fails; 0.30% in run R15); the top is routed (R18) but its power and drop checks have not run | R17, `4617343`; R18 |
 | routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top (R18) routed globally with 1,472 overflows and in detail to 378 violations after thirteen passes, with GDS and a partial `signoff run` (slack and electrical fail) | R17, R18 |
 
 ## Using the repository
