@@ -1,8 +1,9 @@
 # Clock arrivals of a built tree
 #
 # Times the database in INPUT at the corner that CORNER names, with propagated clocks on placement parasitics, and
-# prints the spread of the level's own registers' clock arrival and each hardened block's, the latter with the
-# clock-tree path of its timing model.
+# prints the spread of the level's own registers' clock arrival and each hardened block's, the latter at its clock
+# pin and with the largest max_clock_tree_path of its timing model added. The pin's arrival leaves the model's
+# clock-tree path out, so read alone it puts the block's registers too early.
 
 source flow/load.tcl
 read_sdc $::env(FUNC_SDC)
@@ -15,8 +16,8 @@ set arrivals {}
 set blocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend blocks [list [$inst getName] [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]]
+  if {[$master isBlock] && ![string match fake* [$master getName]]} {
+    lappend blocks [list [$inst getName] [$master getName] [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]]
     continue
   }
   if {![$master isSequential] || [string match ICG* [$master getName]] || [string match fake* [$master getName]]} continue
@@ -31,6 +32,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 set arrivals [lsort -real $arrivals]
 puts [format "Registers on clk: %d, arrival %.1f to %.1f ps, median %.1f ps" [llength $arrivals] \
   [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+# Read the largest clock-tree path from each block's Liberty model
+set model_paths {}
+foreach lib $::env(BLOCK_[string toupper $::env(CORNER)]_LIBS) {
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set cell [lindex [regexp -inline {cell\s*\(\s*"?(\w+)"?\s*\)} $text] 1]
+  set largest 0.0
+  foreach {match body} [regexp -all -inline {max_clock_tree_path;[^\}]*?values\("([^"]+)"\)} $text] {
+    foreach value [split $body ", "] {
+      if {$value ne "" && $value > $largest} {
+        set largest $value
+      }
+    }
+  }
+  dict set model_paths $cell $largest
+}
 foreach entry $blocks {
-  puts [format "Block %s: clock pin and model %.1f ps" {*}$entry]
+  lassign $entry name master arrival
+  set model [dict get $model_paths $master]
+  puts [format "Block %s: clock pin %.1f ps, with the model's clock-tree path (%.1f ps) %.1f ps" $name $arrival $model \
+    [expr {$arrival + $model}]]
 }
