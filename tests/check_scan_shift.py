@@ -83,8 +83,10 @@ def trace(index):
     while net is not None:
         nets = through_buffers(net, inverted)
         ends = [each for each, parity in nets if scan_out in {bterm.getName() for bterm in each.getBTerms()}]
+        # A partition's functional inputs may share a net with the chain; only its scan inputs continue it
         loads = [(iterm, parity) for each, parity in nets for iterm in each.getITerms()
-                 if iterm.isInputSignal() and (iterm.getMTerm().getName() == "SI" or iterm.getInst().getMaster().isBlock())]
+                 if iterm.isInputSignal() and (iterm.getMTerm().getName() == "SI" or (
+                     iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in[")))]
         if ends:
             return flops, length, dict(nets)[ends[0]], clocks
         if len(loads) != 1:
