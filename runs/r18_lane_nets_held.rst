@@ -122,12 +122,19 @@ STAGE_DB=8_cts.odb`` reads, at SS, the top's 22,094 registers on ``clk``
 clocked 1,996 to 2,378 ps after the clock port (median 2,108 ps). The path
 to one of them passes 33 buffers (800 ps) that the tree builder strung at
 the root of its register tree, to match its macro tree, where the clock
-gates and the partitions' clock pins sit. The partitions' registers,
-counted with their timing model's clock-tree path, come at 1,579 to
-1,734 ps, 370 to 530 ps ahead of the top's.
+gates and the partitions' clock pins sit. The partitions' clock pins are
+reached at 1,579 to 1,734 ps. An earlier reading of these figures took them
+for the partitions' registers, but the script printed the pin's arrival
+alone; with the model's clock-tree path (441 ps) added, as the script now
+does, the partitions' registers come at 2,020 to 2,175 ps, within the spread
+of the top's own. The tree is balanced across the levels. What costs time
+is its depth: about 2.1 ns at SS, with buffers every 46 um on its trunks
+(41 ps each) and 33 delay buffers on some branches, so that 5% of derate on
+the parts that launch and capture paths do not share comes to tens of
+picoseconds on long paths.
 
 A chain of clock buffers ahead of each partition's clock pin, to bring it
-to that median, was tried by a script on the clock-tree database (without
+to that median, was tried (on the misreading above) by a script on the clock-tree database (without
 repair; the script was not kept). Hold at SS, with ``scan_en`` left free
 as the flow has it, fell from -389.3 to -660.0 ps, on the member-lane
 inputs of the partitions, and setup TNS at SS from -9,302 to -10,586 ns,

@@ -44,8 +44,9 @@ on 19,434 of 50,355 endpoints, hold -258.6 ps on 5,253) and electrical
 sdc, constrained, exceptions, grid, routing, drc, lvs, power, drop and
 function checks have not run to a verdict. The top's setup
 misses are 117 groups of single-cycle paths across the die that miss by
-more than 500 ps, and its registers are clocked 370 to 530 ps after the
-partitions' (see `runs/r18_lane_nets_held.rst`).
+more than 500 ps (see `runs/r18_lane_nets_held.rst`). The clock tree is
+balanced across the levels (the partitions' registers at 2,020 to 2,175 ps at
+SS, the top's at a median of 2,108 ps), but about 2.1 ns deep.
 
 The partition routes clean and has been through sign-off. Run R17 (commit `4617343`, RTL as at `55aa3c1`, flow `f1a92e6`) rebuilt it from an empty build folder on the fixed RTL: it routed with no violation after five passes, and its `signoff run` passed lock, structure, placement, design, grid, crossings, lvs, equiv, parasitics, corners, macros, power, exceptions, clocks, constrained, sdc, routing and drc, and its rtl and gatesim checks found the routed netlist equal to the RTL and passing the `banks` run; it misses slack (setup -289.9 ps at SS in the window compare, hold -10.8 ps at SS on 12 inputs), electrical (112 slew misses), size (74,943 cells), the static drop (0.40014% on VDD against 0.4%) and the `skew` run (see `runs/r17_full_rebuild.rst`). The top of run R17 reached its clock tree on the placed partition's abstract (setup -2,969.8 ps, hold -288.2 ps at SS); its global route was stopped by the out-of-memory killer beside the partition's sign-off. The older runs follow. Run R15 (flow
 `dffff5a`, partition RTL as at `f1d92a8`) cut the rows in the gaps between
