@@ -41,7 +41,9 @@ module egress_slice
   output logic                         etx_bus,
   output logic [2:0]                   etx_origin,
   output logic [SLOT_W-1:0]            etx_oslot,
-  input  logic                         etx_room
+  input  logic                         etx_room,
+  input  logic [VSEQ_W*NUM_VC-1:0]     stamp_next,
+  output logic [VSEQ_W*NUM_VC-1:0]     etx_snext
 );
 
   // Hold each word for the two cycles that its frame number takes to come back.
@@ -283,6 +285,13 @@ module egress_slice
   end
 
   assign {etx_data, etx_sop, etx_eop, etx_bytes, etx_bus, etx_origin, etx_oslot} = ~etx_word_n;
+
+  // Register the stamper's next numbers above the partition, on their way to its SYNC payloads. Every
+  // slice keeps its own copy, because synthesis would merge the eight.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    etx_snext <= stamp_next;
+  end
 
   // compute switch-egress ready
   logic [1:0]         waiting_q;

@@ -633,6 +633,7 @@ module llr_port
   logic [MEMBERS-1:0][SLOT_W-1:0]       etx_oslot;
   logic [MEMBERS-1:0]                   etx_room;
   logic [MEMBERS-1:0]                   etx_busok;
+  logic [MEMBERS-1:0][VSEQ_W*NUM_VC-1:0] etx_snext;
 
   stamper u_stamper (
     .clk(clk),
@@ -762,7 +763,9 @@ module llr_port
     .etx_bus(etx_bus[0]),
     .etx_origin(etx_origin[0]),
     .etx_oslot(etx_oslot[0]),
-    .etx_room(etx_room[0])
+    .etx_room(etx_room[0]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[0])
   );
 
   egress_slice u_egress1 (
@@ -804,7 +807,9 @@ module llr_port
     .etx_bus(etx_bus[1]),
     .etx_origin(etx_origin[1]),
     .etx_oslot(etx_oslot[1]),
-    .etx_room(etx_room[1])
+    .etx_room(etx_room[1]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[1])
   );
 
   egress_slice u_egress2 (
@@ -846,7 +851,9 @@ module llr_port
     .etx_bus(etx_bus[2]),
     .etx_origin(etx_origin[2]),
     .etx_oslot(etx_oslot[2]),
-    .etx_room(etx_room[2])
+    .etx_room(etx_room[2]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[2])
   );
 
   egress_slice u_egress3 (
@@ -888,7 +895,9 @@ module llr_port
     .etx_bus(etx_bus[3]),
     .etx_origin(etx_origin[3]),
     .etx_oslot(etx_oslot[3]),
-    .etx_room(etx_room[3])
+    .etx_room(etx_room[3]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[3])
   );
 
   egress_slice u_egress4 (
@@ -930,7 +939,9 @@ module llr_port
     .etx_bus(etx_bus[4]),
     .etx_origin(etx_origin[4]),
     .etx_oslot(etx_oslot[4]),
-    .etx_room(etx_room[4])
+    .etx_room(etx_room[4]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[4])
   );
 
   egress_slice u_egress5 (
@@ -972,7 +983,9 @@ module llr_port
     .etx_bus(etx_bus[5]),
     .etx_origin(etx_origin[5]),
     .etx_oslot(etx_oslot[5]),
-    .etx_room(etx_room[5])
+    .etx_room(etx_room[5]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[5])
   );
 
   egress_slice u_egress6 (
@@ -1014,7 +1027,9 @@ module llr_port
     .etx_bus(etx_bus[6]),
     .etx_origin(etx_origin[6]),
     .etx_oslot(etx_oslot[6]),
-    .etx_room(etx_room[6])
+    .etx_room(etx_room[6]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[6])
   );
 
   egress_slice u_egress7 (
@@ -1056,7 +1071,9 @@ module llr_port
     .etx_bus(etx_bus[7]),
     .etx_origin(etx_origin[7]),
     .etx_oslot(etx_oslot[7]),
-    .etx_room(etx_room[7])
+    .etx_room(etx_room[7]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[7])
   );
 
   // release frames
@@ -1308,7 +1325,7 @@ module llr_port
     .etx_oslot(etx_oslot[0]),
     .etx_room(etx_room[0]),
     .etx_busok(etx_busok[0]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[0])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[0]),
     .rls_gnt_vc(rls_gnt_vc[0]),
@@ -1389,7 +1406,7 @@ module llr_port
     .etx_oslot(etx_oslot[1]),
     .etx_room(etx_room[1]),
     .etx_busok(etx_busok[1]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[1])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[1]),
     .rls_gnt_vc(rls_gnt_vc[1]),
@@ -1470,7 +1487,7 @@ module llr_port
     .etx_oslot(etx_oslot[2]),
     .etx_room(etx_room[2]),
     .etx_busok(etx_busok[2]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[2])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[2]),
     .rls_gnt_vc(rls_gnt_vc[2]),
@@ -1551,7 +1568,7 @@ module llr_port
     .etx_oslot(etx_oslot[3]),
     .etx_room(etx_room[3]),
     .etx_busok(etx_busok[3]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[3])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[3]),
     .rls_gnt_vc(rls_gnt_vc[3]),
@@ -1632,7 +1649,7 @@ module llr_port
     .etx_oslot(etx_oslot[4]),
     .etx_room(etx_room[4]),
     .etx_busok(etx_busok[4]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[4])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[4]),
     .rls_gnt_vc(rls_gnt_vc[4]),
@@ -1713,7 +1730,7 @@ module llr_port
     .etx_oslot(etx_oslot[5]),
     .etx_room(etx_room[5]),
     .etx_busok(etx_busok[5]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[5])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[5]),
     .rls_gnt_vc(rls_gnt_vc[5]),
@@ -1794,7 +1811,7 @@ module llr_port
     .etx_oslot(etx_oslot[6]),
     .etx_room(etx_room[6]),
     .etx_busok(etx_busok[6]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[6])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[6]),
     .rls_gnt_vc(rls_gnt_vc[6]),
@@ -1875,7 +1892,7 @@ module llr_port
     .etx_oslot(etx_oslot[7]),
     .etx_room(etx_room[7]),
     .etx_busok(etx_busok[7]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[7])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[7]),
     .rls_gnt_vc(rls_gnt_vc[7]),

@@ -218,6 +218,7 @@ module stamper
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_q <= '0;
@@ -225,6 +226,19 @@ module stamper
     end else begin
       next_q <= next_d;
       stamp_ack <= stamp;
+    end
+  end
+
+  // Load a copy of next_q for the long wires to the lane slices and the port registers, so that the
+  // stamping logic keeps a register of its own. Both are kept, because synthesis would merge them.
+  logic [VCS-1:0][VSEQ_W-1:0] next_copy_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_copy_q <= '0;
+    end else begin
+      next_copy_q <= next_d;
     end
   end
 
@@ -326,7 +340,7 @@ module stamper
   always_comb begin
     stamp_next = '0;
     for (int v = 0; v < VCS; v++) begin
-      stamp_next[VSEQ_W*v +: VSEQ_W] = next_q[v];
+      stamp_next[VSEQ_W*v +: VSEQ_W] = next_copy_q[v];
     end
   end
 
