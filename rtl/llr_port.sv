@@ -226,7 +226,14 @@ module llr_port
 
   // generate resets
   logic [MEMBERS-1:0]                   rst_member_n;
-  logic                                 rst_top_n;
+  logic [MEMBERS-1:0]                   rst_egress_n;
+  logic [MEMBERS-1:0]                   rst_ingress_n;
+  logic [MEMBERS-1:0]                   rst_stage_n;
+  logic                                 rst_stamper_n;
+  logic                                 rst_release_n;
+  logic                                 rst_crossbar_n;
+  logic                                 rst_replay_n;
+  logic                                 rst_regs_n;
   logic                                 prst_n;
   logic                                 apb_rst_core_n;
   logic                                 core_in_reset_pclk;
@@ -238,7 +245,14 @@ module llr_port
     .presetn(presetn),
     .test_mode(test_mode),
     .rst_member_n(rst_member_n),
-    .rst_top_n(rst_top_n),
+    .rst_egress_n(rst_egress_n),
+    .rst_ingress_n(rst_ingress_n),
+    .rst_stage_n(rst_stage_n),
+    .rst_stamper_n(rst_stamper_n),
+    .rst_release_n(rst_release_n),
+    .rst_crossbar_n(rst_crossbar_n),
+    .rst_replay_n(rst_replay_n),
+    .rst_regs_n(rst_regs_n),
     .prst_n(prst_n),
     .apb_rst_core_n(apb_rst_core_n),
     .core_in_reset_pclk(core_in_reset_pclk)
@@ -323,7 +337,7 @@ module llr_port
 
   port_regs u_regs (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_regs_n),
     .creq_valid(creq_valid),
     .creq_write(creq_write),
     .creq_addr(creq_addr),
@@ -352,7 +366,7 @@ module llr_port
   // register the bus once above each partition
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage0 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[0]),
     .west_req(hop_req[0]),
     .west_write(hop_write[0]),
     .west_addr(hop_addr[0]),
@@ -385,7 +399,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage1 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[1]),
     .west_req(hop_req[1]),
     .west_write(hop_write[1]),
     .west_addr(hop_addr[1]),
@@ -418,7 +432,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage2 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[2]),
     .west_req(hop_req[2]),
     .west_write(hop_write[2]),
     .west_addr(hop_addr[2]),
@@ -451,7 +465,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage3 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[3]),
     .west_req(hop_req[3]),
     .west_write(hop_write[3]),
     .west_addr(hop_addr[3]),
@@ -484,7 +498,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage4 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[4]),
     .west_req(hop_req[4]),
     .west_write(hop_write[4]),
     .west_addr(hop_addr[4]),
@@ -517,7 +531,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage5 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[5]),
     .west_req(hop_req[5]),
     .west_write(hop_write[5]),
     .west_addr(hop_addr[5]),
@@ -550,7 +564,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage6 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[6]),
     .west_req(hop_req[6]),
     .west_write(hop_write[6]),
     .west_addr(hop_addr[6]),
@@ -583,7 +597,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage7 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[7]),
     .west_req(hop_req[7]),
     .west_write(hop_write[7]),
     .west_addr(hop_addr[7]),
@@ -637,7 +651,7 @@ module llr_port
 
   stamper u_stamper (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stamper_n),
     .scan_en(scan_en),
     .stamp_request(stamp_request),
     .stamp_request_vc(stamp_request_vc),
@@ -686,7 +700,7 @@ module llr_port
 
   replay_bus u_replay (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_replay_n),
     .scan_en(scan_en),
     .rpl_valid(rpl_valid),
     .rpl_ready(rpl_ready),
@@ -726,7 +740,7 @@ module llr_port
   // connect egress slices
   egress_slice u_egress0 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[0]),
     .scan_en(scan_en),
     .swe_valid(swe0_valid),
     .swe_ready(swe0_ready),
@@ -770,7 +784,7 @@ module llr_port
 
   egress_slice u_egress1 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[1]),
     .scan_en(scan_en),
     .swe_valid(swe1_valid),
     .swe_ready(swe1_ready),
@@ -814,7 +828,7 @@ module llr_port
 
   egress_slice u_egress2 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[2]),
     .scan_en(scan_en),
     .swe_valid(swe2_valid),
     .swe_ready(swe2_ready),
@@ -858,7 +872,7 @@ module llr_port
 
   egress_slice u_egress3 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[3]),
     .scan_en(scan_en),
     .swe_valid(swe3_valid),
     .swe_ready(swe3_ready),
@@ -902,7 +916,7 @@ module llr_port
 
   egress_slice u_egress4 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[4]),
     .scan_en(scan_en),
     .swe_valid(swe4_valid),
     .swe_ready(swe4_ready),
@@ -946,7 +960,7 @@ module llr_port
 
   egress_slice u_egress5 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[5]),
     .scan_en(scan_en),
     .swe_valid(swe5_valid),
     .swe_ready(swe5_ready),
@@ -990,7 +1004,7 @@ module llr_port
 
   egress_slice u_egress6 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[6]),
     .scan_en(scan_en),
     .swe_valid(swe6_valid),
     .swe_ready(swe6_ready),
@@ -1034,7 +1048,7 @@ module llr_port
 
   egress_slice u_egress7 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[7]),
     .scan_en(scan_en),
     .swe_valid(swe7_valid),
     .swe_ready(swe7_ready),
@@ -1103,7 +1117,7 @@ module llr_port
 
   release_unit u_release (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_release_n),
     .rls_mask(rls_mask),
     .rls_len(rls_len),
     .rls_sync_valid(rls_sync_valid),
@@ -1125,7 +1139,7 @@ module llr_port
 
   crossbar u_xbar (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_crossbar_n),
     .bank_valid(rdat_valid),
     .bank_data(rdat_data),
     .bank_sop(rdat_sop),
@@ -1143,7 +1157,7 @@ module llr_port
   // connect ingress slices
   ingress_slice u_ingress0 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[0]),
     .scan_en(scan_en),
     .in_valid(lane_valid[0]),
     .in_data(lane_data[0]),
@@ -1161,7 +1175,7 @@ module llr_port
 
   ingress_slice u_ingress1 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[1]),
     .scan_en(scan_en),
     .in_valid(lane_valid[1]),
     .in_data(lane_data[1]),
@@ -1179,7 +1193,7 @@ module llr_port
 
   ingress_slice u_ingress2 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[2]),
     .scan_en(scan_en),
     .in_valid(lane_valid[2]),
     .in_data(lane_data[2]),
@@ -1197,7 +1211,7 @@ module llr_port
 
   ingress_slice u_ingress3 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[3]),
     .scan_en(scan_en),
     .in_valid(lane_valid[3]),
     .in_data(lane_data[3]),
@@ -1215,7 +1229,7 @@ module llr_port
 
   ingress_slice u_ingress4 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[4]),
     .scan_en(scan_en),
     .in_valid(lane_valid[4]),
     .in_data(lane_data[4]),
@@ -1233,7 +1247,7 @@ module llr_port
 
   ingress_slice u_ingress5 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[5]),
     .scan_en(scan_en),
     .in_valid(lane_valid[5]),
     .in_data(lane_data[5]),
@@ -1251,7 +1265,7 @@ module llr_port
 
   ingress_slice u_ingress6 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[6]),
     .scan_en(scan_en),
     .in_valid(lane_valid[6]),
     .in_data(lane_data[6]),
@@ -1269,7 +1283,7 @@ module llr_port
 
   ingress_slice u_ingress7 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[7]),
     .scan_en(scan_en),
     .in_valid(lane_valid[7]),
     .in_data(lane_data[7]),

@@ -9,7 +9,14 @@ module reset_ctrl
   input  logic                   presetn,
   input  logic                   test_mode,
   output logic [NUM_MEMBERS-1:0] rst_member_n,
-  output logic                   rst_top_n,
+  output logic [NUM_MEMBERS-1:0] rst_egress_n,
+  output logic [NUM_MEMBERS-1:0] rst_ingress_n,
+  output logic [NUM_MEMBERS-1:0] rst_stage_n,
+  output logic                   rst_stamper_n,
+  output logic                   rst_release_n,
+  output logic                   rst_crossbar_n,
+  output logic                   rst_replay_n,
+  output logic                   rst_regs_n,
   output logic                   prst_n,
   output logic                   apb_rst_core_n,
   output logic                   core_in_reset_pclk
@@ -58,12 +65,63 @@ module reset_ctrl
     assign rst_member_n[i] = member_pipe[RESET_PIPE-1];
   end
 
+  // Give the top's units of each lane a chain of their own, and end it in one copy of the last stage
+  // for each unit, so that no stage drives registers across the die.
+  for (genvar i = 0; i < NUM_MEMBERS; i++) begin : g_lane
+    logic [RESET_PIPE-2:0] lane_pipe;
+    logic                  egress_q;
+    logic                  ingress_q;
+    logic                  stage_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_pipe <= {lane_pipe[RESET_PIPE-3:0], core_rst_n};
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      egress_q <= lane_pipe[RESET_PIPE-2];
+      ingress_q <= lane_pipe[RESET_PIPE-2];
+      stage_q <= lane_pipe[RESET_PIPE-2];
+    end
+
+    assign rst_egress_n[i] = egress_q;
+    assign rst_ingress_n[i] = ingress_q;
+    assign rst_stage_n[i] = stage_q;
+  end
+
+  // split the hub's chain the same way
+  logic [RESET_PIPE-2:0] hub_pipe;
+  logic                  stamper_q;
+  logic                  release_q;
+  logic                  crossbar_q;
+  logic                  replay_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    hub_pipe <= {hub_pipe[RESET_PIPE-3:0], core_rst_n};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stamper_q <= hub_pipe[RESET_PIPE-2];
+    release_q <= hub_pipe[RESET_PIPE-2];
+    crossbar_q <= hub_pipe[RESET_PIPE-2];
+    replay_q <= hub_pipe[RESET_PIPE-2];
+  end
+
+  assign rst_stamper_n = stamper_q;
+  assign rst_release_n = release_q;
+  assign rst_crossbar_n = crossbar_q;
+  assign rst_replay_n = replay_q;
+
+  // chain for the port registers
   (* keep *)
   always_ff @(posedge clk) begin
     top_pipe <= {top_pipe[RESET_PIPE-2:0], core_rst_n};
   end
 
-  assign rst_top_n = top_pipe[RESET_PIPE-1];
+  assign rst_regs_n = top_pipe[RESET_PIPE-1];
 
   // reset the core half of the APB slave on either reset
   (* keep *)
