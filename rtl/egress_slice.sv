@@ -46,8 +46,8 @@ module egress_slice
   output logic [VSEQ_W*NUM_VC-1:0]     etx_snext
 );
 
-  // Hold each word for the two cycles that its frame number takes to come back.
-  localparam int WORD_DEPTH = 3;
+  // Hold each word for the four cycles that its frame number takes to come back.
+  localparam int WORD_DEPTH = 5;
   localparam int STAMP_DEPTH = 2;
   localparam int ITEM_W = WORD_W + 2 + BYTES_W;
   localparam int COUNT_W = $clog2(WORD_DEPTH + 1) + 1;
@@ -80,6 +80,22 @@ module egress_slice
     stamp_request_vc <= vc_in_use(swe_data[TAG_VC_LO +: VC_W]);
   end
 
+  // register returned numbers above the partition
+  logic              ack_q;
+  logic [VSEQ_W-1:0] vseq_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= stamp_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vseq_q <= stamp_vseq;
+  end
+
   // queue returned numbers
   logic              stamp_empty;
   logic [VSEQ_W-1:0] stamp_head;
@@ -89,9 +105,9 @@ module egress_slice
   logic [VSEQ_W-1:0] number;
   logic              start_new;
 
-  assign number_valid = !stamp_empty || stamp_ack;
-  assign number = stamp_empty ? stamp_vseq : stamp_head;
-  assign stamp_push = stamp_ack && !(stamp_empty && start_new);
+  assign number_valid = !stamp_empty || ack_q;
+  assign number = stamp_empty ? vseq_q : stamp_head;
+  assign stamp_push = ack_q && !(stamp_empty && start_new);
   assign stamp_pop = start_new && !stamp_empty;
 
   spine_fifo #(
@@ -102,7 +118,7 @@ module egress_slice
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(stamp_push),
-    .push_data(stamp_vseq),
+    .push_data(vseq_q),
     .pop(stamp_pop),
     .head_data(stamp_head),
     .empty(stamp_empty),

@@ -91,6 +91,22 @@ module stamper
     end
   end
 
+  // register the requests at the hub
+  logic [LANES-1:0]            request_q;
+  logic [LANES-1:0][VC_W-1:0]  request_vc_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+    end else begin
+      request_q <= stamp_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_vc_q <= stamp_request_vc;
+  end
+
   // Queue a request only when it cannot be stamped at once, so that an idle lane gets its number in the next cycle.
   // The queue holds the VC in one-hot code.
   logic [LANES-1:0]           pending;
@@ -104,7 +120,7 @@ module stamper
 
     always_comb begin
       for (int v = 0; v < VCS; v++) begin
-        request_vc[v] = vc_in_use(stamp_request_vc[i]) == VC_W'(v);
+        request_vc[v] = vc_in_use(request_vc_q[i]) == VC_W'(v);
       end
     end
 
@@ -115,7 +131,7 @@ module stamper
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .push(stamp_request[i] && !(empty && stamp[i])),
+      .push(request_q[i] && !(empty && stamp[i])),
       .push_data(request_vc),
       .pop(stamp[i] && !empty),
       .head_data(head_vc),
@@ -123,7 +139,7 @@ module stamper
       .count()
     );
 
-    assign pending[i] = !empty || stamp_request[i];
+    assign pending[i] = !empty || request_q[i];
     assign pending_vc[i] = empty ? request_vc : head_vc;
   end
 
