@@ -20,9 +20,9 @@ module ingress_slice
   output logic               hold_request
 );
 
-  // Size the queue for the hold round trip. A low ready passes five registers (release input, rls_hold,
-  // bank hold, rdat and crossbar hub) before the banks leave a gap on in_valid.
-  localparam int HOLD_DELAY = 5;
+  // Size the queue for the hold round trip. A low ready passes six registers (release input, rls_hold,
+  // bank hold, rdat, crossbar hub and this slice's input) before the banks leave a gap at the slice.
+  localparam int HOLD_DELAY = 6;
   localparam int SKID_DEPTH = HOLD_DELAY;
   localparam int ITEM_W = 1 + WORD_W + 2 + BYTES_W;
 
@@ -37,6 +37,29 @@ module ingress_slice
   logic                  next_valid;
   logic                  gclk;
 
+  // Register the lane from the hub on every edge, without a clock gate, since the lane carries a word in
+  // nearly every cycle at line rate and an enable would end the long wire at a gate's setup.
+  logic               lane_valid;
+  logic [WORD_W-1:0]  lane_data;
+  logic               lane_sop;
+  logic               lane_eop;
+  logic [BYTES_W-1:0] lane_bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_data <= in_data;
+    lane_sop <= in_sop;
+    lane_eop <= in_eop;
+    lane_bytes <= in_bytes;
+  end
+
   // track stalled cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,7 +72,7 @@ module ingress_slice
   // Queue idle cycles as empty slots, so that every lane has the same delay and frames of one VC
   // leave in grant order. Only the hold gap of a stalled cycle carries no slot.
   assign slot_in = !stall_history[HOLD_DELAY-1];
-  assign in_item = {in_valid, in_data, in_sop, in_eop, in_bytes};
+  assign in_item = {lane_valid, lane_data, lane_sop, lane_eop, lane_bytes};
 
   // hold slots in flight
   assign skid_push = slot_in && (!swi_ready || !skid_empty);
@@ -72,7 +95,7 @@ module ingress_slice
 
   // load the output register
   assign next_item = skid_empty ? in_item : skid_head;
-  assign next_valid = skid_empty ? slot_in && in_valid : skid_head[ITEM_W-1];
+  assign next_valid = skid_empty ? slot_in && lane_valid : skid_head[ITEM_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
