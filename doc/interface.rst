@@ -246,7 +246,10 @@ the first SYNC received on any member sets the release unit's next expected
 number of every VC from its payload, and later SYNCs set nothing. The phase
 ends when every member whose ``link_up`` is high and that is not retired is UP.
 A member's SYNC during the phase carries the stamper's numbers, which do not
-move until the phase ends.
+move until the phase ends. The numbers in a SYNC are those of two cycles
+before it is formed, and a member that leaves UP for the phase still sends the
+numbers at which stamping stopped, as derived in "Moissanite-LLR plan"
+(Resynchronization).
 
 Ingress ordering and throughput
 -------------------------------
@@ -372,7 +375,7 @@ port                  dir  width          meaning
 ``etx_oslot``         in   7              its slot in that member's retry buffer
 ``etx_room``          out  1              a new frame may start: member not DOWN and room for a 64-word frame
 ``etx_busok``         out  1              a replay-bus frame may start: member UP and room in its bus-frame table
-``etx_snext``         in   112            the stamper's next ``vseq`` of each VC, for SYNC payloads
+``etx_snext``         in   112            the stamper's next ``vseq`` of each VC, one cycle behind its counters, for SYNC payloads
 ``rls_next``          in   14*NUM_VC      the release unit's next expected ``vseq`` of each VC
 ``rls_gnt_valid``     in   1              start the frame named by ``rls_gnt_vc`` and ``rls_gnt_vseq``
 ``rls_gnt_vc``        in   3

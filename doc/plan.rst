@@ -72,6 +72,18 @@ carry the stamper's numbers and the R bit, and the far end enters a port
 resync phase in which it empties its banks and retry buffers and both sequence
 spaces restart in step.
 
+The stamper's numbers reach a partition through a copy of its counters at the
+stamper and a register in the egress slice, and the partition registers them
+once more, so a SYNC carries the numbers of two cycles before it is formed.
+The stamper stops one cycle after a phase begins. A member that leaves UP for
+the phase sends its first SYNC 14 cycles after the phase begins, so that SYNC
+carries the numbers at which stamping stopped, with 11 cycles to spare. A
+member that is already in SYNC state can send a SYNC in the first three
+cycles of the phase with numbers that miss the last stamps. The far end takes
+it only if it is the first SYNC from this port to reach it in its phase, which
+needs the member's earlier SYNCs to be missing, as when it left DOWN 14 to 16
+cycles before the phase began. This case stays open with review F4.
+
 Units
 -----
 
@@ -277,27 +289,29 @@ macro or cache read of the first row                                          11
 read register                                                                 12
 first word on ``rdat`` (``g + RDAT_LAT``)                                     13
 hub input register in the crossbar, after up to 560 um                        14
-``swi`` output register in the ingress slice                                  15
+input register of the ingress slice, after up to 1,000 um                     15
+``swi`` output register in the ingress slice                                  16
 ============================================================================  =====
 
-A frame with nothing missing ahead of it therefore leaves ``swi`` 15 cycles
-after its last word is taken on ``mrx``, 2 cycles inside the 17 allowed. The
-``banks`` run measures 15 cycles for lone frames on an idle link. Under load
+A frame with nothing missing ahead of it therefore leaves ``swi`` 16 cycles
+after its last word is taken on ``mrx``, 1 cycle inside the 17 allowed. The
+``banks`` run measures 16 cycles for lone frames on an idle link. Under load
 only the grant stretches. A frame waits there while its bank still schedules an
 earlier frame, while no lane is free, while a higher-priority VC holds its
 bank, or when 4 frames already start in that cycle. Every cycle of
-``rls_hold`` adds one cycle after the grant. The ``workload`` run measures
-17 cycles at most, so at full load the 2 cycles of margin are used up.
+``rls_hold`` adds one cycle after the grant. The ``workload`` and ``release``
+runs measure 17 cycles at most, so at full load the margin is used up.
 
-Each ingress slice holds a skid buffer of 5 words for the words in flight when
-the switch core lowers ``swi`` ready. The depth is the hold round trip of five
+Each ingress slice holds a skid buffer of 6 words for the words in flight when
+the switch core lowers ``swi`` ready. The depth is the hold round trip of six
 registers: the release unit's input register, the ``rls_hold`` register, the
-partition's hold register, the ``rdat`` register and the crossbar hub. Ready
-low in cycle ``r`` gives the first gap at the slice in cycle ``r + 5``. Each
-slice also queues the idle cycles of a stall as empty entries, so every lane
-keeps the same delay through a stall as long as the eight ready inputs are
-alike, and frames of one VC keep their start order across lanes. Any register
-added to or removed from that loop changes the depth.
+partition's hold register, the ``rdat`` register, the crossbar hub and the
+slice's input register. Ready low in cycle ``r`` gives the first gap at the
+slice's skid buffer in cycle ``r + 6``. Each slice also queues the idle cycles
+of a stall as empty entries, so every lane keeps the same delay through a
+stall as long as the eight ready inputs are alike, and frames of one VC keep
+their start order across lanes. Any register added to or removed from that
+loop changes the depth.
 
 Sizing
 ------
@@ -327,8 +341,8 @@ Buffers in the spine are sized by the round trips that they cover.
 ========================  ==========  ==================================================================
 buffer                    depth       reason
 ========================  ==========  ==================================================================
-ingress slice skid        5 words     the ``swi`` ready hold round trip (see above)
-egress slice words        3 entries   a word waits two cycles for its frame's number from the stamper
+ingress slice skid        6 words     the ``swi`` ready hold round trip (see above)
+egress slice words        5 entries   a word waits four cycles for its frame's number from the stamper
 egress slice numbers      2, bypass   an idle lane's number passes straight through
 stamper requests          2 per lane  a request queues only when it cannot be stamped at once
 replay bus words          2, shared   one queue for the bus, served frame by frame among failed members
@@ -352,6 +366,7 @@ netlist                                     cells        flip-flops  outline at 
 ``llr_port``, the top's own logic           83,909       23,037
 ``llr_port``, ``NUM_VC`` = 4                70,202       21,444
 ``llr_port``, after the timing rework       67,556       21,356
+``llr_port``, registers across the die      82,887       29,325
 ==========================================  ===========  ==========  ===================
 
 The rework cut the retry buffer from 128 to 64 frame records. Four VCs halve
@@ -681,6 +696,12 @@ synchronizer on ``clk``, followed by a pipeline of ``RESET_PIPE`` = 3
 registers with the same depth to every partition and to the top's units, so
 that every lane leaves reset in the same cycle. The pipeline's stages are
 placed along the spine, with the last stage for partition ``i`` above it.
+Each partition has a chain of its own. The top's units of lane ``i`` share
+the first two stages, and the egress slice, the ingress slice and the
+register stage each have their own copy of the third. The hub's units
+(stamper, release unit, crossbar and replay bus) are fed the same way, and the
+port registers have a chain of their own, so no reset register drives
+flip-flops across the die.
 ``presetn`` is synchronized to ``pclk`` for the APB slave, and to ``clk``
 (combined with the core reset) for the core half of the handshake. Core
 registers use a synchronous reset, because ASAP7 has no scan flip-flop with an
@@ -939,4 +960,18 @@ but review F10:
 - the release unit's rule for starts beyond the free slots (commit
   ``43bfc33``), from the failing ``degraded`` and ``workload`` runs at other
   seeds (review F14). It adds about 1,600 cells to the release unit in a
-  generic synthesis and has not been placed yet.
+  generic synthesis and has not been placed yet;
+- registers at both ends of the top's paths from the hub to the lane slices
+  and partitions (commits ``e3f6e13``, ``53a3d0f``, ``01fc29d`` and
+  ``050a26c``), since the routed top of run R18 misses setup by up to 3,276 ps
+  at SS and its worst groups after placement are single-cycle paths across the
+  die. The stamper's next numbers pass a copy of its counters and a register
+  in each egress slice on their way to ``etx_snext`` (-2,456.5 ps), each lane
+  slice, register stage and hub unit has its own last reset stage in place of
+  the one register that reset the whole top (-1,387.0 ps), the stamp requests
+  and returned numbers are registered at both ends, and each ingress slice
+  registers its lane from the crossbar hub (-656.4 ps). The release latency
+  under load is now 17 cycles, the limit. Synthesis of the top grows from
+  70,127 to 82,887 cells and by 7,150 flip-flops, most of them in the deeper
+  egress word queues and the ingress slices' input registers and skids. None
+  of this has been placed yet.
