@@ -226,7 +226,14 @@ module llr_port
 
   // generate resets
   logic [MEMBERS-1:0]                   rst_member_n;
-  logic                                 rst_top_n;
+  logic [MEMBERS-1:0]                   rst_egress_n;
+  logic [MEMBERS-1:0]                   rst_ingress_n;
+  logic [MEMBERS-1:0]                   rst_stage_n;
+  logic                                 rst_stamper_n;
+  logic                                 rst_release_n;
+  logic                                 rst_crossbar_n;
+  logic                                 rst_replay_n;
+  logic                                 rst_regs_n;
   logic                                 prst_n;
   logic                                 apb_rst_core_n;
   logic                                 core_in_reset_pclk;
@@ -238,7 +245,14 @@ module llr_port
     .presetn(presetn),
     .test_mode(test_mode),
     .rst_member_n(rst_member_n),
-    .rst_top_n(rst_top_n),
+    .rst_egress_n(rst_egress_n),
+    .rst_ingress_n(rst_ingress_n),
+    .rst_stage_n(rst_stage_n),
+    .rst_stamper_n(rst_stamper_n),
+    .rst_release_n(rst_release_n),
+    .rst_crossbar_n(rst_crossbar_n),
+    .rst_replay_n(rst_replay_n),
+    .rst_regs_n(rst_regs_n),
     .prst_n(prst_n),
     .apb_rst_core_n(apb_rst_core_n),
     .core_in_reset_pclk(core_in_reset_pclk)
@@ -323,7 +337,7 @@ module llr_port
 
   port_regs u_regs (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_regs_n),
     .creq_valid(creq_valid),
     .creq_write(creq_write),
     .creq_addr(creq_addr),
@@ -352,7 +366,7 @@ module llr_port
   // register the bus once above each partition
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage0 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[0]),
     .west_req(hop_req[0]),
     .west_write(hop_write[0]),
     .west_addr(hop_addr[0]),
@@ -385,7 +399,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage1 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[1]),
     .west_req(hop_req[1]),
     .west_write(hop_write[1]),
     .west_addr(hop_addr[1]),
@@ -418,7 +432,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage2 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[2]),
     .west_req(hop_req[2]),
     .west_write(hop_write[2]),
     .west_addr(hop_addr[2]),
@@ -451,7 +465,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage3 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[3]),
     .west_req(hop_req[3]),
     .west_write(hop_write[3]),
     .west_addr(hop_addr[3]),
@@ -484,7 +498,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage4 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[4]),
     .west_req(hop_req[4]),
     .west_write(hop_write[4]),
     .west_addr(hop_addr[4]),
@@ -517,7 +531,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage5 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[5]),
     .west_req(hop_req[5]),
     .west_write(hop_write[5]),
     .west_addr(hop_addr[5]),
@@ -550,7 +564,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage6 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[6]),
     .west_req(hop_req[6]),
     .west_write(hop_write[6]),
     .west_addr(hop_addr[6]),
@@ -583,7 +597,7 @@ module llr_port
 
   reg_stage #(.RDATA_W(MEMBER_RDATA_W)) u_reg_stage7 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stage_n[7]),
     .west_req(hop_req[7]),
     .west_write(hop_write[7]),
     .west_addr(hop_addr[7]),
@@ -633,10 +647,11 @@ module llr_port
   logic [MEMBERS-1:0][SLOT_W-1:0]       etx_oslot;
   logic [MEMBERS-1:0]                   etx_room;
   logic [MEMBERS-1:0]                   etx_busok;
+  logic [MEMBERS-1:0][VSEQ_W*NUM_VC-1:0] etx_snext;
 
   stamper u_stamper (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_stamper_n),
     .scan_en(scan_en),
     .stamp_request(stamp_request),
     .stamp_request_vc(stamp_request_vc),
@@ -685,7 +700,7 @@ module llr_port
 
   replay_bus u_replay (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_replay_n),
     .scan_en(scan_en),
     .rpl_valid(rpl_valid),
     .rpl_ready(rpl_ready),
@@ -725,7 +740,7 @@ module llr_port
   // connect egress slices
   egress_slice u_egress0 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[0]),
     .scan_en(scan_en),
     .swe_valid(swe0_valid),
     .swe_ready(swe0_ready),
@@ -762,12 +777,14 @@ module llr_port
     .etx_bus(etx_bus[0]),
     .etx_origin(etx_origin[0]),
     .etx_oslot(etx_oslot[0]),
-    .etx_room(etx_room[0])
+    .etx_room(etx_room[0]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[0])
   );
 
   egress_slice u_egress1 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[1]),
     .scan_en(scan_en),
     .swe_valid(swe1_valid),
     .swe_ready(swe1_ready),
@@ -804,12 +821,14 @@ module llr_port
     .etx_bus(etx_bus[1]),
     .etx_origin(etx_origin[1]),
     .etx_oslot(etx_oslot[1]),
-    .etx_room(etx_room[1])
+    .etx_room(etx_room[1]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[1])
   );
 
   egress_slice u_egress2 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[2]),
     .scan_en(scan_en),
     .swe_valid(swe2_valid),
     .swe_ready(swe2_ready),
@@ -846,12 +865,14 @@ module llr_port
     .etx_bus(etx_bus[2]),
     .etx_origin(etx_origin[2]),
     .etx_oslot(etx_oslot[2]),
-    .etx_room(etx_room[2])
+    .etx_room(etx_room[2]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[2])
   );
 
   egress_slice u_egress3 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[3]),
     .scan_en(scan_en),
     .swe_valid(swe3_valid),
     .swe_ready(swe3_ready),
@@ -888,12 +909,14 @@ module llr_port
     .etx_bus(etx_bus[3]),
     .etx_origin(etx_origin[3]),
     .etx_oslot(etx_oslot[3]),
-    .etx_room(etx_room[3])
+    .etx_room(etx_room[3]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[3])
   );
 
   egress_slice u_egress4 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[4]),
     .scan_en(scan_en),
     .swe_valid(swe4_valid),
     .swe_ready(swe4_ready),
@@ -930,12 +953,14 @@ module llr_port
     .etx_bus(etx_bus[4]),
     .etx_origin(etx_origin[4]),
     .etx_oslot(etx_oslot[4]),
-    .etx_room(etx_room[4])
+    .etx_room(etx_room[4]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[4])
   );
 
   egress_slice u_egress5 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[5]),
     .scan_en(scan_en),
     .swe_valid(swe5_valid),
     .swe_ready(swe5_ready),
@@ -972,12 +997,14 @@ module llr_port
     .etx_bus(etx_bus[5]),
     .etx_origin(etx_origin[5]),
     .etx_oslot(etx_oslot[5]),
-    .etx_room(etx_room[5])
+    .etx_room(etx_room[5]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[5])
   );
 
   egress_slice u_egress6 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[6]),
     .scan_en(scan_en),
     .swe_valid(swe6_valid),
     .swe_ready(swe6_ready),
@@ -1014,12 +1041,14 @@ module llr_port
     .etx_bus(etx_bus[6]),
     .etx_origin(etx_origin[6]),
     .etx_oslot(etx_oslot[6]),
-    .etx_room(etx_room[6])
+    .etx_room(etx_room[6]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[6])
   );
 
   egress_slice u_egress7 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_egress_n[7]),
     .scan_en(scan_en),
     .swe_valid(swe7_valid),
     .swe_ready(swe7_ready),
@@ -1056,7 +1085,9 @@ module llr_port
     .etx_bus(etx_bus[7]),
     .etx_origin(etx_origin[7]),
     .etx_oslot(etx_oslot[7]),
-    .etx_room(etx_room[7])
+    .etx_room(etx_room[7]),
+    .stamp_next(stamp_next[VSEQ_W*NUM_VC-1:0]),
+    .etx_snext(etx_snext[7])
   );
 
   // release frames
@@ -1086,7 +1117,7 @@ module llr_port
 
   release_unit u_release (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_release_n),
     .rls_mask(rls_mask),
     .rls_len(rls_len),
     .rls_sync_valid(rls_sync_valid),
@@ -1108,7 +1139,7 @@ module llr_port
 
   crossbar u_xbar (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_crossbar_n),
     .bank_valid(rdat_valid),
     .bank_data(rdat_data),
     .bank_sop(rdat_sop),
@@ -1126,7 +1157,7 @@ module llr_port
   // connect ingress slices
   ingress_slice u_ingress0 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[0]),
     .scan_en(scan_en),
     .in_valid(lane_valid[0]),
     .in_data(lane_data[0]),
@@ -1144,7 +1175,7 @@ module llr_port
 
   ingress_slice u_ingress1 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[1]),
     .scan_en(scan_en),
     .in_valid(lane_valid[1]),
     .in_data(lane_data[1]),
@@ -1162,7 +1193,7 @@ module llr_port
 
   ingress_slice u_ingress2 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[2]),
     .scan_en(scan_en),
     .in_valid(lane_valid[2]),
     .in_data(lane_data[2]),
@@ -1180,7 +1211,7 @@ module llr_port
 
   ingress_slice u_ingress3 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[3]),
     .scan_en(scan_en),
     .in_valid(lane_valid[3]),
     .in_data(lane_data[3]),
@@ -1198,7 +1229,7 @@ module llr_port
 
   ingress_slice u_ingress4 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[4]),
     .scan_en(scan_en),
     .in_valid(lane_valid[4]),
     .in_data(lane_data[4]),
@@ -1216,7 +1247,7 @@ module llr_port
 
   ingress_slice u_ingress5 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[5]),
     .scan_en(scan_en),
     .in_valid(lane_valid[5]),
     .in_data(lane_data[5]),
@@ -1234,7 +1265,7 @@ module llr_port
 
   ingress_slice u_ingress6 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[6]),
     .scan_en(scan_en),
     .in_valid(lane_valid[6]),
     .in_data(lane_data[6]),
@@ -1252,7 +1283,7 @@ module llr_port
 
   ingress_slice u_ingress7 (
     .clk(clk),
-    .rst_n(rst_top_n),
+    .rst_n(rst_ingress_n[7]),
     .scan_en(scan_en),
     .in_valid(lane_valid[7]),
     .in_data(lane_data[7]),
@@ -1308,7 +1339,7 @@ module llr_port
     .etx_oslot(etx_oslot[0]),
     .etx_room(etx_room[0]),
     .etx_busok(etx_busok[0]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[0])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[0]),
     .rls_gnt_vc(rls_gnt_vc[0]),
@@ -1389,7 +1420,7 @@ module llr_port
     .etx_oslot(etx_oslot[1]),
     .etx_room(etx_room[1]),
     .etx_busok(etx_busok[1]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[1])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[1]),
     .rls_gnt_vc(rls_gnt_vc[1]),
@@ -1470,7 +1501,7 @@ module llr_port
     .etx_oslot(etx_oslot[2]),
     .etx_room(etx_room[2]),
     .etx_busok(etx_busok[2]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[2])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[2]),
     .rls_gnt_vc(rls_gnt_vc[2]),
@@ -1551,7 +1582,7 @@ module llr_port
     .etx_oslot(etx_oslot[3]),
     .etx_room(etx_room[3]),
     .etx_busok(etx_busok[3]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[3])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[3]),
     .rls_gnt_vc(rls_gnt_vc[3]),
@@ -1632,7 +1663,7 @@ module llr_port
     .etx_oslot(etx_oslot[4]),
     .etx_room(etx_room[4]),
     .etx_busok(etx_busok[4]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[4])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[4]),
     .rls_gnt_vc(rls_gnt_vc[4]),
@@ -1713,7 +1744,7 @@ module llr_port
     .etx_oslot(etx_oslot[5]),
     .etx_room(etx_room[5]),
     .etx_busok(etx_busok[5]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[5])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[5]),
     .rls_gnt_vc(rls_gnt_vc[5]),
@@ -1794,7 +1825,7 @@ module llr_port
     .etx_oslot(etx_oslot[6]),
     .etx_room(etx_room[6]),
     .etx_busok(etx_busok[6]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[6])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[6]),
     .rls_gnt_vc(rls_gnt_vc[6]),
@@ -1875,7 +1906,7 @@ module llr_port
     .etx_oslot(etx_oslot[7]),
     .etx_room(etx_room[7]),
     .etx_busok(etx_busok[7]),
-    .etx_snext(stamp_next),
+    .etx_snext((VSEQ_W*SYNC_SLOTS)'(etx_snext[7])),
     .rls_next(rls_next),
     .rls_gnt_valid(rls_gnt_valid[7]),
     .rls_gnt_vc(rls_gnt_vc[7]),
