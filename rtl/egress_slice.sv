@@ -2,6 +2,9 @@
 
 module egress_slice
   import llr_pkg::*;
+#(
+  parameter int BUS_SLOTS = 4
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -16,7 +19,6 @@ module egress_slice
   output logic [VC_W-1:0]              stamp_request_vc,
   input  logic                         stamp_ack,
   input  logic [VSEQ_W-1:0]            stamp_vseq,
-  input  logic                         bus_grant,
   input  logic                         bus_valid,
   input  logic [WORD_W-1:0]            bus_data,
   input  logic                         bus_sop,
@@ -24,14 +26,47 @@ module egress_slice
   input  logic [BYTES_W-1:0]           bus_bytes,
   input  logic [2:0]                   bus_origin,
   input  logic [SLOT_W-1:0]            bus_oslot,
-  output logic                         bus_take,
-  output logic                         bus_boundary,
+  output logic                         bus_credit,
   output logic                         bounce_valid,
   output logic [2:0]                   bounce_origin,
   output logic [SLOT_W-1:0]            bounce_oslot,
   input  logic                         bounce_taken,
   input  logic                         member_up,
   input  logic                         member_busok,
+  input  logic                         rpl_valid,
+  output logic                         rpl_ready,
+  input  logic [WORD_W-1:0]            rpl_data,
+  input  logic                         rpl_sop,
+  input  logic                         rpl_eop,
+  input  logic [BYTES_W-1:0]           rpl_bytes,
+  input  logic [SLOT_W-1:0]            rpl_oslot,
+  input  logic                         rpl_ret_valid,
+  output logic                         rpl_ret_ready,
+  input  logic                         rpl_ret_nak,
+  input  logic [2:0]                   rpl_ret_member,
+  input  logic [SLOT_W-1:0]            rpl_ret_oslot,
+  output logic                         rpl_done_valid,
+  output logic                         rpl_done_nak,
+  output logic [SLOT_W-1:0]            rpl_done_oslot,
+  input  logic                         source_open,
+  input  logic                         source_stop,
+  input  logic                         source_ready,
+  output logic                         source_request,
+  output logic                         source_closed,
+  output logic                         source_valid,
+  output logic [WORD_W-1:0]            source_data,
+  output logic                         source_sop,
+  output logic                         source_eop,
+  output logic [BYTES_W-1:0]           source_bytes,
+  output logic [SLOT_W-1:0]            source_oslot,
+  output logic                         outcome_valid,
+  output logic                         outcome_nak,
+  output logic [2:0]                   outcome_member,
+  output logic [SLOT_W-1:0]            outcome_oslot,
+  input  logic                         outcome_taken,
+  input  logic                         done_valid,
+  input  logic                         done_nak,
+  input  logic [SLOT_W-1:0]            done_oslot,
   output logic                         etx_valid,
   input  logic                         etx_ready,
   output logic [WORD_W-1:0]            etx_data,
@@ -50,14 +85,20 @@ module egress_slice
   localparam int ITEM_W = WORD_W + 2 + BYTES_W;
   localparam int COUNT_W = $clog2(WORD_DEPTH + 1) + 1;
 
-  // register member room
+  // register member room and state
   logic room_q;
+  logic up_q;
+  logic busok_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room_q <= 1'b0;
+      up_q <= 1'b0;
+      busok_q <= 1'b0;
     end else begin
       room_q <= etx_room;
+      up_q <= member_up;
+      busok_q <= member_busok;
     end
   end
 
@@ -135,6 +176,47 @@ module egress_slice
 
   assign {word_data, word_sop, word_eop, word_bytes} = word_head;
 
+  // Queue the bus words sent to this slice. The bus sends a word only against a credit, so the queue
+  // never overflows, and each word that leaves returns its credit.
+  localparam int BUS_W = WORD_W + 2 + BYTES_W + 3 + SLOT_W;
+
+  logic                 bus_take;
+  logic                 bus_empty;
+  logic [BUS_W-1:0]     bus_head_item;
+  logic [WORD_W-1:0]    queued_data;
+  logic                 queued_sop;
+  logic                 queued_eop;
+  logic [BYTES_W-1:0]   queued_bytes;
+  logic [2:0]           queued_origin;
+  logic [SLOT_W-1:0]    queued_oslot;
+  logic                 queued;
+
+  spine_fifo #(
+    .WIDTH(BUS_W),
+    .DEPTH(BUS_SLOTS)
+  ) u_bus (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(bus_valid),
+    .push_data({bus_data, bus_sop, bus_eop, bus_bytes, bus_origin, bus_oslot}),
+    .pop(bus_take),
+    .head_data(bus_head_item),
+    .empty(bus_empty),
+    .count()
+  );
+
+  assign {queued_data, queued_sop, queued_eop, queued_bytes, queued_origin, queued_oslot} = bus_head_item;
+  assign queued = !bus_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_credit <= 1'b0;
+    end else begin
+      bus_credit <= bus_take;
+    end
+  end
+
   // choose frames at boundaries
   logic out_load;
   logic in_frame_q;
@@ -153,54 +235,37 @@ module egress_slice
 
   assign out_load = !etx_valid || etx_ready;
   assign new_ready = !word_empty && word_sop && number_valid;
-  assign bus_head = bus_grant && bus_valid && bus_sop && !dropping_q;
-  assign bus_ready = bus_head && member_busok && member_up;
+  assign bus_head = queued && queued_sop && !dropping_q;
+  assign bus_ready = bus_head && busok_q && up_q;
 
   // Alternate between the two sources when both can start, so that neither waits behind the other.
   assign start_new = out_load && !in_frame_q && new_ready && (!bus_ready || last_bus_q);
   assign start_bus = out_load && !in_frame_q && bus_ready && !start_new;
   assign send_new = start_new || (out_load && in_frame_q && !from_bus_q && !word_empty);
-  assign send_bus = start_bus || (out_load && in_frame_q && from_bus_q && bus_valid);
+  assign send_bus = start_bus || (out_load && in_frame_q && from_bus_q && queued);
 
   // Drop a bus frame that reaches a member that is no longer up, and return it to its origin as not sent.
-  assign drop_start = bus_head && !member_up && !bounce_valid && !(in_frame_q && from_bus_q);
-  assign drop_word = (drop_start || dropping_q) && bus_grant && bus_valid;
+  assign drop_start = bus_head && !up_q && !bounce_valid && !(in_frame_q && from_bus_q);
+  assign drop_word = (drop_start || dropping_q) && queued;
 
   assign word_pop = send_new;
   assign bus_take = send_bus || drop_word;
 
-  // Tell the bus which slices reach a frame boundary in the next cycle, so that a granted frame can start at once.
-  // Form the boundary for a loaded etx register ahead of the member's ready, which arrives late.
+  // Form the start of a new frame for a loaded etx register ahead of the member's ready, which arrives late.
   logic start_new_loaded;
-  logic start_bus_loaded;
   logic send_new_loaded;
-  logic send_bus_loaded;
-  logic boundary_loaded;
 
   assign start_new_loaded = !in_frame_q && new_ready && (!bus_ready || last_bus_q);
-  assign start_bus_loaded = !in_frame_q && bus_ready && !start_new_loaded;
   assign send_new_loaded = start_new_loaded || (in_frame_q && !from_bus_q && !word_empty);
-  assign send_bus_loaded = start_bus_loaded || (in_frame_q && from_bus_q && bus_valid);
 
   always_comb begin
     in_frame_d = in_frame_q;
     if (send_new) begin
       in_frame_d = !word_eop;
     end else if (send_bus) begin
-      in_frame_d = !bus_eop;
+      in_frame_d = !queued_eop;
     end
   end
-
-  always_comb begin
-    boundary_loaded = !in_frame_q;
-    if (send_new_loaded) begin
-      boundary_loaded = word_eop;
-    end else if (send_bus_loaded) begin
-      boundary_loaded = bus_eop;
-    end
-  end
-
-  assign bus_boundary = out_load ? boundary_loaded : !in_frame_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,7 +284,7 @@ module egress_slice
         last_bus_q <= 1'b1;
       end
       if (drop_word) begin
-        dropping_q <= !bus_eop;
+        dropping_q <= !queued_eop;
       end
       if (drop_start) begin
         bounce_valid <= 1'b1;
@@ -229,12 +294,15 @@ module egress_slice
     end
   end
 
+  logic [SLOT_W+2:0] bounce_item_n;
+
   always_ff @(posedge clk) begin
     if (drop_start) begin
-      bounce_origin <= bus_origin;
-      bounce_oslot <= bus_oslot;
+      bounce_item_n <= ~{queued_origin, queued_oslot};
     end
   end
+
+  assign {bounce_origin, bounce_oslot} = ~bounce_item_n;
 
   // load the etx register
   logic              etx_gclk;
@@ -272,7 +340,7 @@ module egress_slice
 
   always_comb begin
     if (send_bus) begin
-      etx_word = {bus_data, bus_sop, bus_eop, bus_bytes, bus_sop, bus_origin, bus_oslot};
+      etx_word = {queued_data, queued_sop, queued_eop, queued_bytes, queued_sop, queued_origin, queued_oslot};
     end else begin
       etx_word = {stamped_data, word_sop, word_eop, word_bytes, 1'b0, 3'b000, SLOT_W'(0)};
     end
@@ -345,5 +413,111 @@ module egress_slice
       swe_ready <= ready_d;
     end
   end
+
+  // Pass the member's failover frames to the bus while the centre keeps this member open, and close
+  // only at a frame boundary once a stop arrives, since the bus carries whole frames.
+  logic source_active_q;
+  logic source_stopping_q;
+  logic source_in_frame_q;
+  logic source_move;
+  logic source_in_frame_d;
+  logic source_closing;
+  logic source_active_d;
+
+  assign source_move = rpl_valid && rpl_ready;
+  assign source_in_frame_d = source_move ? !rpl_eop : source_in_frame_q;
+  assign source_closing = source_active_q && (source_stopping_q || source_stop) && !source_in_frame_d;
+  assign source_active_d = source_open || (source_active_q && !source_closing);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_active_q <= 1'b0;
+      source_stopping_q <= 1'b0;
+      source_in_frame_q <= 1'b0;
+      source_request <= 1'b0;
+      source_closed <= 1'b0;
+      source_valid <= 1'b0;
+      rpl_ready <= 1'b0;
+    end else begin
+      source_active_q <= source_active_d;
+      source_stopping_q <= source_active_q && !source_closing && (source_stopping_q || source_stop);
+      source_in_frame_q <= source_in_frame_d;
+      source_request <= rpl_valid;
+      source_closed <= source_closing;
+      source_valid <= source_move;
+      rpl_ready <= source_ready && source_active_d;
+    end
+  end
+
+  // Clear the word register behind the last word and in reset, because the centre ORs the members'
+  // words together. Hold it and the other wide registers towards the centre inverted, as the etx word,
+  // so that they keep the slice's names, by which placement holds them above the partition.
+  localparam int SOURCE_W = WORD_W + 2 + BYTES_W + SLOT_W;
+
+  logic                source_gclk;
+  logic [SOURCE_W-1:0] source_word_n;
+
+  clock_gate u_source_cg (
+    .clk(clk),
+    .en(source_move || source_valid || !rst_n),
+    .test_en(scan_en),
+    .gclk(source_gclk)
+  );
+
+  always_ff @(posedge source_gclk) begin
+    if (source_move && rst_n) begin
+      source_word_n <= ~{rpl_data, rpl_sop, rpl_eop, rpl_bytes, rpl_oslot};
+    end else begin
+      source_word_n <= '1;
+    end
+  end
+
+  assign {source_data, source_sop, source_eop, source_bytes, source_oslot} = ~source_word_n;
+
+  // hold one outcome until the centre takes it
+  logic outcome_move;
+
+  assign outcome_move = rpl_ret_valid && rpl_ret_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outcome_valid <= 1'b0;
+      rpl_ret_ready <= 1'b0;
+    end else begin
+      if (outcome_move) begin
+        outcome_valid <= 1'b1;
+      end else if (outcome_taken) begin
+        outcome_valid <= 1'b0;
+      end
+      rpl_ret_ready <= !outcome_move && (!outcome_valid || outcome_taken);
+    end
+  end
+
+  logic [SLOT_W+3:0] outcome_item_n;
+
+  always_ff @(posedge clk) begin
+    if (outcome_move) begin
+      outcome_item_n <= ~{rpl_ret_nak, rpl_ret_member, rpl_ret_oslot};
+    end
+  end
+
+  assign {outcome_nak, outcome_member, outcome_oslot} = ~outcome_item_n;
+
+  // register outcomes on their way to the member
+  logic [SLOT_W:0] done_item_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpl_done_valid <= 1'b0;
+    end else begin
+      rpl_done_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_item_n <= ~{done_nak, done_oslot};
+  end
+
+  assign {rpl_done_nak, rpl_done_oslot} = ~done_item_n;
 
 endmodule

@@ -77,7 +77,7 @@ reason = "the request's address and data, and the reply, are held while the togg
 [[crossing]]
 scheme = "static"
 from = ["u_member*.rpl_oslot"]
-to = ["u_replay.u_words.entry"]
+to = ["u_egress*.source_word_n"]
 reason = "only bit 6 of rpl_oslot meets no clock: each partition ties it low, since a replay names one of the retry buffer's 64 frames on the 7-bit slot field"
 
 [[crossing]]
