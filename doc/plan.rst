@@ -57,7 +57,8 @@ Failover
 When a member goes DOWN its egress lane stops taking frames, and its retry
 buffer sends every frame it holds over the shared replay bus to the surviving
 members. The bus passes whole frames, taking the failed members in round-robin
-order, and gives each frame to the next UP member in round-robin order. A
+order, and gives each frame to the next UP member in round-robin order that
+has room for it in its egress slice. A
 frame on the bus keeps its ``vc`` and ``vseq``, takes a new ``mseq`` on its new
 member, and stays in the failed member's buffer until the new member's ACK for
 it is returned. A failover therefore never needs room in another retry buffer.
@@ -89,7 +90,7 @@ unit               level      function
 ``port_regs``      top        register decode, member retire, BIST start and status
 ``reg_stage``      top        register bus stage above a partition, request east and reply west (one per lane)
 ``stamper``        top        per-VC ``vseq`` counters across the eight egress lanes, window rule
-``egress_slice``   top        egress input registers, stamp merge, replay bus merge into ``etx`` (one per lane)
+``egress_slice``   top        egress input registers, stamp merge, replay tap, bus merge into ``etx`` (one per lane)
 ``release_unit``   top        release loop, grants, lane assignment, next expected numbers, resync phase, hold
 ``crossbar``       top        8 x 8 routing of 200-bit lanes with equal latency on every path
 ``ingress_slice``  top        switch-ingress output registers and skid buffer (one per lane)
@@ -299,6 +300,64 @@ keeps the same delay through a stall as long as the eight ready inputs are
 alike, and frames of one VC keep their start order across lanes. Any register
 added to or removed from that loop changes the depth.
 
+Replay bus
+----------
+
+The replay bus arbiter sits at the centre of the spine, and the partitions and
+egress slices that it serves lie up to about 1,000 um away. Every signal
+between the arbiter and a slice or partition is therefore registered at both
+ends, so that a path across half the die carries no more than a gate or two
+besides its wire. The replay tap of member ``i`` is part of egress slice
+``i``, above the partition. It drives ``rpl_ready``, ``rpl_ret_ready`` and
+``rpl_done_*`` from registers of its own, and registers the partition's
+``rpl`` and ``rpl_ret`` outputs before they leave for the centre.
+
+The arbiter serves one failed member at a time. It opens that member's tap and
+keeps it open until another failed member has a frame waiting, and then asks it
+to stop. The tap closes at its next frame boundary and reports that it has
+closed, and only then is the next tap opened, so frames of two members never
+mix on the bus. A tap holds zero while it has no word, so the arbiter merges
+the eight taps with an OR into a merge register, which feeds its word queue.
+
+Each frame at the head of the word queue is sent to the next member in
+round-robin order that is UP, can take a bus frame (``etx_busok``) and has a
+free entry in its slice's bus queue. The rest of the frame follows as entries
+come free. The slice starts the frame at its next frame boundary, alternating
+with its own new frames. Outcomes travel back the same way: the tap holds one
+outcome from ``rpl_ret`` until the arbiter takes it, and the outcome for the
+failed member passes a register at the centre and another in that member's
+tap.
+
+Placement holds the slices' and the hub's registers by their names (see Die
+and spine), and synthesis names a register after any of the nets that it
+drives. Every register that drives the far end of a path is therefore held
+inverted, so that its own net keeps the name of the unit it belongs to.
+
+Both queues are sized by the loops that they cover.
+
+==================  =======  =====================================================================
+queue               depth    loop
+==================  =======  =====================================================================
+arbiter word queue  5 words  a ready passes the arbiter's ready register, the tap's ``rpl_ready``
+                             and word registers and the merge register, 4 cycles, and one more
+                             word is sent from the queue as it arrives
+slice bus queue     4 words  a freed entry passes the slice's credit register, the arbiter's
+                             credit register and send register and the slice queue, 4 cycles
+==================  =======  =====================================================================
+
+The arbiter reserves a word queue entry for every ready that it sends and
+frees it when the ready comes back through the merge register without a word.
+It sends a word to a slice only against a credit for that slice's queue, so
+neither queue can overflow, and with these depths the bus moves one word a
+cycle. You will find the latencies that the pipeline adds in "Moissanite-LLR
+interface" (Failover).
+
+Note that a frame longer than a slice queue holds the bus until its new member
+reaches the end of the frame it is sending, because the arbiter learns of a
+slice's frame boundaries too late to aim at them. Minimum frames fit in a slice
+queue and never hold the bus, but with frames of mixed lengths at line rate a
+frame can wait there for most of a 64-word frame.
+
 Sizing
 ------
 
@@ -331,7 +390,8 @@ ingress slice skid        5 words     the ``swi`` ready hold round trip (see abo
 egress slice words        3 entries   a word waits two cycles for its frame's number from the stamper
 egress slice numbers      2, bypass   an idle lane's number passes straight through
 stamper requests          2 per lane  a request queues only when it cannot be stamped at once
-replay bus words          2, shared   one queue for the bus, served frame by frame among failed members
+replay bus words          5, shared   the ready loop between the arbiter and a replay tap (see Replay bus)
+slice bus words           4 per lane  the credit loop between the arbiter and an egress slice
 ========================  ==========  ==================================================================
 
 Synthesized size
@@ -516,18 +576,18 @@ hub to the four ingress slices (4 x 200)              800      one cycle
 ``rls_gnt`` and ``rls_hold`` (4 x 18, 1)              73       one cycle
 ``rls_next`` and ``rls_resync`` (broadcast)           113      one cycle
 ``rls_sync_*``, ``rls_up``, ``rls_live`` (4 x 116)    464      registered
-replay streams, outcomes, frees, down (4 x 235)       940      registered
-replay bus to the hosts (broadcast)                   210      registered
+replay streams, outcomes, frees, down (4 x 248)       992      registered
+replay bus and outcomes to the slices (broadcast)     217      registered
 stamps and ``etx_snext``                              192      registered
 register bus, retire and BIST                         111      registered
-total                                                 4,599
+total                                                 4,658
 ====================================================  =======  ============
 
 The spine's 400 um height gives 8,333 M4 tracks (0.048 um pitch) and 6,250 M6
 tracks (0.064 um pitch), 14,583 in all. The 2,682 signals that must cross in
 one cycle take 18% of them (29% of the 9,114 that a spine 250 um tall gives). The partitions' abstracts block M1 to M6, and M7
-runs north and south, so no east-west net can leave the spine. The other 1,917 carry a register in every slice
-(hops of about 140 um) and can use the remaining M4 and M6 tracks or M2. The
+runs north and south, so no east-west net can leave the spine. The other 1,976 carry a register in every slice
+(hops of about 140 um), or at both ends on the replay bus, and can use the remaining M4 and M6 tracks or M2. The
 560 um reach is what sets the spine port budget below.
 
 Pins
@@ -940,3 +1000,12 @@ but review F10:
   ``43bfc33``), from the failing ``degraded`` and ``workload`` runs at other
   seeds (review F14). It adds about 1,600 cells to the release unit in a
   generic synthesis and has not been placed yet.
+- the replay bus registered at both ends of every path between the arbiter
+  and the slices and partitions (commit ``26e3603``), from the routed top's
+  setup misses across the die in run R18, up to 3,139 ps from the arbiter to
+  the egress slices' bus grant, with the grant loop through the slices and
+  ``rpl_ready`` and ``rpl_done_*`` to the partitions close behind. Each egress
+  slice holds its member's replay tap and a bus queue of 4 words, and the
+  arbiter's queue holds 5 words (see Replay bus). Replays start 7 cycles later,
+  and synthesis of the top gives 86,676 cells and 32,131 flip-flops, against
+  70,127 and 22,175 before. It has not been placed yet.
