@@ -450,8 +450,8 @@ module egress_slice
   end
 
   // Clear the word register behind the last word and in reset, because the centre ORs the members'
-  // words together. Hold it and the other wide registers towards the centre inverted, as the etx word,
-  // so that they keep the slice's names, by which placement holds them above the partition.
+  // words together. Hold it and the tap's other wide registers inverted, as the etx word, so that they
+  // keep the slice's names, by which placement holds them above the partition.
   localparam int SOURCE_W = WORD_W + 2 + BYTES_W + SLOT_W;
 
   logic                source_gclk;
