@@ -33,7 +33,12 @@ remove_feed_buffers $::env(BLACK_BOXES)
 hold_feed_nets $::env(BLACK_BOXES)
 
 # Repair slew and capacitance, since the tree builder clones clock gates onto their enable nets
-repair_design
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_UM)]} {
+  set_max_transition 320 [current_design]
+  set wire_limit [list -max_wire_length $::env(MAX_WIRE_UM)]
+}
+repair_design {*}$wire_limit
 
 # Repair setup, then hold at both corners with a margin for flat timing at the top
 repair_timing -setup -setup_margin 0 -skip_pin_swap -max_iterations $::env(SETUP_PASSES) -repair_tns $::env(SETUP_TNS_PCT)

@@ -26,7 +26,15 @@ if {[info exists ::env(HUB_KEEPOUT)]} {
 buffer_ports
 source flow/partition_feeds.tcl
 remove_feed_buffers $::env(BLACK_BOXES)
-repair_design
+# Hold the partitions' pins to the kit's slew limit and split long wires, where the level asks
+# The partitions' timing models give their pins no slew limit, so repair left the top's nets to them unbuffered:
+# in run R18 one buffer drove rls_next[0] 825 um to four partitions, 1.7 ns of wire delay.
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_UM)]} {
+  set_max_transition 320 [current_design]
+  set wire_limit [list -max_wire_length $::env(MAX_WIRE_UM)]
+}
+repair_design {*}$wire_limit
 global_connect
 
 # Legalize

@@ -29,9 +29,14 @@ set_global_routing_layer_adjustment M2 $::env(GR_ADJUST_M2)
 # top's 3.5 million gcells ran for an hour without an end. Repaired on placement parasitics between the route and an
 # incremental one, the top crashed in legalization (GRT's callback on a repeater's new net, run R16). So the top
 # repairs on placement parasitics before it is routed.
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_UM)]} {
+  set_max_transition 320 [current_design]
+  set wire_limit [list -max_wire_length $::env(MAX_WIRE_UM)]
+}
 if {$::env(GROUTE_REPAIR_AHEAD)} {
   estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
   detailed_placement
 }
 
@@ -45,7 +50,7 @@ source flow/report.tcl
 # Slews grow from global routes to extracted wires: run R14's sign-off found 1,837 pins over the 0.32 ns limit at SS
 # after this repair, most of them by up to 15%, so the repair aims 20% below the limit.
 if {!$::env(GROUTE_REPAIR_AHEAD)} {
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion

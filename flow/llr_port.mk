@@ -31,4 +31,7 @@ export HUB_LIFT := 0.2
 # Height in um of the band under the hub's box that is kept free of cells
 export HUB_KEEPOUT := 30.0
 export TOP_ROUTING_LAYER := M7
+# Longest wire that repair leaves without a repeater (um). Shorter than 151 um, repair warns that the repeaters
+# add delay (RSZ-0065, run R19).
+export MAX_WIRE_UM := 150
 export SCAN_CHAINS := clk:32:4 pclk:36:1
