@@ -471,3 +471,26 @@ is listed as open.
        need not.
      - the bench's runs with a process delayed by ``#0``, before and after
 
+   * - F19
+     - Found on run R18's top clock-tree database: the partitions' timing
+       models give their pins no slew limit, so repair left the nets from
+       the top's registers to the partitions without repeaters. One BUFx12
+       drove ``rls_next[0]`` 825 um to four partitions (153 fF of wire,
+       1.7 ns at SS), and flat timing of the routed top puts 4.3 ns of wire
+       on ``stamp_next[27]`` to ``u_member0``.
+     - high
+     - Fixed in the flow (commit ``744f57b``): the top's placement, clock
+       tree and global-route repairs set a slew limit of 320 ps on every pin
+       and split wires longer than 150 um. On R18's clock-tree database the
+       path from ``rls_next[0]`` went from -1,335.8 to -377.3 ps.
+     - a scratch repair of run R18's clock tree, runs R19 and R20
+   * - F20
+     - Found while pipelining the replay bus: no bench run drives the bus's
+       bounce path, where a replayed frame reaches a member that has gone
+       down and returns to its origin. A forced trial (two members' status
+       held low during the ``workload`` replay) bounced 9 frames, which were
+       sent again, and the run passed, but that trial is not in the bench.
+     - medium
+     - Open. A run that takes a member down while replayed frames are on
+       their way to it is still to be written.
+     - none yet

@@ -84,6 +84,11 @@ if {$with_parasitics} {
 }
 
 # Apply the top's constraints
+# With parasitics the clocks are propagated, and the SDC counts the port budgets from the registers' mean clock
+# arrival only once clock_tree_built is set; left unset, every port was timed against an ideal clock.
+if {$with_parasitics} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 # The partitions' memories have a typical view only, so they take the doubled derate of the partition's own constraints.
 set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_64x64}]
