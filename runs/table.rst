@@ -362,3 +362,25 @@ and hold slack, wire length, release latency) recorded from R15.
      - 378
      - 70,127
      - die 1999.7 x 684.7 um
+   * - R19
+     - ``744f57b`` with a wire limit of 120 um (RTL ``55aa3c1``)
+     - ``llr_port``
+     - placement, on the placed partition's abstract; repeaters on the nets to the partitions
+     - -2,992.5 (placement, SS)
+     - -3,832.3
+     - 18.7 (slow), -53.4 (fast), ideal clocks
+     - --
+     - --
+     - 70,127
+     - die 1999.7 x 684.7 um, 42%
+   * - R20
+     - ``7a06f9d`` with the flow of ``744f57b``
+     - ``llr_port``
+     - placement, on run R18's routed partition views; registers across the die
+     - -1,178.4 (placement, SS)
+     - -2,249.9
+     - 30.8 (slow), -30.5 (fast), ideal clocks
+     - --
+     - --
+     - 101,039
+     - die 1999.7 x 684.7 um, 42%
