@@ -26,12 +26,28 @@ reference model, the protocol models, the flow from synthesis to GDS and the
 project's own checks exist. `NUM_VC` is 4. Both levels are well above their
 planned size, and neither meets 960 ps.
 
+The top's RTL now registers its paths across the die at both ends (the
+replay bus, the stamper, the reset and the crossbar's lanes; merge commit
+`7a06f9d`), and the flow gives the top's nets to the partitions' pins
+repeaters (commit `744f57b`, review F19). Placed on run R18's routed
+partition views, that top (run R20) misses setup by 1,178.4 ps at SS
+(TNS -2,250 ns), against 3,139.2 ps (TNS -4,948 ns) for run R18's; its
+worst groups are now the release loop, the SYNC collection from the
+partitions and the retry buffers' freed slots into the stamper (see
+`runs/r19_wires_and_registers.rst`). The bench passes as before but for
+`skew`, with a release latency of 17 cycles, the limit, and the top's
+synthesis grows to 101,039 cells. Run R20 has not been routed.
+
 Run R18 (commit `140fc3d` for the partition, `a9c3ad0` for the top's clock
 tree and later stages) rebuilt both levels on an empty build folder. The
-partition routed clean after eight passes (setup -301.7 ps and hold -24.1 ps
-at SS in the flow's own report); its scan chains shift through and 17.4% of
-its cells are SLVT; it has not been through `signoff run` again, so the
-partition's sign-off figures below are run R17's. The top's hold repair had
+partition routed clean after eight passes. Its `signoff run` (commit
+`371d1a3`) passed 18 groups, drc, lvs, routing, grid, power and the static
+drop (0.39929% against 0.4%) among them, failed clocks (port skew 54.7 ps
+against 48 ps) and misses slack (setup -301.7 ps and hold -15.6 ps at SS),
+electrical (99 slew misses), size (74,943 cells) and the `skew` run; its
+scan chains shift through and 17.4% of its cells are SLVT. Flat timing of
+R18's routed levels gives setup -4,024.4 ps at SS and hold -255.7 ps at FF,
+and the top's 37 scan chains shift through. The top's hold repair had
 chained buffers on the member lanes in the channels between partitions, and
 its global route overflowed 126,555 times; with the lane nets held as wires
 it overflowed 1,472 times. Its detailed route ended with 378 violations after
@@ -109,20 +125,20 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 960 ps at SS, 0.63 V, 100 C | routed: setup -289.9 ps at SS (4,034 of 35,386 endpoints, window compare), -104.6 ps at TT and -42.7 ps at FF; hold -10.8 ps at SS (12 endpoints) and -13.1 ps at FF (34); -268.2 ps after placement, -226.7 ps at global route | R17, `4617343` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | -3,139.2 ps after placement (replay bus to the egress slices' `bus_grant`; 117 groups of paths across the die beyond -500 ps), -2,969.6 ps after the clock tree, hold -288.3 ps at SS, -3,566.5 ps at global route, on the placed partition's abstract | R18, `a9c3ad0` |
-| partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,682 synthesized | R17, `4617343` |
-| top's own size | about 19,000 instances (57,000 allowed) | 70,127 cells (69,074 before the release unit's fix) | synthesis at `786cd61` (CI) |
+| core clock, partition | 960 ps at SS, 0.63 V, 100 C | routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | -1,178.4 ps after placement (SYNC collection from the partitions; 148 groups, 9,603 endpoints), on run R18's routed partition views; the routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R20, `7a06f9d` with flow `744f57b`; R18 |
+| partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized | R18, `140fc3d` |
+| top's own size | about 19,000 instances (57,000 allowed) | 101,039 cells synthesized with the registers across the die (70,127 before) | R20, `7a06f9d` |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 280.8 um, 36% after placement, 39% routed | R17, `4617343` |
 | partition routing | no violation | none after five passes; drc, lvs and routing checks pass | R17, `4617343` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
-| degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R17's routed partition (gate-level simulation in its sign-off) | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`), R17 |
-| release latency | at most 17 cycles | 16 (15 on an idle link) | bench at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `7a06f9d`, as at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `7a06f9d`, as at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
+| degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R18's routed partition (gate-level simulation in its sign-off) | bench at `7a06f9d`; R18 |
+| release latency | at most 17 cycles | 17 (16 on an idle link) | bench at `7a06f9d` |
 | SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
-| partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R17, `4617343` |
-| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.40014% on VDD in the partition (fails; 0.30% in run R15); the top is routed (R18) but its power and drop checks have not run | R17, `4617343`; R18 |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R17: fails slack, electrical, size, ir, skew run); the top (R18) routed globally with 1,472 overflows and in detail to 378 violations after thirteen passes, with GDS and a partial `signoff run` (slack and electrical fail) | R17, R18 |
+| partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R18, sign-off at `371d1a3` |
+| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.39929% on VDD and 0.30971% on VSS in the partition (passes); the top's drop has not run | R18, `140fc3d`, sign-off at `371d1a3` |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R18: fails clocks, misses slack, electrical, size and the skew run); the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` (slack and electrical fail) and flat timing; the top of R20 is placed only | R18, R20 |
 
 ## Using the repository
 
