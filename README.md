@@ -9,12 +9,12 @@ clock (1.042 GHz), with 56 SRAM macros.
 
 ![Partition llr_member after global placement](doc/images/llr_member_global.png)
 
-The picture is partition `llr_member` after global placement (run R15, flow `dffff5a`): the six
+The picture is partition `llr_member` after global placement (run R18, commit `140fc3d`): the six
 `fakeram_256x128` in two columns against the west and east edges (the retry buffer's on the west,
 the bank's on the east, pins facing in), the register file against the north edge, member pins on
 the south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
 resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey. The top after
-global placement is in `doc/images/llr_port_global.png` (run R16, flow `20f26ad`): the
+global placement is in `doc/images/llr_port_global.png` (run R20, RTL `7a06f9d`, flow `744f57b`): the
 partitions in one row along the south edge, the lane slices' registers in the northern half of the
 400 um spine over their partitions, and the hub's registers in a box 400 um wide at the spine's
 centre, lifted 80 um off the partitions with the 30 um under it kept free of cells.
