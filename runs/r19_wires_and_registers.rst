@@ -104,7 +104,34 @@ buffers' freed slots into the stamper and the OR of every member's status
 into each partition. The release loop cannot take another register
 without a cycle of latency, which is at its limit.
 
-Run R20's clock tree and later stages are recorded in the runs table.
+Clock tree
+----------
+
+Run R20's clock tree took 37 minutes with its repairs (8 threads):
+
+.. code-block:: text
+
+   stage                          setup (SS)   TNS (SS, ns)   hold (SS)   hold (FF)
+   R18, clock tree after repair   -2,969.6     -8,333.2       -288.3      -226.0
+   R20, tree before repair        -1,957.2     -5,433.4       -305.6      -176.3
+   R20, clock tree after repair   -1,770.6     -4,706.9       -275.0      -172.1
+
+Setup lost 592 ps from placement to the tree. The tree reaches the top's
+39,200 registers at 2,073 to 2,402 ps at SS (median 2,156 ps) and the
+partitions' registers, with their model's 421 ps, at 2,067 to 2,229 ps, so
+the levels stay balanced, but the tree is as deep as run R18's. Hold repair
+found 19,503 endpoints and inserted 3 buffers before it gave up
+(RSZ-0064); most of those endpoints are scan inputs, since the flow leaves
+``scan_en`` free, and the member-lane inputs, whose nets are held as
+wires.
+
+A scratch tree on R20's placed database with ``clock_tree_synthesis
+-distance_between_buffers 150`` (no repair, SS alone) reached the top's
+registers at 1,573 to 1,985 ps (median 1,755 ps), 400 ps sooner, with the
+partitions' registers about 120 ps ahead of that median and 889 delay
+buffers; setup before repair read -1,584.9 ps against -1,957.2 ps. It is
+not in the flow; the spread of the register arrivals grew from 330 to
+412 ps, and the next tree is to be judged with it at the clock tree stage.
 
 Sign-off of run R18's databases
 -------------------------------
