@@ -133,6 +133,29 @@ buffers; setup before repair read -1,584.9 ps against -1,957.2 ps. It is
 not in the flow; the spread of the register arrivals grew from 330 to
 412 ps, and the next tree is to be judged with it at the clock tree stage.
 
+Global route
+------------
+
+Run R20's global route (26 minutes, 8 threads, slew repaired on placement
+parasitics ahead of it) overflowed 1,926 times, against 1,472 in run R18:
+
+.. code-block:: text
+
+   Layer   Usage (%)   Overflow
+   M2      39.32       5
+   M3      21.54       1,109
+   M4      14.47       24
+   M5       3.40       544
+   M6       5.66       15
+   M7       0.62       229
+
+On the routes' parasitics, setup is -1,857.2 ps at SS (TNS -5,917 ns) and
+-1,004.9 ps at FF, and hold -349.2 ps at SS and -190.1 ps at FF; run R18
+read -3,566.5 ps of setup there. The long wires stay on M2 to M4 while M5
+to M7 carry under 6% of their tracks, so wires that cross the die are
+slower than they need to be; moving them up is the next lever after the
+release loop's RTL. Run R20 was not routed in detail.
+
 Sign-off of run R18's databases
 -------------------------------
 

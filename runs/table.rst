@@ -376,11 +376,11 @@ and hold slack, wire length, release latency) recorded from R15.
    * - R20
      - ``7a06f9d`` with the flow of ``744f57b``
      - ``llr_port``
-     - placement, on run R18's routed partition views; registers across the die
-     - -1,178.4 (placement, SS)
-     - -2,249.9
-     - 30.8 (slow), -30.5 (fast), ideal clocks
-     - --
+     - global route, on run R18's routed partition views; registers across the die; -1,178.4 after placement, -1,770.6 after the clock tree
+     - -1,857.2 (global route, SS)
+     - -5,917.3
+     - -349.2 (slow), -190.1 (fast)
+     - 1,926
      - --
      - 101,039
      - die 1999.7 x 684.7 um, 42%

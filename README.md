@@ -36,7 +36,11 @@ worst groups are now the release loop, the SYNC collection from the
 partitions and the retry buffers' freed slots into the stamper (see
 `runs/r19_wires_and_registers.rst`). The bench passes as before but for
 `skew`, with a release latency of 17 cycles, the limit, and the top's
-synthesis grows to 101,039 cells. Run R20 has not been routed.
+synthesis grows to 101,039 cells. After its clock tree R20 misses setup by
+1,770.6 ps and hold by 275.0 ps at SS, and its global route overflows 1,926
+times with setup at -1,857.2 ps on the routes (-3,566.5 ps in run R18); it
+has not been routed in detail. The long wires stay on M2 to M4 while M5 to
+M7 carry under 6% of their tracks.
 
 Run R18 (commit `140fc3d` for the partition, `a9c3ad0` for the top's clock
 tree and later stages) rebuilt both levels on an empty build folder. The
@@ -126,7 +130,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | -1,178.4 ps after placement (SYNC collection from the partitions; 148 groups, 9,603 endpoints), on run R18's routed partition views; the routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R20, `7a06f9d` with flow `744f57b`; R18 |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | -1,178.4 ps after placement (SYNC collection from the partitions; 148 groups, 9,603 endpoints), -1,770.6 ps after the clock tree and -1,857.2 ps at global route (hold -349.2 ps at SS), on run R18's routed partition views; the routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R20, `7a06f9d` with flow `744f57b`; R18 |
 | partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized | R18, `140fc3d` |
 | top's own size | about 19,000 instances (57,000 allowed) | 101,039 cells synthesized with the registers across the die (70,127 before) | R20, `7a06f9d` |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 280.8 um, 36% after placement, 39% routed | R17, `4617343` |
