@@ -156,6 +156,12 @@ to M7 carry under 6% of their tracks, so wires that cross the die are
 slower than they need to be; moving them up is the next lever after the
 release loop's RTL. Run R20 was not routed in detail.
 
+A trial global route of the same clock-tree database with half of M2
+withheld (``GR_ADJUST_M2=0.5``, as in the partition) moved 2.0 million
+gcell tracks of demand off M2, mostly to M4 and M6, but overflowed 4,721
+times (M3 2,280, M5 1,135, M7 537), with setup at -1,872.1 ps (TNS
+-5,668 ns) and hold at -387.5 ps at SS. It is not in the flow.
+
 Sign-off of run R18's databases
 -------------------------------
 
