@@ -204,4 +204,7 @@ not run on R18's routed top: the grid check alone took 24 GB a net beside
 15 GB in the sign-off process, and the machine's memory was shared with
 runs R19 and R20. So the IR total across levels (``make check-ir``) has
 no top figure yet. A partial run of clocks, sdc, constrained and exceptions
-was still in the constraint audit of the SS corner after two hours.
+(``--only``, 2 cores) spent 2 hours 34 minutes in the constraint audit of
+the functional mode at SS, and its audit of the shift mode was still
+running after a further 30 minutes when it was stopped to end the session,
+so those four groups have no verdict on the top either.

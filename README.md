@@ -62,7 +62,9 @@ placement, corners and parasitics, and failed slack (setup -3,276 ps at SS
 on 19,434 of 50,355 endpoints, hold -258.6 ps on 5,253) and electrical
 (3,155 slew misses at SS); its size is open (63,430 cells), and its clocks,
 sdc, constrained, exceptions, grid, routing, drc, lvs, power, drop and
-function checks have not run to a verdict. The top's setup
+function checks have not run to a verdict (a run of the first four spent
+2 hours 34 minutes in the functional mode's constraint audit at SS and was
+stopped in the shift mode's). The top's setup
 misses are 117 groups of single-cycle paths across the die that miss by
 more than 500 ps (see `runs/r18_lane_nets_held.rst`). The clock tree is
 balanced across the levels (the partitions' registers at 2,020 to 2,175 ps at
