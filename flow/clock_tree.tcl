@@ -22,10 +22,16 @@ source flow/clone_gates.tcl
 clone_gates $::env(GATE_FANOUT) $::env(GATE_CELL)
 detailed_placement
 
-# Build the tree from one flavour of buffer
+# Build the tree from one flavour of buffer, with the level's spacing of trunk buffers where it sets one
+# Left to itself the tree builder put the top's trunk buffers 46 um apart (41 ps each at SS), and the tree was
+# 2.1 ns deep (runs R18 and R20).
+set spacing {}
+if {[info exists ::env(CLOCK_BUFFER_UM)]} {
+  set spacing [list -distance_between_buffers $::env(CLOCK_BUFFER_UM)]
+}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFER) -root_buf $::env(CLOCK_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$spacing
 
 # Find the leaf nets that reach registers from clk through buffers alone
 proc ungated {net root} {

@@ -34,4 +34,7 @@ export TOP_ROUTING_LAYER := M7
 # Longest wire that repair leaves without a repeater (um). Shorter than 151 um, repair warns that the repeaters
 # add delay (RSZ-0065, run R19).
 export MAX_WIRE_UM := 150
+# Spacing of the clock tree's trunk buffers (um, flow/clock_tree.tcl). At 150 um the tree of run R21 gave 268 ps
+# more setup slack at SS than the builder's own 46 um, and 129 ps less hold slack.
+export CLOCK_BUFFER_UM := 150
 export SCAN_CHAINS := clk:32:4 pclk:36:1

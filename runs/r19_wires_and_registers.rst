@@ -133,6 +133,20 @@ buffers; setup before repair read -1,584.9 ps against -1,957.2 ps. It is
 not in the flow; the spread of the register arrivals grew from 330 to
 412 ps, and the next tree is to be judged with it at the clock tree stage.
 
+Run R21 built that tree with the whole clock tree stage (its repairs
+included) on R20's placed database, with the trunk buffers 150 um apart
+(``CLOCK_BUFFER_UM``, now the top's setting):
+
+.. code-block:: text
+
+   stage                          setup (SS)   TNS (SS, ns)   hold (SS)   hold (FF)
+   R20, clock tree after repair   -1,770.6     -4,706.9       -275.0      -172.1
+   R21, tree before repair        -1,694.7     -5,383.9       -440.4      -262.5
+   R21, clock tree after repair   -1,502.7     -4,620.5       -403.9      -241.0
+
+Setup gained 268 ps and hold lost 129 ps at SS; hold repair again gave up
+(12,210 endpoints found, RSZ-0064). R21 stopped at its clock tree.
+
 Global route
 ------------
 

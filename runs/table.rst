@@ -384,3 +384,14 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 101,039
      - die 1999.7 x 684.7 um, 42%
+   * - R21
+     - ``7a06f9d`` with the trunk buffers of the clock tree 150 um apart
+     - ``llr_port``
+     - clock tree, on run R20's placed database
+     - -1,502.7 (clock tree, SS)
+     - -4,620.5
+     - -403.9 (slow), -241.0 (fast)
+     - --
+     - --
+     - 101,039
+     - die 1999.7 x 684.7 um

@@ -40,7 +40,9 @@ synthesis grows to 101,039 cells. After its clock tree R20 misses setup by
 1,770.6 ps and hold by 275.0 ps at SS, and its global route overflows 1,926
 times with setup at -1,857.2 ps on the routes (-3,566.5 ps in run R18); it
 has not been routed in detail. The long wires stay on M2 to M4 while M5 to
-M7 carry under 6% of their tracks.
+M7 carry under 6% of their tracks. With the clock tree's trunk buffers
+150 um apart in place of the builder's 46 um (run R21, now the top's
+setting), setup after the tree is -1,502.7 ps and hold -403.9 ps at SS.
 
 Run R18 (commit `140fc3d` for the partition, `a9c3ad0` for the top's clock
 tree and later stages) rebuilt both levels on an empty build folder. The
