@@ -492,5 +492,5 @@ is listed as open.
        sent again, and the run passed, but that trial is not in the bench.
      - medium
      - Open. A run that takes a member down while replayed frames are on
-       their way to it is still to be written.
-     - none yet
+       their way to it is still to be written, and stands as a pending row.
+     - none yet: the forced trial above, which is not in the bench

@@ -134,11 +134,11 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | -1,178.4 ps after placement (SYNC collection from the partitions; 148 groups, 9,603 endpoints), -1,770.6 ps after the clock tree and -1,857.2 ps at global route (hold -349.2 ps at SS), on run R18's routed partition views; the routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R20, `7a06f9d` with flow `744f57b`; R18 |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | -1,178.4 ps after placement (SYNC collection from the partitions; 148 groups, 9,603 endpoints) and -1,857.2 ps at global route (R20); -1,502.7 ps after the clock tree with its trunk buffers 150 um apart, hold -403.9 ps at SS (R21); both on run R18's routed partition views. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R20, `7a06f9d` with flow `744f57b`; R21, flow `81f8c25`; R18 |
 | partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized | R18, `140fc3d` |
 | top's own size | about 19,000 instances (57,000 allowed) | 101,039 cells synthesized with the registers across the die (70,127 before) | R20, `7a06f9d` |
-| partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 280.8 um, 36% after placement, 39% routed | R17, `4617343` |
-| partition routing | no violation | none after five passes; drc, lvs and routing checks pass | R17, `4617343` |
+| partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 278.64 um, 36% after placement, 38.8% routed | R18, `140fc3d` |
+| partition routing | no violation | none after eight passes; drc, lvs and routing checks pass | R18, `140fc3d`, sign-off at `371d1a3` |
 | ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `7a06f9d`, as at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `7a06f9d`, as at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
 | degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R18's routed partition (gate-level simulation in its sign-off) | bench at `7a06f9d`; R18 |
