@@ -125,7 +125,7 @@ fails (`skew`, review F6), which also keeps coverage and mutants from
 running. Every open item is listed in
 `signoff/pending`, and the runs are in `runs/table.rst`. CI passed at commit
 `786cd61` in 19 minutes, and `.ci/run` passed on a clean clone of commit
-`725022c`, with an empty HOME, in 21 minutes.
+`8463bbb`, with an empty HOME, in 22 minutes.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
