@@ -221,10 +221,16 @@ module reseq_bank
   logic [VSEQ_W*NUM_VC-1:0]   now_n_q;
   logic                       gnt_valid_q;
   logic [VC_W-1:0]            gnt_vc_q;
-  logic [NUM_VC-1:0]          gnt_hot_q;
   logic [VSEQ_W-1:0]          gnt_vseq_q;
   logic                       hold_q;
   logic                       resync_q;
+
+  // Copy the grant once for each 16 descriptors, so that the compare of every
+  // descriptor starts at a register with a small load
+  localparam int GRANT_COPIES = 4;
+  logic [GRANT_COPIES-1:0]    gnt_valid_copy;
+  logic [NUM_VC-1:0]          gnt_hot_copy [GRANT_COPIES];
+  logic [VSEQ_W-1:0]          gnt_vseq_copy [GRANT_COPIES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,11 +249,19 @@ module reseq_bank
     next_n_q <= ~rls_next;
     gnt_vc_q <= rls_gnt_vc;
     gnt_vseq_q <= rls_gnt_vseq;
-    for (int v = 0; v < NUM_VC; v++)
-      gnt_hot_q[v] <= rls_gnt_vc == VC_W'(v);
   end
 
   assign next_in = ~next_n_q;
+
+  for (genvar c = 0; c < GRANT_COPIES; c++) begin : g_grant_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      gnt_valid_copy[c] <= rst_n && rls_gnt_valid;
+      gnt_vseq_copy[c] <= rls_gnt_vseq;
+      for (int v = 0; v < NUM_VC; v++)
+        gnt_hot_copy[c][v] <= rls_gnt_vc == VC_W'(v);
+    end
+  end
 
   // Keep a third and a fourth copy for the window, kept apart by a reset.
   // Their values just after a reset are never used, since the window is empty then.
@@ -271,9 +285,11 @@ module reseq_bank
   logic [DESCS-1:0]           desc_doomed;
   logic [DESCS-1:0]           desc_rsv;
   logic [NUM_VC-1:0]          desc_hot [DESCS];
+  logic [NUM_VC-1:0]          desc_base_n [DESCS];
   logic [VSEQ_W-1:0]          desc_vseq [DESCS];
   logic [LEN_W-1:0]           desc_len [DESCS];
   logic [DESCS*NUM_VC-1:0]    desc_hot_flat;
+  logic [DESCS*NUM_VC-1:0]    desc_base_flat;
   logic [DESCS*VSEQ_W-1:0]    desc_vseq_flat;
   logic [DESCS*LEN_W-1:0]     desc_len_flat;
   logic [DESCS-1:0]           desc_stale;
@@ -281,6 +297,7 @@ module reseq_bank
   always_comb begin
     for (int d = 0; d < DESCS; d++) begin
       desc_hot_flat[NUM_VC*d +: NUM_VC] = desc_hot[d];
+      desc_base_flat[NUM_VC*d +: NUM_VC] = ~desc_base_n[d];
       desc_vseq_flat[VSEQ_W*d +: VSEQ_W] = desc_vseq[d];
       desc_len_flat[LEN_W*d +: LEN_W] = desc_len[d];
     end
@@ -299,6 +316,7 @@ module reseq_bank
     .now_n      (now_n_q),
     .desc_valid (desc_valid),
     .desc_hot   (desc_hot_flat),
+    .desc_base  (desc_base_flat),
     .desc_vseq  (desc_vseq_flat),
     .desc_len   (desc_len_flat),
     .mask       (rls_mask),
@@ -348,7 +366,13 @@ module reseq_bank
   logic [ROWS-1:0]            cache_done;
   logic [CACHE_SLOT_W-1:0]      head;
   logic [ROWS-1:0]            wb_hot;
+  logic [ROWS-1:0]            wb_copy [READ_COPIES];
   logic [CACHE_SLOT_W-1:0]      victim;
+
+  // Hold the row on its way to the macro
+  logic                       stage_valid;
+  logic [ROW_ADDR_W-1:0]      stage_tag;
+  logic [ROW_W-1:0]           stage_row;
 
   assign victim = head == CACHE_SLOT_W'(ROWS - 1) ? '0 : head + 1'b1;
 
@@ -527,7 +551,9 @@ module reseq_bank
 
   always_comb begin
     for (int d = 0; d < DESCS; d++)
-      match[d] = gnt_valid_q && desc_valid[d] && |(desc_hot[d] & gnt_hot_q) && desc_vseq[d] == gnt_vseq_q;
+      match[d] = gnt_valid_copy[d*GRANT_COPIES/DESCS] && desc_valid[d]
+                 && |(desc_hot[d] & gnt_hot_copy[d*GRANT_COPIES/DESCS])
+                 && desc_vseq[d] == gnt_vseq_copy[d*GRANT_COPIES/DESCS];
     match_pick = pick_lowest(match);
   end
 
@@ -645,10 +671,13 @@ module reseq_bank
 
   always_ff @(posedge clk) begin
     // Write the lowest free descriptor in every cycle, since a free
-    // descriptor is never read, so the fields need not wait for the store
+    // descriptor is never read, so the fields need not wait for the store.
+    // The VC is kept twice, the second copy inverted so that it stays apart,
+    // to select the window's base with a small load.
     for (int d = 0; d < DESCS; d++) begin
       if (free_one[d]) begin
         desc_hot[d] <= ~wr_hot_n;
+        desc_base_n[d] <= wr_hot_n;
         desc_vseq[d] <= ~wr_vseq_n;
         desc_rsv[d] <= take_rsv;
       end
@@ -885,7 +914,8 @@ module reseq_bank
   logic                       look_need;
   logic [ROWS-1:0]            look_hits;
   logic                       look_hit;
-  logic [ROWS-1:0]            look_one;
+  logic [ROWS-1:0]            fetch_hits;
+  logic [ROWS-1:0]            held_hits;
   logic [ROW_ADDR_W-1:0]      wb_tag;
   logic [ROW_W-1:0]           wb_row;
   logic [ROW_W-1:0]           hit_row;
@@ -920,29 +950,32 @@ module reseq_bank
   assign f_need = f_first ? !(f_word[0] && o_valid && o_need && o_row == f_row) : !f_word[0];
 
   // Repeat the fetch of the waiting word in a held cycle, because the macro
-  // output of the previous fetch is not kept.
+  // output of the previous fetch is not kept. Both rows are compared with the
+  // tags at once, and the hold picks between the results.
   always_comb begin
     look_row = hold_q ? o_row : f_row;
     look_need = hold_q ? o_valid && o_need : f_active && f_need;
     for (int s = 0; s < ROWS; s++) begin
+      logic open;
       // Read a written row in the next slot to be filled from the macro,
       // since that slot may change at this edge.
-      look_hits[s] = cache_hit_ok[s] && cache_tag[s] == look_row
-                     && !(victim_hot[s] && !cache_pend[s]);
+      open = cache_hit_ok[s] && !(victim_hot[s] && !cache_pend[s]);
+      fetch_hits[s] = open && cache_tag[s] == f_row;
+      held_hits[s] = open && cache_tag[s] == o_row;
     end
-    look_hit = |look_hits;
-    for (int s = 0; s < ROWS; s++)
-      look_one[s] = look_hits[s] && !(|(look_hits & ROWS'((1 << s) - 1)));
+    // At most one slot hits, because a new row takes the hit from every
+    // other slot with its tag.
+    look_hits = hold_q ? held_hits : fetch_hits;
+    look_hit = hold_q ? |held_hits : |fetch_hits;
 
-    // Select slots with one-hot registers, since a binary index into the
-    // rows builds a wide shifter
     ram_read = look_need && !look_hit && !bist_active;
-    ram_write = !ram_read && |(cache_pend & cache_done & wb_hot) && !bist_active;
-    ram_addr = ram_read ? look_row : wb_tag;
-    ram_wdata = wb_row;
+    ram_write = stage_valid && !ram_read && !bist_active;
+    ram_addr = ram_read ? look_row : stage_tag;
+    ram_wdata = stage_row;
   end
 
-  // Read the rows by one-hot slot
+  // Read the rows by one-hot slot, since a binary index into the rows builds
+  // a wide shifter
   always_comb begin
     for (int b = 0; b < ROW_ADDR_W; b++) begin
       logic [ROWS-1:0] column;
@@ -964,8 +997,54 @@ module reseq_bank
       end
     end
 
-    assign wb_row[b] = |(wb_hot & column);
+    assign wb_row[b] = |(wb_copy[COPY] & column);
     assign hit_row[b] = |(o_hot[COPY] & column);
+  end
+
+  // Stage the oldest completed row for its macro write. The stage loads only
+  // when the write is certain from early signals, because the late hit would
+  // otherwise reach every stage register. A write in a cycle with a cache hit
+  // empties the stage for one cycle. The slot keeps its row and stays pending
+  // until the write, so that reads of that row still hit the cache.
+  logic                       wb_ready;
+  logic                       write_free;
+  logic                       stage_load;
+  logic [ROWS-1:0]            stage_hot;
+  logic                       stage_clk;
+
+  assign wb_ready = |(cache_pend & cache_done & wb_hot);
+  assign write_free = !look_need && !bist_active;
+  assign stage_load = wb_ready && (!stage_valid || write_free);
+  assign stage_hot = {wb_hot[0], wb_hot[ROWS-1:1]};
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= stage_load || (stage_valid && !ram_write);
+  end
+
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (stage_load),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_tag <= wb_tag;
+    stage_row <= wb_row;
+  end
+
+  // Give each slice of the staged row its own copy of the write-back slot
+  for (genvar k = 0; k < READ_COPIES; k++) begin : g_write_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (clear)
+        wb_copy[k] <= ROWS'(1);
+      else if (stage_load)
+        wb_copy[k] <= {wb_copy[k][ROWS-2:0], wb_copy[k][ROWS-1]};
+    end
   end
 
   // Compare the cache tags with both rows that a word can open
@@ -1003,10 +1082,10 @@ module reseq_bank
       head <= CACHE_SLOT_W'(ROWS - 1);
       wb_hot <= ROWS'(1);
     end else begin
-      if (ram_write) begin
-        cache_pend <= cache_pend & ~wb_hot;
+      if (ram_write)
+        cache_pend <= cache_pend & ~stage_hot;
+      if (stage_load)
         wb_hot <= {wb_hot[ROWS-2:0], wb_hot[ROWS-1]};
-      end
 
       // Close a half-filled row when the writer leaves its page
       if (close_start || close_end_head)
@@ -1264,7 +1343,7 @@ module reseq_bank
     always_ff @(posedge clk) begin
       if (!clear) begin
         o_hit[k] <= look_hit;
-        o_hot[k] <= look_one;
+        o_hot[k] <= look_hits;
         if (!hold_q)
           o_half[k] <= f_word[0];
       end

@@ -14,6 +14,7 @@ module reseq_window
   input  logic [VSEQ_W*NUM_VC-1:0]    now_n,
   input  logic [DESCS-1:0]            desc_valid,
   input  logic [DESCS*NUM_VC-1:0]     desc_hot,
+  input  logic [DESCS*NUM_VC-1:0]     desc_base,
   input  logic [DESCS*VSEQ_W-1:0]     desc_vseq,
   input  logic [DESCS*LEN_W-1:0]      desc_len,
   output logic [MASK_W*NUM_VC-1:0]    mask,
@@ -145,6 +146,11 @@ module reseq_window
   logic [DESCS-1:0]     behind;
   logic [MASK_W-1:0]    wide [NUM_VC];
   logic [DESCS-1:0]     at_pos [MASK_W];
+  logic                 live;
+
+  // Clear the first stage through the descriptors' valid bits, which keeps
+  // the clear off the end of the wide OR
+  assign live = rst_n && !clear;
 
   always_comb begin
     for (int c = 0; c < COPIES; c++) begin
@@ -167,7 +173,7 @@ module reseq_window
       vseq = desc_vseq[VSEQ_W*d +: VSEQ_W];
       reference = '0;
       for (int v = 0; v < NUM_VC; v++) begin
-        reference = reference | (of_vc[v][d] ? base[d*COPIES/DESCS][v] : '0);
+        reference = reference | (desc_base[NUM_VC*d + v] ? base[d*COPIES/DESCS][v] : '0);
       end
       offset[d] = vseq[POS_W-1:0] - reference[POS_W-1:0];
       borrow = vseq[POS_W-1:0] < reference[POS_W-1:0];
@@ -181,7 +187,7 @@ module reseq_window
       for (int i = 1; i < VSEQ_W - POS_W; i++)
         carry_ok[i] = differ[i] == (differ[i-1] && reference[POS_W+i-1]);
       next_up = &carry_ok;
-      near[d] = desc_valid[d] && (borrow ? next_up : same_up);
+      near[d] = live && desc_valid[d] && (borrow ? next_up : same_up);
       // Mark a descriptor behind the base when its offset lies in the upper half of the number
       // space. The sign of the offset shares the low borrow and the middle compare with the test above.
       sign = vseq[VSEQ_W-1] ^ reference[VSEQ_W-1]
@@ -217,22 +223,18 @@ module reseq_window
       near_q <= '0;
       behind_q <= '0;
       behind_qq <= '0;
-      for (int v = 0; v < NUM_VC; v++) begin
-        wide_q[v] <= '0;
-        wide_n_q[v] <= '1;
-      end
     end else begin
       near_q <= near;
       behind_q <= behind;
       behind_qq <= behind_q;
-      for (int v = 0; v < NUM_VC; v++) begin
-        wide_q[v] <= wide[v];
-        wide_n_q[v] <= ~wide[v];
-      end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      wide_q[v] <= wide[v];
+      wide_n_q[v] <= ~wide[v];
+    end
     for (int v = 0; v < NUM_VC; v++) begin
       base_q[v] <= base[0][v];
       base_up_q[v] <= base_up[v];
