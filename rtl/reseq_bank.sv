@@ -61,7 +61,7 @@ module reseq_bank
   // Bound the pages that one frame of up to 64 words can touch
   localparam int LIST = 5;
   // Keep the newest rows in flip-flops
-  localparam int ROWS = 16;
+  localparam int ROWS = 14;
   localparam int CACHE_SLOT_W = 4;
   localparam int COUNT_W = 7;
   // Copy the read selects once for each 48 row bits

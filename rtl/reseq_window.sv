@@ -149,7 +149,7 @@ module reseq_window
   logic                 live;
 
   // Clear the first stage through the descriptors' valid bits, which keeps
-  // the clear off the end of the wide OR
+  // the clear off the end of the wide OR and leaves its registers without a reset
   assign live = rst_n && !clear;
 
   always_comb begin
@@ -192,7 +192,7 @@ module reseq_window
       // space. The sign of the offset shares the low borrow and the middle compare with the test above.
       sign = vseq[VSEQ_W-1] ^ reference[VSEQ_W-1]
              ^ (vseq[VSEQ_W-2:POS_W] < reference[VSEQ_W-2:POS_W] || (same_mid && borrow));
-      behind[d] = desc_valid[d] && sign && !(same_mid && offset[d] == '0);
+      behind[d] = live && desc_valid[d] && sign && !(same_mid && offset[d] == '0);
     end
 
     for (int p = 0; p < MASK_W; p++) begin
@@ -219,18 +219,9 @@ module reseq_window
   logic [DESCS-1:0]     behind_qq;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      near_q <= '0;
-      behind_q <= '0;
-      behind_qq <= '0;
-    end else begin
-      near_q <= near;
-      behind_q <= behind;
-      behind_qq <= behind_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    near_q <= near;
+    behind_q <= behind;
+    behind_qq <= behind_q;
     for (int v = 0; v < NUM_VC; v++) begin
       wide_q[v] <= wide[v];
       wide_n_q[v] <= ~wide[v];
