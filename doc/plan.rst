@@ -159,13 +159,25 @@ Write-behind cache
 
 Frames leave a bank in release order, which is not always arrival order, and
 each read out of arrival order costs an extra row access. The bank therefore
-writes every completed row into a cache of ``ROWS`` = 16 rows of flip-flops
-(6,144 flip-flops) and copies it to the macro later. Reads take the macro
+writes every completed row into a cache of ``ROWS`` = 14 rows of flip-flops
+(5,376 flip-flops) and copies it to the macro later. Reads take the macro
 first, and a cached row waits for a cycle in which no read needs the macro. A
 frame released while its rows are still cached is read from the cache without
 a macro access. The cache also holds the partly filled row, because the macro
 has no write mask. A new row that finds its cache slot still waiting for the
 macro cannot be stored, and its frame is dropped for lack of room.
+
+The macros are written from a write stage of one row, so that their write
+data and address leave registers. The oldest completed row is copied into
+the stage when the stage is empty or when no fetch needs the macro in that
+cycle, both of which are known early in the cycle. The macro write follows
+in the next cycle in which no read takes the macro. A write in a cycle whose
+read hits the cache leaves the stage empty for one cycle. The row's slot
+keeps the row and stays pending until the write is done, so a read of that
+row still hits the cache. Each eighth of the stage has its own copy of the
+write-back slot select, as the read selects do. The lookup compares the
+cache tags with both rows that a read can need, the next fetch and the
+held one, and the registered ``rls_hold`` picks between the results.
 
 The cache size follows from the age of a row when it is read. Take the last
 word on ``mrx`` as cycle 0. Word ``j`` of an ``n``-word frame enters the cache
@@ -175,9 +187,10 @@ number of cycles that the frame waits for a predecessor on a later member
 counted from the cycle in which it was completed. For a minimum frame
 (``n`` = 3) and a skew of 8 cycles that is 18 cycles, in which 9 newer rows are
 completed at one row every 2 cycles. With the row itself, the partly filled
-row and the next slot to fill the cache needs 12 slots. The 16 slots leave
-4 rows, about 8 cycles, of margin. A 64-word frame is always older than the
-cache and is read from the macro.
+row and the next slot to fill the cache needs 12 slots. The 14 slots leave
+2 rows, about 4 cycles, of margin, of which the write stage can hold a slot
+for one cycle more. A 64-word frame is always older than the cache and is
+read from the macro.
 
 At full line rate a bank's backlog behind a missing frame does not shrink, and
 it drains once the input falls below line rate. The descriptor pool and the
@@ -221,12 +234,13 @@ cycle are computed against the ``rls_next`` value that the bank sampled
 
 The window compare has two register stages. The first places each valid
 descriptor at its offset from the sampled ``rls_next`` of its VC and holds
-the masks. Four copies of the sampled value each serve 16 descriptors. The
-second stage finds the two lowest frames of each VC in the held masks,
-shifts each mask to the ``rls_next`` sampled one cycle later, and gathers the
-lengths at both positions. Each descriptor's offset is compared with the
-positions of every VC and masked by its own VC, so no position waits for a
-select. The lane flags of a VC pick among the two gathered lengths, so they
+the masks. Four copies of the sampled value each serve 16 descriptors, and
+a second copy of each descriptor's VC, kept apart from the first, selects
+its base. The second stage finds the two lowest frames of each VC in the
+held masks, shifts each mask to the ``rls_next`` sampled one cycle later,
+and gathers the lengths at both positions. Each descriptor's offset is
+compared with the positions of every VC and masked by its own VC, so no
+position waits for a select. The lane flags of a VC pick among the two gathered lengths, so they
 drive four selects instead of every descriptor.
 The search for the two lowest frames still reads the held masks in the same
 cycle, and it starts the deepest path of the window (review F8).
@@ -1043,4 +1057,15 @@ but review F10:
   slice holds its member's replay tap and a bus queue of 4 words, and the
   arbiter's queue holds 5 words (see Replay bus). Replays start 7 cycles later,
   and synthesis of the top gives 86,676 cells and 32,131 flip-flops, against
-  70,127 and 22,175 before. It has not been placed yet.
+  70,127 and 22,175 before. It has not been placed yet;
+- the bank's macro writes from a write stage of one row, its cache lookup
+  with both candidate rows compared ahead of the hold's select, four copies
+  of the grant for the descriptor match, eight copies of the write-back slot
+  select, a second copy of each descriptor's VC for the window's base
+  select, and 14 cache rows in place of 16 (commits ``de00903`` and
+  ``f788098``), since the routed partition of run R18 misses setup at SS by
+  301.7 ps at sign-off, on the write-back select into the macros' write
+  data, the window compare's first stage and the grant match. The port
+  latencies do not change. Synthesized alone with no wires, the bank's worst
+  slack at SS goes from +80.3 to +144.8 ps and its cells from 57,167 to
+  56,043. None of this has been placed yet.
