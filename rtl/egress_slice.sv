@@ -15,8 +15,7 @@ module egress_slice
   input  logic                         swe_sop,
   input  logic                         swe_eop,
   input  logic [BYTES_W-1:0]           swe_bytes,
-  output logic                         stamp_request,
-  output logic [VC_W-1:0]              stamp_request_vc,
+  output logic [NUM_VC-1:0]            stamp_request,
   input  logic                         stamp_ack,
   input  logic [VSEQ_W-1:0]            stamp_vseq,
   input  logic                         bus_valid,
@@ -40,6 +39,12 @@ module egress_slice
   input  logic                         rpl_eop,
   input  logic [BYTES_W-1:0]           rpl_bytes,
   input  logic [SLOT_W-1:0]            rpl_oslot,
+  input  logic                         rpl_free_valid,
+  input  logic [VC_W-1:0]              rpl_free_vc,
+  input  logic [1:0]                   rpl_free_quarter,
+  output logic                         free_valid,
+  output logic [VC_W-1:0]              free_vc,
+  output logic [1:0]                   free_quarter,
   input  logic                         rpl_ret_valid,
   output logic                         rpl_ret_ready,
   input  logic                         rpl_ret_nak,
@@ -108,18 +113,21 @@ module egress_slice
 
   assign take = swe_valid && swe_ready;
 
-  // request numbers
+  // Request a number with one bit per VC, decoded here so that the stamper ranks the requests straight
+  // from its input register. Hold the request inverted, as the etx word, so that it keeps the slice's name.
+  logic [NUM_VC-1:0] request_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stamp_request <= 1'b0;
+      request_n <= '1;
     end else begin
-      stamp_request <= take && swe_sop;
+      for (int v = 0; v < NUM_VC; v++) begin
+        request_n[v] <= !(take && swe_sop && vc_in_use(swe_data[TAG_VC_LO +: VC_W]) == VC_W'(v));
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    stamp_request_vc <= vc_in_use(swe_data[TAG_VC_LO +: VC_W]);
-  end
+  assign stamp_request = ~request_n;
 
   // register returned numbers above the partition
   logic              ack_q;
@@ -527,6 +535,19 @@ module egress_slice
   end
 
   assign {outcome_nak, outcome_member, outcome_oslot} = ~outcome_item_n;
+
+  // pass freed frames on to the stamper
+  logic [VC_W+2:0] free_item_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_item_n <= '1;
+    end else begin
+      free_item_n <= ~{rpl_free_valid, rpl_free_vc, rpl_free_quarter};
+    end
+  end
+
+  assign {free_valid, free_vc, free_quarter} = ~free_item_n;
 
   // register outcomes on their way to the member
   logic [SLOT_W:0] done_item_n;

@@ -5,9 +5,7 @@ module stamper
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  scan_en,
-  input  logic [NUM_MEMBERS-1:0]                stamp_request,
-  input  logic [NUM_MEMBERS-1:0][VC_W-1:0]      stamp_request_vc,
+  input  logic [NUM_MEMBERS-1:0][NUM_VC-1:0]    stamp_request,
   output logic [NUM_MEMBERS-1:0]                stamp_ack,
   output logic [NUM_MEMBERS-1:0][VSEQ_W-1:0]    stamp_vseq,
   input  logic [NUM_MEMBERS-1:0]                rpl_free_valid,
@@ -20,7 +18,6 @@ module stamper
 
   localparam int LANES = NUM_MEMBERS;
   localparam int VCS = NUM_VC;
-  localparam int QUEUE_DEPTH = 2;
   localparam int QUARTER_W = VSEQ_W - 2;
 
   // Count up to 1023 frames per quarter, well above the 512 that the retry buffers and the egress path can hold.
@@ -67,10 +64,28 @@ module stamper
     return onehot;
   endfunction
 
-  // Count the frees of each VC and quarter as they arrive.
-  logic [VCS-1:0][3:0][3:0] freed_q;
-  logic                     phase_q;
+  // Register the frees from the slices before any logic, since they cross up to half the die. A free
+  // counted late only keeps its quarter held a little longer.
+  logic [LANES-1:0]            free_valid_q;
+  logic [LANES-1:0][VC_W-1:0]  free_vc_q;
+  logic [LANES-1:0][1:0]       free_quarter_q;
+  logic [VCS-1:0][3:0][3:0]    freed_q;
+  logic                        phase_q;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid_q <= '0;
+    end else begin
+      free_valid_q <= rpl_free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_vc_q <= rpl_free_vc;
+    free_quarter_q <= rpl_free_quarter;
+  end
+
+  // count the frees of each VC and quarter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       freed_q <= '0;
@@ -82,7 +97,7 @@ module stamper
 
           freed = '0;
           for (int i = 0; i < LANES; i++) begin
-            freed = freed + ((rpl_free_valid[i] && rpl_free_vc[i] == VC_W'(v) && rpl_free_quarter[i] == 2'(q)) ? 4'd1 : 4'd0);
+            freed = freed + ((free_valid_q[i] && free_vc_q[i] == VC_W'(v) && free_quarter_q[i] == 2'(q)) ? 4'd1 : 4'd0);
           end
           freed_q[v][q] <= freed;
         end
@@ -92,8 +107,7 @@ module stamper
   end
 
   // register the requests at the hub
-  logic [LANES-1:0]            request_q;
-  logic [LANES-1:0][VC_W-1:0]  request_vc_q;
+  logic [LANES-1:0][VCS-1:0]  request_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,44 +117,47 @@ module stamper
     end
   end
 
-  always_ff @(posedge clk) begin
-    request_vc_q <= stamp_request_vc;
-  end
-
-  // Queue a request only when it cannot be stamped at once, so that an idle lane gets its number in the next cycle.
-  // The queue holds the VC in one-hot code.
-  logic [LANES-1:0]           pending;
-  logic [LANES-1:0][VCS-1:0]  pending_vc;
+  // Queue a request only when it cannot be stamped at once, so that an idle lane gets its number in the
+  // next cycle. The queue shifts towards its head, so that the head is a register and needs no read select.
+  logic [LANES-1:0][VCS-1:0]  head_q;
+  logic [LANES-1:0][VCS-1:0]  tail_q;
+  logic [LANES-1:0]           head_valid_q;
+  logic [LANES-1:0]           tail_valid_q;
   logic [LANES-1:0]           stamp;
 
-  for (genvar i = 0; i < LANES; i++) begin : g_queue
-    logic           empty;
-    logic [VCS-1:0] request_vc;
-    logic [VCS-1:0] head_vc;
-
-    always_comb begin
-      for (int v = 0; v < VCS; v++) begin
-        request_vc[v] = vc_in_use(request_vc_q[i]) == VC_W'(v);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= '0;
+      tail_valid_q <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (stamp[i]) begin
+          if (tail_valid_q[i]) begin
+            head_valid_q[i] <= 1'b1;
+            tail_valid_q[i] <= |request_q[i];
+          end else if (head_valid_q[i]) begin
+            head_valid_q[i] <= |request_q[i];
+          end
+        end else if (!head_valid_q[i]) begin
+          head_valid_q[i] <= |request_q[i];
+        end else if (!tail_valid_q[i]) begin
+          tail_valid_q[i] <= |request_q[i];
+        end
       end
     end
+  end
 
-    spine_fifo #(
-      .WIDTH(VCS),
-      .DEPTH(QUEUE_DEPTH)
-    ) u_queue (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .push(request_q[i] && !(empty && stamp[i])),
-      .push_data(request_vc),
-      .pop(stamp[i] && !empty),
-      .head_data(head_vc),
-      .empty(empty),
-      .count()
-    );
-
-    assign pending[i] = !empty || request_q[i];
-    assign pending_vc[i] = empty ? request_vc : head_vc;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (stamp[i] ? tail_valid_q[i] : !head_valid_q[i]) begin
+        head_q[i] <= stamp[i] ? tail_q[i] : request_q[i];
+      end else if (stamp[i] && head_valid_q[i]) begin
+        head_q[i] <= request_q[i];
+      end
+      if (stamp[i] ? tail_valid_q[i] : head_valid_q[i] && !tail_valid_q[i]) begin
+        tail_q[i] <= request_q[i];
+      end
+    end
   end
 
   // Stamp in lane order. A VC stamps all of its requests or none, so count the requests of each VC and
@@ -153,7 +170,7 @@ module stamper
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      request_of[i] = pending_vc[i] & {VCS{pending[i]}};
+      request_of[i] = head_valid_q[i] ? head_q[i] : request_q[i];
     end
     open_vc = ~blocked_q & {VCS{!phase_q}};
 
@@ -177,32 +194,33 @@ module stamper
     end
   end
 
-  // Add each lane's rank among the earlier requests of its VC to the VC's number, choosing among
-  // the number plus zero to seven with the carry out of the low three bits.
+  // Add each lane's rank among the earlier requests of its VC to the VC's number, choosing among the
+  // number plus zero to seven with the carry out of the low three bits. The number of a lane that does
+  // not stamp is never used, so the rank is not masked by the stop bits.
   logic [LANES-1:0][VSEQ_W-1:0] vseq;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic [VSEQ_W-1:0] base;
-      logic [VSEQ_W-4:0] upper_inc;
+      logic [VSEQ_W-1:0]           base;
+      logic [VSEQ_W-4:0]           upper_inc;
       logic [LANES-1:0][LANES-1:0] level;
       logic [LANES:0]              rank_onehot;
 
       base = '0;
       for (int v = 0; v < VCS; v++) begin
-        base = base | ({VSEQ_W{pending_vc[i][v]}} & next_q[v]);
+        base = base | ({VSEQ_W{request_of[i][v]}} & next_q[v]);
       end
       upper_inc = base[VSEQ_W-1:3] + 1'b1;
 
       for (int j = 0; j < LANES; j++) begin
-        level[j] = (j < i) ? LANES'(|(request_of[j] & pending_vc[i])) : '0;
+        level[j] = (j < i) ? LANES'(|(request_of[j] & request_of[i])) : '0;
       end
       for (int width = 1; width < LANES; width = 2 * width) begin
         for (int j = 0; j + width < LANES; j = j + 2 * width) begin
           level[j] = add_counts(level[j], level[j + width]);
         end
       end
-      rank_onehot = count_onehot(level[0] & {LANES{|(pending_vc[i] & open_vc)}});
+      rank_onehot = count_onehot(level[0]);
 
       vseq[i] = '0;
       for (int r = 0; r < LANES; r++) begin
@@ -238,52 +256,61 @@ module stamper
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_q <= '0;
-      stamp_ack <= '0;
     end else begin
       next_q <= next_d;
-      stamp_ack <= stamp;
     end
   end
 
-  // Load a copy of next_q for the long wires to the lane slices and the port registers, so that the
-  // stamping logic keeps a register of its own. Both are kept, because synthesis would merge them.
-  logic [VCS-1:0][VSEQ_W-1:0] next_copy_q;
+  // Hold every output to the slices and the port registers inverted. The kit's flip-flops have only an
+  // inverting output, and the registers then keep the stamper's names, by which placement holds them at
+  // the centre. The copy of next_q is kept apart, because synthesis would merge it with next_q.
+  logic [LANES-1:0]             ack_n;
+  logic [LANES-1:0][VSEQ_W-1:0] vseq_n;
+  logic [VCS-1:0][VSEQ_W-1:0]   next_copy_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_n <= '1;
+    end else begin
+      ack_n <= ~stamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vseq_n <= ~vseq;
+  end
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_copy_q <= '0;
+      next_copy_n <= '1;
     end else begin
-      next_copy_q <= next_d;
+      next_copy_n <= ~next_d;
     end
   end
 
-  always_ff @(posedge clk) begin
-    stamp_vseq <= vseq;
-  end
+  assign stamp_ack = ~ack_n;
+  assign stamp_vseq = ~vseq_n;
 
-  // Count the frames of a cycle into their quarters as they are stamped, since they run on from next_q and cross at most one boundary.
-  // Register the split of the cycle's stamps and add it to the quarter counts one cycle later, so that the
-  // true count is the register plus that split. The window rule tests the true count against zero.
-  logic [VCS-1:0][3:0][COUNT_W-1:0] outstanding_q;
+  // Count the frames of a cycle into their quarters as they are stamped, since they run on from next_q
+  // and cross at most one boundary. The split of a cycle's stamps is registered and added to the quarter
+  // counts one cycle later, so the window rule sees a quarter as held while its count or its part of the
+  // split is not zero.
   logic [VCS-1:0][3:0]              first_q;
   logic [VCS-1:0][3:0]              second_q;
   logic [VCS-1:0][1:0]              quarter_q;
-  logic [VCS-1:0][3:0][COUNT_W-1:0] held;
+  logic [VCS-1:0][3:0][3:0]         added;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       for (int q = 0; q < 4; q++) begin
-        logic [3:0] added;
-
         if (2'(q) == quarter_q[v]) begin
-          added = first_q[v];
+          added[v][q] = first_q[v];
         end else if (2'(q) == quarter_q[v] + 2'd1) begin
-          added = second_q[v];
+          added[v][q] = second_q[v];
         end else begin
-          added = '0;
+          added[v][q] = '0;
         end
-        held[v][q] = outstanding_q[v][q] + COUNT_W'(added);
       end
     end
   end
@@ -320,34 +347,47 @@ module stamper
     end
   end
 
+  // Count stamps and frees of each quarter apart, so that each count adds one small value and a quarter
+  // holds frames while the two differ. Both wrap together, and the difference stays below 1024.
+  logic [VCS-1:0][3:0][COUNT_W-1:0] stamped_total_q;
+  logic [VCS-1:0][3:0][COUNT_W-1:0] freed_total_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding_q <= '0;
+      stamped_total_q <= '0;
+      freed_total_q <= '0;
     end else begin
       for (int v = 0; v < VCS; v++) begin
         for (int q = 0; q < 4; q++) begin
-          outstanding_q[v][q] <= held[v][q] - COUNT_W'(freed_q[v][q]);
+          stamped_total_q[v][q] <= stamped_total_q[v][q] + COUNT_W'(added[v][q]);
+          freed_total_q[v][q] <= freed_total_q[v][q] + COUNT_W'(freed_q[v][q]);
         end
       end
     end
   end
 
-  // apply the window rule
+  // Apply the window rule. A second copy of the stop bits goes to the port registers.
+  logic [VCS-1:0] stop_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocked_q <= '0;
+      stop_n <= '1;
     end else begin
       for (int v = 0; v < VCS; v++) begin
         logic [1:0] quarter;
-        logic near_end;
+        logic       near_end;
         logic [3:0] any_held;
+        logic       blocked;
 
         for (int q = 0; q < 4; q++) begin
-          any_held[q] = held[v][q] != '0;
+          any_held[q] = (stamped_total_q[v][q] != freed_total_q[v][q]) || (added[v][q] != '0);
         end
         quarter = next_q[v][VSEQ_W-1 -: 2];
         near_end = next_q[v][QUARTER_W-1:0] >= QUARTER_W'((1 << QUARTER_W) - MARGIN);
-        blocked_q[v] <= any_held[quarter + 2'd2] || (near_end && any_held[quarter + 2'd3]);
+        blocked = any_held[quarter + 2'd2] || (near_end && any_held[quarter + 2'd3]);
+        blocked_q[v] <= blocked;
+        stop_n[v] <= !blocked;
       end
     end
   end
@@ -356,10 +396,10 @@ module stamper
   always_comb begin
     stamp_next = '0;
     for (int v = 0; v < VCS; v++) begin
-      stamp_next[VSEQ_W*v +: VSEQ_W] = next_copy_q[v];
+      stamp_next[VSEQ_W*v +: VSEQ_W] = ~next_copy_n[v];
     end
   end
 
-  assign stamp_stop = blocked_q;
+  assign stamp_stop = ~stop_n;
 
 endmodule
