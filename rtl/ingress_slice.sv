@@ -20,7 +20,7 @@ module ingress_slice
   output logic               hold_request
 );
 
-  // Size the queue for the hold round trip. A low ready passes six registers (release input, rls_hold,
+  // Size the queue for the hold round trip. A hold request passes six registers (release input, rls_hold,
   // bank hold, rdat, crossbar hub and this slice's input) before the banks leave a gap at the slice.
   localparam int HOLD_DELAY = 6;
   localparam int SKID_DEPTH = HOLD_DELAY;
@@ -33,12 +33,17 @@ module ingress_slice
   logic                  skid_pop;
   logic [ITEM_W-1:0]     skid_head;
   logic [ITEM_W-1:0]     in_item;
+  logic                  offer;
+  logic                  offer_valid;
+  logic [ITEM_W-1:0]     offer_item;
+  logic                  take;
   logic [ITEM_W-1:0]     next_item;
   logic                  next_valid;
   logic                  gclk;
 
-  // Register the lane from the hub on every edge, without a clock gate, since the lane carries a word in
-  // nearly every cycle at line rate and an enable would end the long wire at a gate's setup.
+  // Register the lane from the hub on every edge, without a clock gate or a reset, since the lane carries
+  // a word in nearly every cycle at line rate and any gate in front would end the long wire. The crossbar
+  // holds its lanes invalid through the reset, and the skid logic below is reset on its own.
   logic               lane_valid;
   logic [WORD_W-1:0]  lane_data;
   logic               lane_sop;
@@ -46,26 +51,29 @@ module ingress_slice
   logic [BYTES_W-1:0] lane_bytes;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-    end else begin
-      lane_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    lane_valid <= in_valid;
     lane_data <= in_data;
     lane_sop <= in_sop;
     lane_eop <= in_eop;
     lane_bytes <= in_bytes;
   end
 
+  // Keep the switch's ready away from the queue. A spare register behind the output takes the slot offered
+  // in a cycle in which ready is low, and the queue and the hold request then follow the spare's flag, a
+  // register, in place of the ready input. The spare is the word that the ready register adds to the round
+  // trip. The flag depends on the ready history alone, so lanes with alike ready inputs stay in step.
+  logic              spare_full;
+  logic [ITEM_W-1:0] spare_item;
+  logic              spare_gclk;
+
+  assign take = !spare_full;
+
   // track stalled cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall_history <= '0;
     end else begin
-      stall_history <= {stall_history[HOLD_DELAY-2:0], !swi_ready};
+      stall_history <= {stall_history[HOLD_DELAY-2:0], !take};
     end
   end
 
@@ -75,8 +83,8 @@ module ingress_slice
   assign in_item = {lane_valid, lane_data, lane_sop, lane_eop, lane_bytes};
 
   // hold slots in flight
-  assign skid_push = slot_in && (!swi_ready || !skid_empty);
-  assign skid_pop = swi_ready && !skid_empty;
+  assign skid_push = slot_in && (!take || !skid_empty);
+  assign skid_pop = take && !skid_empty;
 
   spine_fifo #(
     .WIDTH(ITEM_W),
@@ -93,9 +101,34 @@ module ingress_slice
     .count()
   );
 
+  // offer the next slot
+  assign offer = slot_in || !skid_empty;
+  assign offer_item = skid_empty ? in_item : skid_head;
+  assign offer_valid = offer && offer_item[ITEM_W-1];
+
+  // fill the spare while ready is low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_full <= 1'b0;
+    end else begin
+      spare_full <= !swi_ready && (spare_full || offer);
+    end
+  end
+
+  clock_gate u_spare_cg (
+    .clk(clk),
+    .en(take && offer && !swi_ready),
+    .test_en(scan_en),
+    .gclk(spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    spare_item <= offer_item;
+  end
+
   // load the output register
-  assign next_item = skid_empty ? in_item : skid_head;
-  assign next_valid = skid_empty ? slot_in && lane_valid : skid_head[ITEM_W-1];
+  assign next_item = spare_full ? spare_item : offer_item;
+  assign next_valid = spare_full ? spare_item[ITEM_W-1] : offer_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +155,8 @@ module ingress_slice
 
   assign {swi_data, swi_sop, swi_eop, swi_bytes} = ~swi_word_n;
 
-  // Request a release hold straight from the port, since the release unit registers it.
-  assign hold_request = !swi_ready;
+  // Request a release hold from the spare's flag, a register next to the lane pins, so that the hold
+  // crosses the die register to register.
+  assign hold_request = spare_full;
 
 endmodule
