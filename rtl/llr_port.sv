@@ -330,6 +330,8 @@ module llr_port
   logic [MEMBERS-1:0]                   rls_up;
   logic [MEMBERS-1:0]                   rls_live;
   logic [MEMBERS-1:0]                   rpl_down;
+  logic [MEMBERS-1:0]                   status_up;
+  logic [MEMBERS-1:0]                   status_down;
   logic                                 resync_phase;
   logic [NUM_VC-1:0]                    stamp_stop;
   logic [VSEQ_W*SYNC_SLOTS-1:0]         stamp_next;
@@ -355,8 +357,8 @@ module llr_port
     .bist_start(hop_bist_start[0]),
     .bist_done(port_bist_done),
     .bist_fail(port_bist_fail),
-    .member_up(rls_up),
-    .member_down(rpl_down),
+    .member_up(status_up),
+    .member_down(status_down),
     .resync_phase(resync_phase),
     .stamp_stop(stamp_stop),
     .tx_vseq(stamp_next[VSEQ_W*NUM_VC-1:0]),
@@ -668,6 +670,8 @@ module llr_port
   // connect the replay bus
   localparam int BUS_SLOTS = 4;
 
+  logic [MEMBERS-1:0]                   peers_up;
+
   logic [MEMBERS-1:0]                   rpl_valid;
   logic [MEMBERS-1:0]                   rpl_ready;
   logic [MEMBERS-1:0][WORD_W-1:0]       rpl_data;
@@ -723,6 +727,10 @@ module llr_port
     .scan_en(scan_en),
     .member_busok(etx_busok),
     .member_up(rls_up),
+    .member_down(rpl_down),
+    .peers_up(peers_up),
+    .status_up(status_up),
+    .status_down(status_down),
     .source_open(source_open),
     .source_stop(source_stop),
     .source_ready(source_ready),
@@ -1629,15 +1637,6 @@ module llr_port
     .swi_bytes(swi7_bytes),
     .hold_request(hold_request[7])
   );
-
-  // tell each member whether another member is UP
-  logic [MEMBERS-1:0] peers_up;
-
-  always_comb begin
-    for (int i = 0; i < MEMBERS; i++) begin
-      peers_up[i] = |(rls_up & ~(MEMBERS'(1) << i));
-    end
-  end
 
   // connect member partitions
   llr_member u_member0 (

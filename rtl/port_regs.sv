@@ -146,11 +146,30 @@ module port_regs
 
   assign bist_pass = bist_finished && (bist_fail == '0);
 
+  // Register the status from across the die ahead of the read select, so that the select works between
+  // local registers. Keep the copies, because synthesis would merge the next numbers with a lane slice's.
+  logic [NUM_MEMBERS-1:0]   up_q;
+  logic [NUM_MEMBERS-1:0]   down_q;
+  logic                     phase_q;
+  logic [NUM_VC-1:0]        stop_q;
+  logic [VSEQ_W*NUM_VC-1:0] tx_vseq_q;
+  logic [VSEQ_W*NUM_VC-1:0] rx_vseq_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    up_q <= member_up;
+    down_q <= member_down;
+    phase_q <= resync_phase;
+    stop_q <= stamp_stop;
+    tx_vseq_q <= tx_vseq;
+    rx_vseq_q <= rx_vseq;
+  end
+
   // read the local registers
   for (genvar v = 0; v < 8; v++) begin : g_vseq
     if (v < NUM_VC) begin : g_used
-      assign tx_vseq_word[v] = tx_vseq[VSEQ_W*v +: VSEQ_W];
-      assign rx_vseq_word[v] = rx_vseq[VSEQ_W*v +: VSEQ_W];
+      assign tx_vseq_word[v] = tx_vseq_q[VSEQ_W*v +: VSEQ_W];
+      assign rx_vseq_word[v] = rx_vseq_q[VSEQ_W*v +: VSEQ_W];
     end else begin : g_unused
       assign tx_vseq_word[v] = '0;
       assign rx_vseq_word[v] = '0;
@@ -161,12 +180,12 @@ module port_regs
     read_value = 32'd0;
     case (local_word)
       WORD_ID: read_value = PORT_ID;
-      WORD_PORT_STATUS: read_value[17:0] = {bist_busy, resync_phase, member_down, member_up};
+      WORD_PORT_STATUS: read_value[17:0] = {bist_busy, phase_q, down_q, up_q};
       WORD_RETIRE: read_value[NUM_MEMBERS-1:0] = retire;
       WORD_BIST_CTRL: read_value[2:0] = {bist_pass, bist_finished, bist_busy};
       WORD_BIST_FAIL0: read_value[27:0] = bist_fail[27:0];
       WORD_BIST_FAIL1: read_value[27:0] = bist_fail[55:28];
-      WORD_STAMP_STOP: read_value[NUM_VC-1:0] = stamp_stop;
+      WORD_STAMP_STOP: read_value[NUM_VC-1:0] = stop_q;
       default: begin
         if (local_word[5:3] == GROUP_TX_VSEQ) begin
           read_value[VSEQ_W-1:0] = tx_vseq_word[local_word[2:0]];

@@ -11,6 +11,10 @@ module replay_bus
   input  logic                                  scan_en,
   input  logic [NUM_MEMBERS-1:0]                member_busok,
   input  logic [NUM_MEMBERS-1:0]                member_up,
+  input  logic [NUM_MEMBERS-1:0]                member_down,
+  output logic [NUM_MEMBERS-1:0]                peers_up,
+  output logic [NUM_MEMBERS-1:0]                status_up,
+  output logic [NUM_MEMBERS-1:0]                status_down,
   output logic [NUM_MEMBERS-1:0]                source_open,
   output logic [NUM_MEMBERS-1:0]                source_stop,
   output logic [NUM_MEMBERS-1:0]                source_ready,
@@ -392,6 +396,34 @@ module replay_bus
       bounce_taken_n <= ~(take_bounce ? bounce_pick : '0);
     end
   end
+
+  // Register each member's UP and DOWN level at the centre before any logic, and pass them on to the port
+  // registers from the same registers. They are held inverted like the other outputs, and have no reset, so
+  // that synthesis does not merge them with the slices' registers of the same inputs.
+  logic [MEMBERS-1:0] up_n;
+  logic [MEMBERS-1:0] down_n;
+  logic [MEMBERS-1:0] peers_n;
+
+  always_ff @(posedge clk) begin
+    up_n <= ~member_up;
+    down_n <= ~member_down;
+  end
+
+  assign status_up = ~up_n;
+  assign status_down = ~down_n;
+
+  // tell each member whether another member is UP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peers_n <= '1;
+    end else begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        peers_n[m] <= !(|(~up_n & ~(MEMBERS'(1) << m)));
+      end
+    end
+  end
+
+  assign peers_up = ~peers_n;
 
   // route outcomes to the failed member
   logic [2:0]        done_member;
