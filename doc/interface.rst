@@ -291,7 +291,9 @@ half the space. Within the last 16 numbers of a quarter it also looks one
 quarter further, because up to eight frames a cycle are stamped on a stop
 decision one cycle old. With frames of a VC held in quarter ``q``, stamping of
 that VC therefore stops at a number from ``4096 (q + 2) - 16`` to
-``4096 (q + 2)``, taken modulo 16384.
+``4096 (q + 2)``, taken modulo 16384. A freed frame still counts as held for
+4 cycles after its free leaves the partition, so a stop can end that much
+later than the frame's free.
 
 Top-level ports (``llr_port``)
 ------------------------------
@@ -421,7 +423,7 @@ port                  dir  width          meaning
 ``rpl_free_vc``       out  3
 ``rpl_free_quarter``  out  2              bits 13:12 of its ``vseq``
 ``rpl_down``          out  1              the member is DOWN
-``rpl_peers_up``      in   1              another member is UP
+``rpl_peers_up``      in   1              another member is UP, from the other members' ``rls_up`` two cycles earlier
 ``reg_req``           in   1              one-cycle register request from the register stage above the partition
 ``reg_write``         in   1
 ``reg_addr``          in   4              word address within the member's block
@@ -479,6 +481,11 @@ member 0          7              3
 members 1 to 5    9 to 17        4
 members 6 and 7   19 and 21      5
 ================  =============  ===========
+
+Status from across the die is registered on its way to the register block. A
+read shows the UP and DOWN fields of ``PORT_STATUS`` as they were two cycles
+earlier, and the resync phase, ``STAMP_STOP``, ``TX_VSEQ`` and ``RX_VSEQ`` as
+they were one cycle earlier.
 
 Port registers
 ~~~~~~~~~~~~~~

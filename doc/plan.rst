@@ -303,12 +303,19 @@ bank, or when 4 frames already start in that cycle. Every cycle of
 ``rls_hold`` adds one cycle after the grant. The ``workload`` and ``release``
 runs measure 17 cycles at most, so at full load the margin is used up.
 
-Each ingress slice holds a skid buffer of 6 words for the words in flight when
-the switch core lowers ``swi`` ready. The depth is the hold round trip of six
-registers: the release unit's input register, the ``rls_hold`` register, the
-partition's hold register, the ``rdat`` register, the crossbar hub and the
-slice's input register. Ready low in cycle ``r`` gives the first gap at the
-slice's skid buffer in cycle ``r + 6``. Each slice also queues the idle cycles
+Each ingress slice holds 7 words for the words in flight when the switch core
+lowers ``swi`` ready: a skid buffer of 6 words and a spare register behind the
+``swi`` output register. The ``swi`` ready input arrives late and reaches only
+the output register and the spare. A word offered while ready is low goes into
+the spare, and the spare's flag, a register, stands in for ready in the rest
+of the slice: it stops the skid buffer and is the slice's hold request. The
+hold round trip from ready is therefore seven registers: the spare's flag,
+the release unit's input register, the ``rls_hold`` register, the partition's
+hold register, the ``rdat`` register, the crossbar hub and the slice's input
+register. Ready low in cycle ``r`` raises the flag in cycle ``r + 1`` and gives
+the first gap at the slice's skid buffer in cycle ``r + 7``. The skid buffer
+covers the six registers behind the flag, and the spare holds the one word
+that the flag's register lets through. Each slice also queues the idle cycles
 of a stall as empty entries, so every lane keeps the same delay through a
 stall as long as the eight ready inputs are alike, and frames of one VC keep
 their start order across lanes. Any register added to or removed from that
@@ -372,6 +379,34 @@ slice's frame boundaries too late to aim at them. Minimum frames fit in a slice
 queue and never hold the bus, but with frames of mixed lengths at line rate a
 frame can wait there for most of a 64-word frame.
 
+Status and frees
+----------------
+
+The members' status levels and the retry buffers' frees also cross up to half
+the die, and each is registered before any logic at the end that receives it.
+They only steer decisions that tolerate a late view: a late free keeps a
+quarter held in the stamper a little longer, and a late status level delays a
+link's change of state or what a register read shows.
+
+==================================================  =====  ==========================================================
+signal                                              delay  path
+==================================================  =====  ==========================================================
+``rpl_free_*`` to the stamper                       4      the egress slice above the partition, the stamper's input
+                                                           register, the count of frees by VC and quarter, and the
+                                                           quarter's free count
+``rpl_peers_up`` of each partition                  2      each ``rls_up`` registered at the replay bus arbiter, then
+                                                           the OR of the other members' levels in a register there
+UP and DOWN in ``PORT_STATUS``                      2      the arbiter's registers and an input register of
+                                                           ``port_regs``
+resync, ``STAMP_STOP``, ``TX_VSEQ``, ``RX_VSEQ``    1      an input register of ``port_regs``
+==================================================  =====  ==========================================================
+
+The delay of a free is counted from the cycle in which ``rpl_free_valid`` is
+high at the partition to the first cycle in which the window rule sees the
+frame as freed. The stop bit of its VC can fall one cycle after that. The other
+delays are the cycles by which a value is older than the level at the
+partition's pin or the hub unit's register.
+
 Sizing
 ------
 
@@ -400,7 +435,7 @@ Buffers in the spine are sized by the round trips that they cover.
 ========================  ==========  ==================================================================
 buffer                    depth       reason
 ========================  ==========  ==================================================================
-ingress slice skid        6 words     the ``swi`` ready hold round trip (see above)
+ingress slice skid        7 words     the ``swi`` ready hold round trip, 6 in the queue and a spare
 egress slice words        5 entries   a word waits four cycles for its frame's number from the stamper
 egress slice numbers      2, bypass   an idle lane's number passes straight through
 stamper requests          2 per lane  a request queues only when it cannot be stamped at once
@@ -1043,4 +1078,14 @@ but review F10:
   slice holds its member's replay tap and a bus queue of 4 words, and the
   arbiter's queue holds 5 words (see Replay bus). Replays start 7 cycles later,
   and synthesis of the top gives 86,676 cells and 32,131 flip-flops, against
-  70,127 and 22,175 before. It has not been placed yet.
+  70,127 and 22,175 before. It has not been placed yet;
+- registers at both ends of the top's status, credit and control paths across
+  the die, since the placed top of run R20 misses setup at SS on them by up to
+  771.6 ps (the frees into the stamper), 770.0 ps (``rpl_peers_up``) and
+  697.0 ps (``swi`` ready to the release unit's hold). The frees, ``rpl_peers_up`` and the register
+  block's status arrive later (see Status and frees), each ingress slice holds
+  7 words, and the stamper's outputs and the slices' stamp requests keep their
+  own units' names. The crossbar-to-ingress lanes (-427.3 ps) are left as they
+  are, because they lie on the release path. Synthesis of the top grows from
+  101,039 to 105,585 cells and from 39,275 to 41,276 flip-flops, most of it the
+  ingress slices' spare words. None of this has been placed yet.
