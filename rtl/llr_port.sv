@@ -330,6 +330,8 @@ module llr_port
   logic [MEMBERS-1:0]                   rls_up;
   logic [MEMBERS-1:0]                   rls_live;
   logic [MEMBERS-1:0]                   rpl_down;
+  logic [MEMBERS-1:0]                   status_up;
+  logic [MEMBERS-1:0]                   status_down;
   logic                                 resync_phase;
   logic [NUM_VC-1:0]                    stamp_stop;
   logic [VSEQ_W*SYNC_SLOTS-1:0]         stamp_next;
@@ -355,8 +357,8 @@ module llr_port
     .bist_start(hop_bist_start[0]),
     .bist_done(port_bist_done),
     .bist_fail(port_bist_fail),
-    .member_up(rls_up),
-    .member_down(rpl_down),
+    .member_up(status_up),
+    .member_down(status_down),
     .resync_phase(resync_phase),
     .stamp_stop(stamp_stop),
     .tx_vseq(stamp_next[VSEQ_W*NUM_VC-1:0]),
@@ -629,13 +631,15 @@ module llr_port
   );
 
   // stamp egress frames
-  logic [MEMBERS-1:0]                   stamp_request;
-  logic [MEMBERS-1:0][VC_W-1:0]         stamp_request_vc;
+  logic [MEMBERS-1:0][NUM_VC-1:0]       stamp_request;
   logic [MEMBERS-1:0]                   stamp_ack;
   logic [MEMBERS-1:0][VSEQ_W-1:0]       stamp_vseq;
   logic [MEMBERS-1:0]                   rpl_free_valid;
   logic [MEMBERS-1:0][VC_W-1:0]         rpl_free_vc;
   logic [MEMBERS-1:0][1:0]              rpl_free_quarter;
+  logic [MEMBERS-1:0]                   free_valid;
+  logic [MEMBERS-1:0][VC_W-1:0]         free_vc;
+  logic [MEMBERS-1:0][1:0]              free_quarter;
   logic [MEMBERS-1:0]                   etx_valid;
   logic [MEMBERS-1:0]                   etx_ready;
   logic [MEMBERS-1:0][WORD_W-1:0]       etx_data;
@@ -652,14 +656,12 @@ module llr_port
   stamper u_stamper (
     .clk(clk),
     .rst_n(rst_stamper_n),
-    .scan_en(scan_en),
     .stamp_request(stamp_request),
-    .stamp_request_vc(stamp_request_vc),
     .stamp_ack(stamp_ack),
     .stamp_vseq(stamp_vseq),
-    .rpl_free_valid(rpl_free_valid),
-    .rpl_free_vc(rpl_free_vc),
-    .rpl_free_quarter(rpl_free_quarter),
+    .rpl_free_valid(free_valid),
+    .rpl_free_vc(free_vc),
+    .rpl_free_quarter(free_quarter),
     .resync_phase(resync_phase),
     .stamp_next(stamp_next),
     .stamp_stop(stamp_stop)
@@ -667,6 +669,8 @@ module llr_port
 
   // connect the replay bus
   localparam int BUS_SLOTS = 4;
+
+  logic [MEMBERS-1:0]                   peers_up;
 
   logic [MEMBERS-1:0]                   rpl_valid;
   logic [MEMBERS-1:0]                   rpl_ready;
@@ -723,6 +727,10 @@ module llr_port
     .scan_en(scan_en),
     .member_busok(etx_busok),
     .member_up(rls_up),
+    .member_down(rpl_down),
+    .peers_up(peers_up),
+    .status_up(status_up),
+    .status_down(status_down),
     .source_open(source_open),
     .source_stop(source_stop),
     .source_ready(source_ready),
@@ -770,7 +778,6 @@ module llr_port
     .swe_eop(swe0_eop),
     .swe_bytes(swe0_bytes),
     .stamp_request(stamp_request[0]),
-    .stamp_request_vc(stamp_request_vc[0]),
     .stamp_ack(stamp_ack[0]),
     .stamp_vseq(stamp_vseq[0]),
     .bus_valid(bus_valid[0]),
@@ -794,6 +801,12 @@ module llr_port
     .rpl_eop(rpl_eop[0]),
     .rpl_bytes(rpl_bytes[0]),
     .rpl_oslot(rpl_oslot[0]),
+    .rpl_free_valid(rpl_free_valid[0]),
+    .rpl_free_vc(rpl_free_vc[0]),
+    .rpl_free_quarter(rpl_free_quarter[0]),
+    .free_valid(free_valid[0]),
+    .free_vc(free_vc[0]),
+    .free_quarter(free_quarter[0]),
     .rpl_ret_valid(rpl_ret_valid[0]),
     .rpl_ret_ready(rpl_ret_ready[0]),
     .rpl_ret_nak(rpl_ret_nak[0]),
@@ -848,7 +861,6 @@ module llr_port
     .swe_eop(swe1_eop),
     .swe_bytes(swe1_bytes),
     .stamp_request(stamp_request[1]),
-    .stamp_request_vc(stamp_request_vc[1]),
     .stamp_ack(stamp_ack[1]),
     .stamp_vseq(stamp_vseq[1]),
     .bus_valid(bus_valid[1]),
@@ -872,6 +884,12 @@ module llr_port
     .rpl_eop(rpl_eop[1]),
     .rpl_bytes(rpl_bytes[1]),
     .rpl_oslot(rpl_oslot[1]),
+    .rpl_free_valid(rpl_free_valid[1]),
+    .rpl_free_vc(rpl_free_vc[1]),
+    .rpl_free_quarter(rpl_free_quarter[1]),
+    .free_valid(free_valid[1]),
+    .free_vc(free_vc[1]),
+    .free_quarter(free_quarter[1]),
     .rpl_ret_valid(rpl_ret_valid[1]),
     .rpl_ret_ready(rpl_ret_ready[1]),
     .rpl_ret_nak(rpl_ret_nak[1]),
@@ -926,7 +944,6 @@ module llr_port
     .swe_eop(swe2_eop),
     .swe_bytes(swe2_bytes),
     .stamp_request(stamp_request[2]),
-    .stamp_request_vc(stamp_request_vc[2]),
     .stamp_ack(stamp_ack[2]),
     .stamp_vseq(stamp_vseq[2]),
     .bus_valid(bus_valid[2]),
@@ -950,6 +967,12 @@ module llr_port
     .rpl_eop(rpl_eop[2]),
     .rpl_bytes(rpl_bytes[2]),
     .rpl_oslot(rpl_oslot[2]),
+    .rpl_free_valid(rpl_free_valid[2]),
+    .rpl_free_vc(rpl_free_vc[2]),
+    .rpl_free_quarter(rpl_free_quarter[2]),
+    .free_valid(free_valid[2]),
+    .free_vc(free_vc[2]),
+    .free_quarter(free_quarter[2]),
     .rpl_ret_valid(rpl_ret_valid[2]),
     .rpl_ret_ready(rpl_ret_ready[2]),
     .rpl_ret_nak(rpl_ret_nak[2]),
@@ -1004,7 +1027,6 @@ module llr_port
     .swe_eop(swe3_eop),
     .swe_bytes(swe3_bytes),
     .stamp_request(stamp_request[3]),
-    .stamp_request_vc(stamp_request_vc[3]),
     .stamp_ack(stamp_ack[3]),
     .stamp_vseq(stamp_vseq[3]),
     .bus_valid(bus_valid[3]),
@@ -1028,6 +1050,12 @@ module llr_port
     .rpl_eop(rpl_eop[3]),
     .rpl_bytes(rpl_bytes[3]),
     .rpl_oslot(rpl_oslot[3]),
+    .rpl_free_valid(rpl_free_valid[3]),
+    .rpl_free_vc(rpl_free_vc[3]),
+    .rpl_free_quarter(rpl_free_quarter[3]),
+    .free_valid(free_valid[3]),
+    .free_vc(free_vc[3]),
+    .free_quarter(free_quarter[3]),
     .rpl_ret_valid(rpl_ret_valid[3]),
     .rpl_ret_ready(rpl_ret_ready[3]),
     .rpl_ret_nak(rpl_ret_nak[3]),
@@ -1082,7 +1110,6 @@ module llr_port
     .swe_eop(swe4_eop),
     .swe_bytes(swe4_bytes),
     .stamp_request(stamp_request[4]),
-    .stamp_request_vc(stamp_request_vc[4]),
     .stamp_ack(stamp_ack[4]),
     .stamp_vseq(stamp_vseq[4]),
     .bus_valid(bus_valid[4]),
@@ -1106,6 +1133,12 @@ module llr_port
     .rpl_eop(rpl_eop[4]),
     .rpl_bytes(rpl_bytes[4]),
     .rpl_oslot(rpl_oslot[4]),
+    .rpl_free_valid(rpl_free_valid[4]),
+    .rpl_free_vc(rpl_free_vc[4]),
+    .rpl_free_quarter(rpl_free_quarter[4]),
+    .free_valid(free_valid[4]),
+    .free_vc(free_vc[4]),
+    .free_quarter(free_quarter[4]),
     .rpl_ret_valid(rpl_ret_valid[4]),
     .rpl_ret_ready(rpl_ret_ready[4]),
     .rpl_ret_nak(rpl_ret_nak[4]),
@@ -1160,7 +1193,6 @@ module llr_port
     .swe_eop(swe5_eop),
     .swe_bytes(swe5_bytes),
     .stamp_request(stamp_request[5]),
-    .stamp_request_vc(stamp_request_vc[5]),
     .stamp_ack(stamp_ack[5]),
     .stamp_vseq(stamp_vseq[5]),
     .bus_valid(bus_valid[5]),
@@ -1184,6 +1216,12 @@ module llr_port
     .rpl_eop(rpl_eop[5]),
     .rpl_bytes(rpl_bytes[5]),
     .rpl_oslot(rpl_oslot[5]),
+    .rpl_free_valid(rpl_free_valid[5]),
+    .rpl_free_vc(rpl_free_vc[5]),
+    .rpl_free_quarter(rpl_free_quarter[5]),
+    .free_valid(free_valid[5]),
+    .free_vc(free_vc[5]),
+    .free_quarter(free_quarter[5]),
     .rpl_ret_valid(rpl_ret_valid[5]),
     .rpl_ret_ready(rpl_ret_ready[5]),
     .rpl_ret_nak(rpl_ret_nak[5]),
@@ -1238,7 +1276,6 @@ module llr_port
     .swe_eop(swe6_eop),
     .swe_bytes(swe6_bytes),
     .stamp_request(stamp_request[6]),
-    .stamp_request_vc(stamp_request_vc[6]),
     .stamp_ack(stamp_ack[6]),
     .stamp_vseq(stamp_vseq[6]),
     .bus_valid(bus_valid[6]),
@@ -1262,6 +1299,12 @@ module llr_port
     .rpl_eop(rpl_eop[6]),
     .rpl_bytes(rpl_bytes[6]),
     .rpl_oslot(rpl_oslot[6]),
+    .rpl_free_valid(rpl_free_valid[6]),
+    .rpl_free_vc(rpl_free_vc[6]),
+    .rpl_free_quarter(rpl_free_quarter[6]),
+    .free_valid(free_valid[6]),
+    .free_vc(free_vc[6]),
+    .free_quarter(free_quarter[6]),
     .rpl_ret_valid(rpl_ret_valid[6]),
     .rpl_ret_ready(rpl_ret_ready[6]),
     .rpl_ret_nak(rpl_ret_nak[6]),
@@ -1316,7 +1359,6 @@ module llr_port
     .swe_eop(swe7_eop),
     .swe_bytes(swe7_bytes),
     .stamp_request(stamp_request[7]),
-    .stamp_request_vc(stamp_request_vc[7]),
     .stamp_ack(stamp_ack[7]),
     .stamp_vseq(stamp_vseq[7]),
     .bus_valid(bus_valid[7]),
@@ -1340,6 +1382,12 @@ module llr_port
     .rpl_eop(rpl_eop[7]),
     .rpl_bytes(rpl_bytes[7]),
     .rpl_oslot(rpl_oslot[7]),
+    .rpl_free_valid(rpl_free_valid[7]),
+    .rpl_free_vc(rpl_free_vc[7]),
+    .rpl_free_quarter(rpl_free_quarter[7]),
+    .free_valid(free_valid[7]),
+    .free_vc(free_vc[7]),
+    .free_quarter(free_quarter[7]),
     .rpl_ret_valid(rpl_ret_valid[7]),
     .rpl_ret_ready(rpl_ret_ready[7]),
     .rpl_ret_nak(rpl_ret_nak[7]),
@@ -1589,15 +1637,6 @@ module llr_port
     .swi_bytes(swi7_bytes),
     .hold_request(hold_request[7])
   );
-
-  // tell each member whether another member is UP
-  logic [MEMBERS-1:0] peers_up;
-
-  always_comb begin
-    for (int i = 0; i < MEMBERS; i++) begin
-      peers_up[i] = |(rls_up & ~(MEMBERS'(1) << i));
-    end
-  end
 
   // connect member partitions
   llr_member u_member0 (
