@@ -58,7 +58,7 @@ export BLOCK_TYPICAL_LIBS :=
 export BLOCK_GDS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/final.gds)
 
 .PHONY: slack-groups clock-arrivals
-.PHONY: all synth scan floorplan pdn global trial-route place abstract cts groute route final views image member port signoff clean-level ci model
+.PHONY: all synth scan floorplan pdn global trial-route place abstract cts groute route eco final views image member port signoff clean-level ci model
 all: place
 
 synth: $(OUT)/1_synth.v
@@ -71,6 +71,7 @@ abstract: $(OUT)/abstract/$(LEVEL).lef
 cts: $(OUT)/8_cts.odb
 groute: $(OUT)/9_groute.odb
 route: $(OUT)/10_route.odb
+eco: $(OUT)/10_eco.odb
 final: $(OUT)/final.gds
 views: $(OUT)/$(LEVEL).lef
 
@@ -173,11 +174,20 @@ $(OUT)/inputs/route.sha: $(OUT)/9_groute.odb
 $(OUT)/10_route.odb: $(OUT)/inputs/route.sha
 	INPUT=$(OUT)/9_groute.odb OUTPUT=$@ $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
+# Repair on the extracted wires of the routed level (slew, hold, the port registers' clock balance), where the
+# level asks for it
+INPUTS_eco := $(OUT)/10_route.odb flow/eco.tcl flow/extract.tcl flow/rename_nets.tcl flow/load.tcl $(FUNC_SDC) flow/$(LEVEL).mk
+$(OUT)/inputs/eco.sha: $(OUT)/10_route.odb
+$(OUT)/10_eco.odb: $(OUT)/inputs/eco.sha
+	INPUT=$(OUT)/10_route.odb SPEF=$(OUT)/10_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_extract.log
+	INPUT=$(OUT)/10_route.odb SPEF=$(OUT)/10_route.spef OUTPUT=$@ $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+ROUTED := $(OUT)/$(if $(ECO),10_eco.odb,10_route.odb)
+
 # Final database, netlist, constraints and parasitics
-INPUTS_final := $(OUT)/10_route.odb flow/final.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC)
-$(OUT)/inputs/final.sha: $(OUT)/10_route.odb
+INPUTS_final := $(ROUTED) flow/final.tcl flow/rename_nets.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC)
+$(OUT)/inputs/final.sha: $(ROUTED)
 $(OUT)/final.odb: $(OUT)/inputs/final.sha
-	INPUT=$(OUT)/10_route.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/11_final.log
+	INPUT=$(ROUTED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/11_final.log
 
 # GDS, with the partition's own where it is a macro
 INPUTS_gds := $(OUT)/final.odb flow/stream_gds.py $(BLOCK_GDS)

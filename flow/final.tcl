@@ -6,17 +6,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 global_connect
 
-# Rename nets that share an instance's name
-# The scan enable's buffers and their nets were named alike, and Verilator rejects such a netlist.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-puts "Renamed $renamed nets that shared an instance's name"
+source flow/rename_nets.tcl
 
 # Write the database and DEF first, since extraction drops the router's patches
 write_db $::env(OUT_DIR)/final.odb

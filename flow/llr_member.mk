@@ -29,3 +29,11 @@ export TOP_ROUTING_LAYER := M6
 # the cells' pin access, while M4 and M6 were 29% and 12% used.
 export GR_ADJUST_M2 := 0.5
 export SCAN_CHAINS := clk:0:4
+
+# Repair on the routed partition (flow/eco.tcl)
+# Port registers more than PORT_SKEW_PS before their mean clock arrival get a buffer of their own. Hold is repaired
+# with a margin for flat timing, where hold inside a block came out 4 to 6 ps worse than alone.
+ECO := 1
+export PORT_SKEW_PS := 30
+export PORT_SKEW_BUFFER := BUFx12_ASAP7_75t_L
+export ECO_HOLD_MARGIN := 15

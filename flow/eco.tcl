@@ -1,0 +1,155 @@
+# Repair on the routed level
+
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Read the routed wires' parasitics
+# Slews and hold grow from global-route estimates to extracted wires: run R18's partition met the slew limit at global
+# route and had 99 pins over it at sign-off, and missed hold on its inputs by 15.6 ps.
+source flow/rename_nets.tcl
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+puts "Before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -format end
+
+# Record each net's pins and their places, so that only changed nets lose their wires
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+
+# Hold the routed cells in place
+remove_fillers
+set locked [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set locked $inst [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+
+# Balance the port registers' clock arrivals
+# Sign-off holds every register on a port path within 48 ps (5% of the period) of their mean arrival at each corner.
+# Run R18's partition had 50 of 4,100 port registers up to 54.7 ps early at SS, on short branches of the tree. Each
+# leaf net's early port registers get one clock buffer of their own, which adds about 35 ps.
+if {[info exists ::env(PORT_SKEW_PS)]} {
+  set port_cells {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] eq "scan_en"} continue
+    lappend port_cells {*}[get_fanout -from $port -endpoints_only -only_cells -flat]
+  }
+  foreach port [all_outputs] {
+    lappend port_cells {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  set arrivals [dict create]
+  set clock_pins [dict create]
+  foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      dict set arrivals [$inst getName] $arrival
+      dict set clock_pins [$inst getName] $pin
+    }
+  }
+  set total 0.0
+  dict for {inst arrival} $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  set early [dict create]
+  dict for {inst arrival} $arrivals {
+    if {$arrival < $mean - $::env(PORT_SKEW_PS)} {
+      set net [[[$block findInst $inst] findITerm CLK] getNet]
+      dict lappend early [$net getName] [dict get $clock_pins $inst]
+    }
+  }
+  puts [format "Port registers: %d, mean clock arrival %.1f ps, %d early by over %s ps on %d leaf nets" \
+    [dict size $arrivals] $mean [llength [concat {*}[dict values $early]]] $::env(PORT_SKEW_PS) [dict size $early]]
+  set number 0
+  dict for {net pins} $early {
+    insert_buffer -net $net -load_pins $pins -buffer_cell $::env(PORT_SKEW_BUFFER) -buffer_name port_skew_$number \
+      -net_name port_skew_net_$number
+    incr number
+  }
+}
+
+# Repair slew, capacitance and hold on the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Place the new and resized cells, then free the rest again
+dict for {inst master} $locked {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+dict for {inst master} $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved
+set cleared 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr cleared
+}
+puts "Cleared the wires of $cleared changed nets"
+global_route -end_incremental -allow_congestion
+
+# Fill and route the changes
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+# A pin that lost its access points stops the router (DRT-1231), also on a net that was not changed: take that net's
+# wires off too and route again
+for {set attempt 1} {$attempt <= 10} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(OUT_DIR)/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) \
+    -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm [string map {\\ {}} $pin]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "eco: no routed net at $pin ($message)"
+  }
+  puts "Attempt $attempt: clearing the wires of [[$iterm getNet] getName] for $pin"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+if {$failed} {
+  error "eco: detailed routing still stopped after $attempt attempts ($message)"
+}
+check_antennas
+report_design_area
+write_db $::env(OUTPUT)
