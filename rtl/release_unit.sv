@@ -33,7 +33,6 @@ module release_unit
 
   // A lane takes at most one frame in three cycles, so the masks, three cycles old, lag by at most eight frames.
   localparam int MAX_SHIFT = 8;
-  localparam int ALIGN_W = 2 * STARTS;
   localparam int SETTLE = 15;
 
   // Sum two start counts kept as thermometer codes, saturating at the code's width.
@@ -63,29 +62,36 @@ module release_unit
   endfunction
 
   // register partition outputs
-  logic [BANKS-1:0][VCS-1:0][ALIGN_W-1:0]    aligned_q;
-  logic [BANKS-1:0][VCS-1:0]                 behind_some_q;
-  logic [BANKS-1:0][VCS-1:0]                 behind_many_q;
-  logic [BANKS-1:0][VCS-1:0][1:0][LEN_W-1:0] len_q;
-  logic [BANKS-1:0]                          sync_valid_q;
-  logic [BANKS-1:0]                          sync_r_q;
-  logic [VCS-1:0][VSEQ_W-1:0]                sync_payload_q;
-  logic [BANKS-1:0]                          up_q;
-  logic [BANKS-1:0]                          live_q;
-  logic [LANES-1:0]                          hold_request_q;
+  logic [BANKS-1:0][VCS-1:0][STARTS:0][STARTS-1:0] head_q;
+  logic [BANKS-1:0][VCS-1:0][STARTS:0]             seen_q;
+  logic [BANKS-1:0][VCS-1:0][STARTS:0]             two_q;
+  logic [BANKS-1:0][VCS-1:0][1:0][LEN_W-1:0]       len_q;
+  logic [BANKS-1:0]                                up_q;
+  logic [BANKS-1:0]                                live_q;
+  logic [LANES-1:0]                                hold_request_q;
+
+  // hold SYNC state
+  logic [BANKS-1:0]                                sync_in_valid_q;
+  logic [BANKS-1:0]                                sync_in_r_q;
+  logic [BANKS-1:0][VCS-1:0][VSEQ_W-1:0]           sync_in_next_q;
+  logic [BANKS-1:0]                                sync_valid_q;
+  logic [BANKS-1:0]                                sync_r_q;
+  logic [VCS-1:0][VSEQ_W-1:0]                      sync_payload_q;
 
   // hold loop state
   logic [VCS-1:0][STARTS-1:0]      advance1_q;
   logic [VCS-1:0][STARTS-1:0]      advance2_q;
 
-  // Shift each mask in the cycle before its use by the advances of the two older cycles,
-  // so that the loop shifts it only by the last advance. Keep whether one or more
-  // present frames lie behind the shifted window.
-  logic [VCS-1:0][MAX_SHIFT:0]                older;
-  logic [BANKS-1:0][VCS-1:0][ALIGN_W-1:0]     aligned_d;
-  logic [BANKS-1:0][VCS-1:0]                  behind_some_d;
-  logic [BANKS-1:0][VCS-1:0]                  behind_many_d;
-  logic [VCS-1:0][STARTS:0]                   allowed_d;
+  // Shift each mask in the cycle before its use by the advances of the two older cycles. For
+  // every last advance a that the loop may pick, register the head at each start, whether a
+  // present frame lies behind the window, and whether two or more do.
+  // Clear the heads of a bank whose count has not run out, and of a shift that would pass MAX_SHIFT.
+  logic [VCS-1:0][MAX_SHIFT:0]                     older;
+  logic [VCS-1:0][STARTS:0][MASK_W-1:0]            behind;
+  logic [BANKS-1:0]                                idle_d;
+  logic [BANKS-1:0][VCS-1:0][STARTS:0][STARTS-1:0] head_d;
+  logic [BANKS-1:0][VCS-1:0][STARTS:0]             seen_d;
+  logic [BANKS-1:0][VCS-1:0][STARTS:0]             two_d;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
@@ -108,39 +114,61 @@ module release_unit
       end
       older[v][MAX_SHIFT] = total[2 * STARTS - 1];
 
-      // Leave a VC without heads in a cycle in which its whole shift would pass MAX_SHIFT.
+      // mark the mask positions behind each window
       for (int a = 0; a <= STARTS; a++) begin
-        allowed_d[v][a] = 1'b0;
-        for (int p = 0; p + a <= MAX_SHIFT; p++) begin
-          allowed_d[v][a] = allowed_d[v][a] | older[v][p];
-        end
-      end
-    end
-
-    for (int b = 0; b < BANKS; b++) begin
-      for (int v = 0; v < VCS; v++) begin
-        logic [MASK_W-1:0] bits;
-        logic seen_one;
-        logic seen_two;
-
-        bits = rls_mask[b][MASK_W*v +: MASK_W];
-        aligned_d[b][v] = '0;
-        behind_some_d[b][v] = 1'b0;
-        behind_many_d[b][v] = 1'b0;
-        seen_one = 1'b0;
-        seen_two = 1'b0;
-        for (int p = 0; p <= MAX_SHIFT; p++) begin
-          aligned_d[b][v] = aligned_d[b][v] | ({ALIGN_W{older[v][p]}} & ALIGN_W'(bits >> p));
-          behind_some_d[b][v] = behind_some_d[b][v] | (older[v][p] & seen_one);
-          behind_many_d[b][v] = behind_many_d[b][v] | (older[v][p] & seen_two);
-          seen_two = seen_two | (seen_one & bits[p]);
-          seen_one = seen_one | bits[p];
+        for (int j = 0; j < MASK_W; j++) begin
+          behind[v][a][j] = 1'b0;
+          for (int p = 0; p <= MAX_SHIFT; p++) begin
+            if (j < p + a) begin
+              behind[v][a][j] = behind[v][a][j] | older[v][p];
+            end
+          end
         end
       end
     end
   end
 
-  // pick the SYNC payload
+  // Decode each mask before the shift selects from it, since the shift settles first.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar v = 0; v < VCS; v++) begin : g_vc
+      logic [MASK_W-1:0]              bits;
+      logic [MASK_W-1:0]              some_before;
+      logic [MAX_SHIFT:0][STARTS-1:0] first;
+      logic [MAX_SHIFT:0]             shift;
+
+      assign bits = rls_mask[b][MASK_W*v +: MASK_W];
+      assign shift = older[v] & {(MAX_SHIFT + 1){idle_d[b]}};
+
+      // Write every wide OR as a reduction, which synthesis builds as a balanced tree.
+      always_comb begin
+        for (int j = 0; j < MASK_W; j++) begin
+          some_before[j] = |(bits & MASK_W'((1 << j) - 1));
+        end
+        for (int q = 0; q <= MAX_SHIFT; q++) begin
+          for (int k = 0; k < STARTS; k++) begin
+            first[q][k] = bits[q + k] & ~|(bits[q +: STARTS] & STARTS'((1 << k) - 1));
+          end
+        end
+      end
+
+      always_comb begin
+        for (int a = 0; a <= STARTS; a++) begin
+          for (int k = 0; k < STARTS; k++) begin
+            logic [MAX_SHIFT:0] column;
+
+            for (int p = 0; p <= MAX_SHIFT; p++) begin
+              column[p] = (p + a <= MAX_SHIFT) ? first[p + a][k] : 1'b0;
+            end
+            head_d[b][v][a][k] = |(shift & column);
+          end
+          seen_d[b][v][a] = |(bits & behind[v][a]);
+          two_d[b][v][a] = |(bits & some_before & behind[v][a]);
+        end
+      end
+    end
+  end
+
+  // pick the SYNC payload from the input registers
   logic [VCS-1:0][VSEQ_W-1:0] sync_payload_d;
 
   always_comb begin
@@ -149,29 +177,31 @@ module release_unit
     found = 1'b0;
     sync_payload_d = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (rls_sync_valid[b] && !found) begin
-        sync_payload_d = rls_sync_next[b][VSEQ_W*VCS-1:0];
+      if (sync_in_valid_q[b] && !found) begin
+        sync_payload_d = sync_in_next_q[b];
       end
-      found = found | rls_sync_valid[b];
+      found = found | sync_in_valid_q[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aligned_q <= '0;
-      behind_some_q <= '0;
-      behind_many_q <= '0;
+      head_q <= '0;
+      seen_q <= '0;
+      two_q <= '0;
+      sync_in_valid_q <= '0;
       sync_valid_q <= '0;
       sync_r_q <= '0;
       up_q <= '0;
       live_q <= '0;
       hold_request_q <= '1;
     end else begin
-      aligned_q <= aligned_d;
-      behind_some_q <= behind_some_d;
-      behind_many_q <= behind_many_d;
-      sync_valid_q <= rls_sync_valid;
-      sync_r_q <= rls_sync_r;
+      head_q <= head_d;
+      seen_q <= seen_d;
+      two_q <= two_d;
+      sync_in_valid_q <= rls_sync_valid;
+      sync_valid_q <= sync_in_valid_q;
+      sync_r_q <= sync_in_r_q;
       up_q <= rls_up;
       live_q <= rls_live;
       hold_request_q <= hold_request;
@@ -180,11 +210,16 @@ module release_unit
 
   always_ff @(posedge clk) begin
     len_q <= rls_len;
+    sync_in_r_q <= rls_sync_r;
+    for (int b = 0; b < BANKS; b++) begin
+      sync_in_next_q[b] <= rls_sync_next[b][VSEQ_W*VCS-1:0];
+    end
     sync_payload_q <= sync_payload_d;
   end
 
   // hold bank and lane state
-  logic [BANKS-1:0][VCS-1:0][STARTS:0] step_free_q;
+  logic [BANKS-1:0][VCS-1:0][STARTS:0] step_q;
+  logic [VCS-1:0][BANKS-1:0]           open_q;
   logic [BANKS-1:0][LEN_W-1:0]     bank_count_q;
   logic [LANES-1:0]                lane_free_q;
   logic [LANES-1:0][LEN_W-1:0]     lane_count_q;
@@ -211,54 +246,36 @@ module release_unit
 
   assign hold_now = |hold_request_q;
 
-  // Find the window heads of free banks. The register holds each VC's last advance in one-hot code for
-  // every bank that is free, cleared where the whole shift would pass MAX_SHIFT.
+  // Find the window heads of free banks. The step register holds each VC's last advance in one-hot code,
+  // in a copy per bank, and the banks granted in the last cycle are masked here.
   logic [BANKS-1:0][VCS-1:0][STARTS-1:0] head_free;
-  logic [BANKS-1:0][VCS-1:0]             many_behind;
+  logic [BANKS-1:0][VCS-1:0]             none_behind;
   logic [BANKS-1:0][VCS-1:0][LEN_W-1:0]  frame_len;
+  logic [VCS-1:0]                        unknown_len;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int v = 0; v < VCS; v++) begin
-        logic [ALIGN_W-1:0] bits;
-        logic none_behind;
-        logic seen_one;
-        logic seen_two;
-
-        bits = aligned_q[b][v];
+    for (int v = 0; v < VCS; v++) begin
+      unknown_len[v] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
         head_free[b][v] = '0;
-        none_behind = 1'b0;
-        many_behind[b][v] = 1'b0;
-        seen_one = behind_some_q[b][v];
-        seen_two = behind_many_q[b][v];
+        none_behind[b][v] = 1'b0;
         for (int a = 0; a <= STARTS; a++) begin
-          logic [STARTS-1:0] head_at;
-          logic clear_before;
           logic step_free;
 
-          step_free = step_free_q[b][v][a];
-          clear_before = 1'b1;
-          for (int k = 0; k < STARTS; k++) begin
-            head_at[k] = bits[a + k] & clear_before;
-            clear_before = clear_before & ~bits[a + k];
-          end
-          head_free[b][v] = head_free[b][v] | ({STARTS{step_free}} & head_at);
-          none_behind = none_behind | (step_free & ~seen_one);
-          many_behind[b][v] = many_behind[b][v] | (step_free & seen_two);
-          if (a < STARTS) begin
-            seen_two = seen_two | (seen_one & bits[a]);
-            seen_one = seen_one | bits[a];
-          end
+          step_free = step_q[b][v][a] & open_q[v][b];
+          head_free[b][v] = head_free[b][v] | ({STARTS{step_free}} & head_q[b][v][a]);
+          none_behind[b][v] = none_behind[b][v] | (step_free & ~seen_q[b][v][a]);
+          unknown_len[v] = unknown_len[v] | (step_free & two_q[b][v][a] & (|head_q[b][v][a]));
         end
-        frame_len[b][v] = none_behind ? len_q[b][v][0] : len_q[b][v][1];
+        frame_len[b][v] = none_behind[b][v] ? len_q[b][v][0] : len_q[b][v][1];
       end
     end
   end
 
-  // build candidate runs
+  // Pick the lowest bank with a head at each start, and keep which banks below each bank hold one.
+  logic [VCS-1:0][STARTS-1:0][BANKS-1:0] head_below;
   logic [BANKS-1:0][VCS-1:0][STARTS-1:0] pick;
   logic [VCS-1:0][STARTS-1:0]            run;
-  logic [VCS-1:0]                        unknown_len;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
@@ -266,20 +283,15 @@ module release_unit
 
       all_before = 1'b1;
       for (int k = 0; k < STARTS; k++) begin
-        logic taken_lower;
-
-        taken_lower = 1'b0;
         for (int b = 0; b < BANKS; b++) begin
-          pick[b][v][k] = head_free[b][v][k] & ~taken_lower;
-          taken_lower = taken_lower | head_free[b][v][k];
+          head_below[v][k][b] = 1'b0;
+          for (int c = 0; c < b; c++) begin
+            head_below[v][k][b] = head_below[v][k][b] | head_free[c][v][k];
+          end
+          pick[b][v][k] = head_free[b][v][k] & ~head_below[v][k][b];
         end
-        all_before = all_before & taken_lower;
+        all_before = all_before & (head_below[v][k][BANKS - 1] | head_free[BANKS - 1][v][k]);
         run[v][k] = all_before;
-      end
-
-      unknown_len[v] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        unknown_len[v] = unknown_len[v] | ((|head_free[b][v]) & many_behind[b][v]);
       end
     end
   end
@@ -438,9 +450,7 @@ module release_unit
 
         above = 1'b0;
         for (int b = 1; b < BANKS; b++) begin
-          for (int c = 0; c < b; c++) begin
-            above = above | (pick[b][v][k] & pick[c][v][k - 1]);
-          end
+          above = above | (head_below[v][k - 1][b] & ~head_below[v][k][b]);
         end
         still_rising = still_rising & above;
         rising[v][k] = still_rising;
@@ -457,24 +467,13 @@ module release_unit
   logic [VCS-1:0][STARTS-1:0][VCS-1:0][STARTS-1:0] lower;
 
   always_comb begin
-    logic [VCS-1:0][STARTS-1:0][BANKS-1:0] head_below;
-
-    for (int u = 0; u < VCS; u++) begin
-      for (int j = 0; j < STARTS; j++) begin
-        head_below[u][j][0] = 1'b0;
-        for (int b = 1; b < BANKS; b++) begin
-          head_below[u][j][b] = head_below[u][j][b - 1] | head_free[b - 1][u][j];
-        end
-      end
-    end
-
     for (int v = 0; v < VCS; v++) begin
       for (int k = 0; k < STARTS; k++) begin
         for (int u = 0; u < VCS; u++) begin
           for (int j = 0; j < STARTS; j++) begin
             lower[v][k][u][j] = 1'b0;
-            for (int b = 0; b < BANKS; b++) begin
-              lower[v][k][u][j] = lower[v][k][u][j] | (pick[b][v][k] & head_below[u][j][b] & (u != v));
+            for (int b = 1; b < BANKS; b++) begin
+              lower[v][k][u][j] = lower[v][k][u][j] | (head_below[u][j][b] & ~head_below[v][k][b] & (u != v));
             end
           end
         end
@@ -510,10 +509,14 @@ module release_unit
         for (int x = 1; x < STARTS; x++) begin
           count[x] = below[x - 1] & ~below[x];
         end
-        fits = 1'b0;
+        fits = slots[k];
         place[v][k] = '0;
         for (int x = 0; x + k < STARTS; x++) begin
-          fits = fits | (count[x] & slots[x + k]);
+          if (x + k + 1 < STARTS) begin
+            fits = fits & (~below[x] | slots[x + k + 1]);
+          end else begin
+            fits = fits & ~below[x];
+          end
           place[v][k][x + k] = count[x];
         end
         granted[v][k] = eligible[v][k] & clear[v][k] & fits;
@@ -541,12 +544,14 @@ module release_unit
     end
   end
 
-  // encode bank grants
-  logic [BANKS-1:0]             bank_granted;
-  logic [BANKS-1:0][VC_W-1:0]   bank_vc;
-  logic [BANKS-1:0][VSEQ_W-1:0] bank_vseq;
-  logic [BANKS-1:0][LEN_W-1:0]  bank_len;
-  logic [BANKS-1:0][STARTS-1:0] bank_slot;
+  // Encode the bank grants. Every field but the grant itself settles from the heads, so that the
+  // grants select last.
+  logic [BANKS-1:0][VCS-1:0][STARTS-1:0] start_at;
+  logic [BANKS-1:0]                      bank_granted;
+  logic [BANKS-1:0][VC_W-1:0]            bank_vc;
+  logic [BANKS-1:0][VSEQ_W-1:0]          bank_vseq;
+  logic [BANKS-1:0][LEN_W-1:0]           bank_len;
+  logic [BANKS-1:0][STARTS-1:0]          bank_slot;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -556,27 +561,23 @@ module release_unit
       bank_len[b] = '0;
       bank_slot[b] = '0;
       for (int v = 0; v < VCS; v++) begin
-        logic chosen;
-        logic [VSEQ_W-1:0] number;
-
-        chosen = |(granted[v] & pick[b][v]);
-        number = '0;
         for (int k = 0; k < STARTS; k++) begin
-          number = number | ({VSEQ_W{pick[b][v][k]}} & next_plus[v][k]);
-          bank_slot[b] = bank_slot[b] | ({STARTS{granted[v][k] & pick[b][v][k]}} & place[v][k]);
+          start_at[b][v][k] = granted[v][k] & pick[b][v][k];
+          bank_granted[b] = bank_granted[b] | start_at[b][v][k];
+          bank_vc[b] = bank_vc[b] | ({VC_W{start_at[b][v][k]}} & VC_W'(v));
+          bank_vseq[b] = bank_vseq[b] | ({VSEQ_W{start_at[b][v][k]}} & next_plus[v][k]);
+          bank_len[b] = bank_len[b] | ({LEN_W{start_at[b][v][k]}} & frame_len[b][v]);
+          bank_slot[b] = bank_slot[b] | ({STARTS{start_at[b][v][k]}} & place[v][k]);
         end
-        bank_granted[b] = bank_granted[b] | chosen;
-        bank_vc[b] = bank_vc[b] | ({VC_W{chosen}} & VC_W'(v));
-        bank_vseq[b] = bank_vseq[b] | ({VSEQ_W{chosen}} & number);
-        bank_len[b] = bank_len[b] | ({LEN_W{chosen}} & frame_len[b][v]);
       end
     end
   end
 
   // Advance the next numbers. Choose among candidates that already hold the SYNC payload and the reset,
-  // so that the step alone selects late.
+  // so that the grants alone select late, in two levels of the thermometer code.
   logic [VCS-1:0][VSEQ_W-1:0] next_d;
   logic [VCS-1:0][STARTS:0]   step;
+  logic [VCS-1:0][STARTS:0][VSEQ_W-1:0] candidate;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
@@ -586,16 +587,14 @@ module release_unit
       end
       step[v][STARTS] = granted[v][STARTS - 1];
 
-      next_d[v] = '0;
       for (int a = 0; a <= STARTS; a++) begin
-        logic [VSEQ_W-1:0] candidate;
-
-        candidate = take_sync ? sync_payload_q[v] : next_plus[v][a];
+        candidate[v][a] = take_sync ? sync_payload_q[v] : next_plus[v][a];
         if (!rst_n) begin
-          candidate = '0;
+          candidate[v][a] = '0;
         end
-        next_d[v] = next_d[v] | ({VSEQ_W{step[v][a]}} & candidate);
       end
+      next_d[v] = granted[v][1] ? (granted[v][2] ? (granted[v][3] ? candidate[v][4] : candidate[v][3]) : candidate[v][2])
+                                : (granted[v][0] ? candidate[v][1] : candidate[v][0]);
     end
   end
 
@@ -645,18 +644,22 @@ module release_unit
     end
   end
 
-  // Fold the reset into the step register's inputs ahead of the grants.
-  logic [BANKS-1:0][VCS-1:0][STARTS:0] step_free_d;
-
+  // Find the banks whose count runs out from the registers themselves, without the count's adder.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int v = 0; v < VCS; v++) begin
-        for (int a = 0; a <= STARTS; a++) begin
-          logic allowed_free;
+      logic count_zero;
+      logic count_one;
+      logic len_zero;
+      logic len_one;
 
-          allowed_free = allowed_d[v][a] && (bank_count_d[b] == '0) && rst_n;
-          step_free_d[b][v][a] = (step[v][a] & allowed_free & ~bank_granted[b]) | (a == 0 && !rst_n);
-        end
+      count_zero = (bank_count_q[b] == LEN_W'(0));
+      count_one = (bank_count_q[b] == LEN_W'(1));
+      len_zero = (bank_len_q[b] == LEN_W'(0));
+      len_one = (bank_len_q[b] == LEN_W'(1));
+      if (rls_gnt_valid[b]) begin
+        idle_d[b] = hold_now ? len_zero : len_one;
+      end else begin
+        idle_d[b] = count_zero | (count_one & !hold_now);
       end
     end
   end
@@ -669,8 +672,31 @@ module release_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    step_free_q <= step_free_d;
+  // Keep a copy of the steps per bank, each with a keep, since synthesis merges equal registers.
+  for (genvar b = 0; b < BANKS; b++) begin : g_step
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        for (int v = 0; v < VCS; v++) begin
+          step_q[b][v] <= (STARTS + 1)'(1);
+        end
+      end else begin
+        step_q[b] <= step;
+      end
+    end
+  end
+
+  // Keep an inverted copy of the grants per VC for the loop, apart from the output register. Synthesis
+  // merges equal registers, and only the keep on each block holds the copies apart.
+  for (genvar v = 0; v < VCS; v++) begin : g_open
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_q[v] <= '1;
+      end else begin
+        open_q[v] <= ~bank_granted;
+      end
+    end
   end
 
   // count lane busy cycles
