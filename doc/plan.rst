@@ -85,6 +85,18 @@ it only if it is the first SYNC from this port to reach it in its phase, which
 needs the member's earlier SYNCs to be missing, as when it left DOWN 14 to 16
 cycles before the phase began. This case stays open with review F4.
 
+A partition presents a received SYNC on ``rls_sync_valid`` for one cycle.
+``rls_sync_r`` and ``rls_sync_next`` come from a register that is loaded on
+the same edge and holds until that member's next SYNC. The release unit
+registers all three at its input as they arrive, and in the next cycle it
+picks the payload of the lowest member with a SYNC from those registers, so
+the payload is needed only in the cycle of the pulse. A SYNC therefore opens
+a phase, and sets the release unit's next numbers, two cycles after it is
+presented. Nothing is timed from the arrival of a SYNC. The stamper's stop,
+the members' SYNCs and the end of the phase are counted from the start of the
+phase, and a member in SYNC state repeats its SYNC every 16 cycles, so the
+second cycle changes no outcome.
+
 Units
 -----
 
@@ -232,11 +244,16 @@ The search for the two lowest frames still reads the held masks in the same
 cycle, and it starts the deepest path of the window (review F8).
 
 The release unit registers the masks at its input, so a mask that it uses is
-``MASK_LAT + 1`` = 3 cycles old. It aligns each VC's masks by a registered
-shift equal to the sum of its last three advances. A lane takes at most one
-frame in three cycles, so the shift is at most 8. Each cycle, for each VC and
-bank, the head is the first set bit in aligned positions 0 to 3, and the VC
-advances over the run of present frames that can start now. At most 4 frames
+``MASK_LAT + 1`` = 3 cycles old. It aligns each VC's masks by the sum of its
+last three advances. A lane takes at most one frame in three cycles, so the
+shift is at most 8. Each cycle, for each VC and bank, the head is the first
+set bit in aligned positions 0 to 3, and the VC advances over the run of
+present frames that can start now. The two older advances are known a cycle
+ahead, so the input register holds the heads already decoded for each of the
+five possible last advances, with whether one or two present frames lie
+behind the window. Heads in a bank whose busy count will not have run out,
+and heads of a shift beyond 8, are cleared there too. The loop selects by its
+last advance and masks only the banks that it granted in the cycle before. At most 4 frames
 start a cycle, which is more than the 8/3 minimum frames a cycle that the
 lanes can take. A frame can start when its bank has no frame still being
 scheduled and a lane is free, tracked by busy counters loaded from the
@@ -250,7 +267,9 @@ this rule keeps the banks' waits in that order. Deferred by VC priority
 instead, a bank fell behind the banks above it, never made the cycle up at
 line rate, and made every later frame of the lower banks wait too, until the
 page stores filled (review F14). This is the one-cycle loop, and everything
-around it is pipelined.
+around it is pipelined. Inside the loop, two starts are ordered by bank from
+the heads in lower banks, without waiting for the picks, and every grant
+field but the grant itself is formed ahead of the grants, which select last.
 
 The grants go to the banks on ``rls_gnt``. Lanes are assigned one cycle after
 the grant, the ``s``-th start of a cycle taking the ``s``-th free lane, so
@@ -1043,4 +1062,17 @@ but review F10:
   slice holds its member's replay tap and a bus queue of 4 words, and the
   arbiter's queue holds 5 words (see Replay bus). Replays start 7 cycles later,
   and synthesis of the top gives 86,676 cells and 32,131 flip-flops, against
-  70,127 and 22,175 before. It has not been placed yet.
+  70,127 and 22,175 before. It has not been placed yet;
+- the release unit's SYNC input registers and a shallower release loop
+  (commit ``d2ad824``), from the placed setup of the top in run R20, where the
+  SYNC collection from the partitions misses by up to 1,178.4 ps at SS and the
+  loop by 827.2 ps into ``rls_gnt_vseq`` and 739.6 ps into its own step
+  register. Each member's SYNC is registered as it arrives and takes effect
+  one cycle later (see Resynchronization). The input register holds the heads
+  for every possible last advance, and the grants, numbers and release latency
+  are unchanged cycle for cycle. The bench's figures are unchanged, and in the
+  ``resets`` run the wait for the members to come UP after the far end's core
+  reset in mid-traffic takes 136 cycles against 125. Synthesized alone for ASAP7 at SS without wires, the unit's worst
+  internal slack at 960 ps goes from +171.4 ps to +230.1 ps, and its size from
+  14,537 to 21,068 cells and from 1,607 to 2,743 flip-flops. It has not been
+  placed yet.
