@@ -77,7 +77,8 @@ proc ::release_units {anchored} {
 # few rows high along the partitions' north edge, next to the partition pins that they drive, and global routing
 # overflowed there (review F13). The plan puts the hub at the spine's centre. Its registers are spread evenly over a
 # box of HUB_WIDTH um centred on the die, from the partitions' north edge up to the slices' anchors, and held FIRM
-# while the placer pulls the hub's logic to them; they are released afterwards like the slices'.
+# while the placer pulls the hub's logic to them; they are released afterwards like the slices'. Output registers
+# that flat synthesis names after a unit's port, outside the unit, are held there too where the level names them.
 #
 # With the box starting at the partitions' edge, the wires from the outer partitions' spine pins to the hub ran along
 # the spine's lowest 40 um, where the two middle partitions' own spine pins also rise, and a trial global route
@@ -85,13 +86,16 @@ proc ::release_units {anchored} {
 # box starts the share lift of the spine's height above the partitions' edge, so that the hub's wires rise from the
 # pins over the full width of the row and turn towards the centre at many heights.
 
-proc ::anchor_hub {units width share {lift 0.0}} {
+proc ::anchor_hub {units width share {lift 0.0} {outputs {}}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set pattern "^([join $units |])\\."
+  if {[llength $outputs]} {
+    append pattern "|^([join $outputs |])\\W"
+  }
   set registers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -32,7 +32,8 @@ if {[info exists ::env(ANCHOR_UNITS)]} {
   set anchored [anchor_units $::env(ANCHOR_UNITS) 0.5]
 }
 if {[info exists ::env(HUB_UNITS)]} {
-  lappend anchored {*}[anchor_hub $::env(HUB_UNITS) $::env(HUB_WIDTH) 0.5 $::env(HUB_LIFT)]
+  set outputs [expr {[info exists ::env(HUB_OUTPUTS)] ? $::env(HUB_OUTPUTS) : {}}]
+  lappend anchored {*}[anchor_hub $::env(HUB_UNITS) $::env(HUB_WIDTH) 0.5 $::env(HUB_LIFT) $outputs]
 }
 if {[info exists ::env(HUB_KEEPOUT)]} {
   keep_hub_band $::env(HUB_WIDTH) $::env(HUB_KEEPOUT)

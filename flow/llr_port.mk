@@ -26,6 +26,9 @@ export GPL_ROUTABILITY := 0
 export ANCHOR_UNITS := u_ingress u_egress
 export HUB_UNITS := u_xbar u_release u_stamper u_replay
 export HUB_WIDTH := 400.0
+# The release unit's output registers keep the top's net names. Left free, they settled halfway to the partitions,
+# with about 450 ps of wire inside the release loop (run R20, -827.2 ps to rls_gnt_vseq).
+export HUB_OUTPUTS := rls_gnt_valid rls_gnt_vc rls_gnt_vseq rls_next route_valid route_bank
 # The hub's box starts this share of the spine's height above the partitions' north edge (flow/anchor_units.tcl)
 export HUB_LIFT := 0.2
 # Height in um of the band under the hub's box that is kept free of cells
