@@ -146,11 +146,6 @@ module reseq_window
   logic [DESCS-1:0]     behind;
   logic [MASK_W-1:0]    wide [NUM_VC];
   logic [DESCS-1:0]     at_pos [MASK_W];
-  logic                 live;
-
-  // Clear the first stage through the descriptors' valid bits, which keeps
-  // the clear off the end of the wide OR and leaves its registers without a reset
-  assign live = rst_n && !clear;
 
   always_comb begin
     for (int c = 0; c < COPIES; c++) begin
@@ -187,12 +182,12 @@ module reseq_window
       for (int i = 1; i < VSEQ_W - POS_W; i++)
         carry_ok[i] = differ[i] == (differ[i-1] && reference[POS_W+i-1]);
       next_up = &carry_ok;
-      near[d] = live && desc_valid[d] && (borrow ? next_up : same_up);
+      near[d] = desc_valid[d] && (borrow ? next_up : same_up);
       // Mark a descriptor behind the base when its offset lies in the upper half of the number
       // space. The sign of the offset shares the low borrow and the middle compare with the test above.
       sign = vseq[VSEQ_W-1] ^ reference[VSEQ_W-1]
              ^ (vseq[VSEQ_W-2:POS_W] < reference[VSEQ_W-2:POS_W] || (same_mid && borrow));
-      behind[d] = live && desc_valid[d] && sign && !(same_mid && offset[d] == '0);
+      behind[d] = desc_valid[d] && sign && !(same_mid && offset[d] == '0);
     end
 
     for (int p = 0; p < MASK_W; p++) begin
@@ -219,13 +214,26 @@ module reseq_window
   logic [DESCS-1:0]     behind_qq;
 
   always_ff @(posedge clk) begin
-    near_q <= near;
-    behind_q <= behind;
-    behind_qq <= behind_q;
-    for (int v = 0; v < NUM_VC; v++) begin
-      wide_q[v] <= wide[v];
-      wide_n_q[v] <= ~wide[v];
+    if (!rst_n || clear) begin
+      near_q <= '0;
+      behind_q <= '0;
+      behind_qq <= '0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        wide_q[v] <= '0;
+        wide_n_q[v] <= '1;
+      end
+    end else begin
+      near_q <= near;
+      behind_q <= behind;
+      behind_qq <= behind_q;
+      for (int v = 0; v < NUM_VC; v++) begin
+        wide_q[v] <= wide[v];
+        wide_n_q[v] <= ~wide[v];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VC; v++) begin
       base_q[v] <= base[0][v];
       base_up_q[v] <= base_up[v];
