@@ -157,7 +157,7 @@ $(OUT)/abstract/$(LEVEL).lef: $(OUT)/inputs/abstract.sha
 	INPUT=$(OUT)/7_place.odb CORNER=fast VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/7_abstract_fast.log
 
 # Clock tree, and repair at both corners
-INPUTS_cts := $(OUT)/7_place.odb flow/cts.tcl flow/clock_tree.tcl flow/clone_gates.tcl flow/scan_reorder.tcl flow/partition_feeds.tcl flow/feed_nets.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC) flow/$(LEVEL).mk
+INPUTS_cts := $(OUT)/7_place.odb flow/cts.tcl flow/clock_tree.tcl flow/balance_blocks.tcl flow/clone_gates.tcl flow/scan_reorder.tcl flow/partition_feeds.tcl flow/feed_nets.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC) flow/$(LEVEL).mk
 $(OUT)/inputs/cts.sha: $(OUT)/7_place.odb
 $(OUT)/8_cts.odb: $(OUT)/inputs/cts.sha
 	INPUT=$(OUT)/7_place.odb OUTPUT=$@ $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log

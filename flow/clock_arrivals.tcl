@@ -32,23 +32,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set arrivals [lsort -real $arrivals]
 puts [format "Registers on clk: %d, arrival %.1f to %.1f ps, median %.1f ps" [llength $arrivals] \
   [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
-# Read the largest clock-tree path from each block's Liberty model
-set model_paths {}
-foreach lib $::env(BLOCK_[string toupper $::env(CORNER)]_LIBS) {
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  set cell [lindex [regexp -inline {cell\s*\(\s*"?(\w+)"?\s*\)} $text] 1]
-  set largest 0.0
-  foreach {match body} [regexp -all -inline {max_clock_tree_path;[^\}]*?values\("([^"]+)"\)} $text] {
-    foreach value [split $body ", "] {
-      if {$value ne "" && $value > $largest} {
-        set largest $value
-      }
-    }
-  }
-  dict set model_paths $cell $largest
-}
+# Add the largest clock-tree path of each block's model
+source flow/balance_blocks.tcl
+set model_paths [model_tree_paths $::env(BLOCK_[string toupper $::env(CORNER)]_LIBS)]
 foreach entry $blocks {
   lassign $entry name master arrival
   set model [dict get $model_paths $master]

@@ -26,6 +26,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/report.tcl
 
+# Balance the register tree's mean arrival against the partitions' registers, where the level holds partitions
+if {[llength $::env(BLOCK_SLOW_LIBS)]} {
+  source flow/balance_blocks.tcl
+  balance_blocks $::env(BLOCK_SLOW_LIBS) $::env(CLOCK_BUFFER)
+}
+
 # Keep the member lanes as wires, with no buffer of placement or of the repairs below (flow/feed_nets.tcl)
 source flow/partition_feeds.tcl
 source flow/feed_nets.tcl
