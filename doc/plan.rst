@@ -517,7 +517,7 @@ unit                                        cells        flip-flops
 ``retry_buffer`` with its bus table         11,926       4,086
 ``rx_lane``                                 5,640        946
 ``tx_lane`` with its skid buffers           3,522        957
-wrappers, BIST, registers, ACK/NAK, gates  5,408        430
+wrappers, BIST, registers, ACK/NAK, gates   5,408        430
 ==========================================  ===========  ==========
 
 The write-behind cache (its rows, the write-back and read selects and their

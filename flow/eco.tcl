@@ -21,20 +21,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -format end
 
-# Record each net's pins and their places, so that only changed nets lose their wires
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-
 # Hold the routed cells in place
 remove_fillers
 set locked [dict create]
@@ -108,48 +94,27 @@ dict for {inst master} $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net whose pins changed or moved
+global_route -end_incremental -allow_congestion
+
+# Take the wires off every net and route them again along their guides
+# Routed incrementally, pins of untouched flip-flops next to the changes lost their access points one after another
+# and stopped the router (DRT-1231, in a trial on run R18's partition), also after the nets of every cell beside a new
+# one had been cleared. Rerouting every net along the global route's guides avoids that.
 set cleared 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
-  incr cleared
 }
-puts "Cleared the wires of $cleared changed nets"
-global_route -end_incremental -allow_congestion
+puts "Cleared the wires of $cleared nets"
 
-# Fill and route the changes
+# Fill and route
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-# A pin that lost its access points stops the router (DRT-1231), also on a net that was not changed: take that net's
-# wires off too and route again
-for {set attempt 1} {$attempt <= 10} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(OUT_DIR)/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) \
-    -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    error $message
-  }
-  set iterm [$block findITerm [string map {\\ {}} $pin]]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm $pin]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "eco: no routed net at $pin ($message)"
-  }
-  puts "Attempt $attempt: clearing the wires of [[$iterm getNet] getName] for $pin"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-}
-if {$failed} {
-  error "eco: detailed routing still stopped after $attempt attempts ($message)"
-}
+detailed_route -output_drc $::env(OUT_DIR)/10_eco_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
 check_antennas
 report_design_area
 write_db $::env(OUTPUT)
