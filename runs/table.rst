@@ -395,3 +395,36 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 101,039
      - die 1999.7 x 684.7 um
+   * - E18
+     - ``0829ee9``, run R18's routed partition
+     - ``llr_member``
+     - repair on the extracted wires (``make eco``) and a new detailed route, extracted
+     - -300.7 (routed, SS, flow's report)
+     - -380.0
+     - 12.3 (slow), 7.0 (fast)
+     - --
+     - 0
+     - 81,689 (synthesized)
+     - 25,007 cell area, 39%
+   * - R22
+     - ``77734b0`` (RTL), flow ``46c27d6``
+     - ``llr_member``
+     - detailed route; -284.2 after placement, -197.9 after the clock tree
+     - -168.5 (global route, SS)
+     - -202.7
+     - 15.7 (slow), 6.7 (fast)
+     - 0
+     - 0
+     - 82,374 (synthesized)
+     - 24,567 cell area, 38%
+   * - R22
+     - ``77734b0`` (RTL), flow ``0953597``
+     - ``llr_port``
+     - clock tree, on run R18's routed partition views; -614.5 after placement (TNS -2,137 ns)
+     - -1,453.8 (clock tree, SS; -757.2 in the clock group)
+     - -3,498.3
+     - -281.7 (slow), -174.9 (fast)
+     - --
+     - --
+     - 112,263 (synthesized)
+     - die 1999.7 x 684.7 um, 43%
