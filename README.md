@@ -14,7 +14,7 @@ The picture is partition `llr_member` after global placement (run R18, commit `1
 the bank's on the east, pins facing in), the register file against the north edge, member pins on
 the south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
 resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey. The top after
-global placement is in `doc/images/llr_port_global.png` (run R20, RTL `7a06f9d`, flow `744f57b`): the
+global placement is in `doc/images/llr_port_global.png` (run R22, RTL `77734b0`, flow `46c27d6`): the
 partitions in one row along the south edge, the lane slices' registers in the northern half of the
 400 um spine over their partitions, and the hub's registers in a box 400 um wide at the spine's
 centre, lifted 80 um off the partitions with the 30 um under it kept free of cells.
@@ -26,23 +26,23 @@ reference model, the protocol models, the flow from synthesis to GDS and the
 project's own checks exist. `NUM_VC` is 4. Both levels are well above their
 planned size, and neither meets 960 ps.
 
-The top's RTL now registers its paths across the die at both ends (the
-replay bus, the stamper, the reset and the crossbar's lanes; merge commit
-`7a06f9d`), and the flow gives the top's nets to the partitions' pins
-repeaters (commit `744f57b`, review F19). Placed on run R18's routed
-partition views, that top (run R20) misses setup by 1,178.4 ps at SS
-(TNS -2,250 ns), against 3,139.2 ps (TNS -4,948 ns) for run R18's; its
-worst groups are now the release loop, the SYNC collection from the
-partitions and the retry buffers' freed slots into the stamper (see
-`runs/r19_wires_and_registers.rst`). The bench passes as before but for
+Run R22 (RTL `77734b0`, see `runs/r22_rtl_and_routed_repair.rst`)
+rebuilt both levels on shorter paths in the RTL: the bank's macro writes from
+a write stage and copies of its selects, the top's status, frees and release
+hold registered at both ends of the die, and the release unit's SYNC inputs
+registered and its loop made shallower. The bench passes as before but for
 `skew`, with a release latency of 17 cycles, the limit, and the top's
-synthesis grows to 101,039 cells. After its clock tree R20 misses setup by
-1,770.6 ps and hold by 275.0 ps at SS, and its global route overflows 1,926
-times with setup at -1,857.2 ps on the routes (-3,566.5 ps in run R18); it
-has not been routed in detail. The long wires stay on M2 to M4 while M5 to
-M7 carry under 6% of their tracks. With the clock tree's trunk buffers
-150 um apart in place of the builder's 46 um (run R21, now the top's
-setting), setup after the tree is -1,502.7 ps and hold -403.9 ps at SS.
+synthesis grows to 112,263 cells. The partition misses setup by 168.5 ps at
+SS at global route (237.8 ps in R18) and routes with no violation; it has
+not been through sign-off. Placed on run R18's routed partition views, the
+top misses setup by 614.5 ps at SS (1,178.4 ps in run R20), led by the
+partitions' masks into the release unit and the release loop, and after its
+clock tree by 1,453.8 ps (757.2 ps in the clock group) with hold at
+-281.7 ps; its register tree spreads about 400 ps over the spine. A new
+repair stage on the extracted wires of a routed level (`make eco`), tried on
+R18's routed partition (trial E18), took hold at SS from -24.1 to +12.3 ps
+and the slew misses from 99 to 21 in the flow's own report, with setup
+unchanged; sign-off has not yet judged it.
 
 Run R18 (commit `140fc3d` for the partition, `a9c3ad0` for the top's clock
 tree and later stages) rebuilt both levels on an empty build folder. The
@@ -133,20 +133,20 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 960 ps at SS, 0.63 V, 100 C | routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | -1,178.4 ps after placement (SYNC collection from the partitions; 148 groups, 9,603 endpoints) and -1,857.2 ps at global route (R20); -1,502.7 ps after the clock tree with its trunk buffers 150 um apart, hold -403.9 ps at SS (R21); both on run R18's routed partition views. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R20, `7a06f9d` with flow `744f57b`; R21, flow `81f8c25`; R18 |
-| partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized | R18, `140fc3d` |
-| top's own size | about 19,000 instances (57,000 allowed) | 101,039 cells synthesized with the registers across the die (70,127 before) | R20, `7a06f9d` |
+| core clock, partition | 960 ps at SS, 0.63 V, 100 C | R22 (RTL `77734b0`): -284.2 ps after placement, -197.9 ps after the clock tree, -168.5 ps at global route, routed clean, not yet signed off. R18 routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | -614.5 ps after placement (the partitions' masks into the release unit, the release loop; 143 groups, 9,769 endpoints), -1,453.8 ps after the clock tree (-757.2 ps in the clock group), hold -281.7 ps at SS, on run R18's routed partition views. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R22, RTL `77734b0` with flow `0953597`; R18 |
+| partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized (82,374 at `77734b0`, R22) | R18, `140fc3d` |
+| top's own size | about 19,000 instances (57,000 allowed) | 112,263 cells synthesized with the registers across the die (101,039 at `7a06f9d`, 70,127 before) | R22, `77734b0` |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 278.64 um, 36% after placement, 38.8% routed | R18, `140fc3d` |
 | partition routing | no violation | none after eight passes; drc, lvs and routing checks pass | R18, `140fc3d`, sign-off at `371d1a3` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `7a06f9d`, as at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `7a06f9d`, as at `786cd61` (CI) and `aac807b` (clean-clone `.ci/run`) |
-| degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R18's routed partition (gate-level simulation in its sign-off) | bench at `7a06f9d`; R18 |
-| release latency | at most 17 cycles | 17 (16 on an idle link) | bench at `7a06f9d` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `77734b0`, as at `7a06f9d` |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `77734b0`, as at `7a06f9d` |
+| degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R18's routed partition (gate-level simulation in its sign-off) | bench at `77734b0`; R18 |
+| release latency | at most 17 cycles | 17 (16 on an idle link) | bench at `77734b0` |
 | SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
 | partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R18, sign-off at `371d1a3` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.39929% on VDD and 0.30971% on VSS in the partition (passes); the top's drop has not run | R18, `140fc3d`, sign-off at `371d1a3` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R18: fails clocks, misses slack, electrical, size and the skew run); the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` (slack and electrical fail) and flat timing; the top of R20 is placed only | R18, R20 |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R18: fails clocks, misses slack, electrical, size and the skew run); the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` (slack and electrical fail) and flat timing; the top of R22 has its clock tree only | R18, R22 |
 
 ## Using the repository
 
@@ -159,6 +159,7 @@ the sign-off command `signoff`, which judges every level.
 |---|---|
 | `make ci` | the test command: sources and bench of both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan targets, and the reference model's tests |
 | `make synth LEVEL=llr_member` | synthesis of one level (`llr_member` or `llr_port`); `scan`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `final` and `views` follow |
+| `make eco LEVEL=llr_member` | repair of slew, hold and the port registers' clock balance on the extracted wires of the routed level, then a new detailed route; the partition's `final` reads it |
 | `make trial-route LEVEL=...` | a global route of the global placement without repair, to judge a floorplan; a setting given on the command line for a trial (`SPINE_HEIGHT=400.0`) needs a `BUILD` folder of its own, since stages are redone on changed files only |
 | `make port` | both levels to GDS, the partition's views first |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` on each (hours, outside CI) |
