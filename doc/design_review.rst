@@ -494,3 +494,19 @@ is listed as open.
      - Open. A run that takes a member down while replayed frames are on
        their way to it is still to be written, and stands as a pending row.
      - none yet: the forced trial above, which is not in the bench
+   * - F21
+     - Found on run R21's top clock-tree database: hold missed by 527.6 ps
+       at SS from a partition's ``reg_rdata`` into ``hop_rdata[140]``,
+       whose clock arrived 2,322.6 ps after the source while the
+       partition's registers were clocked at about 1,707 ps. The tree
+       builder had put 38 balancing buffers ahead of the register tree, and
+       the register tree's leaves spread from 1,572.5 to 1,984.9 ps at SS.
+     - high
+     - Partly fixed in the flow (commit ``0953597``): the tree stage
+       compares the mean arrival of the top's registers with the partitions'
+       registers (clock pin plus the model's clock-tree path) and takes
+       balancing buffers out or adds some. Hold after the tree went from
+       -403.9 ps (run R21) to -281.7 ps (run R22). The spread inside the
+       register tree is open, and a single pass corrected 34.7 ps of a
+       140.8 ps offset in run R22.
+     - runs R21 and R22, scratch trees of run R20's placement
