@@ -59,8 +59,25 @@ global route      -237.8 ps     -168.5 ps     -202.7
 ================  ============  ============  =============
 
 The global route had no overflow, and the detailed route ended with no
-violation (109 after the first pass). The repair stage and sign-off of R22's
-routed partition follow in the table of runs when they have run.
+violation (109 after the first pass). Extracted, the routed partition missed
+setup by 198.9 ps at SS (301.7 ps in R18) and hold by 9.0 ps. The repair
+stage then gave 101 of 4,317 port registers a clock buffer on 41 leaf nets,
+inserted 80 slew and 1,716 hold buffers, and routed every net again with no
+violation left. After it, the flow's report reads:
+
+================================  ==============  ==============
+final, extracted                  SS              FF
+================================  ==============  ==============
+setup                             -193.1 ps       +9.2 ps
+setup TNS                         -208.8 ns       0
+hold                              -21.9 ps        -21.0 ps
+pins over 320 ps slew             1               --
+================================  ==============  ==============
+
+The hold misses are four of the bank's ``next_q`` registers, inputs from
+``rls_next`` whose clock the port-skew buffers made later. The hold repair
+ran before the new clock nets had wires, on wire-load estimates (EST-0027),
+so a second repair on the new route is still needed.
 
 Repair on routed wires (trial E18)
 ----------------------------------

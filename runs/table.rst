@@ -409,10 +409,10 @@ and hold slack, wire length, release latency) recorded from R15.
    * - R22
      - ``77734b0`` (RTL), flow ``46c27d6``
      - ``llr_member``
-     - detailed route; -284.2 after placement, -197.9 after the clock tree
-     - -168.5 (global route, SS)
-     - -202.7
-     - 15.7 (slow), 6.7 (fast)
+     - repair on the extracted wires and a new detailed route, extracted; -284.2 after placement, -197.9 after the clock tree, -168.5 at global route, -198.9 routed before the repair
+     - -193.1 (routed, SS, flow's report)
+     - -208.8
+     - -21.9 (slow), -21.0 (fast)
      - 0
      - 0
      - 82,374 (synthesized)
