@@ -79,6 +79,37 @@ The hold misses are four of the bank's ``next_q`` registers, inputs from
 ran before the new clock nets had wires, on wire-load estimates (EST-0027),
 so a second repair on the new route is still needed.
 
+Sign-off's slack, clocks and electrical checks on R22's routed partition
+(``signoff run --only slack,clocks,electrical``, 4 jobs, 17 minutes):
+
+================================  =========================  =========================
+sign-off                          run R18                    run R22
+================================  =========================  =========================
+setup, SS                         -301.7 ps (3,932 ends)     -193.1 ps (3,054 ends)
+setup TNS, SS                     -397.9 ns                  -211.4 ns
+setup, TT / FF                    -106.2 / -26.6 ps          -47.6 ps / passes
+output setup, SS                  -107.3 ps                  -104.1 ps
+hold, SS / FF                     -15.6 / -12.4 ps           -18.0 / -16.2 ps (3 ends)
+port skew, SS                     54.7 ps (fails, 48)        passes
+clock-pin slew, TT                passes                     86.8 ps on 5 pins (60)
+pins over the slew limit, SS      99                         1 (0.3252 ns)
+================================  =========================  =========================
+
+.. code-block:: text
+
+   FAIL  slack        27 of 36 items passed, 367 s
+           fail setup/func/SS: -0.19305 ns (at least 0), u_bank.now_q[42]$_SDFF_PN0_/QN to u_bank.u_window.wide_q[0]$_SDFF_PP0_/D; 3054 of 35372 endpoints miss, by 211.4 ns in all
+           fail hold/func/SS: -0.01796 ns (at least 0), rls_next[22] to u_bank.next_q[22]$_DFF_P_/D; 3 of 35372 endpoints miss, by 0.04689 ns in all
+   FAIL  clocks       8 of 10 items passed, 1021 s
+           fail slew/func/TT: 86.805 ps (at most 60), u_tx.u_mtx_out.spare_data[182]$_DFF_P_/CLK; 5 of 16790 pins over
+
+The clock pins over the slew limit lie on a gated branch of the transmit
+lane's output registers, not on a net of the port-skew buffers; their cause
+has not been traced. The worst setup path is now the window compare from
+the bank's ``now_q`` (review F8). The other sign-off groups, the size and the
+function checks have not run on R22's partition, and its views for the top
+have not been written.
+
 Repair on routed wires (trial E18)
 ----------------------------------
 
@@ -188,5 +219,7 @@ is not addressed.
 Not run
 -------
 
-Sign-off of R22's levels, the top's global and detailed route, flat timing
-and the IR total across levels have not run on R22.
+A complete sign-off run of either level, the partition's views, the top's
+global and detailed route, flat timing and the IR total across levels have
+not run on R22. The repair stage has not yet been run a second time on R22's
+partition for its three hold misses.

@@ -410,9 +410,9 @@ and hold slack, wire length, release latency) recorded from R15.
      - ``77734b0`` (RTL), flow ``46c27d6``
      - ``llr_member``
      - repair on the extracted wires and a new detailed route, extracted; -284.2 after placement, -197.9 after the clock tree, -168.5 at global route, -198.9 routed before the repair
-     - -193.1 (routed, SS, flow's report)
-     - -208.8
-     - -21.9 (slow), -21.0 (fast)
+     - -193.1 (routed, SS, sign-off's slack check)
+     - -211.4
+     - -18.0 (SS), -16.2 (FF), sign-off
      - 0
      - 0
      - 82,374 (synthesized)

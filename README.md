@@ -32,17 +32,16 @@ a write stage and copies of its selects, the top's status, frees and release
 hold registered at both ends of the die, and the release unit's SYNC inputs
 registered and its loop made shallower. The bench passes as before but for
 `skew`, with a release latency of 17 cycles, the limit, and the top's
-synthesis grows to 112,263 cells. The partition misses setup by 168.5 ps at
-SS at global route (237.8 ps in R18) and routes with no violation; it has
-not been through sign-off. Placed on run R18's routed partition views, the
+synthesis grows to 112,263 cells. The partition routes with no violation,
+and after the new repair stage on its extracted wires (`make eco`) sign-off's
+slack, clocks and electrical checks give setup -193.1 ps at SS (-301.7 ps in
+R18), hold -18.0 ps on 3 endpoints, port skew within its limit, 5 clock pins
+over the clock slew limit at TT and one slew miss (99 in R18); its other
+sign-off groups have not run. Placed on run R18's routed partition views, the
 top misses setup by 614.5 ps at SS (1,178.4 ps in run R20), led by the
 partitions' masks into the release unit and the release loop, and after its
 clock tree by 1,453.8 ps (757.2 ps in the clock group) with hold at
--281.7 ps; its register tree spreads about 400 ps over the spine. A new
-repair stage on the extracted wires of a routed level (`make eco`), tried on
-R18's routed partition (trial E18), took hold at SS from -24.1 to +12.3 ps
-and the slew misses from 99 to 21 in the flow's own report, with setup
-unchanged; sign-off has not yet judged it.
+-281.7 ps; its register tree spreads about 400 ps over the spine.
 
 Run R18 (commit `140fc3d` for the partition, `a9c3ad0` for the top's clock
 tree and later stages) rebuilt both levels on an empty build folder. The
@@ -132,7 +131,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 960 ps at SS, 0.63 V, 100 C | R22 (RTL `77734b0`): -284.2 ps after placement, -197.9 ps after the clock tree, -168.5 ps at global route, routed clean, not yet signed off. R18 routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
+| core clock, partition | 960 ps at SS, 0.63 V, 100 C | R22 (RTL `77734b0`), routed and repaired, sign-off's slack check: setup -193.1 ps at SS, -47.6 ps at TT, met at FF; hold -18.0 ps at SS on 3 endpoints. R18 routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | -614.5 ps after placement (the partitions' masks into the release unit, the release loop; 143 groups, 9,769 endpoints), -1,453.8 ps after the clock tree (-757.2 ps in the clock group), hold -281.7 ps at SS, on run R18's routed partition views. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R22, RTL `77734b0` with flow `0953597`; R18 |
 | partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized (82,374 at `77734b0`, R22) | R18, `140fc3d` |
 | top's own size | about 19,000 instances (57,000 allowed) | 112,263 cells synthesized with the registers across the die (101,039 at `7a06f9d`, 70,127 before) | R22, `77734b0` |
