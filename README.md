@@ -131,7 +131,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 960 ps at SS, 0.63 V, 100 C | R22 (RTL `77734b0`), routed and repaired, sign-off's slack check: setup -193.1 ps at SS, -47.6 ps at TT, met at FF; hold -18.0 ps at SS on 3 endpoints. R18 routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R18, `140fc3d`, sign-off at `371d1a3` |
+| core clock, partition | 960 ps at SS, 0.63 V, 100 C | R22 (RTL `77734b0`), routed and repaired, sign-off's slack check: setup -193.1 ps at SS, -47.6 ps at TT, met at FF; hold -18.0 ps at SS on 3 endpoints. R18 routed: setup -301.7 ps at SS (3,932 of 35,386 endpoints, the write-behind cache and window compare), -106.2 ps at TT and -26.6 ps at FF; hold -15.6 ps at SS (27 endpoints) and -12.4 ps at FF (31); -274.3 ps after placement, -237.8 ps at global route | R22, RTL `77734b0`, flow `0829ee9`; R18, `140fc3d`, sign-off at `371d1a3` |
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | -614.5 ps after placement (the partitions' masks into the release unit, the release loop; 143 groups, 9,769 endpoints), -1,453.8 ps after the clock tree (-757.2 ps in the clock group), hold -281.7 ps at SS, on run R18's routed partition views. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R22, RTL `77734b0` with flow `0953597`; R18 |
 | partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized (82,374 at `77734b0`, R22) | R18, `140fc3d` |
 | top's own size | about 19,000 instances (57,000 allowed) | 112,263 cells synthesized with the registers across the die (101,039 at `7a06f9d`, 70,127 before) | R22, `77734b0` |
