@@ -136,7 +136,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | partition size | about 24,000 instances (72,000 allowed) | 74,943 cells in the routed partition, buffers and ties aside; 81,689 synthesized (82,374 at `77734b0`, R22) | R18, `140fc3d` |
 | top's own size | about 19,000 instances (57,000 allowed) | 112,263 cells synthesized with the registers across the die (101,039 at `7a06f9d`, 70,127 before) | R22, `77734b0` |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 278.64 um, 36% after placement, 38.8% routed | R18, `140fc3d` |
-| partition routing | no violation | none after eight passes; drc, lvs and routing checks pass | R18, `140fc3d`, sign-off at `371d1a3` |
+| partition routing | no violation | none after eight passes; drc, lvs and routing checks pass (R18). R22: none in the router's report, after the first route and after the repair stage's new route; sign-off's routing, drc and lvs checks have not run on it | R18, `140fc3d`, sign-off at `371d1a3`; R22, RTL `77734b0`, flow `0829ee9` |
 | ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `77734b0`, as at `7a06f9d` |
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `77734b0`, as at `7a06f9d` |
 | degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R18's routed partition (gate-level simulation in its sign-off) | bench at `77734b0`; R18 |
@@ -144,7 +144,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
 | partition power | | 82.4 mW on the workload run at the typical corner, an estimate since the memories' power is what their Liberty states | R18, sign-off at `371d1a3` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.39929% on VDD and 0.30971% on VSS in the partition (passes); the top's drop has not run | R18, `140fc3d`, sign-off at `371d1a3` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R18: fails clocks, misses slack, electrical, size and the skew run); the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` (slack and electrical fail) and flat timing; the top of R22 has its clock tree only | R18, R22 |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition routed to GDS with views and through `signoff run` (R18: fails clocks, misses slack, electrical, size and the skew run); R22's partition routed, repaired and streamed to GDS, through sign-off's slack, clocks and electrical checks only (all three fail), without views; the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` (slack and electrical fail) and flat timing; the top of R22 has its clock tree only | R18, R22 |
 
 ## Using the repository
 
