@@ -773,8 +773,10 @@ package llr_peer_pkg;
       frame = null;
       if (word.kind == KIND_DATA && word.eop)
         frame = find_frame(word.id);
-      if (frame != null)
+      if (frame != null) begin
         frame.eop_cycle = cycle;
+        frame.eop_member = member;
+      end
     endfunction
 
     // one clock of the link

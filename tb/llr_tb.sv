@@ -86,6 +86,12 @@ module llr_tb;
   bit quiet_check = 0;
   bit bist_running = 0;
   random_source test_random = new("test");
+  bit keep_going = 0;
+  length_mode_t mixed_lengths = LEN_MIX;
+  bit [7:0] late_mask = 8'h20;
+  int late_cycles = 5;
+  int start_rate = 1000;
+  int frame_budget = -1;
 
   llr_port dut (
     .clk(clk),
@@ -381,7 +387,7 @@ module llr_tb;
 
   // stop shortly after the first failed check
   always @(posedge clk)
-    if (errors > 0 && cycle >= first_error_cycle + 16)
+    if (errors > 0 && cycle >= first_error_cycle + 16 && !keep_going)
       finish_run();
 
   // lanes stay idle in a core reset and during BIST
@@ -407,6 +413,52 @@ module llr_tb;
 
   task automatic figure(string name, real value);
     $display("FIGURE %s %0.1f", name, value);
+  endtask
+
+  // print a figure against its limit, and fail on a miss
+  task automatic figure_limit(string name, real value, real limit, bit upper);
+    string bound;
+    string verdict;
+    bound = "at least";
+    if (upper)
+      bound = "at most";
+    verdict = "MISS";
+    if (upper ? value <= limit : value >= limit)
+      verdict = "met";
+    figure(name, value);
+    note($sformatf("%s %0.1f against %s %0.1f: %s", name, value, bound, limit, verdict));
+    if (verdict == "MISS")
+      fail($sformatf("%s is %0.1f, limit %s %0.1f", name, value, bound, limit));
+  endtask
+
+  // read the mixed-length options over the defaults of the run
+  task automatic read_mixed_options(length_mode_t lengths, bit [7:0] mask, int late);
+    string name;
+    mixed_lengths = lengths;
+    late_mask = mask;
+    late_cycles = late;
+    if ($value$plusargs("lengths=%s", name))
+      case (name)
+        "min": mixed_lengths = LEN_MIN;
+        "max": mixed_lengths = LEN_MAX;
+        "random": mixed_lengths = LEN_RANDOM;
+        "mix": mixed_lengths = LEN_MIX;
+        "short": mixed_lengths = LEN_SHORT;
+        "half": mixed_lengths = LEN_HALF;
+        default: fail($sformatf("unknown length mix %s", name));
+      endcase
+    void'($value$plusargs("late_mask=%h", late_mask));
+    void'($value$plusargs("late_cycles=%d", late_cycles));
+    void'($value$plusargs("start_rate=%d", start_rate));
+    void'($value$plusargs("frames=%d", frame_budget));
+    note($sformatf("lengths %s, members %02h %0d cycles late, start rate %0d per 1000 idle cycles, frame budget %0d", mixed_lengths.name(), late_mask, late_cycles, start_rate, frame_budget));
+  endtask
+
+  // delay the late members beyond the others
+  task automatic make_late(int cycles);
+    for (int m = 0; m < LANES; m++)
+      if (late_mask[m])
+        far.links[m].skew += cycles;
   endtask
 
   task automatic wait_cycles(int count);
@@ -605,7 +657,7 @@ module llr_tb;
     require_rate("egress at line rate", egress_rate, 8000.0);
     if (latency_count == 0)
       fail("no frame gave a latency sample");
-    figure("release_latency_cycles", real'(latency_max));
+    figure_limit("release_latency_cycles", real'(latency_max), 17.0, 1);
 
     phase("member 3 loses its ACKs and its retry buffer fills");
     ingress_traffic.enable[3] = 0;
@@ -719,19 +771,19 @@ module llr_tb;
     int count;
     int no_room;
     int naks;
+    read_mixed_options(LEN_MIX, 8'h20, 5);
     phase("bring-up");
     bring_up(8'hFF);
-    phase("member 5 five cycles late, mixed frame lengths at line rate");
-    far.links[5].skew = 5;
-    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
-    egress_traffic.set_all(1, VC_RANDOM, LEN_MIX, 0);
+    phase($sformatf("members %02h %0d cycles late, %s frame lengths at line rate", late_mask, late_cycles, mixed_lengths.name()));
+    make_late(late_cycles);
+    ingress_traffic.set_all(1, VC_RANDOM, mixed_lengths, 0);
+    egress_traffic.set_all(1, VC_RANDOM, mixed_lengths, 0);
     wait_cycles(300);
     measure(1000, 0, ingress_rate, egress_rate);
-    figure("skew_ingress_words_per_kcycle", ingress_rate);
 
     // Allow 1.25 % below line rate here. With random lengths at full load even a release with
     // unbounded buffers leaves a lane idle now and then, and such a model measures about 7970.
-    require_rate("ingress with skew and mixed lengths", ingress_rate, 7900.0);
+    figure_limit("skew_ingress_words_per_kcycle", ingress_rate, 7900.0, 0);
     drain(3000);
     for (int m = 0; m < LANES; m++) begin
       expect_counter(m, MEMBER_RX_NO_ROOM, 0, "RX_NO_ROOM with skew");
@@ -740,7 +792,7 @@ module llr_tb;
     end
 
     phase("lane 0 long frames of VC 1 and 2, lanes 1 to 7 short frames of VC 1 and 2");
-    far.links[5].skew = 0;
+    make_late(-late_cycles);
     ingress_traffic.set_all(1, VC_ALTERNATE, LEN_MIN, 0);
     for (int m = 0; m < LANES; m++) begin
       ingress_traffic.vc_first[m] = 1;
@@ -749,7 +801,6 @@ module llr_tb;
     ingress_traffic.length_mode[0] = LEN_MAX;
     wait_cycles(300);
     measure(800, 0, ingress_rate, egress_rate);
-    figure("mixed_pattern_ingress_words_per_kcycle", ingress_rate);
     drain(4000);
     no_room = 0;
     naks = 0;
@@ -760,8 +811,74 @@ module llr_tb;
       naks += count;
     end
     note($sformatf("mixed pattern: %0d frames dropped for room, %0d NAKs sent", no_room, naks));
-    figure("mixed_pattern_no_room_drops", real'(no_room));
     check_port(8'hFF);
+    figure("mixed_pattern_no_room_drops", real'(no_room));
+    figure_limit("mixed_pattern_ingress_words_per_kcycle", ingress_rate, 8000.0, 0);
+  endtask
+
+  // mixed lengths from the plusargs, throughput over a window or latency over a frame budget
+  task automatic test_mixed();
+    real ingress_rate;
+    real egress_rate;
+    int count;
+    int no_room;
+    int naks;
+    longint start;
+    read_mixed_options(LEN_HALF, 8'h00, 0);
+    phase("bring-up");
+    set_link_delay(LINK_DELAY);
+    bring_up(8'hFF);
+    make_late(late_cycles);
+
+    // set the budget ahead of the enables, so that it counts every frame
+    phase($sformatf("%s frame lengths, members %02h %0d cycles late", mixed_lengths.name(), late_mask, late_cycles));
+    ingress_traffic.frame_budget = frame_budget;
+    for (int m = 0; m < LANES; m++)
+      ingress_traffic.start_rate[m] = start_rate;
+    ingress_traffic.set_all(1, VC_RANDOM, mixed_lengths, 0);
+    egress_traffic.set_all(1, VC_RANDOM, mixed_lengths, 0);
+    latency_goal = 17;
+    ingress_rate = 0.0;
+    if (frame_budget > 0) begin
+      latency_clear();
+      latency_enable = 1;
+      start = cycle;
+      while (ingress_traffic.frame_budget != 0 && cycle - start < 20000)
+        wait_cycles(1);
+      note($sformatf("far end started %0d frames in %0d cycles", frame_budget, cycle - start));
+      drain(8000);
+      latency_enable = 0;
+    end
+    else begin
+      wait_cycles(1000);
+      measure(3000, 1, ingress_rate, egress_rate);
+      drain(8000);
+    end
+
+    // count the frames refused by the banks
+    no_room = 0;
+    naks = 0;
+    for (int m = 0; m < LANES; m++) begin
+      read_counter(m, MEMBER_RX_NO_ROOM, count);
+      no_room += count;
+      read_counter(m, MEMBER_NAK_SENT, count);
+      naks += count;
+    end
+    note($sformatf("%0d frames dropped for room, %0d NAKs sent", no_room, naks));
+    note($sformatf("%0d of %0d frames with nothing missing ahead left swi more than 17 cycles after their last word", latency_over, latency_count));
+    if (latency_worst != null)
+      note($sformatf("slowest: VC %0d vseq %0d, last word on mrx%0d at cycle %0d, first word on swi%0d at cycle %0d", latency_worst.vc, latency_worst.vseq, latency_worst.eop_member, latency_worst.eop_cycle, latency_worst_lane, latency_worst_cycle));
+    latency_goal = 0;
+    check_port(8'hFF);
+
+    // print every figure before the first miss stops the run
+    figure("mixed_no_room_drops", real'(no_room));
+    figure("mixed_naks_sent", real'(naks));
+    figure("mixed_latency_frames", real'(latency_count));
+    figure("mixed_latency_over_limit", real'(latency_over));
+    if (frame_budget <= 0)
+      figure_limit("mixed_ingress_words_per_kcycle", ingress_rate, 8000.0, 0);
+    figure_limit("mixed_latency_cycles", real'(latency_max), 17.0, 1);
   endtask
 
   // two members fail in turn at line rate while the survivors run full
@@ -1280,6 +1397,7 @@ module llr_tb;
     case (name)
       "oneway": return 14000;
       "registers": return 20000;
+      "mixed": return 30000;
       "errors": return 16000;
       default: return 12000;
     endcase
@@ -1291,6 +1409,7 @@ module llr_tb;
     max_cycles = run_limit(test);
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("shown_failures=%d", shown_failures));
+    void'($value$plusargs("keep_going=%d", keep_going));
     far = get_core(0);
     if ($value$plusargs("trace=%d", traced))
       far.links[traced].trace = 1;
@@ -1317,6 +1436,7 @@ module llr_tb;
       "banks": test_banks();
       "backpressure": test_backpressure();
       "registers": test_registers();
+      "mixed": test_mixed();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -10,7 +10,7 @@ package llr_tb_pkg;
   typedef enum int {KIND_DATA = 0, KIND_CTRL = 1, KIND_SYNC = 2, KIND_MARK = 3} kind_t;
   typedef enum int {LINK_DOWN = 0, LINK_SYNC = 1, LINK_UP = 2} link_state_t;
   typedef enum int {MSG_NONE = 0, MSG_ACK = 1, MSG_NAK_VC = 2, MSG_NAK_ALL = 3} msg_t;
-  typedef enum int {LEN_MIN, LEN_MAX, LEN_RANDOM, LEN_MIX, LEN_SHORT} length_mode_t;
+  typedef enum int {LEN_MIN, LEN_MAX, LEN_RANDOM, LEN_MIX, LEN_SHORT, LEN_HALF} length_mode_t;
   typedef enum int {VC_RANDOM, VC_FIXED, VC_ALTERNATE} vc_mode_t;
 
   // one word on a lane, with bookkeeping for the sender
@@ -258,6 +258,7 @@ package llr_tb_pkg;
     int lane_seq = 0;
     bit stamped = 0;
     longint eop_cycle = 0;
+    int eop_member = -1;
   endclass
 
   tb_frame registry [int];
@@ -388,6 +389,8 @@ package llr_tb_pkg;
     length_mode_t length_mode [LANES];
     int gap_rate [LANES] = '{default: 0};
     bit alternate [LANES] = '{default: 0};
+    int start_rate [LANES] = '{default: 1000};
+    int frame_budget = -1;
     random_source lane_random [LANES];
 
     function new(string direction);
@@ -433,8 +436,29 @@ package llr_tb_pkg;
         LEN_MAX: return MAX_LENGTH;
         LEN_RANDOM: return MIN_LENGTH + random.random_below(MAX_LENGTH - MIN_LENGTH + 1);
         LEN_MIX: return random.chance(700) ? MIN_LENGTH + random.random_below(9) : MIN_LENGTH + random.random_below(MAX_LENGTH - MIN_LENGTH + 1);
+        LEN_HALF: begin
+          if (random.chance(500))
+            return MIN_LENGTH;
+          return random.chance(250) ? MAX_LENGTH : MIN_LENGTH + random.random_below(MAX_LENGTH - MIN_LENGTH + 1);
+        end
         default: return MIN_LENGTH + random.random_below(137);
       endcase
+    endfunction
+
+    // Draw for a start only on an idle lane below the full start rate, so that the default
+    // settings leave every lane's random stream as it was.
+    function bit starts(int lane, bit idle);
+      if (frame_budget == 0)
+        return 0;
+      if (start_rate[lane] < 1000) begin
+        if (!idle)
+          return 0;
+        if (!lane_random[lane].chance(start_rate[lane]))
+          return 0;
+      end
+      if (frame_budget > 0)
+        frame_budget--;
+      return 1;
     endfunction
   endclass
 
@@ -608,10 +632,19 @@ package llr_tb_pkg;
   int latency_count = 0;
   longint latency_prefix_eop [VCS] = '{default: 0};
 
+  // frames counted over a limit without a check, and the slowest frame
+  int latency_goal = 0;
+  int latency_over = 0;
+  tb_frame latency_worst = null;
+  int latency_worst_lane = 0;
+  longint latency_worst_cycle = 0;
+
   function automatic void latency_clear();
     latency_max = 0;
     latency_sum = 0;
     latency_count = 0;
+    latency_over = 0;
+    latency_worst = null;
   endfunction
 
 endpackage

@@ -84,11 +84,12 @@ module peer_port
     if (SIDE == 0)
       for (int m = 0; m < LANES; m++) begin
         link = core.links[m];
-        if (ingress_traffic.enable[m] && link.state == LINK_UP && !core.resync && link.new_frames.size() == 0) begin
-          vc = ingress_traffic.pick_vc(m);
-          length = ingress_traffic.pick_length(m);
-          core.new_frame(m, vc, length, ingress_traffic.lane_random[m], STREAM_INGRESS + m);
-        end
+        if (ingress_traffic.enable[m] && link.state == LINK_UP && !core.resync && link.new_frames.size() == 0)
+          if (ingress_traffic.starts(m, link.current.size() == 0)) begin
+            vc = ingress_traffic.pick_vc(m);
+            length = ingress_traffic.pick_length(m);
+            core.new_frame(m, vc, length, ingress_traffic.lane_random[m], STREAM_INGRESS + m);
+          end
       end
 
     // advance every link and present its next word

@@ -59,8 +59,14 @@ module switch_sink
       if (latency_enable) begin
         latency_count++;
         latency_sum += latency;
-        if (latency > latency_max)
+        if (latency > latency_max || latency_worst == null) begin
           latency_max = latency;
+          latency_worst = expected;
+          latency_worst_lane = lane;
+          latency_worst_cycle = cycle;
+        end
+        if (latency_goal > 0 && latency > latency_goal)
+          latency_over++;
         if (latency_limit > 0 && latency > latency_limit)
           fail($sformatf("swi lane %0d: VC %0d vseq %0d left %0d cycles after its last word arrived", lane, vc, vseq, latency));
       end
