@@ -163,8 +163,8 @@ is listed as open.
      - Not built in this version, and listed as open. The proposed fix rebuilds
        the preamble from the descriptor and stores the rest in 128-bit units
        across three separately addressed macros.
-     - ``+test=skew`` runs the pattern and prints what it measures,
-       with no limit
+     - ``+test=skew`` runs the pattern after its first part and holds it
+       to 8,000 words per 1,000 cycles
    * - S6
      - The switch core stalls one switch-ingress lane, and a later frame of a
        VC starts on another lane before an earlier one.

@@ -224,9 +224,40 @@ cache costs only macro cycles. Counted over the ``skew`` run, a bank's macros
 are busy in 68% of cycles while the bank streams in 55%, and no word is
 refused for a cache slot.
 
-The ``skew`` run requires 7,900 ingress words per 1,000 cycles with member 5
-five cycles late and mixed lengths, and measures 4,487. The same lengths
-without the skew give 4,741, and minimum frames with the skew give 5,390.
+The table gives the ingress throughput at ``swi`` at seeds 1 to 4, on the RTL
+as at commit ``df63359`` with the bench of commit ``d383eb1``. The ``skew``
+rows measure 1,000 cycles after 300 cycles of traffic, with no link delay.
+The ``mixed`` row measures 3,000 cycles after 1,000, with the link delay of
+20 cycles. Every frame dropped for room is NAKed and sent again. The bench's
+own mix (``mix``) has 70% of its frames of 64 to 72 bytes and the rest
+spread evenly from 64 to 1,522 bytes. In ``half``, half the frames are of
+64 bytes and a quarter of the rest of 1,522 bytes, and the others are spread
+evenly. In ``random`` every frame is spread evenly over 64 to 1,522 bytes,
+and in ``short`` over 64 to 200 bytes.
+
+=====================================  ==========================================  =====================  =========================
+traffic                                options                                     ingress words per      frames dropped for room
+                                                                                   1,000 cycles
+=====================================  ==========================================  =====================  =========================
+``mix``, member 5 five cycles late     ``+test=skew`` (limit 7,900)                4,320.6 to 4,685.8
+``mix``, no member late                ``+test=skew +late_cycles=0``               4,260.6 to 4,685.8
+``half``, member 5 five cycles late    ``+test=skew +lengths=half``                4,866.6 to 5,347.6
+``random``, member 5 five cycles late  ``+test=skew +lengths=random``              5,671.1 to 6,084.9
+``short``, member 5 five cycles late   ``+test=skew +lengths=short``               5,244.7 to 5,652.5
+minimum, member 5 five cycles late     ``+test=skew +lengths=min``                 4,784.8 to 5,094.2
+minimum, no member late                ``+test=skew +lengths=min +late_cycles=0``  8,000
+``half``, no member late               ``+test=mixed`` (limit 8,000)               4,138.7 to 4,606.3     193 to 213 (149 to 167
+                                                                                                          NAKs)
+mixed-length pattern (review S5)       second part of ``+test=skew``               6,302.1 at every seed
+=====================================  ==========================================  =====================  =========================
+
+The waits also set the release latency. With ``half`` lengths and each member
+starting a frame in 350 of 1,000 idle cycles, the far end starts 1,500 frames
+in 6,487 to 6,853 cycles (``+test=mixed +start_rate=350 +frames=1500``), and 392 to 442 of the 424 to 466 frames with nothing missing ahead
+leave ``swi`` more than 17 cycles after their last word on ``mrx``. The
+slowest takes 842 to 1,027 cycles (at seed 4, VC 2 ``vseq`` 224 ends on
+``mrx6`` in cycle 4,005 and starts on ``swi0`` in cycle 5,032).
+
 The ``workload`` run reaches line rate because its minimum frames complete
 in ``vseq`` order and never wait. Line rate with uneven waits needs a bank
 to stream faster than it fills after a wait, through a wider ``rdat`` or a
@@ -961,7 +992,7 @@ run               traffic and checks
 ``release``       VC ``v`` only on member ``v``, then VC 0 on every member (latency at most 17), then minimum frames sent
                   while maximum frames are received
 ``skew``          member 5 five cycles late with mixed lengths at line rate (at least 7,900 words per 1,000 cycles, no drops
-                  and no replays), then the open mixed-length pattern without skew
+                  and no replays), then the open mixed-length pattern without skew (at least 8,000)
 ``failover``      member 0 fails and member 1 fails during its replay, with members 2 to 7 skewed by 24 cycles
 ``errors``        bad FCS, bad tag, bad length and lost frames in both directions, lost ACKs and NAKs
 ``oneway``        ACKs withheld on one member, the stamper's window rule (``STAMP_STOP``) and the timer give-up
@@ -969,6 +1000,8 @@ run               traffic and checks
 ``banks``         lone frames on an idle link (latency), a 64-word frame ahead of short frames, crossed held-back space
 ``backpressure``  gaps and stalls on ``mrx``, ``mtx``, ``swe`` and ``swi`` (``swi`` ready common to all eight), APB reads alongside
 ``registers``     every register, retire, and memory BIST on all 56 macros (on the final netlist at sign-off)
+``mixed``         mixed lengths on every member with the link delay, throughput over a window or latency over a frame budget
+                  (not in the sign-off list)
 ================  ==============================================================================================================
 
 The ``workload`` run measures throughput and latency on steady traffic. The
@@ -1003,8 +1036,39 @@ receiving and sending at line rate. The activity for power is written over the
 The second part of the ``skew`` run sends the pattern of mixed lengths that
 exceeds the bank's access budget without skew (lane 0 alternating 64-word
 frames of VCs 1 and 2, lanes 1 to 7 alternating 3-word frames of the same
-VCs) and prints what it measures, with no limit, because that case is open in
-this version.
+VCs) and holds it to 8,000 words per 1,000 cycles. A run stops 16 cycles
+after its first failed check, so the ``skew`` run of the sign-off list ends
+at its first part. Add ``+keep_going=1`` to run through.
+
+A figure that carries a limit is followed by a line that compares the two and
+ends in ``met`` or ``MISS``, and a miss is also a failed check:
+
+.. code-block:: text
+
+   FIGURE mixed_pattern_ingress_words_per_kcycle 6302.1
+   [5908] mixed_pattern_ingress_words_per_kcycle 6302.1 against at least 8000.0: MISS
+
+The ``mixed`` run takes the options below. The first part of the ``skew``
+run takes the first three, whose defaults there repeat its sign-off form, and
+every run takes ``+keep_going``. The ``mixed`` run measures throughput over
+3,000 cycles after 1,000 cycles of traffic, or, with a frame budget, latency
+over every frame until the drain. It prints the
+frames dropped for room and the NAKs sent, the number of frames over 17 cycles
+of latency, and the slowest frame with its VC, ``vseq``, ``mrx`` lane and
+``swi`` lane.
+
+=========================  ===================  ===============  =============================================================
+plusarg                    default (``skew``)   default          meaning
+                                                (``mixed``)
+=========================  ===================  ===============  =============================================================
+``+lengths=NAME``          ``mix``              ``half``         length mix in both directions: ``min``, ``max``, ``random``,
+                                                                 ``mix``, ``short`` or ``half``
+``+late_mask=HEX``         ``20``               ``00``           members that are late
+``+late_cycles=N``         5                    0                cycles by which they are late
+``+start_rate=N``                               1000             an idle member starts a frame in N of 1,000 cycles
+``+frames=N``                                   none             the far end starts N frames in all, then the run drains
+``+keep_going=1``          off                  off              run on after the first failed check
+=========================  ===================  ===============  =============================================================
 
 Protocol models
 ~~~~~~~~~~~~~~~
