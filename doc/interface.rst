@@ -99,7 +99,7 @@ kind  bits              meaning
 ====  ================  =============================================================================
 CTRL  191:64            0
 SYNC  64+14v+13:64+14v  for VC ``v`` (0 to 7), the sender's next ``vseq`` of that VC
-SYNC  176               R: the sender's core has been reset since its last SYNC exchange
+SYNC  176               R: the sender's core has been reset, and the port's resync phase after that reset has not ended
 SYNC  177               SEEN: the sender has received a SYNC on this link since it entered SYNC state
 MARK  75:64             ``from``: the first ``mseq`` of the frames that are being sent again
 MARK  76                ALL: every VC is being sent again
@@ -126,24 +126,34 @@ UP     sends DATA, MARK and CTRL frames
 A member leaves DOWN for SYNC when its ``link_up`` input is high, it is not
 retired, its timer has not given up, and either its retry buffer holds no frame
 of its own (any failover has finished) or no other member is UP (input
-``rpl_peers_up`` of the partition is low). A timer give-up clears when
-``link_up`` is low or when no other member is UP. It enters UP when it has received a SYNC with SEEN set, and it has
-then sent at least one SYNC with SEEN set. Its first DATA or MARK frame after
-that has ``mseq`` 0, and it expects ``mseq`` 0 from the far end. A member goes
-DOWN when ``link_up`` falls, when it is retired, or when its replay timer gives
-up. A SYNC with SEEN clear received while UP sends the member back to SYNC
-state, since the far end has restarted its side of the link. A SYNC with SEEN
-set received while UP is answered with one SYNC with SEEN set, because the far
-end may have lost every SYNC that would take it UP. Once a DATA, MARK or CTRL
-frame has been received since the member entered UP, the far end is known to be
-UP and such a SYNC is ignored.
+``rpl_peers_up`` of the partition is low). It enters UP once it has received a
+SYNC with SEEN set and has sent one with SEEN set, in either order. Its first
+DATA or MARK frame after that has ``mseq`` 0, and it expects ``mseq`` 0 from
+the far end.
+
+A member goes DOWN when ``link_up`` falls, when it is retired, or when its
+replay timer gives up. A timer give-up clears when ``link_up`` is low or when
+no other member is UP. If a member stays retired for longer than the far end's
+``TIMEOUT`` times its expiries while the far end has frames unacknowledged on
+that link, the far end's member gives up, and the member returns only after its
+link has gone down and up. A SYNC with SEEN clear received while UP sends the
+member back to SYNC state, since the far end has restarted its side of the
+link. A new or bus frame in progress on ``mtx`` when the member leaves UP is
+finished. A replayed frame ends at once with a word of zeros (``eop``,
+``bytes`` 0), which the far end drops for its FCS.
+
+A SYNC with SEEN set received while UP is answered with one SYNC with SEEN set,
+because the far end may have lost every SYNC that would take it UP. Once a
+DATA, MARK or CTRL frame has been received since the member entered UP, the far
+end is known to be UP and such a SYNC is ignored.
 
 Each DATA and MARK frame takes the next ``mseq``. Every DATA, MARK and CTRL
 frame carries one message in ``msg_type``: a NAK while the receiver has a loss
 to report and its repeat interval has come round, and otherwise an ACK of the
 last frame received in order. A CTRL frame is sent when there is nothing else to
 send and the ACK has moved since it was last sent, a NAK is due, or 64 cycles
-have passed since the last frame.
+have passed since the last frame. A NAK from ``m`` counts here as the ACK
+``m - 1``.
 
 Receiver
 ~~~~~~~~
