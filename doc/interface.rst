@@ -161,10 +161,14 @@ Receiver
 The receiver keeps ``rx_next``, the ``mseq`` it expects, and at most one loss
 record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
 ``mseq`` before the loss record's first ``mseq`` while a loss is recorded, and
-``rx_next - 1`` otherwise. Frames are handled in this order.
+``rx_next - 1`` otherwise. The rules below act at a frame's last word, in this
+order, and only its message is delivered at the first word.
 
 1. A tag whose CRC fails records a loss of all VCs from ``rx_next``, and the
-   frame is dropped.
+   frame is dropped. A CTRL or MARK frame of more than one word, or a MARK
+   whose payload CRC fails, is handled in the same way but not counted in
+   ``RX_TAG_ERR``. A SYNC whose payload CRC fails is dropped. The payload of a
+   CTRL frame is not checked.
 2. A CTRL frame delivers its message and nothing else.
 3. A MARK with ALL set, whose ``from`` is at or before the recorded loss and
    whose ``mseq`` is not before ``rx_next``, clears the loss record and sets
@@ -183,21 +187,25 @@ record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
 8. A DATA frame whose ``vseq`` is not ahead of its VC's next expected number
    ``n`` by less than half the space, that is ``(vseq - n) mod 2^14`` is 8192
    or more, is a duplicate: it is counted and discarded, and is not a loss.
+   It is judged at the frame's first word. A copy of a frame that a bank still
+   holds is taken as a new frame (stored and counted in ``RX_FRAMES``, or
+   refused for room) and discarded when it falls behind.
 9. A DATA frame that finds no descriptor or room in the bank records a loss of
-   its VC from its ``mseq``.
+   its VC from its ``mseq``. A frame whose ``vc`` is ``NUM_VC`` or more is
+   dropped and counted in ``RX_NO_ROOM``, and records no loss.
 
-A message is delivered as soon as the first word of its frame has been checked,
-without waiting for the end of the frame, so that an ACK behind a long frame
-is not delayed by it. For a DATA frame, ``rx_next`` advances, and the ACK
-covers the frame, only once its last word has been checked, so that a frame
-that fails rule 7 is never acknowledged. Rule 7 checks the length first: a
-frame of a bad length counts in ``RX_LEN_ERR`` only, and one of a good length
-and a bad FCS in ``RX_FCS_ERR``. Frames dropped by rules 1 to 6 count in
-neither.
+Delivering the message early keeps an ACK behind a long frame from being
+delayed by it. Because the rules wait for the last word, a frame that fails
+rule 7 is never acknowledged. Rule 7 checks the length first: a frame of a bad
+length counts in ``RX_LEN_ERR`` only, and one of a good length and a bad FCS in
+``RX_FCS_ERR``. Frames dropped by rules 1 to 6 count in neither.
 
 A second loss while one is recorded turns the record into a loss of all VCs
-from the earlier ``mseq``. A loss record that is created or widened sends a NAK at once, and the NAK
-is sent again every 256 cycles while the loss stays recorded.
+from the earlier ``mseq``. A loss record that is created or widened puts a NAK
+in the next frame to start on ``mtx``, after any frame already on it. On an
+idle link that NAK is on ``mtx`` 6 cycles after the last word of the frame
+that caused it was taken on ``mrx``. The NAK is sent again every 256 cycles
+while the loss stays recorded.
 
 Transmitter
 ~~~~~~~~~~~
@@ -289,8 +297,8 @@ A frame that is present in two banks (a copy sent again after a failover) is
 granted from the lower-numbered bank, and the other copy falls behind the next
 expected number and is discarded.
 
-A bank drops a frame that finds no descriptor or no room, and a received frame
-whose ``vc`` is ``NUM_VC`` or more, and counts each in ``RX_NO_ROOM``. One descriptor per VC
+A bank drops a frame that finds no descriptor or no room, and counts it in
+``RX_NO_ROOM``. One descriptor per VC
 and room for one 64-word frame are held back for the frame whose ``vseq`` is
 its VC's next expected number.
 

@@ -216,7 +216,9 @@ The writer of the models had to decide these points.
 * The replay timer runs only while the member is UP, and a NAK that moves the
   acknowledged point restarts it like an ACK.
 * A MARK with a good tag and a bad payload CRC advances ``rx_next`` and does not
-  clear the loss. A SYNC with a bad payload CRC is dropped.
+  clear the loss. The RTL follows "Moissanite-LLR interface" (Receiver)
+  instead and handles such a MARK as a frame with a bad tag. A SYNC with a bad
+  payload CRC is dropped.
 * The SYNC that starts a resync phase is the first SYNC of that phase, so it
   sets the release unit's numbers.
 * A member enters UP when it has received SEEN and sent SEEN, in either order.
