@@ -224,17 +224,26 @@ timer expires 4 times  the member gives up: it goes DOWN and its buffer fails ov
 =====================  ==========================================================================================================================================================================================================================================
 
 A frame chosen for a replay keeps its place in the buffer and is not freed
-until it has been sent again. An ACK then frees it by its new ``mseq``.
+until it has been sent again. An ACK then frees it by its new ``mseq``. A frame
+that an ACK covers behind an older frame still held returns its room only when
+every older frame of the buffer has been freed, and a failover until then sends
+it over the bus again (the far end discards the copy).
 
-The replay timer runs while the buffer holds an unacknowledged frame, or the
-member has bus frames waiting for their outcome, and
-expires after ``TIMEOUT`` cycles (register ``CONFIG``, 1024 after reset)
-without the ACK moving. A NAK that arrives while a replay is being sent starts
-a new replay after the current frame. New frames wait while 1024 or more
+The replay timer runs only while the member is UP and an ``mseq`` that it sent
+is unacknowledged, bus frames included. It counts from the last ACK move or
+expiry, or from the first word of a frame sent while nothing was
+unacknowledged, and expires after ``TIMEOUT`` cycles (register ``CONFIG``,
+1024 after reset). An expiry in the cycle of a NAK counts in ``TIMEOUTS``, and
+the NAK's replay answers both. A NAK that arrives while a replay is being sent
+starts a new replay after the current frame. New frames wait while 1024 or more
 ``mseq`` values are unacknowledged, so replays can always be numbered.
 
 After a SYNC exchange the member sends every frame still in its retry buffer
-again, in buffer order, with ``mseq`` from 0.
+again, in buffer order, each with a new ``mseq``, and a new frame may start
+ahead of them.
+
+The block needs only that the far end take each VC's next expected frame, and
+the far end may refuse any other.
 
 Failover
 ~~~~~~~~
