@@ -279,7 +279,8 @@ buffer is emptied, every
 member that is UP goes to SYNC state, and no frame is stamped. In a resync phase
 the first SYNC received on any member sets the release unit's next expected
 number of every VC from its payload, and later SYNCs set nothing. The phase
-ends when every member whose ``link_up`` is high and that is not retired is UP.
+ends once a SYNC has been received in it and every member whose ``link_up`` is
+high and that is not retired is UP.
 A member's SYNC during the phase carries the stamper's numbers, which do not
 move until the phase ends. The numbers in a SYNC are those of two cycles
 before it is formed, and a member that leaves UP for the phase still sends the
