@@ -9,16 +9,16 @@ from it. The plan of the block gives the structure, sizes and timing budgets.
 Parameters
 ----------
 
-===================  =====  ====================================================================================================
+===================  =====  ======================================================================================================
 name                 value  meaning
-===================  =====  ====================================================================================================
+===================  =====  ======================================================================================================
 ``NUM_VC``           4      virtual channels tracked (the design accepts 4 or 8)
 ``WINDOW``           8      the most that one VC's next expected number moves in ``MASK_LAT`` cycles (the release unit starts at most 4 frames a cycle)
 ``MASK_W``           16     window bits that a bank reports per VC
 ``RING_WORDS``       512    words in one retry buffer (256 rows of two words)
 ``RING_FRAMES``      64     frames in one retry buffer
 ``BANK_DESC``        64     descriptors in one resequence bank
-===================  =====  ====================================================================================================
+===================  =====  ======================================================================================================
 
 Every port width below that depends on ``NUM_VC`` is written with it. SYNC
 frames always carry eight VC slots, and slots at or above ``NUM_VC`` are zero.
@@ -94,9 +94,9 @@ for ``vseq`` and 12 for ``mseq``.
 Control frame payloads
 ----------------------
 
-====  ================  =============================================================================
+====  ================  ===============================================================================================
 kind  bits              meaning
-====  ================  =============================================================================
+====  ================  ===============================================================================================
 CTRL  191:64            0
 SYNC  64+14v+13:64+14v  for VC ``v`` (0 to 7), the sender's next ``vseq`` of that VC
 SYNC  176               R: the sender's core has been reset, and the port's resync phase after that reset has not ended
@@ -104,7 +104,7 @@ SYNC  177               SEEN: the sender has received a SYNC on this link since 
 MARK  75:64             ``from``: the first ``mseq`` of the frames that are being sent again
 MARK  76                ALL: every VC is being sent again
 MARK  79:77             the VC being sent again, when ALL is 0
-====  ================  =============================================================================
+====  ================  ===============================================================================================
 
 Bits 183 down to the first unused bit are 0, and bits 191:184 hold the payload
 CRC-8 for SYNC and MARK (0 for CTRL).
@@ -519,9 +519,9 @@ were one cycle before it. The reply follows two cycles later.
 Port registers
 ~~~~~~~~~~~~~~
 
-========  ===============  ======  ===================================================================================================
+========  ===============  ======  =========================================================================================================================
 address   name             access  contents
-========  ===============  ======  ===================================================================================================
+========  ===============  ======  =========================================================================================================================
 0x000     ``ID``           RO      0x4C4C5201
 0x004     ``PORT_STATUS``  RO      7:0 member UP; 15:8 member DOWN; 16 resync phase; 17 BIST busy
 0x008     ``RETIRE``       RW      7:0 member ``i`` is retired (taken DOWN); 0 after reset
@@ -529,23 +529,24 @@ address   name             access  contents
 0x010     ``BIST_FAIL0``   RO      bits 7i+6:7i: ``reg_bist_fail`` of member ``i``, for ``i`` = 0 to 3
 0x014     ``BIST_FAIL1``   RO      the same for members 4 to 7
 0x018     ``STAMP_STOP``   RO      bit ``v``: stamping of VC ``v`` is stopped by the window rule
-0x020+4v  ``TX_VSEQ<v>``   RO      13:0 the stamper's next ``vseq`` of VC ``v``
-0x040+4v  ``RX_VSEQ<v>``   RO      13:0 the release unit's next expected ``vseq`` of VC ``v``
-========  ===============  ======  ===================================================================================================
+0x020+4v  ``TX_VSEQ<v>``   RO      13:0 the stamper's next ``vseq`` of VC ``v``, for ``v`` below ``NUM_VC`` (the other words have no register)
+0x040+4v  ``RX_VSEQ<v>``   RO      13:0 the release unit's next expected ``vseq`` of VC ``v``, for ``v`` below ``NUM_VC`` (the other words have no register)
+========  ===============  ======  =========================================================================================================================
 
-A write of ``BIST_CTRL`` while BIST is busy is ignored. BIST takes every macro
-from its function for its duration, so start it only with traffic stopped and
-every member DOWN (or retired). While BIST runs, a received frame is dropped,
-and no frame is released or sent.
+A frame that arrives while a ``RETIRE`` write of its member takes effect may
+be stored or dropped. A write of ``BIST_CTRL`` while BIST is busy is ignored.
+BIST takes every macro from its function for its duration, so start it only
+with traffic stopped and every member DOWN (or retired). While BIST runs, a
+received frame is dropped, and no frame is released or sent.
 
 Member registers
 ~~~~~~~~~~~~~~~~
 
 Member ``i``'s block starts at 0x100 + 0x40 * i.
 
-======  ==============  ======  =====================================================================================================
+======  ==============  ======  ===================================================================================================================================
 offset  name            access  contents
-======  ==============  ======  =====================================================================================================
+======  ==============  ======  ===================================================================================================================================
 0x00    ``STATE``       RO      1:0 state (0 DOWN, 1 SYNC, 2 UP); 2 ``link_up``; 3 timer gave up; 4 failover running; 5 loss recorded
 0x04    ``CONFIG``      RW      15:0 ``TIMEOUT`` in cycles (0x0400 after reset); 19:16 expiries before giving up (4 after reset)
 0x08    ``RX_FRAMES``   RO      DATA frames stored in the bank
@@ -554,26 +555,30 @@ offset  name            access  contents
 0x14    ``RX_NO_ROOM``  RO      DATA frames dropped for lack of a descriptor or room
 0x18    ``RX_LEN_ERR``  RO      DATA frames shorter than 3 or longer than 64 words
 0x1C    ``RX_DUP``      RO      duplicate DATA frames discarded
-0x20    ``TX_FRAMES``   RO      DATA frames sent for the first time
-0x24    ``TX_REPLAYS``  RO      DATA frames sent again (NAK or timer), bus frames excluded
+0x20    ``TX_FRAMES``   RO      DATA frames sent straight from ``etx``, bus frames that this member carries included
+0x24    ``TX_REPLAYS``  RO      DATA frames sent from this member's buffer after a NAK, an expiry or a SYNC exchange, frames written into it in SYNC state included
 0x28    ``NAK_SENT``    RO      NAKs sent (repeats included)
 0x2C    ``NAK_RCVD``    RO      NAKs received
 0x30    ``TIMEOUTS``    RO      replay timer expiries
-======  ==============  ======  =====================================================================================================
+======  ==============  ======  ===================================================================================================================================
 
 A timer give-up clears when ``link_up`` is low or when no other member is UP.
+``RX_TAG_ERR`` counts in SYNC and UP state, and the other receive counters and
+``NAK_RCVD`` count in UP only. A ``TIMEOUT`` of 0 expires at once, so set it
+above the link's round trip. A new ``TIMEOUT`` applies at once to the count
+already reached. An expiry count of 0 gives up at the first expiry, as 1 does.
 
 Resets
 ------
 
-=================  ======================================================================================================================================================================
+=================  ==========================================================================================================================================================================================
 event              behaviour
-=================  ======================================================================================================================================================================
-``rst_n`` low      every buffer, counter and state on ``clk`` is cleared; ``mrx``, ``swe`` ``ready`` and ``mtx``, ``swi`` ``valid`` are low; APB accesses end with ``pslverr`` and read 0
+=================  ==========================================================================================================================================================================================
+``rst_n`` low      every buffer, counter and state on ``clk`` is cleared, the lanes are neither ready nor valid from at most 8 cycles after ``rst_n`` falls, and APB accesses end with ``pslverr`` and read 0
 ``rst_n`` rises    after the synchronizer and reset pipeline (plan), the lanes come out of reset together; members with ``link_up`` start SYNC with R set
 ``presetn`` low    the APB slave and the core half of its handshake are reset; an access completes with ``pslverr`` after one wait state, and traffic on the lanes continues
 ``presetn`` rises  the next APB access is served normally
-=================  ======================================================================================================================================================================
+=================  ==========================================================================================================================================================================================
 
 An APB access started in the first ``pclk`` cycle after ``presetn`` rises, or
 in the first cycle after the core comes out of reset, completes normally. A
