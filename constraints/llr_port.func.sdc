@@ -59,12 +59,24 @@ set_max_delay 960 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports, at the switch lanes' budget; with scan_en held low no functional path uses them
-set scan_core_in [get_ports {scan_in[*]}]
-set scan_core_out [get_ports {scan_out[*]}]
+set scan_core_names {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend scan_core_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set scan_core_in [get_ports -filter "direction == input" $scan_core_names]
+set scan_core_out [get_ports -filter "direction == output" $scan_core_names]
 set_input_delay {*}$core -max 480 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max 480 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
+
+# Chain 36 holds the top's pclk registers, so its ports count from pclk at the APB budget
+set scan_apb_in [get_ports {scan_in[36]}]
+set scan_apb_out [get_ports {scan_out[36]}]
+set_input_delay {*}$apb -max 4000 $scan_apb_in
+set_input_delay {*}$apb -min 0 $scan_apb_in
+set_output_delay {*}$apb -max 4000 $scan_apb_out
+set_output_delay {*}$apb -min 0 $scan_apb_out
 
 # Crossings between the core and APB clocks
 # The APB handshake crosses through two-flop synchronizers, and its address and data are held while the request crosses,

@@ -26,16 +26,21 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Core ports and scan chains at the tester's timing
-set core_in [get_ports -filter "direction == input" {mrx* mtx* swe* swi* scan_in*}]
-set core_out [get_ports -filter "direction == output" {mrx* mtx* swe* swi* scan_out*}]
+set scan_core_names {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend scan_core_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set core_in [get_ports -filter "direction == input" [concat {mrx* mtx* swe* swi*} $scan_core_names]]
+set core_out [get_ports -filter "direction == output" [concat {mrx* mtx* swe* swi*} $scan_core_names]]
 set_input_delay {*}$core -max 2000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # APB ports on the APB clock
-set apb_in [get_ports -filter "direction == input" apb_*]
-set apb_out [get_ports -filter "direction == output" apb_*]
+# Chain 36 holds the top's pclk registers, so its ports go with the APB ports
+set apb_in [get_ports -filter "direction == input" {apb_* scan_in[36]}]
+set apb_out [get_ports -filter "direction == output" {apb_* scan_out[36]}]
 set_input_delay {*}$apb -max 2000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 2000 $apb_out
