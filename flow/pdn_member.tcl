@@ -14,6 +14,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Close the core's north band with one more M6 pair
+# The pattern above ends up to 5 um short of the core's north edge. Only the RAM columns' grids put a pair in that band,
+# over their own columns, so the rows between the columns, beside the register file, had no M6 there (and the
+# partition no supply pin under the top's M7). The pair goes in the middle of the band when the band is over half a pitch.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set core_height [expr {double([[$block getCoreArea] dy]) / $microns}]
+set pattern_top [expr {1.041 + 5.4 * floor(($core_height - 1.041) / 5.4)}]
+if {$core_height - $pattern_top > 2.7} {
+  set north_offset [format %.3f [expr {($pattern_top + $core_height) / 2 - 0.192}]]
+  puts "North band of [format %.2f [expr {$core_height - $pattern_top}]] um: M6 pair at offset $north_offset um"
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $north_offset -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
