@@ -235,12 +235,11 @@ member:
 port: member
 	$(MAKE) LEVEL=llr_port final
 
-# Every level to GDS, then sign-off of each, outside CI
+# Every level to GDS, then sign-off of each and the own checks, outside CI
 signoff:
 	$(MAKE) LEVEL=llr_member final views
 	$(MAKE) LEVEL=llr_port final
-	signoff run signoff/llr_member.toml
-	signoff run signoff/llr_port.toml
+	flow/signoff.sh
 
 clean-level:
 	rm -rf $(OUT)

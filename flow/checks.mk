@@ -13,7 +13,7 @@ RESET_PARTITION ?= $(MEMBER_OUT)/1_synth.v
 SLVT_INPUT ?= $(OUT)/1_synth.v
 M7_GDS ?= $(BUILD)/llr_port/final.gds
 
-.PHONY: checks check-scan check-scan-refuse check-reset check-reset-refuse check-slvt check-slvt-refuse
+.PHONY: checks checks-refuse check-scan check-scan-refuse check-reset check-reset-refuse check-slvt check-slvt-refuse
 .PHONY: check-m7 check-m7-refuse flat-timing flat-timing-synth
 .PHONY: check-ir check-ir-refuse
 
@@ -21,6 +21,7 @@ M7_GDS ?= $(BUILD)/llr_port/final.gds
 refuse = if $(1); then echo "FAIL: $(2) accepted a bad input"; exit 1; else echo "pass: $(2) refused a bad input"; fi
 
 checks: check-scan check-scan-refuse check-reset check-reset-refuse check-slvt check-slvt-refuse check-m7-refuse check-ir-refuse
+checks-refuse: check-scan-refuse check-reset-refuse check-slvt-refuse check-m7-refuse check-ir-refuse
 
 # Scan shift through every chain, the top's chains through the partition's own run
 SCAN_ENV = LEVEL=$(LEVEL) DB=$(SCAN_DB) $(if $(BLACK_BOXES),PARTITION_SCAN=$(MEMBER_OUT)/checks/scan)
