@@ -9,16 +9,16 @@ from it. The plan of the block gives the structure, sizes and timing budgets.
 Parameters
 ----------
 
-===================  =====  ====================================================================================================
+===================  =====  ======================================================================================================
 name                 value  meaning
-===================  =====  ====================================================================================================
+===================  =====  ======================================================================================================
 ``NUM_VC``           4      virtual channels tracked (the design accepts 4 or 8)
 ``WINDOW``           8      the most that one VC's next expected number moves in ``MASK_LAT`` cycles (the release unit starts at most 4 frames a cycle)
 ``MASK_W``           16     window bits that a bank reports per VC
 ``RING_WORDS``       512    words in one retry buffer (256 rows of two words)
 ``RING_FRAMES``      64     frames in one retry buffer
 ``BANK_DESC``        64     descriptors in one resequence bank
-===================  =====  ====================================================================================================
+===================  =====  ======================================================================================================
 
 Every port width below that depends on ``NUM_VC`` is written with it. SYNC
 frames always carry eight VC slots, and slots at or above ``NUM_VC`` are zero.
@@ -94,17 +94,17 @@ for ``vseq`` and 12 for ``mseq``.
 Control frame payloads
 ----------------------
 
-====  ================  =============================================================================
+====  ================  ===============================================================================================
 kind  bits              meaning
-====  ================  =============================================================================
+====  ================  ===============================================================================================
 CTRL  191:64            0
 SYNC  64+14v+13:64+14v  for VC ``v`` (0 to 7), the sender's next ``vseq`` of that VC
-SYNC  176               R: the sender's core has been reset since its last SYNC exchange
+SYNC  176               R: the sender's core has been reset, and the port's resync phase after that reset has not ended
 SYNC  177               SEEN: the sender has received a SYNC on this link since it entered SYNC state
 MARK  75:64             ``from``: the first ``mseq`` of the frames that are being sent again
 MARK  76                ALL: every VC is being sent again
 MARK  79:77             the VC being sent again, when ALL is 0
-====  ================  =============================================================================
+====  ================  ===============================================================================================
 
 Bits 183 down to the first unused bit are 0, and bits 191:184 hold the payload
 CRC-8 for SYNC and MARK (0 for CTRL).
@@ -126,24 +126,34 @@ UP     sends DATA, MARK and CTRL frames
 A member leaves DOWN for SYNC when its ``link_up`` input is high, it is not
 retired, its timer has not given up, and either its retry buffer holds no frame
 of its own (any failover has finished) or no other member is UP (input
-``rpl_peers_up`` of the partition is low). A timer give-up clears when
-``link_up`` is low or when no other member is UP. It enters UP when it has received a SYNC with SEEN set, and it has
-then sent at least one SYNC with SEEN set. Its first DATA or MARK frame after
-that has ``mseq`` 0, and it expects ``mseq`` 0 from the far end. A member goes
-DOWN when ``link_up`` falls, when it is retired, or when its replay timer gives
-up. A SYNC with SEEN clear received while UP sends the member back to SYNC
-state, since the far end has restarted its side of the link. A SYNC with SEEN
-set received while UP is answered with one SYNC with SEEN set, because the far
-end may have lost every SYNC that would take it UP. Once a DATA, MARK or CTRL
-frame has been received since the member entered UP, the far end is known to be
-UP and such a SYNC is ignored.
+``rpl_peers_up`` of the partition is low). It enters UP once it has received a
+SYNC with SEEN set and has sent one with SEEN set, in either order. Its first
+DATA or MARK frame after that has ``mseq`` 0, and it expects ``mseq`` 0 from
+the far end.
+
+A member goes DOWN when ``link_up`` falls, when it is retired, or when its
+replay timer gives up. A timer give-up clears when ``link_up`` is low or when
+no other member is UP. If a member stays retired for longer than the far end's
+``TIMEOUT`` times its expiries while the far end has frames unacknowledged on
+that link, the far end's member gives up, and the member returns only after its
+link has gone down and up. A SYNC with SEEN clear received while UP sends the
+member back to SYNC state, since the far end has restarted its side of the
+link. A new or bus frame in progress on ``mtx`` when the member leaves UP is
+finished. A replayed frame ends at once with a word of zeros (``eop``,
+``bytes`` 0), which the far end drops for its FCS.
+
+A SYNC with SEEN set received while UP is answered with one SYNC with SEEN set,
+because the far end may have lost every SYNC that would take it UP. Once a
+DATA, MARK or CTRL frame has been received since the member entered UP, the far
+end is known to be UP and such a SYNC is ignored.
 
 Each DATA and MARK frame takes the next ``mseq``. Every DATA, MARK and CTRL
 frame carries one message in ``msg_type``: a NAK while the receiver has a loss
 to report and its repeat interval has come round, and otherwise an ACK of the
 last frame received in order. A CTRL frame is sent when there is nothing else to
 send and the ACK has moved since it was last sent, a NAK is due, or 64 cycles
-have passed since the last frame.
+have passed since the last frame. A NAK from ``m`` counts here as the ACK
+``m - 1``.
 
 Receiver
 ~~~~~~~~
@@ -151,10 +161,14 @@ Receiver
 The receiver keeps ``rx_next``, the ``mseq`` it expects, and at most one loss
 record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
 ``mseq`` before the loss record's first ``mseq`` while a loss is recorded, and
-``rx_next - 1`` otherwise. Frames are handled in this order.
+``rx_next - 1`` otherwise. The rules below act at a frame's last word, in this
+order, and only its message is delivered at the first word.
 
 1. A tag whose CRC fails records a loss of all VCs from ``rx_next``, and the
-   frame is dropped.
+   frame is dropped. A CTRL or MARK frame of more than one word, or a MARK
+   whose payload CRC fails, is handled in the same way but not counted in
+   ``RX_TAG_ERR``. A SYNC whose payload CRC fails is dropped. The payload of a
+   CTRL frame is not checked.
 2. A CTRL frame delivers its message and nothing else.
 3. A MARK with ALL set, whose ``from`` is at or before the recorded loss and
    whose ``mseq`` is not before ``rx_next``, clears the loss record and sets
@@ -173,21 +187,25 @@ record (VC or all VCs, and the first ``mseq`` lost). The ACK it sends is the
 8. A DATA frame whose ``vseq`` is not ahead of its VC's next expected number
    ``n`` by less than half the space, that is ``(vseq - n) mod 2^14`` is 8192
    or more, is a duplicate: it is counted and discarded, and is not a loss.
+   It is judged at the frame's first word. A copy of a frame that a bank still
+   holds is taken as a new frame (stored and counted in ``RX_FRAMES``, or
+   refused for room) and discarded when it falls behind.
 9. A DATA frame that finds no descriptor or room in the bank records a loss of
-   its VC from its ``mseq``.
+   its VC from its ``mseq``. A frame whose ``vc`` is ``NUM_VC`` or more is
+   dropped and counted in ``RX_NO_ROOM``, and records no loss.
 
-A message is delivered as soon as the first word of its frame has been checked,
-without waiting for the end of the frame, so that an ACK behind a long frame
-is not delayed by it. For a DATA frame, ``rx_next`` advances, and the ACK
-covers the frame, only once its last word has been checked, so that a frame
-that fails rule 7 is never acknowledged. Rule 7 checks the length first: a
-frame of a bad length counts in ``RX_LEN_ERR`` only, and one of a good length
-and a bad FCS in ``RX_FCS_ERR``. Frames dropped by rules 1 to 6 count in
-neither.
+Delivering the message early keeps an ACK behind a long frame from being
+delayed by it. Because the rules wait for the last word, a frame that fails
+rule 7 is never acknowledged. Rule 7 checks the length first: a frame of a bad
+length counts in ``RX_LEN_ERR`` only, and one of a good length and a bad FCS in
+``RX_FCS_ERR``. Frames dropped by rules 1 to 6 count in neither.
 
 A second loss while one is recorded turns the record into a loss of all VCs
-from the earlier ``mseq``. A loss record that is created or widened sends a NAK at once, and the NAK
-is sent again every 256 cycles while the loss stays recorded.
+from the earlier ``mseq``. A loss record that is created or widened puts a NAK
+in the next frame to start on ``mtx``, after any frame already on it. On an
+idle link that NAK is on ``mtx`` 6 cycles after the last word of the frame
+that caused it was taken on ``mrx``. The NAK is sent again every 256 cycles
+while the loss stays recorded.
 
 Transmitter
 ~~~~~~~~~~~
@@ -206,17 +224,26 @@ timer expires 4 times  the member gives up: it goes DOWN and its buffer fails ov
 =====================  ==========================================================================================================================================================================================================================================
 
 A frame chosen for a replay keeps its place in the buffer and is not freed
-until it has been sent again. An ACK then frees it by its new ``mseq``.
+until it has been sent again. An ACK then frees it by its new ``mseq``. A frame
+that an ACK covers behind an older frame still held returns its room only when
+every older frame of the buffer has been freed, and a failover until then sends
+it over the bus again (the far end discards the copy).
 
-The replay timer runs while the buffer holds an unacknowledged frame, or the
-member has bus frames waiting for their outcome, and
-expires after ``TIMEOUT`` cycles (register ``CONFIG``, 1024 after reset)
-without the ACK moving. A NAK that arrives while a replay is being sent starts
-a new replay after the current frame. New frames wait while 1024 or more
+The replay timer runs only while the member is UP and an ``mseq`` that it sent
+is unacknowledged, bus frames included. It counts from the last ACK move or
+expiry, or from the first word of a frame sent while nothing was
+unacknowledged, and expires after ``TIMEOUT`` cycles (register ``CONFIG``,
+1024 after reset). An expiry in the cycle of a NAK counts in ``TIMEOUTS``, and
+the NAK's replay answers both. A NAK that arrives while a replay is being sent
+starts a new replay after the current frame. New frames wait while 1024 or more
 ``mseq`` values are unacknowledged, so replays can always be numbered.
 
 After a SYNC exchange the member sends every frame still in its retry buffer
-again, in buffer order, with ``mseq`` from 0.
+again, in buffer order, each with a new ``mseq``, and a new frame may start
+ahead of them.
+
+The block needs only that the far end take each VC's next expected frame, and
+the far end may refuse any other.
 
 Failover
 ~~~~~~~~
@@ -252,7 +279,8 @@ buffer is emptied, every
 member that is UP goes to SYNC state, and no frame is stamped. In a resync phase
 the first SYNC received on any member sets the release unit's next expected
 number of every VC from its payload, and later SYNCs set nothing. The phase
-ends when every member whose ``link_up`` is high and that is not retired is UP.
+ends once a SYNC has been received in it and every member whose ``link_up`` is
+high and that is not retired is UP.
 A member's SYNC during the phase carries the stamper's numbers, which do not
 move until the phase ends. The numbers in a SYNC are those of two cycles
 before it is formed, and a member that leaves UP for the phase still sends the
@@ -279,8 +307,8 @@ A frame that is present in two banks (a copy sent again after a failover) is
 granted from the lower-numbered bank, and the other copy falls behind the next
 expected number and is discarded.
 
-A bank drops a frame that finds no descriptor or no room, and a received frame
-whose ``vc`` is ``NUM_VC`` or more, and counts each in ``RX_NO_ROOM``. One descriptor per VC
+A bank drops a frame that finds no descriptor or no room, and counts it in
+``RX_NO_ROOM``. One descriptor per VC
 and room for one 64-word frame are held back for the frame whose ``vseq`` is
 its VC's next expected number.
 
@@ -491,9 +519,9 @@ were one cycle before it. The reply follows two cycles later.
 Port registers
 ~~~~~~~~~~~~~~
 
-========  ===============  ======  ===================================================================================================
+========  ===============  ======  =========================================================================================================================
 address   name             access  contents
-========  ===============  ======  ===================================================================================================
+========  ===============  ======  =========================================================================================================================
 0x000     ``ID``           RO      0x4C4C5201
 0x004     ``PORT_STATUS``  RO      7:0 member UP; 15:8 member DOWN; 16 resync phase; 17 BIST busy
 0x008     ``RETIRE``       RW      7:0 member ``i`` is retired (taken DOWN); 0 after reset
@@ -501,23 +529,24 @@ address   name             access  contents
 0x010     ``BIST_FAIL0``   RO      bits 7i+6:7i: ``reg_bist_fail`` of member ``i``, for ``i`` = 0 to 3
 0x014     ``BIST_FAIL1``   RO      the same for members 4 to 7
 0x018     ``STAMP_STOP``   RO      bit ``v``: stamping of VC ``v`` is stopped by the window rule
-0x020+4v  ``TX_VSEQ<v>``   RO      13:0 the stamper's next ``vseq`` of VC ``v``
-0x040+4v  ``RX_VSEQ<v>``   RO      13:0 the release unit's next expected ``vseq`` of VC ``v``
-========  ===============  ======  ===================================================================================================
+0x020+4v  ``TX_VSEQ<v>``   RO      13:0 the stamper's next ``vseq`` of VC ``v``, for ``v`` below ``NUM_VC`` (the other words have no register)
+0x040+4v  ``RX_VSEQ<v>``   RO      13:0 the release unit's next expected ``vseq`` of VC ``v``, for ``v`` below ``NUM_VC`` (the other words have no register)
+========  ===============  ======  =========================================================================================================================
 
-A write of ``BIST_CTRL`` while BIST is busy is ignored. BIST takes every macro
-from its function for its duration, so start it only with traffic stopped and
-every member DOWN (or retired). While BIST runs, a received frame is dropped,
-and no frame is released or sent.
+A frame that arrives while a ``RETIRE`` write of its member takes effect may
+be stored or dropped. A write of ``BIST_CTRL`` while BIST is busy is ignored.
+BIST takes every macro from its function for its duration, so start it only
+with traffic stopped and every member DOWN (or retired). While BIST runs, a
+received frame is dropped, and no frame is released or sent.
 
 Member registers
 ~~~~~~~~~~~~~~~~
 
 Member ``i``'s block starts at 0x100 + 0x40 * i.
 
-======  ==============  ======  =====================================================================================================
+======  ==============  ======  ===================================================================================================================================
 offset  name            access  contents
-======  ==============  ======  =====================================================================================================
+======  ==============  ======  ===================================================================================================================================
 0x00    ``STATE``       RO      1:0 state (0 DOWN, 1 SYNC, 2 UP); 2 ``link_up``; 3 timer gave up; 4 failover running; 5 loss recorded
 0x04    ``CONFIG``      RW      15:0 ``TIMEOUT`` in cycles (0x0400 after reset); 19:16 expiries before giving up (4 after reset)
 0x08    ``RX_FRAMES``   RO      DATA frames stored in the bank
@@ -526,26 +555,30 @@ offset  name            access  contents
 0x14    ``RX_NO_ROOM``  RO      DATA frames dropped for lack of a descriptor or room
 0x18    ``RX_LEN_ERR``  RO      DATA frames shorter than 3 or longer than 64 words
 0x1C    ``RX_DUP``      RO      duplicate DATA frames discarded
-0x20    ``TX_FRAMES``   RO      DATA frames sent for the first time
-0x24    ``TX_REPLAYS``  RO      DATA frames sent again (NAK or timer), bus frames excluded
+0x20    ``TX_FRAMES``   RO      DATA frames sent straight from ``etx``, bus frames that this member carries included
+0x24    ``TX_REPLAYS``  RO      DATA frames sent from this member's buffer after a NAK, an expiry or a SYNC exchange, frames written into it in SYNC state included
 0x28    ``NAK_SENT``    RO      NAKs sent (repeats included)
 0x2C    ``NAK_RCVD``    RO      NAKs received
 0x30    ``TIMEOUTS``    RO      replay timer expiries
-======  ==============  ======  =====================================================================================================
+======  ==============  ======  ===================================================================================================================================
 
 A timer give-up clears when ``link_up`` is low or when no other member is UP.
+``RX_TAG_ERR`` counts in SYNC and UP state, and the other receive counters and
+``NAK_RCVD`` count in UP only. A ``TIMEOUT`` of 0 expires at once, so set it
+above the link's round trip. A new ``TIMEOUT`` applies at once to the count
+already reached. An expiry count of 0 gives up at the first expiry, as 1 does.
 
 Resets
 ------
 
-=================  ======================================================================================================================================================================
+=================  ==========================================================================================================================================================================================
 event              behaviour
-=================  ======================================================================================================================================================================
-``rst_n`` low      every buffer, counter and state on ``clk`` is cleared; ``mrx``, ``swe`` ``ready`` and ``mtx``, ``swi`` ``valid`` are low; APB accesses end with ``pslverr`` and read 0
+=================  ==========================================================================================================================================================================================
+``rst_n`` low      every buffer, counter and state on ``clk`` is cleared, the lanes are neither ready nor valid from at most 8 cycles after ``rst_n`` falls, and APB accesses end with ``pslverr`` and read 0
 ``rst_n`` rises    after the synchronizer and reset pipeline (plan), the lanes come out of reset together; members with ``link_up`` start SYNC with R set
 ``presetn`` low    the APB slave and the core half of its handshake are reset; an access completes with ``pslverr`` after one wait state, and traffic on the lanes continues
 ``presetn`` rises  the next APB access is served normally
-=================  ======================================================================================================================================================================
+=================  ==========================================================================================================================================================================================
 
 An APB access started in the first ``pclk`` cycle after ``presetn`` rises, or
 in the first cycle after the core comes out of reset, completes normally. A
