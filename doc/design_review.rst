@@ -217,8 +217,8 @@ is listed as open.
      - none yet
    * - F6
      - Found by the bench: with member 5 five cycles late and mixed frame
-       lengths at line rate, ingress falls to 5,625 words per 1,000 cycles
-       (4,487 with four VCs, run R07). A bank fills at one word a cycle and
+       lengths at line rate, ingress falls well below line rate (run R07).
+       A bank fills at one word a cycle and
        streams at most one word a cycle on ``rdat``, one frame at a time, so
        a cycle in which it waits for an earlier frame of a VC is never made
        up. Its backlog grows until the page store refuses frames, which are
@@ -229,9 +229,11 @@ is listed as open.
        word. Counted over the run, a bank's macros are busy in 68% of cycles
        and no word is refused for a cache slot, while the bank streams in
        55%. Frames read late miss the cache, but that costs only macro
-       cycles, which are spare. With the skew set to 0 the run measures
-       4,741, and with the skew and minimum frames 5,390, so any uneven wait
-       at full line rate does the same. Line rate then needs a bank to
+       cycles, which are spare. The figures over four seeds are in the
+       plan's "Bank bandwidth limit": the length mix sets the limit with or
+       without the late member, and minimum frames with the late member
+       also stay far below line rate, so any uneven wait at full line rate
+       does the same. Line rate then needs a bank to
        stream faster than it fills after a wait, through a wider ``rdat`` or
        a second stream per partition. That changes the partition's ports and
        the release unit's rule of one frame per bank, so no change inside
@@ -470,7 +472,7 @@ is listed as open.
        lane. With a process delayed by ``#0`` on every edge, the old bench
        changed 9 of 18 far-end traces of ``workload``, and the new one none.
        The figures of ``workload`` and ``degraded`` at seeds 1 to 12 are
-       unchanged, ``skew`` gives 4,840 ingress words instead of 4,313, and
+       unchanged, ``skew`` changed its ingress figure, and
        ``banks`` now fails at its own seed (review F17). The test sequence
        still changes settings on the same clock edge as the processes that
        read them, which Verilator orders consistently and another simulator
