@@ -17,6 +17,7 @@ module apb_slave (
   input  logic        core_in_reset_pclk,
   input  logic        clk,
   input  logic        apb_rst_core_n,
+  input  logic        apb_rst_early_n,
   output logic        creq_valid,
   output logic        creq_write,
   output logic [11:0] creq_addr,
@@ -113,6 +114,9 @@ module apb_slave (
 
   // In reset, follow the request toggle and answer with an error, so that a
   // transfer caught by a core reset completes and both halves agree after it.
+  // Issue nothing once an APB reset has reached the early stage, because the
+  // toggle that the pclk half clears then is not a request, and the fields
+  // held for it belong to the last access.
   always_ff @(posedge clk) begin
     if (!apb_rst_core_n) begin
       req_seen <= req_sync;
@@ -122,7 +126,7 @@ module apb_slave (
       resp_rdata <= 32'd0;
     end else begin
       req_seen <= req_sync;
-      creq_valid <= new_request;
+      creq_valid <= new_request && apb_rst_early_n;
       if (cresp_valid && (ack_toggle != req_seen)) begin
         ack_toggle <= req_seen;
         resp_err <= cresp_err;

@@ -236,6 +236,7 @@ module llr_port
   logic                                 rst_regs_n;
   logic                                 prst_n;
   logic                                 apb_rst_core_n;
+  logic                                 apb_rst_early_n;
   logic                                 core_in_reset_pclk;
 
   reset_ctrl u_reset (
@@ -255,6 +256,7 @@ module llr_port
     .rst_regs_n(rst_regs_n),
     .prst_n(prst_n),
     .apb_rst_core_n(apb_rst_core_n),
+    .apb_rst_early_n(apb_rst_early_n),
     .core_in_reset_pclk(core_in_reset_pclk)
   );
 
@@ -281,6 +283,7 @@ module llr_port
     .core_in_reset_pclk(core_in_reset_pclk),
     .clk(clk),
     .apb_rst_core_n(apb_rst_core_n),
+    .apb_rst_early_n(apb_rst_early_n),
     .creq_valid(creq_valid),
     .creq_write(creq_write),
     .creq_addr(creq_addr),

@@ -19,6 +19,7 @@ module reset_ctrl
   output logic                   rst_regs_n,
   output logic                   prst_n,
   output logic                   apb_rst_core_n,
+  output logic                   apb_rst_early_n,
   output logic                   core_in_reset_pclk
 );
 
@@ -133,6 +134,12 @@ module reset_ctrl
   end
 
   assign apb_rst_core_n = apb_pipe[RESET_PIPE-1];
+
+  // Take the second stage as well, the first one past the metastable edge.
+  // The pclk half clears its request toggle at the first pclk edge of an APB
+  // reset, and the core half must stop taking requests before that change
+  // has crossed, which is well before the end of the chain.
+  assign apb_rst_early_n = apb_pipe[1];
 
   // report the core reset state in the APB clock
   // Leave this synchronizer without reset so that it shows the core state
