@@ -439,6 +439,7 @@ module rx_lane
   logic                 bad_fcs;
   logic                 duplicate;
   logic                 no_room;
+  logic                 vc_tracked;
   logic                 commit;
   logic                 loss_event;
   logic                 loss_event_all;
@@ -468,7 +469,12 @@ module rx_lane
     duplicate = data_checked && length_ok && fcs_ok && wr_duplicate;
     no_room = data_checked && length_ok && fcs_ok && !wr_duplicate && wr_no_room;
     commit = data_checked && length_ok && fcs_ok && !wr_duplicate && !wr_no_room;
-    loss_event = tag_bad || (sequenced && ahead && !realign) || bad_length || bad_fcs || no_room;
+    // The bank refuses a VC of NUM_VC or more as if it had no room. Count it
+    // there but record no loss, because a frame sent again would be refused
+    // the same way and the link would NAK it without end.
+    vc_tracked = int'(s1_vc) < NUM_VC;
+    loss_event = tag_bad || (sequenced && ahead && !realign) || bad_length || bad_fcs
+                 || (no_room && vc_tracked);
     loss_event_all = tag_bad || (sequenced && ahead && !realign);
     loss_event_from = loss_event_all ? rx_next : s1_mseq;
     sync_good = s1_end && state_live && is_sync && s1_tag_ok && control_ok;
