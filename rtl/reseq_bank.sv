@@ -416,11 +416,11 @@ module reseq_bank
     in_vc = wr_data[TAG_VC_LO +: VC_W];
     in_vseq = wr_head_vseq;
     // Take the upper half of the number space behind next as duplicates,
-    // comparing with the next of every VC at once. A VC out of range
-    // compares with zero.
+    // comparing with the next of every VC at once. A VC out of range is
+    // never a duplicate, so that it is refused for room and counted there.
     in_hot = wr_hot;
-    in_dup = !(|in_hot) && in_vseq[VSEQ_W-1];
-    in_is_next = !(|in_hot) && in_vseq == '0;
+    in_dup = 1'b0;
+    in_is_next = 1'b0;
     for (int v = 0; v < NUM_VC; v++) begin
       in_dup = in_dup || (in_hot[v] && vseq_sign(in_vseq, next_in[VSEQ_W*v +: VSEQ_W]));
       in_is_next = in_is_next || (in_hot[v] && in_vseq == next_in[VSEQ_W*v +: VSEQ_W]);
