@@ -404,7 +404,8 @@ module ack_nak
       msg_vc <= '0;
       ctrl_due <= 1'b0;
     end else begin
-      if (nak_pending && rx_loss) begin
+      // Skip the NAK in the cycle that takes it, since nak_pending clears only at its end
+      if (nak_pending && rx_loss && !nak_sent) begin
         msg_type <= rx_loss_all ? MSG_NAK_ALL : MSG_NAK_VC;
         msg_mseq <= rx_loss_from;
         msg_vc <= rx_loss_all ? '0 : rx_loss_vc;
