@@ -31,6 +31,7 @@ module ack_nak
   input  logic [VC_W-1:0]      rx_msg_vc,
   input  logic                 rx_sync_valid,
   input  logic                 rx_sync_seen,
+  input  logic                 rx_sync_seen_now,
   output logic [1:0]           link_state,
   output logic                 rx_restart,
 
@@ -256,7 +257,7 @@ module ack_nak
       end
       LINK_SYNC: begin
         if (!live) state_next = LINK_DOWN;
-        else if (got_seen && sent_seen) state_next = LINK_UP;
+        else if ((got_seen || rx_sync_seen_now) && sent_seen) state_next = LINK_UP;
       end
       default: begin
         if (!live || give_up) state_next = LINK_DOWN;
@@ -277,13 +278,11 @@ module ack_nak
       sent_seen <= 1'b0;
       answer_sync <= 1'b0;
       sync_count <= '0;
-      rx_restart <= 1'b0;
       restart_q <= 1'b0;
       gave_up <= 1'b0;
       far_up <= 1'b0;
     end else begin
       state <= state_next;
-      rx_restart <= state != LINK_UP && state_next == LINK_UP;
       restart_q <= rx_restart;
 
       if (state_next == LINK_UP) begin
@@ -318,7 +317,7 @@ module ack_nak
         far_up <= 1'b1;
       end
 
-      if (state == LINK_UP && rx_sync_valid && rx_sync_seen && !far_up) begin
+      if (state == LINK_UP && !restart_q && rx_sync_valid && rx_sync_seen && !far_up) begin
         answer_sync <= 1'b1;
       end else if (sync_taken || state != LINK_UP) begin
         answer_sync <= 1'b0;
@@ -333,6 +332,11 @@ module ack_nak
   end
 
   assign link_state = state;
+
+  // Restart the receive lane in the cycle that decides UP, so that a frame right behind the SYNC that
+  // completes the handshake is taken as a frame of UP.
+  assign rx_restart = state == LINK_SYNC && state_next == LINK_UP;
+
   assign st_gave_up = gave_up;
   assign sync_due = (state == LINK_SYNC && sync_count == 4'(SYNC_PERIOD - 1)) || answer_sync;
   assign sync_r = reset_phase;
@@ -340,7 +344,7 @@ module ack_nak
 
   // The receive lane clears its ACK and loss record on rx_restart, and its ACK register follows a cycle
   // later. Send ACK 4095 until then, so that no value from the previous UP period goes out.
-  assign rx_settled = state == LINK_UP && !rx_restart && !restart_q;
+  assign rx_settled = state == LINK_UP && !restart_q;
 
   // time NAK repeats and idle frames
   assign nak_sent = msg_taken && (msg_type == MSG_NAK_VC || msg_type == MSG_NAK_ALL);

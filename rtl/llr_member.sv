@@ -121,6 +121,7 @@ module llr_member
   logic                    rx_sync_valid;
   logic                    rx_sync_r;
   logic                    rx_sync_seen;
+  logic                    rx_sync_seen_now;
   logic [VSEQ_W*SYNC_SLOTS-1:0] rx_sync_next;
 
   // bank write stream
@@ -255,6 +256,7 @@ module llr_member
     .rx_sync_valid  (rx_sync_valid),
     .rx_sync_r      (rx_sync_r),
     .rx_sync_seen   (rx_sync_seen),
+    .rx_sync_seen_now (rx_sync_seen_now),
     .rx_sync_next   (rx_sync_next),
     .rls_sync_valid (rls_sync_valid),
     .rls_sync_r     (rls_sync_r),
@@ -348,6 +350,7 @@ module llr_member
     .rx_msg_vc     (rx_msg_vc),
     .rx_sync_valid (rx_sync_valid),
     .rx_sync_seen  (rx_sync_seen),
+    .rx_sync_seen_now (rx_sync_seen_now),
     .link_state    (link_state),
     .rx_restart    (rx_restart),
     .msg_type      (msg_type),

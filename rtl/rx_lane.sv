@@ -33,6 +33,7 @@ module rx_lane
   output logic                    rx_sync_valid,
   output logic                    rx_sync_r,
   output logic                    rx_sync_seen,
+  output logic                    rx_sync_seen_now,
   output logic [VSEQ_W*SYNC_SLOTS-1:0] rx_sync_next,
 
   output logic                    rls_sync_valid,
@@ -218,8 +219,9 @@ module rx_lane
 
   assign word_used = in_valid && (in_sop || in_frame);
   assign frame_end = word_used && in_eop;
+  // Store DATA frames of UP, from the one right behind the SYNC that decides UP on
   assign bank_start = in_valid && in_sop && !in_eop && tag_ok && tag_kind == KIND_DATA
-                      && link_state == LINK_UP && !bist_active;
+                      && (link_state == LINK_UP || rx_restart) && !bist_active;
   assign count_next = in_sop ? 7'd1 : (word_count == 7'd127 ? word_count : word_count + 7'd1);
 
   always_ff @(posedge clk) begin
@@ -475,6 +477,7 @@ module rx_lane
   end
 
   assign wr_commit = commit;
+  assign rx_sync_seen_now = sync_good && s1_payload[SYNC_SEEN_BIT];
 
   // Move rx_next through a clock gate, so that the verdict reaches only the
   // enable and never the carry of the increment
