@@ -12,6 +12,7 @@ module ack_nak
   input  logic                 link_up,
   input  logic                 reg_retire,
   input  logic                 rls_resync,
+  input  logic                 rls_phase,
   input  logic                 rpl_peers_up,
 
   // configuration
@@ -285,7 +286,8 @@ module ack_nak
       state <= state_next;
       restart_q <= rx_restart;
 
-      if (state_next == LINK_UP) begin
+      // Keep R only until the resync phase after the core reset ends
+      if (!rls_phase) begin
         reset_phase <= 1'b0;
       end
 
