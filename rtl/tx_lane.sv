@@ -334,14 +334,6 @@ module tx_lane
               if (!e_eop) source_next = SRC_RING;
             end
           end
-          if (is_sync && sync_due && start_ok) begin
-            push = 1'b1;
-            word_sync = 1'b1;
-            push_sop = 1'b1;
-            push_eop = 1'b1;
-            push_bytes = '0;
-            push_sync = 1'b1;
-          end
         end else if (start_ok) begin
           if (sync_due) begin
             push = 1'b1;
@@ -398,6 +390,17 @@ module tx_lane
         end
       end
     endcase
+
+    // Send a SYNC in SYNC state also while a new frame goes only into the ring, so that the period
+    // holds while etx keeps the lane busy.
+    if (is_sync && sync_due && start_ok && source != SRC_NEW && source != SRC_BUS) begin
+      push = 1'b1;
+      word_sync = 1'b1;
+      push_sop = 1'b1;
+      push_eop = 1'b1;
+      push_bytes = '0;
+      push_sync = 1'b1;
+    end
   end
 
   // Select the word with one-hot terms, since only a pushed word matters
