@@ -53,6 +53,7 @@ module ack_nak
   output logic                 resync,
   output logic [MSEQ_W-1:0]    ack_mseq,
   output logic                 mseq_room,
+  output logic                 span_room,
   output logic                 replay_valid,
   output logic                 replay_all,
   output logic [VC_W-1:0]      replay_vc,
@@ -425,12 +426,17 @@ module ack_nak
     end
   end
 
-  // limit unacknowledged numbers
+  // Limit unacknowledged numbers. New frames from etx stop at MSEQ_LIMIT. Every frame, replays
+  // included, stops short of half the space, because the far end's rx_next lies after the last ACK
+  // and a number half the space or more ahead of it reads as an old one. The span is one cycle old
+  // when it is used, and a cycle adds at most one number.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mseq_room <= 1'b0;
+      span_room <= 1'b0;
     end else begin
       mseq_room <= state != LINK_UP || sent_span <= MSEQ_W'(MSEQ_LIMIT);
+      span_room <= state != LINK_UP || !sent_span[MSEQ_W-1];
     end
   end
 

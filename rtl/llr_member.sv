@@ -156,6 +156,7 @@ module llr_member
   logic                    ring_resync;
   logic [MSEQ_W-1:0]       ack_mseq;
   logic                    mseq_room;
+  logic                    span_room;
   logic                    replay_valid;
   logic                    replay_all;
   logic [VC_W-1:0]         replay_vc;
@@ -369,6 +370,7 @@ module llr_member
     .resync        (ring_resync),
     .ack_mseq      (ack_mseq),
     .mseq_room     (mseq_room),
+    .span_room     (span_room),
     .replay_valid  (replay_valid),
     .replay_all    (replay_all),
     .replay_vc     (replay_vc),
@@ -418,6 +420,7 @@ module llr_member
     .sync_taken     (sync_taken),
     .tx_next_mseq   (tx_next_mseq),
     .replay_busy    (replay_busy),
+    .span_room      (span_room),
     .lane_idle      (lane_idle),
     .rd_valid       (ring_rd_valid),
     .rd_ready       (ring_rd_ready),

@@ -44,6 +44,7 @@ module tx_lane
 
   // retry buffer
   input  logic                 replay_busy,
+  input  logic                 span_room,
   input  logic                 rd_valid,
   output logic                 rd_ready,
   input  logic [WORD_W-1:0]    rd_data,
@@ -342,7 +343,7 @@ module tx_lane
             push_eop = 1'b1;
             push_bytes = '0;
             push_sync = 1'b1;
-          end else if (rd_valid && rd_mark) begin
+          end else if (rd_valid && rd_mark && span_room) begin
             push = 1'b1;
             word_mark = 1'b1;
             push_sop = 1'b1;
@@ -351,7 +352,7 @@ module tx_lane
             rd_ready = 1'b1;
             take_mseq = 1'b1;
             first_msg = 1'b1;
-          end else if (rd_valid) begin
+          end else if (rd_valid && span_room) begin
             push = 1'b1;
             word_replay = 1'b1;
             push_sop = 1'b1;
@@ -362,7 +363,7 @@ module tx_lane
             first_msg = 1'b1;
             first_replay = 1'b1;
             if (!rd_eop) source_next = SRC_REPLAY;
-          end else if (in_valid && !replay_busy) begin
+          end else if (in_valid && !replay_busy && span_room) begin
             push = 1'b1;
             word_new = 1'b1;
             push_sop = 1'b1;
