@@ -12,6 +12,7 @@ module ack_nak
   input  logic                 link_up,
   input  logic                 reg_retire,
   input  logic                 rls_resync,
+  input  logic                 rls_phase,
   input  logic                 rpl_peers_up,
 
   // configuration
@@ -31,6 +32,7 @@ module ack_nak
   input  logic [VC_W-1:0]      rx_msg_vc,
   input  logic                 rx_sync_valid,
   input  logic                 rx_sync_seen,
+  input  logic                 rx_sync_seen_now,
   output logic [1:0]           link_state,
   output logic                 rx_restart,
 
@@ -51,6 +53,7 @@ module ack_nak
   output logic                 resync,
   output logic [MSEQ_W-1:0]    ack_mseq,
   output logic                 mseq_room,
+  output logic                 span_room,
   output logic                 replay_valid,
   output logic                 replay_all,
   output logic [VC_W-1:0]      replay_vc,
@@ -256,7 +259,7 @@ module ack_nak
       end
       LINK_SYNC: begin
         if (!live) state_next = LINK_DOWN;
-        else if (got_seen && sent_seen) state_next = LINK_UP;
+        else if ((got_seen || rx_sync_seen_now) && sent_seen) state_next = LINK_UP;
       end
       default: begin
         if (!live || give_up) state_next = LINK_DOWN;
@@ -277,16 +280,15 @@ module ack_nak
       sent_seen <= 1'b0;
       answer_sync <= 1'b0;
       sync_count <= '0;
-      rx_restart <= 1'b0;
       restart_q <= 1'b0;
       gave_up <= 1'b0;
       far_up <= 1'b0;
     end else begin
       state <= state_next;
-      rx_restart <= state != LINK_UP && state_next == LINK_UP;
       restart_q <= rx_restart;
 
-      if (state_next == LINK_UP) begin
+      // Keep R only until the resync phase after the core reset ends
+      if (!rls_phase) begin
         reset_phase <= 1'b0;
       end
 
@@ -318,7 +320,7 @@ module ack_nak
         far_up <= 1'b1;
       end
 
-      if (state == LINK_UP && rx_sync_valid && rx_sync_seen && !far_up) begin
+      if (state == LINK_UP && !restart_q && rx_sync_valid && rx_sync_seen && !far_up) begin
         answer_sync <= 1'b1;
       end else if (sync_taken || state != LINK_UP) begin
         answer_sync <= 1'b0;
@@ -333,6 +335,11 @@ module ack_nak
   end
 
   assign link_state = state;
+
+  // Restart the receive lane in the cycle that decides UP, so that a frame right behind the SYNC that
+  // completes the handshake is taken as a frame of UP.
+  assign rx_restart = state == LINK_SYNC && state_next == LINK_UP;
+
   assign st_gave_up = gave_up;
   assign sync_due = (state == LINK_SYNC && sync_count == 4'(SYNC_PERIOD - 1)) || answer_sync;
   assign sync_r = reset_phase;
@@ -340,7 +347,7 @@ module ack_nak
 
   // The receive lane clears its ACK and loss record on rx_restart, and its ACK register follows a cycle
   // later. Send ACK 4095 until then, so that no value from the previous UP period goes out.
-  assign rx_settled = state == LINK_UP && !rx_restart && !restart_q;
+  assign rx_settled = state == LINK_UP && !restart_q;
 
   // time NAK repeats and idle frames
   assign nak_sent = msg_taken && (msg_type == MSG_NAK_VC || msg_type == MSG_NAK_ALL);
@@ -404,7 +411,8 @@ module ack_nak
       msg_vc <= '0;
       ctrl_due <= 1'b0;
     end else begin
-      if (nak_pending && rx_loss) begin
+      // Skip the NAK in the cycle that takes it, since nak_pending clears only at its end
+      if (nak_pending && rx_loss && !nak_sent) begin
         msg_type <= rx_loss_all ? MSG_NAK_ALL : MSG_NAK_VC;
         msg_mseq <= rx_loss_from;
         msg_vc <= rx_loss_all ? '0 : rx_loss_vc;
@@ -418,12 +426,17 @@ module ack_nak
     end
   end
 
-  // limit unacknowledged numbers
+  // Limit unacknowledged numbers. New frames from etx stop at MSEQ_LIMIT. Every frame, replays
+  // included, stops short of half the space, because the far end's rx_next lies after the last ACK
+  // and a number half the space or more ahead of it reads as an old one. The span is one cycle old
+  // when it is used, and a cycle adds at most one number.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mseq_room <= 1'b0;
+      span_room <= 1'b0;
     end else begin
       mseq_room <= state != LINK_UP || sent_span <= MSEQ_W'(MSEQ_LIMIT);
+      span_room <= state != LINK_UP || !sent_span[MSEQ_W-1];
     end
   end
 

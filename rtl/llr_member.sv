@@ -49,6 +49,7 @@ module llr_member
   input  logic [VSEQ_W-1:0]           rls_gnt_vseq,
   input  logic                        rls_hold,
   input  logic                        rls_resync,
+  input  logic                        rls_phase,
   output logic [MASK_W*NUM_VC-1:0]    rls_mask,
   output logic [2*LEN_W*NUM_VC-1:0]   rls_len,
   output logic                        rls_sync_valid,
@@ -121,6 +122,7 @@ module llr_member
   logic                    rx_sync_valid;
   logic                    rx_sync_r;
   logic                    rx_sync_seen;
+  logic                    rx_sync_seen_now;
   logic [VSEQ_W*SYNC_SLOTS-1:0] rx_sync_next;
 
   // bank write stream
@@ -154,6 +156,7 @@ module llr_member
   logic                    ring_resync;
   logic [MSEQ_W-1:0]       ack_mseq;
   logic                    mseq_room;
+  logic                    span_room;
   logic                    replay_valid;
   logic                    replay_all;
   logic [VC_W-1:0]         replay_vc;
@@ -255,6 +258,7 @@ module llr_member
     .rx_sync_valid  (rx_sync_valid),
     .rx_sync_r      (rx_sync_r),
     .rx_sync_seen   (rx_sync_seen),
+    .rx_sync_seen_now (rx_sync_seen_now),
     .rx_sync_next   (rx_sync_next),
     .rls_sync_valid (rls_sync_valid),
     .rls_sync_r     (rls_sync_r),
@@ -333,6 +337,7 @@ module llr_member
     .link_up       (link_up),
     .reg_retire    (reg_retire),
     .rls_resync    (rls_resync),
+    .rls_phase     (rls_phase),
     .rpl_peers_up  (rpl_peers_up),
     .cfg_timeout   (cfg_timeout),
     .cfg_giveup    (cfg_giveup),
@@ -348,6 +353,7 @@ module llr_member
     .rx_msg_vc     (rx_msg_vc),
     .rx_sync_valid (rx_sync_valid),
     .rx_sync_seen  (rx_sync_seen),
+    .rx_sync_seen_now (rx_sync_seen_now),
     .link_state    (link_state),
     .rx_restart    (rx_restart),
     .msg_type      (msg_type),
@@ -364,6 +370,7 @@ module llr_member
     .resync        (ring_resync),
     .ack_mseq      (ack_mseq),
     .mseq_room     (mseq_room),
+    .span_room     (span_room),
     .replay_valid  (replay_valid),
     .replay_all    (replay_all),
     .replay_vc     (replay_vc),
@@ -413,6 +420,7 @@ module llr_member
     .sync_taken     (sync_taken),
     .tx_next_mseq   (tx_next_mseq),
     .replay_busy    (replay_busy),
+    .span_room      (span_room),
     .lane_idle      (lane_idle),
     .rd_valid       (ring_rd_valid),
     .rd_ready       (ring_rd_ready),
