@@ -62,6 +62,7 @@ module egress_slice
   output logic                         etx_bus,
   output logic [2:0]                   etx_origin,
   output logic [SLOT_W-1:0]            etx_oslot,
+  output logic                         etx_claim,
   input  logic                         etx_room,
   input  logic [VSEQ_W*NUM_VC-1:0]     stamp_next,
   output logic [VSEQ_W*NUM_VC-1:0]     etx_snext,
@@ -134,6 +135,15 @@ module egress_slice
   end
 
   assign stamp_request = ~request_n;
+
+  // Claim retry buffer room for each new frame as it is taken, since it may wait here for its number.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      etx_claim <= 1'b0;
+    end else begin
+      etx_claim <= take && swe_sop;
+    end
+  end
 
   // register returned numbers above the partition
   logic              ack_q;

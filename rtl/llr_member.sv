@@ -38,6 +38,7 @@ module llr_member
   input  logic                        etx_bus,
   input  logic [2:0]                  etx_origin,
   input  logic [SLOT_W-1:0]           etx_oslot,
+  input  logic                        etx_claim,
   output logic                        etx_room,
   output logic                        etx_busok,
   input  logic [VSEQ_W*SYNC_SLOTS-1:0] etx_snext,
@@ -167,7 +168,6 @@ module llr_member
   logic [BYTES_W-1:0]      ring_wr_bytes;
   logic                    ring_wr_sent;
   logic [MSEQ_W-1:0]       ring_wr_mseq;
-  logic                    etx_new_taken;
   logic                    etx_bus_taken;
   logic                    replay_busy;
   logic                    lane_idle;
@@ -431,7 +431,6 @@ module llr_member
     .wr_bytes       (ring_wr_bytes),
     .wr_sent        (ring_wr_sent),
     .wr_mseq        (ring_wr_mseq),
-    .etx_new_taken  (etx_new_taken),
     .etx_bus_taken  (etx_bus_taken),
     .bus_valid      (bus_valid),
     .bus_origin     (bus_origin),
@@ -459,7 +458,7 @@ module llr_member
     .ring_empty       (ring_empty),
     .etx_room         (etx_room),
     .etx_busok        (etx_busok),
-    .etx_new_taken    (etx_new_taken),
+    .etx_claim        (etx_claim),
     .etx_bus_taken    (etx_bus_taken),
     .wr_valid         (ring_wr_valid),
     .wr_data          (ring_wr_data),

@@ -22,7 +22,7 @@ module retry_buffer
   // admission
   output logic                 etx_room,
   output logic                 etx_busok,
-  input  logic                 etx_new_taken,
+  input  logic                 etx_claim,
   input  logic                 etx_bus_taken,
 
   // new frames from the transmit lane
@@ -559,34 +559,57 @@ module retry_buffer
     end
   end
 
-  // Claim room for a 64-word frame when its first word is taken, and return the unused part at its end.
-  // The claim is split at 64 words: the low part adds the end and free
-  // terms, and its carry moves the high part by a small step that is
-  // formed ahead. Every outcome of a close, a free and a take at the port
-  // is formed first and one is picked last, since all three arrive late.
+  // Claim room for a 64-word frame and a record when the egress slice takes the frame's first word on
+  // swe, and return the unused words at the frame's end. The claim is split at 64 words: the low part
+  // adds the end and free terms, and its carry moves the high part by a small step that is formed
+  // ahead. Every outcome of a close, a free and a claim is formed first and one is picked last, since
+  // all three arrive late.
   localparam int STEP_LO = -2;
   localparam int STEP_HI = 3;
 
+  // Keep room for a frame that the slice may be taking in this cycle, whenever the room shown two
+  // cycles ago allowed a take, since its claim is counted only two cycles later. Frames take at least
+  // three words on swe, so no other uncounted take can come before the one that the next etx_room admits.
+  logic room_shown;
+  logic take_possible;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_shown <= 1'b0;
+      take_possible <= 1'b0;
+    end else begin
+      room_shown <= etx_room;
+      take_possible <= room_shown;
+    end
+  end
+
   logic [4:0]           claim_high;
   logic [5:0]           claim_low;
-  logic [4:0]           high_at [STEP_LO:STEP_HI];
-  logic                 high_below [STEP_LO:STEP_HI];
-  logic                 high_limit [STEP_LO:STEP_HI];
+  logic [4:0]           high_at [STEP_LO:STEP_HI+1];
+  logic                 high_below [STEP_LO:STEP_HI+1];
+  logic                 high_limit [STEP_LO:STEP_HI+1];
+  logic                 room_below [STEP_LO:STEP_HI];
+  logic                 room_limit [STEP_LO:STEP_HI];
   logic [CLAIM_W-1:0]   claim_words [2][2][2];
   logic                 claim_room [2][2][2];
   logic [PTR_W-1:0]     claim_slots [2][2];
   logic                 slots_below [2][2];
-  logic                 slots_none [2][2];
   logic                 room_ok;
 
   assign {claim_high, claim_low} = claimed_words;
   assign room_ok = !is_down && !bist_active && mseq_room;
 
   always_comb begin
-    for (int k = STEP_LO; k <= STEP_HI; k++) begin
+    for (int k = STEP_LO; k <= STEP_HI + 1; k++) begin
       high_at[k] = claim_high + 5'(k);
       high_below[k] = high_at[k] < 5'(ROOM_LIMIT / MAX_WORDS);
       high_limit[k] = high_at[k] == 5'(ROOM_LIMIT / MAX_WORDS);
+    end
+
+    // shift the room test by the uncounted take
+    for (int k = STEP_LO; k <= STEP_HI; k++) begin
+      room_below[k] = take_possible ? high_below[k + 1] : high_below[k];
+      room_limit[k] = take_possible ? high_limit[k + 1] : high_limit[k];
     end
 
     for (int c = 0; c < 2; c++) begin
@@ -603,7 +626,7 @@ module retry_buffer
           for (int q = -1; q <= 2; q++) begin
             if (carry == 3'(q)) begin
               claim_words[c][f][t] = {high_at[t - c + q], rest};
-              claim_room[c][f][t] = high_below[t - c + q] || (high_limit[t - c + q] && rest == '0);
+              claim_room[c][f][t] = room_below[t - c + q] || (room_limit[t - c + q] && rest == '0);
             end
           end
         end
@@ -613,8 +636,7 @@ module retry_buffer
     for (int f = 0; f < 2; f++) begin
       for (int t = 0; t < 2; t++) begin
         claim_slots[f][t] = claimed_slots - PTR_W'(f) + PTR_W'(t);
-        slots_below[f][t] = claim_slots[f][t] < PTR_W'(SLOTS);
-        slots_none[f][t] = claimed_slots == PTR_W'(f) - PTR_W'(t);
+        slots_below[f][t] = claim_slots[f][t] < PTR_W'(SLOTS) - PTR_W'(take_possible);
       end
     end
   end
@@ -627,8 +649,6 @@ module retry_buffer
   logic [PTR_W-1:0]     slots_grown;
   logic                 room_kept;
   logic                 room_grown;
-  logic                 empty_kept;
-  logic                 empty_grown;
   logic                 took;
   logic                 took_room_n;
 
@@ -640,8 +660,6 @@ module retry_buffer
       slots_grown <= '0;
       room_kept <= 1'b0;
       room_grown <= 1'b0;
-      empty_kept <= 1'b1;
-      empty_grown <= 1'b1;
       took <= 1'b0;
       took_room_n <= 1'b1;
     end else begin
@@ -651,18 +669,18 @@ module retry_buffer
       slots_grown <= claim_slots[free][1];
       room_kept <= room_ok && claim_room[close][free][0] && slots_below[free][0];
       room_grown <= room_ok && claim_room[close][free][1] && slots_below[free][1];
-      empty_kept <= slots_none[free][0];
-      empty_grown <= slots_none[free][1];
-      took <= etx_new_taken;
-      took_room_n <= !etx_new_taken;
+      took <= etx_claim;
+      took_room_n <= !etx_claim;
     end
   end
 
   assign claimed_words = took ? words_grown : words_kept;
   assign claimed_slots = took ? slots_grown : slots_kept;
-  // Give the port its own copy of the take, inverted so that synthesis keeps it apart
+  // Give the port its own copy of the claim, inverted so that synthesis keeps it apart
   assign etx_room = took_room_n ? room_kept : room_grown;
-  assign ring_empty = took ? empty_grown : empty_kept;
+
+  // Judge emptiness by the records, since the claims also count frames still in the egress slice.
+  assign ring_empty = alloc_ptr == head_ptr;
 
   // decide walker steps
   assign walk_hold = discard_any;

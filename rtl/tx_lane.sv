@@ -61,7 +61,6 @@ module tx_lane
   output logic [BYTES_W-1:0]   wr_bytes,
   output logic                 wr_sent,
   output logic [MSEQ_W-1:0]    wr_mseq,
-  output logic                 etx_new_taken,
   output logic                 etx_bus_taken,
   output logic                 bus_valid,
   output logic [2:0]           bus_origin,
@@ -164,8 +163,7 @@ module tx_lane
     snext <= etx_snext;
   end
 
-  // Count frame starts at the port for the admission checks.
-  assign etx_new_taken = etx_valid && etx_ready && etx_sop && !etx_bus;
+  // Count bus frame starts at the port for the bus table's admission check.
   assign etx_bus_taken = etx_valid && etx_ready && etx_sop && etx_bus;
 
   assign is_up = link_state == LINK_UP;
