@@ -92,6 +92,8 @@ package llr_peer_pkg;
     int rx_ctrl_drop_rate = 0;
     int rx_nak_drops = 0;
     bit rx_silent = 0;
+    bit rx_marks_lost = 0;
+    bit rx_unseen_syncs_lost = 0;
 
     // lane behaviour
     int skew = 0;
@@ -124,6 +126,8 @@ package llr_peer_pkg;
     int received_tag_errors = 0;
     int received_fcs_errors = 0;
     int received_length_errors = 0;
+    int received_refused = 0;
+    int marks_lost = 0;
     int naks_received = 0;
     int marks_received = 0;
     int syncs_received = 0;
@@ -150,6 +154,29 @@ package llr_peer_pkg;
     function void complain(string text);
       if (core.checks)
         fail(text);
+    endfunction
+
+    // back to a clean link between scenarios
+    function void clear_faults();
+      tx_fcs_rate = 0;
+      tx_tag_rate = 0;
+      tx_drop_rate = 0;
+      tx_length_rate = 0;
+      tx_ctrl_drop_rate = 0;
+      tx_nak_drops = 0;
+      tx_silent = 0;
+      rx_fcs_rate = 0;
+      rx_tag_rate = 0;
+      rx_drop_rate = 0;
+      rx_ctrl_drop_rate = 0;
+      rx_nak_drops = 0;
+      rx_silent = 0;
+      rx_marks_lost = 0;
+      rx_unseen_syncs_lost = 0;
+      skew = 0;
+      rx_delay = 0;
+      gap_rate = 0;
+      ready_low_rate = 0;
     endfunction
 
     function void enter_sync();
@@ -373,6 +400,13 @@ package llr_peer_pkg;
       // apply faults on the way in
       if (rx_silent)
         return;
+      if (kind == KIND_SYNC && !first[177] && rx_unseen_syncs_lost)
+        return;
+      if (kind == KIND_MARK && rx_marks_lost && state == LINK_UP) begin
+        marks_lost++;
+        gap_allowed = 1;
+        return;
+      end
       if (kind == KIND_CTRL && random.chance(rx_ctrl_drop_rate))
         return;
       if (rx_nak_drops > 0 && kind != KIND_SYNC && tag_msg_type(first) >= MSG_NAK_VC) begin
@@ -490,6 +524,11 @@ package llr_peer_pkg;
           received_length_errors++;
         else
           received_fcs_errors++;
+        record_loss(0, tag_vc(first), tag_mseq(first));
+        return;
+      end
+      if (core.bank_refuses(member, tag_vc(first), tag_vseq(first))) begin
+        received_refused++;
         record_loss(0, tag_vc(first), tag_mseq(first));
         return;
       end
@@ -838,6 +877,7 @@ package llr_peer_pkg;
     bit data_since_reset = 0;
     int resyncs = 0;
     bit checks = 0;
+    int bank_ahead = 0;
 
     function new(int index);
       side = index;
@@ -928,6 +968,18 @@ package llr_peer_pkg;
       end
     endfunction
 
+    // A bank of limited size takes a VC's next expected frame always, and at most bank_ahead
+    // frames ahead of it from each member. A refused frame is a loss by rule 9.
+    function bit bank_refuses(int member, int vc, int vseq);
+      int count = 0;
+      if (bank_ahead == 0 || vseq == release_next[vc] || vseq_add(vseq, -release_next[vc]) >= 8192 || held.exists(vc * 65536 + vseq))
+        return 0;
+      foreach (held[key])
+        if (held[key].lane == member && held[key].vc == vc)
+          count++;
+      return count >= bank_ahead;
+    endfunction
+
     function void receive_data(peer_link link, int vc, int vseq, bit [191:0] words [$], int last_bytes);
       int key = 0;
       data_since_reset = 1;
@@ -948,6 +1000,7 @@ package llr_peer_pkg;
       held[key] = new();
       held[key].vc = vc;
       held[key].vseq = vseq;
+      held[key].lane = link.member;
       held[key].last_bytes = last_bytes;
       held[key].data = new[words.size()];
       foreach (words[i])

@@ -10,7 +10,7 @@ package llr_tb_pkg;
   typedef enum int {KIND_DATA = 0, KIND_CTRL = 1, KIND_SYNC = 2, KIND_MARK = 3} kind_t;
   typedef enum int {LINK_DOWN = 0, LINK_SYNC = 1, LINK_UP = 2} link_state_t;
   typedef enum int {MSG_NONE = 0, MSG_ACK = 1, MSG_NAK_VC = 2, MSG_NAK_ALL = 3} msg_t;
-  typedef enum int {LEN_MIN, LEN_MAX, LEN_RANDOM, LEN_MIX, LEN_SHORT} length_mode_t;
+  typedef enum int {LEN_MIN, LEN_MAX, LEN_RANDOM, LEN_MIX, LEN_SHORT, LEN_SPREAD, LEN_MEDIUM} length_mode_t;
   typedef enum int {VC_RANDOM, VC_FIXED, VC_ALTERNATE} vc_mode_t;
 
   // one word on a lane, with bookkeeping for the sender
@@ -387,6 +387,7 @@ package llr_tb_pkg;
     int vc_second [LANES] = '{default: 0};
     length_mode_t length_mode [LANES];
     int gap_rate [LANES] = '{default: 0};
+    int budget [LANES] = '{default: -1};
     bit alternate [LANES] = '{default: 0};
     random_source lane_random [LANES];
 
@@ -433,6 +434,8 @@ package llr_tb_pkg;
         LEN_MAX: return MAX_LENGTH;
         LEN_RANDOM: return MIN_LENGTH + random.random_below(MAX_LENGTH - MIN_LENGTH + 1);
         LEN_MIX: return random.chance(700) ? MIN_LENGTH + random.random_below(9) : MIN_LENGTH + random.random_below(MAX_LENGTH - MIN_LENGTH + 1);
+        LEN_SPREAD: return random.chance(400) ? MIN_LENGTH : MIN_LENGTH + random.random_below(1000 - MIN_LENGTH + 1);
+        LEN_MEDIUM: return 200 + random.random_below(401);
         default: return MIN_LENGTH + random.random_below(137);
       endcase
     endfunction
@@ -510,6 +513,7 @@ package llr_tb_pkg;
   int egress_delivered = 0;
   int egress_duplicates = 0;
   int egress_stamped_since_reset [VCS] = '{default: 0};
+  int egress_taken [LANES][VCS] = '{default: '{default: 0}};
 
   function automatic void egress_register(tb_frame f, int lane);
     f.lane = lane;
@@ -613,5 +617,228 @@ package llr_tb_pkg;
     latency_sum = 0;
     latency_count = 0;
   endfunction
+
+  // port-side limits that every run checks
+  localparam int RING_FRAMES = 64;
+  localparam int RING_WORDS = 512;
+  localparam int SYNC_INTERVAL = 16;
+  localparam int NAK_INTERVAL = 256;
+  localparam int MSEQ_HALF = 2048;
+
+  // vseq that each switch frame first carried on mtx
+  int carried_vseq [int];
+
+  // What one member sends on mtx and hears on mrx, judged at the ports: frames held without ACK,
+  // the unacknowledged mseq span, repeated NAKs, SYNC spacing and the replayed frames themselves.
+  class member_watch;
+    int member = 0;
+    int held_mseq [int];
+    int held_words [int];
+    bit [191:0] words [$];
+    bit tx_valid = 0;
+    int tx_last = 0;
+    bit ack_valid = 0;
+    int ack_last = 0;
+    bit message_valid = 0;
+    int message_type = 0;
+    int message_mseq = 0;
+    int message_vc = 0;
+    longint message_cycle = 0;
+    bit up = 0;
+    bit unseen_heard = 0;
+    longint unseen_cycle = 0;
+    bit sync_valid = 0;
+    longint sync_cycle = 0;
+    int sync_stalls = 0;
+    bit ring_reported = 0;
+    bit span_reported = 0;
+    int most_frames = 0;
+    int most_span = 0;
+    int widest_sync = 0;
+
+    function new(int index);
+      member = index;
+    endfunction
+
+    function void link_lost();
+      held_mseq.delete();
+      held_words.delete();
+      words.delete();
+      tx_valid = 0;
+      ack_valid = 0;
+      message_valid = 0;
+      up = 0;
+      unseen_heard = 0;
+      sync_valid = 0;
+    endfunction
+
+    function void stall();
+      if (sync_valid)
+        sync_stalls++;
+    endfunction
+
+    // Forget frames up to and including an ACK. An ACK that lies after the last mseq sent is
+    // a stale one from before the last SYNC, so it is ignored.
+    function void acknowledge(int mseq);
+      int freed [$];
+      if (!tx_valid || !seq_before_eq(mseq, tx_last, 12))
+        return;
+      ack_valid = 1;
+      ack_last = mseq;
+      foreach (held_mseq[id])
+        if (seq_before_eq(held_mseq[id], mseq, 12))
+          freed.push_back(id);
+      foreach (freed[i]) begin
+        held_mseq.delete(freed[i]);
+        held_words.delete(freed[i]);
+      end
+    endfunction
+
+    // a frame head taken by the port on mrx
+    function void heard(bit [191:0] data);
+      int kind = 0;
+      if (!tag_crc_ok(data))
+        return;
+      kind = tag_kind(data);
+      if (kind == KIND_SYNC) begin
+        if (data[177])
+          unseen_heard = 0;
+        else if (!unseen_heard) begin
+          unseen_heard = 1;
+          unseen_cycle = cycle;
+        end
+        return;
+      end
+      case (tag_msg_type(data))
+        MSG_ACK: acknowledge(tag_msg_mseq(data));
+        MSG_NAK_VC, MSG_NAK_ALL: acknowledge(mseq_add(tag_msg_mseq(data), -1));
+        default: ;
+      endcase
+    endfunction
+
+    // A member that has heard a SYNC with SEEN clear and none with SEEN set since is in SYNC state
+    // or DOWN, so two SYNCs in a row from it are at most 16 cycles apart, plus any cycles in which
+    // mtx was stalled. Allow two intervals after the SYNC was heard for the member to leave UP.
+    function void sync_sent();
+      int gap = 0;
+      if (sync_valid && unseen_heard && sync_cycle >= unseen_cycle + 2 * SYNC_INTERVAL) begin
+        gap = int'(cycle - sync_cycle);
+        if (gap - sync_stalls > widest_sync)
+          widest_sync = gap - sync_stalls;
+        if (gap > SYNC_INTERVAL + sync_stalls)
+          fail($sformatf("mtx%0d: SYNCs %0d cycles apart in SYNC state, where a member sends a SYNC every %0d cycles and nothing else", member, gap, SYNC_INTERVAL));
+      end
+      sync_valid = 1;
+      sync_cycle = cycle;
+      sync_stalls = 0;
+      up = 0;
+      message_valid = 0;
+      held_mseq.delete();
+      held_words.delete();
+      tx_valid = 0;
+      ack_valid = 0;
+    endfunction
+
+    function void head_sent(bit [191:0] data);
+      int kind = 0;
+      int msg_type = 0;
+      int span = 0;
+      int words_held = 0;
+      tb_frame frame;
+      kind = tag_kind(data);
+      up = 1;
+      sync_valid = 0;
+
+      // no NAK twice in a row within its repeat interval
+      msg_type = tag_msg_type(data);
+      if (msg_type >= MSG_NAK_VC && message_valid && message_type == msg_type && message_mseq == tag_msg_mseq(data)
+          && message_vc == tag_msg_vc(data) && cycle - message_cycle < NAK_INTERVAL)
+        fail($sformatf("mtx%0d: NAK of %s from mseq %0d sent again in the next frame %0d cycles later, where a NAK repeats only every %0d cycles", member,
+                       msg_type == MSG_NAK_ALL ? "all VCs" : $sformatf("VC %0d", tag_msg_vc(data)), tag_msg_mseq(data), cycle - message_cycle, NAK_INTERVAL));
+      message_valid = 1;
+      message_type = msg_type;
+      message_mseq = tag_msg_mseq(data);
+      message_vc = tag_msg_vc(data);
+      message_cycle = cycle;
+      if (kind == KIND_CTRL)
+        return;
+
+      // unacknowledged mseq span
+      tx_valid = 1;
+      tx_last = tag_mseq(data);
+      if (ack_valid) begin
+        span = mseq_add(tx_last, -ack_last);
+        if (span > most_span)
+          most_span = span;
+        if (span >= MSEQ_HALF && !span_reported) begin
+          span_reported = 1;
+          fail($sformatf("mtx%0d: mseq %0d sent with the ACK at %0d, so %0d values are unacknowledged; new frames wait at 1024 so that replays stay within half the mseq space", member, tx_last, ack_last, span));
+        end
+      end
+      if (kind != KIND_DATA)
+        return;
+
+      // frames of this member's own switch lane held without ACK
+      frame = find_frame(frame_id(data));
+      if (frame == null || frame.lane != member)
+        return;
+      held_mseq[frame.id] = tx_last;
+      held_words[frame.id] = frame.words;
+      foreach (held_words[id])
+        words_held += held_words[id];
+      if (held_mseq.size() > most_frames)
+        most_frames = held_mseq.size();
+      if ((held_mseq.size() > RING_FRAMES || words_held > RING_WORDS) && !ring_reported) begin
+        ring_reported = 1;
+        fail($sformatf("mtx%0d: %0d frames of swe%0d (%0d words) sent without an ACK, more than a retry buffer holds (%0d frames, %0d words)", member, held_mseq.size(), member, words_held, RING_FRAMES, RING_WORDS));
+      end
+    endfunction
+
+    // every DATA frame on mtx is whole and is the frame that the switch gave, with the vseq it
+    // was first sent with
+    function void data_sent(int last_bytes);
+      tb_frame frame;
+      string problem;
+      int vc = 0;
+      int vseq = 0;
+      vc = tag_vc(words[0]);
+      vseq = tag_vseq(words[0]);
+      frame = find_frame(frame_id(words[0]));
+      if (frame == null || frame.lane < 0) begin
+        fail($sformatf("mtx%0d: DATA frame VC %0d vseq %0d mseq %0d (%0d words) carries no frame that the switch gave", member, vc, vseq, tag_mseq(words[0]), words.size()));
+        return;
+      end
+      problem = frame_mismatch(frame, words, last_bytes);
+      if (problem != "")
+        fail($sformatf("mtx%0d: DATA frame VC %0d vseq %0d mseq %0d is not the frame that swe%0d gave: %s", member, vc, vseq, tag_mseq(words[0]), frame.lane, problem));
+      if (frame.vc != vc)
+        fail($sformatf("mtx%0d: frame %0d of VC %0d sent as VC %0d", member, frame.id, frame.vc, vc));
+      if (carried_vseq.exists(frame.id) && carried_vseq[frame.id] != vseq)
+        fail($sformatf("mtx%0d: frame %0d sent again as vseq %0d, first sent as vseq %0d", member, frame.id, vseq, carried_vseq[frame.id]));
+      else
+        carried_vseq[frame.id] = vseq;
+    endfunction
+
+    // a word taken from the port on mtx
+    function void sent(bit [191:0] data, bit sop, bit eop, bit [4:0] bytes);
+      if (sop) begin
+        words.delete();
+        if (tag_crc_ok(data)) begin
+          if (tag_kind(data) == KIND_SYNC)
+            sync_sent();
+          else
+            head_sent(data);
+        end
+      end
+      else if (words.size() == 0)
+        return;
+      words.push_back(data);
+      if (eop) begin
+        if (tag_kind(words[0]) == KIND_DATA && tag_crc_ok(words[0]))
+          data_sent(bytes_value(bytes));
+        words.delete();
+      end
+    endfunction
+  endclass
 
 endpackage

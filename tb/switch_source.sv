@@ -47,8 +47,10 @@ module switch_source
       // advance on a moved word
       if (valid[lane] && ready[lane]) begin
         egress_meter.word(lane, sop[lane], eop[lane]);
-        if (sop[lane])
+        if (sop[lane]) begin
           egress_stamped_since_reset[frame[lane].vc]++;
+          egress_taken[lane][frame[lane].vc]++;
+        end
         index[lane]++;
         if (eop[lane])
           frame[lane] = null;
@@ -57,7 +59,9 @@ module switch_source
         continue;
 
       // start the next frame
-      if (frame[lane] == null && egress_traffic.enable[lane]) begin
+      if (frame[lane] == null && egress_traffic.enable[lane] && egress_traffic.budget[lane] != 0) begin
+        if (egress_traffic.budget[lane] > 0)
+          egress_traffic.budget[lane]--;
         vc = egress_traffic.pick_vc(lane);
         length = egress_traffic.pick_length(lane);
         frame[lane] = make_frame(vc, length, random, STREAM_EGRESS + lane);
