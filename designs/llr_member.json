@@ -68,7 +68,8 @@
       "+test=resets +seed=8",
       "+test=banks +seed=9",
       "+test=backpressure +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=defects +seed=12"
     ],
     "seconds": 30
   },

@@ -392,6 +392,61 @@ module llr_tb;
       fail($sformatf("frames leave during BIST: mtx valid %02h swi valid %02h", mtx_valid, swi_valid));
   end
 
+  // port-side checks on every member
+  member_watch watch [LANES];
+  bit [7:0] retire_mask = '0;
+  bit [7:0] link_was_up = '0;
+  bit member_up_since_reset = 0;
+  bit reset_phase_over = 0;
+
+  initial
+    for (int m = 0; m < LANES; m++)
+      watch[m] = new(m);
+
+  always @(posedge clk) begin
+    bit all_up;
+
+    // forget everything that a core reset clears
+    if (!rst_n || dut_in_reset) begin
+      for (int m = 0; m < LANES; m++)
+        watch[m].link_lost();
+      carried_vseq.delete();
+      member_up_since_reset = 0;
+      reset_phase_over = 0;
+      link_was_up = link_up;
+    end
+    else begin
+      for (int m = 0; m < LANES; m++) begin
+        if (!link_up[m] && link_was_up[m])
+          watch[m].link_lost();
+        if (!link_up[m])
+          continue;
+        if (!mtx_ready[m])
+          watch[m].stall();
+        if (mrx_valid[m] && mrx_ready[m] && mrx_sop[m])
+          watch[m].heard(mrx_data[m]);
+        if (mtx_valid[m] && mtx_ready[m]) begin
+          if (mtx_sop[m] && tag_crc_ok(mtx_data[m]) && tag_kind(mtx_data[m]) == KIND_SYNC && mtx_data[m][176] && reset_phase_over)
+            fail($sformatf("mtx%0d: SYNC with R set after the port's resync phase ended, where R belongs only to the phase that follows a core reset", m));
+          watch[m].sent(mtx_data[m], mtx_sop[m], mtx_eop[m], mtx_bytes[m]);
+        end
+        if (watch[m].up)
+          member_up_since_reset = 1;
+      end
+      link_was_up = link_up;
+
+      // The resync phase after a core reset ends once every live member is UP together.
+      all_up = member_up_since_reset;
+      for (int m = 0; m < LANES; m++)
+        if (link_up[m] && !retire_mask[m] && !watch[m].up)
+          all_up = 0;
+      if (all_up && !reset_phase_over) begin
+        reset_phase_over = 1;
+        note("port resync phase over as seen on mtx");
+      end
+    end
+  end
+
   // progress
   always @(posedge clk)
     if (cycle % 1000 == 0 && cycle > 0)
@@ -427,6 +482,12 @@ module llr_tb;
     u_apb.transfer(1, address, value, unused, error);
     if (error)
       fail($sformatf("APB write of %03h ended with pslverr", address));
+    if (address == REG_RETIRE && !error) begin
+      for (int m = 0; m < LANES; m++)
+        if (value[m])
+          watch[m].link_lost();
+      retire_mask = value[7:0];
+    end
   endtask
 
   task automatic expect_register(int address, bit [31:0] expected, string name);
@@ -579,6 +640,9 @@ module llr_tb;
     if (finished)
       return;
     finished = 1;
+    for (int m = 0; m < LANES; m++)
+      if (watch[m].most_frames > 0 || watch[m].widest_sync > 0)
+        note($sformatf("member %0d on mtx: at most %0d own frames without ACK, %0d mseq values unacknowledged, SYNCs %0d cycles apart in SYNC state", m, watch[m].most_frames, watch[m].most_span, watch[m].widest_sync));
     note($sformatf("summary: %0d egress frames delivered (%0d duplicates discarded), %0d ingress frames released, %0d APB accesses", egress_delivered, egress_duplicates, ingress_released, u_apb.accesses));
     if (errors == 0)
       $display("BENCH PASS");
@@ -1275,12 +1339,406 @@ module llr_tb;
     check_port(8'hFF);
   endtask
 
+  // core reset with every link down, far end and traffic back to their defaults
+  task automatic restart_port();
+    phase("core reset with every link down");
+    stop_traffic();
+    link_up = '0;
+    wait_cycles(40);
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].clear_faults();
+      egress_traffic.budget[m] = -1;
+      egress_traffic.gap_rate[m] = 0;
+      ingress_traffic.gap_rate[m] = 0;
+    end
+    far.timeout = 1024;
+    far.give_up_after = 4;
+    far.bank_ahead = 0;
+    u_sink.ready_low_rate = 0;
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    dut_in_reset = 1;
+    egress_forgive_all();
+    for (int v = 0; v < VCS; v++)
+      egress_stamped_since_reset[v] = 0;
+    retire_mask = '0;
+    far.core_reset();
+    wait_cycles(30);
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(60);
+    dut_in_reset = 0;
+  endtask
+
+  // own frames of swe0 held without ACK, then a NAK that must replay them all
+  task automatic test_ring_limit();
+    restart_port();
+    phase("ring limit: member 0 alone, no ACK reaches it, 100 minimum frames on swe0");
+    write_register(member_address(0, MEMBER_CONFIG), 32'h000F0BB8);
+    far.links[0].tx_ctrl_drop_rate = 1000;
+    bring_up(8'h01);
+    far.links[0].rx_fcs_rate = 1000;
+    egress_traffic.enable[0] = 1;
+    egress_traffic.vc_mode[0] = VC_RANDOM;
+    egress_traffic.length_mode[0] = LEN_MIN;
+    egress_traffic.budget[0] = 100;
+    while (far.links[0].received_fcs_errors == 0)
+      wait_cycles(1);
+    far.links[0].rx_fcs_rate = 0;
+    wait_cycles(400);
+    note($sformatf("ring limit: member 0 held at most %0d frames without ACK", watch[0].most_frames));
+    phase("ring limit: ACKs and the NAK of the first frame get through");
+    far.links[0].tx_ctrl_drop_rate = 0;
+    drain(3000);
+    check_port(8'h01);
+  endtask
+
+  // lane frames of a VC that are released or were forgiven by a reset
+  function automatic int released_before(int lane, int v);
+    return egress_expect[lane][v] > egress_forgive[lane][v] ? egress_expect[lane][v] : egress_forgive[lane][v];
+  endfunction
+
+  // retired members fail over while the far end refuses frames beyond 3 ahead
+  task automatic test_failover_refuse();
+    int taken [LANES][VCS];
+    bit [7:0] retired;
+    bit complete;
+    longint start;
+    restart_port();
+    phase("failover to a refusing far end: delays of 1 to 12 cycles, banks 3 frames ahead");
+    retired = 8'h58;
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].skew = 1 + test_random.random_below(12);
+      far.links[m].rx_delay = far.links[m].skew;
+    end
+    far.timeout = 300;
+    far.give_up_after = 3;
+    far.bank_ahead = 3;
+    bring_up(8'hFF);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_SPREAD, 0);
+    wait_cycles(500);
+    phase("retire members 3, 4 and 6");
+    for (int m = 0; m < LANES; m++)
+      if (retired[m])
+        far.links[m].restart_allowed = 1;
+    write_register(REG_RETIRE, 32'(retired));
+    wait_cycles(100);
+    taken = egress_taken;
+    start = cycle;
+    complete = 0;
+    while (!complete && cycle - start < 2500) begin
+      wait_cycles(50);
+      complete = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int v = 0; v < VCS; v++)
+          if (retired[lane] && taken[lane][v] > released_before(lane, v))
+            complete = 0;
+    end
+    if (!complete)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int v = 0; v < VCS; v++)
+          if (retired[lane] && taken[lane][v] > released_before(lane, v)) begin
+            fail($sformatf("failover: swe%0d VC %0d frames %0d to %0d, taken before the retire, not released by the far end %0d cycles later; a failed member sends every frame it holds on the replay bus", lane, v, released_before(lane, v), taken[lane][v] - 1, cycle - start));
+            break;
+          end
+    note($sformatf("failover: frames of the retired members released after %0d cycles, far end refused %0d frames", cycle - start, far.links[0].received_refused + far.links[1].received_refused + far.links[2].received_refused + far.links[5].received_refused + far.links[7].received_refused));
+    phase("retire cleared, links of members 3, 4 and 6 restart");
+    write_register(REG_RETIRE, 32'h00);
+    for (int m = 0; m < LANES; m++)
+      if (retired[m])
+        link_up[m] = 0;
+    wait_cycles(30);
+    link_up = 8'hFF;
+    wait_links(8'hFF, 3000);
+    drain(4000);
+  endtask
+
+  // An APB reset alone must not repeat the last access. Write RETIRE, clear it with a core reset,
+  // then take presetn low at each point from 0 to 9 clk cycles before a pclk edge.
+  task automatic test_apb_reset();
+    bit [31:0] value;
+    restart_port();
+    phase("APB reset alone at ten points against pclk");
+    for (int point = 0; point < 10; point++) begin
+      @(posedge pclk);
+      #4.0;
+      presetn = 0;
+      wait_cycles(30);
+      @(negedge pclk);
+      presetn = 1;
+      wait_cycles(20);
+      write_register(REG_RETIRE, 32'h80);
+      @(posedge clk);
+      rst_n = 0;
+      wait_cycles(20);
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(60);
+      @(posedge pclk);
+      #(10.0 - period_ns * point - 0.05);
+      presetn = 0;
+      wait_cycles(30);
+      presetn = 1;
+      wait_cycles(40);
+      read_register(REG_RETIRE, value);
+      if (value != 0)
+        fail($sformatf("APB reset alone, falling %0d cycles before a pclk edge, repeated the last access: RETIRE reads %08h after a core reset cleared it", point, value));
+      note($sformatf("APB reset point %0d: RETIRE reads %08h", point, value));
+    end
+  endtask
+
+  // R belongs only to the resync phase after a core reset
+  task automatic test_late_link();
+    bit [7:0] others;
+    longint start;
+    restart_port();
+    phase("late link: members 0 to 6 end the resync phase, then link 7 comes up");
+    bring_up(8'h7F);
+    for (int lane = 0; lane < 7; lane++) begin
+      egress_traffic.enable[lane] = 1;
+      ingress_traffic.enable[lane] = 1;
+      egress_traffic.length_mode[lane] = LEN_MIN;
+      ingress_traffic.length_mode[lane] = LEN_MIN;
+    end
+    wait_cycles(150);
+    link_up[7] = 1;
+    wait_links(8'hFF, 2000);
+    drain(3000);
+
+    restart_port();
+    phase("late link: member 0 ends the phase and loses its link at once");
+    far.links[0].skew = 40;
+    far.links[0].rx_delay = 40;
+    link_up = 8'hFF;
+    others = 8'h00;
+    while (others != 8'hFE) begin
+      @(posedge clk);
+      for (int m = 1; m < LANES; m++)
+        others[m] = watch[m].up;
+      others[0] = 0;
+    end
+    start = cycle;
+    while (!(mrx_valid[0] && mrx_ready[0] && mrx_sop[0] && tag_kind(mrx_data[0]) == KIND_SYNC && mrx_data[0][177]) && cycle - start < 500)
+      @(posedge clk);
+    note($sformatf("member 0 took the far end's SYNC with SEEN set %0d cycles after the other members were UP", cycle - start));
+    @(posedge clk);
+    link_up[0] = 0;
+    far.links[0].skew = 0;
+    far.links[0].rx_delay = 0;
+    wait_cycles(100);
+    link_up[0] = 1;
+    wait_links(8'hFF, 2000);
+    drain(2000);
+  endtask
+
+  // a DATA frame of VC 5 is dropped and counted, with no loss
+  task automatic test_bad_vc();
+    tb_frame frame;
+    int naks_before;
+    int no_room_before;
+    int no_room;
+    restart_port();
+    phase("bad VC: four members with traffic, one DATA frame of VC 5 on member 2");
+    bring_up(8'h0F);
+    for (int lane = 0; lane < 4; lane++) begin
+      egress_traffic.enable[lane] = 1;
+      ingress_traffic.enable[lane] = 1;
+      egress_traffic.length_mode[lane] = LEN_MIN;
+      ingress_traffic.length_mode[lane] = LEN_MIN;
+    end
+    wait_cycles(200);
+    read_counter(2, MEMBER_RX_NO_ROOM, no_room_before);
+    naks_before = far.links[2].naks_received;
+    frame = make_frame(5, MIN_LENGTH, test_random, STREAM_TEST);
+    frame.vseq = 0;
+    far.links[2].new_frames.push_front(frame);
+    wait_cycles(600);
+    if (far.links[2].naks_received != naks_before)
+      fail($sformatf("member 2 sent %0d NAKs after a DATA frame of VC 5, which a bank drops and counts without a loss", far.links[2].naks_received - naks_before));
+    foreach (far.links[2].store[i])
+      if (far.links[2].store[i].frame == frame)
+        fail("member 2 never acknowledged the DATA frame of VC 5");
+    read_counter(2, MEMBER_RX_NO_ROOM, no_room);
+    if (no_room - no_room_before != 1)
+      fail($sformatf("member 2 RX_NO_ROOM rose by %0d for one DATA frame of VC 5, expected 1", no_room - no_room_before));
+    drain(3000);
+    check_port(8'h0F);
+  endtask
+
+  // a bus frame cut by its member leaving DOWN is never sent
+  task automatic test_cut_bus_frame();
+    restart_port();
+    phase("cut bus frame: members 0 and 1 hold frames of 200 to 600 bytes and fall together");
+    bring_up(8'h03);
+    for (int lane = 0; lane < 2; lane++) begin
+      egress_traffic.enable[lane] = 1;
+      egress_traffic.length_mode[lane] = LEN_MEDIUM;
+    end
+    wait_cycles(100);
+    far.links[0].rx_silent = 1;
+    far.links[1].rx_silent = 1;
+    wait_cycles(120);
+    link_up = 8'h00;
+    far.links[0].rx_silent = 0;
+    far.links[1].rx_silent = 0;
+    wait_cycles(100);
+    phase("cut bus frame: link 0 returns, link 1 stays down");
+    link_up[0] = 1;
+    wait_cycles(700);
+    link_up[1] = 1;
+    wait_links(8'h03, 2000);
+    drain(3000);
+  endtask
+
+  // damaged frames toward the port, with the lanes partly idle so that CTRL frames carry NAKs
+  task automatic test_nak_repeat();
+    int naks;
+    restart_port();
+    phase("NAK repeat: traffic both ways, 4 in 100 frames toward the port damaged or lost");
+    bring_up(8'hFF);
+    egress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 300);
+    ingress_traffic.set_all(1, VC_RANDOM, LEN_MIN, 0);
+    for (int m = 0; m < LANES; m++) begin
+      far.links[m].tx_fcs_rate = 10;
+      far.links[m].tx_tag_rate = 10;
+      far.links[m].tx_length_rate = 10;
+      far.links[m].tx_drop_rate = 10;
+    end
+    wait_cycles(800);
+    for (int m = 0; m < LANES; m++)
+      far.links[m].clear_faults();
+    naks = 0;
+    for (int m = 0; m < LANES; m++)
+      naks += far.links[m].naks_received;
+    note($sformatf("NAK repeat: far end received %0d NAKs", naks));
+    drain(4000);
+  endtask
+
+  // SYNC spacing while the switch offers long frames to a member in SYNC state
+  task automatic test_sync_spacing();
+    restart_port();
+    phase("SYNC spacing: member 1 with long frames, the far end restarts its side twice");
+    bring_up(8'h02);
+    egress_traffic.enable[1] = 1;
+    egress_traffic.length_mode[1] = LEN_MAX;
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(150);
+      far.links[1].rx_silent = 1;
+      far.links[1].enter_sync();
+      wait_cycles(150);
+      far.links[1].rx_silent = 0;
+      wait_links(8'h02, 1000);
+    end
+    note($sformatf("SYNC spacing: widest gap in SYNC state %0d cycles", watch[1].widest_sync));
+    drain(3000);
+  endtask
+
+  // DATA mseq 0 right behind the SYNC that takes the member UP
+  task automatic test_data_after_sync();
+    longint start;
+    restart_port();
+    phase("DATA after SYNC: four members with traffic, link 3 restarts");
+    bring_up(8'h0F);
+    for (int lane = 0; lane < 4; lane++) begin
+      egress_traffic.enable[lane] = 1;
+      ingress_traffic.enable[lane] = 1;
+      egress_traffic.length_mode[lane] = LEN_MIN;
+      ingress_traffic.length_mode[lane] = LEN_MIN;
+    end
+    wait_cycles(200);
+    link_up[3] = 0;
+    wait_cycles(60);
+
+    // Lose the port's SYNCs with SEEN clear, so that the far end's first SYNC with SEEN set is
+    // its last one and its DATA follows in the next cycle.
+    far.links[3].rx_unseen_syncs_lost = 1;
+    link_up[3] = 1;
+
+    // watch mtx3 for a NAK, which no fault explains
+    start = cycle;
+    while (cycle - start < 600) begin
+      @(posedge clk);
+      if (mtx_valid[3] && mtx_ready[3] && mtx_sop[3] && tag_crc_ok(mtx_data[3]) && tag_kind(mtx_data[3]) != KIND_SYNC && tag_msg_type(mtx_data[3]) >= MSG_NAK_VC) begin
+        fail($sformatf("member 3 sent a NAK from mseq %0d after its SYNC exchange with no fault, so it dropped the DATA frame with mseq 0 right behind the far end's SYNC with SEEN set", tag_msg_mseq(mtx_data[3])));
+        break;
+      end
+    end
+    far.links[3].rx_unseen_syncs_lost = 0;
+    wait_links(8'h0F, 2000);
+    drain(3000);
+    check_port(8'h0F);
+  endtask
+
+  // replays while every MARK is lost must not take the mseq span past half the space
+  task automatic test_span_limit();
+    longint start;
+    int span;
+    restart_port();
+    phase("mseq span: member 0, one lost frame, then every MARK lost");
+    write_register(member_address(0, MEMBER_CONFIG), 32'h000FFFFF);
+    bring_up(8'h01);
+
+    // Keep to one retry buffer of frames, all behind the lost one, so that every NAK replays 64.
+    far.links[0].rx_marks_lost = 1;
+    far.links[0].rx_tag_rate = 1000;
+    egress_traffic.enable[0] = 1;
+    egress_traffic.length_mode[0] = LEN_MIN;
+    egress_traffic.budget[0] = RING_FRAMES;
+    while (far.links[0].received_tag_errors == 0)
+      wait_cycles(1);
+    far.links[0].rx_tag_rate = 0;
+
+    // Stop once the span has not grown for three NAK intervals, or at half the space.
+    start = cycle;
+    span = -1;
+    while (cycle - start < 9000 && errors == 0 && watch[0].most_span != span) begin
+      span = watch[0].most_span;
+      wait_cycles(3 * NAK_INTERVAL);
+      note($sformatf("mseq span: %0d values unacknowledged at most, %0d MARKs lost", watch[0].most_span, far.links[0].marks_lost));
+    end
+    phase("mseq span: MARKs get through");
+    far.links[0].rx_marks_lost = 0;
+    drain(3000);
+    check_port(8'h01);
+  endtask
+
+  task automatic run_scenario(string name);
+    case (name)
+      "ring_limit": test_ring_limit();
+      "failover_refuse": test_failover_refuse();
+      "apb_reset": test_apb_reset();
+      "late_link": test_late_link();
+      "bad_vc": test_bad_vc();
+      "cut_bus_frame": test_cut_bus_frame();
+      "nak_repeat": test_nak_repeat();
+      "sync_spacing": test_sync_spacing();
+      "data_after_sync": test_data_after_sync();
+      "span_limit": test_span_limit();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // every scenario in turn, each after a core reset
+  task automatic test_defects();
+    string names [10] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit"};
+    longint start;
+    foreach (names[i]) begin
+      start = cycle;
+      note($sformatf("scenario %s", names[i]));
+      run_scenario(names[i]);
+      note($sformatf("scenario %s done in %0d cycles", names[i], cycle - start));
+    end
+  endtask
+
   // watchdog limit of each run, about half again its length
   function automatic longint run_limit(string name);
     case (name)
       "oneway": return 14000;
       "registers": return 20000;
       "errors": return 16000;
+      "defects": return 80000;
+      "span_limit": return 20000;
       default: return 12000;
     endcase
   endfunction
@@ -1317,7 +1775,8 @@ module llr_tb;
       "banks": test_banks();
       "backpressure": test_backpressure();
       "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test));
+      "defects": test_defects();
+      default: run_scenario(test);
     endcase
     finish_run();
   end
