@@ -1405,6 +1405,8 @@ module llr_tb;
     bit [7:0] retired;
     bit complete;
     longint start;
+    longint moved;
+    int delivered;
     restart_port();
     phase("failover to a refusing far end: delays of 1 to 12 cycles, banks 3 frames ahead");
     retired = 8'h58;
@@ -1417,7 +1419,7 @@ module llr_tb;
     far.bank_ahead = 3;
     bring_up(8'hFF);
     egress_traffic.set_all(1, VC_RANDOM, LEN_SPREAD, 0);
-    wait_cycles(500);
+    wait_cycles(600);
     phase("retire members 3, 4 and 6");
     for (int m = 0; m < LANES; m++)
       if (retired[m])
@@ -1427,13 +1429,23 @@ module llr_tb;
     taken = egress_taken;
     start = cycle;
     complete = 0;
-    while (!complete && cycle - start < 2500) begin
+
+    // Traffic must go on while the failover runs, so fail on 600 cycles without a release.
+    delivered = egress_delivered;
+    moved = cycle;
+    while (cycle - start < 2000 && errors == 0) begin
       wait_cycles(50);
       complete = 1;
       for (int lane = 0; lane < LANES; lane++)
         for (int v = 0; v < VCS; v++)
           if (retired[lane] && taken[lane][v] > released_before(lane, v))
             complete = 0;
+      if (egress_delivered != delivered) begin
+        delivered = egress_delivered;
+        moved = cycle;
+      end
+      if (cycle - moved >= 600)
+        fail($sformatf("failover: the far end released no swe frame for %0d cycles after members 3, 4 and 6 were retired, with every other member UP and the switch offering frames; a failover needs no room in another buffer", cycle - moved));
     end
     if (!complete)
       for (int lane = 0; lane < LANES; lane++)
@@ -1442,7 +1454,7 @@ module llr_tb;
             fail($sformatf("failover: swe%0d VC %0d frames %0d to %0d, taken before the retire, not released by the far end %0d cycles later; a failed member sends every frame it holds on the replay bus", lane, v, released_before(lane, v), taken[lane][v] - 1, cycle - start));
             break;
           end
-    note($sformatf("failover: frames of the retired members released after %0d cycles, far end refused %0d frames", cycle - start, far.links[0].received_refused + far.links[1].received_refused + far.links[2].received_refused + far.links[5].received_refused + far.links[7].received_refused));
+    note($sformatf("failover: %0d cycles with members 3, 4 and 6 retired, far end refused %0d frames of the others", cycle - start, far.links[0].received_refused + far.links[1].received_refused + far.links[2].received_refused + far.links[5].received_refused + far.links[7].received_refused));
     phase("retire cleared, links of members 3, 4 and 6 restart");
     write_register(REG_RETIRE, 32'h00);
     for (int m = 0; m < LANES; m++)
