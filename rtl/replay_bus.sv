@@ -278,19 +278,27 @@ module replay_bus
   logic [MEMBERS-1:0]                target_turn_q;
   logic                              start;
   logic                              follow;
+  logic                              head_gone;
+  logic                              drop;
+  logic                              dropping_q;
   logic [MEMBERS-1:0]                send_to;
   logic                              aim_west;
 
+  // Drop a frame whose failed member has left DOWN before the frame started toward a member. That member
+  // now sends its frames itself, and it cut the open frame short with a filler word when it left.
+  assign drop = !routing_q && !empty && (dropping_q || (head_sop && head_gone));
+
   assign has_credit = has_credit_q | credit_in_q;
-  assign start = !routing_q && !empty && head_sop && |(next_q & has_credit);
+  assign start = !routing_q && !dropping_q && !empty && head_sop && !head_gone && |(next_q & has_credit);
   assign follow = routing_q && !empty && |(target_q & has_credit);
-  assign pop = start || follow;
+  assign pop = start || follow || drop;
   assign send_to = ({MEMBERS{start}} & next_q) | ({MEMBERS{follow}} & target_q);
   assign aim_west = routing_q ? |target_q[MEMBERS/2-1:0] : |next_q[MEMBERS/2-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       routing_q <= 1'b0;
+      dropping_q <= 1'b0;
       target_q <= '0;
       next_q <= '0;
       target_turn_q <= MEMBERS'(1);
@@ -314,8 +322,11 @@ module replay_bus
       end else begin
         next_q <= rotate_pick(accepts_q & has_credit_q, target_turn_q);
       end
-      if (pop) begin
+      if (start || follow) begin
         routing_q <= !head_eop;
+      end
+      if (drop) begin
+        dropping_q <= !head_eop;
       end
       send_n <= ~send_to;
     end
@@ -394,6 +405,9 @@ module replay_bus
 
   assign status_up = ~up_n;
   assign status_down = ~down_n;
+
+  // flag a head frame whose member is no longer DOWN
+  assign head_gone = down_n[head[2:0]];
 
   // tell each member whether another member is UP
   always_ff @(posedge clk) begin
