@@ -169,7 +169,7 @@ module llr_member
   logic [MSEQ_W-1:0]       ring_wr_mseq;
   logic                    etx_new_taken;
   logic                    etx_bus_taken;
-  logic                    replay_busy;
+  logic                    mark_due;
   logic                    lane_idle;
   logic                    ring_rd_valid;
   logic                    ring_rd_ready;
@@ -412,7 +412,7 @@ module llr_member
     .msg_taken      (msg_taken),
     .sync_taken     (sync_taken),
     .tx_next_mseq   (tx_next_mseq),
-    .replay_busy    (replay_busy),
+    .mark_due       (mark_due),
     .lane_idle      (lane_idle),
     .rd_valid       (ring_rd_valid),
     .rd_ready       (ring_rd_ready),
@@ -468,7 +468,7 @@ module llr_member
     .wr_bytes         (ring_wr_bytes),
     .wr_sent          (ring_wr_sent),
     .wr_mseq          (ring_wr_mseq),
-    .replay_busy      (replay_busy),
+    .mark_due         (mark_due),
     .lane_idle        (lane_idle),
     .rd_valid         (ring_rd_valid),
     .rd_ready         (ring_rd_ready),

@@ -35,7 +35,7 @@ module retry_buffer
   input  logic [MSEQ_W-1:0]    wr_mseq,
 
   // replays to the transmit lane
-  output logic                 replay_busy,
+  output logic                 mark_due,
   input  logic                 lane_idle,
   output logic                 rd_valid,
   input  logic                 rd_ready,
@@ -188,6 +188,7 @@ module retry_buffer
   logic                 request_all;
   logic [VC_W-1:0]      request_vc;
   logic [MSEQ_W-1:0]    request_from;
+  logic [MSEQ_W-1:0]    walk_upto;
 
   // frame queued for reading
   logic                 desc_valid;
@@ -672,10 +673,12 @@ module retry_buffer
 
   assign walk_eval = !phase && walk_active && !walk_start && !flush && rq_valid && rq_closed && !rq_stale;
 
-  // Send a frame not yet sent in this UP period, a frame named by the replay, or a failover frame.
+  // Send a frame not yet sent in this UP period, a frame named by the replay, or a failover frame. New
+  // frames may follow the replay's MARK, so a frame numbered at or after that MARK is not sent again.
   always_comb begin
     if (is_up) begin
-      walk_wants = !rq_sent || (walk_filter && (walk_all || rq_vc == walk_vc) && !earlier(rq_mseq, walk_from));
+      walk_wants = !rq_sent || (walk_filter && (walk_all || rq_vc == walk_vc) && !earlier(rq_mseq, walk_from)
+                                && (mark_due || earlier(rq_mseq, walk_upto)));
     end else begin
       walk_wants = !rq_fo_sent && !rq_done;
     end
@@ -1062,13 +1065,28 @@ module retry_buffer
   assign rpl_bytes = out_info[LEN_W +: BYTES_W];
   assign rpl_oslot = SLOT_W'(out_slot);
 
-  // flag replay activity
+  // Hold new frames back from a replay request until its MARK is sent. The walker covers every frame
+  // written before it reaches the end of the ring, but the far end drops a frame of the named VCs that
+  // arrives ahead of the MARK. A restarted walk can queue a second MARK behind the first, so the MARKs
+  // between the walker and the lane are counted.
+  logic [2:0] marks_queued;
+  logic [2:0] marks_next;
+
+  assign marks_next = marks_queued + 3'(walk_start) - 3'(mark_taken);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_busy <= 1'b0;
+      marks_queued <= '0;
+      mark_due <= 1'b0;
     end else begin
-      replay_busy <= is_up && (walk_active || request_pending || replay_valid || desc_valid || iss_active
-                               || pend_valid || queue_count != '0 || (out_valid && !out_rpl));
+      marks_queued <= flush ? '0 : marks_next;
+      mark_due <= is_up && !flush && (replay_valid || request_pending || marks_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_taken) begin
+      walk_upto <= stamp_mseq;
     end
   end
 

@@ -43,7 +43,7 @@ module tx_lane
   output logic                 lane_idle,
 
   // retry buffer
-  input  logic                 replay_busy,
+  input  logic                 mark_due,
   input  logic                 rd_valid,
   output logic                 rd_ready,
   input  logic [WORD_W-1:0]    rd_data,
@@ -130,6 +130,7 @@ module tx_lane
   logic                 first_replay;
   logic                 first_msg;
   logic                 push_sync;
+  logic                 new_last;
   logic [111:0]         snext;
 
   logic [WORD_W-1:0]    sync_payload;
@@ -359,18 +360,9 @@ module tx_lane
             rd_ready = 1'b1;
             take_mseq = 1'b1;
             first_msg = 1'b1;
-          end else if (rd_valid) begin
-            push = 1'b1;
-            word_replay = 1'b1;
-            push_sop = 1'b1;
-            push_eop = rd_eop;
-            push_bytes = rd_bytes;
-            rd_ready = 1'b1;
-            take_mseq = 1'b1;
-            first_msg = 1'b1;
-            first_replay = 1'b1;
-            if (!rd_eop) source_next = SRC_REPLAY;
-          end else if (in_valid && !replay_busy) begin
+          // Start a bus frame ahead of this member's replay frames, because the far end may need it
+          // before it takes them. New frames wait for the MARK and then take turns with the replay.
+          end else if (in_valid && (e_bus || (!mark_due && !(rd_valid && new_last)))) begin
             push = 1'b1;
             word_new = 1'b1;
             push_sop = 1'b1;
@@ -387,6 +379,17 @@ module tx_lane
               wr_valid = 1'b1;
               if (!e_eop) source_next = SRC_NEW;
             end
+          end else if (rd_valid) begin
+            push = 1'b1;
+            word_replay = 1'b1;
+            push_sop = 1'b1;
+            push_eop = rd_eop;
+            push_bytes = rd_bytes;
+            rd_ready = 1'b1;
+            take_mseq = 1'b1;
+            first_msg = 1'b1;
+            first_replay = 1'b1;
+            if (!rd_eop) source_next = SRC_REPLAY;
           end else if (ctrl_due) begin
             push = 1'b1;
             word_ctrl = 1'b1;
@@ -437,8 +440,14 @@ module tx_lane
     if (!rst_n) begin
       cur_source <= SRC_IDLE;
       mtx_open <= 1'b0;
+      new_last <= 1'b0;
     end else begin
       cur_source <= source_next;
+      if (first_new) begin
+        new_last <= 1'b1;
+      end else if (first_replay) begin
+        new_last <= 1'b0;
+      end
       if (push && push_eop) begin
         mtx_open <= 1'b0;
       end else if (push && push_sop) begin
