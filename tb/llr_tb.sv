@@ -1445,7 +1445,7 @@ module llr_tb;
         moved = cycle;
       end
       if (cycle - moved >= 600)
-        fail($sformatf("failover: the far end released no swe frame for %0d cycles after members 3, 4 and 6 were retired, with every other member UP and the switch offering frames; a failover needs no room in another buffer", cycle - moved));
+        fail($sformatf("failover: the far end released no swe frame for %0d cycles after members 3, 4 and 6 were retired, while the switch offered frames; a failover needs no room in another buffer", cycle - moved));
     end
     if (!complete)
       for (int lane = 0; lane < LANES; lane++)
@@ -1462,6 +1462,17 @@ module llr_tb;
         link_up[m] = 0;
     wait_cycles(30);
     link_up = 8'hFF;
+    start = cycle;
+    moved = cycle;
+    while (cycle - start < 1500 && errors == 0) begin
+      wait_cycles(50);
+      if (egress_delivered != delivered) begin
+        delivered = egress_delivered;
+        moved = cycle;
+      end
+      if (cycle - moved >= 600)
+        fail($sformatf("failover: the far end released no swe frame for %0d cycles after RETIRE was cleared and links 3, 4 and 6 restarted, while the switch offered frames; the failed members' frames must reach the far end and traffic go on", cycle - moved));
+    end
     wait_links(8'hFF, 3000);
     drain(4000);
   endtask
