@@ -127,9 +127,10 @@ A member leaves DOWN for SYNC when its ``link_up`` input is high, it is not
 retired, its timer has not given up, and either its retry buffer holds no frame
 of its own (any failover has finished) or no other member is UP (input
 ``rpl_peers_up`` of the partition is low). It enters UP once it has received a
-SYNC with SEEN set and has sent one with SEEN set, in either order. Its first
-DATA or MARK frame after that has ``mseq`` 0, and it expects ``mseq`` 0 from
-the far end.
+SYNC with SEEN set and has sent one with SEEN set, in either order. A frame
+right behind the SYNC that completes this is handled as a frame received in UP.
+Its first DATA or MARK frame after that has ``mseq`` 0, and it expects ``mseq``
+0 from the far end.
 
 A member goes DOWN when ``link_up`` falls, when it is retired, or when its
 replay timer gives up. A timer give-up clears when ``link_up`` is low or when
@@ -236,7 +237,17 @@ unacknowledged, and expires after ``TIMEOUT`` cycles (register ``CONFIG``,
 1024 after reset). An expiry in the cycle of a NAK counts in ``TIMEOUTS``, and
 the NAK's replay answers both. A NAK that arrives while a replay is being sent
 starts a new replay after the current frame. New frames wait while 1024 or more
-``mseq`` values are unacknowledged, so replays can always be numbered.
+``mseq`` values are unacknowledged. No frame that takes an ``mseq``, MARKs and
+replays included, starts while 2047 or more values were unacknowledged in the
+cycle before, so every number sent lies less than half the space after the far
+end's ``rx_next``. A replay held at this bound waits for an ACK, and if none
+comes the member gives up on its replay timer.
+
+At a frame boundary a member sends a due SYNC or MARK first, then a bus frame
+waiting on ``etx``, and then its replay frames and its new frames in turn, so a
+bus frame never waits for the member's replay. New frames wait from a NAK or a
+timer expiry until that replay's MARK has been sent, and a replay does not send
+again a frame that was sent new after its MARK.
 
 After a SYNC exchange the member sends every frame still in its retry buffer
 again, in buffer order, each with a new ``mseq``, and a new frame may start
@@ -256,6 +267,9 @@ new DATA frame with its own ``mseq`` but keeps ``vc`` and ``vseq``. The frame
 stays in the failed member's buffer until the surviving member's ACK covers it;
 a NAK that covers it returns it to the failed member, which sends it over the
 bus again. The bus passes whole frames, round-robin among all failed members.
+A frame of a failed member that has left DOWN before the frame started toward a
+surviving member is dropped by the bus, since its member may have cut it, and
+that member sends the frame itself or fails it over again.
 A member that goes DOWN or back to SYNC while it holds bus frames of another
 member returns them the same way.
 
@@ -280,7 +294,8 @@ member that is UP goes to SYNC state, and no frame is stamped. In a resync phase
 the first SYNC received on any member sets the release unit's next expected
 number of every VC from its payload, and later SYNCs set nothing. The phase
 ends once a SYNC has been received in it and every member whose ``link_up`` is
-high and that is not retired is UP.
+high and that is not retired is UP. A member whose link comes up after the
+phase has ended sends SYNC with R clear.
 A member's SYNC during the phase carries the stamper's numbers, which do not
 move until the phase ends. The numbers in a SYNC are those of two cycles
 before it is formed, and a member that leaves UP for the phase still sends the
@@ -411,7 +426,8 @@ port                  dir  width          meaning
 ``etx_bus``           in   1              the frame comes from the replay bus (valid with ``sop``)
 ``etx_origin``        in   3              its failed member (with ``etx_bus``)
 ``etx_oslot``         in   7              its slot in that member's retry buffer
-``etx_room``          out  1              a new frame may start: member not DOWN and room for a 64-word frame
+``etx_room``          out  1              a new frame may be taken on ``swe``: member not DOWN, and a free frame record and room for a 64-word frame beyond every frame claimed on ``etx_claim`` and one more that may not be counted yet
+``etx_claim``         in   1              the egress slice took a new frame's first word on ``swe`` in the previous cycle
 ``etx_busok``         out  1              a replay-bus frame may start: member UP and room in its bus-frame table
 ``etx_snext``         in   112            the stamper's next ``vseq`` of each VC, one cycle behind its counters, for SYNC payloads
 ``rls_next``          in   14*NUM_VC      the release unit's next expected ``vseq`` of each VC
@@ -420,6 +436,7 @@ port                  dir  width          meaning
 ``rls_gnt_vseq``      in   14
 ``rls_hold``          in   1              freeze the release stream for one cycle (see below)
 ``rls_resync``        in   1              one-cycle pulse: enter a port resync phase
+``rls_phase``         in   1              the port is in a resync phase (``PORT_STATUS`` bit 16)
 ``rls_mask``          out  MASK_W*NUM_VC  bit ``16v+k``: this bank holds VC ``v``'s frame ``next + k``
 ``rls_len``           out  12*NUM_VC      bits ``12v+5:12v`` and ``12v+11:12v+6``: words minus 1 of the first and second present frames of VC ``v``
 ``rls_sync_valid``    out  1              one-cycle pulse: a SYNC was received
@@ -576,10 +593,11 @@ event              behaviour
 =================  ==========================================================================================================================================================================================
 ``rst_n`` low      every buffer, counter and state on ``clk`` is cleared, the lanes are neither ready nor valid from at most 8 cycles after ``rst_n`` falls, and APB accesses end with ``pslverr`` and read 0
 ``rst_n`` rises    after the synchronizer and reset pipeline (plan), the lanes come out of reset together; members with ``link_up`` start SYNC with R set
-``presetn`` low    the APB slave and the core half of its handshake are reset; an access completes with ``pslverr`` after one wait state, and traffic on the lanes continues
+``presetn`` low    the APB slave and the core half of its handshake are reset and make no register access; an access completes with ``pslverr`` after one wait state, and traffic on the lanes continues
 ``presetn`` rises  the next APB access is served normally
 =================  ==========================================================================================================================================================================================
 
+``presetn`` must stay low across at least one rising edge of ``pclk``.
 An APB access started in the first ``pclk`` cycle after ``presetn`` rises, or
 in the first cycle after the core comes out of reset, completes normally. A
 core register write that was crossing when ``rst_n`` fell is lost.
