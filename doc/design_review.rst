@@ -151,10 +151,14 @@ is listed as open.
        wait for it: new frames wait on ``etx`` for retry room and block the
        bus replay, or two members have failed and one holds the bus.
      - high
-     - A new frame starts on ``etx`` only when the retry buffer has room for a
-       64-word frame (``etx_room``), bus frames need no room (``etx_busok``),
+     - A new frame is taken on ``swe`` only when the retry buffer has a free
+       record and room for a 64-word frame (``etx_room``, with every frame
+       claimed on ``etx_claim``), bus frames need no room (``etx_busok``),
        and the bus passes whole frames round-robin among all failed members.
-     - ``llr_msgs``, ``+test=failover``
+       A bus frame goes ahead of the carrier's replay frames, since a far end
+       that refuses frames may need it first (run R24).
+     - ``llr_msgs``, ``+test=failover``, ``+test=failover_refuse`` and
+       ``+test=ring_limit`` (in ``+test=defects``)
    * - S5
      - With no skew and no error, lane 0 alternates 64-word frames of VCs A
        and B and lanes 1 to 7 alternate 3-word frames of A and B. The bank
@@ -212,9 +216,13 @@ is listed as open.
        unacknowledged ``mseq`` values but replays do not, so four timer
        periods of NAK repeats can push the span past half the space.
      - medium
-     - Open, not built. Replays should also wait within half the space, and
-       the member then gives up on its timer.
-     - none yet
+     - Built in run R24: every frame that takes an ``mseq``, MARKs and
+       replays included, waits while 2047 values are unacknowledged, and the
+       member then waits for an ACK or gives up on its timer. While MARKs
+       stay lost that wait lasts until the give-up, so traffic does not go
+       on in band when they get through again; the ``span_limit`` scenario
+       fails on that and is listed as open.
+     - ``+test=span_limit`` (in ``+test=defects``)
    * - F6
      - Found by the bench: with member 5 five cycles late and mixed frame
        lengths at line rate, ingress falls well below line rate (run R07).

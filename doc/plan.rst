@@ -146,9 +146,10 @@ replay bus. Each record is written only when its frame closes or takes a new
 ``mseq``, so every record sits behind its own clock gate. A frame's start in
 the ring follows from the lengths of the frames before it, and its ``vseq`` is
 read from its tag in the ring. The ring frees rows from its tail as the oldest
-frames are acknowledged. Writes of new frames use half of the one row
-operation a cycle that the macros allow, and the replay reader uses the rest,
-because new frames wait while a replay is read.
+frames are acknowledged. A frame claims its record and 64 words when the
+egress slice takes its first word on ``swe`` (``etx_claim``), and returns the
+unused words when it closes. The macros allow one row operation a cycle, and
+while a new frame is written the replay reader's reads give way to its writes.
 
 Resequence bank
 ~~~~~~~~~~~~~~~
@@ -1303,3 +1304,21 @@ but review F10:
   15,761 cells, 1,672 to 2,304 flip-flops), and the register block's read
   path from +520.4 to +704.9 ps of slack (599 to 705 cells). None of this has
   been placed yet.
+- the repairs of ten defects that the bench's ``defects`` run exposes at the
+  ports, each named in its commit: a retry buffer that took 66 frames,
+  because the egress slice admitted frames that the buffer counted only on
+  ``etx`` (``etx_claim`` now claims the record and 64 words at ``swe``); a
+  failover that stopped for good while a carrier replayed frames that the far
+  end refused (a bus frame now goes ahead of the carrier's replay, and new
+  frames wait only until the replay's MARK); bus frames that their member cut
+  when it left DOWN, which the bus now drops; an APB reset that repeated the
+  last access (the core half stops issuing from the second stage of its reset
+  chain); R in SYNCs after the port's phase had ended (``rls_phase``); a
+  frame with a VC out of range that was NAKed for good (it is now counted
+  without a loss); a NAK sent twice in a row; SYNCs up to 64 cycles apart
+  while frames were written into the ring; a DATA frame right behind the SYNC
+  that completed the handshake, which was dropped (UP is now entered in the
+  cycle that checks it); and replays that took the ``mseq`` span past half
+  the space (every frame that takes an ``mseq`` now waits at 2047). The
+  partition synthesizes to 84,476 cells with them (84,355 before) and the
+  top to 125,113 (125,322 before). None of them has been placed yet.
