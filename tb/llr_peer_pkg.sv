@@ -93,6 +93,7 @@ package llr_peer_pkg;
     int rx_nak_drops = 0;
     bit rx_silent = 0;
     bit rx_marks_lost = 0;
+    string cut_complaint = "";
     bit rx_unseen_syncs_lost = 0;
 
     // lane behaviour
@@ -196,7 +197,6 @@ package llr_peer_pkg;
       log("enters UP");
       state = LINK_UP;
       ups++;
-      reset_announced = 0;
       restart_allowed = 0;
       port_frame_seen = 0;
       sync_answer = 0;
@@ -395,6 +395,9 @@ package llr_peer_pkg;
       mseq = tag_mseq(first);
       from = int'(first[75:64]);
       rx_injected_fcs = 0;
+      if (cut_complaint != "" && !(tag_crc_ok(first) && kind == KIND_SYNC))
+        complain(cut_complaint);
+      cut_complaint = "";
       log($sformatf("receives kind %0d mseq %0d message %0d/%0d, R %0d SEEN %0d", kind, mseq, tag_msg_type(first), tag_msg_mseq(first), kind == KIND_SYNC && first[176], kind == KIND_SYNC && first[177]));
 
       // apply faults on the way in
@@ -517,7 +520,11 @@ package llr_peer_pkg;
       if (loss_valid && (loss_all || loss_vc == tag_vc(first)))
         return;
       good = data_frame_good(rx_words, last_bytes);
-      if (!good && !rx_injected_fcs)
+
+      // A replayed frame cut on leaving UP ends with a word of zeros, and a SYNC must follow it
+      if (!good && !rx_injected_fcs && last_bytes == 24 && rx_words.size() > 1 && rx_words[rx_words.size() - 1] == '0)
+        cut_complaint = $sformatf("member %0d: mtx frame VC %0d vseq %0d has a bad FCS or length, and no SYNC follows it", member, tag_vc(first), tag_vseq(first));
+      else if (!good && !rx_injected_fcs)
         complain($sformatf("member %0d: mtx frame VC %0d vseq %0d has a bad FCS or length", member, tag_vc(first), tag_vseq(first)));
       if (!good || rx_injected_fcs) begin
         if (rx_words.size() < 3 || rx_words.size() > 64)
@@ -1033,6 +1040,10 @@ package llr_peer_pkg;
       if (resync && all_up && first_sync_taken) begin
         resync = 0;
         note($sformatf("far end %0d resync phase over", side));
+
+        // R stands for the phase after a core reset, so a late link sends SYNC without it
+        foreach (links[m])
+          links[m].reset_announced = 0;
       end
     endfunction
 

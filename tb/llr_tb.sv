@@ -1777,6 +1777,9 @@ module llr_tb;
   // DATA mseq 0 right behind the SYNC that takes the member UP
   task automatic test_data_after_sync();
     longint start;
+    bit nak_seen;
+    int nak_mseq;
+    bit [31:0] no_room;
     restart_port();
     phase("DATA after SYNC: four members with traffic, link 3 restarts");
     bring_up(8'h0F);
@@ -1797,12 +1800,22 @@ module llr_tb;
 
     // watch mtx3 for a NAK, which no fault explains
     start = cycle;
-    while (cycle - start < 600) begin
+    nak_seen = 0;
+    while (cycle - start < 600 && !nak_seen) begin
       @(posedge clk);
       if (mtx_valid[3] && mtx_ready[3] && mtx_sop[3] && tag_crc_ok(mtx_data[3]) && tag_kind(mtx_data[3]) != KIND_SYNC && tag_msg_type(mtx_data[3]) >= MSG_NAK_VC) begin
-        fail($sformatf("member 3 sent a NAK from mseq %0d after its SYNC exchange with no fault, so it dropped the DATA frame with mseq 0 right behind the far end's SYNC with SEEN set", tag_msg_mseq(mtx_data[3])));
-        break;
+        nak_seen = 1;
+        nak_mseq = tag_msg_mseq(mtx_data[3]);
       end
+    end
+
+    // Rule 9 allows a NAK after a refusal for room, but never one from mseq 0
+    if (nak_seen) begin
+      read_register(member_address(3, MEMBER_RX_NO_ROOM), no_room);
+      if (nak_mseq == 0 || no_room == 0)
+        fail($sformatf("member 3 sent a NAK from mseq %0d after its SYNC exchange with no fault and %0d frames refused for room, so it dropped the DATA frame with mseq 0 right behind the far end's SYNC with SEEN set", nak_mseq, no_room));
+      else
+        note($sformatf("member 3 sent a NAK from mseq %0d after %0d frames refused for room", nak_mseq, no_room));
     end
     far.links[3].rx_unseen_syncs_lost = 0;
     wait_links(8'h0F, 2000);

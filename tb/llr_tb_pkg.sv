@@ -829,6 +829,8 @@ package llr_tb_pkg;
 
     // every DATA frame on mtx is whole and is the frame that the switch gave, with the vseq it
     // was first sent with
+    string cut_problem = "";
+
     function void data_sent(int last_bytes);
       tb_frame frame;
       string problem;
@@ -842,7 +844,12 @@ package llr_tb_pkg;
         return;
       end
       problem = frame_mismatch(frame, words, last_bytes);
-      if (problem != "")
+
+      // A replayed frame that its member cuts on leaving UP ends at once with a word of zeros, so
+      // such a frame is judged by the next frame, which must then be a SYNC.
+      if (problem != "" && last_bytes == 24 && words.size() > 1 && words.size() < frame.words && words[words.size() - 1] == '0)
+        cut_problem = $sformatf("mtx%0d: DATA frame VC %0d vseq %0d mseq %0d is not the frame that swe%0d gave: %s, and no SYNC follows it", member, vc, vseq, tag_mseq(words[0]), frame.lane, problem);
+      else if (problem != "")
         fail($sformatf("mtx%0d: DATA frame VC %0d vseq %0d mseq %0d is not the frame that swe%0d gave: %s", member, vc, vseq, tag_mseq(words[0]), frame.lane, problem));
       if (frame.vc != vc)
         fail($sformatf("mtx%0d: frame %0d of VC %0d sent as VC %0d", member, frame.id, frame.vc, vc));
@@ -856,6 +863,9 @@ package llr_tb_pkg;
     function void sent(bit [191:0] data, bit sop, bit eop, bit [4:0] bytes);
       if (sop) begin
         words.delete();
+        if (cut_problem != "" && !(tag_crc_ok(data) && tag_kind(data) == KIND_SYNC))
+          fail(cut_problem);
+        cut_problem = "";
         if (tag_crc_ok(data)) begin
           if (tag_kind(data) == KIND_SYNC)
             sync_sent();
