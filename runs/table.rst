@@ -461,3 +461,14 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 126,242 (synthesized)
      - die 1999.7 x 684.7 um, 43%
+   * - R24
+     - repaired RTL (run R24's merge)
+     - both
+     - synthesis only (84,476 cells in the partition, 125,113 at the top); the ten defect repairs, chain 36's SDC and the grid's north band, not placed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 84,476 and 125,113 (synthesized)
+     - --

@@ -28,6 +28,21 @@ reference model, the protocol models, the flow from synthesis to GDS and the
 project's own checks exist. `NUM_VC` is 4. Both levels are well above their
 planned size, and neither meets 960 ps.
 
+Run R24 (see `runs/r24_defect_repairs.rst`) repaired ten defects of the RTL
+that a new bench run, `defects`, exposes at the ports: a retry buffer that
+took 66 frames, a failover that stopped for good behind a carrier's replays,
+bus frames sent after their member had cut them, an APB reset that repeated
+the last access, R in SYNCs after the port's phase, a VC out of range NAKed
+for good, NAKs sent twice, SYNCs too far apart, a DATA frame dropped right
+behind the SYNC that took the member UP, and replays that took the `mseq` span
+past half the space. On the repaired RTL nine of the ten scenarios pass, and every other run passes as before but `skew`. The tenth, `span_limit`, fails: while every MARK is lost the member now holds its replays at 2047 unacknowledged values, and when MARKs get through it can number no MARK until its replay timer gives up (review F5). It also put scan chain 36's ports on
+`pclk` in both SDC modes, added the M6 pair that the partition grid lacked in
+the core's north band, made `make signoff` judge both levels and every own
+check, and measured the mixed-length figures over four seeds. The repaired
+partition synthesizes to 84,476 cells. No level has been placed, routed or
+signed off on the repaired RTL, so every layout figure below is from an
+earlier RTL.
+
 Run R23 (see `runs/r23_second_repair_and_top_paths.rst`) repaired R22's
 routed partition a second time (trial R22c, flow `6500834`, RTL `77734b0`):
 hold now passes at every corner and electrical passes, and a complete
@@ -150,18 +165,19 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | R22c (RTL `77734b0`), routed and repaired twice, complete sign-off: setup -200.8 ps at SS, -39.2 ps at TT, met at FF, output setup -115.4 ps; hold met at every corner. R23 (RTL `45a01b0`): -183.7 ps after placement, -212.0 ps after the clock tree, -221.5 ps at global route, not routed. R18 routed: setup -301.7 ps at SS | R22c, flow `6500834`; R23; R18, `140fc3d` |
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | R23 (RTL `df63359`): -1,350.2 ps after placement (TNS -4,310 ns, 178 groups, 9,400 endpoints), led by the release loop and the hub's own paths. R22 (RTL `77734b0`): -614.5 ps after placement, -1,453.8 ps after the clock tree (-757.2 ps in the clock group), hold -281.7 ps; -1,216.7 ps at a trial global route without repair. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R23; R22 with flow `0953597`; R18 |
-| partition size | about 24,000 instances (72,000 allowed) | 76,014 cells in the routed partition, buffers and ties aside (R22c; 74,943 in R18); 84,355 synthesized at `45a01b0` (82,374 at `77734b0`) | R22c, R23 |
-| top's own size | about 19,000 instances (57,000 allowed) | 126,242 cells synthesized, 48,438 of them flip-flops (112,263 at `77734b0`, 101,039 at `7a06f9d`, 70,127 before) | R23, `45a01b0` with commit `df63359` |
+| partition size | about 24,000 instances (72,000 allowed) | 76,014 cells in the routed partition, buffers and ties aside (R22c; 74,943 in R18); 84,476 synthesized on the repaired RTL (84,355 at `45a01b0`, 82,374 at `77734b0`) | R22c, R23, R24 |
+| top's own size | about 19,000 instances (57,000 allowed) | 125,113 cells synthesized on the repaired RTL (125,322 at `25c26f1` in the same synthesis; 126,242 in run R23, 48,438 of them flip-flops; 112,263 at `77734b0`, 101,039 at `7a06f9d`, 70,127 before) | R24; R23, `45a01b0` with commit `df63359` |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 278.64 um, 36% after placement, 38.8% routed | R18, `140fc3d` |
 | partition routing | no violation | none in the router's report after two passes of the repair stage; sign-off's routing, drc and lvs checks pass (R22c, as in R18) | R22c, flow `6500834`; R18, `140fc3d` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `df63359`, as at `77734b0` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed`, `+test=skew` |
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `df63359`, as at `77734b0` |
 | degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R22c's routed partition (gate-level simulation in its sign-off) | bench at `df63359`; R22c |
-| release latency | at most 17 cycles | 17 (16 on an idle link) | bench at `df63359`, as at `77734b0` |
+| release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed +start_rate=350 +frames=1500` |
 | SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
 | partition power | | 84.0 mW on the workload run at the typical corner (82.4 mW in R18), an estimate since the memories' power is what their Liberty states | R22c, flow `6500834` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.39929% on VDD and 0.30971% on VSS in the partition (passes); the top's drop has not run | R18, `140fc3d`, sign-off at `371d1a3` |
 | routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R22c routed to GDS with views per corner and through a complete `signoff run` (fails slack, clocks, size and the skew run); the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` (slack and electrical fail) and flat timing; the tops of R22 and R23 are not routed | R22c, R18 |
+| reserved M7 tracks | no shape on a reserved M7 track | not run: `make check-m7` has never run on a top GDS, and no top of the current RTL and flow has been routed | -- |
 
 ## Using the repository
 
@@ -177,7 +193,7 @@ the sign-off command `signoff`, which judges every level.
 | `make eco LEVEL=llr_member` | repair of slew, hold, long clock leaves and (in the first pass) the port registers' clock balance on the extracted wires of the routed level, then a new detailed route, `ECO_PASSES` times (2 for the partition); the partition's `final` reads it |
 | `make trial-route LEVEL=...` | a global route of the global placement without repair, to judge a floorplan; a setting given on the command line for a trial (`SPINE_HEIGHT=400.0`) needs a `BUILD` folder of its own, since stages are redone on changed files only |
 | `make port` | both levels to GDS, the partition's views first |
-| `make signoff` | every level rebuilt to GDS, then `signoff run` on each (hours, outside CI) |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` on each and every own check, failing at the end (`flow/signoff.sh`; hours, outside CI) |
 | `make check-scan LEVEL=...` | the project's own checks (`check-scan`, `check-reset`, `check-slvt`, `check-m7`, `flat-timing`, `check-ir`), each with a `-refuse` target on a bad input |
 | `make model` | the two Murphi models of the protocol and the release pipeline |
 | `signoff run signoff/llr_member.toml` | sign-off of one level |
