@@ -151,11 +151,11 @@ process now draws from a random generator of its own, so that a seed repeats
 a run on any build (review F18); with that, the `banks` run failed at its
 own seed (review F17). A bank kept the page being written after its frames
 had left, which cost a long frame of room; a frame now starts a page of its
-own there, and `banks` passes at twelve seeds. One of the fifteen bench items
-fails (`skew`, review F6), which also keeps coverage and mutants from
-running. Every open item is listed in
-`signoff/pending`, and the runs are in `runs/table.rst`. `.ci/run` passed on a clean clone of commit `9eb5135`, with an empty HOME,
-in 24 minutes (10 passed, 0 failed); later commits changed the README, the layout picture, the run records, the review table and the open items only.
+own there, and `banks` passes at twelve seeds. Two of the sixteen bench items
+fail (`skew`, review F6, and the `defects` run at its `span_limit` scenario,
+review F5), which also keeps coverage and mutants from running. Every open item is listed in
+`signoff/pending`, and the runs are in `runs/table.rst`. `.ci/run` passed on a clean clone of commit `ab4a077`, with an empty HOME,
+in 42 minutes (10 passed, 0 failed, with the bench's `skew` and `defects` runs open as listed); the later commit changed the README only.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
