@@ -472,3 +472,25 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 84,476 and 125,113 (synthesized)
      - --
+   * - R25
+     - ``2a0a80f``
+     - ``llr_member``
+     - routed, one pass of the repair stage (the second stopped), GDS and views, sign-off run (misses slack, size, the skew and defects runs; rtl check not ended); -237.8 after placement, -266.2 after the clock tree, -177.4 at global route
+     - -248.8 (routed, SS, sign-off)
+     - -267.8
+     - -9.2 (SS), -12.0 (FF) (sign-off)
+     - 0
+     - 0 (sign-off's drc and routing pass)
+     - 84,476 (synthesized); 77,380 in sign-off's size check
+     - 25,593 cell area, 39%
+   * - R25
+     - ``2a0a80f``
+     - ``llr_port``
+     - clock tree, on R25's placed partition abstract; -1,264.4 after placement (TNS -4,564 ns)
+     - -1,322.7 (clock tree, SS)
+     - -6,273
+     - -306.2 (slow), -199.1 (fast)
+     - --
+     - --
+     - 125,113 (synthesized)
+     - 601,432 cell area, 44%

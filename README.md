@@ -9,17 +9,15 @@ clock (1.042 GHz), with 56 SRAM macros.
 
 ![Partition llr_member after global placement](doc/images/llr_member_global.png)
 
-The picture is partition `llr_member` after global placement (run R18, commit `140fc3d`): the six
+The picture is partition `llr_member` after global placement (run R25, commit `2a0a80f`): the six
 `fakeram_256x128` in two columns against the west and east edges (the retry buffer's on the west,
 the bank's on the east, pins facing in), the register file against the north edge, member pins on
 the south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
 resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey. The top after
-global placement is in `doc/images/llr_port_global.png` (run R23, RTL `df63359`): the
-partitions in one row along the south edge, the lane slices' registers in the northern half of the
-400 um spine over their partitions, and the hub's registers in a box 400 um wide at the spine's
-centre. The hub's other logic lies in a diffuse cloud over and around that box, where run R22's lay
-in compact bands along its edges, which matches the longer wires inside the hub that R23's placed
-top shows.
+global placement is in `doc/images/llr_port_global.png` (run R25, on the placed partition's
+abstract): the partitions in one row along the south edge, the lane slices' registers in the
+northern half of the 400 um spine over their partitions, and the hub's registers in a box 400 um
+wide at the spine's centre, with the hub's other logic in a cloud over and around that box.
 
 ## Status
 
@@ -27,6 +25,26 @@ The design is **not signed off**. The RTL of both levels, the testbench, the
 reference model, the protocol models, the flow from synthesis to GDS and the
 project's own checks exist. `NUM_VC` is 4. Both levels are well above their
 planned size, and neither meets 960 ps.
+
+Run R25 (commit `2a0a80f`, see `runs/r25_repaired_layout.rst`) laid out
+both levels on the repaired RTL from an empty build folder. The partition
+routed with no violation and went through one pass of the repair stage (the
+second pass was stopped for time), to GDS and views: the flow's final report
+gives setup -248.8 ps at SS in the window compare and hold -12.0 ps on 9
+endpoints. Its `signoff run` (12 jobs)
+passed lock, design, structure, placement, grid, equiv, crossings, lvs,
+parasitics, electrical, corners, macros, power, drc, exceptions,
+constrained, sdc, routing and ir (0.29% on VDD and 0.35% on VSS against
+0.4%, with the north band's new M6 pair) and clocks (port skew within its
+limit), and misses slack
+(setup -248.8 ps at SS; hold -9.2 ps at SS and -12.0 ps at FF, with the
+second repair pass, which repairs hold, not run), size (77,380 cells) and the `skew` and
+`defects` runs, which fail on both netlists as on the RTL; its rtl check had not ended when these figures were taken.
+Its scan chains shift through, the reset check passes and 13.5% of its
+cells are SLVT. The top, placed on the partition's abstract, misses setup by 1,264.4 ps
+after placement and 1,322.7 ps after its clock tree (hold -306.2 ps at SS),
+led by the hub's own paths; it was not routed, so it has no GDS, no
+`signoff run` and no M7 check on the repaired RTL.
 
 Run R24 (see `runs/r24_defect_repairs.rst`) repaired ten defects of the RTL
 that a new bench run, `defects`, exposes at the ports: a retry buffer that
@@ -39,9 +57,7 @@ past half the space. On the repaired RTL nine of the ten scenarios pass, and eve
 `pclk` in both SDC modes, added the M6 pair that the partition grid lacked in
 the core's north band, made `make signoff` judge both levels and every own
 check, and measured the mixed-length figures over four seeds. The repaired
-partition synthesizes to 84,476 cells. No level has been placed, routed or
-signed off on the repaired RTL, so every layout figure below is from an
-earlier RTL.
+partition synthesizes to 84,476 cells.
 
 Run R23 (see `runs/r23_second_repair_and_top_paths.rst`) repaired R22's
 routed partition a second time (trial R22c, flow `6500834`, RTL `77734b0`):
@@ -163,20 +179,20 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 960 ps at SS, 0.63 V, 100 C | R22c (RTL `77734b0`), routed and repaired twice, complete sign-off: setup -200.8 ps at SS, -39.2 ps at TT, met at FF, output setup -115.4 ps; hold met at every corner. R23 (RTL `45a01b0`): -183.7 ps after placement, -212.0 ps after the clock tree, -221.5 ps at global route, not routed. R18 routed: setup -301.7 ps at SS | R22c, flow `6500834`; R23; R18, `140fc3d` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | R23 (RTL `df63359`): -1,350.2 ps after placement (TNS -4,310 ns, 178 groups, 9,400 endpoints), led by the release loop and the hub's own paths. R22 (RTL `77734b0`): -614.5 ps after placement, -1,453.8 ps after the clock tree (-757.2 ps in the clock group), hold -281.7 ps; -1,216.7 ps at a trial global route without repair. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R23; R22 with flow `0953597`; R18 |
-| partition size | about 24,000 instances (72,000 allowed) | 76,014 cells in the routed partition, buffers and ties aside (R22c; 74,943 in R18); 84,476 synthesized on the repaired RTL (84,355 at `45a01b0`, 82,374 at `77734b0`) | R22c, R23, R24 |
+| core clock, partition | 960 ps at SS, 0.63 V, 100 C | R25 (repaired RTL), routed and repaired once: sign-off setup -248.8 ps at SS in the window compare, -71.8 ps at TT and -12.9 ps at FF from `rst_n`, output setup -169.3 ps at SS; hold -9.2 ps at SS and -12.0 ps at FF on 1 and 9 endpoints after one repair pass. After placement -237.8 ps, after the clock tree -266.2 ps, at global route -177.4 ps. R22c (RTL `77734b0`), repaired twice: setup -200.8 ps at SS, hold met at every corner | R25, `2a0a80f`; R22c, flow `6500834` |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | R25 (repaired RTL, on the placed partition's abstract): -1,264.4 ps after placement, -1,322.7 ps after the clock tree with hold -306.2 ps at SS, led by the release unit, the stamper and the replay bus (171 groups of failing endpoints). R23: -1,350.2 ps after placement. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R25, `2a0a80f`; R23; R18 |
+| partition size | about 24,000 instances (72,000 allowed) | 77,380 cells, buffers and ties aside, in sign-off's size check of the synthesized netlist (84,476 cells in all) on the repaired RTL; 76,014 in R22c | R25; R22c |
 | top's own size | about 19,000 instances (57,000 allowed) | 125,113 cells synthesized on the repaired RTL (125,322 at `25c26f1` in the same synthesis; 126,242 in run R23, 48,438 of them flip-flops; 112,263 at `77734b0`, 101,039 at `7a06f9d`, 70,127 before) | R24; R23, `45a01b0` with commit `df63359` |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 278.64 um, 36% after placement, 38.8% routed | R18, `140fc3d` |
-| partition routing | no violation | none in the router's report after two passes of the repair stage; sign-off's routing, drc and lvs checks pass (R22c, as in R18) | R22c, flow `6500834`; R18, `140fc3d` |
+| partition routing | no violation | none in the router's report after the route and after one pass of the repair stage; sign-off's routing, drc and lvs checks pass | R25, `2a0a80f`; R22c |
 | ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed`, `+test=skew` |
 | egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench at `df63359`, as at `77734b0` |
 | degraded throughput | 7,000 each way | 7,000 each way, on the RTL and on R22c's routed partition (gate-level simulation in its sign-off) | bench at `df63359`; R22c |
 | release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed +start_rate=350 +frames=1500` |
-| SLVT share | at most 25% of instances | 17.4% of the routed partition | R18, `140fc3d` |
+| SLVT share | at most 25% of instances | 13.5% of the routed partition (`make check-slvt`: 14,611 of 108,480 logic cells) | R25, `2a0a80f` |
 | partition power | | 84.0 mW on the workload run at the typical corner (82.4 mW in R18), an estimate since the memories' power is what their Liberty states | R22c, flow `6500834` |
-| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.39929% on VDD and 0.30971% on VSS in the partition (passes); the top's drop has not run | R18, `140fc3d`, sign-off at `371d1a3` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R22c routed to GDS with views per corner and through a complete `signoff run` (fails slack, clocks, size and the skew run); the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` (slack and electrical fail) and flat timing; the tops of R22 and R23 are not routed | R22c, R18 |
+| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.29% on VDD and 0.35% on VSS in the partition with the north band's M6 pair (passes); the top's drop has not run | R25, `2a0a80f` |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R25 (repaired RTL) routed to GDS with views per corner and through a `signoff run` (misses slack, size and the skew and defects runs; its rtl check had not ended); the top of R25 reached its clock tree and has no GDS; the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` and flat timing | R25, `2a0a80f`; R18 |
 | reserved M7 tracks | no shape on a reserved M7 track | not run: `make check-m7` has never run on a top GDS, and no top of the current RTL and flow has been routed | -- |
 
 ## Using the repository
