@@ -1200,7 +1200,7 @@ but review F10:
 - the release unit's rule for starts beyond the free slots (commit
   ``43bfc33``), from the failing ``degraded`` and ``workload`` runs at other
   seeds (review F14). It adds about 1,600 cells to the release unit in a
-  generic synthesis and has not been placed yet;
+  generic synthesis;
 - registers at both ends of the top's paths from the hub to the lane slices
   and partitions (commits ``e3f6e13``, ``53a3d0f``, ``01fc29d`` and
   ``050a26c``), since the routed top of run R18 misses setup by up to 3,276 ps
@@ -1213,8 +1213,7 @@ but review F10:
   registers its lane from the crossbar hub (-656.4 ps). The release latency
   under load is now 17 cycles, the limit. Synthesis of the top grows from
   70,127 to 82,887 cells and by 7,150 flip-flops, most of them in the deeper
-  egress word queues and the ingress slices' input registers and skids. None
-  of this has been placed yet;
+  egress word queues and the ingress slices' input registers and skids;
 - the replay bus registered at both ends of every path between the arbiter
   and the slices and partitions (commit ``26e3603``), from the routed top's
   setup misses across the die in run R18, up to 3,139 ps from the arbiter to
@@ -1223,7 +1222,7 @@ but review F10:
   slice holds its member's replay tap and a bus queue of 4 words, and the
   arbiter's queue holds 5 words (see Replay bus). Replays start 7 cycles later,
   and synthesis of the top gives 86,676 cells and 32,131 flip-flops, against
-  70,127 and 22,175 before. It has not been placed yet;
+  70,127 and 22,175 before;
 - the bank's macro writes from a write stage of one row, its cache lookup
   with both candidate rows compared ahead of the hold's select, four copies
   of the grant for the descriptor match, eight copies of the write-back slot
@@ -1270,7 +1269,8 @@ but review F10:
   ASAP7 at SS without wires, the worst slack into the first stage's masks goes
   from +127.5 ps to +339.5 ps, the bank's worst internal slack from +92.1 ps
   to +177.0 ps, and its size from 57,204 to 59,249 cells and from 10,373 to
-  10,757 flip-flops. It has not been placed yet.
+  10,757 flip-flops. Laid out in run R25, the routed partition still misses
+  setup at SS by 248.8 ps in the window compare.
 - the replay bus and the egress slices' replay taps (commits ``1f21604`` and
   ``936e7bb``), from the placed setup of the top in run
   R22, which misses at SS by up to 605.2 ps on the outcome fields to
