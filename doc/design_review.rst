@@ -277,9 +277,12 @@ is listed as open.
        ahead of the OR tree. Run R23 placed at -183.7 ps against R22's
        -284.2 ps, but reached -221.5 ps at global route against -168.5 ps,
        now led by the second stage's length gather, so the finding stays
-       open (trial R22c, routed on the older RTL, misses by 200.8 ps at
-       sign-off).
-     - run R08 (placed timing), runs R22 and R23, trial R22c's sign-off,
+       open: run R25's partition, routed on the repaired RTL after one pass
+       of the repair stage, misses by 248.8 ps at sign-off from a
+       descriptor's valid bit into the window's first stage (trial R22c,
+       on the older RTL, missed by 200.8 ps).
+     - run R08 (placed timing), runs R22 and R23, trial R22c's and run
+       R25's sign-off,
        ``+test=release`` (one-VC latency 17), ``+test=banks`` (idle latency
        15 at the time, 16 now), ``+test=workload``
    * - F9
@@ -424,9 +427,12 @@ is listed as open.
        with M5 straps 0.54 um apart. R15's sign-off read 0.30% on VDD and
        0.31% on VSS. Reopened by run R17: the partition rebuilt on the
        fixed RTL with the same grid read 0.40014% on VDD, at the clock
-       buffer clkload483 near the north edge (135.7, 270.8 um); the cause
-       has not been examined, and the miss stands in the pending list.
-     - ir in ``signoff run`` (runs R13, R14, R15 and R17)
+       buffer clkload483 near the north edge (135.7, 270.8 um). Run R18
+       read 0.39929%, and run R24 found that the core grid's last M6 pair
+       ended 3.3 um short of the north edge, where only the RAM columns'
+       grids had M6; the grid script now adds a full-width pair there. Run
+       R25's partition with the pair read 0.29% on VDD and 0.35% on VSS.
+     - ir in ``signoff run`` (runs R13, R14, R15, R17, R18 and R25)
    * - F16
      - Found at sign-off of the routed partition (run R13): the rtl check's
        reader took five arrays that load on per-entry gated clocks (the bus
