@@ -154,7 +154,17 @@ VDD and 2.45 mV (0.35%) on VSS against 0.4%, where run R18's partition
 without the pair read 0.39929% on VDD; the partition and its power also
 changed since R18, so the difference is not the pair's alone.
 
-The rtl check (the final netlist against the RTL, by proof and over random
-cycles) was still running about 60 minutes into the run when this record was
-written, so the run's levels, goals, faults and record checks and its final
-verdict are not given here.
+The rtl check proved the routed netlist equal to the RTL with ``scan_en``
+at 0 (6 of 6 items, 5,228 s). Power on the workload run is 86.749 mW at the
+typical corner (82.417 mW recorded from run R13). The verdict is SIGNOFF
+FAIL on two checks beyond the open items: clocks, whose only failing item
+was the pending row for port skew, which now covers nothing and was removed,
+and record, since ``runs/signoff.csv`` holds the figures of runs R13 and R15
+and this run moved ten of them beyond their tolerance (setup slack, power,
+synthesized cells, the three areas, timed endpoints and three latencies of
+one cycle more). The run was made without ``--record``; the record row is
+listed as open.
+
+.. code-block:: text
+
+   SIGNOFF FAIL llr_member (not signed off): 20 passed; failed: clocks, record; open: bench, coverage, mutants, gatesim, size, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults

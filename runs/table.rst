@@ -475,7 +475,7 @@ and hold slack, wire length, release latency) recorded from R15.
    * - R25
      - ``2a0a80f``
      - ``llr_member``
-     - routed, one pass of the repair stage (the second stopped), GDS and views, sign-off run (misses slack, size, the skew and defects runs; rtl check not ended); -237.8 after placement, -266.2 after the clock tree, -177.4 at global route
+     - routed, one pass of the repair stage (the second stopped), GDS and views, complete sign-off (FAIL: misses slack, size, the skew and defects runs; clocks on a stale pending row, record on old figures); -237.8 after placement, -266.2 after the clock tree, -177.4 at global route
      - -248.8 (routed, SS, sign-off)
      - -267.8
      - -9.2 (SS), -12.0 (FF) (sign-off)

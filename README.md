@@ -39,7 +39,11 @@ constrained, sdc, routing and ir (0.29% on VDD and 0.35% on VSS against
 limit), and misses slack
 (setup -248.8 ps at SS; hold -9.2 ps at SS and -12.0 ps at FF, with the
 second repair pass, which repairs hold, not run), size (77,380 cells) and the `skew` and
-`defects` runs, which fail on both netlists as on the RTL; its rtl check had not ended when these figures were taken.
+`defects` runs, which fail on both netlists as on the RTL. Its rtl check
+proved the routed netlist equal to the RTL (5,228 s). The verdict is
+SIGNOFF FAIL: beyond the open items, clocks failed only because its pending
+row had nothing left to cover (the row is now removed), and record because
+`runs/signoff.csv` still holds runs R13 and R15's figures (listed as open).
 Its scan chains shift through, the reset check passes and 13.5% of its
 cells are SLVT. The top, placed on the partition's abstract, misses setup by 1,264.4 ps
 after placement and 1,322.7 ps after its clock tree (hold -306.2 ps at SS),
@@ -190,9 +194,9 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | degraded throughput | 7,000 each way | 7,000 each way on the RTL; the `degraded` run passes on R25's synthesized and routed netlists (gate-level simulation in its sign-off) | bench and gatesim in R25's partition sign-off, `2a0a80f` |
 | release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link; 17 in R25's sign-off bench); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed +start_rate=350 +frames=1500` |
 | SLVT share | at most 25% of instances | 13.5% of the routed partition (`make check-slvt`: 14,611 of 108,480 logic cells) | R25, `2a0a80f` |
-| partition power | | R25's power check passes, but its total is printed only at the end of the sign-off run, which had not come; R22c: 84.0 mW on the workload run at the typical corner (82.4 mW in R18), an estimate since the memories' power is what their Liberty states | R25, `2a0a80f`; R22c, flow `6500834` |
+| partition power | | 86.7 mW on the workload run at the typical corner (R25's sign-off); R22c: 84.0 mW on the workload run at the typical corner (82.4 mW in R18), an estimate since the memories' power is what their Liberty states | R25, `2a0a80f`; R22c, flow `6500834` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.29% on VDD and 0.35% on VSS in the partition with the north band's M6 pair (passes); the top's drop has not run | R25, `2a0a80f` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R25 (repaired RTL) routed to GDS with views per corner and through a `signoff run` (misses slack, size and the skew and defects runs; its rtl check had not ended); the top of R25 reached its clock tree and has no GDS; the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` and flat timing | R25, `2a0a80f`; R18 |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R25 (repaired RTL) routed to GDS with views per corner and through a `signoff run` (misses slack, size and the skew and defects runs; its rtl check passes); the top of R25 reached its clock tree and has no GDS; the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` and flat timing | R25, `2a0a80f`; R18 |
 | reserved M7 tracks | no shape on a reserved M7 track | not run: `make check-m7` has never run on a top GDS, and the top of R25 (repaired RTL) was not routed | R25 |
 
 ## Using the repository
