@@ -174,8 +174,8 @@ had left, which cost a long frame of room; a frame now starts a page of its
 own there, and `banks` passes at twelve seeds. Two of the sixteen bench items
 fail (`skew`, review F6, and the `defects` run at its `span_limit` scenario,
 review F5), which also keeps coverage and mutants from running. Every open item is listed in
-`signoff/pending`, and the runs are in `runs/table.rst`. `.ci/run` passed on a clean clone of commit `ab4a077`, with an empty HOME,
-in 42 minutes (10 passed, 0 failed, with the bench's `skew` and `defects` runs open as listed); the later commits change documents, pictures and pending rows only.
+`signoff/pending`, and the runs are in `runs/table.rst`. `.ci/run` passed on a clean clone of commit `59e916d`, with an empty HOME,
+in 57 minutes beside the partition's sign-off run (10 passed, 0 failed, with the bench's `skew` and `defects` runs open as listed); the later commits change documents and pending rows only.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
