@@ -236,12 +236,14 @@ expiry, or from the first word of a frame sent while nothing was
 unacknowledged, and expires after ``TIMEOUT`` cycles (register ``CONFIG``,
 1024 after reset). An expiry in the cycle of a NAK counts in ``TIMEOUTS``, and
 the NAK's replay answers both. A NAK that arrives while a replay is being sent
-starts a new replay after the current frame. New frames wait while 1024 or more
-``mseq`` values are unacknowledged. No frame that takes an ``mseq``, MARKs and
-replays included, starts while 2047 or more values were unacknowledged in the
-cycle before, so every number sent lies less than half the space after the far
-end's ``rx_next``. A replay held at this bound waits for an ACK, and if none
-comes the member gives up on its replay timer.
+starts a new replay after the current frame, and sends every frame that it
+names and every frame that the interrupted replay had still to send. New frames
+wait while 1024 or more ``mseq`` values are unacknowledged, and replayed frames
+while 1536 or more are. No frame that takes an ``mseq``, MARKs included, starts
+while 2047 or more values were unacknowledged in the cycle before, so every
+number sent lies less than half the space after the far end's ``rx_next``. The
+numbers from 1536 to 2046 are left to MARKs, so a MARK can be numbered at every
+NAK while the far end's loss holds the ACK back.
 
 At a frame boundary a member sends a due SYNC or MARK first, then a bus frame
 waiting on ``etx``, and then its replay frames and its new frames in turn, so a

@@ -54,6 +54,7 @@ module ack_nak
   output logic [MSEQ_W-1:0]    ack_mseq,
   output logic                 mseq_room,
   output logic                 span_room,
+  output logic                 replay_room,
   output logic                 replay_valid,
   output logic                 replay_all,
   output logic [VC_W-1:0]      replay_vc,
@@ -77,6 +78,7 @@ module ack_nak
   localparam int NAK_REPEAT = 256;
   localparam int IDLE_LIMIT = 64;
   localparam int MSEQ_LIMIT = 1024;
+  localparam int REPLAY_LIMIT = 1536;
 
   // Compare unsigned numbers with the carry split in two halves
   function automatic logic below(input logic [MSEQ_W-1:0] a, input logic [MSEQ_W-1:0] b);
@@ -426,16 +428,19 @@ module ack_nak
     end
   end
 
-  // Limit unacknowledged numbers. New frames from etx stop at MSEQ_LIMIT. Every frame, replays
-  // included, stops short of half the space, because the far end's rx_next lies after the last ACK
-  // and a number half the space or more ahead of it reads as an old one. The span is one cycle old
-  // when it is used, and a cycle adds at most one number.
+  // Limit unacknowledged numbers. New frames from etx stop at MSEQ_LIMIT and replayed frames at
+  // REPLAY_LIMIT, which leaves the last 511 numbers to MARKs, so that a MARK can always be numbered
+  // while the far end's loss holds the ACK. Every frame stops short of half the space, because the far
+  // end's rx_next lies after the last ACK and a number half the space or more ahead of it reads as an
+  // old one. The span is one cycle old when it is used, and a cycle adds at most one number.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mseq_room <= 1'b0;
+      replay_room <= 1'b0;
       span_room <= 1'b0;
     end else begin
       mseq_room <= state != LINK_UP || sent_span <= MSEQ_W'(MSEQ_LIMIT);
+      replay_room <= state != LINK_UP || sent_span < MSEQ_W'(REPLAY_LIMIT);
       span_room <= state != LINK_UP || !sent_span[MSEQ_W-1];
     end
   end

@@ -158,6 +158,7 @@ module llr_member
   logic [MSEQ_W-1:0]       ack_mseq;
   logic                    mseq_room;
   logic                    span_room;
+  logic                    replay_room;
   logic                    replay_valid;
   logic                    replay_all;
   logic [VC_W-1:0]         replay_vc;
@@ -371,6 +372,7 @@ module llr_member
     .ack_mseq      (ack_mseq),
     .mseq_room     (mseq_room),
     .span_room     (span_room),
+    .replay_room   (replay_room),
     .replay_valid  (replay_valid),
     .replay_all    (replay_all),
     .replay_vc     (replay_vc),
@@ -459,6 +461,7 @@ module llr_member
     .resync           (ring_resync),
     .ack_mseq         (ack_mseq),
     .mseq_room        (mseq_room),
+    .replay_room      (replay_room),
     .replay_valid     (replay_valid),
     .replay_all       (replay_all),
     .replay_vc        (replay_vc),

@@ -13,6 +13,7 @@ module retry_buffer
   input  logic                 resync,
   input  logic [MSEQ_W-1:0]    ack_mseq,
   input  logic                 mseq_room,
+  input  logic                 replay_room,
   input  logic                 replay_valid,
   input  logic                 replay_all,
   input  logic [VC_W-1:0]      replay_vc,
@@ -103,6 +104,10 @@ module retry_buffer
     return a != b && !(a[MSEQ_W-1] ^ b[MSEQ_W-1] ^ borrow);
   endfunction
 
+  function automatic logic [VC_W-1:0] vc_of(input logic [REC_W-1:0] rec);
+    return rec[INFO_W-1 -: VC_W];
+  endfunction
+
   logic                 is_up;
   logic                 is_down;
   logic [1:0]           last_state;
@@ -134,6 +139,8 @@ module retry_buffer
   logic [SLOTS-1:0]     meta_sent;
   logic [SLOTS-1:0]     meta_fo_sent;
   logic [SLOTS-1:0]     meta_done;
+  logic [SLOTS-1:0]     meta_due;
+  logic [1:0]           meta_picks [SLOTS];
 
   // record read port, head on phase 0 and walker on phase 1
   logic                 phase;
@@ -151,7 +158,8 @@ module retry_buffer
   logic                 rq_sent;
   logic                 rq_fo_sent;
   logic                 rq_done;
-  logic                 walk_merge;
+  logic                 rq_due;
+  logic                 rq_busy;
 
   // ring pointers and freeing
   logic [PTR_W-1:0]     head_ptr;
@@ -162,7 +170,7 @@ module retry_buffer
   logic                 discard_any;
   logic                 head_read;
   logic                 head_sent;
-  logic                 head_queued;
+  logic                 head_busy;
   logic                 free;
   logic [6:0]           free_words;
   logic [CLAIM_W-1:0]   claimed_words;
@@ -172,10 +180,6 @@ module retry_buffer
   logic                 walk_active;
   logic [PTR_W-1:0]     walk_ptr;
   logic [ADDR_W-1:0]    walk_addr;
-  logic                 walk_filter;
-  logic                 walk_all;
-  logic [VC_W-1:0]      walk_vc;
-  logic [MSEQ_W-1:0]    walk_from;
   logic                 walk_read;
   logic                 walk_hold;
   logic                 walk_eval;
@@ -188,7 +192,8 @@ module retry_buffer
   logic                 request_all;
   logic [VC_W-1:0]      request_vc;
   logic [MSEQ_W-1:0]    request_from;
-  logic [MSEQ_W-1:0]    walk_upto;
+  logic [SLOTS-1:0]     replay_match;
+  logic                 open_match;
 
   // frame queued for reading
   logic                 desc_valid;
@@ -407,9 +412,6 @@ module retry_buffer
         if (alloc) begin
           meta_sent[alloc_ptr[INDEX_W-1:0]] <= wr_sent;
         end
-        if (walk_send) begin
-          meta_sent[walk_ptr[INDEX_W-1:0]] <= 1'b0;
-        end
         if (stamp_valid) begin
           meta_sent[stamp_slot[INDEX_W-1:0]] <= 1'b1;
         end
@@ -438,6 +440,57 @@ module retry_buffer
     end
   end
 
+  // Choose the frames of a replay when it starts, and keep each chosen until the walker picks it, so
+  // that a restarted replay still sends what the interrupted one had left. A frame picked again
+  // before its earlier copy was stamped is counted twice, since the first stamp must not free it.
+  logic [SLOTS-1:0] open_hot;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      open_hot[i] = open && open_slot == INDEX_W'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_due <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        meta_picks[i] <= '0;
+      end
+    end else if (!is_up || flush) begin
+      meta_due <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        meta_picks[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (alloc && alloc_ptr[INDEX_W-1:0] == INDEX_W'(i)) begin
+          meta_due[i] <= 1'b0;
+          meta_picks[i] <= '0;
+        end else begin
+          if (walk_send && walk_ptr[INDEX_W-1:0] == INDEX_W'(i)) begin
+            meta_due[i] <= 1'b0;
+          end else if (walk_start && (open_hot[i] ? open_match : replay_match[i])) begin
+            meta_due[i] <= 1'b1;
+          end
+          meta_picks[i] <= meta_picks[i] + 2'(walk_send && walk_ptr[INDEX_W-1:0] == INDEX_W'(i))
+                           - 2'(stamp_valid && stamp_slot[INDEX_W-1:0] == INDEX_W'(i) && meta_picks[i] != '0);
+        end
+      end
+    end
+  end
+
+  // Match every record against the pending request. A frame still on its way to the lane is stamped
+  // after the NAK came, so its number will lie at or after the loss. The frame being written has no
+  // record yet and is matched by its open fields.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      replay_match[i] = (request_all || vc_of(meta[i]) == request_vc)
+                        && (meta_picks[i] != '0 || !earlier(meta[i][REC_W-1 -: MSEQ_W], request_from));
+    end
+    open_match = (request_all || open_vc == request_vc) && !earlier(open_mseq, request_from);
+  end
+
   // read records
   assign head_read = !phase && head_ptr != alloc_ptr;
   assign walk_read = phase && walk_active && !walk_hold && walk_ptr != alloc_ptr;
@@ -457,11 +510,13 @@ module retry_buffer
   logic [SLOTS-1:0]     read_hot;
   logic [SLOTS-1:0]     head_hot;
   logic [REC_W-1:0]     read_rec;
+  logic [SLOTS-1:0]     picks_any;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       read_hot[i] = read_slot == INDEX_W'(i);
       head_hot[i] = head_ptr[INDEX_W-1:0] == INDEX_W'(i);
+      picks_any[i] = meta_picks[i] != '0;
     end
   end
 
@@ -484,6 +539,8 @@ module retry_buffer
     rq_sent <= |(meta_sent & read_hot);
     rq_fo_sent <= |(meta_fo_sent & read_hot);
     rq_done <= |(meta_done & read_hot);
+    rq_due <= |(meta_due & read_hot);
+    rq_busy <= |(picks_any & read_hot);
   end
 
   assign rq_vc = rq_info[INFO_W-1 -: VC_W];
@@ -493,14 +550,13 @@ module retry_buffer
   // Keep a frame that a replay still has to send, even when the ACK covers its old number, because the
   // far end may have skipped that number when it took the MARK.
   assign head_sent = |(meta_sent & head_hot);
-  assign head_queued = walk_active && walk_filter && walk_ptr == head_ptr
-                       && (walk_all || rq_vc == walk_vc) && !earlier(rq_mseq, walk_from);
+  assign head_busy = |((meta_due | picks_any) & head_hot);
 
   // Free the head frame: discarded, done over the bus, or covered by the cumulative ACK.
   assign free = phase && rq_valid && rq_closed
                 && (discard_any
                     || (is_down && rq_done)
-                    || (is_up && head_sent && !rq_stale && !head_queued && !earlier(ack_mseq, rq_mseq)));
+                    || (is_up && head_sent && !rq_stale && !head_busy && !earlier(ack_mseq, rq_mseq)));
   assign free_words = rq_words;
   assign head_addr_next = head_addr + ADDR_W'(free_words);
   assign walk_bumped = free && walk_ptr == head_ptr;
@@ -686,34 +742,26 @@ module retry_buffer
   // decide walker steps
   assign walk_hold = discard_any;
   assign walk_start = !phase && is_up && request_pending && !desc_valid && !flush;
-  // Widen a restarted replay to cover what the interrupted one had still to send.
-  assign walk_merge = walk_active && walk_filter;
-
   assign walk_eval = !phase && walk_active && !walk_start && !flush && rq_valid && rq_closed && !rq_stale;
 
-  // Send a frame not yet sent in this UP period, a frame named by the replay, or a failover frame. New
-  // frames may follow the replay's MARK, so a frame numbered at or after that MARK is not sent again.
+  // Send a frame not yet sent in this UP period, a frame that a replay chose, or a failover frame.
+  // A replayed frame waits at REPLAY_LIMIT, which keeps the read path clear for the next MARK.
   always_comb begin
     if (is_up) begin
-      walk_wants = !rq_sent || (walk_filter && (walk_all || rq_vc == walk_vc) && !earlier(rq_mseq, walk_from)
-                                && (mark_due || earlier(rq_mseq, walk_upto)));
+      walk_wants = (!rq_sent && !rq_busy) || rq_due;
     end else begin
       walk_wants = !rq_fo_sent && !rq_done;
     end
   end
 
-  assign walk_send = walk_eval && walk_wants && !desc_valid;
-  assign walk_step = walk_eval && (!walk_wants || !desc_valid);
+  assign walk_send = walk_eval && walk_wants && !desc_valid && (replay_room || !is_up);
+  assign walk_step = walk_eval && (!walk_wants || (!desc_valid && (replay_room || !is_up)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active <= 1'b1;
       walk_ptr <= '0;
       walk_addr <= '0;
-      walk_filter <= 1'b0;
-      walk_all <= 1'b0;
-      walk_vc <= '0;
-      walk_from <= '0;
       request_pending <= 1'b0;
       request_all <= 1'b0;
       request_vc <= '0;
@@ -734,15 +782,10 @@ module retry_buffer
         walk_active <= is_up || is_down;
         walk_ptr <= head_ptr;
         walk_addr <= head_addr;
-        walk_filter <= 1'b0;
       end else if (walk_start) begin
         walk_active <= 1'b1;
         walk_ptr <= head_ptr;
         walk_addr <= head_addr;
-        walk_filter <= 1'b1;
-        walk_all <= request_all || (walk_merge && (walk_all || walk_vc != request_vc));
-        walk_vc <= request_vc;
-        walk_from <= walk_merge && earlier(walk_from, request_from) ? walk_from : request_from;
       end else if (walk_bumped) begin
         walk_ptr <= walk_ptr + 1'b1;
         walk_addr <= head_addr_next;
@@ -1083,9 +1126,9 @@ module retry_buffer
   assign rpl_bytes = out_info[LEN_W +: BYTES_W];
   assign rpl_oslot = SLOT_W'(out_slot);
 
-  // Hold new frames back from a replay request until its MARK is sent. The walker covers every frame
-  // written before it reaches the end of the ring, but the far end drops a frame of the named VCs that
-  // arrives ahead of the MARK. A restarted walk can queue a second MARK behind the first, so the MARKs
+  // Hold new frames back from a replay request until its MARK is sent. The replay chooses only the
+  // frames written before it starts, and the far end drops a frame of the named VCs that arrives
+  // ahead of the MARK. A restarted walk can queue a second MARK behind the first, so the MARKs
   // between the walker and the lane are counted.
   logic [2:0] marks_queued;
   logic [2:0] marks_next;
@@ -1099,12 +1142,6 @@ module retry_buffer
     end else begin
       marks_queued <= flush ? '0 : marks_next;
       mark_due <= is_up && !flush && (replay_valid || request_pending || marks_next != '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mark_taken) begin
-      walk_upto <= stamp_mseq;
     end
   end
 
