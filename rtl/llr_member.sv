@@ -230,10 +230,21 @@ module llr_member
   logic [5:0]              sb_bist_rf_raddr;
   logic [63:0]             sb_bist_rf_rdata;
 
+  // Take the reset pipeline's last stage here, one copy for each unit, so that the port's input
+  // delay is spent on one register and each unit's reset tree gets a whole cycle.
+  logic [6:0] unit_rst_n;
+
+  for (genvar u = 0; u < 7; u++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_rst_n[u] <= rst_n;
+    end
+  end
+
   // receive lane
   rx_lane u_rx (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[0]),
     .scan_en        (scan_en),
     .bist_active    (bist_active),
     .mrx_valid      (mrx_valid),
@@ -287,7 +298,7 @@ module llr_member
   // resequence bank
   reseq_bank u_bank (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[1]),
     .scan_en        (scan_en),
     .bist_active    (bist_active),
     .wr_valid       (bank_wr_valid),
@@ -332,7 +343,7 @@ module llr_member
   // link state, ACK and NAK
   ack_nak u_ack (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[2]),
     .scan_en       (scan_en),
     .bist_active   (bist_active),
     .link_up       (link_up),
@@ -391,7 +402,7 @@ module llr_member
   // transmit lane
   tx_lane u_tx (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[3]),
     .scan_en        (scan_en),
     .bist_active    (bist_active),
     .etx_valid      (etx_valid),
@@ -454,7 +465,7 @@ module llr_member
   // retry buffer
   retry_buffer u_retry (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[4]),
     .scan_en          (scan_en),
     .bist_active      (bist_active),
     .link_state       (link_state),
@@ -524,7 +535,7 @@ module llr_member
   // memory test
   mem_bist u_bist (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[5]),
     .start             (reg_bist_start),
     .active            (bist_active),
     .done              (reg_bist_done),
@@ -552,7 +563,7 @@ module llr_member
   // registers
   member_regs u_regs (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[6]),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

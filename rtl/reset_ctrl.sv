@@ -57,16 +57,17 @@ module reset_ctrl
   );
 
   // Give every user its own chain of equal depth, and keep the chains
-  // apart in synthesis so that each can be placed toward its user.
+  // apart in synthesis so that each can be placed toward its user. A
+  // partition holds the last stage of its own chain.
   for (genvar i = 0; i < NUM_MEMBERS; i++) begin : g_member
-    logic [RESET_PIPE-1:0] member_pipe;
+    logic [RESET_PIPE-2:0] member_pipe;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      member_pipe <= {member_pipe[RESET_PIPE-2:0], core_rst_n};
+      member_pipe <= {member_pipe[RESET_PIPE-3:0], core_rst_n};
     end
 
-    assign rst_member_n[i] = member_pipe[RESET_PIPE-1];
+    assign rst_member_n[i] = member_pipe[RESET_PIPE-2];
   end
 
   // Give the top's units of each lane a chain of their own, and end it in one copy of the last stage
