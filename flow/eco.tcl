@@ -158,6 +158,13 @@ puts "After the clock buffers"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Size the gates of failing setup paths on the extracted wires
+# The routed partition of run R25 missed setup by 248.8 ps at SS in the window compare, 71 ps more than at global
+# route, through x1 gates with slews up to 230 ps, and no stage after global route repaired setup.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering -skip_gate_cloning -max_iterations 1000 -repair_tns 5
+puts "After setup sizing"
+report_worst_slack -max -digits 1
+
 # Repair slew, capacitance and hold on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
