@@ -899,10 +899,12 @@ Each clock domain can be reset alone.
 synchronizer on ``clk``, followed by a pipeline of ``RESET_PIPE`` = 5
 registers with the same depth to every partition and to the top's units, so
 that every lane leaves reset in the same cycle. The pipeline's stages are
-placed along the spine, with the last stage for partition ``i`` above it.
+placed along the spine, with the fourth stage for partition ``i`` above it.
 The outer partitions lie about 1,000 um from the reset controller, so five
 stages let placement keep each hop well under 500 um. Each partition has a
-chain of its own. The top's units of lane ``i`` share the first four stages,
+chain of its own, whose fifth stage lies inside the partition in one copy
+for each of its units, so the partition's ``rst_n`` input reaches only those
+seven registers. The top's units of lane ``i`` share the first four stages,
 and the egress slice, the ingress slice and the register stage each have
 their own copy of the fifth. The hub's units (stamper, release unit, crossbar
 and replay bus) are fed the same way, and the port registers and the core
@@ -1179,8 +1181,8 @@ but review F10:
   a cycle to the release loop (the partition's worst path, -219 ps after the
   clock tree in run R09). The positions are now compared without a select,
   the lane flags act after the length gather, and the first stage takes four
-  copies of ``rls_next``. None of this has been placed yet, and the front
-  positions still come from the held masks;
+  copies of ``rls_next``. The front positions still come from the held
+  masks;
 - review F9: the spine-port registers of the register bus and the replay
   outputs next to the partition's north edge;
 - review F10: a register stage of the register bus in each lane slice, and the
@@ -1233,7 +1235,7 @@ but review F10:
   data, the window compare's first stage and the grant match. The port
   latencies do not change. Synthesized alone with no wires, the bank's worst
   slack at SS goes from +80.3 to +144.8 ps and its cells from 57,167 to
-  56,043. None of this has been placed yet;
+  56,043;
 - registers at both ends of the top's status, credit and control paths across
   the die, since the placed top of run R20 misses setup at SS on them by up to
   771.6 ps (the frees into the stamper), 770.0 ps (``rpl_peers_up``) and
@@ -1243,7 +1245,7 @@ but review F10:
   own units' names. The crossbar-to-ingress lanes (-427.3 ps) are left as they
   are, because they lie on the release path. Synthesis of the top grows from
   101,039 to 105,585 cells and from 39,275 to 41,276 flip-flops, most of it the
-  ingress slices' spare words. None of this has been placed yet;
+  ingress slices' spare words;
 - the release unit's SYNC input registers and a shallower release loop
   (commit ``d2ad824``), from the placed setup of the top in run R20, where the
   SYNC collection from the partitions misses by up to 1,178.4 ps at SS and the
@@ -1255,8 +1257,7 @@ but review F10:
   ``resets`` run the wait for the members to come UP after the far end's core
   reset in mid-traffic takes 136 cycles against 125. Synthesized alone for ASAP7 at SS without wires, the unit's worst
   internal slack at 960 ps goes from +171.4 ps to +230.1 ps, and its size from
-  14,537 to 21,068 cells and from 1,607 to 2,743 flip-flops. It has not been
-  placed yet.
+  14,537 to 21,068 cells and from 1,607 to 2,743 flip-flops.
 - the window compare's first stage split at each descriptor's distance from
   the base, registered ahead of the OR tree, with the placed frames shifted by
   the base's advance (commits ``43de35b`` and ``61b1b36``), since the routed
@@ -1285,8 +1286,7 @@ but review F10:
   slice's bus queue 6. The bench's figures are unchanged. Synthesized alone
   for ASAP7 at SS without wires, the arbiter's worst internal slack goes from
   +101.1 to +374.3 ps and its size from 5,184 to 5,961 cells, and the egress
-  slice's from +459.3 to +447.4 ps and from 4,662 to 5,407 cells. It has not
-  been placed yet.
+  slice's from +459.3 to +447.4 ps and from 4,662 to 5,407 cells.
 - the crossbar's lane select, the reset pipeline and the register block's
   read select, from the placed setup of the top in run R22, which misses at SS
   by 439.0 ps from the crossbar's select registers to the ingress slices, by
@@ -1302,8 +1302,7 @@ but review F10:
   of 3 with the same 3 wait states. Synthesized alone at SS without wires,
   the crossbar's select to lane output goes from 295.1 to 189.2 ps (12,046 to
   15,761 cells, 1,672 to 2,304 flip-flops), and the register block's read
-  path from +520.4 to +704.9 ps of slack (599 to 705 cells). None of this has
-  been placed yet.
+  path from +520.4 to +704.9 ps of slack (599 to 705 cells).
 - the repairs of ten defects that the bench's ``defects`` run exposes at the
   ports, each named in its commit: a retry buffer that took 66 frames,
   because the egress slice admitted frames that the buffer counted only on
@@ -1321,4 +1320,4 @@ but review F10:
   cycle that checks it); and replays that took the ``mseq`` span past half
   the space (every frame that takes an ``mseq`` now waits at 2047). The
   partition synthesizes to 84,476 cells with them (84,355 before) and the
-  top to 125,113 (125,322 before). None of them has been placed yet.
+  top to 125,113 (125,322 before).
