@@ -36,8 +36,9 @@ export SCAN_CHAINS := clk:0:4
 ECO := 1
 export PORT_SKEW_PS := 30
 export PORT_SKEW_BUFFER := BUFx12_ASAP7_75t_L
-export ECO_HOLD_MARGIN := 15
+export ECO_HOLD_MARGIN := 35
 export CLOCK_LEAF_REACH_UM := 70
-# A second pass repairs hold on the wires of the first pass's clock buffers: run R22 missed hold by 18 ps on inputs
-# behind them after one pass.
-ECO_PASSES := 2
+# One pass, since each takes over an hour to route again. Its hold repair sees the new clock buffers' wires only as
+# estimates, which after one pass at a 15 ps margin left hold misses of up to 18 ps in run R22 and 12 ps in run R25,
+# so the margin is 35 ps.
+ECO_PASSES := 1
