@@ -96,6 +96,11 @@ package llr_peer_pkg;
     string cut_complaint = "";
     bit rx_unseen_syncs_lost = 0;
 
+    // faults on one chosen mseq, -1 for none, and cycles of mtx held not ready
+    int rx_fcs_mseq = -1;
+    int rx_drop_mseq = -1;
+    int rx_stall = 0;
+
     // lane behaviour
     int skew = 0;
     int gap_rate = 0;
@@ -174,6 +179,9 @@ package llr_peer_pkg;
       rx_silent = 0;
       rx_marks_lost = 0;
       rx_unseen_syncs_lost = 0;
+      rx_fcs_mseq = -1;
+      rx_drop_mseq = -1;
+      rx_stall = 0;
       skew = 0;
       rx_delay = 0;
       gap_rate = 0;
@@ -391,6 +399,7 @@ package llr_peer_pkg;
       int mseq = 0;
       int from = 0;
       bit injected_tag = 0;
+      bit drop = 0;
       kind = tag_kind(first);
       mseq = tag_mseq(first);
       from = int'(first[75:64]);
@@ -419,12 +428,21 @@ package llr_peer_pkg;
         return;
       end
       if (kind == KIND_DATA && state == LINK_UP) begin
-        if (random.chance(rx_drop_rate)) begin
+        drop = random.chance(rx_drop_rate);
+        if (mseq == rx_drop_mseq) begin
+          drop = 1;
+          rx_drop_mseq = -1;
+        end
+        if (drop) begin
           gap_allowed = 1;
           return;
         end
         injected_tag = random.chance(rx_tag_rate);
         rx_injected_fcs = !injected_tag && random.chance(rx_fcs_rate);
+        if (mseq == rx_fcs_mseq && !injected_tag) begin
+          rx_injected_fcs = 1;
+          rx_fcs_mseq = -1;
+        end
       end
 
       // a tag that fails its CRC says nothing about the frame
@@ -867,6 +885,17 @@ package llr_peer_pkg;
 
     function bit presenting();
       return outgoing.size() > 0 && outgoing[0].produced + skew <= cycle;
+    endfunction
+
+    // mtx ready for the next cycle
+    function bit taking();
+      bit ready = 0;
+      ready = !random.chance(ready_low_rate);
+      if (rx_stall > 0) begin
+        rx_stall--;
+        ready = 0;
+      end
+      return ready;
     endfunction
   endclass
 

@@ -103,7 +103,7 @@ module peer_port
         tx_eop_next[m] = link.outgoing[0].eop;
         tx_bytes_next[m] = link.outgoing[0].bytes;
       end
-      rx_ready_next[m] = !link.random.chance(link.ready_low_rate);
+      rx_ready_next[m] = link.taking();
     end
   end
 
