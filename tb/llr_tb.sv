@@ -453,6 +453,28 @@ module llr_tb;
     end
   end
 
+  // MARKs on mtx and NAKs on mrx of the members shown
+  bit [7:0] shown_members = '0;
+  int marks_seen [LANES] = '{default: 0};
+  bit last_mark_all [LANES] = '{default: 0};
+  int last_mark_mseq [LANES] = '{default: 0};
+  int naks_seen [LANES] = '{default: 0};
+
+  always @(posedge clk)
+    for (int m = 0; m < LANES; m++)
+      if (shown_members[m] && rst_n && !dut_in_reset) begin
+        if (mtx_valid[m] && mtx_ready[m] && mtx_sop[m] && tag_crc_ok(mtx_data[m]) && tag_kind(mtx_data[m]) == KIND_MARK) begin
+          marks_seen[m]++;
+          last_mark_all[m] = mtx_data[m][76];
+          last_mark_mseq[m] = tag_mseq(mtx_data[m]);
+          note($sformatf("mtx%0d: MARK of %s from %0d as mseq %0d", m, mtx_data[m][76] ? "all VCs" : $sformatf("VC %0d", mtx_data[m][79:77]), mtx_data[m][75:64], tag_mseq(mtx_data[m])));
+        end
+        if (mrx_valid[m] && mrx_ready[m] && mrx_sop[m] && tag_crc_ok(mrx_data[m]) && tag_kind(mrx_data[m]) != KIND_SYNC && tag_msg_type(mrx_data[m]) >= MSG_NAK_VC) begin
+          naks_seen[m]++;
+          note($sformatf("mrx%0d: NAK of %s from %0d", m, tag_msg_type(mrx_data[m]) == MSG_NAK_ALL ? "all VCs" : $sformatf("VC %0d", tag_msg_vc(mrx_data[m])), tag_msg_mseq(mrx_data[m])));
+        end
+      end
+
   // progress
   always @(posedge clk)
     if (cycle % 1000 == 0 && cycle > 0)
@@ -630,6 +652,51 @@ module llr_tb;
       end
     end
     note($sformatf("drained in %0d cycles: %0d egress frames delivered, %0d ingress frames released", cycle - start, egress_delivered, ingress_released));
+  endtask
+
+  function automatic int lane_taken(int lane);
+    int total;
+    total = 0;
+    for (int v = 0; v < VCS; v++)
+      total += egress_taken[lane][v];
+    return total;
+  endfunction
+
+  // every lane in mask takes a frame on swe within the cycles given
+  task automatic expect_lanes_move(bit [7:0] mask, int cycles, string when);
+    int start_taken [LANES];
+    bit [7:0] moved;
+    longint start;
+    start = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      start_taken[lane] = lane_taken(lane);
+    moved = '0;
+    while ((moved & mask) != mask && cycle - start < cycles) begin
+      wait_cycles(8);
+      for (int lane = 0; lane < LANES; lane++)
+        moved[lane] = lane_taken(lane) != start_taken[lane];
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane] && !moved[lane])
+        fail($sformatf("swe%0d took no frame for %0d cycles %s", lane, cycles, when));
+    if ((moved & mask) == mask)
+      note($sformatf("swe lanes %02h each took a frame within %0d cycles %s", mask, cycle - start, when));
+  endtask
+
+  // every VC with frames outstanding has one released within the cycles given
+  task automatic expect_vcs_move(int cycles, string when);
+    int start_next [VCS];
+    int outstanding;
+    for (int v = 0; v < VCS; v++)
+      start_next[v] = far.release_next[v];
+    wait_cycles(cycles);
+    for (int v = 0; v < VCS; v++) begin
+      outstanding = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        outstanding += egress_taken[lane][v] - released_before(lane, v);
+      if (far.release_next[v] == start_next[v] && outstanding > 0)
+        fail($sformatf("far end released no frame of VC %0d for %0d cycles %s, with %0d frames of it taken on swe and not released; it waits for vseq %0d", v, cycles, when, outstanding, far.release_next[v]));
+    end
   endtask
 
   // port status and sequence registers after a drain
@@ -1472,6 +1539,7 @@ module llr_tb;
     far.give_up_after = 4;
     far.bank_ahead = 0;
     u_sink.ready_low_rate = 0;
+    shown_members = '0;
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 0;
@@ -1856,6 +1924,136 @@ module llr_tb;
     check_port(8'h01);
   endtask
 
+  // duplicates counted by the far end since the scenario began
+  int duplicates_before [LANES];
+
+  function automatic void expect_no_duplicates(string when);
+    int count;
+    for (int m = 0; m < LANES; m++) begin
+      count = far.links[m].received_dup - duplicates_before[m];
+      if (count != 0)
+        fail($sformatf("member %0d: far end received %0d copies of frames that it had already taken, %s; a replay sends only frames at or after the NAK's mseq", m, count, when));
+    end
+  endfunction
+
+  // A NAK of all VCs arrives while the replay of an earlier NAK of VC 0 is still going, after the
+  // far end has taken some of its frames. The new replay starts at the second NAK's mseq, so the
+  // far end must see no copy of a frame it already holds or released. A frame left out would need
+  // a replay start more than 2048 numbers old, beyond the length of this scenario, so only the
+  // copies are checked.
+  task automatic test_replay_restart();
+    peer_link link;
+    int taken;
+    int marks;
+    longint start;
+    restart_port();
+    phase("replay restart: member 1 with VC 0 frames at line rate both ways, 20 cycles each way");
+    link = far.links[1];
+    link.skew = LINK_DELAY;
+    link.rx_delay = LINK_DELAY;
+    bring_up(8'hFF);
+    for (int m = 0; m < LANES; m++)
+      duplicates_before[m] = far.links[m].received_dup;
+    shown_members = 8'h02;
+    egress_traffic.enable[1] = 1;
+    egress_traffic.vc_mode[1] = VC_FIXED;
+    egress_traffic.vc_first[1] = 0;
+    egress_traffic.length_mode[1] = LEN_MIN;
+    ingress_traffic.enable[1] = 1;
+    ingress_traffic.vc_mode[1] = VC_RANDOM;
+    ingress_traffic.length_mode[1] = LEN_MIN;
+    wait_cycles(200);
+
+    phase("replay restart: bad FCS on one frame, then a lost frame once the replay's MARK and some frames are taken");
+    marks = link.marks_received;
+    link.rx_fcs_mseq = mseq_add(link.rx_next, 1);
+    start = cycle;
+    while (link.marks_received == marks && cycle - start < 500)
+      wait_cycles(1);
+    if (link.marks_received == marks)
+      fail("replay restart: no MARK reached the far end within 500 cycles of the bad frame");
+    taken = link.received_new;
+    while (link.received_new < taken + 3 && cycle - start < 500)
+      wait_cycles(1);
+    link.rx_drop_mseq = mseq_add(link.rx_next, 1);
+    note($sformatf("replay restart: far end loses mseq %0d", link.rx_drop_mseq));
+    wait_cycles(300);
+    expect_lanes_move(8'h02, 200, "after the second replay");
+    expect_no_duplicates("after the second replay");
+    drain(3000);
+    expect_no_duplicates("after the drain");
+    check_port(8'hFF);
+  endtask
+
+  // The far end NAKs VC 1 and then all VCs from the same mseq while the first replay's frame still
+  // waits for the lane, then acknowledges that frame's first copy and loses the frame after the
+  // MARK of all VCs. The frame of VC 1 is still owed, so a later replay must send it.
+  task automatic test_double_pick();
+    peer_link link;
+    int first;
+    int naks;
+    int marks;
+    int sent;
+    longint start;
+    restart_port();
+    phase("double pick: member 0 with minimum frames of VC 0, 20 cycles each way, no frames toward the port");
+    link = far.links[0];
+    link.skew = LINK_DELAY;
+    link.rx_delay = LINK_DELAY;
+    bring_up(8'hFF);
+    shown_members = 8'h01;
+    egress_traffic.enable[0] = 1;
+    egress_traffic.vc_mode[0] = VC_FIXED;
+    egress_traffic.vc_first[0] = 0;
+    egress_traffic.length_mode[0] = LEN_MIN;
+    wait_cycles(200);
+
+    // one frame of VC 1, the only frame that the first replay sends
+    phase("double pick: one frame of VC 1 with a bad FCS, and a VC 0 frame behind it lost");
+    sent = egress_sent[0][1];
+    egress_traffic.vc_first[0] = 1;
+    while (egress_sent[0][1] == sent)
+      wait_cycles(1);
+    egress_traffic.vc_first[0] = 0;
+    start = cycle;
+    while (!(mtx_valid[0] && mtx_ready[0] && mtx_sop[0] && tag_crc_ok(mtx_data[0]) && tag_kind(mtx_data[0]) == KIND_DATA && tag_vc(mtx_data[0]) == 1) && cycle - start < 200)
+      @(posedge clk);
+    if (cycle - start >= 200)
+      fail("double pick: the frame of VC 1 never left on mtx0");
+    first = tag_mseq(mtx_data[0]);
+    link.rx_fcs_mseq = first;
+    link.rx_drop_mseq = mseq_add(first, 6);
+    note($sformatf("double pick: VC 1 vseq %0d left as mseq %0d, far end damages it and loses mseq %0d", tag_vseq(mtx_data[0]), first, link.rx_drop_mseq));
+
+    // Hold mtx0 from the first NAK until well after the second, so that the first replay's frame
+    // still waits for the lane when the NAK of all VCs restarts the replay.
+    naks = naks_seen[0];
+    while (naks_seen[0] == naks && cycle - start < 500)
+      wait_cycles(1);
+    if (naks_seen[0] == naks)
+      fail("double pick: no NAK reached member 0 within 500 cycles of the bad frame");
+    link.rx_stall = 80;
+
+    // Hold mtx0 again behind the MARK of all VCs for the ACK that covers it to come back, and
+    // lose the frame after it, so that the frame of VC 1 must come from a later replay.
+    marks = marks_seen[0];
+    while (!(marks_seen[0] != marks && last_mark_all[0]) && cycle - start < 800)
+      wait_cycles(1);
+    if (marks_seen[0] == marks || !last_mark_all[0])
+      fail("double pick: member 0 sent no MARK of all VCs within 800 cycles of the bad frame");
+    link.rx_stall = 80;
+    link.rx_drop_mseq = mseq_add(last_mark_mseq[0], 1);
+    note($sformatf("double pick: far end loses mseq %0d", link.rx_drop_mseq));
+
+    phase("double pick: every VC on swe0");
+    egress_traffic.vc_mode[0] = VC_RANDOM;
+    wait_cycles(200);
+    expect_vcs_move(600, "after the NAKs");
+    expect_lanes_move(8'h01, 100, "after the NAKs");
+    drain(3000);
+    check_port(8'hFF);
+  endtask
+
   task automatic run_scenario(string name);
     case (name)
       "ring_limit": test_ring_limit();
@@ -1868,13 +2066,16 @@ module llr_tb;
       "sync_spacing": test_sync_spacing();
       "data_after_sync": test_data_after_sync();
       "span_limit": test_span_limit();
+      "replay_restart": test_replay_restart();
+      "double_pick": test_double_pick();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   // every scenario in turn, each after a core reset
   task automatic test_defects();
-    string names [10] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit"};
+    string names [12] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit",
+                          "replay_restart", "double_pick"};
     longint start;
     foreach (names[i]) begin
       start = cycle;
