@@ -1586,13 +1586,27 @@ module llr_tb;
 
   // retired members fail over while the far end refuses frames beyond 3 ahead
   task automatic test_failover_refuse();
+    failover_refuse_round(600, 2000, 1500, 0);
+  endtask
+
+  // Without a limit the links get 3000 cycles and the drain 4000. With one, every member must be
+  // UP, every swe lane moving and every frame released that many cycles after RETIRE is cleared.
+  task automatic failover_refuse_round(int lead, int retired_cycles, int settle, int limit);
     int taken [LANES][VCS];
     bit [7:0] retired;
     bit complete;
     longint start;
     longint moved;
+    longint cleared;
+    int left;
     int delivered;
+    int errors_before;
+    int refused;
+    int refused_before [LANES];
     restart_port();
+    errors_before = errors;
+    for (int m = 0; m < LANES; m++)
+      refused_before[m] = far.links[m].received_refused;
     phase("failover to a refusing far end: delays of 1 to 12 cycles, banks 3 frames ahead");
     retired = 8'h58;
     for (int m = 0; m < LANES; m++) begin
@@ -1604,7 +1618,7 @@ module llr_tb;
     far.bank_ahead = 3;
     bring_up(8'hFF);
     egress_traffic.set_all(1, VC_RANDOM, LEN_SPREAD, 0);
-    wait_cycles(600);
+    wait_cycles(lead);
     phase("retire members 3, 4 and 6");
     for (int m = 0; m < LANES; m++)
       if (retired[m])
@@ -1618,7 +1632,7 @@ module llr_tb;
     // Traffic must go on while the failover runs, so fail on 600 cycles without a release.
     delivered = egress_delivered;
     moved = cycle;
-    while (cycle - start < 2000 && errors == 0) begin
+    while (cycle - start < retired_cycles && errors == errors_before) begin
       wait_cycles(50);
       complete = 1;
       for (int lane = 0; lane < LANES; lane++)
@@ -1639,7 +1653,11 @@ module llr_tb;
             fail($sformatf("failover: swe%0d VC %0d frames %0d to %0d, taken before the retire, not released by the far end %0d cycles later; a failed member sends every frame it holds on the replay bus", lane, v, released_before(lane, v), taken[lane][v] - 1, cycle - start));
             break;
           end
-    note($sformatf("failover: %0d cycles with members 3, 4 and 6 retired, far end refused %0d frames of the others", cycle - start, far.links[0].received_refused + far.links[1].received_refused + far.links[2].received_refused + far.links[5].received_refused + far.links[7].received_refused));
+    refused = 0;
+    for (int m = 0; m < LANES; m++)
+      if (!retired[m])
+        refused += far.links[m].received_refused - refused_before[m];
+    note($sformatf("failover: %0d cycles with members 3, 4 and 6 retired, far end refused %0d frames of the others", cycle - start, refused));
     phase("retire cleared, links of members 3, 4 and 6 restart");
     write_register(REG_RETIRE, 32'h00);
     for (int m = 0; m < LANES; m++)
@@ -1648,8 +1666,9 @@ module llr_tb;
     wait_cycles(30);
     link_up = 8'hFF;
     start = cycle;
+    cleared = cycle;
     moved = cycle;
-    while (cycle - start < 1500 && errors == 0) begin
+    while (cycle - start < settle && errors == errors_before) begin
       wait_cycles(50);
       if (egress_delivered != delivered) begin
         delivered = egress_delivered;
@@ -1658,8 +1677,43 @@ module llr_tb;
       if (cycle - moved >= 600)
         fail($sformatf("failover: the far end released no swe frame for %0d cycles after RETIRE was cleared and links 3, 4 and 6 restarted, while the switch offered frames; the failed members' frames must reach the far end and traffic go on", cycle - moved));
     end
-    wait_links(8'hFF, 3000);
-    drain(4000);
+    if (limit > 0) begin
+      wait_links(8'hFF, limit - int'(cycle - cleared));
+      left = limit - int'(cycle - cleared);
+      if (errors == errors_before)
+        expect_lanes_move(8'hFF, left < 2000 ? left : 2000, "with every member UP after the retire");
+      left = limit - int'(cycle - cleared);
+      if (errors == errors_before)
+        drain(left);
+      if (errors == errors_before)
+        note($sformatf("failover: UP and drained %0d cycles after RETIRE was cleared", cycle - cleared));
+    end
+    else begin
+      wait_links(8'hFF, 3000);
+      drain(4000);
+    end
+  endtask
+
+  // restart every random stream of the bench from a seed
+  task automatic reseed(int unsigned value);
+    test_random.restart(value);
+    u_sink.random.restart(value);
+    for (int m = 0; m < LANES; m++) begin
+      egress_traffic.lane_random[m].restart(value);
+      ingress_traffic.lane_random[m].restart(value);
+      far.links[m].random.restart(value);
+    end
+  endtask
+
+  // the refusing failover again from further seeds, each after a core reset
+  task automatic test_failover_refuse_seeds();
+    int unsigned value;
+    for (int round = 1; round <= 4; round++) begin
+      value = 10 * run_seed() + round;
+      phase($sformatf("refusing failover, round %0d from seed %0d", round, value));
+      reseed(value);
+      failover_refuse_round(300, 1500, 1000, 10000);
+    end
   endtask
 
   // An APB reset alone must not repeat the last access. Write RETIRE, clear it with a core reset,
@@ -2068,14 +2122,15 @@ module llr_tb;
       "span_limit": test_span_limit();
       "replay_restart": test_replay_restart();
       "double_pick": test_double_pick();
+      "failover_refuse_seeds": test_failover_refuse_seeds();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   // every scenario in turn, each after a core reset
   task automatic test_defects();
-    string names [12] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit",
-                          "replay_restart", "double_pick"};
+    string names [13] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit",
+                          "replay_restart", "double_pick", "failover_refuse_seeds"};
     longint start;
     foreach (names[i]) begin
       start = cycle;
@@ -2092,7 +2147,8 @@ module llr_tb;
       "registers": return 20000;
       "mixed": return 30000;
       "errors": return 16000;
-      "defects": return 80000;
+      "defects": return 100000;
+      "failover_refuse_seeds": return 40000;
       "span_limit": return 20000;
       default: return 12000;
     endcase

@@ -72,12 +72,18 @@ package llr_tb_pkg;
   // that what one draws never depends on the order in which a simulator runs the processes of a cycle.
   class random_source;
     longint unsigned state = 0;
+    string name = "";
+
+    function new(string source_name);
+      name = source_name;
+      restart(run_seed());
+    endfunction
 
     // Mix the seed and the name through multiplies. Xorshift is linear, so two states that differ
     // by a constant would give streams whose difference is the same at every seed.
-    function new(string name);
+    function void restart(int unsigned seed);
       longint unsigned mixed;
-      mixed = name_hash(name) + 64'(run_seed()) * 64'h9E3779B97F4A7C15;
+      mixed = name_hash(name) + 64'(seed) * 64'h9E3779B97F4A7C15;
       mixed = (mixed ^ (mixed >> 30)) * 64'hBF58476D1CE4E5B9;
       mixed = (mixed ^ (mixed >> 27)) * 64'h94D049BB133111EB;
       mixed = mixed ^ (mixed >> 31);
