@@ -1003,6 +1003,10 @@ run               traffic and checks
 ``banks``         lone frames on an idle link (latency), a 64-word frame ahead of short frames, crossed held-back space
 ``backpressure``  gaps and stalls on ``mrx``, ``mtx``, ``swe`` and ``swi`` (``swi`` ready common to all eight), APB reads alongside
 ``registers``     every register, retire, and memory BIST on all 56 macros (on the final netlist at sign-off)
+``defects``       thirteen scenarios, each after a core reset: the retry buffer's 64 frames, a failover to a far end that
+                  refuses frames (once, then from four more seeds), an APB reset alone, a late link, a VC out of range, a
+                  bus frame cut by its member, NAK repeats, SYNC spacing, DATA right behind the SYNC, MARKs lost at the
+                  span bound, a replay restarted by a NAK of all VCs, and a frame named by two replays
 ``mixed``         mixed lengths on every member with the link delay, throughput over a window or latency over a frame budget
                   (not in the sign-off list)
 ================  ==============================================================================================================

@@ -1,0 +1,98 @@
+R26: replays chosen at their start, and the partition laid out again
+=====================================================================
+
+Run R26 repaired three defects of the retry buffer, took the partition's last
+reset stage into the partition, and laid out the partition again from an empty
+build folder with 8 threads. The global route of run R25's top was tried in
+the same session.
+
+Replays and the span bound
+--------------------------
+
+A replay now chooses its frames when it starts. Each record has a bit that the
+replay's start sets when the frame is of the NAK's VC (or any VC for ALL) and
+its ``mseq`` is at or after the NAK's ``from``, or when the frame is still on
+its way to the lane. The walker sends chosen frames in buffer order and clears
+the bit as it picks each one. A restarted replay sets its own frames' bits and
+leaves the others set, so the interrupted replay's frames are still sent and
+no ``from`` is carried from one replay to the next. A count of copies picked
+and not yet stamped keeps a frame chosen twice from being freed by the ACK of
+its first copy. Replayed frames wait at 1536 unacknowledged values and MARKs
+only at 2047, so a MARK is numbered at every NAK while the far end's loss holds
+the ACK back.
+
+The bench's ``defects`` run gained three scenarios, written from the
+interface's rules: ``replay_restart`` (a NAK of all VCs during the replay of
+one VC), ``double_pick`` (a frame named by a NAK of VC 1 and then of all VCs
+from the same number, whose first copy is acknowledged) and
+``failover_refuse_seeds`` (the refusing failover from four further seeds).
+
+================================  ==========================================  ==========================================
+scenario                          RTL of commit ``57fc6f3``                    RTL of this run
+================================  ==========================================  ==========================================
+``span_limit``                    64 egress frames missing after the drain    passes
+``replay_restart``                2 copies of frames the far end had taken    passes
+``double_pick``                   VC 1 stops, waiting for vseq 0              passes
+``failover_refuse_seeds``         round 4 (seed 124) leaves 14 frames         passes
+``+test=defects`` seeds 1 to 17   fails every seed                            fails at 4 and 16 (``bad_vc``) and 10
+                                                                              (``failover_refuse_seeds``, round 3)
+================================  ==========================================  ==========================================
+
+The ``bad_vc`` misses are not new. The same bench on the RTL of ``57fc6f3``
+fails ``bad_vc`` at seeds 7 and 16 (RX_NO_ROOM rises by 4 in its window),
+while the first ``failover_refuse`` scenario, which failed there at seeds 6,
+13 and 15, passes at all 17. At seed 10, round 3, the far end waits for
+``swe3``'s VC 1 frame 270, which member 3 put on the replay bus 11 times in
+1,350 cycles, 10 of them returned with a NAK by the carrier. Both are listed
+as open. The sign-off list's twelve runs pass as before but ``skew``, and
+``mixed`` still misses its throughput figure.
+
+Partition layout
+----------------
+
+The partition synthesizes to 88,318 cells (84,476 in run R25), most of the
+difference in the retry buffer's 64 match compares. Slack at each stage, from
+the flow's own report:
+
+===============================  ===============  ===============  ===============  ===============
+stage                            setup, SS        setup, FF        hold, SS         hold, FF
+===============================  ===============  ===============  ===============  ===============
+placement, after repair          -214.8 ps        +58.5 ps         +10.4 ps         -0.0 ps
+clock tree, after repair         -178.6 ps        +54.8 ps         +13.7 ps         +3.9 ps
+global route, after repair       -89.9 ps         +92.6 ps         +10.1 ps         +6.0 ps
+===============================  ===============  ===============  ===============  ===============
+
+Run R25 read -237.8, -266.2 and -177.4 ps at SS at the same stages. The paths
+from ``rst_n`` are gone, and the fast corner meets setup. After placement and
+after the clock tree the worst path runs from ``u_bist.expect_even`` through
+about 600 ps of buffered wire into ``reg_bist_fail``, then an input
+(``rls_next`` into ``u_bank.now_q``) and the outputs ``rpl_data`` (-143.5 ps
+after the tree). At global route ``bist_active`` into a clock gate's enable in
+the receive lane leads, with ``rpl_ret_ready`` into the bus table and the
+output ``etx_busok`` behind it. The global route had no overflow (M2 43.5%,
+M3 49.7%, M4 30.2%, M5 33.5%, M6 7.8% used), and the cells take 25,573 um2,
+38% of the core.
+
+Top global route
+----------------
+
+Run R25's top, on R25's placed partition abstract, was taken through global
+route for the first time on the repaired RTL (1 hour 13 minutes, 36 GB at
+8 threads). It ended with 1,743,728 overflows, 616,621 of them on M2 at 48%
+use:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2            23084056       11154395           48.32%            49 /  3 / 616621
+   M3            29270291       8930562           30.51%             3 / 58 / 441881
+   M4            22474711       4810211           21.40%            19 /  2 / 360768
+   Total        120061112       28073940           23.38%            89 / 94 / 1743728
+
+The congestion report places the overflow in about 200 x 200 um at x = 900
+to 1,100 um and y = 300 to 500 um, the middle of the hub's box on the spine,
+so the box is far too dense for the crossbar's, release unit's and stamper's
+wires. Setup at SS read -3,506.9 ps. The database was lost when the run was
+stopped ahead of detailed routing, which would have needed the memory that
+the partition's router uses, so the top has no detailed route, GDS or M7
+check.
