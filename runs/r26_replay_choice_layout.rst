@@ -1,7 +1,7 @@
 R26: replays chosen at their start, and the partition laid out again
 =====================================================================
 
-Run R26 repaired three defects of the retry buffer, took the partition's last
+Run R26 (commit ``e3f9668``) repaired three defects of the retry buffer, took the partition's last
 reset stage into the partition, and laid out the partition again from an empty
 build folder with 8 threads. The global route of run R25's top was tried in
 the same session.
