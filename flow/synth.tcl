@@ -20,6 +20,24 @@ setattr -unset init
 
 # Elaborate and optimize, with parallel-prefix carries in place of the kit's adder cells
 hierarchy -check -top $top
+
+# Take parameters off black-box instances
+# read_slang hands a black box's module-level generate variables to its instances as parameters (#(.u(6)) from
+# the partition's loop over its units), which OpenSTA's netlist reader cannot parse. No black box has parameters.
+foreach module $::env(BLACK_BOXES) {
+  tee -q -o $out/black_box_cells.txt dump $top/t:$module
+  set names {}
+  foreach line [split [read [set handle [open $out/black_box_cells.txt]]] "\n"] {
+    if {[regexp {^\s+parameter \\(\S+) } $line -> name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  close $handle
+  foreach name $names {
+    puts "Removing parameter $name from the instances of $module"
+    setparam -unset $name $top/t:$module
+  }
+}
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
