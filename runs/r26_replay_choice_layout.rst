@@ -73,6 +73,10 @@ output ``etx_busok`` behind it. The global route had no overflow (M2 43.5%,
 M3 49.7%, M4 30.2%, M5 33.5%, M6 7.8% used), and the cells take 25,573 um2,
 38% of the core.
 
+Detailed routing ended with no violation after seven passes (40,906
+violations after the first, then 7,778, 5,667, 157, 5, 5 and 0; 76 minutes at
+8 threads, 26.7 GB at its peak).
+
 Top global route
 ----------------
 
