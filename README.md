@@ -9,7 +9,7 @@ clock (1.042 GHz), with 56 SRAM macros.
 
 ![Partition llr_member after global placement](doc/images/llr_member_global.png)
 
-The picture is partition `llr_member` after global placement (run R25, commit `2a0a80f`): the six
+The picture is partition `llr_member` after global placement (run R26, commit `e3f9668`): the six
 `fakeram_256x128` in two columns against the west and east edges (the retry buffer's on the west,
 the bank's on the east, pins facing in), the register file against the north edge, member pins on
 the south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
