@@ -494,3 +494,25 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 125,113 (synthesized)
      - 601,432 cell area, 44%
+   * - R26
+     - ``e3f9668``
+     - ``llr_member``
+     - routed with no violation after seven passes; -214.8 after placement, -178.6 after the clock tree, -89.9 at global route
+     - -136.2 (routed, extracted, SS, before the repair stage)
+     - --
+     - -9.7 (routed, extracted, before the repair stage)
+     - 0
+     - 0 (router's report)
+     - 88,318 (synthesized)
+     - 25,573 cell area at global route, 38%
+   * - R26
+     - ``2a0a80f`` (R25's top)
+     - ``llr_port``
+     - global route of R25's top on R25's placed partition abstract, database not kept
+     - -3,506.9 (global route, SS)
+     - -9,454
+     - -285.4 (slow), -345.0 (fast)
+     - 1,743,728
+     - --
+     - 125,113 (synthesized)
+     - 602,370 cell area, 44%
