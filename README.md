@@ -60,8 +60,10 @@ hub's box on the spine. So the top has no GDS, no `signoff run` and no M7
 check, and the hub's placement is the next step for it. Every open item is
 listed in `signoff/pending`, and all runs are in `runs/table.rst`.
 
-`.ci/run` passed on a clean clone of commit `59e916d`, with an empty HOME,
-in 57 minutes (10 passed, 0 failed).
+`.ci/run` passed on a clean clone of commit `88afb36`, with an empty HOME,
+in 43 minutes beside the partition's repair stage (10 passed, 0 failed, with
+the bench's `skew` run open as listed); the later commits change documents,
+pictures and run records only.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
