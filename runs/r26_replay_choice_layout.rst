@@ -100,3 +100,47 @@ wires. Setup at SS read -3,506.9 ps. The database was lost when the run was
 stopped ahead of detailed routing, which would have needed the memory that
 the partition's router uses, so the top has no detailed route, GDS or M7
 check.
+
+Repair stage
+------------
+
+The repair stage (``make eco``, one pass at a hold margin of 35 ps) read the
+routed wires at setup -136.2 ps and hold -9.7 ps at SS, and -138.3 ps and
+-41.7 ps after the port registers' clock buffers. Its new setup sizing took
+setup to -71.8 ps (1,411 cells resized, 1,038 of them to a faster threshold
+voltage). Slew repair inserted 86 buffers. Hold repair found 19,517
+endpoints inside the margin and stopped with 54 buffers and a worst slack
+of -26.8 ps against the margin (RSZ-0064). The stage's detailed route of
+every net was still running when the session ended, so its database, views
+and sign-off are not part of this record.
+
+Sign-off of the routed partition
+--------------------------------
+
+Because the repair stage could not be routed and signed off in the same
+session, the routed database without it (``10_route.odb``) was taken to a
+final database and GDS in a build folder of its own and signed off from
+this commit's files (``signoff run signoff/llr_member.toml -j 10
+--record``). The groups that had finished when this record was written:
+
+.. code-block:: text
+
+   PASS  design, structure, placement, grid, crossings, equiv, macros, lvs, parasitics, corners
+   OPEN  size         fail cells: 80880 cells (at most 72000), buffers and ties aside
+   OPEN  bench        14 of 15 items passed (skew)
+   FAIL  electrical   slew/func/SS: 36 pins over; worst u_tx.u_mtx_out.spare_data[1]$_DFF_P_/D 0.4056 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.13622 ns, u_bank.u_window.low_q[119]$_DFF_P_/QN to u_bank.u_window.wide_q[40]$_SDFF_PP0_/D; 1346 of 36520 endpoints miss
+                      output_setup/func/SS: -0.069979 ns, rpl_data[14]; 32 of 890 endpoints miss
+                      hold/func/FF: -0.005235 ns, rls_sync_next[64]$_DFF_P_/QN to u_bank.slot_free_q[1]$_SDFF_PP0_/SI; 5 of 36520 endpoints miss
+   OPEN  mutants, coverage (the skew run fails)
+
+Setup now meets at TT and FF, and the misses at SS are about half of run
+R25's. The slew misses are those that the repair stage removes. The drc,
+routing, clocks, power, ir, gatesim and rtl groups had not finished, and
+the run's verdict and recorded figures are not part of this record.
+
+The project's own checks on this database and netlist pass: ``make
+check-scan`` (17,364 of 17,364 scan flip-flops on four chains of 4,341,
+each shifting its pattern through), ``make check-reset`` (15 of 15 control
+outputs known) and ``make check-slvt`` (9,250 SLVT of 88,311 logic cells,
+10.5%).
