@@ -37,9 +37,18 @@ the MARKs. The bench's `defects` run (thirteen scenarios) now passes, with
 three new scenarios that fail on the earlier RTL. The partition's last reset
 stage moved into the partition, one register for each unit, which removes the
 `rst_n` paths that missed at every corner. The new partition reaches global
-route at -89.9 ps of setup at SS (-177.4 ps in run R25) with no overflow, and
-meets setup at FF. Its detailed route, repair, views and sign-off follow in
-the same run.
+route at -89.9 ps of setup at SS (-177.4 ps in run R25) with no overflow,
+and routes with no violation. Signed off without its repair stage, whose
+new setup sizing took the routed -138.3 ps to -71.8 ps but whose detailed
+route did not finish in the session, it passes design, structure,
+placement, grid, crossings, equiv, macros, lvs, parasitics and corners,
+meets setup at TT and FF, and misses setup at SS by 136.2 ps in the window
+compare (1,346 endpoints, against 3,700 in run R25), output setup by 70.0 ps,
+hold by 5.2 ps at FF on 5 endpoints, slew on 36 pins (which the repair
+stage removes), size (80,880 cells) and the `skew` run. Its drc, routing,
+clocks, power, ir, gatesim and rtl groups had not finished, so R26 has no
+sign-off verdict. Its scan chains shift through, the reset check passes and
+10.5% of its cells are SLVT.
 
 Run R25 (commit `2a0a80f`, see `runs/r25_repaired_layout.rst`) is the last
 partition taken through a complete `signoff run`, on the RTL before run R26:
