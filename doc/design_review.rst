@@ -156,9 +156,13 @@ is listed as open.
        claimed on ``etx_claim``), bus frames need no room (``etx_busok``),
        and the bus passes whole frames round-robin among all failed members.
        A bus frame goes ahead of the carrier's replay frames, since a far end
-       that refuses frames may need it first (run R24).
-     - ``llr_msgs``, ``+test=failover``, ``+test=failover_refuse`` and
-       ``+test=ring_limit`` (in ``+test=defects``)
+       that refuses frames may need it first (run R24). Still open with a
+       far end that refuses frames: ``failover_refuse_seeds`` fails at
+       defects seed 10 (round 3), where a carrier NAKs the missing bus frame
+       back ten times (run R26).
+     - ``llr_msgs``, ``+test=failover``, ``+test=failover_refuse``,
+       ``failover_refuse_seeds`` and ``+test=ring_limit`` (in
+       ``+test=defects``)
    * - S5
      - With no skew and no error, lane 0 alternates 64-word frames of VCs A
        and B and lanes 1 to 7 alternate 3-word frames of A and B. The bank
@@ -216,12 +220,10 @@ is listed as open.
        unacknowledged ``mseq`` values but replays do not, so four timer
        periods of NAK repeats can push the span past half the space.
      - medium
-     - Built in run R24: every frame that takes an ``mseq``, MARKs and
-       replays included, waits while 2047 values are unacknowledged, and the
-       member then waits for an ACK or gives up on its timer. While MARKs
-       stay lost that wait lasts until the give-up, so traffic does not go
-       on in band when they get through again; the ``span_limit`` scenario
-       fails on that and is listed as open.
+     - Closed in run R26: replayed frames wait at 1536 unacknowledged
+       values, and MARKs and bus frames only at 2047, so a MARK is numbered
+       at every NAK while the far end's loss holds the ACK back, and the
+       ``span_limit`` scenario, which failed its drain until then, passes.
      - ``+test=span_limit`` (in ``+test=defects``)
    * - F6
      - Found by the bench: with member 5 five cycles late and mixed frame
@@ -277,12 +279,11 @@ is listed as open.
        ahead of the OR tree. Run R23 placed at -183.7 ps against R22's
        -284.2 ps, but reached -221.5 ps at global route against -168.5 ps,
        now led by the second stage's length gather, so the finding stays
-       open: run R25's partition, routed on the repaired RTL after one pass
-       of the repair stage, misses by 248.8 ps at sign-off from a
-       descriptor's valid bit into the window's first stage (trial R22c,
-       on the older RTL, missed by 200.8 ps).
-     - run R08 (placed timing), runs R22 and R23, trial R22c's and run
-       R25's sign-off,
+       open: run R26's routed partition, before its repair stage, misses by
+       136.2 ps at sign-off into the window's first stage (run R25 after one
+       repair pass, 248.8 ps; trial R22c, on older RTL, 200.8 ps).
+     - run R08 (placed timing), runs R22 and R23, trial R22c's and runs
+       R25's and R26's sign-off,
        ``+test=release`` (one-VC latency 17), ``+test=banks`` (idle latency
        15 at the time, 16 now), ``+test=workload``
    * - F9

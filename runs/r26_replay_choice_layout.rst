@@ -51,7 +51,10 @@ Partition layout
 ----------------
 
 The partition synthesizes to 88,318 cells (84,476 in run R25), most of the
-difference in the retry buffer's 64 match compares. Slack at each stage, from
+difference in the retry buffer's 64 match compares. The floorplan, sized from
+the netlist, grew to 237.6 x 289.44 um (core 233.28 x 285.12 um), 4.32 um
+taller than in run R25, so the top's R25 placement no longer fits this
+partition's outline. Slack at each stage, from
 the flow's own report:
 
 ===============================  ===============  ===============  ===============  ===============

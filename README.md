@@ -84,16 +84,16 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | R25 (repaired RTL, on the placed partition's abstract): -1,264.4 ps after placement, -1,322.7 ps after the clock tree with hold -306.2 ps at SS, led by the release unit, the stamper and the replay bus (171 groups of failing endpoints), and -3,506.9 ps at its global route (run R26). R23: -1,350.2 ps after placement. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R25, `2a0a80f`; R23; R18 |
 | partition size | about 24,000 instances (72,000 allowed) | 88,318 cells synthesized on the current RTL (R26); 77,380 cells, buffers and ties aside, in sign-off's size check of the synthesized netlist of R25 (84,476 cells in all); 76,014 in R22c | R26; R25; R22c |
 | top's own size | about 19,000 instances (57,000 allowed) | 125,113 cells synthesized on the repaired RTL (125,322 at `25c26f1` in the same synthesis; 126,242 in run R23, 48,438 of them flip-flops; 112,263 at `77734b0`, 101,039 at `7a06f9d`, 70,127 before) | R24; R23, `45a01b0` with commit `df63359` |
-| partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 285.12 um (core 233.28 x 280.8 um), cells at 39% of the core routed (flow's final report) | R25, `2a0a80f` |
+| partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 289.44 um (core 233.28 x 285.12 um), 4.32 um taller than in R25 for the larger netlist; cells at 38% of the core at global route | R26, `e3f9668` |
 | partition routing | no violation | none in the router's report (R26, seven passes); sign-off's lvs passes on R26, and its routing, drc and lvs checks passed on R25 after one repair pass | R26, `e3f9668`; R25, `2a0a80f` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`, and in R25's sign-off bench); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed`, `+test=skew` |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench in R25's partition sign-off, `2a0a80f` (repaired RTL) |
-| degraded throughput | 7,000 each way | 7,000 each way on the RTL; the `degraded` run passes on R25's synthesized and routed netlists (gate-level simulation in its sign-off) | bench and gatesim in R25's partition sign-off, `2a0a80f` |
-| release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link; 17 in R25's sign-off bench); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed +start_rate=350 +frames=1500` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`, in R26's sign-off bench); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed`, `+test=skew` |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench in R26's partition sign-off, `e3f9668` |
+| degraded throughput | 7,000 each way | 7,000 each way on the RTL (R26's sign-off bench); the `degraded` run passed on R25's synthesized and routed netlists, and R26's gate-level runs did not finish | bench in R26's sign-off, `e3f9668`; gatesim in R25's, `2a0a80f` |
+| release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link; 17 in R26's sign-off bench); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed +start_rate=350 +frames=1500` |
 | SLVT share | at most 25% of instances | 10.5% of the routed partition before its repair stage (`make check-slvt`: 9,250 of 88,311 logic cells); 13.5% in R25 after one repair pass | R26, `e3f9668`; R25 |
-| partition power | | 86.7 mW on the workload run at the typical corner (R25's sign-off); R22c: 84.0 mW on the workload run at the typical corner (82.4 mW in R18), an estimate since the memories' power is what their Liberty states | R25, `2a0a80f`; R22c, flow `6500834` |
-| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.29% on VDD and 0.35% on VSS in the partition with the north band's M6 pair (passes); the top's drop has not run | R25, `2a0a80f` |
-| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R25 (repaired RTL) routed to GDS with views per corner and through a `signoff run` (misses slack, size and the skew and defects runs; its rtl check passes); the top of R25 overflowed 1,743,728 times at global route (run R26) and has no GDS; the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` and flat timing | R25, `2a0a80f`; R18 |
+| partition power | | 86.7 mW on the workload run at the typical corner (R25's sign-off, RTL before R26; R26's power check did not finish); R22c: 84.0 mW on the workload run at the typical corner (82.4 mW in R18), an estimate since the memories' power is what their Liberty states | R25, `2a0a80f`; R22c, flow `6500834` |
+| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.29% on VDD and 0.35% on VSS in R25's partition with the north band's M6 pair (passes; R26's ir check did not finish); the top's drop has not run | R25, `2a0a80f` |
+| routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R26 (current RTL) routed with no violation and streamed to GDS without its repair stage; its `signoff run` did not finish (the groups that did are in the status above); R25 (earlier RTL) routed to GDS with views and went through a complete `signoff run` (misses slack, size and the skew and defects runs; its rtl check passes); the top of R25 overflowed 1,743,728 times at global route (run R26) and has no GDS; the top of R18 (old RTL) routed to 378 violations, with GDS, a partial `signoff run` and flat timing | R25, `2a0a80f`; R18 |
 | reserved M7 tracks | no shape on a reserved M7 track | not run: `make check-m7` has never run on a top GDS, and the top of R25 (repaired RTL) overflowed at global route and was not routed in detail | R26 |
 
 ## Using the repository
