@@ -57,7 +57,7 @@ export BLOCK_FAST_LIBS := $(if $(BLACK_BOXES),$(MEMBER_VIEWS)/llr_member_fast.li
 export BLOCK_TYPICAL_LIBS :=
 export BLOCK_GDS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/final.gds)
 
-.PHONY: slack-groups clock-arrivals
+.PHONY: slack-groups clock-arrivals wire-demand
 .PHONY: all synth scan floorplan pdn global trial-route place abstract cts groute route eco final views image member port signoff clean-level ci model
 all: place
 
@@ -143,6 +143,10 @@ $(OUT)/7_place.odb: $(OUT)/inputs/place.sha
 STAGE_DB ?= 7_place.odb
 slack-groups:
 	INPUT=$(OUT)/$(STAGE_DB) CORNER=slow $(OPENROAD) flow/slack_groups.tcl 2>&1 | tee $(LOGS)/slack_groups.log
+
+# Share of routing tracks that a stage's wires need, over 10 um squares: make wire-demand STAGE_DB=5_global.odb
+wire-demand:
+	INPUT=$(OUT)/$(STAGE_DB) $(OPENROAD_PYTHON) flow/wire_demand.py 2>&1 | tee $(LOGS)/wire_demand.log
 
 # Clock arrivals of the level's registers and blocks at SS: make clock-arrivals STAGE_DB=8_cts.odb
 clock-arrivals:
