@@ -1325,3 +1325,16 @@ but review F10:
   the space (every frame that takes an ``mseq`` now waits at 2047). The
   partition synthesizes to 84,476 cells with them (84,355 before) and the
   top to 125,113 (125,322 before).
+- the repairs of three replay defects and of the failover that still
+  stalled, from the ``defects`` run's ``replay_restart``, ``double_pick``,
+  ``span_limit`` and ``failover_refuse_seeds`` scenarios. A replay marks its
+  frames when it starts, so a restarted replay keeps what the interrupted one
+  had left, and a count of copies in flight keeps a frame chosen twice from
+  being freed by the ACK of its first copy. Replayed frames wait at 1536
+  unacknowledged values, which leaves numbers to the MARKs. A bus frame
+  waits behind a due MARK like a new frame, because the far end drops it
+  until that MARK clears the loss, and the carrier NAKed it back up to ten
+  times in a row. The partition takes its own last reset stage, one register
+  for each unit (see Resets). The partition synthesizes to about 88,300
+  cells with them, most of the 4,000 added in the retry buffer's 64 match
+  compares.

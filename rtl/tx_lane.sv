@@ -352,8 +352,9 @@ module tx_lane
             take_mseq = 1'b1;
             first_msg = 1'b1;
           // Start a bus frame ahead of this member's replay frames, because the far end may need it
-          // before it takes them. New frames wait for the MARK and then take turns with the replay.
-          end else if (in_valid && span_room && (e_bus || (!mark_due && !(rd_valid && new_last)))) begin
+          // before it takes them. Hold it behind a due MARK, since the far end drops it until that MARK
+          // clears the loss. New frames also wait for the MARK and then take turns with the replay.
+          end else if (in_valid && span_room && !mark_due && (e_bus || !(rd_valid && new_last))) begin
             push = 1'b1;
             word_new = 1'b1;
             push_sop = 1'b1;
