@@ -16,6 +16,8 @@ export DESIGN := $(LEVEL)
 export OUT_DIR := $(BUILD)/$(LEVEL)
 export CLOCK_PS := 960
 export GLOBAL_TIMING_DRIVEN ?= 0
+# Sites of padding on each side of a cell at global placement
+export PLACE_PAD ?= 1
 # Share of each routing layer's tracks that global routing withholds from its capacity. At 0.15 the partition's
 # global route (run R11) promised tracks that detailed routing could not use: 5,342 overflows became 157,296
 # violations after the first pass. 0.25 is the platform's own figure.

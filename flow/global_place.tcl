@@ -15,7 +15,10 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 # endpoints fail, so the placer makes one pass late, and throws its repairs away after weighting the nets.
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(GR_ADJUST)
 
-set placement_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+set placement_args [list -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)]
+if {[info exists ::env(PLACE_OVERFLOW)]} {
+  lappend placement_args -overflow $::env(PLACE_OVERFLOW)
+}
 # Routability-driven placement inflates cells where its trial global route overflows. The partition's wide read
 # multiplexers packed into one band, where run R11's detailed routing left most of its violations.
 if {$::env(GPL_ROUTABILITY)} {

@@ -21,6 +21,13 @@ export BUMP_ORIGIN := 20.0
 
 # Placement
 export PLACE_DENSITY := 0.55
+# Cells of the top are padded by 4 sites a side at global placement, and the placer runs on to 5% overflow. The hub's
+# logic gathers along its box's edges. Two placements that stopped near 10% overflow after 200 to 240 iterations (run
+# R25, and a trial at density 0.25) left it in clusters whose wires need 4.8 and 2.8 times the tracks of a 10 um
+# square (make wire-demand), and R25's global route overflowed there. Placements that ran 450 to 600 iterations
+# needed at most 1.1 times, and 1.0 with the padding.
+export PLACE_PAD := 4
+export PLACE_OVERFLOW := 0.05
 # The top's movable cells fill about 3% of its core; routability-driven placement oscillated there (run R11)
 export GPL_ROUTABILITY := 0
 export ANCHOR_UNITS := u_ingress u_egress
