@@ -156,13 +156,17 @@ is listed as open.
        claimed on ``etx_claim``), bus frames need no room (``etx_busok``),
        and the bus passes whole frames round-robin among all failed members.
        A bus frame goes ahead of the carrier's replay frames, since a far end
-       that refuses frames may need it first (run R24). Still open with a
-       far end that refuses frames: ``failover_refuse_seeds`` fails at
-       defects seed 10 (round 3), where a carrier NAKs the missing bus frame
-       back ten times (run R26).
+       that refuses frames may need it first, and waits behind a due MARK
+       like a new frame, since the far end drops it until that MARK clears
+       the loss. Without that wait a carrier sent the missing frame ahead of
+       its MARK and NAKed it back ten times, and the failover never ended
+       (``failover_refuse_seeds``, defects seed 10). With it, the frame
+       arrives on its first trip after the MARK and defects seeds 1 to 17
+       pass that scenario. A frame that starts in the cycle in which the NAK
+       is taken can still go ahead of the MARK, and is NAKed back.
      - ``llr_msgs``, ``+test=failover``, ``+test=failover_refuse``,
        ``failover_refuse_seeds`` and ``+test=ring_limit`` (in
-       ``+test=defects``)
+       ``+test=defects``, seeds 10 and 12 in sign-off)
    * - S5
      - With no skew and no error, lane 0 alternates 64-word frames of VCs A
        and B and lanes 1 to 7 alternate 3-word frames of A and B. The bank
