@@ -60,7 +60,7 @@ export BLOCK_TYPICAL_LIBS :=
 export BLOCK_GDS := $(if $(BLACK_BOXES),$(MEMBER_OUT)/final.gds)
 
 .PHONY: slack-groups clock-arrivals wire-demand
-.PHONY: all synth scan floorplan pdn global trial-route place abstract cts groute route eco final views image member port signoff clean-level ci model
+.PHONY: all synth scan floorplan pdn global trial-route place abstract cts groute route eco mend final views image member port signoff clean-level ci model
 all: place
 
 synth: $(OUT)/1_synth.v
@@ -74,6 +74,7 @@ cts: $(OUT)/8_cts.odb
 groute: $(OUT)/9_groute.odb
 route: $(OUT)/10_route.odb
 eco: $(OUT)/10_eco.odb
+mend: $(OUT)/10_mend.odb
 final: $(OUT)/final.gds
 views: $(OUT)/$(LEVEL).lef
 
@@ -197,7 +198,20 @@ $(OUT)/10_eco.odb: $(OUT)/inputs/eco.sha
 	  test -f $(OUT)/10_eco_$$pass.odb; \
 	done
 	mv $(OUT)/10_eco_$(ECO_PASSES).odb $@
-ROUTED := $(OUT)/$(if $(ECO),10_eco.odb,10_route.odb)
+
+# Last hold and slew misses on the routed wires of the repair stage, by buffers on the endpoints and an incremental
+# route (flow/mend.tcl), where MEND is set
+MEND ?= 0
+export MEND_HOLD_FLOOR ?= 3
+export MEND_HOLD_ROUNDS ?= 6
+export MEND_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+export MEND_SLEW_MARGIN ?= 15
+INPUTS_mend := $(OUT)/10_eco.odb flow/mend.tcl flow/extract.tcl flow/rename_nets.tcl flow/load.tcl $(FUNC_SDC) flow/$(LEVEL).mk
+$(OUT)/inputs/mend.sha: $(OUT)/10_eco.odb
+$(OUT)/10_mend.odb: $(OUT)/inputs/mend.sha
+	INPUT=$(OUT)/10_eco.odb SPEF=$(OUT)/10_mend_in.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/10_extract_mend.log
+	INPUT=$(OUT)/10_eco.odb SPEF=$(OUT)/10_mend_in.spef OUTPUT=$@ $(OPENROAD) flow/mend.tcl 2>&1 | tee $(LOGS)/10_mend.log
+ROUTED := $(OUT)/$(if $(filter 1,$(MEND)),10_mend.odb,$(if $(ECO),10_eco.odb,10_route.odb))
 
 # Final database, netlist, constraints and parasitics
 INPUTS_final := $(ROUTED) flow/final.tcl flow/rename_nets.tcl flow/load.tcl flow/report.tcl $(FUNC_SDC)
