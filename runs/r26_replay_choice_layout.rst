@@ -109,13 +109,48 @@ Repair stage
 
 The repair stage (``make eco``, one pass at a hold margin of 35 ps) read the
 routed wires at setup -136.2 ps and hold -9.7 ps at SS, and -138.3 ps and
--41.7 ps after the port registers' clock buffers. Its new setup sizing took
-setup to -71.8 ps (1,411 cells resized, 1,038 of them to a faster threshold
-voltage). Slew repair inserted 86 buffers. Hold repair found 19,517
-endpoints inside the margin and stopped with 54 buffers and a worst slack
-of -26.8 ps against the margin (RSZ-0064). The stage's detailed route of
-every net was still running when the session ended, so its database, views
-and sign-off are not part of this record.
+-41.7 ps after the port registers' clock buffers (335 registers early by
+over 30 ps on 68 leaf nets, and 4 long clock leaves split). Its new setup
+sizing took setup to -71.8 ps (1,411 cells resized, 1,038 of them to a
+faster threshold voltage). Slew repair inserted 86 buffers. Hold repair
+found 19,517 endpoints inside the margin and stopped with 54 buffers and a
+worst slack of -26.8 ps against the margin (RSZ-0064). The interrupted
+stage was run again from the same database and commit in the next session
+(8 threads), with the same figures, and its route of every net ended with
+no violation after its passes (1 hour 28 minutes, 31.3 GB at its peak).
+
+Its final database was signed off in the groups that the stage changes
+(``signoff run signoff/llr_member.toml --only
+slack,electrical,routing,drc -j 6``, in a folder of its own):
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.095111 ns, ring_resync$_SDFF_PN0_/QN to mtx_data[15]$_DFF_P_/D; 938 of 36520 endpoints miss
+                      output_setup/func/SS: -0.032553 ns, rpl_data[185]; 17 of 890 endpoints miss
+                      hold/func/FF: -0.025203 ns, u_retry.u_bus.entry_vc[47]$_DFF_P_/QN to mtx_data[160]$_DFF_P_/SI; 3 endpoints miss
+                      (-0.018986 ns at TT and -0.005132 ns at SS on the same endpoint, and the same in shift mode)
+   OPEN  electrical   slew/func/SS: 8 pins over; worst _084168_/A 0.3388 ns (at most 0.32)
+   PASS  routing      6 of 6 items
+   PASS  drc          3 of 3 items (the deck on 140 of the die's 696 windows)
+
+=====================================  ====================  ====================
+routed partition, sign-off             before the stage      after the stage
+=====================================  ====================  ====================
+setup at SS                            -136.2 ps, 1,346      -95.1 ps, 938
+output setup at SS                     -70.0 ps, 32          -32.6 ps, 17
+hold at FF                             -5.2 ps, 5            -25.2 ps, 3
+slew over 0.32 ns at SS                36 pins               8 pins
+=====================================  ====================  ====================
+
+The stage judged the worst hold endpoint at +8 ps against the -25.2 ps that
+sign-off reads. The capture register (an output register of the transmit
+lane) is clocked 78 ps after the launching bus-table register, through two
+port-skew buffers, whose clock nets the stage times on estimates and then
+routes again; the flow's own timing with sign-off's parasitics reads the
+same -25.2 ps. The 8 slew misses lie on nets that the full route laid out
+anew. ``make mend`` now buffers such endpoints and repairs slew on the
+routed wires: on this database it took hold to +3.1 ps with 11 buffers in
+four rounds and cleared slew with 139 buffers, setup unchanged.
 
 Sign-off of the routed partition
 --------------------------------
