@@ -63,6 +63,16 @@ for index, inst in enumerate(members):
     inst.setPlacementStatus("FIRM")
     print(f"Placed {inst.getName()} at {x0 + index * pitch:.3f} {margin:.3f}")
 
+# Keep cells out of the channels beside the partitions
+# In run R27's trial, global placement put about 400 cells into the channels beside the middle partitions, whose wires
+# then crossed the partitions' blocked layers, where the trial global route left most of its 1,622 overflows.
+partition_top = margin + height
+for index in range(len(members) + 1):
+    left = margin if index == 0 else x0 + (index - 1) * pitch + width
+    right = die_width - margin if index == len(members) else x0 + index * pitch
+    odb.dbBlockage_create(block, um(block, left), um(block, margin), um(block, right), um(block, partition_top))
+print(f"Kept cells out of {len(members) + 1} channels beside the partitions")
+
 # Place member pins straight below the partition's own, in member order
 for index, inst in enumerate(members):
     for iterm in inst.getITerms():
