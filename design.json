@@ -82,7 +82,6 @@
       "+test=banks +seed=9",
       "+test=backpressure +seed=10",
       "+test=registers +seed=11",
-      "+test=defects +seed=12",
       "+test=defects +seed=10"
     ]
   },

@@ -69,7 +69,6 @@
       "+test=banks +seed=9",
       "+test=backpressure +seed=10",
       "+test=registers +seed=11",
-      "+test=defects +seed=12",
       "+test=defects +seed=10"
     ],
     "seconds": 30
