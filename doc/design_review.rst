@@ -166,7 +166,7 @@ is listed as open.
        is taken can still go ahead of the MARK, and is NAKed back.
      - ``llr_msgs``, ``+test=failover``, ``+test=failover_refuse``,
        ``failover_refuse_seeds`` and ``+test=ring_limit`` (in
-       ``+test=defects``, seeds 10 and 12 in sign-off)
+       ``+test=defects``, seed 10 in sign-off)
    * - S5
      - With no skew and no error, lane 0 alternates 64-word frames of VCs A
        and B and lanes 1 to 7 alternate 3-word frames of A and B. The bank

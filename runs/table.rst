@@ -516,3 +516,36 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 125,113 (synthesized)
      - 602,370 cell area, 44%
+   * - R26
+     - ``e3f9668`` (repair stage run again)
+     - ``llr_member``
+     - repair stage routed with no violation, final database and GDS; sign-off's slack, electrical, routing and drc groups only
+     - -95.1 (sign-off, SS)
+     - -20.6
+     - -25.2 (sign-off, FF, 3 endpoints)
+     - --
+     - 0 (sign-off's routing and drc pass)
+     - 88,318 (synthesized)
+     - 27,200 cell area after the repair stage, 41%
+   * - R27
+     - ``1433f4f``
+     - ``llr_member``
+     - routed with no violation after eight passes; -197.9 after placement, -177.5 after the clock tree, -120.0 at global route
+     - -120.0 (global route, SS)
+     - -57.5
+     - 11.5 (global route, slow)
+     - 0
+     - 0 (router's report)
+     - 88,429 (synthesized)
+     - 25,516 cell area after the route, 38%
+   * - R27
+     - ``d5e4d1e`` (R26's placed partition abstract)
+     - ``llr_port``
+     - placement and repair with the hub spread; trial global route of its global placement
+     - -724.7 (placed, SS)
+     - -1,547
+     - -26.5 (placed, fast)
+     - 1,622 (trial route, no repair)
+     - --
+     - 125,113 (synthesized)
+     - 602,260 cell area, 44%
