@@ -14,10 +14,11 @@ The picture is partition `llr_member` after global placement (run R26, commit `e
 the bank's on the east, pins facing in), the register file against the north edge, member pins on
 the south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
 resequence bank, olive the retry buffer, cyan the receive lane); other logic is grey. The top after
-global placement is in `doc/images/llr_port_global.png` (run R25, on the placed partition's
-abstract): the partitions in one row along the south edge, the lane slices' registers in the
-northern half of the 400 um spine over their partitions, and the hub's registers in a box 400 um
-wide at the spine's centre, with the hub's other logic in a cloud over and around that box.
+global placement is in `doc/images/llr_port_global.png` (run R27, commit `537fe3d`, on R26's
+placed partition abstract): the partitions in one row along the south edge with no cell in the
+channels beside them, the lane slices' registers in the northern half of the 400 um spine over
+their partitions, and the hub's registers in a box 400 um wide at the spine's centre, with the
+hub's other logic spread along the box's lower and upper edges.
 
 ## Status
 
