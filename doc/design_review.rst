@@ -390,8 +390,15 @@ is listed as open.
        top's detailed route then ended with 378 violations after thirteen
        passes, most on M2, which carries 42% of the wire; the top holds back
        a quarter of M2 at global route, against half in the partition.
+       On the repaired RTL of run R25 the global route overflowed 1,743,728
+       times in the middle of the hub's box, where global placement had
+       stopped early with the hub's logic in clusters. Run R27 pads the
+       top's cells and places on to 5% overflow; its trial route fell to
+       1,622 overflows, most of them from cells beside the middle
+       partitions, which the floorplan now keeps out. The top has not been
+       routed globally since.
      - run R11 (global route of the top, before and after), runs R12, R13,
-       R15, R16 and R18
+       R15, R16, R18, R25 and R27
    * - F14
      - Found at sign-off of the routed partition (runs R13 and R14): the
        ``degraded`` run on the routed netlist, inside the top's RTL, gives
