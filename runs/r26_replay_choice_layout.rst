@@ -180,5 +180,6 @@ the run's verdict and recorded figures are not part of this record.
 The project's own checks on this database and netlist pass: ``make
 check-scan`` (17,364 of 17,364 scan flip-flops on four chains of 4,341,
 each shifting its pattern through), ``make check-reset`` (15 of 15 control
-outputs known) and ``make check-slvt`` (9,250 SLVT of 88,311 logic cells,
-10.5%).
+outputs known) and ``make check-slvt`` on the synthesized netlist (9,250 SLVT of
+88,311 logic cells, 10.5%). On the final database after the repair stage
+the share is 13.0% (16,941 of 129,952).

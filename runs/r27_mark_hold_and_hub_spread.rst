@@ -154,3 +154,7 @@ violations after the first, then 7,461, 5,330, 105, 5, 1, 1 and 0; 63
 minutes at 10 threads, 26.7 GB at its peak). The repair stage, ``make
 mend``, the final database, the views and sign-off have not run on it, so
 the partition of the current RTL has no sign-off figures yet.
+
+``make check-slvt`` passes on the routed database (16,539 SLVT of 106,710
+logic cells, 15.5%) and on the synthesized netlist (10.4%). The scan and
+reset checks have not run on this partition.

@@ -9,7 +9,7 @@ clock (1.042 GHz), with 56 SRAM macros.
 
 ![Partition llr_member after global placement](doc/images/llr_member_global.png)
 
-The picture is partition `llr_member` after global placement (run R26, commit `e3f9668`): the six
+The picture is partition `llr_member` after global placement (run R27, commit `1433f4f`): the six
 `fakeram_256x128` in two columns against the west and east edges (the retry buffer's on the west,
 the bank's on the east, pins facing in), the register file against the north edge, member pins on
 the south edge and spine pins on the north edge. Colours mark the registers of each unit (red the
@@ -85,14 +85,14 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | R27 (current RTL): -197.9 ps after placement, -177.5 ps after the clock tree, -120.0 ps at global route at SS; not yet signed off. R26 (RTL before the MARK hold), routed with its repair stage: sign-off setup -95.1 ps at SS (-136.2 ps without the stage), output setup -32.6 ps, hold -25.2 ps at FF on 3 endpoints (an output register's scan input); setup met at TT and FF without the stage. R25 (earlier RTL), routed and repaired once: sign-off setup -248.8 ps at SS | R27, `1433f4f`; R26, `e3f9668`; R25, `2a0a80f` |
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | R25 (repaired RTL, on the placed partition's abstract): -1,264.4 ps after placement, -1,322.7 ps after the clock tree with hold -306.2 ps at SS, led by the release unit, the stamper and the replay bus, and -3,506.9 ps at its global route (run R26). R27 (hub spread, channels still open, on R26's placed partition abstract): -724.7 ps after placement at SS, TNS -1,547 ns against -4,564 ns in R25. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off, flat -4,024.4 ps | R25, `2a0a80f`; R27; R18 |
 | partition size | about 24,000 instances (72,000 allowed) | 88,429 cells synthesized on the current RTL (R27); 80,880 cells, buffers and ties aside, in sign-off's size check of R26's synthesized netlist (88,318 cells in all); 77,380 in R25 | R27; R26; R25 |
-| top's own size | about 19,000 instances (57,000 allowed) | 125,113 cells synthesized on the repaired RTL (125,322 at `25c26f1` in the same synthesis; 126,242 in run R23, 48,438 of them flip-flops; 112,263 at `77734b0`, 101,039 at `7a06f9d`, 70,127 before) | R24; R23, `45a01b0` with commit `df63359` |
-| partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 289.44 um (core 233.28 x 285.12 um); cells at 38% of the core at global route in R26 | R27, R26 |
+| top's own size | about 19,000 instances (57,000 allowed) | 125,469 cells synthesized on the current RTL (R27; 125,113 on the repaired RTL of R24, 126,242 in run R23 with 48,438 flip-flops, 112,263 at `77734b0`, 101,039 at `7a06f9d`, 70,127 before) | R27, `d5e4d1e`; R24; R23 |
+| partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 289.44 um (core 233.28 x 285.12 um); cells at 38% of the core after the detailed route (25,516 um2) | R27, `1433f4f` |
 | partition routing | no violation | R26's repair stage routed with no violation, and sign-off's routing and drc checks pass on it; R27 (current RTL) routed with no violation in the router's report | R26, `e3f9668`; R27, `1433f4f` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`, in R26's sign-off bench); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed`, `+test=skew` |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | bench in R26's partition sign-off, `e3f9668` |
-| degraded throughput | 7,000 each way | 7,000 each way on the RTL (R26's sign-off bench); the `degraded` run passed on R25's synthesized and routed netlists, and R26's gate-level runs did not finish | bench in R26's sign-off, `e3f9668`; gatesim in R25's, `2a0a80f` |
-| release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link; 17 in R26's sign-off bench); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | bench at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24, `+test=mixed +start_rate=350 +frames=1500` |
-| SLVT share | at most 25% of instances | 10.5% of R26's routed partition before its repair stage (`make check-slvt`: 9,250 of 88,311 logic cells); 13.5% in R25 after one repair pass | R26, `e3f9668`; R25 |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`, sign-off's bench on the current RTL in a clean-clone CI run); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**; `skew` still fails in sign-off's bench) | bench of `387caf8`; `+test=mixed` and `+test=skew` at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24 |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | sign-off's bench of `387caf8` |
+| degraded throughput | 7,000 each way | 7,000 each way on the RTL (sign-off's bench); the `degraded` run passed on R25's synthesized and routed netlists; no gate-level run of the current RTL | sign-off's bench of `387caf8`; gatesim in R25's, `2a0a80f` |
+| release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link; sign-off's bench); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | sign-off's bench of `387caf8`; `+test=mixed +start_rate=350 +frames=1500` at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24 |
+| SLVT share | at most 25% of instances | 15.5% of R27's routed partition before its repair stage (`make check-slvt` on the database: 16,539 of 106,710 logic cells) and 10.4% of its synthesized netlist; 13.0% of R26's partition after its repair stage (16,941 of 129,952) | R27, `1433f4f`; R26, `e3f9668` |
 | partition power | | 86.7 mW on the workload run at the typical corner (R25's sign-off, RTL before R26; R26's power check did not finish); R22c: 84.0 mW on the workload run at the typical corner (82.4 mW in R18), an estimate since the memories' power is what their Liberty states | R25, `2a0a80f`; R22c, flow `6500834` |
 | static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.29% on VDD and 0.35% on VSS in R25's partition with the north band's M6 pair (passes; R26's ir check did not finish); the top's drop has not run | R25, `2a0a80f` |
 | routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | partition R26 (RTL before the MARK hold) routed with its repair stage to GDS, signed off in its slack, electrical, routing and drc groups only; R25 (earlier RTL) went through a complete `signoff run`; no top of the current RTL is routed: R25's top overflowed 1,743,728 times at global route, and R27's spread hub gave 1,622 trial overflows before the channels were kept free; the top of R18 (old RTL) routed to 378 violations | R26; R25, `2a0a80f`; R27; R18 |
