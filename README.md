@@ -72,9 +72,9 @@ of the current RTL has a complete `signoff run`, and the top has no GDS or
 M7 check. Every open item is listed in `signoff/pending`, and all runs are
 in `runs/table.rst`.
 
-`.ci/run` passed on a clean clone of commit `88afb36`, with an empty HOME,
-in 43 minutes (10 passed, 0 failed, with the bench's `skew` run open as
-listed). Later commits change the RTL, the flow and the bench list.
+`.ci/run` passed on a clean clone of commit `07edd32`, with an empty HOME,
+in 60 minutes (10 passed, 0 failed, with the bench's `skew` run open as
+listed); the later commits change this README only.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
