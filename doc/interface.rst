@@ -239,17 +239,26 @@ the NAK's replay answers both. A NAK that arrives while a replay is being sent
 starts a new replay after the current frame, and sends every frame that it
 names and every frame that the interrupted replay had still to send. New frames
 wait while 1024 or more ``mseq`` values are unacknowledged, and replayed frames
-while 1536 or more are. No frame that takes an ``mseq``, MARKs included, starts
+and bus frames while 1536 or more are. No frame that takes an ``mseq``, MARKs included, starts
 while 2047 or more values were unacknowledged in the cycle before, so every
 number sent lies less than half the space after the far end's ``rx_next``. The
 numbers from 1536 to 2046 are left to MARKs, so a MARK can be numbered at every
 NAK while the far end's loss holds the ACK back.
 
 At a frame boundary a member sends a due SYNC or MARK first, then a bus frame
-waiting on ``etx``, and then its replay frames and its new frames in turn, so a
-bus frame never waits for the member's replay. New frames wait from a NAK or a
-timer expiry until that replay's MARK has been sent, and a replay does not send
-again a frame that was sent new after its MARK.
+waiting on ``etx``, and then its replay frames and its new frames in turn. New
+frames wait from a NAK or a timer expiry until that replay's MARK has been
+sent, and a replay does not send again a frame that was sent new after its
+MARK.
+
+A bus frame starts only right behind a MARK of all VCs, or while every
+``mseq`` that the member has sent is acknowledged and no MARK is due. Any frame
+of the member's own that went between could be refused by the far end, and
+the loss that this records would drop the bus frame (rule 6). While a bus
+frame waits, the member sends no replay frame, except the one that it is
+already reading ahead of a due MARK. A bus frame behind a frame of the
+member's own thus waits about one round trip of the link, or two when the far
+end refuses that frame.
 
 After a SYNC exchange the member sends every frame still in its retry buffer
 again, in buffer order, each with a new ``mseq``, and a new frame may start
@@ -430,7 +439,7 @@ port                  dir  width          meaning
 ``etx_oslot``         in   7              its slot in that member's retry buffer
 ``etx_room``          out  1              a new frame may be taken on ``swe``: member not DOWN, and a free frame record and room for a 64-word frame beyond every frame claimed on ``etx_claim`` and one more that may not be counted yet
 ``etx_claim``         in   1              the egress slice took a new frame's first word on ``swe`` in the previous cycle
-``etx_busok``         out  1              a replay-bus frame may start: member UP and room in its bus-frame table
+``etx_busok``         out  1              a replay-bus frame may start: member UP, room in its bus-frame table, fewer than 1536 ``mseq`` values unacknowledged
 ``etx_snext``         in   112            the stamper's next ``vseq`` of each VC, one cycle behind its counters, for SYNC payloads
 ``rls_next``          in   14*NUM_VC      the release unit's next expected ``vseq`` of each VC
 ``rls_gnt_valid``     in   1              start the frame named by ``rls_gnt_vc`` and ``rls_gnt_vseq``

@@ -55,6 +55,7 @@ module ack_nak
   output logic                 mseq_room,
   output logic                 span_room,
   output logic                 replay_room,
+  output logic                 all_acked,
   output logic                 replay_valid,
   output logic                 replay_all,
   output logic [VC_W-1:0]      replay_vc,
@@ -442,6 +443,16 @@ module ack_nak
       mseq_room <= state != LINK_UP || sent_span <= MSEQ_W'(MSEQ_LIMIT);
       replay_room <= state != LINK_UP || sent_span < MSEQ_W'(REPLAY_LIMIT);
       span_room <= state != LINK_UP || !sent_span[MSEQ_W-1];
+    end
+  end
+
+  // Tell the lane when every number sent is acknowledged. The far end then holds no loss, so a bus frame
+  // sent next reaches its bank. A NAK clears the flag until the retry buffer shows its MARK as due.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_acked <= 1'b0;
+    end else begin
+      all_acked <= state == LINK_UP && one_open && !is_nak && !replay_valid;
     end
   end
 

@@ -11,6 +11,7 @@ module bus_table
 
   // acknowledgements and replay markers of this member
   input  logic [MSEQ_W-1:0]    ack_mseq,
+  input  logic                 replay_room,
   input  logic                 mark_valid,
   input  logic                 mark_all,
   input  logic [VC_W-1:0]      mark_vc,
@@ -243,7 +244,7 @@ module bus_table
         pending_held[t] <= pending_after[t];
         occupied_held[t] <= resync ? '0 : occupied_after[t];
         for (int r = 0; r < 2; r++)
-          busok_held[t][r] <= is_up && !resync && room[t][r];
+          busok_held[t][r] <= is_up && !resync && replay_room && room[t][r];
       end
       took <= etx_bus_taken;
       returned <= ret_ready;

@@ -159,6 +159,7 @@ module llr_member
   logic                    mseq_room;
   logic                    span_room;
   logic                    replay_room;
+  logic                    all_acked;
   logic                    replay_valid;
   logic                    replay_all;
   logic [VC_W-1:0]         replay_vc;
@@ -384,6 +385,7 @@ module llr_member
     .mseq_room     (mseq_room),
     .span_room     (span_room),
     .replay_room   (replay_room),
+    .all_acked     (all_acked),
     .replay_valid  (replay_valid),
     .replay_all    (replay_all),
     .replay_vc     (replay_vc),
@@ -434,6 +436,8 @@ module llr_member
     .tx_next_mseq   (tx_next_mseq),
     .mark_due       (mark_due),
     .span_room      (span_room),
+    .replay_room    (replay_room),
+    .all_acked      (all_acked),
     .lane_idle      (lane_idle),
     .rd_valid       (ring_rd_valid),
     .rd_ready       (ring_rd_ready),

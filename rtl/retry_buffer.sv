@@ -1153,6 +1153,7 @@ module retry_buffer
     .link_state     (link_state),
     .resync         (resync),
     .ack_mseq       (ack_mseq),
+    .replay_room    (replay_room),
     .mark_valid     (mark_taken),
     .mark_all       (out_data[MARK_ALL_BIT]),
     .mark_vc        (out_data[MARK_VC_LO +: VC_W]),

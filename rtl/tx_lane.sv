@@ -45,6 +45,8 @@ module tx_lane
   // retry buffer
   input  logic                 mark_due,
   input  logic                 span_room,
+  input  logic                 replay_room,
+  input  logic                 all_acked,
   input  logic                 rd_valid,
   output logic                 rd_ready,
   input  logic [WORD_W-1:0]    rd_data,
@@ -131,6 +133,10 @@ module tx_lane
   logic                 first_msg;
   logic                 push_sync;
   logic                 new_last;
+  logic                 mark_all_last;
+  logic                 mseq_taken;
+  logic                 bus_go;
+  logic                 bus_waits;
   logic [111:0]         snext;
 
   logic [WORD_W-1:0]    sync_payload;
@@ -187,6 +193,16 @@ module tx_lane
   // A frame cut short on the lane is closed with one more word so that the far end sees its end.
   assign close_due = mtx_open && !(source == SRC_NEW || source == SRC_BUS || source == SRC_REPLAY);
   assign start_ok = push_ready && !close_due && !bist_active;
+
+  // Start a bus frame only right behind a MARK of all VCs, or once every number sent is acknowledged.
+  // Any frame of this member's own ahead of it may be refused, and the loss that the refusal records
+  // makes the far end drop the bus frame. The acknowledgement is a cycle late, so the cycle after a
+  // number is taken does not count. Bus frames also leave the numbers from the replay limit on to MARKs.
+  assign bus_go = replay_room && !mark_due && (mark_all_last || (all_acked && !mseq_taken));
+
+  // Hold replay frames while a bus frame waits, except ahead of a due MARK, which the retry buffer
+  // queues only after the replay frame that it is reading.
+  assign bus_waits = in_valid && e_bus && !mark_due;
 
   // build generated words
   always_comb begin
@@ -352,9 +368,8 @@ module tx_lane
             take_mseq = 1'b1;
             first_msg = 1'b1;
           // Start a bus frame ahead of this member's replay frames, because the far end may need it
-          // before it takes them. Hold it behind a due MARK, since the far end drops it until that MARK
-          // clears the loss. New frames also wait for the MARK and then take turns with the replay.
-          end else if (in_valid && span_room && !mark_due && (e_bus || !(rd_valid && new_last))) begin
+          // before it takes them. New frames wait for a due MARK and then take turns with the replay.
+          end else if (in_valid && span_room && (e_bus ? bus_go : !mark_due && !(rd_valid && new_last))) begin
             push = 1'b1;
             word_new = 1'b1;
             push_sop = 1'b1;
@@ -371,7 +386,7 @@ module tx_lane
               wr_valid = 1'b1;
               if (!e_eop) source_next = SRC_NEW;
             end
-          end else if (rd_valid && span_room) begin
+          end else if (rd_valid && span_room && !bus_waits) begin
             push = 1'b1;
             word_replay = 1'b1;
             push_sop = 1'b1;
@@ -444,8 +459,16 @@ module tx_lane
       cur_source <= SRC_IDLE;
       mtx_open <= 1'b0;
       new_last <= 1'b0;
+      mark_all_last <= 1'b0;
+      mseq_taken <= 1'b0;
     end else begin
       cur_source <= source_next;
+      mseq_taken <= take_mseq;
+      if (!is_up) begin
+        mark_all_last <= 1'b0;
+      end else if (take_mseq) begin
+        mark_all_last <= word_mark && rd_data[MARK_ALL_BIT];
+      end
       if (first_new) begin
         new_last <= 1'b1;
       end else if (first_replay) begin
