@@ -155,18 +155,17 @@ is listed as open.
        record and room for a 64-word frame (``etx_room``, with every frame
        claimed on ``etx_claim``), bus frames need no room (``etx_busok``),
        and the bus passes whole frames round-robin among all failed members.
-       A bus frame goes ahead of the carrier's replay frames, since a far end
-       that refuses frames may need it first, and waits behind a due MARK
-       like a new frame, since the far end drops it until that MARK clears
-       the loss. Without that wait a carrier sent the missing frame ahead of
-       its MARK and NAKed it back ten times, and the failover never ended
-       (``failover_refuse_seeds``, defects seed 10). With it, the frame
-       arrives on its first trip after the MARK and defects seeds 1 to 17
-       pass that scenario. A frame that starts in the cycle in which the NAK
-       is taken can still go ahead of the MARK, and is NAKed back.
+       A bus frame starts only right behind a MARK of all VCs, or while
+       every ``mseq`` that its carrier has sent is acknowledged and no MARK
+       is due, because any frame of the carrier's own ahead of it may be
+       refused, and the loss that the refusal records drops the bus frame.
+       The carrier's replay frames wait while a bus frame waits, except the
+       one ahead of a due MARK. A far end that takes only each VC's next
+       expected frame therefore takes the missing frame from the first
+       carrier that sends it, unless a link error intervenes.
      - ``llr_msgs``, ``+test=failover``, ``+test=failover_refuse``,
-       ``failover_refuse_seeds`` and ``+test=ring_limit`` (in
-       ``+test=defects``, seed 10 in sign-off)
+       ``failover_refuse_seeds``, ``carrier_refuse`` and
+       ``+test=ring_limit`` (in ``+test=defects``, seed 10 in sign-off)
    * - S5
      - With no skew and no error, lane 0 alternates 64-word frames of VCs A
        and B and lanes 1 to 7 alternate 3-word frames of A and B. The bank
@@ -224,11 +223,11 @@ is listed as open.
        unacknowledged ``mseq`` values but replays do not, so four timer
        periods of NAK repeats can push the span past half the space.
      - medium
-     - Closed in run R26: replayed frames wait at 1536 unacknowledged
-       values, and MARKs and bus frames only at 2047, so a MARK is numbered
-       at every NAK while the far end's loss holds the ACK back, and the
-       ``span_limit`` scenario, which failed its drain until then, passes.
-     - ``+test=span_limit`` (in ``+test=defects``)
+     - Closed. Replayed frames and bus frames wait at 1536 unacknowledged
+       values and MARKs only at 2047, so a MARK is numbered at every NAK
+       while the far end's loss holds the ACK back. A member also refuses
+       bus frames on ``etx_busok`` from 1536 on.
+     - ``span_limit`` and ``mark_numbers`` (in ``+test=defects``)
    * - F6
      - Found by the bench: with member 5 five cycles late and mixed frame
        lengths at line rate, ingress falls well below line rate (run R07).

@@ -1331,10 +1331,17 @@ but review F10:
   frames when it starts, so a restarted replay keeps what the interrupted one
   had left, and a count of copies in flight keeps a frame chosen twice from
   being freed by the ACK of its first copy. Replayed frames wait at 1536
-  unacknowledged values, which leaves numbers to the MARKs. A bus frame
-  waits behind a due MARK like a new frame, because the far end drops it
-  until that MARK clears the loss, and the carrier NAKed it back up to ten
-  times in a row. The partition takes its own last reset stage, one register
-  for each unit (see Resets). The partition synthesizes to about 88,300
-  cells with them, most of the 4,000 added in the retry buffer's 64 match
-  compares.
+  unacknowledged values, which leaves numbers to the MARKs. The partition
+  takes its own last reset stage, one register for each unit (see Resets).
+  The partition synthesizes to about 88,300 cells with them, most of the
+  4,000 added in the retry buffer's 64 match compares.
+- the start rule and the number limit of bus frames, from the ``defects``
+  run's ``carrier_refuse`` and ``mark_numbers`` scenarios. A bus frame starts
+  only right behind a MARK of all VCs, or while every ``mseq`` that its
+  carrier has sent is acknowledged and no MARK is due, and the carrier's
+  replay frames wait for it. A frame of the carrier's own that went ahead of
+  it could be refused, and the loss that the refusal recorded made the far
+  end drop the bus frame, so a failover ended only when chance spared a
+  trip. Bus frames also wait at 1536 unacknowledged values, like replayed
+  frames, and ``etx_busok`` falls there, so the numbers from 1536 to 2046
+  stay free for MARKs. The partition synthesizes to 88,211 cells with them.

@@ -101,6 +101,11 @@ package llr_peer_pkg;
     int rx_drop_mseq = -1;
     int rx_stall = 0;
 
+    // last frame refused for room
+    int refused_vc = -1;
+    int refused_vseq = 0;
+    int refused_mseq = 0;
+
     // lane behaviour
     int skew = 0;
     int gap_rate = 0;
@@ -133,6 +138,7 @@ package llr_peer_pkg;
     int received_fcs_errors = 0;
     int received_length_errors = 0;
     int received_refused = 0;
+    int needed_dropped = 0;
     int marks_lost = 0;
     int naks_received = 0;
     int marks_received = 0;
@@ -535,8 +541,19 @@ package llr_peer_pkg;
       // FCS is still unknown.
       rx_data_kept = 0;
       rx_next = mseq_add(rx_next, 1);
-      if (loss_valid && (loss_all || loss_vc == tag_vc(first)))
+
+      // drop for the loss, and count a frame that its VC waits for
+      if (loss_valid && (loss_all || loss_vc == tag_vc(first))) begin
+        if (tag_vseq(first) == core.release_next[tag_vc(first)]) begin
+          tb_frame frame;
+          needed_dropped++;
+          frame = find_frame(frame_id(first));
+          if (trace || core.show_needed)
+            note($sformatf("far end member %0d drops VC %0d vseq %0d of swe%0d as mseq %0d, which its VC waits for, for the loss of %s from mseq %0d, behind VC %0d vseq %0d mseq %0d as the last frame refused for room",
+                           member, tag_vc(first), tag_vseq(first), frame == null ? -1 : frame.lane, tag_mseq(first), loss_all ? "all VCs" : $sformatf("VC %0d", loss_vc), loss_mseq, refused_vc, refused_vseq, refused_mseq));
+        end
         return;
+      end
       good = data_frame_good(rx_words, last_bytes);
 
       // A replayed frame cut on leaving UP ends with a word of zeros, and a SYNC must follow it
@@ -554,6 +571,9 @@ package llr_peer_pkg;
       end
       if (core.bank_refuses(member, tag_vc(first), tag_vseq(first))) begin
         received_refused++;
+        refused_vc = tag_vc(first);
+        refused_vseq = tag_vseq(first);
+        refused_mseq = tag_mseq(first);
         record_loss(0, tag_vc(first), tag_mseq(first));
         return;
       end
@@ -916,6 +936,7 @@ package llr_peer_pkg;
     int resyncs = 0;
     bit checks = 0;
     int bank_ahead = 0;
+    bit show_needed = 0;
 
     function new(int index);
       side = index;

@@ -475,6 +475,61 @@ module llr_tb;
         end
       end
 
+  // words taken on the swe lanes
+  longint swe_words = 0;
+
+  always @(posedge clk)
+    if (rst_n)
+      swe_words += $countones(swe_valid & swe_ready);
+
+  // DATA frames of the members in the mask, new, replayed or bus, against the replay limit
+  localparam int REPLAY_SPAN = 1536;
+  bit [7:0] span_members = '0;
+  bit [7:0] span_reported = '0;
+  int most_data_waiting [LANES] = '{default: 0};
+
+  // The ACK heard on mrx is never older than the one the member used, so the count here is at
+  // most the member's own.
+  always @(posedge clk)
+    for (int m = 0; m < LANES; m++)
+      if (span_members[m] && rst_n && !dut_in_reset && link_up[m] && watch[m].ack_valid
+          && mtx_valid[m] && mtx_ready[m] && mtx_sop[m] && tag_crc_ok(mtx_data[m]) && tag_kind(mtx_data[m]) == KIND_DATA) begin
+        int waiting;
+        tb_frame frame;
+        waiting = mseq_add(tag_mseq(mtx_data[m]), -watch[m].ack_last) - 1;
+        if (waiting > most_data_waiting[m])
+          most_data_waiting[m] = waiting;
+        if (waiting >= REPLAY_SPAN && !span_reported[m]) begin
+          span_reported[m] = 1;
+          frame = find_frame(frame_id(mtx_data[m]));
+          fail($sformatf("mtx%0d: DATA frame VC %0d vseq %0d of swe%0d sent as mseq %0d with the ACK at %0d, so %0d values were unacknowledged, where DATA frames wait at %0d to leave the numbers up to 2046 to MARKs", m, tag_vc(mtx_data[m]), tag_vseq(mtx_data[m]), frame == null ? -1 : frame.lane, tag_mseq(mtx_data[m]), watch[m].ack_last, waiting, REPLAY_SPAN));
+        end
+      end
+
+  // a MARK on mtx answers each NAK heard on mrx by the members in the mask
+  localparam int MARK_ANSWER = 150;
+  bit [7:0] answer_members = '0;
+  bit nak_waiting [LANES] = '{default: 0};
+  longint nak_cycle [LANES] = '{default: 0};
+  int nak_mseq [LANES] = '{default: 0};
+
+  always @(posedge clk)
+    for (int m = 0; m < LANES; m++)
+      if (answer_members[m] && rst_n && !dut_in_reset && link_up[m]) begin
+        if (mtx_valid[m] && mtx_ready[m] && mtx_sop[m] && tag_crc_ok(mtx_data[m]) && tag_kind(mtx_data[m]) == KIND_MARK)
+          nak_waiting[m] = 0;
+        if (mrx_valid[m] && mrx_ready[m] && mrx_sop[m] && tag_crc_ok(mrx_data[m]) && tag_kind(mrx_data[m]) != KIND_SYNC
+            && tag_msg_type(mrx_data[m]) >= MSG_NAK_VC && !nak_waiting[m]) begin
+          nak_waiting[m] = 1;
+          nak_cycle[m] = cycle;
+          nak_mseq[m] = tag_msg_mseq(mrx_data[m]);
+        end
+        if (nak_waiting[m] && cycle - nak_cycle[m] > MARK_ANSWER) begin
+          fail($sformatf("mtx%0d: no MARK within %0d cycles of the NAK from mseq %0d heard at cycle %0d, where a MARK answers every NAK", m, MARK_ANSWER, nak_mseq[m], nak_cycle[m]));
+          nak_waiting[m] = 0;
+        end
+      end
+
   // progress
   always @(posedge clk)
     if (cycle % 1000 == 0 && cycle > 0)
@@ -1540,6 +1595,13 @@ module llr_tb;
     far.bank_ahead = 0;
     u_sink.ready_low_rate = 0;
     shown_members = '0;
+    span_members = '0;
+    span_reported = '0;
+    answer_members = '0;
+    for (int m = 0; m < LANES; m++) begin
+      most_data_waiting[m] = 0;
+      nak_waiting[m] = 0;
+    end
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 0;
@@ -1589,37 +1651,73 @@ module llr_tb;
     failover_refuse_round(600, 2000, 1500, 0);
   endtask
 
+  // members of a mask as a list for the log
+  function automatic string member_list(bit [7:0] mask);
+    int picked [$];
+    string text;
+    for (int m = 0; m < LANES; m++)
+      if (mask[m])
+        picked.push_back(m);
+    text = "";
+    foreach (picked[i]) begin
+      if (i > 0)
+        text = {text, i == picked.size() - 1 ? " and " : ", "};
+      text = {text, $sformatf("%0d", picked[i])};
+    end
+    return text;
+  endfunction
+
+  // swe words of each 1000 cycles against a floor, 0 for none
+  task automatic swe_window(inout longint window, inout longint window_words, input int floor, input string when);
+    if (cycle - window < 1000)
+      return;
+    note($sformatf("failover: swe lanes took %0d words in the %0d cycles from cycle %0d", swe_words - window_words, cycle - window, window));
+    if (floor > 0 && swe_words - window_words < floor)
+      fail($sformatf("failover: the swe lanes took %0d words in the %0d cycles from cycle %0d %s, below %0d, though the far end takes each VC's next expected frame", swe_words - window_words, cycle - window, window, when, floor));
+    window = cycle;
+    window_words = swe_words;
+  endtask
+
   // Without a limit the links get 3000 cycles and the drain 4000. With one, every member must be
   // UP, every swe lane moving and every frame released that many cycles after RETIRE is cleared.
-  task automatic failover_refuse_round(int lead, int retired_cycles, int settle, int limit);
+  // A floor asks for that many swe words in every 1000 cycles from the retire to the end of the
+  // settle time, and leaves the retired lanes' frames to the limit instead of the end of the retire.
+  task automatic failover_refuse_round(int lead, int retired_cycles, int settle, int limit, bit [7:0] retired = 8'h58, int ahead = 3, int floor = 0);
     int taken [LANES][VCS];
-    bit [7:0] retired;
     bit complete;
+    string names;
     longint start;
     longint moved;
     longint cleared;
+    longint window;
+    longint window_words;
     int left;
     int delivered;
     int errors_before;
     int refused;
     int refused_before [LANES];
+    int needed;
+    int needed_before [LANES];
+    int missing;
     restart_port();
     errors_before = errors;
-    for (int m = 0; m < LANES; m++)
+    names = member_list(retired);
+    for (int m = 0; m < LANES; m++) begin
       refused_before[m] = far.links[m].received_refused;
-    phase("failover to a refusing far end: delays of 1 to 12 cycles, banks 3 frames ahead");
-    retired = 8'h58;
+      needed_before[m] = far.links[m].needed_dropped;
+    end
+    phase($sformatf("failover to a refusing far end: delays of 1 to 12 cycles, banks %0d frames ahead", ahead));
     for (int m = 0; m < LANES; m++) begin
       far.links[m].skew = 1 + test_random.random_below(12);
       far.links[m].rx_delay = far.links[m].skew;
     end
     far.timeout = 300;
     far.give_up_after = 3;
-    far.bank_ahead = 3;
+    far.bank_ahead = ahead;
     bring_up(8'hFF);
     egress_traffic.set_all(1, VC_RANDOM, LEN_SPREAD, 0);
     wait_cycles(lead);
-    phase("retire members 3, 4 and 6");
+    phase($sformatf("retire members %s", names));
     for (int m = 0; m < LANES; m++)
       if (retired[m])
         far.links[m].restart_allowed = 1;
@@ -1632,8 +1730,11 @@ module llr_tb;
     // Traffic must go on while the failover runs, so fail on 600 cycles without a release.
     delivered = egress_delivered;
     moved = cycle;
+    window = cycle;
+    window_words = swe_words;
     while (cycle - start < retired_cycles && errors == errors_before) begin
       wait_cycles(50);
+      swe_window(window, window_words, floor, $sformatf("with members %s retired", names));
       complete = 1;
       for (int lane = 0; lane < LANES; lane++)
         for (int v = 0; v < VCS; v++)
@@ -1644,21 +1745,29 @@ module llr_tb;
         moved = cycle;
       end
       if (cycle - moved >= 600)
-        fail($sformatf("failover: the far end released no swe frame for %0d cycles after members 3, 4 and 6 were retired, while the switch offered frames; a failover needs no room in another buffer", cycle - moved));
+        fail($sformatf("failover: the far end released no swe frame for %0d cycles after members %s were retired, while the switch offered frames; a failover needs no room in another buffer", cycle - moved, names));
     end
-    if (!complete)
+    if (!complete && floor == 0)
       for (int lane = 0; lane < LANES; lane++)
         for (int v = 0; v < VCS; v++)
           if (retired[lane] && taken[lane][v] > released_before(lane, v)) begin
             fail($sformatf("failover: swe%0d VC %0d frames %0d to %0d, taken before the retire, not released by the far end %0d cycles later; a failed member sends every frame it holds on the replay bus", lane, v, released_before(lane, v), taken[lane][v] - 1, cycle - start));
             break;
           end
+    missing = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int v = 0; v < VCS; v++)
+        if (retired[lane] && taken[lane][v] > released_before(lane, v))
+          missing += taken[lane][v] - released_before(lane, v);
     refused = 0;
+    needed = 0;
     for (int m = 0; m < LANES; m++)
-      if (!retired[m])
+      if (!retired[m]) begin
         refused += far.links[m].received_refused - refused_before[m];
-    note($sformatf("failover: %0d cycles with members 3, 4 and 6 retired, far end refused %0d frames of the others", cycle - start, refused));
-    phase("retire cleared, links of members 3, 4 and 6 restart");
+        needed += far.links[m].needed_dropped - needed_before[m];
+      end
+    note($sformatf("failover: %0d cycles with members %s retired, far end refused %0d frames of the others and dropped %0d frames that their VC waited for behind a loss, %0d frames of the retired lanes not yet released", cycle - start, names, refused, needed, missing));
+    phase($sformatf("retire cleared, links of members %s restart", names));
     write_register(REG_RETIRE, 32'h00);
     for (int m = 0; m < LANES; m++)
       if (retired[m])
@@ -1668,6 +1777,8 @@ module llr_tb;
     start = cycle;
     cleared = cycle;
     moved = cycle;
+    window = cycle;
+    window_words = swe_words;
     while (cycle - start < settle && errors == errors_before) begin
       wait_cycles(50);
       if (egress_delivered != delivered) begin
@@ -1675,7 +1786,9 @@ module llr_tb;
         moved = cycle;
       end
       if (cycle - moved >= 600)
-        fail($sformatf("failover: the far end released no swe frame for %0d cycles after RETIRE was cleared and links 3, 4 and 6 restarted, while the switch offered frames; the failed members' frames must reach the far end and traffic go on", cycle - moved));
+        fail($sformatf("failover: the far end released no swe frame for %0d cycles after RETIRE was cleared and links %s restarted, while the switch offered frames; the failed members' frames must reach the far end and traffic go on", cycle - moved, names));
+
+      swe_window(window, window_words, floor, $sformatf("after RETIRE was cleared at cycle %0d", cleared));
     end
     if (limit > 0) begin
       wait_links(8'hFF, limit - int'(cycle - cleared));
@@ -2108,6 +2221,91 @@ module llr_tb;
     check_port(8'hFF);
   endtask
 
+  // A carrier may send a retired member's bus frame right behind its own frame of the same VC. A
+  // far end that refuses the carrier's frame for room then drops the bus frame for the loss (rule
+  // 6), though the VC may wait for it. Banks that take 2 frames ahead make such refusals common.
+  // The draw fixes the link delays and frame lengths.
+  task automatic test_carrier_refuse();
+    // Start where pclk stands in the same place against clk, as it repeats every 125 cycles, so
+    // that the run meets the same APB timing alone and within the defects run.
+    while (cycle % 125 != 33)
+      @(negedge clk);
+    phase("carrier refuse: draw 366, members 2, 5 and 6 retired, banks 2 frames ahead, at least 500 swe words in every 1000 cycles");
+    reseed(366);
+    failover_refuse_round(590, 1000, 1000, 10000, 8'h64, 2, 500);
+  endtask
+
+  // Member 0 loses one DATA frame and every MARK, so each NAK replays its buffer with new numbers
+  // and its span climbs to the replay limit. Member 1's frames then come over the replay bus, and
+  // only MARKs may take the numbers left.
+  task automatic test_mark_numbers();
+    longint start;
+    longint fell;
+    int waiting;
+    int marks;
+    restart_port();
+    phase("MARK numbers: members 0 and 1 with minimum frames, member 0 loses mseq 22 and every MARK");
+    write_register(member_address(0, MEMBER_CONFIG), 32'h000FFFFF);
+    write_register(member_address(1, MEMBER_CONFIG), 32'h000FFFFF);
+    bring_up(8'h03);
+    span_members = 8'h01;
+    answer_members = 8'h01;
+    far.links[0].rx_drop_mseq = 22;
+    far.links[0].rx_marks_lost = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      egress_traffic.enable[lane] = 1;
+      egress_traffic.vc_mode[lane] = VC_RANDOM;
+      egress_traffic.length_mode[lane] = LEN_MIN;
+    end
+    egress_traffic.budget[0] = 200;
+    wait_cycles(100);
+
+    // Stop swe1 at a count that member 1's retry buffer holds, so that no frame stays on the lane.
+    phase("MARK numbers: nothing from the far end reaches member 1, which takes 48 more frames");
+    far.links[1].tx_silent = 1;
+    egress_traffic.budget[1] = 48;
+    start = cycle;
+    while ((egress_traffic.budget[1] != 0 || swe_valid[1]) && cycle - start < 400)
+      wait_cycles(1);
+    if (egress_traffic.budget[1] != 0 || swe_valid[1])
+      fail($sformatf("MARK numbers: swe1 still offers frames %0d cycles after member 1 lost its ACKs", cycle - start));
+
+    // wait for member 0's replays to stop at the limit
+    phase("MARK numbers: member 0's replays take its span up to the replay limit");
+    start = cycle;
+    waiting = -1;
+    while (cycle - start < 9000 && errors == 0 && (most_data_waiting[0] < 1400 || most_data_waiting[0] != waiting)) begin
+      waiting = most_data_waiting[0];
+      wait_cycles(NAK_INTERVAL + 64);
+      note($sformatf("MARK numbers: at most %0d values unacknowledged at a DATA frame, %0d MARKs lost", most_data_waiting[0], far.links[0].marks_lost));
+    end
+    if (errors == 0 && (most_data_waiting[0] < 1400 || most_data_waiting[0] != waiting))
+      fail($sformatf("MARK numbers: member 0's DATA frames did not settle below the replay limit within %0d cycles, at most %0d values unacknowledged", cycle - start, most_data_waiting[0]));
+
+    // lose the MARKs for two NAK intervals more
+    phase("MARK numbers: link 1 falls, member 1's frames go over the replay bus to member 0");
+    link_up[1] = 0;
+    fell = cycle;
+    wait_cycles(2 * NAK_INTERVAL);
+    note($sformatf("MARK numbers: %0d cycles after link 1 fell, at most %0d values unacknowledged at a DATA frame and %0d at any frame, %0d MARKs lost", cycle - fell, most_data_waiting[0], watch[0].most_span - 1, far.links[0].marks_lost));
+
+    // The first MARK through must clear the loss, and every frame arrive after it.
+    phase("MARK numbers: MARKs reach the far end again");
+    marks = far.links[0].marks_received;
+    far.links[0].rx_marks_lost = 0;
+    start = cycle;
+    while (far.links[0].marks_received == marks && cycle - start < NAK_INTERVAL + 2 * MARK_ANSWER)
+      wait_cycles(1);
+    if (far.links[0].marks_received == marks)
+      fail($sformatf("MARK numbers: no MARK from member 0 reached the far end within %0d cycles after MARKs stopped being lost", cycle - start));
+    else if (far.links[0].loss_valid)
+      fail($sformatf("MARK numbers: the first MARK to reach the far end, %0d cycles after MARKs stopped being lost, left its loss from mseq %0d recorded", cycle - start, far.links[0].loss_mseq));
+    else
+      note($sformatf("MARK numbers: the first MARK through cleared the loss %0d cycles after MARKs stopped being lost", cycle - start));
+    drain(2000);
+    check_port(8'h01);
+  endtask
+
   task automatic run_scenario(string name);
     case (name)
       "ring_limit": test_ring_limit();
@@ -2123,14 +2321,16 @@ module llr_tb;
       "replay_restart": test_replay_restart();
       "double_pick": test_double_pick();
       "failover_refuse_seeds": test_failover_refuse_seeds();
+      "carrier_refuse": test_carrier_refuse();
+      "mark_numbers": test_mark_numbers();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   // every scenario in turn, each after a core reset
   task automatic test_defects();
-    string names [13] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit",
-                          "replay_restart", "double_pick", "failover_refuse_seeds"};
+    string names [15] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit",
+                          "replay_restart", "double_pick", "failover_refuse_seeds", "carrier_refuse", "mark_numbers"};
     longint start;
     foreach (names[i]) begin
       start = cycle;
@@ -2150,6 +2350,8 @@ module llr_tb;
       "defects": return 100000;
       "failover_refuse_seeds": return 40000;
       "span_limit": return 20000;
+      "carrier_refuse": return 14000;
+      "mark_numbers": return 15000;
       default: return 12000;
     endcase
   endfunction
@@ -2164,6 +2366,7 @@ module llr_tb;
     far = get_core(0);
     if ($value$plusargs("trace=%d", traced))
       far.links[traced].trace = 1;
+    far.show_needed = $test$plusargs("show_needed");
     dut_in_reset = 1;
     note($sformatf("test %s, seed %0d, clock period %0.3f ns", test, seed, period_ns));
 
