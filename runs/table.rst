@@ -4,8 +4,7 @@ Moissanite-LLR runs
 Each run that decided something has a record beside this table. A dash means
 that the run did not reach the stage that gives the figure. ``runs/signoff.csv``
 holds the figures of the partition's sign-off as ``signoff run --record``
-writes them: run R13's, with the figures that run R15 moved beyond 2% (setup
-and hold slack, wire length, release latency) recorded from R15.
+writes them, from run R28.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +548,25 @@ and hold slack, wire length, release latency) recorded from R15.
      - --
      - 125,113 (synthesized)
      - 602,260 cell area, 44%
+   * - R28
+     - ``7a46cb4``
+     - ``llr_member``
+     - repair stage, final database, GDS and views; complete ``signoff run --record``; -116.0 after placement, -108.9 after the clock tree, -75.6 at global route
+     - -98.6 (sign-off, SS)
+     - -9.6
+     - -7.6 (sign-off, FF, 1 endpoint)
+     - 0
+     - 0 (sign-off's routing and drc pass)
+     - 88,211 (synthesized)
+     - 25,528 cell area after the route, 38%
+   * - R28
+     - ``7a46cb4`` (R28's placed partition abstract)
+     - ``llr_port``
+     - placement and repair with the channels beside the partitions kept free; clock tree and trial routes stopped for memory
+     - -710.3 (placed, SS)
+     - -1,529
+     - -45.0 (placed, fast)
+     - --
+     - --
+     - 125,469 (synthesized)
+     - 602,179 cell area, 44%
