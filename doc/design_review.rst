@@ -394,10 +394,11 @@ is listed as open.
        stopped early with the hub's logic in clusters. Run R27 pads the
        top's cells and places on to 5% overflow; its trial route fell to
        1,622 overflows, most of them from cells beside the middle
-       partitions, which the floorplan now keeps out. The top has not been
-       routed globally since.
+       partitions, which the floorplan now keeps out. Placed so (run R28),
+       its wires need at most 0.99 times the tracks of a 10 um square, and
+       the top has not been routed globally since.
      - run R11 (global route of the top, before and after), runs R12, R13,
-       R15, R16, R18, R25 and R27
+       R15, R16, R18, R25, R27 and R28
    * - F14
      - Found at sign-off of the routed partition (runs R13 and R14): the
        ``degraded`` run on the routed netlist, inside the top's RTL, gives

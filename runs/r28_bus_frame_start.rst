@@ -127,7 +127,9 @@ included.
 
 The project's own checks on the final database: ``make check-slvt`` reads
 13.6% SLVT (17,490 of 128,973 logic cells), and ``make check-reset`` on the
-routed netlist passes (15 of 15 control outputs known). SCAN_RESULT
+routed netlist passes (15 of 15 control outputs known). ``make check-scan``
+on the final database traces 17,367 of 17,367 scan flip-flops on 4 chains of
+4,338 to 4,347 and shifts each through in simulation.
 
 A first ``signoff run`` at ``-j 10`` beside the top's clock tree and a
 bench build was killed by the kernel for memory after its crossings group;
