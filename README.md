@@ -47,7 +47,8 @@ the RTL and on the synthesized and routed netlists. The run also failed its
 record group only because a pending row asked for the figures that it
 wrote, and that row is gone. The lock, structure, placement, design, grid,
 equiv, crossings, lvs, parasitics, corners, macros, power (85.8 mW), ir,
-drc, routing, rtl, sdc, constrained and exceptions groups pass.
+drc, routing, rtl, sdc, constrained and exceptions groups pass. The project's
+own scan-shift, reset and SLVT checks pass on the routed partition.
 
 The top of the current RTL is placed on R28's placed partition abstract,
 with no cell in the channels beside the partitions: -710.3 ps of setup at
