@@ -149,4 +149,9 @@ wire of 175.8 ps at its end. Two trial global routes of the global
 placement (17 GB each) were stopped near their fifth extra iteration to keep
 memory for the partition's routes, and the clock tree was stopped to keep
 memory for its sign-off, so the floorplan with the channels kept free has
-no route figure yet. No top GDS exists, and ``make check-m7`` has not run.
+no route figure yet. A second clock tree run after the sign-off (8 threads)
+built the tree, with 1,026 ps of latency at SS to the partitions' clock pins
+and up to 1,955.6 ps to the release unit's registers, and read setup
+-1,116.6 ps and hold -315.5 ps at SS before repair. Its setup repair had not
+finished its first pass after 30 minutes and was stopped at the session's
+end, so no database of it was kept. No top GDS exists, and ``make check-m7`` has not run.
