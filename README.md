@@ -57,8 +57,10 @@ global route have not run, so it has no routed database, no GDS and no
 M7 check. The last routed top is run R18's, on old RTL. Every open item is
 listed in `signoff/pending`, and all runs are in `runs/table.rst`.
 
-`.ci/run` passed on a clean clone of commit `4c70963`, with an empty HOME,
-in 59 minutes; it has not run on the later commits.
+`.ci/run` passed on a clean clone of commit `548a238`, with an empty HOME,
+in 41 minutes (10 passed, 0 failed, with the bench's `skew` run open as
+listed); the later commits change the run record, the pending list and
+this README only.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
