@@ -52,8 +52,9 @@ own scan-shift, reset and SLVT checks pass on the routed partition.
 
 The top of the current RTL is placed on R28's placed partition abstract,
 with no cell in the channels beside the partitions: -710.3 ps of setup at
-SS after placement and repair, hold -45.0 ps at FF. Its clock tree and
-global route have not run, so it has no routed database, no GDS and no
+SS after placement and repair, hold -45.0 ps at FF. Its clock tree was
+built once, with 1,026 to 1,955.6 ps of latency at SS, and its repair was
+stopped unfinished with no database kept. It has no route, no GDS and no
 M7 check. The last routed top is run R18's, on old RTL. Every open item is
 listed in `signoff/pending`, and all runs are in `runs/table.rst`.
 
@@ -69,7 +70,7 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | sign-off setup -98.6 ps at SS (rpl_ready into the retry buffer's output clock gate; 476 of 36,526 endpoints), output setup -35.6 ps, hold -7.6 ps at FF on 1 endpoint (an output register's scan input); -116.0 ps after placement, -108.9 ps after the clock tree, -75.6 ps at global route | R28, `7a46cb4` |
-| core clock, top | 960 ps at SS, 0.63 V, 100 C | -710.3 ps of setup at SS after placement and repair (TNS -1,529 ns), hold -45.0 ps at FF, on R28's placed partition abstract; no clock tree or route yet. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off | R28, `7a46cb4`; R18 |
+| core clock, top | 960 ps at SS, 0.63 V, 100 C | -710.3 ps of setup at SS after placement and repair (TNS -1,529 ns), hold -45.0 ps at FF, on R28's placed partition abstract; its clock tree, built once with its repair stopped unfinished and no database kept, read -1,116.6 ps of setup and -315.5 ps of hold at SS before repair; no route yet. The routed top of R18 (old RTL): -3,276 ps in its partial sign-off | R28, `7a46cb4`; R18 |
 | partition size | about 24,000 instances (72,000 allowed) | 80,824 cells, buffers and ties aside, in sign-off's size check (88,204 synthesized) (**missed**) | R28, `7a46cb4` |
 | top's own size | about 19,000 instances (57,000 allowed) | 125,469 cells synthesized (**missed**; 63,430 cells of own logic, buffers and ties aside, in the routed top of R18 on old RTL) | R28, `7a46cb4`; R18 |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 289.44 um (core 233.28 x 285.12 um); cells at 38% of the core after the detailed route (25,528 um2) | R28, `7a46cb4` |
