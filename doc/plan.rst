@@ -1011,6 +1011,18 @@ run               traffic and checks
                   (not in the sign-off list)
 ================  ==============================================================================================================
 
+Every run also judges what each member sends on ``mtx``: frames held without
+an ACK against the retry buffer's size, the unacknowledged ``mseq`` span, NAK
+repeats, SYNC spacing, replayed frames against their first sending, and CTRL
+frames sent without a cause. A CTRL frame whose ACK equals that of the
+member's last frame (a NAK from ``m`` counting as the ACK ``m - 1``) must come
+at least 64 cycles after that frame. Because the port's ``mtx`` register can
+hold a frame back while ``mtx`` is not ready, a frame taken within four cycles
+of such a cycle starts no check of the next one. With the last sent ACK never
+loaded from an ACK message in ``ack_nak``, ten of the twelve sign-off runs fail
+this check. The ``oneway`` run passes, and ``skew`` fails first on its
+throughput figure.
+
 The ``workload`` run measures throughput and latency on steady traffic. The
 far end sends minimum frames on all eight ``mrx`` lanes at line rate over
 random VCs, the switch core offers minimum frames on all eight ``swe`` lanes,

@@ -816,7 +816,8 @@ module llr_tb;
     finished = 1;
     for (int m = 0; m < LANES; m++)
       if (watch[m].most_frames > 0 || watch[m].widest_sync > 0)
-        note($sformatf("member %0d on mtx: at most %0d own frames without ACK, %0d mseq values unacknowledged, SYNCs %0d cycles apart in SYNC state", m, watch[m].most_frames, watch[m].most_span, watch[m].widest_sync));
+        note($sformatf("member %0d on mtx: at most %0d own frames without ACK, %0d mseq values unacknowledged, SYNCs %0d cycles apart in SYNC state, %s", m, watch[m].most_frames, watch[m].most_span, watch[m].widest_sync,
+                       watch[m].closest_repeat == 0 ? "no CTRL frame with an unmoved ACK" : $sformatf("CTRL frames with an unmoved ACK at least %0d cycles after the last frame", watch[m].closest_repeat)));
     note($sformatf("summary: %0d egress frames delivered (%0d duplicates discarded), %0d ingress frames released, %0d APB accesses", egress_delivered, egress_duplicates, ingress_released, u_apb.accesses));
     if (errors == 0)
       $display("BENCH PASS");

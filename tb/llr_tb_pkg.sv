@@ -662,13 +662,15 @@ package llr_tb_pkg;
   localparam int RING_WORDS = 512;
   localparam int SYNC_INTERVAL = 16;
   localparam int NAK_INTERVAL = 256;
+  localparam int IDLE_INTERVAL = 64;
   localparam int MSEQ_HALF = 2048;
 
   // vseq that each switch frame first carried on mtx
   int carried_vseq [int];
 
   // What one member sends on mtx and hears on mrx, judged at the ports: frames held without ACK,
-  // the unacknowledged mseq span, repeated NAKs, SYNC spacing and the replayed frames themselves.
+  // the unacknowledged mseq span, repeated NAKs, CTRL frames without a cause, SYNC spacing and the
+  // replayed frames themselves.
   class member_watch;
     int member = 0;
     int held_mseq [int];
@@ -682,7 +684,10 @@ package llr_tb_pkg;
     int message_type = 0;
     int message_mseq = 0;
     int message_vc = 0;
+    int message_ack = 0;
     longint message_cycle = 0;
+    longint stall_cycle = 0;
+    int closest_repeat = 0;
     bit up = 0;
     bit unseen_heard = 0;
     longint unseen_cycle = 0;
@@ -712,6 +717,7 @@ package llr_tb_pkg;
     endfunction
 
     function void stall();
+      stall_cycle = cycle;
       if (sync_valid)
         sync_stalls++;
     endfunction
@@ -783,6 +789,7 @@ package llr_tb_pkg;
       int msg_type = 0;
       int span = 0;
       int words_held = 0;
+      int ack = 0;
       tb_frame frame;
       kind = tag_kind(data);
       up = 1;
@@ -794,10 +801,23 @@ package llr_tb_pkg;
           && message_vc == tag_msg_vc(data) && cycle - message_cycle < NAK_INTERVAL)
         fail($sformatf("mtx%0d: NAK of %s from mseq %0d sent again in the next frame %0d cycles later, where a NAK repeats only every %0d cycles", member,
                        msg_type == MSG_NAK_ALL ? "all VCs" : $sformatf("VC %0d", tag_msg_vc(data)), tag_msg_mseq(data), cycle - message_cycle, NAK_INTERVAL));
+
+      // A CTRL frame with an ACK that has not moved is due only 64 cycles after the last frame. The
+      // port's mtx register can hold the last frame back while mtx is not ready, so a frame taken
+      // within 4 cycles of such a cycle starts no check.
+      ack = msg_type == MSG_ACK ? tag_msg_mseq(data) : mseq_add(tag_msg_mseq(data), -1);
+      if (kind == KIND_CTRL && msg_type == MSG_ACK && message_valid && ack == message_ack && stall_cycle + 4 < message_cycle) begin
+        if (closest_repeat == 0 || cycle - message_cycle < closest_repeat)
+          closest_repeat = int'(cycle - message_cycle);
+        if (cycle - message_cycle < IDLE_INTERVAL)
+          fail($sformatf("mtx%0d: CTRL frame repeats ACK %0d %0d cycles after the last frame, where a CTRL frame with an unmoved ACK waits %0d cycles", member, ack, cycle - message_cycle, IDLE_INTERVAL));
+      end
+
       message_valid = 1;
       message_type = msg_type;
       message_mseq = tag_msg_mseq(data);
       message_vc = tag_msg_vc(data);
+      message_ack = ack;
       message_cycle = cycle;
       if (kind == KIND_CTRL)
         return;
