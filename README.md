@@ -58,10 +58,11 @@ stopped unfinished with no database kept. It has no route, no GDS and no
 M7 check. The last routed top is run R18's, on old RTL. Every open item is
 listed in `signoff/pending`, and all runs are in `runs/table.rst`.
 
-`.ci/run` passed on a clean clone of commit `548a238`, with an empty HOME,
-in 41 minutes (10 passed, 0 failed, with the bench's `skew` run open as
-listed); the later commits change the run record, the pending list and
-this README only.
+`.ci/run` passed on a clean clone of commit `f53bc27`, with an empty HOME,
+in 28 minutes (10 passed, 0 failed, with the bench's `skew` run open as
+listed). That commit adds a check at `mtx` that a CTRL frame with an unmoved
+ACK waits 64 cycles after the member's last frame; the figures of run R28
+above come from the bench before it.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
