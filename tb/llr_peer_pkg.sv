@@ -6,6 +6,11 @@ package llr_peer_pkg;
 
   typedef class peer_core;
 
+  // A transmitter that leads each replay of all VCs with the frames of one VC, the next VC at each
+  // such replay, sends every VC's next expected frame ahead of any refusal within NUM_VC replays.
+  // Twice that many drops in a row behind refused frames is taken as a stall.
+  localparam int NEEDED_DROP_LIMIT = 8;
+
   class retry_entry;
     tb_frame frame;
     int mseq = 0;
@@ -105,6 +110,13 @@ package llr_peer_pkg;
     int refused_vc = -1;
     int refused_vseq = 0;
     int refused_mseq = 0;
+    int refused_lane = -1;
+
+    // the frame that each VC waits for, dropped in a row behind refused frames
+    bit loss_refused = 0;
+    int needed_vseq [VCS] = '{default: 0};
+    int needed_repeats [VCS] = '{default: 0};
+    int most_needed_repeats = 0;
 
     // lane behaviour
     int skew = 0;
@@ -226,6 +238,8 @@ package llr_peer_pkg;
       ack_seen = 0;
       shadow_next = 0;
       shadow_loss_valid = 0;
+      for (int v = 0; v < VCS; v++)
+        needed_repeats[v] = 0;
 
       // The far end may enter UP first, and the frames it sends meanwhile are dropped here.
       gap_allowed = 1;
@@ -331,13 +345,14 @@ package llr_peer_pkg;
       endcase
     endfunction
 
-    function void record_loss(bit all, int vc, int mseq);
+    function void record_loss(bit all, int vc, int mseq, bit refused = 0);
       bit changed = 0;
       if (!loss_valid) begin
         loss_valid = 1;
         loss_all = all;
         loss_vc = vc;
         loss_mseq = mseq;
+        loss_refused = refused;
         changed = 1;
       end
       else begin
@@ -345,11 +360,32 @@ package llr_peer_pkg;
         if (seq_before(mseq, loss_mseq, 12))
           loss_mseq = mseq;
         loss_all = 1;
+        loss_refused = loss_refused && refused;
       end
       if (changed) begin
         nak_due = 1;
         nak_timer = 0;
       end
+    endfunction
+
+    // Count the drops of a VC's next expected frame in a row behind losses that only refusals for
+    // room recorded. A drop behind any other loss, or of another frame of the VC, starts again.
+    function void needed_drop(int vc, int vseq, int mseq, int lane);
+      if (!loss_refused) begin
+        needed_repeats[vc] = 0;
+        return;
+      end
+      if (needed_repeats[vc] > 0 && needed_vseq[vc] == vseq)
+        needed_repeats[vc]++;
+      else begin
+        needed_vseq[vc] = vseq;
+        needed_repeats[vc] = 1;
+      end
+      if (needed_repeats[vc] > most_needed_repeats)
+        most_needed_repeats = needed_repeats[vc];
+      if (needed_repeats[vc] == NEEDED_DROP_LIMIT + 1)
+        complain($sformatf("member %0d: VC %0d vseq %0d of swe%0d, which its VC waits for, dropped %0d times in a row behind frames refused for room, now as mseq %0d behind the loss of %s from mseq %0d, where the far end takes each VC's next expected frame and at most %0d drops in a row are allowed",
+                           member, vc, vseq, lane, needed_repeats[vc], mseq, loss_all ? "all VCs" : $sformatf("VC %0d", loss_vc), loss_mseq, NEEDED_DROP_LIMIT));
     endfunction
 
     // take one word from the port's mtx lane, to be handled after the link delay
@@ -549,8 +585,9 @@ package llr_peer_pkg;
           needed_dropped++;
           frame = find_frame(frame_id(first));
           if (trace || core.show_needed)
-            note($sformatf("far end member %0d drops VC %0d vseq %0d of swe%0d as mseq %0d, which its VC waits for, for the loss of %s from mseq %0d, behind VC %0d vseq %0d mseq %0d as the last frame refused for room",
-                           member, tag_vc(first), tag_vseq(first), frame == null ? -1 : frame.lane, tag_mseq(first), loss_all ? "all VCs" : $sformatf("VC %0d", loss_vc), loss_mseq, refused_vc, refused_vseq, refused_mseq));
+            note($sformatf("far end member %0d drops VC %0d vseq %0d of swe%0d as mseq %0d, which its VC waits for, for the loss of %s from mseq %0d, behind VC %0d vseq %0d of swe%0d mseq %0d as the last frame refused for room",
+                           member, tag_vc(first), tag_vseq(first), frame == null ? -1 : frame.lane, tag_mseq(first), loss_all ? "all VCs" : $sformatf("VC %0d", loss_vc), loss_mseq, refused_vc, refused_vseq, refused_lane, refused_mseq));
+          needed_drop(tag_vc(first), tag_vseq(first), tag_mseq(first), frame == null ? -1 : frame.lane);
         end
         return;
       end
@@ -570,11 +607,14 @@ package llr_peer_pkg;
         return;
       end
       if (core.bank_refuses(member, tag_vc(first), tag_vseq(first))) begin
+        tb_frame frame;
+        frame = find_frame(frame_id(first));
         received_refused++;
+        refused_lane = frame == null ? -1 : frame.lane;
         refused_vc = tag_vc(first);
         refused_vseq = tag_vseq(first);
         refused_mseq = tag_mseq(first);
-        record_loss(0, tag_vc(first), tag_mseq(first));
+        record_loss(0, tag_vc(first), tag_mseq(first), 1);
         return;
       end
       core.receive_data(this, tag_vc(first), tag_vseq(first), rx_words, last_bytes);
@@ -1095,6 +1135,15 @@ package llr_peer_pkg;
         foreach (links[m])
           links[m].reset_announced = 0;
       end
+    endfunction
+
+    // most drops in a row of one VC's next expected frame on any link
+    function int most_needed_repeats();
+      int most = 0;
+      foreach (links[m])
+        if (links[m].most_needed_repeats > most)
+          most = links[m].most_needed_repeats;
+      return most;
     endfunction
 
     function int held_frames();

@@ -32,6 +32,7 @@ module llr_tb;
   localparam int MEMBER_NAK_RCVD = 'h2C;
   localparam int MEMBER_TIMEOUTS = 'h30;
   localparam int LINK_DELAY = 20;
+  localparam int OWN_REFUSE_DRAW = 171;
 
   // clocks, resets and lanes
   logic clk = 0;
@@ -502,9 +503,25 @@ module llr_tb;
         if (waiting >= REPLAY_SPAN && !span_reported[m]) begin
           span_reported[m] = 1;
           frame = find_frame(frame_id(mtx_data[m]));
-          fail($sformatf("mtx%0d: DATA frame VC %0d vseq %0d of swe%0d sent as mseq %0d with the ACK at %0d, so %0d values were unacknowledged, where DATA frames wait at %0d to leave the numbers up to 2046 to MARKs", m, tag_vc(mtx_data[m]), tag_vseq(mtx_data[m]), frame == null ? -1 : frame.lane, tag_mseq(mtx_data[m]), watch[m].ack_last, waiting, REPLAY_SPAN));
+          fail($sformatf("mtx%0d: %s DATA frame VC %0d vseq %0d of swe%0d sent as mseq %0d with the ACK at %0d, so %0d values were unacknowledged, where DATA frames wait at %0d to leave the numbers up to 2046 to MARKs", m, data_origin(m, frame), tag_vc(mtx_data[m]), tag_vseq(mtx_data[m]), frame == null ? -1 : frame.lane, tag_mseq(mtx_data[m]), watch[m].ack_last, waiting, REPLAY_SPAN));
         end
       end
+
+  // a DATA frame on mtx as the member's own new or replayed frame, or a bus frame
+  function automatic string data_origin(int member, tb_frame frame);
+    if (frame == null)
+      return "unknown";
+    if (frame.lane != member)
+      return "bus";
+    return carried_vseq.exists(frame.id) ? "replayed" : "new";
+  endfunction
+
+  // unacknowledged mseq values at the member's last DATA or MARK frame on mtx
+  function automatic int current_span(int member);
+    if (!watch[member].tx_valid || !watch[member].ack_valid)
+      return 0;
+    return mseq_add(watch[member].tx_last, -watch[member].ack_last);
+  endfunction
 
   // a MARK on mtx answers each NAK heard on mrx by the members in the mask
   localparam int MARK_ANSWER = 150;
@@ -818,6 +835,8 @@ module llr_tb;
       if (watch[m].most_frames > 0 || watch[m].widest_sync > 0)
         note($sformatf("member %0d on mtx: at most %0d own frames without ACK, %0d mseq values unacknowledged, SYNCs %0d cycles apart in SYNC state, %s", m, watch[m].most_frames, watch[m].most_span, watch[m].widest_sync,
                        watch[m].closest_repeat == 0 ? "no CTRL frame with an unmoved ACK" : $sformatf("CTRL frames with an unmoved ACK at least %0d cycles after the last frame", watch[m].closest_repeat)));
+    if (far.most_needed_repeats() > 0)
+      note($sformatf("far end: a frame that its VC waited for dropped at most %0d times in a row behind frames refused for room, against a limit of %0d", far.most_needed_repeats(), NEEDED_DROP_LIMIT));
     note($sformatf("summary: %0d egress frames delivered (%0d duplicates discarded), %0d ingress frames released, %0d APB accesses", egress_delivered, egress_duplicates, ingress_released, u_apb.accesses));
     if (errors == 0)
       $display("BENCH PASS");
@@ -2307,6 +2326,109 @@ module llr_tb;
     check_port(8'h01);
   endtask
 
+  // the draw of a scenario, or the one given by +draw
+  function automatic int unsigned scenario_draw(int unsigned fixed);
+    int unsigned value;
+    value = fixed;
+    void'($value$plusargs("draw=%d", value));
+    return value;
+  endfunction
+
+  // A member's own frame that its VC waits for can follow its own frames that the far end refuses
+  // for room, and rule 6 then drops it at each replay that keeps the buffer order. Banks that take
+  // 2 frames ahead make such refusals common, and the draw fixes the link delays and frame lengths.
+  task automatic test_own_refuse();
+    int unsigned draw;
+    while (cycle % 125 != 33)
+      @(negedge clk);
+    draw = scenario_draw(OWN_REFUSE_DRAW);
+    phase($sformatf("own refuse: draw %0d, members 1, 3 and 5 retired, banks 2 frames ahead, at least 500 swe words in every 1000 cycles", draw));
+    reseed(draw);
+    failover_refuse_round(590, 3000, 1000, 10000, 8'h2A, 2, 500);
+  endtask
+
+  // Member 0 loses one DATA frame and every MARK, and its replays of 64-byte frames take its span
+  // to 1500. Link 1 then falls, and member 1's 200-byte frames come to member 0 over the replay bus
+  // while its span climbs through the replay limit. No DATA frame, replayed, bus or new, may start
+  // with 1536 or more values unacknowledged.
+  task automatic test_replay_limit();
+    longint start;
+    longint reached;
+    int marks;
+
+    // Start where pclk stands in the same place against clk, as in carrier_refuse.
+    while (cycle % 125 != 33)
+      @(negedge clk);
+    restart_port();
+    phase("replay limit: members 0 and 1, member 0 loses mseq 22 and every MARK");
+    write_register(member_address(0, MEMBER_CONFIG), 32'h000FFFFF);
+    write_register(member_address(1, MEMBER_CONFIG), 32'h000FFFFF);
+    bring_up(8'h03);
+    span_members = 8'h01;
+    answer_members = 8'h01;
+    far.links[0].rx_drop_mseq = 22;
+    far.links[0].rx_marks_lost = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      egress_traffic.enable[lane] = 1;
+      egress_traffic.vc_mode[lane] = VC_RANDOM;
+      egress_traffic.length_mode[lane] = LEN_FIXED;
+    end
+    egress_traffic.fixed_length[0] = MIN_LENGTH;
+    egress_traffic.fixed_length[1] = 200;
+    egress_traffic.budget[0] = 100;
+    egress_traffic.budget[1] = 24;
+    wait_cycles(90);
+
+    // Let swe1 end at a count that member 1's retry buffer holds, so that no frame stays on the lane.
+    phase("replay limit: nothing from the far end reaches member 1, which takes 24 frames of 200 bytes");
+    far.links[1].tx_silent = 1;
+    start = cycle;
+    while ((egress_traffic.budget[1] != 0 || swe_valid[1]) && cycle - start < 400)
+      wait_cycles(1);
+    if (egress_traffic.budget[1] != 0 || swe_valid[1])
+      fail($sformatf("replay limit: swe1 still offers frames %0d cycles after member 1 lost its ACKs", cycle - start));
+
+    // wait for member 0's own replays to take its span to 1500
+    while (current_span(0) < 1500 && cycle - start < 9000 && errors == 0)
+      wait_cycles(1);
+    if (errors == 0 && current_span(0) < 1500)
+      fail($sformatf("replay limit: member 0's span reached only %0d in %0d cycles of replays", current_span(0), cycle - start));
+
+    phase($sformatf("replay limit: link 1 falls with member 0's span at %0d, member 1's frames go over the replay bus to member 0", current_span(0)));
+    link_up[1] = 0;
+    start = cycle;
+    while (current_span(0) < 1530 && cycle - start < 4000 && errors == 0) begin
+      wait_cycles(NAK_INTERVAL);
+      note($sformatf("replay limit: span %0d, at most %0d values unacknowledged at a DATA frame, %0d MARKs lost", current_span(0), most_data_waiting[0], far.links[0].marks_lost));
+    end
+    if (errors == 0 && current_span(0) < 1530)
+      fail($sformatf("replay limit: member 0's span reached only %0d in %0d cycles after link 1 fell", current_span(0), cycle - start));
+
+    // lose the MARKs for eight NAK intervals more
+    phase($sformatf("replay limit: span at %0d, MARKs stay lost", current_span(0)));
+    reached = cycle;
+    while (cycle - reached < 8 * NAK_INTERVAL && errors == 0) begin
+      wait_cycles(NAK_INTERVAL);
+      note($sformatf("replay limit: span %0d, at most %0d values unacknowledged at a DATA frame, %0d MARKs lost", current_span(0), most_data_waiting[0], far.links[0].marks_lost));
+    end
+
+    // The first MARK through must clear the loss, and every frame arrive after it.
+    phase("replay limit: MARKs reach the far end again");
+    marks = far.links[0].marks_received;
+    far.links[0].rx_marks_lost = 0;
+    start = cycle;
+    while (far.links[0].marks_received == marks && cycle - start < NAK_INTERVAL + 2 * MARK_ANSWER)
+      wait_cycles(1);
+    if (far.links[0].marks_received == marks)
+      fail($sformatf("replay limit: no MARK from member 0 reached the far end within %0d cycles after MARKs stopped being lost", cycle - start));
+    else if (far.links[0].loss_valid)
+      fail($sformatf("replay limit: the first MARK to reach the far end, %0d cycles after MARKs stopped being lost, left its loss from mseq %0d recorded", cycle - start, far.links[0].loss_mseq));
+    else
+      note($sformatf("replay limit: the first MARK through cleared the loss %0d cycles after MARKs stopped being lost", cycle - start));
+    drain(3000);
+    check_port(8'h01);
+  endtask
+
   task automatic run_scenario(string name);
     case (name)
       "ring_limit": test_ring_limit();
@@ -2324,14 +2446,16 @@ module llr_tb;
       "failover_refuse_seeds": test_failover_refuse_seeds();
       "carrier_refuse": test_carrier_refuse();
       "mark_numbers": test_mark_numbers();
+      "own_refuse": test_own_refuse();
+      "replay_limit": test_replay_limit();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   // every scenario in turn, each after a core reset
   task automatic test_defects();
-    string names [15] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit",
-                          "replay_restart", "double_pick", "failover_refuse_seeds", "carrier_refuse", "mark_numbers"};
+    string names [17] = '{"ring_limit", "failover_refuse", "apb_reset", "late_link", "bad_vc", "cut_bus_frame", "nak_repeat", "sync_spacing", "data_after_sync", "span_limit",
+                          "replay_restart", "double_pick", "failover_refuse_seeds", "carrier_refuse", "mark_numbers", "own_refuse", "replay_limit"};
     longint start;
     foreach (names[i]) begin
       start = cycle;
@@ -2348,11 +2472,13 @@ module llr_tb;
       "registers": return 20000;
       "mixed": return 30000;
       "errors": return 16000;
-      "defects": return 100000;
+      "defects": return 120000;
       "failover_refuse_seeds": return 40000;
       "span_limit": return 20000;
       "carrier_refuse": return 14000;
       "mark_numbers": return 15000;
+      "own_refuse": return 17000;
+      "replay_limit": return 18000;
       default: return 12000;
     endcase
   endfunction

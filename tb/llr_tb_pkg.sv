@@ -10,7 +10,7 @@ package llr_tb_pkg;
   typedef enum int {KIND_DATA = 0, KIND_CTRL = 1, KIND_SYNC = 2, KIND_MARK = 3} kind_t;
   typedef enum int {LINK_DOWN = 0, LINK_SYNC = 1, LINK_UP = 2} link_state_t;
   typedef enum int {MSG_NONE = 0, MSG_ACK = 1, MSG_NAK_VC = 2, MSG_NAK_ALL = 3} msg_t;
-  typedef enum int {LEN_MIN, LEN_MAX, LEN_RANDOM, LEN_MIX, LEN_SHORT, LEN_HALF, LEN_SPREAD, LEN_MEDIUM} length_mode_t;
+  typedef enum int {LEN_MIN, LEN_MAX, LEN_RANDOM, LEN_MIX, LEN_SHORT, LEN_HALF, LEN_SPREAD, LEN_MEDIUM, LEN_FIXED} length_mode_t;
   typedef enum int {VC_RANDOM, VC_FIXED, VC_ALTERNATE} vc_mode_t;
 
   // one word on a lane, with bookkeeping for the sender
@@ -397,6 +397,7 @@ package llr_tb_pkg;
     int budget [LANES] = '{default: -1};
     bit alternate [LANES] = '{default: 0};
     int start_rate [LANES] = '{default: 1000};
+    int fixed_length [LANES] = '{default: MIN_LENGTH};
     int frame_budget = -1;
     random_source lane_random [LANES];
 
@@ -450,6 +451,7 @@ package llr_tb_pkg;
         end
         LEN_SPREAD: return random.chance(400) ? MIN_LENGTH : MIN_LENGTH + random.random_below(1000 - MIN_LENGTH + 1);
         LEN_MEDIUM: return 200 + random.random_below(401);
+        LEN_FIXED: return fixed_length[lane];
         default: return MIN_LENGTH + random.random_below(137);
       endcase
     endfunction
