@@ -219,7 +219,7 @@ written into the retry buffer and sent without waiting for the write.
 event                  action
 =====================  ==========================================================================================================================================================================================================================================
 ACK of ``a``           every frame with ``mseq`` at or before ``a`` is freed, except frames waiting to be sent again; the replay timer restarts if ``a`` moved
-NAK from ``m``         frames at or before ``m - 1`` are freed; a MARK (``from`` = ``m``, the NAK's VC or ALL) is sent, then every frame in the buffer of that VC (or every frame) whose ``mseq`` is at or after ``m``, in buffer order, each with a new ``mseq``
+NAK from ``m``         frames at or before ``m - 1`` are freed; a MARK (``from`` = ``m``, the NAK's VC or ALL) is sent, then every frame in the buffer of that VC (or every frame) whose ``mseq`` is at or after ``m``, in the replay order below, each with a new ``mseq``
 replay timer expires   the same as a NAK of all VCs from the oldest unacknowledged ``mseq``
 timer expires 4 times  the member gives up: it goes DOWN and its buffer fails over
 =====================  ==========================================================================================================================================================================================================================================
@@ -243,13 +243,23 @@ and bus frames while 1536 or more are. No frame that takes an ``mseq``, MARKs in
 while 2047 or more values were unacknowledged in the cycle before, so every
 number sent lies less than half the space after the far end's ``rx_next``. The
 numbers from 1536 to 2046 are left to MARKs, so a MARK can be numbered at every
-NAK while the far end's loss holds the ACK back.
+NAK while the far end's loss holds the ACK back. The retry buffer reads a
+replayed frame from its memory only while fewer than 1528 values are
+unacknowledged, so the frames that it has read ahead start below 1536 and
+never hold back a MARK queued behind them.
 
 At a frame boundary a member sends a due SYNC or MARK first, then a bus frame
-waiting on ``etx``, and then its replay frames and its new frames in turn. New
-frames wait from a NAK or a timer expiry until that replay's MARK has been
-sent, and a replay does not send again a frame that was sent new after its
-MARK.
+waiting on ``etx``, and then its replay frames and its new frames in turn.
+
+A replay of one VC sends its MARK and then its frames in buffer order. A
+replay of all VCs sends its MARK, then its lead frames, and then its other
+frames. The lead frames are the frames that it chose of its lead VC, in buffer
+order, and the other frames follow in buffer order. Replays of all VCs take
+their lead VC in turn, VC 0 first after reset. New frames wait from a NAK or a
+timer expiry until that replay's MARK and its first frame have been sent, and
+in a replay of all VCs until all of its lead frames have been sent. They then
+take turns with the replay's other frames. A replay does not send again a
+frame that was sent new after its MARK.
 
 A bus frame starts only right behind a MARK of all VCs, or while every
 ``mseq`` that the member has sent is acknowledged and no MARK is due. Any frame
@@ -258,14 +268,23 @@ the loss that this records would drop the bus frame (rule 6). While a bus
 frame waits, the member sends no replay frame, except the one that it is
 already reading ahead of a due MARK. A bus frame behind a frame of the
 member's own thus waits about one round trip of the link, or two when the far
-end refuses that frame.
+end refuses that frame. In a replay of all VCs, a bus frame of the lead VC
+waits instead until the lead frames have been sent, and they go ahead of it.
 
 After a SYNC exchange the member sends every frame still in its retry buffer
 again, in buffer order, each with a new ``mseq``, and a new frame may start
 ahead of them.
 
 The block needs only that the far end take each VC's next expected frame, and
-the far end may refuse any other.
+the far end may refuse any other. Suppose a member holds the frame that VC
+``v`` waits for and a replay of all VCs with lead VC ``v`` starts. Its MARK
+clears the far end's loss record (rule 3). Ahead of the frame go only the
+member's older frames of VC ``v``, which the far end has taken and now
+discards (rule 8), and bus frames of other VCs, each started while the far
+end holds no loss. At most one loss, of another VC, is recorded before the
+frame arrives, so the far end takes it. Each VC leads one of every
+``NUM_VC`` replays of all VCs in a row, and a replay that a NAK interrupts
+before the frame has gone leaves it to the next replay led by ``v``.
 
 Failover
 ~~~~~~~~

@@ -1357,3 +1357,13 @@ but review F10:
   trip. Bus frames also wait at 1536 unacknowledged values, like replayed
   frames, and ``etx_busok`` falls there, so the numbers from 1536 to 2046
   stay free for MARKs. The partition synthesizes to 88,211 cells with them.
+- the replay order and the read limit of replayed frames, from the
+  ``defects`` run's ``own_refuse`` and ``replay_limit`` scenarios. A replay
+  of all VCs sends the frames of one VC first, the next VC at each such
+  replay, and new frames wait for them; a replay of one VC holds new frames
+  behind its first frame. A member's own frames that went ahead of the frame
+  that a VC waited for could be refused, and rule 6 then dropped that frame
+  at every replay, which kept the same order. The retry buffer reads a
+  replayed frame only below 1528 unacknowledged values and the lane starts
+  it only below 1536, where a frame read ahead had started at 1536. The
+  partition synthesizes to 88,592 cells with them.

@@ -55,6 +55,7 @@ module ack_nak
   output logic                 mseq_room,
   output logic                 span_room,
   output logic                 replay_room,
+  output logic                 read_room,
   output logic                 all_acked,
   output logic                 replay_valid,
   output logic                 replay_all,
@@ -80,6 +81,7 @@ module ack_nak
   localparam int IDLE_LIMIT = 64;
   localparam int MSEQ_LIMIT = 1024;
   localparam int REPLAY_LIMIT = 1536;
+  localparam int READ_AHEAD = 8;
 
   // Compare unsigned numbers with the carry split in two halves
   function automatic logic below(input logic [MSEQ_W-1:0] a, input logic [MSEQ_W-1:0] b);
@@ -434,14 +436,19 @@ module ack_nak
   // while the far end's loss holds the ACK. Every frame stops short of half the space, because the far
   // end's rx_next lies after the last ACK and a number half the space or more ahead of it reads as an
   // old one. The span is one cycle old when it is used, and a cycle adds at most one number.
+  // The retry buffer reads a replayed frame only READ_AHEAD numbers short of REPLAY_LIMIT. At most
+  // four frames or MARKs wait ahead of it in its read stream, each with at most one bus frame right
+  // behind, so the frame never waits at the lane for room with a MARK queued behind it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mseq_room <= 1'b0;
       replay_room <= 1'b0;
+      read_room <= 1'b0;
       span_room <= 1'b0;
     end else begin
       mseq_room <= state != LINK_UP || sent_span <= MSEQ_W'(MSEQ_LIMIT);
       replay_room <= state != LINK_UP || sent_span < MSEQ_W'(REPLAY_LIMIT);
+      read_room <= state != LINK_UP || sent_span < MSEQ_W'(REPLAY_LIMIT - READ_AHEAD);
       span_room <= state != LINK_UP || !sent_span[MSEQ_W-1];
     end
   end

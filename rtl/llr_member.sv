@@ -159,6 +159,7 @@ module llr_member
   logic                    mseq_room;
   logic                    span_room;
   logic                    replay_room;
+  logic                    read_room;
   logic                    all_acked;
   logic                    replay_valid;
   logic                    replay_all;
@@ -175,6 +176,9 @@ module llr_member
   logic [MSEQ_W-1:0]       ring_wr_mseq;
   logic                    etx_bus_taken;
   logic                    mark_due;
+  logic                    lead_due;
+  logic                    lead_all;
+  logic [VC_W-1:0]         lead_vc;
   logic                    lane_idle;
   logic                    ring_rd_valid;
   logic                    ring_rd_ready;
@@ -385,6 +389,7 @@ module llr_member
     .mseq_room     (mseq_room),
     .span_room     (span_room),
     .replay_room   (replay_room),
+    .read_room     (read_room),
     .all_acked     (all_acked),
     .replay_valid  (replay_valid),
     .replay_all    (replay_all),
@@ -435,6 +440,9 @@ module llr_member
     .sync_taken     (sync_taken),
     .tx_next_mseq   (tx_next_mseq),
     .mark_due       (mark_due),
+    .lead_due       (lead_due),
+    .lead_all       (lead_all),
+    .lead_vc        (lead_vc),
     .span_room      (span_room),
     .replay_room    (replay_room),
     .all_acked      (all_acked),
@@ -477,6 +485,7 @@ module llr_member
     .ack_mseq         (ack_mseq),
     .mseq_room        (mseq_room),
     .replay_room      (replay_room),
+    .read_room        (read_room),
     .replay_valid     (replay_valid),
     .replay_all       (replay_all),
     .replay_vc        (replay_vc),
@@ -494,6 +503,9 @@ module llr_member
     .wr_sent          (ring_wr_sent),
     .wr_mseq          (ring_wr_mseq),
     .mark_due         (mark_due),
+    .lead_due         (lead_due),
+    .lead_all         (lead_all),
+    .lead_vc          (lead_vc),
     .lane_idle        (lane_idle),
     .rd_valid         (ring_rd_valid),
     .rd_ready         (ring_rd_ready),

@@ -14,6 +14,7 @@ module retry_buffer
   input  logic [MSEQ_W-1:0]    ack_mseq,
   input  logic                 mseq_room,
   input  logic                 replay_room,
+  input  logic                 read_room,
   input  logic                 replay_valid,
   input  logic                 replay_all,
   input  logic [VC_W-1:0]      replay_vc,
@@ -37,6 +38,9 @@ module retry_buffer
 
   // replays to the transmit lane
   output logic                 mark_due,
+  output logic                 lead_due,
+  output logic                 lead_all,
+  output logic [VC_W-1:0]      lead_vc,
   input  logic                 lane_idle,
   output logic                 rd_valid,
   input  logic                 rd_ready,
@@ -188,6 +192,13 @@ module retry_buffer
   logic                 walk_step;
   logic                 walk_start;
   logic                 walk_bumped;
+  logic                 walk_lead;
+  logic                 walk_first;
+  logic                 lead_end;
+  logic [VC_W-1:0]      lead_next;
+  logic [PTR_W-1:0]     lead_left;
+  logic [2:0]           marks_queued;
+  logic [2:0]           marks_next;
   logic                 request_pending;
   logic                 request_all;
   logic [VC_W-1:0]      request_vc;
@@ -745,17 +756,19 @@ module retry_buffer
   assign walk_eval = !phase && walk_active && !walk_start && !flush && rq_valid && rq_closed && !rq_stale;
 
   // Send a frame not yet sent in this UP period, a frame that a replay chose, or a failover frame.
-  // A replayed frame waits at REPLAY_LIMIT, which keeps the read path clear for the next MARK.
+  // The lead pass of a replay takes only the frames of its lead VC. Reading stops short of the
+  // replay limit, which keeps the read path clear for the next MARK.
   always_comb begin
     if (is_up) begin
-      walk_wants = (!rq_sent && !rq_busy) || rq_due;
+      walk_wants = ((!rq_sent && !rq_busy) || rq_due) && (!walk_lead || rq_vc == lead_vc);
     end else begin
       walk_wants = !rq_fo_sent && !rq_done;
     end
   end
 
-  assign walk_send = walk_eval && walk_wants && !desc_valid && (replay_room || !is_up);
-  assign walk_step = walk_eval && (!walk_wants || (!desc_valid && (replay_room || !is_up)));
+  assign walk_send = walk_eval && walk_wants && !desc_valid && (read_room || !is_up);
+  assign walk_step = walk_eval && (!walk_wants || (!desc_valid && (read_room || !is_up)));
+  assign lead_end = !phase && walk_active && !walk_start && !walk_hold && walk_ptr == alloc_ptr && walk_lead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -786,6 +799,9 @@ module retry_buffer
         walk_active <= 1'b1;
         walk_ptr <= head_ptr;
         walk_addr <= head_addr;
+      end else if (lead_end) begin
+        walk_ptr <= head_ptr;
+        walk_addr <= head_addr;
       end else if (walk_bumped) begin
         walk_ptr <= walk_ptr + 1'b1;
         walk_addr <= head_addr_next;
@@ -801,6 +817,59 @@ module retry_buffer
           walk_active <= 1'b0;
         end
       end
+    end
+  end
+
+  // Lead each replay of all VCs with the frames of one VC, the next VC at each such replay, and walk
+  // the buffer again for the rest. The frame that a VC waits for then comes right behind a MARK of all
+  // VCs within NUM_VC such replays, with no frame of this member's own ahead of it that the far end
+  // could refuse. A replay of one VC keeps buffer order, so frames left by an interrupted replay are
+  // never starved by a run of replays of that VC.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_lead <= 1'b0;
+      walk_first <= 1'b0;
+      lead_all <= 1'b0;
+      lead_vc <= '0;
+      lead_next <= '0;
+    end else begin
+      if (flush) begin
+        walk_lead <= 1'b0;
+        walk_first <= 1'b0;
+      end else if (walk_start) begin
+        walk_lead <= request_all;
+        walk_first <= !request_all;
+        lead_all <= request_all;
+        lead_vc <= lead_next;
+        if (request_all) begin
+          lead_next <= vc_in_use(lead_next + 1'b1);
+        end
+      end else begin
+        if (lead_end) begin
+          walk_lead <= 1'b0;
+        end
+        if (walk_send || !walk_active) begin
+          walk_first <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Hold new frames behind the lead frames of a replay of all VCs, and behind the first frame of a
+  // replay of one VC, which a new frame of its VC would otherwise pass. The read stream keeps its
+  // order, so once the MARK ahead of them is taken, each stamp is one of the held frames.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_left <= '0;
+      lead_due <= 1'b0;
+    end else begin
+      if (!is_up || flush || walk_start) begin
+        lead_left <= '0;
+      end else begin
+        lead_left <= lead_left + PTR_W'(walk_send && (walk_lead || walk_first))
+                     - PTR_W'(stamp_valid && marks_queued == '0 && lead_left != '0);
+      end
+      lead_due <= is_up && !flush && (walk_lead || walk_first || lead_left != '0);
     end
   end
 
@@ -1130,9 +1199,6 @@ module retry_buffer
   // frames written before it starts, and the far end drops a frame of the named VCs that arrives
   // ahead of the MARK. A restarted walk can queue a second MARK behind the first, so the MARKs
   // between the walker and the lane are counted.
-  logic [2:0] marks_queued;
-  logic [2:0] marks_next;
-
   assign marks_next = marks_queued + 3'(walk_start) - 3'(mark_taken);
 
   always_ff @(posedge clk) begin

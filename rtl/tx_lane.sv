@@ -44,6 +44,9 @@ module tx_lane
 
   // retry buffer
   input  logic                 mark_due,
+  input  logic                 lead_due,
+  input  logic                 lead_all,
+  input  logic [VC_W-1:0]      lead_vc,
   input  logic                 span_room,
   input  logic                 replay_room,
   input  logic                 all_acked,
@@ -137,6 +140,7 @@ module tx_lane
   logic                 mseq_taken;
   logic                 bus_go;
   logic                 bus_waits;
+  logic                 bus_lead;
   logic [111:0]         snext;
 
   logic [WORD_W-1:0]    sync_payload;
@@ -198,11 +202,14 @@ module tx_lane
   // Any frame of this member's own ahead of it may be refused, and the loss that the refusal records
   // makes the far end drop the bus frame. The acknowledgement is a cycle late, so the cycle after a
   // number is taken does not count. Bus frames also leave the numbers from the replay limit on to MARKs.
-  assign bus_go = replay_room && !mark_due && (mark_all_last || (all_acked && !mseq_taken));
+  // In a replay of all VCs, a bus frame of the lead VC waits for the lead frames to pass, since its
+  // refusal would drop them.
+  assign bus_lead = lead_due && lead_all && e_data[TAG_VC_LO +: VC_W] == lead_vc;
+  assign bus_go = replay_room && !mark_due && !bus_lead && (mark_all_last || (all_acked && !mseq_taken));
 
   // Hold replay frames while a bus frame waits, except ahead of a due MARK, which the retry buffer
   // queues only after the replay frame that it is reading.
-  assign bus_waits = in_valid && e_bus && !mark_due;
+  assign bus_waits = in_valid && e_bus && !mark_due && !bus_lead;
 
   // build generated words
   always_comb begin
@@ -368,8 +375,9 @@ module tx_lane
             take_mseq = 1'b1;
             first_msg = 1'b1;
           // Start a bus frame ahead of this member's replay frames, because the far end may need it
-          // before it takes them. New frames wait for a due MARK and then take turns with the replay.
-          end else if (in_valid && span_room && (e_bus ? bus_go : !mark_due && !(rd_valid && new_last))) begin
+          // before it takes them. New frames wait for a due MARK and the frames that the retry buffer
+          // holds them behind, and then take turns with the replay.
+          end else if (in_valid && span_room && (e_bus ? bus_go : !mark_due && !lead_due && !(rd_valid && new_last))) begin
             push = 1'b1;
             word_new = 1'b1;
             push_sop = 1'b1;
@@ -386,7 +394,7 @@ module tx_lane
               wr_valid = 1'b1;
               if (!e_eop) source_next = SRC_NEW;
             end
-          end else if (rd_valid && span_room && !bus_waits) begin
+          end else if (rd_valid && replay_room && !bus_waits) begin
             push = 1'b1;
             word_replay = 1'b1;
             push_sop = 1'b1;
