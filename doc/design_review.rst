@@ -160,11 +160,15 @@ is listed as open.
        is due, because any frame of the carrier's own ahead of it may be
        refused, and the loss that the refusal records drops the bus frame.
        The carrier's replay frames wait while a bus frame waits, except the
-       one ahead of a due MARK. A far end that takes only each VC's next
-       expected frame therefore takes the missing frame from the first
-       carrier that sends it, unless a link error intervenes.
+       one ahead of a due MARK and, in a replay of all VCs, the lead frames
+       ahead of a bus frame of their VC. A far end that takes only each
+       VC's next expected frame therefore takes the missing frame from the
+       first carrier that sends it, unless a link error intervenes. Open:
+       3 of 200 draws of ``own_refuse`` still stop while three members are
+       retired, with bus frames behind the carriers' held new frames on
+       ``etx`` (``own_frame_refuse_stall`` in ``signoff/pending``).
      - ``llr_msgs``, ``+test=failover``, ``+test=failover_refuse``,
-       ``failover_refuse_seeds``, ``carrier_refuse`` and
+       ``failover_refuse_seeds``, ``carrier_refuse``, ``own_refuse`` and
        ``+test=ring_limit`` (in ``+test=defects``, seed 10 in sign-off)
    * - S5
      - With no skew and no error, lane 0 alternates 64-word frames of VCs A
@@ -226,8 +230,10 @@ is listed as open.
      - Closed. Replayed frames and bus frames wait at 1536 unacknowledged
        values and MARKs only at 2047, so a MARK is numbered at every NAK
        while the far end's loss holds the ACK back. A member also refuses
-       bus frames on ``etx_busok`` from 1536 on.
-     - ``span_limit`` and ``mark_numbers`` (in ``+test=defects``)
+       bus frames on ``etx_busok`` from 1536 on. A replayed frame is read
+       only below 1528, so one read ahead never starts at 1536.
+     - ``span_limit``, ``mark_numbers`` and ``replay_limit`` (in
+       ``+test=defects``)
    * - F6
      - Found by the bench: with member 5 five cycles late and mixed frame
        lengths at line rate, ingress falls well below line rate (run R07).
