@@ -107,6 +107,9 @@ cells synthesized                  88,211               88,592
 placement                          -116.0 ps            -288.8 ps
 clock tree                         -108.9 ps            -288.9 ps
 global route, after its repair     -75.6 ps, 0 overflow -144.5 ps, 0 overflow
+detailed route                     0 violations, 37 min 0 violations, 28 min
+final database, extracted          --                   -182.5 ps
+repair stage (``make eco``)        -107.1 to -57.8 ps   not run
 ================================  ===================  ===================
 
 The worst path after placement, the clock tree and global route runs from
@@ -119,3 +122,53 @@ placement; R28's placement of the same BIST logic did not show it.
 At global route the transmit lane's ``mtx_ready`` into its output clock
 gate follows at -137.5 ps, and outputs at -27.1 ps. Hold is met at both
 corners after global route (+12.7 ps at SS, +9.5 ps at FF).
+
+The detailed route ended with no violation after five passes (40,769,
+7,252, 5,430, 189, 0) in 28 minutes, at a peak of 26.7 GB. Cells cover 38%
+of the core (25,667 um2). The repair stage takes about 68 minutes and did
+not fit in the run's time, so the final database, GDS and views were written
+from the detailed route with ``make final views ECO=``. On its extracted
+wires setup misses by 182.5 ps at SS, from the retry buffer's
+``head_ptr`` through the record read to ``rq_mseq``; inputs from
+``rls_next`` into the bank miss by 132.6 ps and outputs by 43.1 ps. Hold
+misses by 31.0 ps at SS and 16.8 ps at FF (TNS -0.06 and -0.23 ns), which
+the repair stage buffers in R28; setup at FF is met (+55.4 ps).
+
+The top
+-------
+
+The top (125,469 cells synthesized) was placed on this run's placed
+partition abstract with 4 threads, beside the partition's stages. It
+misses setup at SS by 732.2 ps after placement and repair (TNS -1,500 ns,
+against -710.3 ps and -1,529 ns in R28) and hold at FF by 36.9 ps (-45.0 ps
+in R28), with cells at 44% (606,280 um2). Its clock tree, route, GDS and
+M7 check were not run.
+
+A partial ``signoff run`` (``-j 10``, 22 minutes) of the partition left out
+the bench, gatesim, coverage, mutants, crossings, antenna, power, ir, drc,
+rtl, frozen, rebuilt, levels, goals, faults and record groups, and ended in
+SIGNOFF PARTIAL:
+
+.. code-block:: text
+
+   OPEN  size         cells: 81153 cells (at most 72000), buffers and ties aside
+   OPEN  slack        setup/func/SS: -0.18254 ns, u_retry.head_ptr[4] to u_retry.rq_mseq[1]; 2045 of 36558
+                      output_setup/func/SS: -0.043174 ns, rls_sync_next[40]; 10 of 890
+                      hold/func/SS: -0.034895 ns, rpl_ready to u_retry.ready_q; 7 of 36558
+                      hold/func/FF: -0.015099 ns, the same path; 83 of 36558
+   OPEN  electrical   slew/func/SS: 19 pins over; worst _137531_/B 0.3931 ns (at most 0.32)
+                      port_buffers: scan_in[0] meets logic with no buffer or pad between
+   OPEN  clocks       port_skew/func/SS/clk: 0.064125 ns (at most 0.048); 334 of 2050 port registers over
+                      slew/func/TT: 82.541 ps (at most 60), u_bank.o_half[7] clock pin; 5 of 17383 pins over
+   SIGNOFF PARTIAL llr_member (not signed off): 14 passed; open: size, slack, clocks, electrical
+
+Lock, structure, placement, design, equiv, grid, macros, lvs, parasitics,
+corners, routing, sdc, constrained and exceptions pass. In R28 the repair
+stage buffered hold, repaired slew and long clock leaves and balanced the
+port registers' clocks, so these misses are those of a route without it.
+No gate-level simulation, power, IR or DRC check has run on this layout,
+and the project's own scan, reset and SLVT checks have not run on it.
+
+The separate bench group for ``llr_port`` is the one in the bench table
+above; ``.ci/run`` passed on a clean clone of ``0ce6cee`` with an empty
+HOME in 23 minutes (10 passed, 0 failed).

@@ -570,3 +570,25 @@ writes them, from run R28.
      - --
      - 125,469 (synthesized)
      - 602,179 cell area, 44%
+   * - R29
+     - ``0ce6cee``
+     - ``llr_member``
+     - detailed route, final database, GDS and views without the repair stage; partial ``signoff run``; -288.8 after placement, -288.9 after the clock tree, -144.5 at global route
+     - -182.5 (sign-off, SS)
+     - -113.2
+     - -34.9 (sign-off, SS), -15.1 (FF)
+     - 0
+     - 0 (detailed route)
+     - 88,592 (synthesized)
+     - 25,667 cell area, 38%
+   * - R29
+     - ``0ce6cee`` (R29's placed partition abstract)
+     - ``llr_port``
+     - placement and repair with the channels beside the partitions kept free
+     - -732.2 (placed, SS)
+     - -1,500
+     - -36.9 (placed, fast)
+     - --
+     - --
+     - 125,469 (synthesized)
+     - 606,280 cell area, 44%
