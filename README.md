@@ -85,17 +85,17 @@ from a report, a review finding or a failing test (see "RTL freeze" in
 |---|---|---|---|
 | core clock, partition | 960 ps at SS, 0.63 V, 100 C | current RTL: -288.8 ps after placement, -288.9 ps after the clock tree and -144.5 ps at global route after repair, worst on the memory BIST's compare; routed without the repair stage, partial sign-off setup -182.5 ps at SS (u_retry.head_ptr to u_retry.rq_mseq; 2,045 of 36,558 endpoints), output setup -43.2 ps, hold -34.9 ps at SS and -15.1 ps at FF; last finished layout: sign-off setup -98.6 ps at SS (rpl_ready into the retry buffer's output clock gate; 476 of 36,526 endpoints), output setup -35.6 ps, hold -7.6 ps at FF on 1 endpoint (an output register's scan input) | R29, `0ce6cee`; R28, `7a46cb4` |
 | core clock, top | 960 ps at SS, 0.63 V, 100 C | -732.2 ps of setup at SS after placement and repair (TNS -1,500 ns), hold -36.9 ps at FF, on R29's placed partition abstract; no clock tree or route yet (R28's top on the RTL before: -710.3 ps placed, and a clock tree built once with its repair stopped unfinished, -1,116.6 ps of setup and -315.5 ps of hold at SS before repair). The routed top of R18 (old RTL): -3,276 ps in its partial sign-off | R29, `0ce6cee`; R28; R18 |
-| partition size | about 24,000 instances (72,000 allowed) | 88,592 cells synthesized on the current RTL; 80,824 cells, buffers and ties aside, in sign-off's size check of the last finished layout (88,204 synthesized) (**missed**) | R29, `0ce6cee`; R28, `7a46cb4` |
-| top's own size | about 19,000 instances (57,000 allowed) | 125,469 cells synthesized (**missed**; 63,430 cells of own logic, buffers and ties aside, in the routed top of R18 on old RTL) | R28, `7a46cb4`; R18 |
+| partition size | about 24,000 instances (72,000 allowed) | 81,153 cells, buffers and ties aside, in the size check of R29's partial sign-off (88,592 synthesized on the current RTL); 80,824 in the last finished layout (88,204 synthesized) (**missed**) | R29, `0ce6cee`; R28, `7a46cb4` |
+| top's own size | about 19,000 instances (57,000 allowed) | 125,469 cells synthesized on the current RTL, as in R28 (**missed**; 63,430 cells of own logic, buffers and ties aside, in the routed top of R18 on old RTL) | R29, `0ce6cee`; R18 |
 | partition outline | about 130 x 175 um at 53%, macros included | 237.6 x 289.44 um (core 233.28 x 285.12 um); cells at 38% of the core after the detailed route (25,667 um2) | R29, `0ce6cee` |
 | partition routing | no violation | current RTL: routed with no violation after five passes, sign-off's routing group passes, drc not run; last finished layout: no violation before and after the repair stage, routing and drc groups pass | R29, `0ce6cee`; R28, `7a46cb4` |
-| ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`, R29's sign-off bench on the current RTL); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**; `skew` still fails in sign-off's bench) | R29's sign-off bench, bench at `203afa2`; `+test=mixed` and `+test=skew` at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24 |
-| egress throughput | 8,000 words per 1,000 cycles | 8,000 | R29's sign-off bench, bench at `203afa2` |
-| degraded throughput | 7,000 each way | 7,000 each way on the current RTL (sign-off's bench); the `degraded` run passed on R28's synthesized and routed netlists (sign-off's gatesim), and no netlist of the current RTL has been simulated | R29's sign-off bench, bench at `203afa2`; R28 |
-| release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link; R29's sign-off bench on the current RTL); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | R29's sign-off bench, bench at `203afa2`; `+test=mixed +start_rate=350 +frames=1500` at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24 |
-| SLVT share | at most 25% of instances | 13.6% of the routed partition's logic cells (`make check-slvt` on its final database: 17,490 of 128,973) | R28, `7a46cb4` |
-| partition power | | 85.8 mW on the workload run at the typical corner (sign-off's power group), an estimate since the memories' power is what their Liberty states | R28, `7a46cb4` |
-| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.28% on VDD and 0.36% on VSS in the partition (passes); the top's drop has not run | R28, `7a46cb4` |
+| ingress throughput | 8,000 words per 1,000 cycles | 8,000 with minimum frames (`workload`, R29's sign-off bench on the current RTL); with mixed lengths (half of 64 bytes, a quarter of the rest of 1,522) 4,138.7 to 4,606.3 at seeds 1 to 4, with 193 to 213 frames dropped for room and NAKed (**missed**); the `skew` run 4,320.6 to 4,685.8 and the mixed-length pattern 6,302.1 (**missed**; `skew` still fails in sign-off's bench) | R29's sign-off bench, RTL `0ce6cee`, bench at `203afa2`; `+test=mixed` and `+test=skew` at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24 |
+| egress throughput | 8,000 words per 1,000 cycles | 8,000 | R29's sign-off bench, RTL `0ce6cee`, bench at `203afa2` |
+| degraded throughput | 7,000 each way | 7,000 each way on the current RTL (sign-off's bench); the `degraded` run passed on R28's synthesized and routed netlists (sign-off's gatesim), and no netlist of the current RTL has been simulated | R29's sign-off bench, RTL `0ce6cee`, bench at `203afa2`; R28 |
+| release latency | at most 17 cycles | 17 with minimum frames (16 on an idle link; R29's sign-off bench on the current RTL); with mixed lengths at a start rate of 350 over 1,500 frames, 392 to 442 frames over 17 cycles at seeds 1 to 4, the slowest 842 to 1,027 cycles (**missed**) | R29's sign-off bench, RTL `0ce6cee`, bench at `203afa2`; `+test=mixed +start_rate=350 +frames=1500` at `d383eb1` (RTL as at `df63359`), the same on the repaired RTL of R24 |
+| SLVT share | at most 25% of instances | 13.6% of the last finished partition's logic cells (`make check-slvt` on its final database: 17,490 of 128,973); not run on R29's layout | R28, `7a46cb4` |
+| partition power | | 85.8 mW on the workload run at the typical corner (sign-off's power group on the last finished layout), an estimate since the memories' power is what their Liberty states; not run on R29's layout | R28, `7a46cb4` |
+| static IR drop | 3% of 0.70 V at 1.25 x peak, 0.4% in a partition | 0.28% on VDD and 0.36% on VSS in the last finished partition (passes); not run on R29's layout, and the top's drop has not run | R28, `7a46cb4` |
 | routing, GDS and sign-off | both levels routed to GDS, `signoff run` in every mode and corner | current RTL: partition routed to GDS with no violation, without its repair stage, with a partial `signoff run` (routing, lvs and equiv pass; open in slack, electrical and size); last finished layout: partition routed to GDS with a complete `signoff run` that **fails** clocks (one clock pin at 69.9 ps against 60 ps at TT) and is open in slack, electrical (4 pins over the 0.32 ns slew limit), size, bench, gatesim, coverage and mutants; the top is placed but not routed | R29, `0ce6cee`; R28, `7a46cb4` |
 | reserved M7 tracks | no shape on a reserved M7 track | not run: `make check-m7` has never run on a top GDS, and no top of the current RTL is routed | R29 |
 
