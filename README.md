@@ -73,9 +73,9 @@ SLVT checks pass on that routed partition. No top has been routed on RTL
 since run R18's, so there is no top GDS and no M7 check. Every open item is
 listed in `signoff/pending`, and all runs are in `runs/table.rst`.
 
-`.ci/run` passed on a clean clone of commit `0ce6cee`, with an empty HOME,
-in 23 minutes (10 passed, 0 failed, with the bench's `skew` run open as
-listed).
+`.ci/run` passed on a clean clone of commit `0bf2cac`, with an empty HOME,
+in 25 minutes (10 passed, 0 failed, with the bench's `skew` run open as
+listed); the commits after it change only the README and the pending list.
 
 The RTL was frozen at commit `f9ca1fc`; a later RTL change needs a reason
 from a report, a review finding or a failing test (see "RTL freeze" in
